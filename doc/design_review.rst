@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was worked through case by case for rates, buffer depths, clock crossings, resources and pins, and its budgets were recomputed. Each row gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it. A cover marked *open* names a test that is planned but has not run on the current design, and the README's known issues list it as well.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A core reset alone at row 600 leaves the FIFO write pointer at 300 and the read pointer at 0, so 300 points are voted twice. A camera reset alone shows 724 entries in a 512-entry RAM, and the write port takes points while the core is in reset.
+     - high
+     - The point FIFO is one reset unit. A reset on either side clears both halves, the write side drops and counts until both are out of reset, and the core discards up to the next start-of-frame.
+     - open: top-level reset tests (each domain alone, mid-region, access in the first cycle after release)
+   * - 2
+     - EBR contents survive a core reset, so about 38,000 points' votes stay in the banks and the next frame's peaks differ.
+     - high
+     - The core sweeps all banks in 1,024 cycles after every reset and after a lost frame, before it reads the FIFO.
+     - open: top-level reset tests during voting and during peak readout
+   * - 3
+     - Camera loss reached the core out of band and could abort a rejoined frame or let stale votes into it.
+     - high
+     - Loss travels in the stream as abort markers. The core ends an open frame on an abort or on a start-of-frame without end-of-frame. The host flag is status only.
+     - open: top-level loss tests (clock stopped mid-region, broken syncs)
+   * - 4
+     - A frame above the ceiling was dropped, so no lanes were published.
+     - high
+     - Every frame is voted and published. Points above 57,600 set DENSE, points lost to a full FIFO set DROPPED and are counted. Markers have a reserved entry.
+     - open: top-level test above the ceiling
+   * - 5
+     - A per-line lossless rule lets 600 points in 600 pixels overflow a 512-entry FIFO, and a perspective ramp backs up about 3,120 points.
+     - medium
+     - A 4,096-entry FIFO and a lossless rule per interval of pixel clocks.
+     - open: FIFO unit test at the edge of the rule and one point past it, full-length ceiling runs
+   * - 6
+     - Thirty-two parallel peak engines need about 9,000 LUTs per camera against 2,500.
+     - medium
+     - One shared engine per camera reads one heading plane at a time with EBR plane buffers.
+     - open: out-of-context run of the peak engine, latency check at frame end
+   * - 7
+     - Pooled 3x3 maxima cannot break ties, so a two-bin plateau gives two candidates or none.
+     - medium
+     - Every bin is compared with all 26 neighbours, not below earlier ones and above later ones.
+     - open: model and RTL plateau tests
+   * - 8
+     - One commit applied at different frames in different stages, so fit settings changed between IRLS passes.
+     - medium
+     - One apply point at VSYNC with the settings tag in the start-of-frame marker, two sets in the core, settings fixed until publication.
+     - open: top-level test with commits at random times
+   * - 9
+     - SPI at 5 MHz drives MISO 80 to 117 ns after the falling edge while the master samples at 100 ns.
+     - high
+     - MISO is launched from the detected rising edge, with one turnaround byte.
+     - open: SPI tests with the SCK phase swept, interface timing budget
+   * - 10
+     - A free-running display drifts against the front camera and shows lanes two frames late for seconds at a time.
+     - low
+     - Display timing locked to the front frame end plus 3.5 ms, corrected in vertical blanking.
+     - open: display locking is not built
+   * - 11
+     - Grade 7 is about 16 % slower, so a path that only meets 135 MHz on grade 8 needs a stage that changes latency.
+     - medium
+     - Every pipeline is built for grade 7, and every full-size run also routes at speed 7.
+     - open: full-size runs on both grades
+   * - 12
+     - A constraint fault such as a camera clock cut tenfold or two swapped pins passes every CI step.
+     - medium
+     - CI checks every LPF location, I/O type and frequency against the pin and clock plan, and packs with the LPF.
+     - open: LPF check and its self-test on bad LPFs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - With two settings sets, a second commit before the next VSYNC overwrites the set that the live frame is still using, and a commit between VSYNC and the end of the frame's processing has no free set.
+     - high
+     - A commit is held pending, with COMMIT_BUSY readable, until a frame carrying the previous tag has been published or aborted or the camera is flagged lost.
+     - open: top-level test of two commits inside one frame and a commit during the fit
+   * - 14
+     - Re-locking the display by shortening one frame removes up to 400 lines and so cuts active video.
+     - high
+     - The phase is taken up only in vertical blanking, at most 30 added lines or one removed line a frame, with 720 active rows always sent.
+     - open: display locking is not built
+   * - 15
+     - A core reset alone after an odd number of publications leaves core and host on the same result bank, and a reset toggle synchroniser sends a false event.
+     - high
+     - Every handshake, bank swap and event synchroniser is one reset unit, and results read invalid until the next publication.
+     - open: top-level core reset after an odd and an even number of publications
+   * - 16
+     - A controller reading 48 bytes across a publication gets one lane's coefficients from two frames.
+     - high
+     - A coherent read: one CS_N burst sees one frozen bank of a triple buffer, and the core always writes a third bank, so a reader never delays a publication.
+     - open: SPI burst started just before a publication

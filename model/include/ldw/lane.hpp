@@ -1,0 +1,29 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+
+namespace ldw {
+
+constexpr int lane_slots = 4;
+constexpr int32_t coefficient_min = -(1 << 23);
+constexpr int32_t coefficient_max = (1 << 23) - 1;
+
+// c0 in 2^-9 m, c1 in 2^-16, c2 in 2^-24 per metre, 24 bits signed each
+struct Coefficients {
+    int32_t c0 = 0;
+    int32_t c1 = 0;
+    int32_t c2 = 0;
+};
+
+bool operator==(const Coefficients& left, const Coefficients& right);
+
+struct Lane {
+    bool valid = false;
+    Coefficients coefficients;
+};
+
+// Slot i holds lane i of the last published frame
+using LaneState = std::array<Lane, lane_slots>;
+
+}  // namespace ldw
