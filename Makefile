@@ -1,0 +1,166 @@
+BUILD     ?= build
+TOP       ?= ldw_top
+SEED      ?= 1
+SEEDS     ?= 1 2 3 4
+SEED_JOBS ?= 4
+PYTHON    ?= python3
+
+RTL_LIST := rtl/files.f
+LPF      := constraints/ldw.lpf
+PLANS    := constraints/pin_plan.csv constraints/clock_plan.csv constraints/bank_plan.csv
+DEVICE   := --85k --package CABGA381
+NETLIST  := $(BUILD)/synth/$(TOP).json
+STAMP    := $(PYTHON) flow/stamp.py
+
+TESTS := lint check-lpf check-lpf-selftest synth pack
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: test lint check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
+
+# TEST
+test:
+	@passed=0; failed=0; \
+	for step in $(TESTS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# LINT
+VERILATOR_LINT := --lint-only -Wall --timing --timescale 1ns/1ps
+
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator $(VERILATOR_LINT) --top-module $(TOP) -f $(RTL_LIST)
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -Werror -f $(RTL_LIST) --top $(TOP)"
+	iverilog -g2012 -o /dev/null -s $(TOP) -f $(RTL_LIST)
+	iverilog -g2012 -DSYNTHESIS -o /dev/null -s $(TOP) -f $(RTL_LIST)
+
+# SYNTHESIS
+# LUT4 mapping only, so LUT counts compare directly with the unit budgets.
+SYNTH_OPTIONS := -nowidelut
+
+$(BUILD)/stamps/synth: FORCE
+	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(TOP)" \
+	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
+
+$(NETLIST): $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	TOP=$(TOP) OUT=$(@D) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@cat $(@D)/utilisation.txt
+
+synth: $(NETLIST)
+
+# CONSTRAINT CHECKS
+check-lpf: $(NETLIST)
+	$(PYTHON) tools/check_lpf.py --lpf $(LPF) --netlist $(NETLIST) --top $(TOP)
+
+check-lpf-selftest: $(NETLIST)
+	$(PYTHON) tools/check_lpf.py --lpf $(LPF) --netlist $(NETLIST) --top $(TOP) --selftest tests/cases/lpf
+
+# PACK
+$(BUILD)/stamps/pack: $(NETLIST) FORCE
+	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/check_iologic.py --tool "nextpnr-ecp5 --version"
+
+$(BUILD)/pack/$(TOP).json: $(BUILD)/stamps/pack
+	@mkdir -p $(@D)
+	nextpnr-ecp5 $(DEVICE) --speed 8 --json $(NETLIST) --lpf $(LPF) --pack-only --write $@ -q -l $(@D)/nextpnr.log
+	$(PYTHON) flow/check_iologic.py $@ > $(@D)/iologic.txt || (cat $(@D)/iologic.txt; false)
+	@tail -n 1 $(@D)/iologic.txt
+
+pack: $(BUILD)/pack/$(TOP).json
+
+# PLACE AND ROUTE
+# A run folder is named speed<grade>-seed<seed>, e.g. build/pnr/speed8-seed1.
+PNR_CLOCKS  ?= clk_ref front_pclk rear_pclk clk_pix
+PNR_THREADS ?= 2
+PNR_OPTIONS := --placer static --threads $(PNR_THREADS)
+run_speed = $(patsubst speed%,%,$(word 1,$(subst -, ,$(1))))
+run_seed  = $(patsubst seed%,%,$(word 2,$(subst -, ,$(1))))
+
+$(BUILD)/stamps/pnr-%: $(NETLIST) FORCE
+	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --option="$(PNR_OPTIONS)" \
+	  --option="$*" --option="$(PNR_CLOCKS)" --tool "nextpnr-ecp5 --version"
+
+$(BUILD)/pnr/%/report.txt: $(BUILD)/stamps/pnr-%
+	@mkdir -p $(@D)
+	rm -f $(@D)/report.json
+	nextpnr-ecp5 $(DEVICE) --speed $(call run_speed,$*) --seed $(call run_seed,$*) $(PNR_OPTIONS) \
+	  --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --textcfg $(@D)/$(TOP).config \
+	  -q -l $(@D)/nextpnr.log \
+	  || ($(PYTHON) flow/report_pnr.py --title "$* (nextpnr failed)" $(@D)/report.json; false)
+	$(PYTHON) flow/report_pnr.py --title "$*" $(addprefix --require-clock ,$(PNR_CLOCKS)) $(@D)/report.json > $@.tmp
+	@mv $@.tmp $@; cat $@
+
+pnr: $(BUILD)/pnr/speed8-seed$(SEED)/report.txt
+
+pnr7: $(BUILD)/pnr/speed7-seed$(SEED)/report.txt
+
+# Every seed is reported, also when some fail. The target passes when the
+# committed seed and at least one other meet every clock.
+SEED_RUNS := $(foreach seed,$(SEED) $(filter-out $(SEED),$(SEEDS)),speed8-seed$(seed))
+
+seeds: $(NETLIST)
+	@mkdir -p $(BUILD)/pnr
+	-$(MAKE) --no-print-directory -k -j$(SEED_JOBS) $(foreach run,$(SEED_RUNS),$(BUILD)/pnr/$(run)/report.txt) \
+	  > $(BUILD)/pnr/seeds.log 2>&1
+	$(PYTHON) flow/report_seeds.py $(addprefix --require-clock ,$(PNR_CLOCKS)) \
+	  $(foreach run,$(SEED_RUNS),$(BUILD)/pnr/$(run)) > $(BUILD)/pnr/seeds.txt || (cat $(BUILD)/pnr/seeds.txt; false)
+	@cat $(BUILD)/pnr/seeds.txt
+
+# BITSTREAM
+$(BUILD)/stamps/bit: $(BUILD)/pnr/speed8-seed$(SEED)/report.txt FORCE
+	@$(STAMP) $@ --file $(BUILD)/pnr/speed8-seed$(SEED)/$(TOP).config --tool "ecppack --version"
+
+$(BUILD)/bit/$(TOP).bit: $(BUILD)/stamps/bit
+	@mkdir -p $(@D)
+	ecppack --input $(BUILD)/pnr/speed8-seed$(SEED)/$(TOP).config --bit $@
+
+bit: $(BUILD)/bit/$(TOP).bit
+
+# OUT-OF-CONTEXT UNIT
+# make ooc UNIT=display_timing FREQ=100 times one unit alone. A unit with
+# several clocks keeps rtl/<folder>/<UNIT>.ooc.py next to its RTL, holding
+# ctx.addClock("clk", MHz) lines, because nextpnr rejects an LPF that leaves
+# the unit's ports unplaced.
+OOC_DIR    = $(BUILD)/ooc/$(UNIT)
+OOC_CLOCKS = $(wildcard rtl/*/$(UNIT).ooc.py)
+
+$(BUILD)/stamps/ooc-synth-$(UNIT): FORCE
+	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(UNIT)" \
+	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
+
+$(OOC_DIR)/synth/$(UNIT).json: $(BUILD)/stamps/ooc-synth-$(UNIT)
+	@mkdir -p $(@D)
+	TOP=$(UNIT) OUT=$(@D) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(BUILD)/stamps/ooc-pnr-$(UNIT): $(OOC_DIR)/synth/$(UNIT).json FORCE
+	@$(STAMP) $@ --file $< $(addprefix --file ,$(OOC_CLOCKS)) --file flow/report_pnr.py \
+	  --option="freq=$(FREQ)" --option="$(PNR_OPTIONS)" --tool "nextpnr-ecp5 --version"
+
+$(OOC_DIR)/report.txt: $(BUILD)/stamps/ooc-pnr-$(UNIT)
+	rm -f $(@D)/report.json
+	nextpnr-ecp5 $(DEVICE) --speed 8 --seed $(SEED) $(PNR_OPTIONS) --out-of-context \
+	  --json $(OOC_DIR)/synth/$(UNIT).json $(if $(FREQ),--freq $(FREQ)) $(addprefix --pre-pack ,$(OOC_CLOCKS)) \
+	  --report $(@D)/report.json -q -l $(@D)/nextpnr.log \
+	  || ($(PYTHON) flow/report_pnr.py --title "$(UNIT) (nextpnr failed)" $(@D)/report.json; false)
+	$(PYTHON) flow/report_pnr.py --title "$(UNIT) out of context" $(@D)/report.json > $@.tmp
+	@mv $@.tmp $@; cat $@
+
+ooc:
+	@test -n "$(UNIT)" || (echo "ooc: set UNIT=<module>"; false)
+	@test -n "$(FREQ)$(OOC_CLOCKS)" || (echo "ooc: set FREQ=<MHz> or add rtl/*/$(UNIT).ooc.py"; false)
+	@$(MAKE) --no-print-directory $(OOC_DIR)/report.txt
+
+# RELEASE
+release: lint check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit
+
+# Removes this flow's results under $(BUILD), then builds them again.
+rebuild-all:
+	rm -rf $(BUILD)/stamps $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bit $(BUILD)/ooc
+	$(MAKE) --no-print-directory release
+
+FORCE:

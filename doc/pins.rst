@@ -1,0 +1,373 @@
+Pins, clocks and resets
+=======================
+
+Pin and bank plan
+-----------------
+
+The design uses 80 of the 205 user I/O of the LFE5U-85F in the CABGA381
+package. The 1.8 V cameras take the left edge, the front camera in bank 7 and
+the rear camera in bank 6. The display serializer takes banks 2 and 3 on the
+right edge, and the host, the reference clock and the status LEDs sit in bank 1
+on the top edge. Banks 0 and 8 carry no user I/O, and bank 8 is left to
+configuration.
+
+Each group starts at an anchor pin and takes the free bonded pins of its bank
+in order of distance along the edge, so a group stays contiguous and its syncs
+sit next to its clock:
+
+- The camera pixel clocks are on the primary clock pins, front_pclk on
+  PCLKT7_0 (F2) and rear_pclk on PCLKT6_0 (H2). VSYNC, HSYNC and DE take the
+  other three pins of the same PIO group, and the data bits follow, bit 0
+  nearest the clock. The camera reset output ends each group.
+- disp_pclk, DE and the syncs take the first PIO group of bank 3. Blue runs
+  down bank 3 from there, and red then green run up bank 2, which puts the
+  forwarded clock in the middle of the bus.
+- clk_ref is on PCLKT1_0 (B12). Its complement pin (C12) is left unused to keep
+  switching outputs away from the reference. The SPI pins, host_reset_n and
+  irq_n follow to the right, then the LEDs.
+
+The plan is kept in ``constraints/pin_plan.csv``, which ``flow/pin_plan.py``
+writes from the Trellis I/O database, and ``constraints/ldw.lpf`` repeats it
+as LOCATE and IOBUF lines arranged by clock and interface. Bus pins are listed
+from bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Bank
+     - I/O standard
+     - Direction
+   * - front_pclk
+     - F2
+     - 7
+     - LVCMOS18
+     - input
+   * - front_vsync
+     - G3
+     - 7
+     - LVCMOS18
+     - input
+   * - front_hsync
+     - F3
+     - 7
+     - LVCMOS18
+     - input
+   * - front_de
+     - E2
+     - 7
+     - LVCMOS18
+     - input
+   * - front_d[15:0]
+     - H4 G5 H5 H3 C1 D1 D2 E1 A2 B1 B2 C2 F4 E3 E5 F5
+     - 7
+     - LVCMOS18
+     - input
+   * - front_reset_n
+     - E4
+     - 7
+     - LVCMOS18
+     - output
+   * - rear_pclk
+     - H2
+     - 6
+     - LVCMOS18
+     - input
+   * - rear_vsync
+     - G2
+     - 6
+     - LVCMOS18
+     - input
+   * - rear_hsync
+     - F1
+     - 6
+     - LVCMOS18
+     - input
+   * - rear_de
+     - G1
+     - 6
+     - LVCMOS18
+     - input
+   * - rear_d[15:0]
+     - J4 J5 J3 K3 K2 J1 H1 K1 K4 K5 L4 L5 M5 M4 N5 N4
+     - 6
+     - LVCMOS18
+     - input
+   * - rear_reset_n
+     - P5
+     - 6
+     - LVCMOS18
+     - output
+   * - disp_pclk
+     - L20
+     - 3
+     - LVCMOS33
+     - output
+   * - disp_de
+     - M20
+     - 3
+     - LVCMOS33
+     - output
+   * - disp_hsync
+     - L19
+     - 3
+     - LVCMOS33
+     - output
+   * - disp_vsync
+     - M19
+     - 3
+     - LVCMOS33
+     - output
+   * - disp_b[7:0]
+     - L16 L17 L18 M18 N16 M17 N18 P17
+     - 3
+     - LVCMOS33
+     - output
+   * - disp_r[7:0]
+     - J19 K19 J20 K20 G19 H20 J18 K18
+     - 2
+     - LVCMOS33
+     - output
+   * - disp_g[7:0]
+     - E20 F19 F20 G20 C20 D19 D20 E19
+     - 2
+     - LVCMOS33
+     - output
+   * - clk_ref
+     - B12
+     - 1
+     - LVCMOS33
+     - input
+   * - spi_sck
+     - D12
+     - 1
+     - LVCMOS33
+     - input
+   * - spi_cs_n
+     - E12
+     - 1
+     - LVCMOS33
+     - input
+   * - spi_mosi
+     - A12
+     - 1
+     - LVCMOS33
+     - input
+   * - spi_miso
+     - A13
+     - 1
+     - LVCMOS33
+     - output
+   * - irq_n
+     - B13
+     - 1
+     - LVCMOS33
+     - output
+   * - host_reset_n
+     - C13
+     - 1
+     - LVCMOS33
+     - input
+   * - led[2:0]
+     - D13 E13 A14
+     - 1
+     - LVCMOS33
+     - output
+
+The bank plan (``constraints/bank_plan.csv``) fixes each VCCIO. A bank holds
+only the LVCMOS standard of its own VCCIO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Edge
+     - VCCIO
+     - Pins used
+     - Use
+   * - 0
+     - top
+     - not set
+     - 0 of 27
+     - spare
+   * - 1
+     - top
+     - 3.3 V
+     - 10 of 33
+     - reference clock, host, LEDs
+   * - 2
+     - right
+     - 3.3 V
+     - 16 of 34
+     - display red and green
+   * - 3
+     - right
+     - 3.3 V
+     - 12 of 33
+     - display clock, syncs and blue
+   * - 6
+     - left
+     - 1.8 V
+     - 21 of 33
+     - rear camera
+   * - 7
+     - left
+     - 1.8 V
+     - 21 of 32
+     - front camera
+   * - 8
+     - bottom
+     - configuration
+     - 0 of 13
+     - configuration
+
+``tools/check_lpf.py`` compares every LOCATE, IO_TYPE and FREQUENCY of the LPF
+with the pin, bank and clock plans and with the Trellis database. It fails on a
+pin that is missing from the package, a bank or pin function that differs from
+the database, a port with no pin or two pins, two ports on one pin, an I/O
+standard that does not match the bank VCCIO, a clock frequency that differs
+from the clock plan, and any LPF line it cannot parse. The ports are taken
+from the synthesized netlist. ``make check-lpf-selftest`` runs the checker on
+the bad LPFs in ``tests/cases/lpf`` and expects each one to fail with its
+listed message.
+
+I/O registers
+-------------
+
+Camera VSYNC, HSYNC, DE and data are captured in the PIO input flip-flops
+(IFS1P3DX) on their own pixel clock, cleared by the camera domain reset. The
+display data, DE and syncs leave from the PIO output flip-flops (OFS1P3DX) on
+clk_pix. The camera resets, spi_miso, irq_n and the LEDs also leave from PIO
+output flip-flops, on clk_host. After ``make pack``, ``flow/check_iologic.py``
+reads the packed netlist and fails unless each of these 73 ports has its
+register in an IOLOGIC or SIOLOGIC cell, in the right mode and on the right
+clock.
+
+disp_pclk is clk_pix forwarded through an ODDRX1F with D0 = 0 and D1 = 1. The
+pin is low in the first half of each clk_pix period and rises at mid-period,
+so the serializer's rising edge falls in the middle of the data window.
+Because the data and the clock both leave from IOLOGIC cells on the same
+clock, the skew between them is set by the output buffers and the board, and
+the serializer sees about half of the 13.47 ns period on each side of its edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Dividers (CLKI, CLKFB, CLKOP, CPHASE)
+     - VCO
+     - Constraint
+   * - clk_ref
+     - pin B12 (PCLKT1_0)
+     - 27 MHz
+     -
+     -
+     - FREQUENCY PORT
+   * - clk_host
+     - clk_ref on a global buffer
+     - 27 MHz
+     -
+     -
+     - same net as clk_ref
+   * - clk_core
+     - EHXPLLL from clk_ref
+     - 135 MHz
+     - 1, 5, 4, 2
+     - 540 MHz
+     - derived by nextpnr
+   * - clk_pix
+     - EHXPLLL from clk_ref
+     - 74.25 MHz
+     - 4, 11, 8, 3
+     - 594 MHz
+     - derived by nextpnr
+   * - front_pclk
+     - pin F2 (PCLKT7_0)
+     - 74.25 MHz
+     -
+     -
+     - FREQUENCY PORT
+   * - rear_pclk
+     - pin H2 (PCLKT6_0)
+     - 74.25 MHz
+     -
+     -
+     - FREQUENCY PORT
+
+Both PLLs use CLKOP feedback. For clk_core the phase detector runs at 27 MHz
+and the output is 27 x 5 = 135 MHz, with the VCO at 135 x 4 = 540 MHz. For
+clk_pix the phase detector runs at 27 / 4 = 6.75 MHz and the output is
+27 x 11 / 4 = 74.25 MHz, with the VCO at 74.25 x 8 = 594 MHz. Both VCOs lie
+inside the 400 to 800 MHz range and both phase detectors are above the
+3.125 MHz minimum. The dividers are the ones ecppll gives for these
+frequencies, and ``tools/check_lpf.py`` repeats that comparison and also reads
+them back from the EHXPLLL cells of the synthesized netlist. The clock plan
+itself is ``constraints/clock_plan.csv``.
+
+The LPF constrains only the three clock pins. nextpnr derives the 135 MHz and
+74.25 MHz constraints of the PLL outputs from the 27 MHz input, and the pack
+log shows both derived values.
+
+The camera clocks have no PLL, so a camera that stops and restarts needs no
+lock. clk_host runs straight from the reference, so the host registers work
+while either PLL is out of lock.
+
+Outside synthesis (``SYNTHESIS`` not defined) ``ecp5_pll`` is a behavioural
+model. It measures the clk_ref period, scales it by CLKI_DIV / CLKFB_DIV, and
+asserts lock after 16 reference edges. A testbench therefore drives clk_ref,
+front_pclk and rear_pclk, and clk_core and clk_pix follow clk_ref. The model
+needs timing support in Verilator (``--timing``) and a default time scale for
+the other modules (``--timescale 1ns/1ps``).
+
+Resets
+------
+
+Every domain has one reset synchroniser in ``clocks_resets``. The reset is
+asserted asynchronously and released on the second rising edge of the domain
+clock after its sources are gone. The outputs are active high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted by
+   * - rst_host
+     - clk_host
+     - host_reset_n low
+   * - rst_core
+     - clk_core
+     - host_reset_n low, core PLL out of lock, soft_rst_core
+   * - rst_pix
+     - clk_pix
+     - host_reset_n low, pixel PLL out of lock, soft_rst_disp
+   * - rst_front
+     - front_pclk
+     - host_reset_n low, soft_rst_front
+   * - rst_rear
+     - rear_pclk
+     - host_reset_n low, soft_rst_rear
+
+The soft resets are levels from host register flip-flops in the host domain.
+They enter the synchronisers as asynchronous sources, so a soft reset takes
+effect at once and is released in the domain clock. They must come straight
+from flip-flops, because a glitch on them resets the domain.
+
+A domain whose clock has stopped stays in reset after its sources are removed,
+until its clock has run for two edges. A camera without a pixel clock
+therefore holds its capture registers cleared.
+
+pll_core_locked and pll_pix_locked are the PLL lock outputs after a two-stage
+synchroniser into clk_host, for the host registers.
+
+The camera reset pins front_reset_n and rear_reset_n are low while rst_host is
+asserted. After that they follow the host register bits front_cam_reset_n and
+rear_cam_reset_n, one clk_host cycle later, and the bits reset to the
+released level. While rst_host is asserted spi_miso is low, irq_n is high and
+led is 000.

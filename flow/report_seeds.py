@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import sys
+
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def load(run):
+    path = os.path.join(run, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        fmax = {clock_name(net): (float(v["constraint"]), float(v["achieved"])) for net, v in report["fmax"].items()}
+        used = {bel: int(v["used"]) for bel, v in report["utilization"].items()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return None, f"{path}: {error}"
+    return {"fmax": fmax, "used": used}, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="run folders, committed seed first")
+    parser.add_argument("--require-clock", action="append", default=[])
+    args = parser.parse_args()
+
+    results = []
+    for run in args.runs:
+        data, problem = load(run)
+        if data is None:
+            results.append((run, None, problem))
+            continue
+        missing = [clock for clock in args.require_clock if clock not in data["fmax"]]
+        failing = [clock for clock, (target, achieved) in data["fmax"].items() if achieved < target]
+        problem = "; ".join(([f"no result for {', '.join(missing)}"] if missing else [])
+                            + ([f"fails {', '.join(failing)}"] if failing else []))
+        results.append((run, data, problem or None))
+
+    clocks = sorted({clock for _, data, _ in results if data for clock in data["fmax"]})
+    names = [os.path.basename(run) for run, _, _ in results]
+    width = max(14, *(len(name) + 2 for name in names))
+    print(f"{'':<22}" + "".join(f"{name:>{width}}" for name in names))
+    for clock in clocks:
+        cells = []
+        for _, data, _ in results:
+            if data and clock in data["fmax"]:
+                target, achieved = data["fmax"][clock]
+                cells.append(f"{achieved:.1f}/{target:.2f}")
+            else:
+                cells.append("-")
+        print(f"{clock + ' Fmax/target':<22}" + "".join(f"{cell:>{width}}" for cell in cells))
+    for label, bel in (("LUT4 and carry", "TRELLIS_COMB"), ("flip-flops", "TRELLIS_FF")):
+        print(f"{label:<22}" + "".join(f"{(data['used'].get(bel, '-') if data else '-'):>{width}}" for _, data, _ in results))
+    print(f"{'result':<22}" + "".join(f"{('PASS' if not problem else 'FAIL'):>{width}}" for _, _, problem in results))
+    for run, _, problem in results:
+        if problem:
+            print(f"  {os.path.basename(run)}: {problem}")
+
+    # Release rule: every clock met on the committed seed and on at least one other
+    committed_ok = results[0][2] is None
+    others_ok = any(problem is None for _, _, problem in results[1:])
+    if committed_ok and (others_ok or len(results) == 1):
+        print("seeds: committed seed and at least one other meet every clock")
+        return 0
+    print("FAIL: seeds: the committed seed and at least one other must meet every clock", file=sys.stderr)
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
