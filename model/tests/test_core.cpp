@@ -1,0 +1,656 @@
+#include <algorithm>
+#include <optional>
+
+#include "harness.hpp"
+
+namespace {
+
+// X_u = 8 x, Z'_u = 15360 - 48 y
+ldw::Settings top_down() {
+    ldw::Settings settings;
+    settings.h11 = 8;
+    settings.h22 = -48;
+    settings.h23 = 15360;
+    settings.h33 = 1;
+    return settings;
+}
+
+// Two vertical stripes at x = -100 and 100 on every region row, far to near
+std::vector<uint64_t> stripe_points() {
+    std::vector<uint64_t> entries;
+    for (int y = 0; y < 360; ++y)
+        for (int x : {-100, 100})
+            entries.push_back(ldw::encode_point({x, y, 0}));
+    return entries;
+}
+
+struct Channel {
+    explicit Channel(const ldw::Tables& tables, const ldw::Settings& set0 = top_down(),
+                     const ldw::Settings& set1 = ldw::Settings())
+        : core(tables) {
+        core.set_settings(0, set0);
+        core.set_settings(1, set1);
+        core.set_record_options({false, false});
+    }
+
+    // Pushes every entry and expects a record from the last one only
+    std::optional<ldw::FrameRecord> run(const std::vector<uint64_t>& entries) {
+        std::optional<ldw::FrameRecord> last;
+        for (size_t i = 0; i < entries.size(); ++i) {
+            std::optional<ldw::FrameRecord> record = core.push(entries[i]);
+            if (i + 1 < entries.size() && record) {
+                EXPECT_TRUE(!record);
+                return record;
+            }
+            last = std::move(record);
+        }
+        return last;
+    }
+
+    std::optional<ldw::FrameRecord> frame(uint16_t count, int tag, const std::vector<uint64_t>& points) {
+        std::vector<uint64_t> entries = {ldw::encode_start_of_frame(count, tag)};
+        entries.insert(entries.end(), points.begin(), points.end());
+        entries.push_back(ldw::encode_end_of_frame(count, 0));
+        return run(entries);
+    }
+
+    ldw::CoreChannel core;
+};
+
+uint32_t word(int32_t value) { return static_cast<uint32_t>(value); }
+
+// Lane words zero, as the register map requires for a lost frame and for invalid lanes
+void expect_no_lanes(const ldw::ResultBlock& result) {
+    for (int i = 8; i < 28; ++i) {
+        const mtest::Scope scope(mtest::format("word %d", i));
+        EXPECT_EQ(result[i], 0u);
+    }
+}
+
+void expect_lost(const std::optional<ldw::FrameRecord>& record, uint32_t count, uint32_t flags, uint32_t points) {
+    if (!EXPECT_TRUE(record.has_value()))
+        return;
+    const ldw::ResultBlock& result = record->result;
+    EXPECT_EQ(result[ldw::result_frame] & 0xffff, count);
+    EXPECT_EQ(result[ldw::result_flags], flags);
+    EXPECT_EQ(result[ldw::result_points], points);
+    EXPECT_EQ(result[ldw::result_dropped], 0u);
+    expect_no_lanes(result);
+}
+
+int valid_lanes(const ldw::ResultBlock& result) {
+    int count = 0;
+    for (int i = 0; i < 4; ++i)
+        count += result[8 + 5 * i] & 1;
+    return count;
+}
+
+bool any_lane_bit(const ldw::ResultBlock& result, uint32_t bit) {
+    for (int i = 0; i < 4; ++i)
+        if (result[8 + 5 * i] & bit)
+            return true;
+    return false;
+}
+
+// Lane state after publication equals the published lanes, slot i from lane i
+void expect_lane_state(const ldw::CoreChannel& core, const ldw::ResultBlock& result) {
+    for (int i = 0; i < 4; ++i) {
+        const mtest::Scope scope(mtest::format("slot %d", i));
+        const ldw::Lane& lane = core.lane_state()[i];
+        EXPECT_EQ(lane.valid, (result[8 + 5 * i] & 1) != 0);
+        if (lane.valid) {
+            EXPECT_EQ(word(lane.coefficients.c0), result[10 + 5 * i]);
+            EXPECT_EQ(word(lane.coefficients.c1), result[11 + 5 * i]);
+            EXPECT_EQ(word(lane.coefficients.c2), result[12 + 5 * i]);
+        }
+    }
+}
+
+bool lane_state_empty(const ldw::CoreChannel& core) {
+    for (const ldw::Lane& lane : core.lane_state())
+        if (lane.valid)
+            return false;
+    return true;
+}
+
+}  // namespace
+
+// RESULT BLOCK
+
+MTEST(core, lane_status_word) {
+    ldw::LaneResult lane;
+    lane.valid = true;
+    lane.matched = true;
+    lane.refined = true;
+    lane.slot = 2;
+    lane.peak.heading = 17;
+    lane.peak.curvature = 9;
+    lane.peak.offset = 33;
+    lane.fit_points = 1000;
+    EXPECT_EQ(ldw::lane_status_word(lane), 1u | 1u << 1 | 1u << 2 | 2u << 3 | 33u << 5 | 9u << 11 | 17u << 15 |
+                                               1000u << 20);
+
+    ldw::LaneResult corner;
+    corner.valid = true;
+    corner.slot = 0;
+    corner.peak.heading = 31;
+    corner.peak.curvature = 15;
+    corner.peak.offset = 63;
+    corner.fit_points = 0;
+    EXPECT_EQ(ldw::lane_status_word(corner), 0x000fffe1u);
+
+    ldw::LaneResult full;
+    full.valid = true;
+    full.matched = true;
+    full.refined = true;
+    full.slot = 3;
+    full.peak.heading = 31;
+    full.peak.curvature = 15;
+    full.peak.offset = 63;
+    full.fit_points = 1024;
+    EXPECT_EQ(ldw::lane_status_word(full), 0x400fffffu);
+}
+
+MTEST(core, result_layout) {
+    ldw::FrameRecord record;
+    record.frame_count = 0x1234;
+    record.tag = 1;
+    record.points_read = 1000;
+    record.dropped = 5;
+    record.placed = 900;
+    record.voted = 800;
+    record.counters.votes = 123456;
+    record.counters.out_range = 7;
+    record.counters.saturated = 2;
+
+    ldw::LaneResult& first = record.lanes[0];
+    first.valid = first.matched = first.refined = true;
+    first.slot = 2;
+    first.peak.heading = 17;
+    first.peak.curvature = 9;
+    first.peak.offset = 33;
+    first.peak.votes = 262143;
+    first.fit_points = 1000;
+    first.coefficients.c0 = -5;
+    first.coefficients.c1 = 8388607;
+    first.coefficients.c2 = -8388608;
+
+    ldw::LaneResult& second = record.lanes[1];
+    second.valid = true;
+    second.peak.heading = 1;
+    second.peak.curvature = 2;
+    second.peak.offset = 3;
+    second.peak.votes = 50;
+    second.coefficients.c0 = 100;
+    second.coefficients.c1 = -200;
+    second.coefficients.c2 = 300;
+
+    const ldw::ResultBlock result = ldw::build_result(record);
+    EXPECT_EQ(result[0], 0x00011234u);
+    EXPECT_EQ(result[1], 0x34u);   // DROPPED, OUT_RANGE, SATURATED
+    EXPECT_EQ(result[3], 1000u);
+    EXPECT_EQ(result[4], 5u);
+    EXPECT_EQ(result[5], 123456u);
+    EXPECT_EQ(result[6], 7u);
+    EXPECT_EQ(result[7], 2u);
+    EXPECT_EQ(result[8], 0x3e88cc37u);
+    EXPECT_EQ(result[9], 262143u);
+    EXPECT_EQ(result[10], 0xfffffffbu);
+    EXPECT_EQ(result[11], 0x007fffffu);
+    EXPECT_EQ(result[12], 0xff800000u);
+    EXPECT_EQ(result[13], 0x00009061u);
+    EXPECT_EQ(result[14], 50u);
+    EXPECT_EQ(result[15], 100u);
+    EXPECT_EQ(result[16], 0xffffff38u);
+    EXPECT_EQ(result[17], 300u);
+    for (int i = 18; i < 28; ++i)
+        EXPECT_EQ(result[i], 0u);
+    EXPECT_EQ(result[28], 900u);
+    EXPECT_EQ(result[29], 800u);
+    EXPECT_EQ(result[30], 0u);
+    EXPECT_EQ(result[31], 0u);
+}
+
+// FRAME CONTROL
+
+MTEST(core, normal_frame_counts) {
+    Channel channel(context.tables);
+    const std::vector<uint64_t> points = stripe_points();
+    std::vector<uint64_t> entries = {ldw::encode_start_of_frame(0x00ab, 0)};
+    entries.insert(entries.end(), points.begin(), points.end());
+    entries.push_back(ldw::encode_point({0, 10, -512}));    // placed, edge across the road
+    entries.push_back(ldw::encode_point({0, 400, 0}));      // Z'_u = -3840, below ZMIN
+    entries.push_back(ldw::encode_end_of_frame(0x00ab, 9));
+    const std::optional<ldw::FrameRecord> record = channel.run(entries);
+    if (!EXPECT_TRUE(record.has_value()))
+        return;
+    const ldw::ResultBlock& result = record->result;
+    EXPECT_EQ(result[ldw::result_frame], 0x00abu);
+    EXPECT_EQ(result[ldw::result_flags] & 0x7, 0x4u);
+    EXPECT_EQ(result[ldw::result_points], 722u);
+    EXPECT_EQ(result[ldw::result_dropped], 9u);
+    EXPECT_EQ(result[ldw::result_placed], 721u);
+    EXPECT_EQ(result[ldw::result_voted], 720u);
+    EXPECT_TRUE(result[ldw::result_votes] > 0);
+    EXPECT_EQ(result[ldw::result_votes], record->counters.votes);
+    EXPECT_TRUE(valid_lanes(result) > 0);
+    EXPECT_FALSE(any_lane_bit(result, 2));
+
+    // With no lane state every candidate is published at the centre of its bin
+    for (int i = 0; i < 4; ++i) {
+        const uint32_t status = result[8 + 5 * i];
+        if (!(status & 1))
+            continue;
+        const mtest::Scope scope(mtest::format("lane %d", i));
+        ldw::Peak peak;
+        peak.heading = (status >> 15) & 31;
+        peak.curvature = (status >> 11) & 15;
+        peak.offset = (status >> 5) & 63;
+        const ldw::Coefficients coarse = ldw::coarse_lane(peak, context.tables);
+        EXPECT_EQ(status & 0x1e, 0u);
+        EXPECT_EQ(status >> 20, 0u);
+        EXPECT_TRUE(result[9 + 5 * i] > 40);
+        EXPECT_EQ(result[10 + 5 * i], word(coarse.c0));
+        EXPECT_EQ(result[11 + 5 * i], word(coarse.c1));
+        EXPECT_EQ(result[12 + 5 * i], word(coarse.c2));
+    }
+    EXPECT_EQ(result[30], 0u);
+    EXPECT_EQ(result[31], 0u);
+    EXPECT_FALSE(channel.core.frame_open());
+
+    // The peak pass leaves the banks clear
+    EXPECT_TRUE(channel.core.accumulator().bins() == std::vector<uint32_t>(32768, 0));
+}
+
+MTEST(core, entries_before_start_discarded) {
+    Channel channel(context.tables);
+    EXPECT_FALSE(channel.core.push(ldw::encode_point({-100, 5, 0})).has_value());
+    EXPECT_FALSE(channel.core.push(ldw::encode_end_of_frame(3, 0)).has_value());
+    EXPECT_FALSE(channel.core.push(ldw::encode_abort(3, ldw::AbortReason::sync_error)).has_value());
+    EXPECT_FALSE(channel.core.frame_open());
+    const std::optional<ldw::FrameRecord> record = channel.frame(4, 0, {ldw::encode_point({100, 5, 0})});
+    if (EXPECT_TRUE(record.has_value())) {
+        EXPECT_EQ(record->result[ldw::result_frame], 4u);
+        EXPECT_EQ(record->result[ldw::result_points], 1u);
+        EXPECT_EQ(record->result[ldw::result_flags], 0u);
+    }
+}
+
+MTEST(core, start_inside_open_frame) {
+    Channel channel(context.tables);
+    EXPECT_FALSE(channel.core.push(ldw::encode_start_of_frame(7, 0)).has_value());
+    EXPECT_TRUE(channel.core.frame_open());
+    for (int i = 0; i < 3; ++i)
+        EXPECT_FALSE(channel.core.push(ldw::encode_point({100, 20 + i, 0})).has_value());
+    const std::optional<ldw::FrameRecord> lost = channel.core.push(ldw::encode_start_of_frame(8, 1));
+    expect_lost(lost, 7, ldw::flag_lost, 3);
+    if (lost) {
+        EXPECT_TRUE(lost->lost);
+        EXPECT_EQ(lost->result[ldw::result_frame], 7u);
+    }
+    EXPECT_TRUE(channel.core.frame_open());
+
+    const std::optional<ldw::FrameRecord> next = channel.core.push(ldw::encode_end_of_frame(8, 0));
+    if (EXPECT_TRUE(next.has_value())) {
+        EXPECT_EQ(next->result[ldw::result_frame], 0x10008u);
+        EXPECT_EQ(next->result[ldw::result_flags], 0u);
+        EXPECT_EQ(next->result[ldw::result_points], 0u);
+    }
+}
+
+MTEST(core, abort_reasons) {
+    Channel channel(context.tables);
+    channel.core.push(ldw::encode_start_of_frame(20, 0));
+    channel.core.push(ldw::encode_point({100, 20, 0}));
+    expect_lost(channel.core.push(ldw::encode_abort(20, ldw::AbortReason::sync_error)), 20,
+                ldw::flag_lost | ldw::flag_sync_error, 1);
+    EXPECT_FALSE(channel.core.frame_open());
+
+    channel.core.push(ldw::encode_start_of_frame(21, 0));
+    expect_lost(channel.core.push(ldw::encode_abort(21, ldw::AbortReason::clock_returned)), 21, ldw::flag_lost, 0);
+
+    // Points after the abort wait for the next start of frame
+    EXPECT_FALSE(channel.core.push(ldw::encode_point({100, 20, 0})).has_value());
+    EXPECT_FALSE(channel.core.push(ldw::encode_end_of_frame(21, 0)).has_value());
+}
+
+MTEST(core, fifo_reset) {
+    Channel channel(context.tables);
+    EXPECT_FALSE(channel.core.reset_fifo().has_value());
+    channel.core.push(ldw::encode_start_of_frame(30, 0));
+    channel.core.push(ldw::encode_point({100, 20, 0}));
+    channel.core.push(ldw::encode_point({100, 21, 0}));
+    expect_lost(channel.core.reset_fifo(), 30, ldw::flag_lost, 2);
+    EXPECT_FALSE(channel.core.frame_open());
+    EXPECT_FALSE(channel.core.push(ldw::encode_end_of_frame(30, 0)).has_value());
+}
+
+MTEST(core, core_reset) {
+    Channel channel(context.tables);
+    channel.core.push(ldw::encode_start_of_frame(40, 0));
+    channel.core.push(ldw::encode_point({100, 20, 0}));
+    channel.core.reset();
+    EXPECT_FALSE(channel.core.frame_open());
+    EXPECT_FALSE(channel.core.push(ldw::encode_end_of_frame(40, 0)).has_value());
+    EXPECT_TRUE(channel.core.accumulator().bins() == std::vector<uint32_t>(32768, 0));
+}
+
+MTEST(core, lane_state_carried) {
+    Channel channel(context.tables);
+    const std::vector<uint64_t> points = stripe_points();
+
+    const std::optional<ldw::FrameRecord> first = channel.frame(1, 0, points);
+    if (!EXPECT_TRUE(first.has_value()))
+        return;
+    EXPECT_TRUE(valid_lanes(first->result) > 0);
+    EXPECT_FALSE(any_lane_bit(first->result, 2));
+    expect_lane_state(channel.core, first->result);
+
+    const std::optional<ldw::FrameRecord> second = channel.frame(2, 0, points);
+    if (!EXPECT_TRUE(second.has_value()))
+        return;
+    EXPECT_TRUE(any_lane_bit(second->result, 2));
+    EXPECT_TRUE(any_lane_bit(second->result, 4));
+    expect_lane_state(channel.core, second->result);
+
+    // A stray abort or end of frame outside a frame leaves the lanes alone
+    channel.core.push(ldw::encode_abort(2, ldw::AbortReason::sync_error));
+    channel.core.push(ldw::encode_end_of_frame(2, 0));
+    expect_lane_state(channel.core, second->result);
+
+    const std::optional<ldw::FrameRecord> third = channel.frame(3, 0, points);
+    if (EXPECT_TRUE(third.has_value()))
+        EXPECT_TRUE(any_lane_bit(third->result, 2));
+}
+
+MTEST(core, lane_state_cleared_by_loss) {
+    Channel channel(context.tables);
+    const std::vector<uint64_t> points = stripe_points();
+    channel.frame(1, 0, points);
+    EXPECT_FALSE(lane_state_empty(channel.core));
+
+    // Abort with votes already cast: banks and lanes are cleared
+    std::vector<uint64_t> partial = {ldw::encode_start_of_frame(2, 0)};
+    partial.insert(partial.end(), points.begin(), points.begin() + 300);
+    partial.push_back(ldw::encode_abort(2, ldw::AbortReason::sync_error));
+    expect_lost(channel.run(partial), 2, ldw::flag_lost | ldw::flag_sync_error, 300);
+    EXPECT_TRUE(lane_state_empty(channel.core));
+    EXPECT_TRUE(channel.core.accumulator().bins() == std::vector<uint32_t>(32768, 0));
+
+    const std::optional<ldw::FrameRecord> empty = channel.frame(3, 0, {});
+    if (EXPECT_TRUE(empty.has_value())) {
+        EXPECT_EQ(empty->result[ldw::result_votes], 0u);
+        EXPECT_EQ(valid_lanes(empty->result), 0);
+        expect_no_lanes(empty->result);
+    }
+
+    const std::optional<ldw::FrameRecord> rejoin = channel.frame(4, 0, points);
+    if (EXPECT_TRUE(rejoin.has_value())) {
+        EXPECT_TRUE(valid_lanes(rejoin->result) > 0);
+        EXPECT_FALSE(any_lane_bit(rejoin->result, 2));
+    }
+
+    // Core reset clears the lanes as well
+    EXPECT_FALSE(lane_state_empty(channel.core));
+    channel.core.reset();
+    EXPECT_TRUE(lane_state_empty(channel.core));
+    const std::optional<ldw::FrameRecord> after = channel.frame(5, 0, points);
+    if (EXPECT_TRUE(after.has_value()))
+        EXPECT_FALSE(any_lane_bit(after->result, 2));
+}
+
+MTEST(core, settings_tag) {
+    // Set 0 has the reset homography, so nothing is placed under tag 0
+    Channel channel(context.tables, ldw::Settings(), top_down());
+    const std::vector<uint64_t> points = stripe_points();
+    const std::optional<ldw::FrameRecord> zero = channel.frame(1, 0, points);
+    const std::optional<ldw::FrameRecord> one = channel.frame(2, 1, points);
+    if (EXPECT_TRUE(zero.has_value())) {
+        EXPECT_EQ(zero->result[ldw::result_frame], 1u);
+        EXPECT_EQ(zero->result[ldw::result_placed], 0u);
+        EXPECT_EQ(zero->result[ldw::result_votes], 0u);
+        expect_no_lanes(zero->result);
+    }
+    if (EXPECT_TRUE(one.has_value())) {
+        EXPECT_EQ(one->result[ldw::result_frame], 0x10002u);
+        EXPECT_EQ(one->result[ldw::result_placed], 720u);
+        EXPECT_TRUE(valid_lanes(one->result) > 0);
+    }
+
+    // PEAK_THRESHOLD of set 1 above every bin: no lane under tag 1
+    ldw::Settings strict = top_down();
+    strict.peak_threshold = 262143;
+    channel.core.set_settings(1, strict);
+    const std::optional<ldw::FrameRecord> quiet = channel.frame(3, 1, points);
+    if (EXPECT_TRUE(quiet.has_value())) {
+        EXPECT_EQ(quiet->result[ldw::result_placed], 720u);
+        EXPECT_EQ(valid_lanes(quiet->result), 0);
+    }
+}
+
+MTEST(core, dense_flag) {
+    // Points read from the FIFO count, placed or not
+    ldw::Settings unplaced;
+    Channel channel(context.tables, unplaced);
+    for (uint32_t count : {57600u, 57601u}) {
+        const mtest::Scope scope(mtest::format("%u points", count));
+        std::vector<uint64_t> points(count, ldw::encode_point({0, 0, 0}));
+        const std::optional<ldw::FrameRecord> record = channel.frame(uint16_t(count), 0, points);
+        if (EXPECT_TRUE(record.has_value())) {
+            EXPECT_EQ(record->result[ldw::result_points], count);
+            EXPECT_EQ(record->result[ldw::result_placed], 0u);
+            EXPECT_EQ(record->result[ldw::result_flags], count > 57600 ? ldw::flag_dense : 0u);
+        }
+    }
+
+    // Points dropped at the FIFO are not read, so they do not count
+    std::vector<uint64_t> entries = {ldw::encode_start_of_frame(9, 0)};
+    entries.insert(entries.end(), 57600, ldw::encode_point({0, 0, 0}));
+    entries.push_back(ldw::encode_end_of_frame(9, 1000));
+    const std::optional<ldw::FrameRecord> dropped = channel.run(entries);
+    if (EXPECT_TRUE(dropped.has_value())) {
+        EXPECT_EQ(dropped->result[ldw::result_dropped], 1000u);
+        EXPECT_EQ(dropped->result[ldw::result_flags], ldw::flag_dropped);
+    }
+
+    // A dense frame is voted and published like any other
+    const std::vector<uint64_t> points = stripe_points();
+    for (uint32_t count : {57600u, 57601u}) {
+        const mtest::Scope scope(mtest::format("%u stripe points", count));
+        std::vector<uint64_t> stripes;
+        for (int copy = 0; copy < 81; ++copy)
+            stripes.insert(stripes.end(), points.begin(), points.end());
+        stripes.resize(count);
+        Channel placed(context.tables);
+        const std::optional<ldw::FrameRecord> record = placed.frame(1, 0, stripes);
+        if (EXPECT_TRUE(record.has_value())) {
+            EXPECT_EQ(record->result[ldw::result_points], count);
+            EXPECT_EQ(record->result[ldw::result_placed], count);
+            EXPECT_EQ(record->result[ldw::result_flags], count > 57600 ? ldw::flag_dense : 0u);
+            EXPECT_EQ(valid_lanes(record->result), 2);
+        }
+    }
+}
+
+MTEST(core, fit_passes_limits) {
+    const std::vector<uint64_t> points = stripe_points();
+    for (int passes : {0, 1, 7, 8, 9, 12, 15}) {
+        const mtest::Scope scope(mtest::format("FIT_PASSES %d", passes));
+        ldw::Settings limited = top_down();
+        limited.fit_passes = passes;
+        Channel channel(context.tables, top_down(), limited);
+        const std::optional<ldw::FrameRecord> first = channel.frame(1, 0, points);
+        const std::optional<ldw::FrameRecord> second = channel.frame(2, 1, points);
+        if (!EXPECT_TRUE(first.has_value() && second.has_value()))
+            continue;
+        EXPECT_EQ(valid_lanes(first->result), 2);
+        EXPECT_EQ(valid_lanes(second->result), 2);
+        const ldw::LaneState& before = second->lanes_before;
+        for (int i = 0; i < 2; ++i) {
+            const mtest::Scope lane_scope(mtest::format("lane %d", i));
+            const int slot = second->matches[i];
+            if (!EXPECT_TRUE(slot >= 0))
+                continue;
+            const uint32_t status = second->result[8 + 5 * i];
+            const ldw::FitResult& fit = second->fits[i];
+            EXPECT_EQ(fit.passes.size(), size_t(std::min(passes, 8)));
+            EXPECT_EQ((status >> 1) & 1, 1u);
+            EXPECT_EQ((status >> 3) & 3, uint32_t(slot));
+            if (passes == 0) {
+                // Matched, not refined, previous coefficients and no fit points
+                EXPECT_EQ(status & 4, 0u);
+                EXPECT_EQ(status >> 20, 0u);
+                EXPECT_EQ(second->result[10 + 5 * i], word(before[slot].coefficients.c0));
+                EXPECT_EQ(second->result[11 + 5 * i], word(before[slot].coefficients.c1));
+                EXPECT_EQ(second->result[12 + 5 * i], word(before[slot].coefficients.c2));
+            } else {
+                // Refined c0 is the stripe position (X_u of -800 or 800), 32 u inside the coarse bin centre
+                EXPECT_EQ(status & 4, 4u);
+                EXPECT_EQ(status >> 20, 360u);
+                EXPECT_EQ(second->result[10 + 5 * i], word(before[slot].coefficients.c0 > 0 ? 800 : -800));
+            }
+        }
+        expect_lane_state(channel.core, second->result);
+    }
+}
+
+MTEST(core, out_range_and_saturation_flags) {
+    // X_u = 8 x: x = 1000 puts every vote beyond +8 m
+    Channel channel(context.tables);
+    std::vector<uint64_t> wide;
+    for (int y = 0; y < 360; ++y)
+        wide.push_back(ldw::encode_point({1000, y, 0}));
+    const std::optional<ldw::FrameRecord> record = channel.frame(1, 0, wide);
+    if (EXPECT_TRUE(record.has_value())) {
+        EXPECT_EQ(record->result[ldw::result_flags], ldw::flag_out_range);
+        EXPECT_EQ(record->result[ldw::result_votes], 0u);
+        EXPECT_TRUE(record->result[ldw::result_out_range] > 0);
+    }
+
+    // 262,144 copies of one point saturate each of its bins once
+    std::vector<uint64_t> same(262144, ldw::encode_point({0, 320, 0}));
+    const std::optional<ldw::FrameRecord> heavy = channel.frame(2, 0, same);
+    if (EXPECT_TRUE(heavy.has_value())) {
+        const ldw::ResultBlock& result = heavy->result;
+        EXPECT_EQ(result[ldw::result_flags], ldw::flag_saturated | ldw::flag_dense);
+        EXPECT_EQ(result[ldw::result_votes], 80u * 262144u);
+        EXPECT_EQ(result[ldw::result_saturated], 80u);
+        EXPECT_EQ(result[ldw::result_lane_base + 1], 262143u);
+    }
+}
+
+// GENERATED STREAMS
+
+namespace {
+
+void run_stream(const mtest::Context& context, const std::string& name) {
+    const std::vector<mtest::CaseLine> lines = mtest::read_case_file(context, name);
+    ldw::CoreChannel core(context.tables);
+    core.set_record_options({false, false});
+    int results = 0;
+    int sets = 0;
+    for (size_t i = 0; i < lines.size(); ++i) {
+        const mtest::CaseLine& line = lines[i];
+        const std::string& kind = line.tokens[0];
+        if (kind == "set") {
+            core.set_settings(static_cast<int>(line.integer(1)), mtest::settings_from_tokens(line, 2));
+            ++sets;
+            continue;
+        }
+        if (kind == "reset") {
+            core.reset();
+            continue;
+        }
+        std::optional<ldw::FrameRecord> record;
+        if (kind == "push") {
+            line.require(2);
+            size_t used = 0;
+            const uint64_t entry = std::stoull(line.tokens[1], &used, 16);
+            if (used != line.tokens[1].size())
+                line.fail("bad entry");
+            record = core.push(entry);
+        } else if (kind == "reset_fifo") {
+            record = core.reset_fifo();
+        } else {
+            line.fail("unexpected line");
+        }
+
+        const bool expected = i + 1 < lines.size() && lines[i + 1].tokens[0] == "result";
+        const mtest::Scope scope(line.where());
+        if (!expected) {
+            EXPECT_FALSE(record.has_value());
+            continue;
+        }
+        const mtest::CaseLine& result = lines[++i];
+        result.require(33);
+        ++results;
+        if (!EXPECT_TRUE(record.has_value()))
+            continue;
+        for (int w = 0; w < 32; ++w) {
+            if (w == ldw::result_latency)
+                continue;
+            size_t used = 0;
+            const uint32_t value = static_cast<uint32_t>(std::stoul(result.tokens[w + 1], &used, 16));
+            if (used != result.tokens[w + 1].size())
+                result.fail("bad word");
+            const mtest::Scope word_scope(mtest::format("result word %d", w));
+            EXPECT_EQ(mtest::format("%08x", record->result[w]), mtest::format("%08x", value));
+        }
+    }
+    EXPECT_EQ(sets, 2);
+    EXPECT_TRUE(results > 0);
+}
+
+}  // namespace
+
+MTEST(core, stream_lanes) { run_stream(context, "core_lanes.txt"); }
+MTEST(core, stream_loss) { run_stream(context, "core_loss.txt"); }
+MTEST(core, stream_tags) { run_stream(context, "core_tags.txt"); }
+MTEST(core, stream_range) { run_stream(context, "core_range.txt"); }
+MTEST(core, stream_passes) { run_stream(context, "core_passes.txt"); }
+
+// SETTINGS BLOCK
+
+MTEST(settings, reset_words) {
+    const ldw::SettingsWords words = ldw::settings_to_words(ldw::Settings());
+    const ldw::SettingsWords expected = {
+        1280u | 720u << 16, 1650u | 750u << 16, 200u | 128u << 16, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+        0xf400u | 15360u << 16, 40u, 205u | 256u << 16, 8u | 2u << 4 | 16u << 8 | 11u << 24,
+    };
+    for (int i = 0; i < ldw::settings_word_count; ++i) {
+        const mtest::Scope scope(mtest::format("offset %d", i));
+        EXPECT_EQ(words[i], expected[i]);
+    }
+}
+
+MTEST(settings, fields_from_words) {
+    ldw::SettingsWords words{};
+    words[0] = 640u | 360u << 16;
+    words[3] = 0x3ffff;            // h11 = -1
+    words[4] = 0x20000;            // h12 = -131072
+    words[5] = 0x1ffff;            // h13 = 131071
+    words[11] = 0xfffc0005;        // h33 = 5, bits above 17 ignored
+    words[12] = 18u | 7u << 8;
+    words[13] = 0xf000u | 0x3fffu << 16;
+    words[14] = 0x3ffff;
+    words[15] = 0xffffu | 1u << 16;
+    words[16] = 15u | 15u << 4 | 0xfffu << 8 | 15u << 24;
+    const ldw::Settings settings = ldw::settings_from_words(words);
+    EXPECT_EQ(settings.width, 640);
+    EXPECT_EQ(settings.height, 360);
+    EXPECT_EQ(settings.h11, -1);
+    EXPECT_EQ(settings.h12, -131072);
+    EXPECT_EQ(settings.h13, 131071);
+    EXPECT_EQ(settings.h33, 5);
+    EXPECT_EQ(settings.e1, 18);
+    EXPECT_EQ(settings.e2, 7);
+    EXPECT_EQ(settings.zmin, -4096);
+    EXPECT_EQ(settings.zmax, 16383);
+    EXPECT_EQ(settings.peak_threshold, 262143);
+    EXPECT_EQ(settings.band_half, 65535);
+    EXPECT_EQ(settings.match_dist, 1);
+    EXPECT_EQ(settings.fit_passes, 15);
+    EXPECT_EQ(settings.weight_shift, 15);
+    EXPECT_EQ(settings.fit_min_points, 4095);
+    EXPECT_EQ(settings.cell_shift, 15);
+}
