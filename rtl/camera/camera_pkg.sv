@@ -1,0 +1,30 @@
+// Shared field layout of the camera channel stream and FIFO entries.
+package camera_pkg;
+
+  // Each unit uses part of these.
+  /* verilator lint_off UNUSEDPARAM */
+
+  // FIFO ENTRY KINDS
+  localparam logic [1:0] KIND_POINT = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END   = 2'd2;
+  localparam logic [1:0] KIND_ABORT = 2'd3;
+
+  localparam logic [1:0] REASON_SYNC = 2'd0;
+  localparam logic [1:0] REASON_LOSS = 2'd1;
+
+  // PIXEL TAG
+  // Travels with every pixel from capture through the gradient and CORDIC.
+  localparam int TAG_X          = 0;    // 11 bits, u - W/2
+  localparam int TAG_Y          = 11;   // 10 bits, v - H/2
+  localparam int TAG_REGION     = 21;
+  localparam int TAG_EPOCH      = 22;
+  localparam int TAG_FRAME_LAST = 23;
+  localparam int TAG_WIDTH      = 24;
+
+  // Luma maximum rides above the pixel tag through the CORDIC.
+  localparam int CORDIC_TAG_WIDTH = TAG_WIDTH + 8;
+
+  /* verilator lint_on UNUSEDPARAM */
+
+endpackage

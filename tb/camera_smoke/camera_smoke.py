@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+import json
+import os
+import random
+import sys
+
+WIDTH, HEIGHT = 64, 32
+MAG_MIN, LUMA_MIN = 200, 128
+DEPTH = 4096
+HERE = os.path.dirname(os.path.abspath(__file__))
+ATAN_TABLE = os.path.join(HERE, "..", "..", "rtl", "tables", "cordic_atan.hex")
+
+KIND_POINT, KIND_START, KIND_END, KIND_ABORT = 0, 1, 2, 3
+
+
+def fail(message):
+    sys.exit(f"camera_smoke: {message}")
+
+
+def read_atan():
+    values = []
+    with open(ATAN_TABLE) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("//"):
+                continue
+            values.append(int(line, 16))
+    if len(values) != 12:
+        fail(f"{ATAN_TABLE} holds {len(values)} angles, expected 12")
+    return values
+
+
+# REFERENCE ARITHMETIC
+
+def cordic(gx, gy, atan):
+    if gx < 0:
+        gx, gy = -gx, -gy
+    x, y, z = 4 * gx, 4 * gy, 0
+    for i in range(12):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + atan[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - atan[i]
+    theta = (z + 8) >> 4
+    if theta >= 512:
+        theta -= 1024
+    elif theta < -512:
+        theta += 1024
+    return x >> 2, theta
+
+
+def marking_points(image, mag_min, luma_min, atan):
+    def luma(u, v):
+        return image[min(max(v, 0), HEIGHT - 1)][min(max(u, 0), WIDTH - 1)]
+
+    points = []
+    for v in range(HEIGHT // 2, HEIGHT):
+        for u in range(WIDTH):
+            gx = (luma(u + 1, v - 1) + 2 * luma(u + 1, v) + luma(u + 1, v + 1)
+                  - luma(u - 1, v - 1) - 2 * luma(u - 1, v) - luma(u - 1, v + 1))
+            gy = (luma(u - 1, v + 1) + 2 * luma(u, v + 1) + luma(u + 1, v + 1)
+                  - luma(u - 1, v - 1) - 2 * luma(u, v - 1) - luma(u + 1, v - 1))
+            brightest = max(luma(u + du, v + dv) for du in (-1, 0, 1) for dv in (-1, 0, 1))
+            magnitude, theta = cordic(gx, gy, atan)
+            if magnitude >= mag_min and brightest >= luma_min:
+                points.append(point_entry(u - WIDTH // 2, v - HEIGHT // 2, theta))
+    return points
+
+
+def point_entry(x, y, theta):
+    return (KIND_POINT << 34) | ((x & 0x7FF) << 23) | ((y & 0x3FF) << 13) | ((theta & 0x3FF) << 3)
+
+
+def start_entry(count, tag):
+    return (KIND_START << 34) | ((count & 0xFFFF) << 18) | (tag << 17)
+
+
+def end_entry(count, dropped):
+    return (KIND_END << 34) | ((count & 0xFFFF) << 18) | dropped
+
+
+def abort_entry(count, reason):
+    return (KIND_ABORT << 34) | ((count & 0xFFFF) << 18) | (reason << 16)
+
+
+# SCENARIO
+
+def stripe_image(rng, column, slope):
+    image = []
+    for v in range(HEIGHT):
+        row = []
+        left = column + (v * slope) // 8
+        for u in range(WIDTH):
+            value = 40 + rng.randint(-12, 12)
+            if left <= u < left + 4:
+                value = 200 + rng.randint(-20, 20)
+            if u >= WIDTH - 10:
+                value = 8 + (30 if v % 2 else 0)       # dark edge, fails the luma test
+            row.append(max(0, min(255, value)))
+        image.append(row)
+    return image
+
+
+def noise_image(rng):
+    return [[rng.randint(0, 255) for _ in range(WIDTH)] for _ in range(HEIGHT)]
+
+
+def scenario():
+    frames = []
+
+    def add(image, **controls):
+        frame = dict(short_row=-1, loss_line=-1, commit=0, mag_min=MAG_MIN, luma_min=LUMA_MIN,
+                     stall=0, core_reset_line=-1, camera_reset_line=-1, lines=40,
+                     vsync_column=70, late_hsync_line=-1)
+        frame.update(controls)
+        frame["image"] = image
+        frames.append(frame)
+
+    rng = random.Random(7)
+    add(stripe_image(rng, 20, 3))
+    add(stripe_image(rng, 40, -5))
+    add(stripe_image(rng, 30, 2), short_row=20)
+    add(stripe_image(rng, 10, 6))
+    add(stripe_image(rng, 35, 0), loss_line=28)
+    add(stripe_image(rng, 25, -2), vsync_column=30)
+    add(stripe_image(rng, 15, 3), late_hsync_line=24)
+    add(stripe_image(rng, 45, -6), lines=39)
+    add(stripe_image(rng, 21, 2), lines=41, vsync_column=30)
+    add(stripe_image(rng, 28, 4), commit=1, mag_min=300, luma_min=100)
+    add(stripe_image(rng, 12, 1), mag_min=300, luma_min=100)
+    for _ in range(7):
+        add(noise_image(rng), stall=1, mag_min=300, luma_min=100)
+    add(stripe_image(rng, 33, -3), mag_min=300, luma_min=100)
+    add(stripe_image(rng, 22, 5), core_reset_line=26, mag_min=300, luma_min=100)
+    add(stripe_image(rng, 44, -1), mag_min=300, luma_min=100)
+    add(stripe_image(rng, 18, 2), camera_reset_line=26, mag_min=300, luma_min=100)
+    add(stripe_image(rng, 26, 3), mag_min=300, luma_min=100)
+    add(stripe_image(rng, 36, -4), mag_min=300, luma_min=100)
+    return frames
+
+
+def expectations(frames, atan):
+    """One expectation per frame in stream order, with the stalled frames as one block."""
+    result = []
+    count, tag = 0, 0
+    stall_block = None
+    for index, frame in enumerate(frames):
+        count += 1
+        if frame["commit"]:
+            tag ^= 1
+        points = marking_points(frame["image"], frame["mag_min"], frame["luma_min"], atan)
+        entry = dict(frame=index + 1, count=count, tag=tag, points=points)
+        if frame["stall"]:
+            if stall_block is None:
+                stall_block = dict(kind="stall", frames=[])
+                result.append(stall_block)
+            stall_block["frames"].append(entry)
+            continue
+        stall_block = None
+        if frame["short_row"] >= 0 or frame["late_hsync_line"] >= 0:
+            entry.update(kind="abort", reason=0)
+        elif frame["lines"] != 40:
+            entry.update(kind="full_then_abort")
+        elif frame["loss_line"] >= 0:
+            entry.update(kind="abort", reason=1)
+        elif frame["core_reset_line"] >= 0:
+            entry.update(kind="core_reset")
+        elif frame["camera_reset_line"] >= 0:
+            entry.update(kind="camera_reset")
+            count = 0
+        else:
+            entry.update(kind="full")
+        result.append(entry)
+
+    # The stalled frames fill the FIFO with no reads.
+    for block in result:
+        if block["kind"] != "stall":
+            continue
+        used, lost, stream = 0, 0, []
+
+        def marker(word):
+            nonlocal used, lost
+            if used <= DEPTH - 1:
+                stream.append(word)
+                used += 1
+            else:
+                lost = 1
+
+        for entry in block["frames"]:
+            marker(start_entry(entry["count"], entry["tag"]))
+            dropped = 0
+            for word in entry["points"]:
+                if used <= DEPTH - 2:
+                    stream.append(word)
+                    used += 1
+                else:
+                    dropped += 1
+            entry["dropped"] = dropped
+            marker(end_entry(entry["count"], dropped))
+        block["stream"] = stream
+        block["marker_lost"] = lost
+    return result
+
+
+def write_stimulus(path, frames):
+    with open(path, "w") as handle:
+        handle.write(f"{len(frames)}\n")
+        for frame in frames:
+            handle.write(" ".join(str(frame[key]) for key in (
+                "short_row", "loss_line", "commit", "mag_min", "luma_min", "stall",
+                "core_reset_line", "camera_reset_line", "lines", "vsync_column",
+                "late_hsync_line")) + "\n")
+            for row in frame["image"]:
+                handle.write(" ".join(f"{value:02x}" for value in row) + "\n")
+
+
+# CHECK
+
+def read_log(path):
+    events = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "E" and len(fields) == 2:
+                events.append(("entry", int(fields[1], 16)))
+            elif fields[0] in ("P", "DONE") and len(fields) == 1:
+                events.append((fields[0], None))
+            elif fields[0] in ("I", "M", "T", "S") and len(fields) == 2:
+                events.append((fields[0], int(fields[1])))
+            else:
+                fail(f"{path}:{number}: cannot parse '{line.rstrip()}'")
+    if not events or events[-1][0] != "DONE":
+        fail(f"{path}: the testbench did not finish")
+    return events
+
+
+def describe(word):
+    kind = word >> 34
+    if kind == KIND_POINT:
+        x = (word >> 23) & 0x7FF
+        theta = (word >> 3) & 0x3FF
+        return (f"point x={x - 2048 if x >= 1024 else x} y={(word >> 13) & 0x3FF} "
+                f"theta={theta - 1024 if theta >= 512 else theta}")
+    count = (word >> 18) & 0xFFFF
+    if kind == KIND_START:
+        return f"start count={count} tag={(word >> 17) & 1}"
+    if kind == KIND_END:
+        return f"end count={count} dropped={word & 0x3FFFF}"
+    return f"abort count={count} reason={(word >> 16) & 3}"
+
+
+class Stream:
+    def __init__(self, events):
+        self.events = events
+        self.position = 0
+        self.errors = []
+
+    def error(self, message):
+        self.errors.append(message)
+
+    def skip_status(self):
+        while self.position < len(self.events) and self.events[self.position][0] in ("P", "M", "T", "S"):
+            self.position += 1
+
+    def peek(self):
+        self.skip_status()
+        return self.events[self.position] if self.position < len(self.events) else ("DONE", None)
+
+    def take(self):
+        event = self.peek()
+        self.position += 1
+        return event
+
+    def expect_entry(self, word, where):
+        event = self.take()
+        if event[0] != "entry":
+            self.error(f"{where}: expected {describe(word)}, found event {event[0]}")
+            return False
+        if event[1] != word:
+            self.error(f"{where}: expected {describe(word)}, found {describe(event[1])}")
+            return False
+        return True
+
+    def take_points(self):
+        points = []
+        while self.peek()[0] == "entry" and self.peek()[1] >> 34 == KIND_POINT:
+            points.append(self.take()[1])
+        return points
+
+    def expect_reset(self):
+        event = self.take()
+        if event != ("I", 1):
+            self.error(f"expected the FIFO reset to start, found {event}")
+        while self.peek()[0] == "entry":
+            self.error(f"entry {describe(self.take()[1])} read while the FIFO is in reset")
+        event = self.take()
+        if event != ("I", 0):
+            self.error(f"expected the FIFO reset to end, found {event}")
+
+
+def check(expected, events):
+    stream = Stream(events)
+    frame_ends = sum(1 for event in events if event[0] == "P")
+    wanted_frame_ends = 0
+    sync_errors = [value for kind, value in events if kind == "S"]
+    marker_lost = {}
+    for kind, value in events:
+        if kind == "M":
+            marker_lost.setdefault("first", value)
+            marker_lost["last"] = value
+        if kind == "T":
+            marker_lost["after_stall"] = value
+
+    for block in expected:
+        kind = block["kind"]
+        if kind == "stall":
+            where = "stalled frames " + ", ".join(str(entry["frame"]) for entry in block["frames"])
+            for word in block["stream"]:
+                if not stream.expect_entry(word, where):
+                    break
+            wanted_frame_ends += len(block["frames"])
+            if marker_lost.get("after_stall") != block["marker_lost"]:
+                stream.error(f"{where}: marker lost flag {marker_lost.get('after_stall')}, "
+                             f"expected {block['marker_lost']}")
+            continue
+
+        where = f"frame {block['frame']}"
+        points = block["points"]
+        stream.expect_entry(start_entry(block["count"], block["tag"]), where)
+        read = stream.take_points()
+
+        if kind in ("full", "full_then_abort"):
+            if read != points:
+                stream.error(f"{where}: {len(read)} points differ from the {len(points)} expected")
+            stream.expect_entry(end_entry(block["count"], 0), where)
+            if kind == "full_then_abort":
+                stream.expect_entry(abort_entry(block["count"], 0), where)
+            wanted_frame_ends += 1
+        elif kind == "abort":
+            if read != points[:len(read)]:
+                stream.error(f"{where}: the points before the abort are not a prefix of the frame")
+            stream.expect_entry(abort_entry(block["count"], block["reason"]), where)
+        elif kind == "core_reset":
+            if read != points[:len(read)]:
+                stream.error(f"{where}: the points before the reset are not a prefix of the frame")
+            stream.expect_reset()
+            after = stream.take_points()
+            if after and after != points[len(points) - len(after):]:
+                stream.error(f"{where}: the points after the reset are not the end of the frame")
+            event = stream.take()
+            if event[0] != "entry" or event[1] >> 34 != KIND_END or (event[1] >> 18) & 0xFFFF != block["count"]:
+                stream.error(f"{where}: expected the end of frame after the reset, found {event}")
+            else:
+                dropped = event[1] & 0x3FFFF
+                if len(read) + len(after) + dropped > len(points) or dropped == 0:
+                    stream.error(f"{where}: {dropped} dropped does not fit {len(read)} + {len(after)} "
+                                 f"of {len(points)} points")
+            wanted_frame_ends += 1
+        elif kind == "camera_reset":
+            if read != points[:len(read)]:
+                stream.error(f"{where}: the points before the reset are not a prefix of the frame")
+            stream.expect_reset()
+
+    if stream.peek()[0] != "DONE":
+        stream.error(f"entries left after the last frame, first {stream.peek()}")
+    if frame_ends != wanted_frame_ends:
+        stream.error(f"{frame_ends} frame-end pulses, expected {wanted_frame_ends}")
+    wanted_sync_errors = sum(1 for block in expected if block.get("reason") == 0 or
+                             block["kind"] == "full_then_abort")
+    if sync_errors != [wanted_sync_errors]:
+        stream.error(f"sync error toggles {sync_errors}, expected {wanted_sync_errors}")
+    if marker_lost.get("last") != 0:
+        stream.error("marker lost flag still set after the camera reset")
+    return stream.errors
+
+
+def main():
+    if len(sys.argv) >= 3 and sys.argv[1] == "generate":
+        directory = sys.argv[2]
+        atan = read_atan()
+        frames = scenario()
+        write_stimulus(os.path.join(directory, "stimulus.txt"), frames)
+        expected = expectations(frames, atan)
+        with open(os.path.join(directory, "expected.json"), "w") as handle:
+            json.dump(expected, handle)
+        total = sum(len(block.get("points", [])) for block in expected)
+        print(f"camera_smoke: {len(frames)} frames, {total} reference points outside the stall")
+        return
+    if len(sys.argv) >= 4 and sys.argv[1] == "check":
+        with open(os.path.join(sys.argv[2], "expected.json")) as handle:
+            expected = json.load(handle)
+        errors = check(expected, read_log(sys.argv[3]))
+        for message in errors[:20]:
+            print("camera_smoke: " + message)
+        if errors:
+            fail(f"FAIL, {len(errors)} mismatches")
+        entries = sum(1 for line in open(sys.argv[3]) if line.startswith("E "))
+        print(f"camera_smoke: PASS, {entries} entries match")
+        return
+    fail("usage: camera_smoke.py generate DIR | check DIR LOG")
+
+
+if __name__ == "__main__":
+    main()
