@@ -1,0 +1,630 @@
+// Core channel of one camera, from the point FIFO to the result crossing.
+module core_channel #(
+  parameter int VOTE_RD_LATENCY = 9
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  output logic         fifo_rd_en,
+  input  logic [35:0]  fifo_rd_data,
+  input  logic         fifo_empty,
+  input  logic         fifo_in_reset,
+  input  logic         frame_end_pulse,
+
+  input  logic [161:0] set0_homography,
+  input  logic [4:0]   set0_e1,
+  input  logic [4:0]   set0_e2,
+  input  logic [15:0]  set0_zmin,
+  input  logic [15:0]  set0_zmax,
+  input  logic [17:0]  set0_peak_threshold,
+  input  logic [15:0]  set0_band_half,
+  input  logic [15:0]  set0_match_dist,
+  input  logic [3:0]   set0_fit_passes,
+  input  logic [3:0]   set0_weight_shift,
+  input  logic [11:0]  set0_fit_min_points,
+  input  logic [3:0]   set0_cell_shift,
+
+  input  logic [161:0] set1_homography,
+  input  logic [4:0]   set1_e1,
+  input  logic [4:0]   set1_e2,
+  input  logic [15:0]  set1_zmin,
+  input  logic [15:0]  set1_zmax,
+  input  logic [17:0]  set1_peak_threshold,
+  input  logic [15:0]  set1_band_half,
+  input  logic [15:0]  set1_match_dist,
+  input  logic [3:0]   set1_fit_passes,
+  input  logic [3:0]   set1_weight_shift,
+  input  logic [11:0]  set1_fit_min_points,
+  input  logic [3:0]   set1_cell_shift,
+
+  input  logic         res_ready,
+  output logic         res_we,
+  output logic [4:0]   res_addr,
+  output logic [31:0]  res_wdata,
+  output logic         res_publish,
+  output logic         res_tag,
+  output logic         res_lost,
+
+  output logic         busy
+);
+
+  localparam logic [1:0] KIND_POINT = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END   = 2'd2;
+  localparam logic [1:0] KIND_ABORT = 2'd3;
+
+  localparam int DENSE_POINTS = 57600;
+  localparam int PUBLISH_LEAD = 34;   // cycles from the latency sample to res_publish
+
+  typedef enum logic [3:0] {
+    SWEEP,         // clear the banks after reset
+    SWEEP_WAIT,
+    SEEK,          // discard entries up to a start-of-frame
+    FRAME,         // frame open, one entry per slot
+    DRAIN,         // last points through projection and votes
+    PEAKS,
+    FIT,
+    WRITE,
+    LOST_DRAIN,
+    LOST_SWEEP,
+    LOST_WRITE
+  } state_t;
+
+  state_t state;
+
+  // FIFO READ
+  // One entry per 16-cycle slot, taken in the cycle fifo_rd_en is high and
+  // handled in the next one.
+  logic        reading;
+  logic [3:0]  slot_wait;
+  logic        entry_valid;
+  logic [35:0] entry;
+  logic [1:0]  entry_kind;
+
+  assign reading    = (state == SEEK || state == FRAME) && slot_wait == 4'd0 && !entry_valid;
+  assign fifo_rd_en = reading && !fifo_empty && !fifo_in_reset;
+  assign entry_kind = entry[35:34];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_wait   <= 4'd0;
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= fifo_rd_en;
+      if (fifo_rd_en)             slot_wait <= 4'd15;
+      else if (slot_wait != 4'd0) slot_wait <= slot_wait - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_rd_en) entry <= fifo_rd_data;
+  end
+
+  // FRAME SETTINGS
+  // The set named by the start-of-frame tag is copied once per frame. The
+  // commit protocol keeps that set unchanged until the frame is published.
+  logic         open_frame;
+  logic         open_tag;
+  logic [15:0]  open_count;
+  logic         frame_tag;
+  logic [15:0]  frame_count;
+  logic [161:0] homography;
+  logic [4:0]   e1;
+  logic [4:0]   e2;
+  logic [15:0]  zmin;
+  logic [15:0]  zmax;
+  logic [17:0]  peak_threshold;
+  logic [15:0]  band_half;
+  logic [15:0]  match_dist;
+  logic [3:0]   fit_passes;
+  logic [3:0]   weight_shift;
+  logic [11:0]  fit_min_points;
+  logic [3:0]   cell_shift;
+
+  always_ff @(posedge clk) begin
+    if (open_frame) begin
+      frame_tag      <= open_tag;
+      frame_count    <= open_count;
+      homography     <= open_tag ? set1_homography     : set0_homography;
+      e1             <= open_tag ? set1_e1             : set0_e1;
+      e2             <= open_tag ? set1_e2             : set0_e2;
+      zmin           <= open_tag ? set1_zmin           : set0_zmin;
+      zmax           <= open_tag ? set1_zmax           : set0_zmax;
+      peak_threshold <= open_tag ? set1_peak_threshold : set0_peak_threshold;
+      band_half      <= open_tag ? set1_band_half      : set0_band_half;
+      match_dist     <= open_tag ? set1_match_dist     : set0_match_dist;
+      fit_passes     <= open_tag ? set1_fit_passes     : set0_fit_passes;
+      weight_shift   <= open_tag ? set1_weight_shift   : set0_weight_shift;
+      fit_min_points <= open_tag ? set1_fit_min_points : set0_fit_min_points;
+      cell_shift     <= open_tag ? set1_cell_shift     : set0_cell_shift;
+    end
+  end
+
+  // PROJECTION
+  logic        proj_valid;
+  logic        proj_busy;
+  logic        pt_valid;
+  logic        pt_placed;
+  logic        pt_votable;
+  logic [15:0] pt_x;
+  logic [15:0] pt_z;
+  logic [14:0] pt_s;
+  logic [9:0]  pt_e;
+  logic [7:0]  pt_g;
+  // Markers leave the projection in stream order, but the frame control acts
+  // on them as they are read, so the marker outputs stay unused here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        marker_valid;
+  logic [1:0]  marker_kind;
+  logic [33:0] marker_payload;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  projection projection (
+    .clk, .rst,
+    .in_valid    (proj_valid),
+    .in_entry    (entry),
+    .homography, .e1, .e2, .zmin, .zmax,
+    .out_valid   (pt_valid),
+    .out_placed  (pt_placed),
+    .out_votable (pt_votable),
+    .out_x       (pt_x),
+    .out_z       (pt_z),
+    .out_s       (pt_s),
+    .out_e       (pt_e),
+    .out_g       (pt_g),
+    .out_marker  (marker_valid),
+    .out_kind    (marker_kind),
+    .out_payload (marker_payload),
+    .busy        (proj_busy)
+  );
+
+  // VOTES
+  logic        vote_idle;
+  logic        cnt_clear;
+  logic [31:0] cnt_votes;
+  logic [31:0] cnt_out_range;
+  logic [31:0] cnt_saturated;
+  logic        sweep_start;
+  logic        sweep_busy;
+  logic        rd_en;
+  logic [4:0]  rd_bank;
+  logic [9:0]  rd_addr;
+  logic [17:0] rd_data;
+
+  vote_engine #(.VOTE_RD_LATENCY(VOTE_RD_LATENCY)) vote_engine (
+    .clk           (clk),
+    .rst           (rst),
+    .pt_valid      (pt_valid && pt_votable),
+    .pt_x          (pt_x),
+    .pt_z          (pt_z),
+    .pt_s          (pt_s),
+    .pt_e          (pt_e),
+    .pt_g          (pt_g),
+    .idle          (vote_idle),
+    .cnt_clear     (cnt_clear),
+    .cnt_votes     (cnt_votes),
+    .cnt_out_range (cnt_out_range),
+    .cnt_saturated (cnt_saturated),
+    .sweep_start   (sweep_start),
+    .sweep_busy    (sweep_busy),
+    .rd_en         (rd_en),
+    .rd_bank       (rd_bank),
+    .rd_addr       (rd_addr),
+    .rd_data       (rd_data)
+  );
+
+  // PEAKS
+  logic        peak_start;
+  logic        peak_done;
+  logic        peak_busy;
+  logic [3:0]  cand_valid;
+  logic [19:0] cand_heading;
+  logic [15:0] cand_curvature;
+  logic [23:0] cand_offset;
+  logic [71:0] cand_votes;
+
+  peak_engine #(.RD_LATENCY(VOTE_RD_LATENCY)) peak_engine (
+    .clk            (clk),
+    .rst            (rst),
+    .start          (peak_start),
+    .peak_threshold (peak_threshold),
+    .done           (peak_done),
+    .busy           (peak_busy),
+    .rd_en          (rd_en),
+    .rd_bank        (rd_bank),
+    .rd_addr        (rd_addr),
+    .rd_data        (rd_data),
+    .cand_valid     (cand_valid),
+    .cand_heading   (cand_heading),
+    .cand_curvature (cand_curvature),
+    .cand_offset    (cand_offset),
+    .cand_votes     (cand_votes)
+  );
+
+  // FIT
+  logic        fit_frame_start;
+  logic        fit_start;
+  logic        fit_done;
+  logic        fit_busy;
+  logic        lane_state_clear;
+  logic [3:0]  lane_valid;
+  logic [3:0]  lane_matched;
+  logic [3:0]  lane_refined;
+  logic [7:0]  lane_slot;
+  logic [43:0] lane_points;
+  logic [95:0] lane_c0;
+  logic [95:0] lane_c1;
+  logic [95:0] lane_c2;
+
+  fitter fitter (
+    .clk              (clk),
+    .rst              (rst),
+    .frame_start      (fit_frame_start),
+    .pt_valid         (pt_valid),
+    .pt_placed        (pt_placed),
+    .pt_x             (pt_x),
+    .pt_z             (pt_z),
+    .band_half        (band_half),
+    .cell_shift       (cell_shift),
+    .zmin             (zmin),
+    .fit_start        (fit_start),
+    .cand_valid       (cand_valid),
+    .cand_heading     (cand_heading),
+    .cand_curvature   (cand_curvature),
+    .cand_offset      (cand_offset),
+    .cand_votes       (cand_votes),
+    .match_dist       (match_dist),
+    .fit_passes       (fit_passes),
+    .weight_shift     (weight_shift),
+    .fit_min_points   (fit_min_points),
+    .fit_done         (fit_done),
+    .busy             (fit_busy),
+    .lane_valid       (lane_valid),
+    .lane_matched     (lane_matched),
+    .lane_refined     (lane_refined),
+    .lane_slot        (lane_slot),
+    .lane_points      (lane_points),
+    .lane_c0          (lane_c0),
+    .lane_c1          (lane_c1),
+    .lane_c2          (lane_c2),
+    .lane_state_clear (lane_state_clear)
+  );
+
+  // FRAME COUNTERS
+  logic [31:0] points;
+  logic [31:0] placed;
+  logic [31:0] voted;
+  logic [17:0] dropped;
+
+  always_ff @(posedge clk) begin
+    if (open_frame) begin
+      points <= '0;
+      placed <= '0;
+      voted  <= '0;
+    end else begin
+      if (state == FRAME && entry_valid && entry_kind == KIND_POINT) points <= points + 32'd1;
+      if (pt_valid && pt_placed)                                     placed <= placed + 32'd1;
+      if (pt_valid && pt_votable)                                    voted  <= voted + 32'd1;
+    end
+  end
+
+  // LATENCY
+  // The frame-end event of a frame comes before its end-of-frame entry is
+  // read, so the latest event at that read belongs to the frame.
+  logic [31:0] cycle;
+  logic [31:0] frame_end_time;
+  logic        frame_end_seen;
+  logic [31:0] latency_base;
+  logic        latency_known;
+  logic        take_frame_end;
+
+  assign take_frame_end = state == FRAME && entry_valid && entry_kind == KIND_END;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle          <= '0;
+      frame_end_seen <= 1'b0;
+      latency_known  <= 1'b0;
+    end else begin
+      cycle <= cycle + 32'd1;
+      if (frame_end_pulse) begin
+        frame_end_time <= cycle - 32'(PUBLISH_LEAD);
+        frame_end_seen <= 1'b1;
+      end else if (take_frame_end || fifo_in_reset) begin
+        frame_end_seen <= 1'b0;
+      end
+      if (take_frame_end) begin
+        latency_base  <= frame_end_time;
+        latency_known <= frame_end_seen;
+      end
+    end
+  end
+
+  // FRAME CONTROL
+  logic        fifo_reset_seen;   // FIFO unit reset since the frame opened
+  logic        pending_open;      // start-of-frame that ended the lost frame
+  logic        pending_tag;
+  logic [15:0] pending_count;
+  logic        lost_sync;
+  logic [4:0]  quiet;             // cycles since the projection emptied
+  logic [2:0]  settle;
+  logic        drained;
+  logic        write_start;
+  logic        write_requested;
+  logic        write_busy;
+
+  assign open_frame = (state == SEEK && entry_valid && entry_kind == KIND_START)
+                   || (state == LOST_WRITE && res_publish && pending_open);
+  assign open_tag   = state == SEEK ? entry[17]     : pending_tag;
+  assign open_count = state == SEEK ? entry[33:18]  : pending_count;
+
+  // The fitter and the vote engine get the last point from the projection, so
+  // after it has been empty for a while only vote_idle is left to wait for.
+  always_ff @(posedge clk) begin
+    if (rst || proj_busy || proj_valid) quiet <= '0;
+    else if (quiet != 5'd31)            quiet <= quiet + 5'd1;
+  end
+
+  assign drained = quiet == 5'd31 && !proj_busy && !proj_valid && vote_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst || open_frame)  fifo_reset_seen <= 1'b0;
+    if (!rst && fifo_in_reset) fifo_reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state            <= SWEEP;
+      proj_valid       <= 1'b0;
+      sweep_start      <= 1'b0;
+      cnt_clear        <= 1'b0;
+      peak_start       <= 1'b0;
+      fit_start        <= 1'b0;
+      fit_frame_start  <= 1'b0;
+      lane_state_clear <= 1'b0;
+      write_start      <= 1'b0;
+      write_requested  <= 1'b0;
+      pending_open     <= 1'b0;
+      lost_sync        <= 1'b0;
+      settle           <= '0;
+    end else begin
+      proj_valid       <= 1'b0;
+      sweep_start      <= 1'b0;
+      cnt_clear        <= 1'b0;
+      peak_start       <= 1'b0;
+      fit_start        <= 1'b0;
+      fit_frame_start  <= 1'b0;
+      lane_state_clear <= 1'b0;
+      write_start      <= 1'b0;
+
+      if (open_frame) begin
+        cnt_clear       <= 1'b1;
+        fit_frame_start <= 1'b1;
+        pending_open    <= 1'b0;
+      end
+
+      case (state)
+        SWEEP: begin
+          sweep_start <= 1'b1;
+          settle      <= 3'd7;
+          state       <= SWEEP_WAIT;
+        end
+
+        SWEEP_WAIT: begin
+          if (settle != 3'd0)                settle <= settle - 3'd1;
+          else if (!sweep_busy && vote_idle) state  <= SEEK;
+        end
+
+        SEEK: begin
+          if (entry_valid && entry_kind == KIND_START) begin
+            proj_valid <= 1'b1;
+            state      <= FRAME;
+          end
+        end
+
+        FRAME: begin
+          if (entry_valid) begin
+            proj_valid <= 1'b1;
+            case (entry_kind)
+              KIND_END: state <= DRAIN;
+              KIND_START: begin
+                pending_open  <= 1'b1;
+                pending_tag   <= entry[17];
+                pending_count <= entry[33:18];
+                lost_sync     <= 1'b0;
+                state         <= LOST_DRAIN;
+              end
+              KIND_ABORT: begin
+                lost_sync <= entry[17:16] == 2'd0;
+                state     <= LOST_DRAIN;
+              end
+              default: ;
+            endcase
+          end else if (fifo_reset_seen) begin
+            lost_sync <= 1'b0;
+            state     <= LOST_DRAIN;
+          end
+        end
+
+        DRAIN: begin
+          if (drained) begin
+            peak_start <= 1'b1;
+            state      <= PEAKS;
+          end
+        end
+
+        PEAKS: begin
+          if (peak_done) begin
+            fit_start <= 1'b1;
+            state     <= FIT;
+          end
+        end
+
+        FIT: begin
+          if (fit_done) state <= WRITE;
+        end
+
+        WRITE: begin
+          if (res_ready && !write_requested) begin
+            write_start     <= 1'b1;
+            write_requested <= 1'b1;
+          end
+          if (res_publish) begin
+            write_requested <= 1'b0;
+            state           <= SEEK;
+          end
+        end
+
+        LOST_DRAIN: begin
+          if (drained) begin
+            sweep_start      <= 1'b1;
+            lane_state_clear <= 1'b1;
+            settle           <= 3'd7;
+            state            <= LOST_SWEEP;
+          end
+        end
+
+        LOST_SWEEP: begin
+          if (settle != 3'd0)                settle <= settle - 3'd1;
+          else if (!sweep_busy && vote_idle) state  <= LOST_WRITE;
+        end
+
+        LOST_WRITE: begin
+          if (res_ready && !write_requested) begin
+            write_start     <= 1'b1;
+            write_requested <= 1'b1;
+          end
+          if (res_publish) begin
+            write_requested <= 1'b0;
+            if (pending_open) state <= FRAME;
+            else              state <= SEEK;
+          end
+        end
+
+        default: state <= SWEEP;
+      endcase
+
+      // A FIFO unit reset also removes the frame behind a pending start.
+      if (fifo_in_reset) pending_open <= 1'b0;
+    end
+  end
+
+  assign busy = state != SEEK || peak_busy || fit_busy;
+
+  // RESULT BLOCK
+  // The block goes out as 32 consecutive words once res_ready is high, so the
+  // publication cycle is known when the latency word is formed. The frame-end
+  // time is recorded PUBLISH_LEAD cycles early to cover the distance.
+  logic        write_lost;
+  logic [33:0] word_select;   // one-hot word number, bit 33 publishes
+  logic [4:0]  word_index;
+  logic [1:0]  lane;
+  logic [2:0]  field;
+  logic [31:0] header_word;
+  logic [31:0] lane_word;
+  logic        lane_selected;
+  logic        word_valid;
+  logic [4:0]  word_address;
+  logic [7:0]  flags;
+  logic [31:0] elapsed;
+  logic [31:0] latency;
+
+  assign write_lost = state == LOST_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (take_frame_end) dropped <= entry[17:0];
+    elapsed <= cycle - latency_base;
+    latency <= latency_known ? elapsed : 32'hFFFF_FFFF;
+
+    flags <= '0;
+    if (write_lost) begin
+      flags[0] <= 1'b1;
+      flags[1] <= lost_sync;
+    end else begin
+      flags[2] <= dropped != 18'd0;
+      flags[3] <= points > 32'(DENSE_POINTS);
+      flags[4] <= cnt_out_range != 32'd0;
+      flags[5] <= cnt_saturated != 32'd0;
+    end
+  end
+
+  // WORD SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_busy  <= 1'b0;
+      word_select <= '0;
+      word_valid  <= 1'b0;
+      res_we      <= 1'b0;
+      res_publish <= 1'b0;
+      res_lost    <= 1'b0;
+      res_tag     <= 1'b0;
+    end else begin
+      word_valid  <= write_busy && (|word_select[31:0]);
+      res_we      <= word_valid;
+      res_publish <= write_busy && word_select[33];
+      if (write_start) begin
+        write_busy  <= 1'b1;
+        word_select <= 34'd1;
+        res_tag     <= frame_tag;
+        res_lost    <= write_lost;
+      end else if (write_busy) begin
+        word_select <= word_select << 1;
+        if (word_select[33]) write_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_start) begin
+      word_index <= '0;
+      lane       <= '0;
+      field      <= '0;
+    end else if (write_busy) begin
+      word_index <= word_index + 5'd1;
+      if (|word_select[27:8]) begin
+        field <= field == 3'd4 ? 3'd0 : field + 3'd1;
+        if (field == 3'd4) lane <= lane + 2'd1;
+      end
+    end
+  end
+
+  // WORD CONTENTS
+  always_ff @(posedge clk) begin
+    word_address  <= word_index;
+    lane_selected <= (|word_select[27:8]) && !write_lost && lane_valid[lane];
+
+    header_word <= ({32{word_select[0]}} & {15'd0, frame_tag, frame_count})
+                 | ({32{word_select[1]}} & {24'd0, flags})
+                 | ({32{word_select[3]}} & points);
+    if (!write_lost) begin
+      header_word <= ({32{word_select[0]}}  & {15'd0, frame_tag, frame_count})
+                   | ({32{word_select[1]}}  & {24'd0, flags})
+                   | ({32{word_select[2]}}  & latency)
+                   | ({32{word_select[3]}}  & points)
+                   | ({32{word_select[4]}}  & {14'd0, dropped})
+                   | ({32{word_select[5]}}  & cnt_votes)
+                   | ({32{word_select[6]}}  & cnt_out_range)
+                   | ({32{word_select[7]}}  & cnt_saturated)
+                   | ({32{word_select[28]}} & placed)
+                   | ({32{word_select[29]}} & voted);
+    end
+
+    case (field)
+      3'd0:    lane_word <= {1'b0,
+                             lane_refined[lane] ? lane_points[lane*11 +: 11] : 11'd0,
+                             cand_heading[lane*5 +: 5],
+                             cand_curvature[lane*4 +: 4],
+                             cand_offset[lane*6 +: 6],
+                             lane_matched[lane] ? lane_slot[lane*2 +: 2] : 2'd0,
+                             lane_refined[lane], lane_matched[lane], 1'b1};
+      3'd1:    lane_word <= {14'd0, cand_votes[lane*18 +: 18]};
+      3'd2:    lane_word <= 32'($signed(lane_c0[lane*24 +: 24]));
+      3'd3:    lane_word <= 32'($signed(lane_c1[lane*24 +: 24]));
+      default: lane_word <= 32'($signed(lane_c2[lane*24 +: 24]));
+    endcase
+
+    res_addr  <= word_address;
+    res_wdata <= lane_selected ? lane_word : header_word;
+  end
+
+endmodule

@@ -1,0 +1,312 @@
+// Peak suppression of one camera, a streaming 26-neighbour test over the heading planes with the candidate list.
+module peak_engine #(
+  parameter int RD_LATENCY = 4
+) (
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            start,
+  input  logic [17:0]     peak_threshold,
+  output logic            done,
+  output logic            busy,
+
+  output logic            rd_en,
+  output logic [4:0]      rd_bank,
+  output logic [9:0]      rd_addr,
+  input  logic [17:0]     rd_data,
+
+  output logic [3:0]      cand_valid,
+  output logic [4*5-1:0]  cand_heading,
+  output logic [4*4-1:0]  cand_curvature,
+  output logic [4*6-1:0]  cand_offset,
+  output logic [4*18-1:0] cand_votes
+);
+
+  // The bins stream in scan order (index 1024 b + 64 k + o), followed by an
+  // empty plane 32. Bin e is evaluated 67 cycles after it arrives, once the
+  // bins of its next curvature row have passed. There it is compared with its
+  // own plane and with the 3x3 maxima of plane b - 1, and the plane buffer
+  // keeps its value when it passes and zero when it fails. One plane later the
+  // kept value meets the 3x3 maxima of plane b + 1, which completes the test.
+  localparam int PLANE_BINS = 1024;
+  localparam int READ_BINS  = 32 * PLANE_BINS;
+  localparam int SCAN_BINS  = 33 * PLANE_BINS;
+  localparam int ROW_BINS   = 64;
+
+  localparam int LEAD        = ROW_BINS + 3;       // arrival to evaluation
+  localparam int INPUT_DELAY = RD_LATENCY + 2;     // start to the arrival of bin 0
+  localparam int TEST_DELAY  = 2;                  // evaluation to the test against b + 1
+
+  // Counter values in the first cycle after start
+  localparam logic signed [16:0] NEXT_FIRST = 17'(1 - INPUT_DELAY - LEAD + 1);
+  localparam logic signed [16:0] TEST_FIRST = 17'(1 - INPUT_DELAY - LEAD - TEST_DELAY - PLANE_BINS);
+  localparam logic signed [16:0] NEXT_LAST  = 17'(SCAN_BINS - 1);
+
+  // The last bin is tested against plane 32 two cycles after its evaluation,
+  // is in the list after five and is published by the list after eight.
+  localparam int FINISH = 8;
+  localparam int PRUNE  = 5;
+
+  if (RD_LATENCY < 1) begin : g_latency_check
+    $error("RD_LATENCY must be at least 1");
+  end
+
+  // CONTROL
+  logic                    accept;
+  logic [15:0]             read_index;
+  logic signed [16:0]      next_index;    // bin evaluated in the next cycle
+  logic signed [16:0]      test_index;    // bin under its later test, plane b - 1
+  logic [FINISH-1:0]       finish;
+
+  assign accept = start & ~busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy  <= 1'b0;
+      done  <= 1'b0;
+      rd_en <= 1'b0;
+    end else begin
+      done <= finish[FINISH-1];
+      if (accept) begin
+        busy  <= 1'b1;
+        rd_en <= 1'b1;
+      end else begin
+        if (finish[FINISH-1]) begin
+          busy <= 1'b0;
+        end
+        if (read_index == 16'(READ_BINS - 1)) begin
+          rd_en <= 1'b0;
+        end
+      end
+    end
+
+    if (accept) begin
+      read_index <= 16'd0;
+      next_index <= NEXT_FIRST;
+      test_index <= TEST_FIRST;
+    end else begin
+      read_index <= read_index + 16'(rd_en);
+      next_index <= next_index + 17'(busy);
+      test_index <= test_index + 17'(busy);
+    end
+  end
+
+  assign rd_bank = read_index[14:10];
+  assign rd_addr = read_index[9:0];
+
+  // READ PIPELINE
+  logic [RD_LATENCY-1:0] pending;
+  logic [17:0]           threshold;
+  logic [17:0]           lead_value;               // newest bin s = e + 67
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending[0] <= rd_en;
+      for (int d = 1; d < RD_LATENCY; d++) begin
+        pending[d] <= pending[d-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_value <= pending[RD_LATENCY-1] ? rd_data : 18'd0;
+    threshold  <= peak_threshold;
+  end
+
+  // POSITION DECODE
+  // Flags for the evaluated bin e and for the centres of both offset maxima,
+  // registered from the index one cycle ahead. The centres lie at e + 66 and
+  // e + 2, which share their offset.
+  logic [5:0] centre_offset;
+  logic       centre_first;
+  logic       centre_last;
+  logic       first_offset;
+  logic       last_offset;
+  logic       first_curvature;
+  logic       last_curvature;
+  logic       first_heading;
+
+  assign centre_offset = 6'(next_index + 17'(LEAD - 1));
+
+  always_ff @(posedge clk) begin
+    centre_first    <= centre_offset == 6'd0;
+    centre_last     <= centre_offset == 6'd63;
+    first_offset    <= next_index[5:0] == 6'd0;
+    last_offset     <= next_index[5:0] == 6'd63;
+    first_curvature <= next_index[9:6] == 4'd0;
+    last_curvature  <= next_index[9:6] == 4'd15;
+    first_heading   <= next_index[15:10] == 6'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      finish <= '0;
+    end else begin
+      finish <= {finish[FINISH-2:0], busy && next_index == NEXT_LAST};
+    end
+  end
+
+  function automatic logic [17:0] maximum(input logic [17:0] left, input logic [17:0] right);
+    return left >= right ? left : right;
+  endfunction
+
+  // NEXT CURVATURE ROW
+  // Maximum over the offsets around s - 1, which is bin e + 64 two cycles later
+  logic [17:0] lead_1;
+  logic [17:0] lead_2;
+  logic [17:0] lead_left;
+  logic [17:0] lead_right;
+  logic [17:0] lead_max;
+
+  always_ff @(posedge clk) begin
+    lead_1     <= lead_value;
+    lead_2     <= lead_1;
+    lead_left  <= maximum(centre_first ? 18'd0 : lead_2, lead_1);
+    lead_right <= centre_last ? 18'd0 : lead_value;
+    lead_max   <= maximum(lead_left, lead_right);
+  end
+
+  // ROW DELAY
+  logic [5:0]  delay_addr;
+  logic [17:0] row_value;                          // bin s - 64
+  logic [17:0] row_max;                            // maximum around e
+  logic [17:0] upper_max;                          // maximum around e - 64
+
+  assign delay_addr = next_index[5:0];
+
+  peak_ram #(
+    .DEPTH (ROW_BINS),
+    .WIDTH (36)
+  ) u_row_delay (
+    .clk          (clk),
+    .write_enable (busy),
+    .write_addr   (delay_addr),
+    .write_data   ({lead_value, row_max}),
+    .read_addr    (delay_addr + 6'd2),
+    .read_data    ({row_value, upper_max})
+  );
+
+  // CURRENT CURVATURE ROW
+  logic [17:0] row_1;
+  logic [17:0] row_2;
+  logic [17:0] row_3;                              // bin e at evaluation
+  logic [17:0] row_4;
+  logic [17:0] row_left;
+  logic [17:0] row_right;
+
+  always_ff @(posedge clk) begin
+    row_1     <= row_value;
+    row_2     <= row_1;
+    row_3     <= row_2;
+    row_4     <= row_3;
+    row_left  <= maximum(centre_first ? 18'd0 : row_2, row_1);
+    row_right <= centre_last ? 18'd0 : row_value;
+    row_max   <= maximum(row_left, row_right);
+  end
+
+  // PLANE BUFFER
+  // Written two cycles after evaluation, always behind the read address.
+  logic [17:0] kept_value;                         // passed bin of this plane, else zero
+  logic [17:0] plane_max;                          // 3x3 maximum of this plane
+  logic [17:0] before_kept;                        // plane b - 1
+  logic [17:0] before_max;
+
+  // Two 1,024 x 18 halves rather than one 1,024 x 36, which yosys would
+  // split by depth with a multiplexer behind the EBR outputs.
+  peak_ram #(
+    .DEPTH (PLANE_BINS),
+    .WIDTH (18)
+  ) u_plane_kept (
+    .clk          (clk),
+    .write_enable (busy),
+    .write_addr   (test_index[9:0]),
+    .write_data   (kept_value),
+    .read_addr    (10'(next_index + 17'sd1)),
+    .read_data    (before_kept)
+  );
+
+  peak_ram #(
+    .DEPTH (PLANE_BINS),
+    .WIDTH (18)
+  ) u_plane_max (
+    .clk          (clk),
+    .write_enable (busy),
+    .write_addr   (test_index[9:0]),
+    .write_data   (plane_max),
+    .read_addr    (10'(next_index + 17'sd1)),
+    .read_data    (before_max)
+  );
+
+  // EARLIER AND LATER TESTS WITHIN THE PLANE
+  logic [17:0] left_masked;
+  logic [17:0] right_masked;
+  logic [17:0] upper_masked;
+  logic [17:0] lower_masked;
+  logic [17:0] before_masked;
+
+  assign left_masked   = first_offset    ? 18'd0 : row_4;
+  assign right_masked  = last_offset     ? 18'd0 : row_2;
+  assign upper_masked  = first_curvature ? 18'd0 : upper_max;
+  assign lower_masked  = last_curvature  ? 18'd0 : lead_max;
+  assign before_masked = first_heading   ? 18'd0 : before_max;
+
+  logic [5:0]  pass_1;
+  logic [17:0] value_1;
+  logic [17:0] upper_1;
+  logic [17:0] span_1;                             // rows k and k + 1
+  logic [17:0] kept_1;
+  logic [17:0] kept_2;
+
+  always_ff @(posedge clk) begin
+    pass_1[0] <= row_3 > threshold;
+    pass_1[1] <= row_3 >= left_masked;
+    pass_1[2] <= row_3 > right_masked;
+    pass_1[3] <= row_3 >= upper_masked;
+    pass_1[4] <= row_3 > lower_masked;
+    pass_1[5] <= row_3 >= before_masked;
+    value_1   <= row_3;
+    upper_1   <= upper_masked;
+    span_1    <= maximum(lower_masked, row_max);
+    kept_1    <= before_kept;
+
+    kept_value <= &pass_1 ? value_1 : 18'd0;
+    plane_max  <= maximum(span_1, upper_1);
+    kept_2     <= kept_1;
+  end
+
+  // LATER TEST AGAINST THE NEXT PLANE
+  logic        peak_valid;
+  logic [14:0] peak_bin;
+  logic [17:0] peak_votes;
+
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      peak_valid <= 1'b0;
+    end else begin
+      peak_valid <= busy && test_index[16:15] == 2'b00 && kept_2 != 18'd0 && kept_2 > plane_max;
+    end
+    peak_bin   <= test_index[14:0];
+    peak_votes <= kept_2;
+  end
+
+  // CANDIDATES
+  peak_list u_list (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (accept),
+    .peak_valid     (peak_valid),
+    .peak_heading   (peak_bin[14:10]),
+    .peak_curvature (peak_bin[9:6]),
+    .peak_offset    (peak_bin[5:0]),
+    .peak_votes     (peak_votes),
+    .prune          (finish[PRUNE]),
+    .cand_valid     (cand_valid),
+    .cand_heading   (cand_heading),
+    .cand_curvature (cand_curvature),
+    .cand_offset    (cand_offset),
+    .cand_votes     (cand_votes)
+  );
+
+endmodule

@@ -1,0 +1,33 @@
+// Simple dual-port block RAM of the peak engine, with a registered read and an output register.
+module peak_ram #(
+  parameter int DEPTH = 1024,
+  parameter int WIDTH = 18
+) (
+  input  logic                     clk,
+
+  input  logic                     write_enable,
+  input  logic [$clog2(DEPTH)-1:0] write_addr,
+  input  logic [WIDTH-1:0]         write_data,
+
+  input  logic [$clog2(DEPTH)-1:0] read_addr,
+  output logic [WIDTH-1:0]         read_data    // two cycles after read_addr
+);
+
+  // The engine never reads and writes one address in the same cycle, so the
+  // collision behaviour of the EBR does not matter.
+  (* ram_style = "block", no_rw_check *)
+  logic [WIDTH-1:0] memory [0:DEPTH-1];
+  logic [WIDTH-1:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      memory[write_addr] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_word <= memory[read_addr];
+    read_data <= read_word;
+  end
+
+endmodule

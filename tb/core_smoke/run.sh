@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${1:-$root/build/core_smoke}
+rtl=${RTL:-$root/rtl}
+seed=${SEED:-1}
+blocks=${BLOCKS:-120}
+
+for tool in python3 iverilog vvp timeout; do
+  command -v "$tool" > /dev/null || { echo "core_smoke: $tool not found" >&2; exit 1; }
+done
+
+mkdir -p "$out"
+rm -f "$out"/projection.vec "$out"/projection.vec.count "$out"/projection_tb.vvp "$out"/projection.log
+
+python3 "$here/projection_vectors.py" --tables "$rtl/tables" --out "$out/projection.vec" \
+  --seed "$seed" --blocks "$blocks"
+expected=$(cat "$out/projection.vec.count")
+
+iverilog -g2012 -Wall -Wno-timescale -P "projection_tb.TABLE_DIR=\"$rtl/tables\"" \
+  -o "$out/projection_tb.vvp" -s projection_tb \
+  "$rtl/core/proj_divider.sv" \
+  "$rtl/core/proj_shifter.sv" \
+  "$rtl/core/projection.sv" \
+  "$here/projection_tb.sv"
+timeout 900 vvp -n "$out/projection_tb.vvp" +vectors="$out/projection.vec" | tee "$out/projection.log"
+
+grep -q "^PASS: $expected outputs checked$" "$out/projection.log" || {
+  echo "core_smoke: projection failed or checked fewer than $expected outputs" >&2
+  exit 1
+}
