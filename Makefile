@@ -5,6 +5,9 @@ SEEDS     ?= 1 2 3 4
 SEED_JOBS ?= 4
 PYTHON    ?= python3
 
+# ABC stalls when TMPDIR is long
+export TMPDIR := /tmp
+
 RTL_LIST := rtl/files.f
 LPF      := constraints/ldw.lpf
 PLANS    := constraints/pin_plan.csv constraints/clock_plan.csv constraints/bank_plan.csv
@@ -12,11 +15,14 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint check-lpf check-lpf-selftest synth pack
+TESTS := lint model-tests model-smoke unit-smoke check-lpf check-lpf-selftest synth pack
+
+include model/model.mk
+include model/tests/tests.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
+.PHONY: test lint unit-smoke check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
 
 # TEST
 test:
@@ -30,7 +36,9 @@ test:
 	test $$failed -eq 0
 
 # LINT
-VERILATOR_LINT := --lint-only -Wall --timing --timescale 1ns/1ps
+# The I/O cells clear asynchronously and the fabric synchronously, both from
+# the same synchronised reset, so SYNCASYNCNET is expected.
+VERILATOR_LINT := --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ns/1ps
 
 lint:
 	@mkdir -p $(BUILD)/lint
@@ -38,6 +46,15 @@ lint:
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -Werror -f $(RTL_LIST) --top $(TOP)"
 	iverilog -g2012 -o /dev/null -s $(TOP) -f $(RTL_LIST)
 	iverilog -g2012 -DSYNTHESIS -o /dev/null -s $(TOP) -f $(RTL_LIST)
+
+# UNIT SMOKE TESTS
+UNIT_SMOKE := camera_smoke host_smoke peak_smoke core_smoke
+
+unit-smoke:
+	@for unit in $(UNIT_SMOKE); do \
+	  echo "-- $$unit"; bash tb/$$unit/run.sh > $(BUILD)/$$unit.log 2>&1 || { tail -n 20 $(BUILD)/$$unit.log; exit 1; }; \
+	  tail -n 2 $(BUILD)/$$unit.log; \
+	done
 
 # SYNTHESIS
 # LUT4 mapping only, so LUT counts compare directly with the unit budgets.
@@ -50,6 +67,7 @@ $(BUILD)/stamps/synth: FORCE
 $(NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	TOP=$(TOP) OUT=$(@D) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(PYTHON) flow/check_synth_log.py $(@D)/synth.log
 	@cat $(@D)/utilisation.txt
 
 synth: $(NETLIST)
@@ -136,6 +154,7 @@ $(BUILD)/stamps/ooc-synth-$(UNIT): FORCE
 $(OOC_DIR)/synth/$(UNIT).json: $(BUILD)/stamps/ooc-synth-$(UNIT)
 	@mkdir -p $(@D)
 	TOP=$(UNIT) OUT=$(@D) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	$(PYTHON) flow/check_synth_log.py $(@D)/synth.log
 
 $(BUILD)/stamps/ooc-pnr-$(UNIT): $(OOC_DIR)/synth/$(UNIT).json FORCE
 	@$(STAMP) $@ --file $< $(addprefix --file ,$(OOC_CLOCKS)) --file flow/report_pnr.py \
