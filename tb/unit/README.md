@@ -1,0 +1,73 @@
+# Unit testbenches
+
+These testbenches drive the point FIFO, the peak engine and the vote engine through their ports and compare them with expectations taken from the specification alone. Each Python reference implements the rule of the specification directly, and none of them reads the RTL or the C++ model.
+
+`tb/unit/run_all.sh [build folder]` runs every test, prints one line per test and a final count of passed and failed tests. It exits non-zero on a failed test, a missing tool or file, or a time-out (`UNIT_TIMEOUT`, 1,200 s per test by default). The default build folder is `build/utest`. Each `run.sh` can also be run alone, and `RTL=<folder>` points it at another copy of the RTL.
+
+| Test | Simulator | Run time (2 cores) |
+|---|---|---|
+| point_fifo | Verilator 5 (all cases), Icarus 13 (eight cases, four-state) | 32 s |
+| peak_engine | Verilator 5, RD_LATENCY 9, 4 and 1 | 41 s |
+| vote_engine | Verilator 5, VOTE_RD_LATENCY 9 and 11 | 48 s |
+
+## Point FIFO
+
+The write clock runs at 74.25 MHz and the read clock at 135 MHz, in the exact ratio 11 : 20. The phase of the read clock against the write clock is a testbench setting, and the cases use twelve phases spread over one read period plus 2.0 ns. The reader behaves like the core channel. It takes an entry as soon as `read_empty` is low and `read_in_reset` is low, and then waits 16 cycles. The writer offers a point on its clock whatever the FIFO shows, writes it only while `write_ready_point` is high and otherwise drops and counts it. A marker is written while `write_ready_marker` is high.
+
+The drain is 135 / 16 / 74.25 = 5/44 entries per pixel clock. A burst from an empty FIFO of N points, one every g clocks, spans T = (N - 1) g + 1 clocks, and the rule allows it when N <= 4,095 + 5/44 T. The largest bursts are therefore:
+
+| Spacing g | Rule limit | Largest N |
+|---|---|---|
+| 1 | 4,620.0 | 4,620 |
+| 2 | 5,299.3 | 5,299 |
+| 4 | 7,506.9 | 7,506 |
+
+Every case checks that every accepted entry comes out once and in order. The cases are:
+
+- the largest burst, with no point dropped and an end-of-frame marker after it;
+- the same burst plus one point, with exactly one point dropped, which must be the last. At one point a clock the marker that follows must go in while `write_ready_point` is low, so it takes the reserved entry. The frame-end event must give one `frame_end_pulse`;
+- a reset of the write side alone and of the read side alone, 1, 3 and 20 cycles long, in the middle of a burst of one point a clock, and once while the FIFO is full and dropping.
+
+In the reset cases both `write_in_reset` and `read_in_reset` must be high while either reset input is high, both ready outputs must be low, and `read_empty` must be high from the second read edge in reset. The entries accepted before the reset and not yet read are lost, and after it the reader must get the entries accepted after the release and no others, starting with the point offered in the first write cycle after `write_in_reset` falls. The reader also asserts `read_enable` in the first read cycle after its reset ends, and nothing may be taken there.
+
+### Result
+
+Every case passes except the largest one-point-a-clock burst at the phases 1.85 ns and 2.0 ns. There the FIFO drops point 4,619 of 4,620, and with 4,621 points it drops point 4,619 instead of the last one. A sweep in 50 ps steps puts the failing phases at 1.70 to 2.35 ns of every 7.41 ns, about 9 % of all phases. Spacings of 2 and 4 pass at every phase, because their limits leave a fraction of a point to spare.
+
+The cause is the round trip from a write to the writer seeing the pop that it allows:
+
+- the first pop of an empty FIFO comes 6 + d read cycles after the write, where d (0 to 1) is the wait for the first read clock edge;
+- a pop is used by the write at the fifth write clock edge after it (two synchroniser stages, `read_pointer_seen` and the registered room flags).
+
+With the 525th pop at 8,390 + d read cycles after the first write, the pop reaches write 4,619 only when (8,390 + d) x 11/20 < 4,615, that is d < 0.909. The margin is therefore 0.5 - 0.55 d pixel clocks, between +6.7 ns and -0.7 ns. One register less anywhere in the loop would give a positive margin at every phase. Read with 0.1136 as written, the rule allows 4,619 points, and that burst passes at every phase.
+
+Note that `read_empty` can still be low in the first read cycle of a reset, because the reset is asserted asynchronously and the output queue is cleared on the next edge. The core does not read then, since it gates its reads with `read_in_reset`.
+
+## Peak engine
+
+A behavioural model of the vote engine read port holds 32 x 1,024 bins. A read sampled at one clock edge returns its bin RD_LATENCY edges later and zeroes the bin, and outside a read `rd_data` carries a pattern that the engine must ignore. `peak_reference.py` writes each case with the peaks of the specification in scan order and the final candidate list.
+
+For every case the testbench checks the candidate outputs after `done`, that every bin was read exactly once and is zero afterwards, and the peaks in scan order. The peaks are taken at the input ports of the candidate list (`dut.u_list.peak_*`), so that a plateau that gives a second peak is caught even when the merge would hide it. A change of that instance name stops the testbench from building.
+
+The 27 directed cases cover box plateaus inside a plane and across headings b and b + 1, plateaus touching headings 0 and 31, curvatures 0 and 15 and offsets 0 and 63, single bins in the corners, a whole plane and the whole accumulator at one value, the non-convex example of the specification and two wider ones, bins equal to the threshold and one above it (thresholds 0, 40 and 262,142), ties in the list, the merge at six and seven offset bins, a peak that removes two listed entries, a full list and the quarter rule on both sides of its edge. A further 200 random cases place clusters and dense three-level noise, which give plateaus of every shape. All cases pass at the three latencies.
+
+## Vote engine
+
+`vote_reference.py` computes TAN and EDGE from their formulas, checks them against `heading_tan.hex` and `heading_edge.hex`, and applies the vote arithmetic of the specification to each point. The testbench sweeps the banks after reset, clears the counters, sends one point per 16-cycle slot, waits for `idle` and then reads every bin through the read port twice. The first read must match the reference and the second must read zero. The bank memories start random (`--x-initial unique`), so the first sweep is needed.
+
+| Case | Points |
+|---|---|
+| offset bin edges | A_k + 65536 = -1, 0, 131,071 and 131,072 in banks 0, 5, 16, 26 and 31, on rows 0, 7 and 15 |
+| sweep after votes | 50 random points, then a sweep, so every bin must read zero while the counters keep the votes |
+| heading window edges | t_k = EDGE[b] - 1, EDGE[b], EDGE[b+5] - 1 and EDGE[b+5] for seven banks including 0 and 31, with G = 0 and with G non-zero so that the edge falls on one row |
+| random points | 600 points over the Z window and the slope range |
+| repeated points | 40 points, each sent up to 30 times |
+| saturation | 262,145 copies of one point with Z' = 0, which casts 80 votes, so 80 bins reach 262,143 and 160 votes are counted as saturated |
+
+The saturation case fills the bins by votes and needs no test hook. All cases pass at both latencies. The counters must match the reference.
+
+## Not covered
+
+- Drift between the two FIFO clocks. The clocks keep their nominal ratio, and the phase sweep stands in for it.
+- Resets of the peak engine and the vote engine in mid-scan, and a point offered less than 16 cycles after the previous one.
+- Icarus runs of the peak and vote testbenches. Both build in Icarus 13, but a case takes about a minute, so only Verilator runs them here.
