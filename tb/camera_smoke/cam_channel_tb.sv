@@ -96,13 +96,16 @@ module cam_channel_tb;
   integer frame_lines;
   integer vsync_column;
   integer late_hsync_line;
+  integer loss_column;
+  integer first_line;
+  integer vsync_de;
 
   task automatic read_frame;
     integer value;
-    fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d", short_row, loss_line, commit,
-                     mag_min, luma_min, stall, core_reset_line, camera_reset_line, frame_lines,
-                     vsync_column, late_hsync_line);
-    if (fields != 11) $fatal(1, "stimulus: frame header unreadable");
+    fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", short_row, loss_line,
+                     commit, mag_min, luma_min, stall, core_reset_line, camera_reset_line,
+                     frame_lines, vsync_column, late_hsync_line, loss_column, first_line, vsync_de);
+    if (fields != 14) $fatal(1, "stimulus: frame header unreadable");
     for (int v = 0; v < HEIGHT; v++) begin
       for (int u = 0; u < WIDTH; u++) begin
         if ($fscanf(stimulus, "%h", value) != 1) $fatal(1, "stimulus: image unreadable");
@@ -120,6 +123,9 @@ module cam_channel_tb;
     camera_reset_line = -1;
     vsync_column      = SYNC_COLUMN;
     late_hsync_line   = -1;
+    loss_column       = 0;
+    first_line        = FIRST_ACTIVE_LINE;
+    vsync_de          = 0;
   endtask
 
   // CAMERA
@@ -152,12 +158,14 @@ module cam_channel_tb;
     integer row;
     integer sync_start;
     bit     active;
+    bit     vsync_run;
     for (int line = 0; line < lines; line++) begin
       for (int column = 0; column < LINE_LENGTH; column++) begin
         @(posedge pclk);
-        row    = line - FIRST_ACTIVE_LINE;
-        active = !blank && row >= 0 && row < HEIGHT && column < (row == short_row ? WIDTH - 1 : WIDTH);
-        in_de    <= active;
+        row       = line - first_line;
+        active    = !blank && row >= 0 && row < HEIGHT && column < (row == short_row ? WIDTH - 1 : WIDTH);
+        vsync_run = !blank && line == 0 && column >= vsync_column && column < vsync_column + vsync_de;
+        in_de    <= active || vsync_run;
         in_d     <= active ? {image[row][column], 8'h80} : 16'h1080;
         sync_start = line == late_hsync_line ? SYNC_COLUMN + 1 : SYNC_COLUMN;
         in_hsync <= column >= sync_start && column < sync_start + SYNC_WIDTH;
@@ -174,11 +182,11 @@ module cam_channel_tb;
           end
         end
         if (!blank && commit != 0 && line == 0 && column == 8) set_tag <= ~set_tag;
-        if (line == loss_line && column == 0)         lost_flag <= 1'b1;
-        if (line == loss_line + 2 && column == 0)     lost_flag <= 1'b0;
-        if (line == camera_reset_line && column == 10) rst_cam <= 1'b1;
-        if (line == camera_reset_line && column == 14) rst_cam <= 1'b0;
-        if (line == core_reset_line && column == 10)   core_reset_request = ~core_reset_request;
+        if (line == loss_line && column == loss_column)  lost_flag <= 1'b1;
+        if (line == loss_line + 2 && column == 0)        lost_flag <= 1'b0;
+        if (line == camera_reset_line && column == 10)   rst_cam <= 1'b1;
+        if (line == camera_reset_line && column == 14)   rst_cam <= 1'b0;
+        if (line == core_reset_line && column == 10)     core_reset_request = ~core_reset_request;
       end
     end
   endtask

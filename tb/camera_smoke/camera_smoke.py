@@ -5,12 +5,18 @@ import random
 import sys
 
 WIDTH, HEIGHT = 64, 32
+LINE_LENGTH, FRAME_LINES, FIRST_LINE, VSYNC_COLUMN = 96, 40, 4, 70
 MAG_MIN, LUMA_MIN = 200, 128
 DEPTH = 4096
 HERE = os.path.dirname(os.path.abspath(__file__))
 ATAN_TABLE = os.path.join(HERE, "..", "..", "rtl", "tables", "cordic_atan.hex")
 
 KIND_POINT, KIND_START, KIND_END, KIND_ABORT = 0, 1, 2, 3
+REASON_SYNC, REASON_LOSS = 0, 1
+
+# The loss flag passes a two-flop synchroniser while the syncs pass one input
+# register, so capture sees the flag one cycle later than a sync driven with it.
+LOSS_DELAY = 1
 
 
 def fail(message):
@@ -110,8 +116,9 @@ def scenario():
 
     def add(image, **controls):
         frame = dict(short_row=-1, loss_line=-1, commit=0, mag_min=MAG_MIN, luma_min=LUMA_MIN,
-                     stall=0, core_reset_line=-1, camera_reset_line=-1, lines=40,
-                     vsync_column=70, late_hsync_line=-1)
+                     stall=0, core_reset_line=-1, camera_reset_line=-1, lines=FRAME_LINES,
+                     vsync_column=VSYNC_COLUMN, late_hsync_line=-1, loss_column=0, first_line=FIRST_LINE,
+                     vsync_de=0)
         frame.update(controls)
         frame["image"] = image
         frames.append(frame)
@@ -126,6 +133,29 @@ def scenario():
     add(stripe_image(rng, 15, 3), late_hsync_line=24)
     add(stripe_image(rng, 45, -6), lines=39)
     add(stripe_image(rng, 21, 2), lines=41, vsync_column=30)
+
+    # Markers around VSYNC
+    # A DE run that rises with VSYNC and ends after one or two pixels raises a
+    # sync error while the start-of-frame still waits behind the abort of the
+    # frame before. The loss edges land one cycle before, at and after VSYNC.
+    # Frames closed at their start are cut to eight lines to save run time.
+    add(stripe_image(rng, 24, 3), lines=39)
+    add(stripe_image(rng, 30, -2), vsync_de=1, lines=8)
+    add(stripe_image(rng, 16, 4))
+    add(stripe_image(rng, 38, -3), loss_line=0, loss_column=VSYNC_COLUMN - 1, vsync_de=1, lines=8)
+    add(stripe_image(rng, 19, 5), lines=39)
+    add(stripe_image(rng, 33, -1), loss_line=0, loss_column=VSYNC_COLUMN, lines=8)
+    add(stripe_image(rng, 23, 2))
+    add(stripe_image(rng, 41, -4), loss_line=0, loss_column=VSYNC_COLUMN - 2)
+    add(stripe_image(rng, 14, 3), lines=39)
+    add(stripe_image(rng, 29, -2), vsync_de=2, lines=8)
+    add(stripe_image(rng, 36, 1), vsync_de=1, lines=8)
+    add(stripe_image(rng, 20, 4))
+
+    # First row rising with VSYNC
+    add(stripe_image(rng, 31, -3), vsync_column=0, first_line=0, lines=39)
+    add(stripe_image(rng, 25, 2), vsync_column=0, first_line=0)
+
     add(stripe_image(rng, 28, 4), commit=1, mag_min=300, luma_min=100)
     add(stripe_image(rng, 12, 1), mag_min=300, luma_min=100)
     for _ in range(7):
@@ -139,30 +169,58 @@ def scenario():
     return frames
 
 
+def loss_cycle(frame):
+    """Capture cycle of the loss edge counted from the frame's own VSYNC edge, or None."""
+    if frame["loss_line"] < 0:
+        return None
+    return frame["loss_line"] * LINE_LENGTH + frame["loss_column"] + LOSS_DELAY - frame["vsync_column"]
+
+
 def expectations(frames, atan):
     """One expectation per frame in stream order, with the stalled frames as one block."""
     result = []
     count, tag = 0, 0
     stall_block = None
+    previous = None
     for index, frame in enumerate(frames):
         count += 1
         if frame["commit"]:
             tag ^= 1
         points = marking_points(frame["image"], frame["mag_min"], frame["luma_min"], atan)
-        entry = dict(frame=index + 1, count=count, tag=tag, points=points)
+        entry = dict(frame=index + 1, count=count, tag=tag, points=points, after=[])
+        where = f"scenario frame {index + 1}"
+
+        # An event in the cycle of VSYNC or earlier belongs to the frame before,
+        # so its abort carries that frame's count and goes ahead of the new start.
+        loss = loss_cycle(frame)
+        if loss is not None and loss <= 0:
+            if previous is None or previous.get("kind") not in ("full", "abort"):
+                fail(f"{where}: a loss at VSYNC needs a plain frame before it")
+            if frames[index - 1]["lines"] < FRAME_LINES:
+                fail(f"{where}: a loss at the VSYNC that ends a short frame has no defined order")
+            previous["after"].append(REASON_LOSS)
+            loss = None
+
         if frame["stall"]:
             if stall_block is None:
                 stall_block = dict(kind="stall", frames=[])
                 result.append(stall_block)
             stall_block["frames"].append(entry)
+            previous = entry
             continue
         stall_block = None
-        if frame["short_row"] >= 0 or frame["late_hsync_line"] >= 0:
-            entry.update(kind="abort", reason=0)
-        elif frame["lines"] != 40:
-            entry.update(kind="full_then_abort")
-        elif frame["loss_line"] >= 0:
-            entry.update(kind="abort", reason=1)
+        if frame["vsync_de"] > 0:
+            if not frame["vsync_de"] < WIDTH or loss is not None:
+                fail(f"{where}: the DE run at VSYNC must be shorter than a line and alone")
+            entry.update(kind="abort", reason=REASON_SYNC, points=[])
+        elif frame["short_row"] >= 0 or frame["late_hsync_line"] >= 0:
+            entry.update(kind="abort", reason=REASON_SYNC)
+        elif loss is not None:
+            entry.update(kind="abort", reason=REASON_LOSS)
+            if loss < frame["first_line"] * LINE_LENGTH:
+                entry["points"] = []
+        elif frame["lines"] != FRAME_LINES:
+            entry.update(kind="full", after=[REASON_SYNC])
         elif frame["core_reset_line"] >= 0:
             entry.update(kind="core_reset")
         elif frame["camera_reset_line"] >= 0:
@@ -171,6 +229,7 @@ def expectations(frames, atan):
         else:
             entry.update(kind="full")
         result.append(entry)
+        previous = entry
 
     # The stalled frames fill the FIFO with no reads.
     for block in result:
@@ -209,7 +268,7 @@ def write_stimulus(path, frames):
             handle.write(" ".join(str(frame[key]) for key in (
                 "short_row", "loss_line", "commit", "mag_min", "luma_min", "stall",
                 "core_reset_line", "camera_reset_line", "lines", "vsync_column",
-                "late_hsync_line")) + "\n")
+                "late_hsync_line", "loss_column", "first_line", "vsync_de")) + "\n")
             for row in frame["image"]:
                 handle.write(" ".join(f"{value:02x}" for value in row) + "\n")
 
@@ -331,12 +390,10 @@ def check(expected, events):
         stream.expect_entry(start_entry(block["count"], block["tag"]), where)
         read = stream.take_points()
 
-        if kind in ("full", "full_then_abort"):
+        if kind == "full":
             if read != points:
                 stream.error(f"{where}: {len(read)} points differ from the {len(points)} expected")
             stream.expect_entry(end_entry(block["count"], 0), where)
-            if kind == "full_then_abort":
-                stream.expect_entry(abort_entry(block["count"], 0), where)
             wanted_frame_ends += 1
         elif kind == "abort":
             if read != points[:len(read)]:
@@ -363,12 +420,15 @@ def check(expected, events):
                 stream.error(f"{where}: the points before the reset are not a prefix of the frame")
             stream.expect_reset()
 
+        for reason in block["after"]:
+            stream.expect_entry(abort_entry(block["count"], reason), where)
+
     if stream.peek()[0] != "DONE":
         stream.error(f"entries left after the last frame, first {stream.peek()}")
     if frame_ends != wanted_frame_ends:
         stream.error(f"{frame_ends} frame-end pulses, expected {wanted_frame_ends}")
-    wanted_sync_errors = sum(1 for block in expected if block.get("reason") == 0 or
-                             block["kind"] == "full_then_abort")
+    wanted_sync_errors = sum((block.get("reason") == REASON_SYNC) + block.get("after", []).count(REASON_SYNC)
+                             for block in expected)
     if sync_errors != [wanted_sync_errors]:
         stream.error(f"sync error toggles {sync_errors}, expected {wanted_sync_errors}")
     if marker_lost.get("last") != 0:
