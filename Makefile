@@ -15,14 +15,15 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint model-tests model-smoke unit-smoke check-lpf check-lpf-selftest synth pack
+TESTS := lint model-tests model-smoke unit-smoke formal check-lpf check-lpf-selftest synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
+include tests/mutation/mutation.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
+.PHONY: test lint unit-smoke formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
 
 # TEST
 test:
@@ -56,6 +57,10 @@ unit-smoke:
 	  tail -n 2 $(BUILD)/$$unit.log; \
 	done
 
+# FORMAL
+formal:
+	bash formal/vote_bank/run.sh $(BUILD)/formal/vote_bank
+
 # SYNTHESIS
 # LUT4 mapping only, so LUT counts compare directly with the unit budgets.
 SYNTH_OPTIONS := -nowidelut
@@ -81,7 +86,7 @@ check-lpf-selftest: $(NETLIST)
 
 # PACK
 $(BUILD)/stamps/pack: $(NETLIST) FORCE
-	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/check_iologic.py --tool "nextpnr-ecp5 --version"
+	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/check_iologic.py --option="$(DEVICE)" --tool "nextpnr-ecp5 --version"
 
 $(BUILD)/pack/$(TOP).json: $(BUILD)/stamps/pack
 	@mkdir -p $(@D)
@@ -93,23 +98,26 @@ pack: $(BUILD)/pack/$(TOP).json
 
 # PLACE AND ROUTE
 # A run folder is named speed<grade>-seed<seed>, e.g. build/pnr/speed8-seed1.
-PNR_CLOCKS  ?= clk_ref front_pclk rear_pclk clk_pix
+PNR_CLOCKS  ?= clk_ref front_pclk rear_pclk clk_pix clk_core
 PNR_THREADS ?= 2
 PNR_OPTIONS := --placer static --threads $(PNR_THREADS)
 run_speed = $(patsubst speed%,%,$(word 1,$(subst -, ,$(1))))
 run_seed  = $(patsubst seed%,%,$(word 2,$(subst -, ,$(1))))
 
 $(BUILD)/stamps/pnr-%: $(NETLIST) FORCE
-	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --option="$(PNR_OPTIONS)" \
+	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --file flow/placement_dump.py --file flow/placement_png.py --option="$(DEVICE)" --option="$(PNR_OPTIONS)" \
 	  --option="$*" --option="$(PNR_CLOCKS)" --tool "nextpnr-ecp5 --version"
 
 $(BUILD)/pnr/%/report.txt: $(BUILD)/stamps/pnr-%
 	@mkdir -p $(@D)
 	rm -f $(@D)/report.json
-	nextpnr-ecp5 $(DEVICE) --speed $(call run_speed,$*) --seed $(call run_seed,$*) $(PNR_OPTIONS) \
-	  --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --textcfg $(@D)/$(TOP).config \
-	  -q -l $(@D)/nextpnr.log \
-	  || ($(PYTHON) flow/report_pnr.py --title "$* (nextpnr failed)" $(@D)/report.json; false)
+	PLACEMENT_CSV=$(@D)/cells.csv nextpnr-ecp5 $(DEVICE) --speed $(call run_speed,$*) --seed $(call run_seed,$*) \
+	  $(PNR_OPTIONS) --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --textcfg $(@D)/$(TOP).config \
+	  --post-route flow/placement_dump.py -q -l $(@D)/nextpnr.log \
+	  || ($(PYTHON) flow/placement_png.py $(@D)/cells.csv $(@D)/placement.png; \
+	      $(PYTHON) flow/report_pnr.py --title "$* (nextpnr failed)" $(@D)/report.json > $(@D)/failed.txt; \
+	      cat $(@D)/failed.txt; false)
+	$(PYTHON) flow/placement_png.py $(@D)/cells.csv $(@D)/placement.png
 	$(PYTHON) flow/report_pnr.py --title "$*" $(addprefix --require-clock ,$(PNR_CLOCKS)) $(@D)/report.json > $@.tmp
 	@mv $@.tmp $@; cat $@
 
