@@ -15,11 +15,12 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint model-tests model-smoke unit-smoke formal check-lpf check-lpf-selftest synth pack mutation
+TESTS := lint model-tests model-smoke accuracy-smoke unit-smoke formal check-lpf check-lpf-selftest synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
 include tests/mutation/mutation.mk
+include tools/accuracy/accuracy.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:

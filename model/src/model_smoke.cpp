@@ -103,9 +103,10 @@ void check_stripes(const ldw::Tables& tables, const std::string& work) {
 
     for (int i = 1; i < 3; ++i) {
         int refined = 0;
-        // side lobes of the votes may fill the free slots, only the stripes' lanes are checked
-        for (const ldw::LaneResult& lane : records[i].lanes) {
-            if (!lane.valid || !near_stripe(lane.coefficients.c0, 128))
+        // side lobes of the votes may fill the free slots, so only the two strongest lanes are checked
+        for (std::size_t index = 0; index < 2 && index < records[i].lanes.size(); ++index) {
+            const ldw::LaneResult& lane = records[i].lanes[index];
+            if (!lane.valid)
                 continue;
             refined += lane.refined;
             expect(lane.matched && lane.refined, "later frames match and refine every stripe's lane");

@@ -75,7 +75,7 @@ PeakScan scan_peaks(Accumulator& accumulator, uint32_t threshold, bool clear) {
     if (!scan.candidates.empty()) {
         const uint64_t strongest = scan.candidates.front().votes;
         scan.candidates.erase(std::remove_if(scan.candidates.begin(), scan.candidates.end(),
-                                             [&](const Peak& peak) { return 4 * uint64_t(peak.votes) < strongest; }),
+                                             [&](const Peak& peak) { return 16 * uint64_t(peak.votes) < strongest; }),
                               scan.candidates.end());
     }
 

@@ -185,7 +185,7 @@ module peak_list (
   end
 
   // PRUNE AND PUBLISH
-  // An entry below a quarter of the first one's votes is dropped. Those are
+  // An entry below a sixteenth of the first one's votes is dropped. Those are
   // the tail of the order, so the remaining places stay 0 .. n - 1.
   logic                             prune_1;
   logic                             prune_2;
@@ -225,7 +225,7 @@ module peak_list (
       if (ordered[j]) begin
         first_votes <= slot_votes[j];
       end
-      retained[j] <= {slot_votes[j], 2'b00} >= 20'(first_votes);
+      retained[j] <= {slot_votes[j], 4'b0000} >= 22'(first_votes);
     end
 
     if (prune_2) begin
