@@ -166,7 +166,7 @@ def scan_peaks(bins, threshold):
     for peak in peaks:
         candidates = insert_candidate(candidates, peak)
     if candidates:
-        candidates = [entry for entry in candidates if 4 * entry[3] >= candidates[0][3]]
+        candidates = [entry for entry in candidates if 16 * entry[3] >= candidates[0][3]]
     return peaks, candidates
 
 
@@ -557,13 +557,16 @@ def format_bins(entries):
 def candidate_cases():
     rng = random.Random(13)
     out = [HEADER, "# case name threshold\n", "# bins b,k,o,value ...\n",
-           "# peaks, merged (list before the quarter rule) and candidates, b,k,o,votes in list order\n"]
-    counts = dict(discarded=0, removed=0, dropped=0, quarter=0)
+           "# peaks, merged (list before the sixteenth rule) and candidates, b,k,o,votes in list order\n"]
+    counts = dict(discarded=0, removed=0, dropped=0, sixteenth=0)
     for index in range(120):
         threshold = rng.choice((40, 40, 40, 1, 100))
         centres = [rng.randint(0, 63) for _ in range(rng.randint(1, 4))]
+        # One top level with entries at 16 v = v0 and 16 v = v0 - 1, small and at full width
         if index % 3 == 0:
-            levels = [threshold + 1, 60, 61, 120, 240, 241, 244, 245]
+            levels = [threshold + 1, 60, 61, 240, rng.choice((960, 961, 976, 977))]
+        elif index % 6 == 1:
+            levels = [threshold + 1, 16382, 16383, 16384, rng.choice((262128, 262129, 262143))]
         else:
             levels = list(range(threshold + 1, threshold + 400))
         cells = {}
@@ -587,7 +590,7 @@ def candidate_cases():
                 counts["removed"] += len(near)
                 counts["dropped"] += max(len(merged) - len(near) + 1 - 4, 0)
             merged = insert_candidate(merged, peak)
-        counts["quarter"] += len(merged) - len(candidates)
+        counts["sixteenth"] += len(merged) - len(candidates)
         entries = [(position >> 10, (position >> 6) & 15, position & 63, value)
                    for position, value in sorted(cells.items())]
         out.append(f"case random_{index} {threshold}\n")

@@ -261,10 +261,10 @@ MTEST(peaks, insert_candidate) {
     EXPECT_EQ(list, (std::vector<ldw::Peak>{peak(3, 0, 20, 70), peak(1, 0, 0, 50), peak(2, 0, 10, 50),
                                             peak(7, 0, 60, 50)}));
 
-    // The quarter rule belongs to the end of the scan, not to each insertion
-    std::vector<ldw::Peak> weak = {peak(1, 0, 0, 400)};
+    // The sixteenth rule belongs to the end of the scan, not to each insertion
+    std::vector<ldw::Peak> weak = {peak(1, 0, 0, 1000)};
     ldw::insert_candidate(weak, peak(2, 0, 30, 41));
-    EXPECT_EQ(weak, (std::vector<ldw::Peak>{peak(1, 0, 0, 400), peak(2, 0, 30, 41)}));
+    EXPECT_EQ(weak, (std::vector<ldw::Peak>{peak(1, 0, 0, 1000), peak(2, 0, 30, 41)}));
 }
 
 // CANDIDATE MERGING
@@ -351,26 +351,33 @@ MTEST(peaks, merge_equal_votes) {
     EXPECT_EQ(list, std::vector<ldw::Peak>{peak(4, 3, 20, 80)});
 }
 
-// QUARTER RULE
+// SIXTEENTH RULE
 
-MTEST(peaks, quarter_rule) {
-    EXPECT_EQ(candidates_of({{2, 0, 10, 200}, {3, 0, 30, 50}}),
-              (std::vector<ldw::Peak>{peak(2, 0, 10, 200), peak(3, 0, 30, 50)}));
-    EXPECT_EQ(candidates_of({{2, 0, 10, 201}, {3, 0, 30, 50}}), std::vector<ldw::Peak>{peak(2, 0, 10, 201)});
+MTEST(peaks, sixteenth_rule) {
+    EXPECT_EQ(candidates_of({{2, 0, 10, 800}, {3, 0, 30, 50}}),
+              (std::vector<ldw::Peak>{peak(2, 0, 10, 800), peak(3, 0, 30, 50)}));
+    EXPECT_EQ(candidates_of({{2, 0, 10, 801}, {3, 0, 30, 50}}), std::vector<ldw::Peak>{peak(2, 0, 10, 801)});
 
     // Against the first entry at the end of the scan, however late it came
-    EXPECT_EQ(candidates_of({{2, 0, 10, 50}, {3, 0, 30, 201}}), std::vector<ldw::Peak>{peak(3, 0, 30, 201)});
-    EXPECT_EQ(candidates_of({{2, 0, 10, 50}, {3, 0, 30, 200}}),
-              (std::vector<ldw::Peak>{peak(3, 0, 30, 200), peak(2, 0, 10, 50)}));
+    EXPECT_EQ(candidates_of({{2, 0, 10, 50}, {3, 0, 30, 801}}), std::vector<ldw::Peak>{peak(3, 0, 30, 801)});
+    EXPECT_EQ(candidates_of({{2, 0, 10, 50}, {3, 0, 30, 800}}),
+              (std::vector<ldw::Peak>{peak(3, 0, 30, 800), peak(2, 0, 10, 50)}));
+
+    // A tenth of the first entry stays
+    EXPECT_EQ(candidates_of({{2, 0, 10, 1000}, {3, 0, 30, 100}}),
+              (std::vector<ldw::Peak>{peak(2, 0, 10, 1000), peak(3, 0, 30, 100)}));
 
     // Only the tail goes
-    EXPECT_EQ(candidates_of({{1, 0, 0, 400}, {2, 0, 10, 100}, {3, 0, 20, 99}, {4, 0, 30, 120}}),
-              (std::vector<ldw::Peak>{peak(1, 0, 0, 400), peak(4, 0, 30, 120), peak(2, 0, 10, 100)}));
+    EXPECT_EQ(candidates_of({{1, 0, 0, 1600}, {2, 0, 10, 100}, {3, 0, 20, 99}, {4, 0, 30, 120}}),
+              (std::vector<ldw::Peak>{peak(1, 0, 0, 1600), peak(4, 0, 30, 120), peak(2, 0, 10, 100)}));
 
-    // Large counts, where 4 v needs 20 bits
-    EXPECT_EQ(candidates_of({{2, 0, 10, 262143}, {3, 0, 30, 65536}}),
-              (std::vector<ldw::Peak>{peak(2, 0, 10, 262143), peak(3, 0, 30, 65536)}));
-    EXPECT_EQ(candidates_of({{2, 0, 10, 262143}, {3, 0, 30, 65535}}), std::vector<ldw::Peak>{peak(2, 0, 10, 262143)});
+    // Full 18-bit counts, where 16 v needs 22 bits
+    EXPECT_EQ(candidates_of({{2, 0, 10, 262128}, {3, 0, 30, 16383}}),
+              (std::vector<ldw::Peak>{peak(2, 0, 10, 262128), peak(3, 0, 30, 16383)}));
+    EXPECT_EQ(candidates_of({{2, 0, 10, 262129}, {3, 0, 30, 16383}}), std::vector<ldw::Peak>{peak(2, 0, 10, 262129)});
+    EXPECT_EQ(candidates_of({{2, 0, 10, 262143}, {3, 0, 30, 16384}}),
+              (std::vector<ldw::Peak>{peak(2, 0, 10, 262143), peak(3, 0, 30, 16384)}));
+    EXPECT_EQ(candidates_of({{2, 0, 10, 262143}, {3, 0, 30, 16383}}), std::vector<ldw::Peak>{peak(2, 0, 10, 262143)});
 }
 
 MTEST(peaks, reference_candidates) {

@@ -60,7 +60,7 @@ def scan(acc, threshold):
                     insert(candidates, peak)
     if candidates:
         strongest = candidates[0][3]
-        candidates = [entry for entry in candidates if 4 * entry[3] >= strongest]
+        candidates = [entry for entry in candidates if 16 * entry[3] >= strongest]
     return peaks, candidates
 
 
@@ -160,25 +160,39 @@ def make_cases(rng):
                 put(acc, b, k, o, 41 + rng.randrange(300))
     cases.append(("checker", acc, 40))
 
-    # Candidate list rules: equal votes, spacing of six and seven bins, the quarter limit
+    # Candidate list rules: equal votes, spacing of six and seven bins, the sixteenth limit with 16 v = v0
     acc = empty()
-    put(acc, 3, 4, 10, 200)
-    put(acc, 6, 4, 17, 200)
-    put(acc, 9, 4, 23, 200)
+    put(acc, 3, 4, 10, 800)
+    put(acc, 6, 4, 17, 800)
+    put(acc, 9, 4, 23, 800)
     put(acc, 12, 4, 40, 50)
     put(acc, 15, 4, 50, 49)
     cases.append(("list_rules", acc, 40))
 
+    # Merges, then the sixteenth limit with 16 v = v0 - 1
     acc = empty()
-    put(acc, 2, 2, 20, 100)
-    put(acc, 4, 2, 26, 150)
-    put(acc, 6, 2, 32, 150)
+    put(acc, 2, 2, 20, 400)
+    put(acc, 4, 2, 26, 609)
+    put(acc, 6, 2, 32, 609)
     put(acc, 8, 2, 45, 120)
     put(acc, 10, 2, 39, 121)
     put(acc, 12, 2, 5, 30)
     put(acc, 14, 2, 60, 37)
     put(acc, 16, 2, 60, 38)
     cases.append(("list_merge", acc, 20))
+
+    # The sixteenth limit at 18 bits, on both sides of the edge
+    acc = empty()
+    put(acc, 1, 3, 8, 16383)
+    put(acc, 11, 9, 30, 262128)
+    put(acc, 21, 14, 52, 16382)
+    cases.append(("list_limit_wide_kept", acc, 40))
+
+    acc = empty()
+    put(acc, 1, 3, 8, 16383)
+    put(acc, 11, 9, 30, 262129)
+    put(acc, 21, 14, 52, 16384)
+    cases.append(("list_limit_wide_dropped", acc, 40))
 
     # Saturated bins and thresholds at the value
     acc = empty()

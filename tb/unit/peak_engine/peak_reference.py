@@ -60,7 +60,7 @@ def candidates(peak_list):
         listed = listed[:LIST_LENGTH]
     if listed:
         first = listed[0][3]
-        listed = [entry for entry in listed if 4 * entry[3] >= first]
+        listed = [entry for entry in listed if 16 * entry[3] >= first]
     return listed
 
 
@@ -177,11 +177,26 @@ def directed_cases():
             (3, 1, 40): 61}
     add("full list takes only more votes than the last", bins)
 
-    bins = {(1, 1, 0): 400, (1, 1, 8): 100, (1, 1, 16): 99, (1, 1, 24): 101}
-    add("quarter rule", bins)
+    bins = {(1, 1, 0): 1600, (1, 1, 8): 100, (1, 1, 16): 99, (1, 1, 24): 101}
+    add("sixteenth rule drops only the tail", bins)
 
-    bins = {(1, 1, 30): 41, (1, 1, 40): 164, (1, 1, 50): 165}
-    add("quarter rule at the edge", bins)
+    bins = {(1, 1, 30): 41, (1, 1, 40): 656}
+    add("sixteenth rule, 16 v equal to the first entry", bins)
+
+    bins = {(1, 1, 30): 41, (1, 1, 40): 656, (1, 1, 50): 657}
+    add("sixteenth rule, 16 v one below the first entry", bins)
+
+    bins = {(1, 1, 30): 41, (1, 1, 40): 400}
+    add("a tenth of the first entry is kept", bins)
+
+    bins = {(4, 2, 10): 16383, (9, 7, 30): 262128, (20, 12, 50): 16382}
+    add("sixteenth rule at 18 bits, 16 v equal to the first entry", bins)
+
+    bins = {(4, 2, 10): 16383, (9, 7, 30): 262129}
+    add("sixteenth rule at 18 bits, 16 v one below the first entry", bins)
+
+    bins = {(4, 2, 10): 16384, (9, 7, 30): BIN_MAX, (20, 12, 50): 16383}
+    add("sixteenth rule against a saturated bin", bins)
 
     return cases
 
@@ -252,7 +267,7 @@ def check_reference():
     assert candidates([(0, 0, 0, 10), (0, 0, 7, 10), (0, 0, 14, 11)]) == \
         [(0, 0, 14, 11), (0, 0, 0, 10), (0, 0, 7, 10)]
     assert candidates([(0, 0, 0, 10), (1, 5, 6, 10)]) == [(0, 0, 0, 10)]
-    assert candidates([(0, 0, 0, 40), (0, 0, 10, 10), (0, 0, 20, 9)]) == [(0, 0, 0, 40), (0, 0, 10, 10)]
+    assert candidates([(0, 0, 0, 160), (0, 0, 10, 10), (0, 0, 20, 9)]) == [(0, 0, 0, 160), (0, 0, 10, 10)]
 
 
 def main():

@@ -49,7 +49,7 @@ A behavioural model of the vote engine read port holds 32 x 1,024 bins. A read s
 
 For every case the testbench checks the candidate outputs after `done`, that every bin was read exactly once and is zero afterwards, and the peaks in scan order. The peaks are taken at the input ports of the candidate list (`dut.u_list.peak_*`), so that a plateau that gives a second peak is caught even when the merge would hide it. A change of that instance name stops the testbench from building.
 
-The 27 directed cases cover box plateaus inside a plane and across headings b and b + 1, plateaus touching headings 0 and 31, curvatures 0 and 15 and offsets 0 and 63, single bins in the corners, a whole plane and the whole accumulator at one value, the non-convex example of the specification and two wider ones, bins equal to the threshold and one above it (thresholds 0, 40 and 262,142), ties in the list, the merge at six and seven offset bins, a peak that removes two listed entries, a full list and the quarter rule on both sides of its edge. A further 200 random cases place clusters and dense three-level noise, which give plateaus of every shape. All cases pass at the three latencies.
+The 32 directed cases cover box plateaus inside a plane and across headings b and b + 1, plateaus touching headings 0 and 31, curvatures 0 and 15 and offsets 0 and 63, single bins in the corners, a whole plane and the whole accumulator at one value, the non-convex example of the specification and two wider ones, bins equal to the threshold and one above it (thresholds 0, 40 and 262,142), ties in the list, the merge at six and seven offset bins, a peak that removes two listed entries, a full list and the end-of-scan limit of a sixteenth of the first entry on both sides of its edge, in small and in 18-bit counts. A further 200 random cases place clusters and dense three-level noise, which give plateaus of every shape. All cases pass at the three latencies.
 
 ## Vote engine
 
