@@ -15,12 +15,14 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint model-tests model-smoke accuracy-smoke unit-smoke formal check-lpf check-lpf-selftest synth pack mutation
+TESTS := lint model-tests model-smoke accuracy-smoke unit-smoke formal tb-test check-lpf check-lpf-selftest synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
 include tests/mutation/mutation.mk
 include tools/accuracy/accuracy.mk
+include model/scene/scene.mk
+include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:

@@ -95,46 +95,388 @@ module ldw_top (
   );
 
   // UNITS
-  // Every signal assigned in this section is a placeholder at a unit
-  // boundary. Inputs that no unit reads yet are collected in
-  // unused_placeholder to keep lint quiet until the units are instanced.
-
-  // Front camera channel (front_pclk, rst_front)
-  logic front_ok;                    // host domain
-  assign front_ok = 1'b0;
-
-  // Rear camera channel (rear_pclk, rst_rear)
-  logic rear_ok;                     // host domain
-  assign rear_ok = 1'b0;
-
-  // Core (clk_core, rst_core)
-  logic core_ok;                     // host domain
-  assign core_ok = 1'b0;
-
-  // Host registers (clk_host, rst_host)
   logic       front_cam_reset_n;
   logic       rear_cam_reset_n;
   logic       host_spi_miso;
   logic       host_irq_n;
   logic [2:0] host_led;
 
-  assign soft_rst_front    = 1'b0;
-  assign soft_rst_rear     = 1'b0;
-  assign soft_rst_core     = 1'b0;
-  assign soft_rst_disp     = 1'b0;
-  assign front_cam_reset_n = 1'b1;
-  assign rear_cam_reset_n  = 1'b1;
-  assign host_spi_miso     = 1'b0;
-  assign host_irq_n        = 1'b1;
-  assign host_led          = 3'b000;
+  // HOST NETS
+  logic [10:0] front_set_active_width;
+  logic [10:0] front_set_active_height;
+  logic [11:0] front_set_line_length;
+  logic [11:0] front_set_frame_lines;
+  logic [11:0] front_set_mag_min;
+  logic [7:0] front_set_luma_min;
+  logic front_set_tag;
+  logic front_lost_flag;
+  logic front_mon_clock_toggle;
+  logic front_mon_sof_toggle;
+  logic [15:0] front_mon_frame_count_gray;
+  logic front_mon_sync_error_toggle;
+  logic [161:0] front_set0_homography;
+  logic [4:0] front_set0_e1;
+  logic [4:0] front_set0_e2;
+  logic [15:0] front_set0_zmin;
+  logic [15:0] front_set0_zmax;
+  logic [17:0] front_set0_peak_threshold;
+  logic [15:0] front_set0_band_half;
+  logic [15:0] front_set0_match_dist;
+  logic [3:0] front_set0_fit_passes;
+  logic [3:0] front_set0_weight_shift;
+  logic [11:0] front_set0_fit_min_points;
+  logic [3:0] front_set0_cell_shift;
+  logic [161:0] front_set1_homography;
+  logic [4:0] front_set1_e1;
+  logic [4:0] front_set1_e2;
+  logic [15:0] front_set1_zmin;
+  logic [15:0] front_set1_zmax;
+  logic [17:0] front_set1_peak_threshold;
+  logic [15:0] front_set1_band_half;
+  logic [15:0] front_set1_match_dist;
+  logic [3:0] front_set1_fit_passes;
+  logic [3:0] front_set1_weight_shift;
+  logic [11:0] front_set1_fit_min_points;
+  logic [3:0] front_set1_cell_shift;
+  logic [10:0] rear_set_active_width;
+  logic [10:0] rear_set_active_height;
+  logic [11:0] rear_set_line_length;
+  logic [11:0] rear_set_frame_lines;
+  logic [11:0] rear_set_mag_min;
+  logic [7:0] rear_set_luma_min;
+  logic rear_set_tag;
+  logic rear_lost_flag;
+  logic rear_mon_clock_toggle;
+  logic rear_mon_sof_toggle;
+  logic [15:0] rear_mon_frame_count_gray;
+  logic rear_mon_sync_error_toggle;
+  logic [161:0] rear_set0_homography;
+  logic [4:0] rear_set0_e1;
+  logic [4:0] rear_set0_e2;
+  logic [15:0] rear_set0_zmin;
+  logic [15:0] rear_set0_zmax;
+  logic [17:0] rear_set0_peak_threshold;
+  logic [15:0] rear_set0_band_half;
+  logic [15:0] rear_set0_match_dist;
+  logic [3:0] rear_set0_fit_passes;
+  logic [3:0] rear_set0_weight_shift;
+  logic [11:0] rear_set0_fit_min_points;
+  logic [3:0] rear_set0_cell_shift;
+  logic [161:0] rear_set1_homography;
+  logic [4:0] rear_set1_e1;
+  logic [4:0] rear_set1_e2;
+  logic [15:0] rear_set1_zmin;
+  logic [15:0] rear_set1_zmax;
+  logic [17:0] rear_set1_peak_threshold;
+  logic [15:0] rear_set1_band_half;
+  logic [15:0] rear_set1_match_dist;
+  logic [3:0] rear_set1_fit_passes;
+  logic [3:0] rear_set1_weight_shift;
+  logic [11:0] rear_set1_fit_min_points;
+  logic [3:0] rear_set1_cell_shift;
+  logic front_res_ready;
+  logic front_res_we;
+  logic [4:0] front_res_addr;
+  logic [31:0] front_res_wdata;
+  logic front_res_publish;
+  logic front_res_tag;
+  logic front_res_lost;
+  logic rear_res_ready;
+  logic rear_res_we;
+  logic [4:0] rear_res_addr;
+  logic [31:0] rear_res_wdata;
+  logic rear_res_publish;
+  logic rear_res_tag;
+  logic rear_res_lost;
+  logic disp_draw_lanes;
+  logic disp_draw_status;
+  logic disp_tag;
 
-  // Display overlay (clk_pix, rst_pix) takes the place of status_marks
+  logic front_mon_marker_lost;
+  logic front_fifo_rd_en;
+  logic [35:0] front_fifo_rd_data;
+  logic front_fifo_empty;
+  logic front_fifo_in_reset;
+  logic front_frame_end_pulse;
+  logic front_core_busy;
+  logic rear_mon_marker_lost;
+  logic rear_fifo_rd_en;
+  logic [35:0] rear_fifo_rd_data;
+  logic rear_fifo_empty;
+  logic rear_fifo_in_reset;
+  logic rear_frame_end_pulse;
+  logic rear_core_busy;
 
-  logic unused_placeholder;
-  assign unused_placeholder = ^{front_vsync_q, front_hsync_q, front_de_q, front_d_q,
-                                rear_vsync_q, rear_hsync_q, rear_de_q, rear_d_q,
-                                clk_core, rst_core, spi_sck, spi_cs_n, spi_mosi,
-                                pll_core_locked, pll_pix_locked};
+  // FRONT CAMERA CHANNEL
+  cam_channel u_front_channel (
+    .pclk                  (front_pclk),
+    .rst_cam               (rst_front),
+    .in_d                  (front_d_q),
+    .in_vsync              (front_vsync_q),
+    .in_hsync              (front_hsync_q),
+    .in_de                 (front_de_q),
+    .set_active_width      (front_set_active_width),
+    .set_active_height     (front_set_active_height),
+    .set_line_length       (front_set_line_length),
+    .set_frame_lines       (front_set_frame_lines),
+    .set_mag_min           (front_set_mag_min),
+    .set_luma_min          (front_set_luma_min),
+    .set_tag               (front_set_tag),
+    .lost_flag             (front_lost_flag),
+    .mon_clock_toggle      (front_mon_clock_toggle),
+    .mon_sof_toggle        (front_mon_sof_toggle),
+    .mon_frame_count_gray  (front_mon_frame_count_gray),
+    .mon_sync_error_toggle (front_mon_sync_error_toggle),
+    .mon_marker_lost       (front_mon_marker_lost),
+    .clk_core              (clk_core),
+    .rst_core              (rst_core),
+    .fifo_rd_en            (front_fifo_rd_en),
+    .fifo_rd_data          (front_fifo_rd_data),
+    .fifo_empty            (front_fifo_empty),
+    .fifo_in_reset         (front_fifo_in_reset),
+    .frame_end_pulse       (front_frame_end_pulse)
+  );
+
+  // REAR CAMERA CHANNEL
+  cam_channel u_rear_channel (
+    .pclk                  (rear_pclk),
+    .rst_cam               (rst_rear),
+    .in_d                  (rear_d_q),
+    .in_vsync              (rear_vsync_q),
+    .in_hsync              (rear_hsync_q),
+    .in_de                 (rear_de_q),
+    .set_active_width      (rear_set_active_width),
+    .set_active_height     (rear_set_active_height),
+    .set_line_length       (rear_set_line_length),
+    .set_frame_lines       (rear_set_frame_lines),
+    .set_mag_min           (rear_set_mag_min),
+    .set_luma_min          (rear_set_luma_min),
+    .set_tag               (rear_set_tag),
+    .lost_flag             (rear_lost_flag),
+    .mon_clock_toggle      (rear_mon_clock_toggle),
+    .mon_sof_toggle        (rear_mon_sof_toggle),
+    .mon_frame_count_gray  (rear_mon_frame_count_gray),
+    .mon_sync_error_toggle (rear_mon_sync_error_toggle),
+    .mon_marker_lost       (rear_mon_marker_lost),
+    .clk_core              (clk_core),
+    .rst_core              (rst_core),
+    .fifo_rd_en            (rear_fifo_rd_en),
+    .fifo_rd_data          (rear_fifo_rd_data),
+    .fifo_empty            (rear_fifo_empty),
+    .fifo_in_reset         (rear_fifo_in_reset),
+    .frame_end_pulse       (rear_frame_end_pulse)
+  );
+
+  // FRONT CORE CHANNEL
+  core_channel u_front_core (
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .fifo_rd_en          (front_fifo_rd_en),
+    .fifo_rd_data        (front_fifo_rd_data),
+    .fifo_empty          (front_fifo_empty),
+    .fifo_in_reset       (front_fifo_in_reset),
+    .frame_end_pulse     (front_frame_end_pulse),
+    .set0_homography     (front_set0_homography),
+    .set0_e1             (front_set0_e1),
+    .set0_e2             (front_set0_e2),
+    .set0_zmin           (front_set0_zmin),
+    .set0_zmax           (front_set0_zmax),
+    .set0_peak_threshold (front_set0_peak_threshold),
+    .set0_band_half      (front_set0_band_half),
+    .set0_match_dist     (front_set0_match_dist),
+    .set0_fit_passes     (front_set0_fit_passes),
+    .set0_weight_shift   (front_set0_weight_shift),
+    .set0_fit_min_points (front_set0_fit_min_points),
+    .set0_cell_shift     (front_set0_cell_shift),
+    .set1_homography     (front_set1_homography),
+    .set1_e1             (front_set1_e1),
+    .set1_e2             (front_set1_e2),
+    .set1_zmin           (front_set1_zmin),
+    .set1_zmax           (front_set1_zmax),
+    .set1_peak_threshold (front_set1_peak_threshold),
+    .set1_band_half      (front_set1_band_half),
+    .set1_match_dist     (front_set1_match_dist),
+    .set1_fit_passes     (front_set1_fit_passes),
+    .set1_weight_shift   (front_set1_weight_shift),
+    .set1_fit_min_points (front_set1_fit_min_points),
+    .set1_cell_shift     (front_set1_cell_shift),
+    .res_ready           (front_res_ready),
+    .res_we              (front_res_we),
+    .res_addr            (front_res_addr),
+    .res_wdata           (front_res_wdata),
+    .res_publish         (front_res_publish),
+    .res_tag             (front_res_tag),
+    .res_lost            (front_res_lost),
+    .busy                (front_core_busy)
+  );
+
+  // REAR CORE CHANNEL
+  core_channel u_rear_core (
+    .clk                 (clk_core),
+    .rst                 (rst_core),
+    .fifo_rd_en          (rear_fifo_rd_en),
+    .fifo_rd_data        (rear_fifo_rd_data),
+    .fifo_empty          (rear_fifo_empty),
+    .fifo_in_reset       (rear_fifo_in_reset),
+    .frame_end_pulse     (rear_frame_end_pulse),
+    .set0_homography     (rear_set0_homography),
+    .set0_e1             (rear_set0_e1),
+    .set0_e2             (rear_set0_e2),
+    .set0_zmin           (rear_set0_zmin),
+    .set0_zmax           (rear_set0_zmax),
+    .set0_peak_threshold (rear_set0_peak_threshold),
+    .set0_band_half      (rear_set0_band_half),
+    .set0_match_dist     (rear_set0_match_dist),
+    .set0_fit_passes     (rear_set0_fit_passes),
+    .set0_weight_shift   (rear_set0_weight_shift),
+    .set0_fit_min_points (rear_set0_fit_min_points),
+    .set0_cell_shift     (rear_set0_cell_shift),
+    .set1_homography     (rear_set1_homography),
+    .set1_e1             (rear_set1_e1),
+    .set1_e2             (rear_set1_e2),
+    .set1_zmin           (rear_set1_zmin),
+    .set1_zmax           (rear_set1_zmax),
+    .set1_peak_threshold (rear_set1_peak_threshold),
+    .set1_band_half      (rear_set1_band_half),
+    .set1_match_dist     (rear_set1_match_dist),
+    .set1_fit_passes     (rear_set1_fit_passes),
+    .set1_weight_shift   (rear_set1_weight_shift),
+    .set1_fit_min_points (rear_set1_fit_min_points),
+    .set1_cell_shift     (rear_set1_cell_shift),
+    .res_ready           (rear_res_ready),
+    .res_we              (rear_res_we),
+    .res_addr            (rear_res_addr),
+    .res_wdata           (rear_res_wdata),
+    .res_publish         (rear_res_publish),
+    .res_tag             (rear_res_tag),
+    .res_lost            (rear_res_lost),
+    .busy                (rear_core_busy)
+  );
+
+  // HOST
+  host_unit u_host (
+    .clk_host                    (clk_host),
+    .rst_host                    (rst_host),
+    .spi_sck                     (spi_sck),
+    .spi_cs_n                    (spi_cs_n),
+    .spi_mosi                    (spi_mosi),
+    .spi_miso                    (host_spi_miso),
+    .irq_n                       (host_irq_n),
+    .led                         (host_led),
+    .pll_core_locked             (pll_core_locked),
+    .pll_pix_locked              (pll_pix_locked),
+    .soft_rst_front              (soft_rst_front),
+    .soft_rst_rear               (soft_rst_rear),
+    .soft_rst_core               (soft_rst_core),
+    .soft_rst_disp               (soft_rst_disp),
+    .front_cam_reset_n           (front_cam_reset_n),
+    .rear_cam_reset_n            (rear_cam_reset_n),
+    .front_set_active_width      (front_set_active_width),
+    .front_set_active_height     (front_set_active_height),
+    .front_set_line_length       (front_set_line_length),
+    .front_set_frame_lines       (front_set_frame_lines),
+    .front_set_mag_min           (front_set_mag_min),
+    .front_set_luma_min          (front_set_luma_min),
+    .front_set_tag               (front_set_tag),
+    .front_lost_flag             (front_lost_flag),
+    .front_mon_clock_toggle      (front_mon_clock_toggle),
+    .front_mon_sof_toggle        (front_mon_sof_toggle),
+    .front_mon_frame_count_gray  (front_mon_frame_count_gray),
+    .front_mon_sync_error_toggle (front_mon_sync_error_toggle),
+    .front_set0_homography       (front_set0_homography),
+    .front_set0_e1               (front_set0_e1),
+    .front_set0_e2               (front_set0_e2),
+    .front_set0_zmin             (front_set0_zmin),
+    .front_set0_zmax             (front_set0_zmax),
+    .front_set0_peak_threshold   (front_set0_peak_threshold),
+    .front_set0_band_half        (front_set0_band_half),
+    .front_set0_match_dist       (front_set0_match_dist),
+    .front_set0_fit_passes       (front_set0_fit_passes),
+    .front_set0_weight_shift     (front_set0_weight_shift),
+    .front_set0_fit_min_points   (front_set0_fit_min_points),
+    .front_set0_cell_shift       (front_set0_cell_shift),
+    .front_set1_homography       (front_set1_homography),
+    .front_set1_e1               (front_set1_e1),
+    .front_set1_e2               (front_set1_e2),
+    .front_set1_zmin             (front_set1_zmin),
+    .front_set1_zmax             (front_set1_zmax),
+    .front_set1_peak_threshold   (front_set1_peak_threshold),
+    .front_set1_band_half        (front_set1_band_half),
+    .front_set1_match_dist       (front_set1_match_dist),
+    .front_set1_fit_passes       (front_set1_fit_passes),
+    .front_set1_weight_shift     (front_set1_weight_shift),
+    .front_set1_fit_min_points   (front_set1_fit_min_points),
+    .front_set1_cell_shift       (front_set1_cell_shift),
+    .rear_set_active_width       (rear_set_active_width),
+    .rear_set_active_height      (rear_set_active_height),
+    .rear_set_line_length        (rear_set_line_length),
+    .rear_set_frame_lines        (rear_set_frame_lines),
+    .rear_set_mag_min            (rear_set_mag_min),
+    .rear_set_luma_min           (rear_set_luma_min),
+    .rear_set_tag                (rear_set_tag),
+    .rear_lost_flag              (rear_lost_flag),
+    .rear_mon_clock_toggle       (rear_mon_clock_toggle),
+    .rear_mon_sof_toggle         (rear_mon_sof_toggle),
+    .rear_mon_frame_count_gray   (rear_mon_frame_count_gray),
+    .rear_mon_sync_error_toggle  (rear_mon_sync_error_toggle),
+    .rear_set0_homography        (rear_set0_homography),
+    .rear_set0_e1                (rear_set0_e1),
+    .rear_set0_e2                (rear_set0_e2),
+    .rear_set0_zmin              (rear_set0_zmin),
+    .rear_set0_zmax              (rear_set0_zmax),
+    .rear_set0_peak_threshold    (rear_set0_peak_threshold),
+    .rear_set0_band_half         (rear_set0_band_half),
+    .rear_set0_match_dist        (rear_set0_match_dist),
+    .rear_set0_fit_passes        (rear_set0_fit_passes),
+    .rear_set0_weight_shift      (rear_set0_weight_shift),
+    .rear_set0_fit_min_points    (rear_set0_fit_min_points),
+    .rear_set0_cell_shift        (rear_set0_cell_shift),
+    .rear_set1_homography        (rear_set1_homography),
+    .rear_set1_e1                (rear_set1_e1),
+    .rear_set1_e2                (rear_set1_e2),
+    .rear_set1_zmin              (rear_set1_zmin),
+    .rear_set1_zmax              (rear_set1_zmax),
+    .rear_set1_peak_threshold    (rear_set1_peak_threshold),
+    .rear_set1_band_half         (rear_set1_band_half),
+    .rear_set1_match_dist        (rear_set1_match_dist),
+    .rear_set1_fit_passes        (rear_set1_fit_passes),
+    .rear_set1_weight_shift      (rear_set1_weight_shift),
+    .rear_set1_fit_min_points    (rear_set1_fit_min_points),
+    .rear_set1_cell_shift        (rear_set1_cell_shift),
+    .clk_core                    (clk_core),
+    .rst_core                    (rst_core),
+    .front_res_ready             (front_res_ready),
+    .front_res_we                (front_res_we),
+    .front_res_addr              (front_res_addr),
+    .front_res_wdata             (front_res_wdata),
+    .front_res_publish           (front_res_publish),
+    .front_res_tag               (front_res_tag),
+    .front_res_lost              (front_res_lost),
+    .rear_res_ready              (rear_res_ready),
+    .rear_res_we                 (rear_res_we),
+    .rear_res_addr               (rear_res_addr),
+    .rear_res_wdata              (rear_res_wdata),
+    .rear_res_publish            (rear_res_publish),
+    .rear_res_tag                (rear_res_tag),
+    .rear_res_lost               (rear_res_lost),
+    .disp_draw_lanes             (disp_draw_lanes),
+    .disp_draw_status            (disp_draw_status),
+    .disp_tag                    (disp_tag)
+  );
+
+  // STATUS FOR THE DISPLAY
+  logic front_ok;
+  logic rear_ok;
+  logic core_ok;
+
+  assign front_ok = ~front_lost_flag;
+  assign rear_ok  = ~rear_lost_flag;
+  assign core_ok  = pll_core_locked & ~soft_rst_core;
+
+  // The display overlay is not built yet, so its settings are unused.
+  logic unused_units;
+  assign unused_units = ^{front_mon_marker_lost, rear_mon_marker_lost, front_core_busy, rear_core_busy,
+                          disp_draw_lanes, disp_draw_status, disp_tag};
 
   // CAMERA RESETS
   output_register #(.WIDTH(2)) u_camera_reset (

@@ -1,0 +1,299 @@
+// Fitter point pipeline: lane value, residual, band test, Tukey weight and the exact IRLS sums.
+module fit_datapath #(
+  parameter TABLE_DIR = "rtl/tables"
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               in_valid,
+  input  logic               in_accumulate,      // 1 for a fit pass, 0 for a band test
+  input  logic [5:0]         in_tag,             // lane and Z cell of a band test
+  input  logic signed [15:0] in_x,
+  input  logic signed [9:0]  in_z,
+  input  logic signed [23:0] in_c0,
+  input  logic signed [23:0] in_c1,
+  input  logic signed [23:0] in_c2,
+
+  input  logic [15:0]        band_half,
+  input  logic [3:0]         weight_shift,
+
+  output logic               band_valid,
+  output logic               band_hit,
+  output logic [5:0]         band_tag,
+  output logic signed [15:0] band_x,
+  output logic signed [9:0]  band_z,
+
+  input  logic               sum_clear,
+  output logic               busy,
+  output logic signed [18:0] sum_s0,
+  output logic signed [26:0] sum_s1,
+  output logic signed [34:0] sum_s2,
+  output logic signed [42:0] sum_s3,
+  output logic signed [50:0] sum_s4,
+  output logic signed [33:0] sum_t0,
+  output logic signed [41:0] sum_t1,
+  output logic signed [49:0] sum_t2,
+  output logic [10:0]        sum_n,
+
+  input  logic               mac_enable,
+  input  logic signed [17:0] mac_a,
+  input  logic signed [17:0] mac_b,
+  output logic signed [35:0] mac_product
+);
+
+  // Every multiplier takes its operands from registers that feed nothing else
+  // but the next delay stage, so the operands of different multipliers come
+  // from different stages. Each sum takes its product at the stage where that
+  // product is ready.
+
+  localparam int DEPTH = 23;
+
+  // STAGE CONTROL
+  // A register named name_s holds stage s and is loaded from stage s - 1.
+  logic [12:1]      valid;
+  logic [DEPTH:1]   accumulate;
+  logic [11:0][5:0] tag;                // stage s at index s - 1
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid      <= '0;
+      accumulate <= '0;
+    end else begin
+      valid      <= {valid[11:1], in_valid};
+      accumulate <= {accumulate[DEPTH-1:1], in_valid && in_accumulate};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag <= {tag[10:0], in_tag};
+  end
+
+  // The split sums settle one cycle after the last point leaves the last stage
+  always_ff @(posedge clk) begin
+    if (rst) busy <= 1'b0;
+    else     busy <= |accumulate || (in_valid && in_accumulate);
+  end
+
+  // DELAY LINES
+  logic [19:0][15:0] x_line;            // stage s at index s - 1
+  logic [15:0][9:0]  z_line;
+  logic [18:0][17:0] zz_line;           // stage s at index s - 3
+
+  always_ff @(posedge clk) begin
+    x_line <= {x_line[18:0], in_x};
+    z_line <= {z_line[14:0], in_z};
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] square_2;         // full products, only the low bits are live
+  logic signed [35:0] c1_low_z_3;
+  logic signed [35:0] c2_low_zz_3;
+  logic signed [35:0] c2_high_zz_4;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic signed [15:0] x_9, x_12, x_14, x_20;
+  logic signed [9:0]  z_1, z_2, z_3, z_12, z_16;
+  logic signed [17:0] zz_2, zz_3, zz_15, zz_17, zz_18, zz_19, zz_20, zz_21;
+
+  assign x_9   = x_line[8];
+  assign x_12  = x_line[11];
+  assign x_14  = x_line[13];
+  assign x_20  = x_line[19];
+  assign z_1   = z_line[0];
+  assign z_2   = z_line[1];
+  assign z_3   = z_line[2];
+  assign z_12  = z_line[11];
+  assign z_16  = z_line[15];
+  assign zz_2  = square_2[17:0];
+  assign zz_3  = zz_line[0];
+  assign zz_15 = zz_line[12];
+  assign zz_17 = zz_line[14];
+  assign zz_18 = zz_line[15];
+  assign zz_19 = zz_line[16];
+  assign zz_20 = zz_line[17];
+  assign zz_21 = zz_line[18];
+
+  // LANE VALUE
+  // p = c0 + ((c1 z) >>> 10) + ((c2 z^2) >>> 21) with c1 and c2 split at bit 17
+  logic [6:0][23:0]   c0_line;          // stages 1 to 7
+  logic signed [17:0] c1_low_1, c1_low_2;
+  logic [6:0]         c1_high_1, c1_high_2, c1_high_3;
+  logic signed [17:0] c2_low_1, c2_low_2;
+  logic signed [17:0] c2_high_1, c2_high_2, c2_high_3;
+
+  always_ff @(posedge clk) begin
+    c0_line   <= {c0_line[5:0], in_c0};
+    c1_low_1  <= {1'b0, in_c1[16:0]};
+    c1_high_1 <= in_c1[23:17];
+    c2_low_1  <= {1'b0, in_c2[16:0]};
+    c2_high_1 <= 18'($signed(in_c2[23:17]));
+    c1_low_2  <= c1_low_1;
+    c1_high_2 <= c1_high_1;
+    c1_high_3 <= c1_high_2;
+    c2_low_2  <= c2_low_1;
+    c2_high_2 <= c2_high_1;
+    c2_high_3 <= c2_high_2;
+  end
+
+  logic signed [27:0] c1_low_z_4, c1_low_z_5, c1_low_z_6;
+  logic signed [33:0] c2_low_zz_4;
+  logic signed [16:0] c1_high_z_6;
+
+  always_ff @(posedge clk) begin
+    square_2     <= 18'(z_1) * 18'(z_1);
+    c1_low_z_3   <= c1_low_2 * 18'(z_2);
+    c2_low_zz_3  <= c2_low_2 * zz_2;
+    c2_high_zz_4 <= c2_high_3 * zz_3;
+    c1_low_z_4   <= 28'(c1_low_z_3);
+    c1_low_z_5   <= c1_low_z_4;
+    c1_low_z_6   <= c1_low_z_5;
+    c2_low_zz_4  <= 34'(c2_low_zz_3);
+  end
+
+  // z^2 is at most 2^16, so 18 signed bits carry it
+  always_ff @(posedge clk) begin
+    zz_line <= {zz_line[17:0], square_2[17:0]};
+  end
+
+  fit_small_multiplier #(.A_WIDTH(7), .A_SIGNED(1'b1), .B_WIDTH(10)) c1_high_multiplier (
+    .clk     (clk),
+    .a       (c1_high_3),
+    .b       (z_3),
+    .product (c1_high_z_6)
+  );
+
+  logic signed [24:0] bend_sum_5;
+  logic signed [20:0] bend_6, bend_7, bend_8;
+  logic signed [23:0] slope_7;
+  logic signed [25:0] partial_8;
+  logic signed [26:0] lane_9;
+  logic signed [27:0] residual_10;
+  logic [26:0]        magnitude_11;
+
+  // (a 2^17 + b) >>> 21 equals (a + (b >>> 17)) >>> 4 for any b
+  always_ff @(posedge clk) begin
+    bend_sum_5   <= 25'(c2_high_zz_4) + 25'(c2_low_zz_4 >>> 17);
+    bend_6       <= 21'(bend_sum_5 >>> 4);
+    bend_7       <= bend_6;
+    bend_8       <= bend_7;
+    slope_7      <= (24'(c1_high_z_6) <<< 7) + 24'(c1_low_z_6 >>> 10);
+    partial_8    <= 26'($signed(c0_line[6])) + 26'(slope_7);
+    lane_9       <= 27'(partial_8) + 27'(bend_8);
+    residual_10  <= 28'(x_9) - 28'(lane_9);
+    magnitude_11 <= residual_10[27] ? 27'(-residual_10) : 27'(residual_10);
+  end
+
+  // BAND TEST AND WEIGHT INDEX
+  logic [26:0] shifted_12;
+  logic [5:0]  index_13;
+
+  always_ff @(posedge clk) begin
+    band_hit   <= magnitude_11 <= 27'(band_half);
+    shifted_12 <= magnitude_11 >> weight_shift;
+    index_13   <= |shifted_12[26:6] ? 6'd63 : shifted_12[5:0];
+  end
+
+  assign band_valid = valid[12] && !accumulate[12];
+  assign band_tag   = tag[11];
+  assign band_x     = x_12;
+  assign band_z     = z_12;
+
+  // TUKEY WEIGHT
+  logic [7:0] weight_table [0:63];
+
+  initial $readmemh({TABLE_DIR, "/irls_weight.hex"}, weight_table);
+
+  logic [7:0] w_14, w_15, w_16;
+
+  always_ff @(posedge clk) begin
+    w_14 <= weight_table[index_13];
+    w_15 <= w_14;
+    w_16 <= w_15;
+  end
+
+  // FIRST PRODUCTS
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] wx_15, wz2_16;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [23:0] wx_16;
+  logic signed [24:0] wz2_17, wz2_18, wz2_19;
+  logic signed [17:0] wz_19, wz_20;
+
+  always_ff @(posedge clk) begin
+    wx_15  <= $signed({10'd0, w_14}) * 18'(x_14);
+    wz2_16 <= $signed({10'd0, w_15}) * zz_15;
+    wx_16  <= 24'(wx_15);
+    wz2_17 <= 25'(wz2_16);
+    wz2_18 <= wz2_17;
+    wz2_19 <= wz2_18;
+    wz_20  <= wz_19;
+  end
+
+  fit_small_multiplier #(.A_WIDTH(8), .A_SIGNED(1'b0), .B_WIDTH(10)) wz_multiplier (
+    .clk     (clk),
+    .a       (w_16),
+    .b       (z_16),
+    .product (wz_19)
+  );
+
+  // SECOND PRODUCTS
+  // The w z times z^2 multiplier also serves the solver while no pass runs.
+  logic signed [17:0] shared_a_20, shared_b_20;
+  logic signed [17:0] wx_low_17, wx_high_17, wx_high_18;
+  logic signed [17:0] wz2_low_20, wz2_high_20, wz2_high_21;
+
+  always_ff @(posedge clk) begin
+    shared_a_20 <= mac_enable ? mac_a : wz_19;
+    shared_b_20 <= mac_enable ? mac_b : zz_19;
+    wx_low_17   <= {1'b0, wx_16[16:0]};
+    wx_high_17  <= 18'($signed(wx_16[23:17]));
+    wx_high_18  <= wx_high_17;
+    wz2_low_20  <= {1'b0, wz2_19[16:0]};
+    wz2_high_20 <= 18'(wz2_19[24:17]);
+    wz2_high_21 <= wz2_high_20;
+  end
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] shared_21, wxz_21, wxz2_low_18, wxz2_high_19, wz4_low_21, wz4_high_22;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [33:0] wxz2_low_19;
+  logic signed [33:0] wz4_low_22;
+
+  always_ff @(posedge clk) begin
+    shared_21    <= shared_a_20 * shared_b_20;
+    wxz_21       <= wz_20 * 18'(x_20);
+    wxz2_low_18  <= wx_low_17 * zz_17;
+    wxz2_high_19 <= wx_high_18 * zz_18;
+    wz4_low_21   <= wz2_low_20 * zz_20;
+    wz4_high_22  <= wz2_high_21 * zz_21;
+    wxz2_low_19  <= 34'(wxz2_low_18);
+    wz4_low_22   <= 34'(wz4_low_21);
+  end
+
+  assign mac_product = shared_21;
+
+  // Only the bits above 17 need an adder when a high part is put back
+  logic signed [39:0] wxz2_20;
+  logic signed [40:0] wz4_23;
+
+  always_ff @(posedge clk) begin
+    wxz2_20 <= {23'(wxz2_high_19) + 23'(wxz2_low_19 >>> 17), wxz2_low_19[16:0]};
+    wz4_23  <= {24'(wz4_high_22) + 24'(wz4_low_22 >>> 17), wz4_low_22[16:0]};
+  end
+
+  // SUMS
+  fit_accumulator #(.IN_WIDTH(9),  .WIDTH(19)) s0_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[15]), .value($signed({1'b0, w_15})), .sum(sum_s0));
+  fit_accumulator #(.IN_WIDTH(18), .WIDTH(27)) s1_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[20]), .value(wz_20),      .sum(sum_s1));
+  fit_accumulator #(.IN_WIDTH(25), .WIDTH(35)) s2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[17]), .value(wz2_17),     .sum(sum_s2));
+  fit_accumulator #(.IN_WIDTH(36), .WIDTH(43)) s3_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[21]), .value(shared_21),  .sum(sum_s3));
+  fit_accumulator #(.IN_WIDTH(41), .WIDTH(51)) s4_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[23]), .value(wz4_23),     .sum(sum_s4));
+  fit_accumulator #(.IN_WIDTH(24), .WIDTH(34)) t0_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[16]), .value(wx_16),      .sum(sum_t0));
+  fit_accumulator #(.IN_WIDTH(36), .WIDTH(42)) t1_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[21]), .value(wxz_21),     .sum(sum_t1));
+  fit_accumulator #(.IN_WIDTH(40), .WIDTH(50)) t2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[20]), .value(wxz2_20),    .sum(sum_t2));
+
+  always_ff @(posedge clk) begin
+    if (sum_clear)                          sum_n <= '0;
+    else if (accumulate[15] && w_15 != '0) sum_n <= sum_n + 11'd1;
+  end
+
+endmodule

@@ -1,0 +1,675 @@
+// Robust lane fitter of one camera: band test, point store, matching, IRLS passes and lane state.
+module fitter #(
+  parameter TABLE_DIR = "rtl/tables"
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // BAND PHASE
+  input  logic               frame_start,
+  input  logic               pt_valid,
+  input  logic               pt_placed,
+  input  logic signed [15:0] pt_x,
+  input  logic signed [15:0] pt_z,
+  input  logic [15:0]        band_half,
+  input  logic [3:0]         cell_shift,
+  input  logic signed [15:0] zmin,
+
+  // FIT PHASE
+  input  logic               fit_start,
+  input  logic [3:0]         cand_valid,
+  input  logic [4*5-1:0]     cand_heading,
+  input  logic [4*4-1:0]     cand_curvature,
+  input  logic [4*6-1:0]     cand_offset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [4*18-1:0]    cand_votes,         // published by the core, not needed here
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]        match_dist,
+  input  logic [3:0]         fit_passes,
+  input  logic [3:0]         weight_shift,
+  input  logic [11:0]        fit_min_points,
+  output logic               fit_done,
+  output logic               busy,
+  output logic [3:0]         lane_valid,
+  output logic [3:0]         lane_matched,
+  output logic [3:0]         lane_refined,
+  output logic [4*2-1:0]     lane_slot,
+  output logic [4*11-1:0]    lane_points,
+  output logic [4*24-1:0]    lane_c0,
+  output logic [4*24-1:0]    lane_c1,
+  output logic [4*24-1:0]    lane_c2,
+
+  input  logic               lane_state_clear
+);
+
+  // LANE STATE
+  logic [3:0]         state_valid;
+  logic signed [23:0] state_c0 [0:3];
+  logic signed [23:0] state_c1 [0:3];
+  logic signed [23:0] state_c2 [0:3];
+
+  // RESULTS
+  logic signed [23:0] result_c0 [0:3];
+  logic signed [23:0] result_c1 [0:3];
+  logic signed [23:0] result_c2 [0:3];
+  logic [1:0]         result_slot [0:3];
+  logic [10:0]        result_points [0:3];
+
+  for (genvar i = 0; i < 4; i++) begin : g_ports
+    assign lane_slot[2*i +: 2]    = result_slot[i];
+    assign lane_points[11*i +: 11] = result_points[i];
+    assign lane_c0[24*i +: 24]     = result_c0[i];
+    assign lane_c1[24*i +: 24]     = result_c1[i];
+    assign lane_c2[24*i +: 24]     = result_c2[i];
+  end
+
+  // POINT PIPELINE
+  logic               path_valid;
+  logic               path_accumulate;
+  logic [5:0]         path_tag;
+  logic signed [15:0] path_x;
+  logic signed [9:0]  path_z;
+  logic signed [23:0] path_c0, path_c1, path_c2;
+
+  logic               band_valid;
+  logic               band_hit;
+  logic [5:0]         band_tag;
+  logic signed [15:0] band_x;
+  logic signed [9:0]  band_z;
+  logic               sum_clear;
+  logic               sums_busy;
+  logic signed [18:0] sum_s0;
+  logic signed [26:0] sum_s1;
+  logic signed [34:0] sum_s2;
+  logic signed [42:0] sum_s3;
+  logic signed [50:0] sum_s4;
+  logic signed [33:0] sum_t0;
+  logic signed [41:0] sum_t1;
+  logic signed [49:0] sum_t2;
+  logic [10:0]        sum_n;
+
+  logic               mac_enable;
+  logic signed [17:0] mac_a, mac_b;
+  logic signed [35:0] mac_product;
+
+  fit_datapath #(.TABLE_DIR(TABLE_DIR)) datapath (
+    .clk           (clk),
+    .rst           (rst),
+    .in_valid      (path_valid),
+    .in_accumulate (path_accumulate),
+    .in_tag        (path_tag),
+    .in_x          (path_x),
+    .in_z          (path_z),
+    .in_c0         (path_c0),
+    .in_c1         (path_c1),
+    .in_c2         (path_c2),
+    .band_half     (band_half),
+    .weight_shift  (weight_shift),
+    .band_valid    (band_valid),
+    .band_hit      (band_hit),
+    .band_tag      (band_tag),
+    .band_x        (band_x),
+    .band_z        (band_z),
+    .sum_clear     (sum_clear),
+    .busy          (sums_busy),
+    .sum_s0        (sum_s0),
+    .sum_s1        (sum_s1),
+    .sum_s2        (sum_s2),
+    .sum_s3        (sum_s3),
+    .sum_s4        (sum_s4),
+    .sum_t0        (sum_t0),
+    .sum_t1        (sum_t1),
+    .sum_t2        (sum_t2),
+    .sum_n         (sum_n),
+    .mac_enable    (mac_enable),
+    .mac_a         (mac_a),
+    .mac_b         (mac_b),
+    .mac_product   (mac_product)
+  );
+
+  // SOLVER
+  logic               solve_start;
+  logic               solve_done;
+  logic               solve_ok;
+  logic signed [23:0] solve_c0, solve_c1, solve_c2;
+
+  fit_solver solver (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (solve_start),
+    .s0          (sum_s0),
+    .s1          (sum_s1),
+    .s2          (sum_s2),
+    .s3          (sum_s3),
+    .s4          (sum_s4),
+    .t0          (sum_t0),
+    .t1          (sum_t1),
+    .t2          (sum_t2),
+    .mac_enable  (mac_enable),
+    .mac_a       (mac_a),
+    .mac_b       (mac_b),
+    .mac_product (mac_product),
+    .done        (solve_done),
+    .ok          (solve_ok),
+    .c0          (solve_c0),
+    .c1          (solve_c1),
+    .c2          (solve_c2)
+  );
+
+  typedef enum logic [3:0] {
+    IDLE, MATCH, SELECT, PASS, STREAM, SETTLE, SOLVE, SOLVING, ADOPT, STORE, FINISH
+  } state_t;
+
+  state_t state;
+
+  // BAND POINT
+  // A placed point is tested against the four lanes in four cycles, one lane
+  // per cycle through the point pipeline, starting two cycles after it
+  // arrives so that its Z cell is ready. Lane, cell and point travel with the
+  // test.
+  logic               fitting;
+  logic signed [15:0] point_x;
+  logic signed [9:0]  point_z;
+  logic [3:0]         point_cell;
+  logic               band_start;
+  logic               band_wait;
+  logic               band_issue;
+  logic [1:0]         band_lane;
+  logic [4:0]         band_timer;
+
+  logic signed [16:0] z_rounded;
+  logic signed [16:0] z_offset;
+  logic signed [16:0] cell_steps;
+
+  assign z_rounded  = 17'(pt_z) + 17'sd32;
+
+  always_ff @(posedge clk) begin
+    if (pt_valid && pt_placed && !fitting) begin
+      point_x  <= pt_x;
+      point_z  <= 10'(z_rounded >>> 6);
+      z_offset <= 17'(pt_z) - 17'(zmin);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cell_steps <= z_offset >>> cell_shift;
+    if (cell_steps < 0)            point_cell <= 4'd0;
+    else if (cell_steps > 17'sd15) point_cell <= 4'd15;
+    else                           point_cell <= 4'(cell_steps);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      band_start <= 1'b0;
+      band_wait  <= 1'b0;
+      band_issue <= 1'b0;
+      band_lane  <= '0;
+      band_timer <= '0;
+    end else begin
+      band_start <= pt_valid && pt_placed && !fitting;
+      band_wait  <= band_start;
+      if (band_wait) begin
+        band_issue <= 1'b1;
+        band_lane  <= '0;
+      end else if (band_issue) begin
+        band_lane <= band_lane + 2'd1;
+        if (band_lane == 2'd3) band_issue <= 1'b0;
+      end
+      if (pt_valid && pt_placed && !fitting) band_timer <= 5'd22;
+      else if (band_timer != '0)             band_timer <= band_timer - 5'd1;
+    end
+  end
+
+  // BAND COMMIT
+  // The cell count is read in the cycle after the band result and written in
+  // the next. Lanes of one point use different cells and a cell comes back no
+  // sooner than the next point 16 cycles later, so no bypass is needed.
+  logic [10:0]        band_count [0:3];
+  logic [6:0]         cell_count [0:63];
+  logic [63:0]        cell_used;
+  logic               check_valid;
+  logic               check_hit;
+  logic [5:0]         check_cell;
+  logic [6:0]         check_count;
+  logic signed [15:0] check_x;
+  logic signed [9:0]  check_z;
+  logic [1:0]         commit_lane;
+  logic               commit;
+
+  always_ff @(posedge clk) begin
+    if (rst) check_valid <= 1'b0;
+    else     check_valid <= band_valid;
+    check_hit   <= band_hit && state_valid[band_tag[5:4]];
+    check_cell  <= band_tag;
+    check_count <= cell_used[band_tag] ? cell_count[band_tag] : 7'd0;
+    check_x     <= band_x;
+    check_z     <= band_z;
+  end
+
+  assign commit_lane = check_cell[5:4];
+  assign commit      = check_valid && check_hit && !check_count[6];
+
+  always_ff @(posedge clk) begin
+    if (commit) cell_count[check_cell] <= check_count + 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      cell_used <= '0;
+      for (int l = 0; l < 4; l++) band_count[l] <= '0;
+    end else if (commit) begin
+      cell_used[check_cell]   <= 1'b1;
+      band_count[commit_lane] <= band_count[commit_lane] + 11'd1;
+    end
+  end
+
+  // POINT STORE
+  // Band l keeps its points at 1024 l + index, 64 at most in each Z cell.
+  // Bands 0 and 1 and bands 2 and 3 are separate RAMs, so that no bank
+  // multiplexer follows the slow RAM output before its register.
+  logic [25:0] store_low [0:2047];
+  logic [25:0] store_high [0:2047];
+  logic [10:0] store_write_address;
+  logic [11:0] store_read_address;
+  logic [25:0] store_read_low, store_read_high;
+  logic [25:0] store_held_low, store_held_high;
+  logic [25:0] store_read_held;
+
+  assign store_write_address = {commit_lane[0], 10'(band_count[commit_lane])};
+
+  always_ff @(posedge clk) begin
+    if (commit && !commit_lane[1]) store_low[store_write_address] <= {check_x, check_z};
+    store_read_low  <= store_low[store_read_address[10:0]];
+    store_held_low  <= store_read_low;
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit && commit_lane[1]) store_high[store_write_address] <= {check_x, check_z};
+    store_read_high <= store_high[store_read_address[10:0]];
+    store_held_high <= store_read_high;
+  end
+
+  // The band of a pass is fixed, so its upper bit can select the held word
+  assign store_read_held = store_read_address[11] ? store_held_high : store_held_low;
+
+  // CANDIDATE
+  logic [15:0] heading_tan [0:31];
+
+  initial $readmemh({TABLE_DIR, "/heading_tan.hex"}, heading_tan);
+
+  logic [1:0]         candidate;
+  logic [4:0]         heading;
+  logic [3:0]         curvature;
+  logic [5:0]         offset_bin;
+  logic signed [23:0] coarse_c0, coarse_c1, coarse_c2;
+  logic signed [23:0] coarse_next_c0, coarse_next_c1, coarse_next_c2;
+
+  // The candidate is steady during matching. Its bins are registered in the
+  // first matching cycle and its coarse lane in the second.
+  always_ff @(posedge clk) begin
+    case (candidate)
+      2'd0:    {heading, curvature, offset_bin} <= {cand_heading[4:0],   cand_curvature[3:0],   cand_offset[5:0]};
+      2'd1:    {heading, curvature, offset_bin} <= {cand_heading[9:5],   cand_curvature[7:4],   cand_offset[11:6]};
+      2'd2:    {heading, curvature, offset_bin} <= {cand_heading[14:10], cand_curvature[11:8],  cand_offset[17:12]};
+      default: {heading, curvature, offset_bin} <= {cand_heading[19:15], cand_curvature[15:12], cand_offset[23:18]};
+    endcase
+  end
+
+  assign coarse_next_c0 = 24'({offset_bin, 7'd0}) - 24'sd4032;
+  assign coarse_next_c1 = 24'($signed(heading_tan[heading])) <<< 2;
+  assign coarse_next_c2 = 24'($signed({1'b0, curvature, 1'b0}) - 6'sd15) <<< 11;
+
+  always_ff @(posedge clk) begin
+    coarse_c0 <= coarse_next_c0;
+    coarse_c1 <= coarse_next_c1;
+    coarse_c2 <= coarse_next_c2;
+  end
+
+  // LANE SELECTION
+  // One multiplexer serves the band test, the matching and the start of a fit.
+  logic [1:0]         lane_select;
+  logic signed [23:0] selected_c0, selected_c1, selected_c2;
+
+  assign selected_c0 = state_c0[lane_select];
+  assign selected_c1 = state_c1[lane_select];
+  assign selected_c2 = state_c2[lane_select];
+
+  // MATCHING
+  // Lanes are visited in index order and only a strictly smaller distance
+  // replaces the best one, so a tie goes to the lowest index. Lane k is
+  // fetched in matching cycle 2k + 1, and its comparison is registered
+  // before the best lane is updated.
+  logic [3:0]         lane_used;
+  logic [3:0]         match_lane;
+  logic [1:0]         fetch_next;
+  logic               match_found;
+  logic [1:0]         match_best;
+  logic [24:0]        match_best_distance;
+  logic signed [24:0] distance_up, distance_down;
+  logic [24:0]        distance;
+  logic               eligible;
+  logic               fetch_valid;
+  logic               fetch_eligible;
+  logic [1:0]         fetch_lane;
+  logic signed [23:0] match_c0;
+  logic               probe_valid;
+  logic               probe_eligible;
+  logic [1:0]         probe_lane;
+  logic [24:0]        probe_distance;
+  logic               closer_valid;
+  logic               closer;
+  logic [1:0]         closer_lane;
+  logic [24:0]        closer_distance;
+  logic               matched;
+
+  assign distance_up   = 25'(coarse_c0) - 25'(match_c0);
+  assign distance_down = 25'(match_c0) - 25'(coarse_c0);
+  assign distance      = distance_up[24] ? distance_down : distance_up;
+  assign fetch_next    = 2'(match_lane >> 1);
+  assign eligible      = state_valid[fetch_next] && !lane_used[fetch_next];
+
+  always_ff @(posedge clk) begin
+    fetch_valid     <= state == MATCH && match_lane[0] && match_lane <= 4'd7;
+    fetch_eligible  <= eligible;
+    fetch_lane      <= fetch_next;
+    match_c0        <= selected_c0;
+    probe_valid     <= fetch_valid;
+    probe_eligible  <= fetch_eligible;
+    probe_lane      <= fetch_lane;
+    probe_distance  <= distance;
+    closer_valid    <= probe_valid && probe_eligible;
+    closer          <= !match_found || probe_distance < match_best_distance;
+    closer_lane     <= probe_lane;
+    closer_distance <= probe_distance;
+  end
+
+  // FIT CONTROL
+  logic [1:0]         slot;
+  logic [3:0]         pass_count;
+  logic signed [23:0] estimate_c0, estimate_c1, estimate_c2;
+  logic               refined;
+  logic [10:0]        refined_points;
+  logic [10:0]        stream_index;
+  logic [10:0]        stream_left;
+  logic               stream_more;
+  logic               stream_start;
+  logic               stream_read;
+  logic               storing;
+  logic [1:0]         stream_pipe;
+
+  assign fitting = state != IDLE;
+
+  // The estimate and lane state loads are decided a cycle ahead, so their
+  // wide enables come straight from registers
+  localparam logic [1:0] FROM_LANE     = 2'd0;
+  localparam logic [1:0] FROM_COARSE   = 2'd1;
+  localparam logic [1:0] FROM_SOLUTION = 2'd2;
+  localparam logic [1:0] FROM_ZERO     = 2'd3;
+
+  logic       estimate_enable;
+  logic [1:0] estimate_source;
+  logic       publish;
+  logic       match_now;
+
+  assign match_now = cand_valid[candidate] && match_found && match_best_distance <= 25'(match_dist);
+
+  always_ff @(posedge clk) begin
+    if (estimate_enable) begin
+      case (estimate_source)
+        FROM_LANE: begin
+          estimate_c0 <= selected_c0;
+          estimate_c1 <= selected_c1;
+          estimate_c2 <= selected_c2;
+        end
+        FROM_COARSE: begin
+          estimate_c0 <= coarse_c0;
+          estimate_c1 <= coarse_c1;
+          estimate_c2 <= coarse_c2;
+        end
+        FROM_SOLUTION: begin
+          estimate_c0 <= solve_c0;
+          estimate_c1 <= solve_c1;
+          estimate_c2 <= solve_c2;
+        end
+        default: begin
+          estimate_c0 <= '0;
+          estimate_c1 <= '0;
+          estimate_c2 <= '0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) stream_pipe <= '0;
+    else     stream_pipe <= {stream_pipe[0], stream_read};
+  end
+
+  // The stream counter runs from its own start strobe, not from the state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_more <= 1'b0;
+    end else if (stream_start) begin
+      stream_index <= '0;
+      stream_left  <= band_count[slot];
+      stream_more  <= band_count[slot] != '0;
+    end else if (stream_more) begin
+      stream_index <= stream_index + 11'd1;
+      stream_left  <= stream_left - 11'd1;
+      stream_more  <= stream_left != 11'd1;
+    end
+  end
+
+  assign stream_read        = stream_more;
+  assign store_read_address = {slot, 10'(stream_index)};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state           <= IDLE;
+      estimate_enable <= 1'b0;
+      publish         <= 1'b0;
+      stream_start    <= 1'b0;
+      storing         <= 1'b0;
+      fit_done        <= 1'b0;
+      sum_clear       <= 1'b0;
+      solve_start     <= 1'b0;
+    end else begin
+      fit_done        <= 1'b0;
+      sum_clear       <= 1'b0;
+      solve_start     <= 1'b0;
+      stream_start    <= 1'b0;
+      storing         <= 1'b0;
+      estimate_enable <= 1'b0;
+      publish         <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          estimate_enable <= 1'b1;
+          estimate_source <= FROM_LANE;
+          if (fit_start) begin
+            candidate   <= '0;
+            lane_used   <= '0;
+            match_lane  <= '0;
+            match_found <= 1'b0;
+            state       <= MATCH;
+          end
+        end
+
+        MATCH: begin
+          if (closer_valid && closer) begin
+            match_found         <= 1'b1;
+            match_best          <= closer_lane;
+            match_best_distance <= closer_distance;
+          end
+          match_lane <= match_lane + 4'd1;
+          if (match_lane == 4'd11) begin
+            matched         <= match_now;
+            estimate_enable <= 1'b1;
+            if (match_now)                   estimate_source <= FROM_LANE;
+            else if (cand_valid[candidate]) estimate_source <= FROM_COARSE;
+            else                            estimate_source <= FROM_ZERO;
+            state <= SELECT;
+          end
+        end
+
+        SELECT: begin
+          refined        <= 1'b0;
+          refined_points <= '0;
+          pass_count     <= '0;
+          if (matched) begin
+            lane_used[match_best] <= 1'b1;
+            slot                  <= match_best;
+            if (fit_passes == '0) begin
+              storing <= 1'b1;
+              state   <= STORE;
+            end else begin
+              state <= PASS;
+            end
+          end else begin
+            slot    <= '0;
+            storing <= 1'b1;
+            state   <= STORE;
+          end
+        end
+
+        PASS: begin
+          sum_clear    <= 1'b1;
+          stream_start <= 1'b1;
+          state        <= STREAM;
+        end
+
+        STREAM: if (!stream_start && !stream_more) state <= SETTLE;
+
+        SETTLE: if (stream_pipe == '0 && !path_valid && !sums_busy) state <= SOLVE;
+
+        SOLVE: begin
+          if (12'(sum_n) < fit_min_points) begin
+            storing <= 1'b1;
+            state   <= STORE;
+          end else begin
+            solve_start <= 1'b1;
+            state       <= SOLVING;
+          end
+        end
+
+        SOLVING: if (solve_done) begin
+          if (solve_ok) begin
+            estimate_enable <= 1'b1;
+            estimate_source <= FROM_SOLUTION;
+            refined         <= 1'b1;
+            refined_points  <= sum_n;
+            pass_count      <= pass_count + 4'd1;
+            state           <= ADOPT;
+          end else begin
+            storing <= 1'b1;
+            state   <= STORE;
+          end
+        end
+
+        // The new estimate is loaded in this cycle
+        ADOPT: begin
+          if (pass_count == fit_passes) begin
+            storing <= 1'b1;
+            state   <= STORE;
+          end else begin
+            state <= PASS;
+          end
+        end
+
+        STORE: begin
+          match_lane  <= '0;
+          match_found <= 1'b0;
+          candidate   <= candidate + 2'd1;
+          publish     <= candidate == 2'd3;
+          if (candidate == 2'd3) state <= FINISH;
+          else                   state <= MATCH;
+        end
+
+        FINISH: begin
+          fit_done <= 1'b1;
+          state    <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // RESULTS OF A CANDIDATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid   <= '0;
+      lane_matched <= '0;
+      lane_refined <= '0;
+      for (int i = 0; i < 4; i++) begin
+        result_slot[i]   <= '0;
+        result_points[i] <= '0;
+        result_c0[i]     <= '0;
+        result_c1[i]     <= '0;
+        result_c2[i]     <= '0;
+      end
+    end else if (storing) begin
+      lane_valid[candidate]    <= cand_valid[candidate];
+      lane_matched[candidate]  <= matched;
+      lane_refined[candidate]  <= refined;
+      result_slot[candidate]   <= slot;
+      result_points[candidate] <= refined_points;
+      result_c0[candidate]     <= estimate_c0;
+      result_c1[candidate]     <= estimate_c1;
+      result_c2[candidate]     <= estimate_c2;
+    end
+  end
+
+  // LANE STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (rst || lane_state_clear) begin
+      state_valid <= '0;
+    end else if (publish) begin
+      state_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        state_c0[i] <= '0;
+        state_c1[i] <= '0;
+        state_c2[i] <= '0;
+      end
+    end else if (publish) begin
+      for (int i = 0; i < 4; i++) begin
+        state_c0[i] <= result_c0[i];
+        state_c1[i] <= result_c1[i];
+        state_c2[i] <= result_c2[i];
+      end
+    end
+  end
+
+  // PIPELINE INPUT
+  // Outside a fit the estimate registers carry the lane of the next band test
+  // cycle. In a fit the selection follows the matching, then rests on its result.
+  always_ff @(posedge clk) begin
+    if (rst)
+      lane_select <= 2'd0;
+    else if (!fitting && band_issue)
+      lane_select <= band_lane + 2'd2;
+    else if (!fitting)
+      lane_select <= {1'b0, band_wait};
+    else if (state == MATCH)
+      lane_select <= match_lane < 4'd7 ? 2'(match_lane >> 1) : match_best;
+    else if (state == STORE)
+      lane_select <= 2'd0;
+  end
+
+  assign path_valid      = band_issue || stream_pipe[1];
+  assign path_accumulate = !band_issue;
+  assign path_tag        = {band_lane, point_cell};
+  assign path_x          = band_issue ? point_x : store_read_held[25:10];
+  assign path_z          = band_issue ? point_z : store_read_held[9:0];
+  assign path_c0         = estimate_c0;
+  assign path_c1         = estimate_c1;
+  assign path_c2         = estimate_c2;
+
+  assign busy = fitting || band_timer != '0;
+
+endmodule

@@ -1,0 +1,298 @@
+#include "bench.hpp"
+
+#include <algorithm>
+#include <cctype>
+#include <chrono>
+#include <cstdio>
+#include <fstream>
+#include <sstream>
+#include <stdexcept>
+
+#include "Vldw_top.h"
+#include "Vldw_top__Dpi.h"
+
+namespace tb {
+
+Bench* bench = nullptr;
+
+// SCENARIO FILE
+
+Config Config::load(const std::string& path) {
+    std::ifstream file(path);
+    if (!file) throw std::runtime_error("cannot read " + path);
+    Config config;
+    std::string base = path.substr(path.find_last_of('/') + 1);
+    config.name = base.substr(0, base.find_last_of('.'));
+
+    std::string line;
+    int number = 0;
+    while (std::getline(file, line)) {
+        ++number;
+        line = line.substr(0, line.find('#'));
+        auto blank = [](unsigned char c) { return std::isspace(c) != 0; };
+        line.erase(line.begin(), std::find_if_not(line.begin(), line.end(), blank));
+        line.erase(std::find_if_not(line.rbegin(), line.rend(), blank).base(), line.end());
+        if (line.empty()) continue;
+        size_t equals = line.find('=');
+        if (equals == std::string::npos) throw std::runtime_error(path + ":" + std::to_string(number) + ": no '=' in line");
+        std::string key = line.substr(0, equals);
+        std::string value = line.substr(equals + 1);
+        key.erase(std::find_if_not(key.rbegin(), key.rend(), blank).base(), key.end());
+        value.erase(value.begin(), std::find_if_not(value.begin(), value.end(), blank));
+        if (key.empty() || value.empty()) throw std::runtime_error(path + ":" + std::to_string(number) + ": empty key or value");
+        if (config.values_.count(key)) throw std::runtime_error(path + ":" + std::to_string(number) + ": " + key + " given twice");
+        config.values_[key] = value;
+    }
+    return config;
+}
+
+std::string Config::text(const std::string& key, const std::string& fallback) const {
+    used_.insert(key);
+    auto it = values_.find(key);
+    return it == values_.end() ? fallback : it->second;
+}
+
+double Config::number(const std::string& key, double fallback) const {
+    used_.insert(key);
+    auto it = values_.find(key);
+    if (it == values_.end()) return fallback;
+    size_t used = 0;
+    double value = std::stod(it->second, &used);
+    if (used != it->second.size()) throw std::runtime_error(key + " = " + it->second + " is not a number");
+    return value;
+}
+
+std::vector<std::string> Config::unused() const {
+    std::vector<std::string> keys;
+    for (auto& [key, value] : values_) {
+        if (!used_.count(key)) keys.push_back(key);
+    }
+    return keys;
+}
+
+// DISPLAY MONITOR
+
+DisplayMonitor::DisplayMonitor(Sim& sim) : sim_(sim) {
+    sim_.after_eval([this] { sample(); });
+}
+
+void DisplayMonitor::sample() {
+    Vldw_top& top = sim_.top();
+    uint8_t clock = top.disp_pclk;
+    bool rise = clock && !clock_last_;
+    clock_last_ = clock;
+    if (!rise) return;
+
+    auto report = [this](const std::string& text) {
+        if (errors_++ < 5) sim_.log().fail("display: " + text);
+    };
+
+    if (top.disp_vsync && !vsync_last_) {
+        if (valid_ && rows_ != 720) report("frame with " + std::to_string(rows_) + " active lines");
+        valid_ = true;
+        rows_ = 0;
+        ++frames_;
+    }
+    vsync_last_ = top.disp_vsync;
+
+    if (top.disp_de) {
+        ++run_;
+    } else if (run_ > 0) {
+        if (valid_ && run_ != 1280) report("active line of " + std::to_string(run_) + " pixels");
+        ++rows_;
+        run_ = 0;
+    }
+}
+
+// BENCH
+
+Bench::Bench(int argc, char** argv, Config config_in)
+    : config(std::move(config_in)),
+      sim(argc, argv),
+      random(uint64_t(config.integer("seed", 1))),
+      tables(ldw::Tables::load()),
+      spi(sim, random),
+      scoreboard(sim, tables),
+      host(sim, spi, scoreboard),
+      display(sim) {
+    bench = this;
+    Vldw_top& top = sim.top();
+    sim.log().verbose = config.integer("verbose", 0) != 0;
+
+    // CLOCKS
+    double drift = config.number("drift_ppm", 20);
+    double period = config.number("drift_period_ms", 6) * 1e-3;
+    reference = &sim.add_clock(std::make_unique<SourceClock>(27e6, config.number("reference_ppm", 0), 0, 0, 5000));
+    pclk[0] = &sim.add_clock(std::make_unique<SourceClock>(74.25e6, config.number("front_ppm", 80), drift, period, 1111));
+    pclk[1] = &sim.add_clock(std::make_unique<SourceClock>(74.25e6, config.number("rear_ppm", -60), drift, period * 1.37, 3333));
+    reference->on_edge = [&top](bool level, Time) { top.clk_ref = level; };
+    sim.set_reference(reference);
+
+    // CAMERAS
+    CameraPins front{&top.front_pclk, &top.front_vsync, &top.front_hsync, &top.front_de, &top.front_d};
+    CameraPins rear{&top.rear_pclk, &top.rear_vsync, &top.rear_hsync, &top.rear_de, &top.rear_d};
+    for (int camera = 0; camera < 2; ++camera) {
+        cameras[size_t(camera)] = std::make_unique<Camera>(
+            camera, *pclk[size_t(camera)], camera == 0 ? front : rear,
+            [this, camera](int index, const Geometry& shape) { return make_frame(camera, index, shape); });
+        scoreboard.attach(camera, cameras[size_t(camera)].get());
+    }
+
+    // GEOMETRY AND SETTINGS
+    std::string scene_file = config.text("scene", "");
+    if (!scene_file.empty()) {
+        scene::Sequence sequence = scene::load_sequence(scene_file);
+        sequence.frames = std::max(sequence.frames, 1000);
+        renderer = std::make_unique<scene::Renderer>(sequence);
+    }
+    for (int camera = 0; camera < 2; ++camera) {
+        const char* prefix = camera == 0 ? "front_" : "rear_";
+        auto key = [prefix](const char* name) { return std::string(prefix) + name; };
+
+        Geometry& shape = geometry[size_t(camera)];
+        shape.width = config.integer("width", renderer ? 1280 : 320);
+        shape.height = config.integer("height", renderer ? 720 : 128);
+        shape.line_length = config.integer("line_length", renderer ? 1650 : 480);
+        shape.frame_lines = config.integer("frame_lines", renderer ? 750 : 250);
+
+        Road& road = roads[size_t(camera)];
+        road.kind = config.text(key("road"), camera == 0 ? "straight" : "curved");
+        road.curvature = config.number(key("curvature"), road.kind == "curved" ? 0.0015 : 0);
+        road.lateral = config.number(key("lateral"), camera == 0 ? 0.1 : -0.15);
+        road.lateral_step = config.number(key("lateral_step"), camera == 0 ? 0.01 : -0.008);
+        road.seed = uint64_t(config.integer("seed", 1) * 2 + camera);
+
+        if (renderer) {
+            views[size_t(camera)] = renderer->camera(camera == 0 ? scene::CameraId::front : scene::CameraId::rear);
+        } else {
+            views[size_t(camera)] = short_camera(shape.width, shape.height, camera == 0 ? 1.5 : 1.2, camera == 0 ? 0.01 : -0.015);
+        }
+
+        ldw::Settings& set = settings[size_t(camera)];
+        set.width = shape.width;
+        set.height = shape.height;
+        set.line_length = shape.line_length;
+        set.frame_lines = shape.frame_lines;
+        set.mag_min = config.integer("mag_min", set.mag_min);
+        set.luma_min = config.integer("luma_min", set.luma_min);
+        set.peak_threshold = config.integer("peak_threshold", set.peak_threshold);
+        load_homography(set, views[size_t(camera)]);
+        std::string problems = ldw::settings_problems(set);
+        if (!problems.empty()) throw std::runtime_error(std::string(prefix) + "settings: " + problems);
+
+        int dense = config.integer(key("dense_frame"), -1);
+        if (dense >= 0) dense_frames[size_t(camera)].insert(dense);
+    }
+
+    // HOST PINS
+    top.host_reset_n = 0;
+    top.spi_cs_n = 1;
+    top.spi_sck = 0;
+    top.spi_mosi = 0;
+    sim.at(from_ns(300), [&top] { top.host_reset_n = 1; });
+
+    sim.after_eval([this, &top, irq_last = uint8_t(1)]() mutable {
+        if (irq_last && !top.irq_n) irq_fall = sim.now();
+        irq_last = top.irq_n;
+    });
+}
+
+std::shared_ptr<const ldw::Frame> Bench::make_frame(int camera, int index, const Geometry& shape) {
+    if (renderer) {
+        auto image = std::make_shared<ldw::Frame>();
+        renderer->render(index, camera == 0 ? scene::CameraId::front : scene::CameraId::rear, image.get(), nullptr);
+        return image;
+    }
+    Road road = roads[size_t(camera)];
+    if (dense_frames[size_t(camera)].count(index)) road.kind = "dense";
+    return std::make_shared<ldw::Frame>(render_road(road, views[size_t(camera)], shape.width, shape.height, index));
+}
+
+int Bench::camera_of(const char* path) {
+    std::string text(path);
+    std::transform(text.begin(), text.end(), text.begin(), [](unsigned char c) { return char(std::tolower(c)); });
+    bool front = text.find("front") != std::string::npos;
+    bool rear = text.find("rear") != std::string::npos;
+    if (front != rear) return front ? 0 : 1;
+    sim.log().fail(std::string("cannot tell the camera of the point FIFO at ") + path);
+    return -1;
+}
+
+int Bench::run() {
+    auto wall = std::chrono::steady_clock::now();
+    Log& log = sim.log();
+
+    sim.spawn(run_scenario(*this));
+    Time limit = from_ms(config.number("limit_ms", 60));
+    if (!sim.run(limit)) log.fail("scenario did not finish within " + std::to_string(int(to_ms(limit))) + " ms of simulated time");
+    if (begin > 0) scoreboard.final_checks(begin, allow_unread);
+    for (const std::string& key : config.unused()) log.fail("scenario key '" + key + "' is not used");
+
+    // SUMMARY
+    double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall).count();
+    for (int camera = 0; camera < 2; ++camera) {
+        ChannelStats& stats = scoreboard.stats(camera);
+        char text[384];
+        std::snprintf(text, sizeof text,
+                      "%s: %d frames sent, %d point lists checked, %d results read (%d matched, %d invalid), "
+                      "%d publications, worst LATENCY %u cycles, worst result seen %.3f ms after frame end, "
+                      "FIFO fill up to %ld",
+                      camera == 0 ? "front" : "rear", cameras[size_t(camera)]->frame_index() + 1, stats.frames_checked,
+                      stats.results_read, stats.results_matched, stats.invalid_reads, scoreboard.publications(camera),
+                      stats.worst_latency_cycles, stats.worst_pin_latency_ms, stats.fifo_peak);
+        log.note(text);
+    }
+    char text[256];
+    std::snprintf(text, sizeof text, "SPI: %ld bursts, worst MISO setup margin %.1f ns, hold margin %.1f ns; display: %ld frames",
+                  spi.bursts(), spi.worst_setup_ns(), spi.worst_hold_ns(), display.frames());
+    log.note(text);
+    std::snprintf(text, sizeof text, "%.3f ms simulated in %.1f s", to_ms(sim.now()), seconds);
+    log.note(text);
+
+    if (!coverage_path.empty() && !sim.write_coverage(coverage_path)) log.fail("this testbench was built without coverage");
+
+    if (log.failures() == 0) {
+        std::printf("PASS %s\n", config.name.c_str());
+        return 0;
+    }
+    std::printf("FAIL %s: %d failures\n", config.name.c_str(), log.failures());
+    return 1;
+}
+
+}  // namespace tb
+
+// DPI TAPS
+
+using tb::bench;
+
+extern "C" int tb_fifo_register(const char* path) { return bench->camera_of(path); }
+
+extern "C" void tb_fifo_write(int camera, long long entry) {
+    if (camera >= 0) bench->scoreboard.fifo_written(camera, uint64_t(entry));
+}
+
+extern "C" void tb_fifo_read(int camera, long long entry) {
+    if (camera >= 0) bench->scoreboard.fifo_read(camera, uint64_t(entry));
+}
+
+extern "C" void tb_fifo_reset(int camera, svBit in_reset) {
+    if (camera >= 0) bench->scoreboard.fifo_reset(camera, in_reset != 0);
+}
+
+extern "C" void tb_frame_end(int camera) {
+    if (camera >= 0) bench->scoreboard.frame_end_event(camera);
+}
+
+extern "C" void tb_publish(int camera, svBit tag, svBit lost) { bench->scoreboard.published(camera, tag, lost != 0); }
+
+extern "C" void tb_set_tag(int camera, svBit tag) { bench->scoreboard.tag_changed(camera, tag); }
+
+extern "C" void tb_reset_change(int domain, svBit asserted) {
+    bool level = asserted != 0;
+    if (bench->reset_level[size_t(domain)] == level) return;
+    bench->reset_level[size_t(domain)] = level;
+    if (!level) bench->reset_release[size_t(domain)] = bench->sim.now();
+    if (domain == tb::domain_pix && level) bench->display.reset_seen();
+    bench->scoreboard.reset_changed(domain, level);
+    if (bench->on_reset) bench->on_reset(domain, level);
+}

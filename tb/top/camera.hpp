@@ -1,0 +1,108 @@
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "ldw/gradient.hpp"
+#include "sim.hpp"
+
+namespace tb {
+
+// CEA-861 style raster, syncs at the start of the line and of the frame
+struct Geometry {
+    int width = 1280;
+    int height = 720;
+    int line_length = 1650;
+    int frame_lines = 750;
+    int hsync = 40;
+    int vsync = 5;
+    int vback = 20;
+
+    // 220 of 330 blanking clocks at 720p
+    int hback() const { return (line_length - width - hsync) * 2 / 3; }
+    int first_active_line() const { return vsync + vback; }
+};
+
+// One frame as it left the camera pins
+struct SentFrame {
+    int camera = 0;
+    int index = 0;                          // frames since the camera started
+    Geometry geometry;
+    std::shared_ptr<const ldw::Frame> image;
+    Time vsync_time = 0;
+    Time end_time = 0;                      // last region pixel, 0 until sent
+    bool faulted = false;                   // a fault was injected into it
+    bool disturbed = false;                 // a reset or a loss touched it
+    int count = -1;                         // capture frame count from its start-of-frame marker
+    int tag = -1;
+};
+
+enum class FaultKind { clock_stop, line_length, no_vsync };
+
+struct Fault {
+    FaultKind kind = FaultKind::clock_stop;
+    int frame = 0;     // camera frame index
+    int row = 0;       // active row where it starts
+    int lines = 0;     // clock stop length in line periods, or frames without VSYNC
+    int delta = 0;     // line length change in clocks
+};
+
+struct CameraPins {
+    uint8_t* pclk;
+    uint8_t* vsync;
+    uint8_t* hsync;
+    uint8_t* de;
+    uint16_t* d;
+};
+
+class Camera {
+public:
+    using Source = std::function<std::shared_ptr<const ldw::Frame>(int index, const Geometry& geometry)>;
+
+    Camera(int id, SourceClock& clock, CameraPins pins, Source source);
+
+    int id() const { return id_; }
+
+    // Streaming begins with a VSYNC at the next line start
+    void start(const Geometry& geometry);
+    void add_fault(const Fault& fault) { faults_.push_back(fault); }
+
+    int frame_index() const { return frame_index_; }
+    int active_row() const { return line_ - geometry_.first_active_line(); }
+    bool in_region() const;
+    const Geometry& geometry() const { return geometry_; }
+    double line_time_ps() const { return geometry_.line_length * clock_.nominal_period_ps(); }
+    double frame_time_ps() const { return line_time_ps() * geometry_.frame_lines; }
+
+    std::shared_ptr<SentFrame> current() const { return current_; }
+    std::shared_ptr<SentFrame> frame(int index) const;
+    const std::deque<std::shared_ptr<SentFrame>>& history() const { return history_; }
+
+    std::function<void(Time stop, Time restart)> on_clock_stop;
+
+private:
+    void edge(bool level, Time at);
+    void begin_frame();
+
+    int id_;
+    SourceClock& clock_;
+    CameraPins pins_;
+    Source source_;
+    Geometry geometry_;
+    bool streaming_ = false;
+    bool start_pending_ = false;
+    int frame_index_ = -1;
+    int column_ = 0;       // clock within the line
+    int line_ = 0;         // line within the frame
+    int line_length_ = 0;  // of the current line
+    bool vsync_off_ = false;
+    std::shared_ptr<SentFrame> current_;
+    std::deque<std::shared_ptr<SentFrame>> history_;
+    std::vector<Fault> faults_;
+};
+
+}  // namespace tb

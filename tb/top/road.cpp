@@ -1,0 +1,94 @@
+#include "road.hpp"
+
+#include <algorithm>
+#include <cmath>
+
+namespace tb {
+
+namespace {
+
+uint64_t mix(uint64_t value) {
+    value ^= value >> 33;
+    value *= 0xff51afd7ed558ccdULL;
+    value ^= value >> 33;
+    value *= 0xc4ceb9fe1a85ec53ULL;
+    value ^= value >> 33;
+    return value;
+}
+
+// Markings one lane width apart, the ego lane between the first two
+bool on_paint(const Road& road, int frame, double x, double z) {
+    double offset = road.lateral + road.lateral_step * frame;
+    double along = z - 10;
+    double centre = road.heading * along + road.curvature * along * along;
+    for (int marking = -1; marking <= 2; ++marking) {
+        double position = (marking - 0.5) * road.lane_width - offset + centre;
+        if (std::fabs(x - position) <= road.marking_width / 2) return true;
+    }
+    return false;
+}
+
+}  // namespace
+
+scene::Camera short_camera(int width, int height, double height_m, double yaw) {
+    scene::Camera camera;
+    int rows = height - height / 2;
+    camera.height = height_m;
+    camera.pitch = std::atan(height_m / 40.0);
+    double focal = (rows - 1) / std::tan(std::atan(height_m / 4.0) - camera.pitch);
+    camera.fx = camera.fy = focal;
+    camera.cx = scene::kWidth / 2;
+    camera.cy = scene::kRegionTop;
+    camera.yaw = yaw;
+    (void)width;
+    return camera;
+}
+
+ldw::Frame render_road(const Road& road, const scene::Camera& camera, int width, int height, int frame) {
+    ldw::Frame image(size_t(width) * height);
+    for (int v = 0; v < height; ++v) {
+        for (int u = 0; u < width; ++u) {
+            int x = u - width / 2;
+            int y = v - height / 2;
+            double luma = 0;
+
+            if (road.kind == "dense") {
+                // Checkerboard of 2 x 2 blocks, every region pixel an edge
+                bool bright = ((u >> 1) ^ (v >> 1)) & 1;
+                luma = y >= 0 ? (bright ? 230 : 40) : road.asphalt;
+            } else {
+                // Four samples per pixel
+                for (double dx : {-0.25, 0.25}) {
+                    for (double dy : {-0.25, 0.25}) {
+                        double X = 0, Z = 0;
+                        if (!scene::back_project(camera, x + dx, y + dy, &X, &Z) || Z > 200) {
+                            luma += 170;
+                        } else if (road.kind != "flat" && on_paint(road, frame, X, Z)) {
+                            luma += road.paint;
+                        } else {
+                            luma += road.asphalt;
+                        }
+                    }
+                }
+                luma /= 4;
+            }
+
+            uint64_t hash = mix(road.seed * 0x9e3779b97f4a7c15ULL + uint64_t(frame) * 1000003ULL + uint64_t(v) * 4099 + u);
+            int noise = road.noise > 0 ? int(hash % uint64_t(2 * road.noise + 1)) - road.noise : 0;
+            int value = std::clamp(int(std::lround(luma)) + noise, 0, 255);
+            image[size_t(v) * width + u] = uint16_t(value << 8 | 0x80);
+        }
+    }
+    return image;
+}
+
+void load_homography(ldw::Settings& settings, const scene::Camera& camera) {
+    scene::HomographyRegs regs = scene::fit_registers(camera);
+    int* fields[9] = {&settings.h11, &settings.h12, &settings.h13, &settings.h21, &settings.h22,
+                      &settings.h23, &settings.h31, &settings.h32, &settings.h33};
+    for (int i = 0; i < 9; ++i) *fields[i] = regs.h[size_t(i)];
+    settings.e1 = regs.e1;
+    settings.e2 = regs.e2;
+}
+
+}  // namespace tb

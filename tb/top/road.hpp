@@ -1,0 +1,35 @@
+#pragma once
+
+#include <cstdint>
+#include <string>
+
+#include "ldw/gradient.hpp"
+#include "ldw/settings.hpp"
+#include "scene.hpp"
+
+namespace tb {
+
+// Road drawn for short frames. The scene renderer draws 1280 x 720 only.
+struct Road {
+    std::string kind = "straight";   // straight, curved, dense, flat
+    double lane_width = 3.6;         // metres
+    double marking_width = 0.15;
+    double lateral = 0;              // ego position right of the lane centre, metres
+    double lateral_step = 0.01;      // per frame
+    double curvature = 0;            // c2 of the lane model, 1/m
+    double heading = 0;              // c1
+    int asphalt = 90;
+    int paint = 220;
+    int noise = 3;                   // peak luma noise
+    uint64_t seed = 1;
+};
+
+// Pinhole camera whose region rows see the road from about 4 m to 40 m
+scene::Camera short_camera(int width, int height, double height_m, double yaw);
+
+ldw::Frame render_road(const Road& road, const scene::Camera& camera, int width, int height, int frame);
+
+// Homography rows and shifts of the camera in register form
+void load_homography(ldw::Settings& settings, const scene::Camera& camera);
+
+}  // namespace tb

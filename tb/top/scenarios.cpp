@@ -1,0 +1,631 @@
+#include <algorithm>
+#include <cstdio>
+#include <string>
+
+#include "Vldw_top.h"
+#include "bench.hpp"
+
+namespace tb {
+
+namespace {
+
+std::string format(const char* pattern, double a = 0, double b = 0, double c = 0) {
+    char text[256];
+    std::snprintf(text, sizeof text, pattern, a, b, c);
+    return text;
+}
+
+// WAITS
+
+Task<void> wait_frame(Bench& b, int camera, int index) {
+    co_await b.sim.until([&b, camera, index] { return b.cameras[size_t(camera)]->frame_index() >= index; });
+}
+
+// Until the camera sends the given active row of the given frame, or any later frame
+Task<void> wait_row(Bench& b, int camera, int index, int row) {
+    co_await b.sim.until([&b, camera, index, row] {
+        const Camera& source = *b.cameras[size_t(camera)];
+        return source.frame_index() > index || (source.frame_index() == index && source.active_row() >= row);
+    });
+}
+
+Task<uint32_t> status(Bench& b) { co_return co_await b.host.read(reg_status); }
+
+// Time from the frame-end event to the publication of the last frame, 0 before the first
+Time publish_delay(Bench& b, int camera) {
+    Time delay = 0;
+    for (const Expected& expected : b.scoreboard.expected(camera)) {
+        if (expected.published && !expected.lost && expected.frame_end_event)
+            delay = expected.publish_time - expected.frame_end_event;
+    }
+    return delay;
+}
+
+// Polls STATUS until the commit of this camera is no longer pending
+Task<bool> wait_commit(Bench& b, int camera, Time timeout) {
+    Time limit = b.sim.now() + timeout;
+    while (b.sim.now() < limit) {
+        uint32_t value = co_await status(b);
+        if (!(value & status_busy(camera))) co_return true;
+        co_await b.sim.delay(from_us(20));
+    }
+    co_return false;
+}
+
+// SETUP
+// PLL lock, ID and reset values, settings of both cameras, commit, interrupts, then the cameras start.
+
+Task<void> setup(Bench& b, bool first = true) {
+    Log& log = b.sim.log();
+    co_await b.sim.until([&b] { return !b.reset_level[domain_host] && b.reset_release[domain_host] > 0; }, from_us(20));
+
+    uint32_t value = 0;
+    for (int attempt = 0; attempt < 50; ++attempt) {
+        value = co_await status(b);
+        if ((value & status_locked) == status_locked) break;
+        co_await b.sim.delay(from_us(2));
+    }
+    if ((value & status_locked) != status_locked) log.fail("STATUS shows the PLLs not locked: " + hex(value));
+
+    uint32_t id = co_await b.host.read(reg_id);
+    if (id != id_value) log.fail("ID reads " + hex(id));
+
+    // Camera RESET_N pins follow CONTROL, LED 0 shows both PLLs locked
+    Vldw_top& top = b.sim.top();
+    if (!(top.led & 1)) log.fail("LED 0 is off with both PLLs locked");
+    if (first) {
+        if (!top.front_reset_n || !top.rear_reset_n) log.fail("camera RESET_N pins low after reset");
+        co_await b.host.write(reg_control, {0});
+        co_await b.sim.delay(from_ns(200));
+        if (top.front_reset_n || top.rear_reset_n) log.fail("camera RESET_N pins do not follow CONTROL bits 8 and 9");
+        co_await b.host.write(reg_control, {control_reset});
+        co_await b.sim.delay(from_ns(200));
+        if (!top.front_reset_n || !top.rear_reset_n) log.fail("camera RESET_N pins do not return to 1");
+    }
+
+    // Reset values from IRQ_STATUS to DISPLAY. The camera words are left out after a reset
+    // with the cameras running.
+    std::vector<uint32_t> words = co_await b.host.read(reg_irq_status, 7);
+    const uint32_t reset_values[7] = {0, 0, control_reset, 0, 0, 0, 0x3};
+    for (int i = 0; i < 7; ++i) {
+        if (!first && (i == 0 || i == 4 || i == 5)) continue;
+        if (words[size_t(i)] != reset_values[i])
+            log.fail("register 0x0" + std::to_string(reg_irq_status + i) + " reads " + hex(words[size_t(i)]) + " after reset");
+    }
+    ldw::SettingsWords defaults = ldw::settings_to_words(ldw::Settings());
+    for (int camera = 0; camera < 2; ++camera) {
+        words = co_await b.host.read(settings_base[camera], ldw::settings_word_count);
+        for (int i = 0; i < ldw::settings_word_count; ++i) {
+            if (words[size_t(i)] != defaults[size_t(i)])
+                log.fail("settings word " + hex(uint32_t(settings_base[camera] + i)) + " reads " + hex(words[size_t(i)]) +
+                         " after reset, expected " + hex(defaults[size_t(i)]));
+        }
+    }
+
+    for (int camera = 0; camera < 2; ++camera) co_await b.host.write_settings(camera, b.settings[size_t(camera)]);
+    co_await b.host.commit(0x3);
+    if (!(co_await wait_commit(b, 0, from_us(5))) || !(co_await wait_commit(b, 1, from_us(5))))
+        log.fail("the first commit after reset is still pending");
+    co_await b.host.write(reg_irq_enable, {0xF});
+
+    if (!first) co_return;
+    b.sim.spawn(b.host.service());
+    b.begin = b.sim.now();
+    b.cameras[0]->start(b.geometry[0]);
+    std::uniform_real_distribution<double> share(0.05, 0.4);
+    const Geometry& rear = b.geometry[1];
+    co_await b.sim.delay(Time(share(b.random) * rear.line_length * rear.frame_lines * b.pclk[1]->nominal_period_ps()));
+    b.cameras[1]->start(rear);
+}
+
+// Lets the last frames publish and be read, then stops the interrupt service
+Task<void> finish(Bench& b, int frames) {
+    for (int camera = 0; camera < 2; ++camera) co_await wait_frame(b, camera, frames);
+    co_await b.sim.delay(from_ms(3.2));
+    Vldw_top& top = b.sim.top();
+    co_await b.sim.until([&b, &top] { return !b.spi.busy() && top.irq_n == 1; }, from_ms(1));
+    b.host.stop = true;
+}
+
+const Expected* result_of(Bench& b, int camera, int index) {
+    for (const Expected& expected : b.scoreboard.expected(camera)) {
+        if (expected.frame && expected.frame->index == index) return &expected;
+    }
+    return nullptr;
+}
+
+// Every result read of the camera since begin is not LOST
+void check_no_loss(Bench& b, int camera) {
+    for (const Expected& expected : b.scoreboard.expected(camera)) {
+        if (expected.lost) {
+            b.sim.log().fail(std::string(camera == 0 ? "front" : "rear") + " frame " + std::to_string(expected.count) +
+                             " published as LOST although that camera was left alone");
+        }
+    }
+}
+
+// PLAIN FRAMES
+
+Task<void> plain(Bench& b) {
+    int frames = b.config.integer("frames", 5);
+    bool no_drop = b.config.integer("expect_no_drop", 0) != 0;
+    bool dense = b.config.integer("expect_dense", 0) != 0;
+    b.spi.sck_period_ns = b.config.number("sck_ns", 200);
+
+    co_await setup(b);
+    co_await finish(b, frames);
+
+    for (int camera = 0; camera < 2; ++camera) {
+        check_no_loss(b, camera);
+        for (const Expected& expected : b.scoreboard.expected(camera)) {
+            if (!expected.observed) continue;
+            uint32_t flags = expected.result[ldw::result_flags];
+            std::string name = std::string(camera == 0 ? "front" : "rear") + " frame " + std::to_string(expected.count);
+            if (no_drop && (expected.result[ldw::result_dropped] != 0 || (flags & ldw::flag_dropped)))
+                b.sim.log().fail(name + ": points dropped at the FIFO");
+            if (dense && !(flags & ldw::flag_dense)) b.sim.log().fail(name + ": DENSE flag not set");
+        }
+    }
+}
+
+// COMMITS
+// Settings changed at random times, two commits inside one frame and one during the fit.
+
+ldw::Settings variant(const ldw::Settings& base, int which) {
+    ldw::Settings settings = base;
+    if (which & 1) {
+        settings.peak_threshold = base.peak_threshold + 25;
+        settings.mag_min = base.mag_min - 40;
+        settings.band_half = 150;
+        settings.fit_passes = 5;
+    }
+    if (which & 2) {
+        settings.luma_min = base.luma_min + 20;
+        settings.weight_shift = 3;
+        settings.match_dist = 200;
+        settings.zmax = 12000;
+    }
+    return settings;
+}
+
+Task<void> commits(Bench& b) {
+    Log& log = b.sim.log();
+    int frames = b.config.integer("frames", 12);
+    int random_commits = b.config.integer("random_commits", 4);
+    int height = b.geometry[0].height;
+    std::array<int, 2> which{0, 0};
+
+    co_await setup(b);
+    co_await wait_frame(b, 0, 2);
+
+    // RANDOM TIMES
+    std::uniform_real_distribution<double> pause(0.2, 1.1);
+    std::uniform_int_distribution<int> pick(0, 1);
+    for (int k = 0; k < random_commits; ++k) {
+        co_await b.sim.delay(Time(pause(b.random) * b.cameras[0]->frame_time_ps()));
+        int camera = pick(b.random);
+        if ((co_await status(b)) & status_busy(camera)) continue;
+        which[size_t(camera)] = (which[size_t(camera)] + 1) % 4;
+        co_await b.host.write_settings(camera, variant(b.settings[size_t(camera)], which[size_t(camera)]));
+        co_await b.host.commit(1u << camera);
+        log.info(format("commit of camera %.0f at a random time", camera));
+    }
+
+    // TWO COMMITS IN ONE FRAME
+    // The first is carried out at once only when a result with the current tag is out.
+    if (!(co_await wait_commit(b, 0, from_ms(8)))) log.fail("front commit still pending after 8 ms");
+    bool complete = co_await b.sim.until([&b] {
+        const Expected* latest = b.scoreboard.latest_published(0);
+        return latest && latest->tag == b.scoreboard.tag(0);
+    }, from_ms(8));
+    if (!complete) log.fail("no front result with the current tag within 8 ms");
+    int frame = b.cameras[0]->frame_index() + 1;
+    co_await wait_row(b, 0, frame, 2);
+    which[0] = (which[0] + 1) % 4;
+    co_await b.host.write_settings(0, variant(b.settings[0], which[0]));
+    co_await b.host.commit(0x1);
+    if (!(co_await wait_commit(b, 0, from_us(10)))) log.fail("front commit with nothing pending was not carried out");
+    int first_tag = b.scoreboard.tag(0);
+    Time first_time = b.sim.now();
+
+    co_await wait_row(b, 0, frame, height / 2 + 8);
+    if (b.cameras[0]->frame_index() != frame) log.fail("second commit missed the frame of the first");
+    which[0] = (which[0] + 1) % 4;
+    co_await b.host.write_settings(0, variant(b.settings[0], which[0]));
+    co_await b.host.commit(0x1);
+
+    // The second commit waits for a result with the first commit's tag
+    bool held = false;
+    Time limit = b.sim.now() + Time(4 * b.cameras[0]->frame_time_ps());
+    while (b.sim.now() < limit) {
+        uint32_t value = co_await status(b);
+        Time asked = b.spi.last_select();
+        const Expected* done = nullptr;
+        for (const Expected& expected : b.scoreboard.expected(0)) {
+            if (expected.published && expected.tag == first_tag && expected.publish_time > first_time &&
+                expected.publish_time < asked) {
+                done = &expected;
+                break;
+            }
+        }
+        if (value & status_busy(0)) {
+            held = true;
+            if (done && done->publish_time + from_us(20) < asked) {
+                log.fail("COMMIT_BUSY still set 20 us after the result of frame " + std::to_string(done->count) +
+                         " with the first commit's tag was published");
+                break;
+            }
+        } else {
+            if (!done) log.fail("second commit carried out before a result with the first commit's tag was published");
+            break;
+        }
+        co_await b.sim.delay(from_us(40));
+    }
+    if (!held) log.fail("COMMIT_BUSY did not hold the second commit of one frame");
+    if (b.scoreboard.tag(0) == first_tag) log.fail("second commit was never carried out");
+
+    // COMMIT DURING THE FIT
+    Time delay = publish_delay(b, 0);
+    Time event = b.scoreboard.last_frame_end_event(0);
+    co_await b.sim.until([&b, event] { return b.scoreboard.last_frame_end_event(0) != event; });
+    co_await b.sim.delay(Time(0.85 * double(delay)));
+    which[0] = (which[0] + 1) % 4;
+    co_await b.host.write_settings(0, variant(b.settings[0], which[0]));
+    co_await b.host.commit(0x1);
+    log.info("commit during the fit");
+
+    co_await finish(b, std::max(frames, b.cameras[0]->frame_index() + 3));
+    check_no_loss(b, 0);
+    check_no_loss(b, 1);
+}
+
+// COHERENT READ
+// A slow burst of the front result block across a publication reads one frame only.
+
+Task<void> coherent(Bench& b) {
+    Log& log = b.sim.log();
+    int frames = b.config.integer("frames", 8);
+    double slow = b.config.number("slow_sck_ns", 1000);
+    double fast = b.spi.sck_period_ns;
+
+    co_await setup(b);
+    co_await wait_frame(b, 0, 3);
+
+    int hits = 0;
+    for (int attempt = 0; attempt < 5 && hits < 2; ++attempt) {
+        Time delay = publish_delay(b, 0);
+        if (delay == 0) {
+            co_await wait_frame(b, 0, b.cameras[0]->frame_index() + 1);
+            continue;
+        }
+
+        // Start about a quarter into the burst before the predicted publication
+        Time event = b.scoreboard.last_frame_end_event(0);
+        co_await b.sim.until([&b, event] { return b.scoreboard.last_frame_end_event(0) != event; });
+        Time publish = b.sim.now() + delay;
+        Time burst = Time(131 * 8 * slow * 1e3);
+        if (publish > burst / 4 + b.sim.now()) co_await b.sim.until_time(publish - burst / 4);
+
+        b.spi.sck_period_ns = slow;
+        Time irq_before = b.irq_fall;
+        ldw::ResultBlock block = co_await b.host.read_result(0);
+        b.spi.sck_period_ns = fast;
+        Time select = b.spi.last_select();
+        Time release = b.spi.last_release();
+        b.scoreboard.result_read(0, block, select, select);
+
+        bool inside = false;
+        for (const Expected& expected : b.scoreboard.expected(0)) {
+            if (expected.published && expected.publish_time > select + from_us(1) && expected.publish_time < release)
+                inside = true;
+        }
+        if (!inside) continue;
+        ++hits;
+        if (b.irq_fall == irq_before) log.info("IRQ_N was already low when the publication fell inside the burst");
+
+        // The next burst reads the new frame
+        ldw::ResultBlock next = co_await b.host.read_result(0);
+        b.scoreboard.result_read(0, next, b.spi.last_select(), b.spi.last_select());
+        if (next[0] == block[0]) log.fail("burst after the publication still reads frame word " + hex(block[0]));
+    }
+    if (hits == 0) log.fail("no publication fell inside a slow result burst in five attempts");
+    log.note(format("%.0f publications fell inside a result burst", hits));
+
+    co_await finish(b, std::max(frames, b.cameras[0]->frame_index() + 2));
+    check_no_loss(b, 0);
+    check_no_loss(b, 1);
+}
+
+// RESET OF ONE DOMAIN
+// The domain is held in reset from mid-region and released mid-region, once after an odd and
+// once after an even number of publications. An SPI access follows the release at once.
+
+uint32_t control_bit(int domain) {
+    switch (domain) {
+    case domain_front: return 1u << 0;
+    case domain_rear: return 1u << 1;
+    case domain_core: return 1u << 2;
+    case domain_pix: return 1u << 3;
+    default: return 0;
+    }
+}
+
+Task<void> reset_domain(Bench& b) {
+    Log& log = b.sim.log();
+    std::string name = b.config.text("domain", "core");
+    int domain = name == "front" ? domain_front : name == "rear" ? domain_rear : name == "core" ? domain_core
+               : name == "display" ? domain_pix : name == "host" ? domain_host : -1;
+    if (domain < 0) {
+        log.fail("unknown domain " + name);
+        co_return;
+    }
+    int frames = b.config.integer("frames", 10);
+    double hold_us = b.config.number("hold_us", 40);
+    bool late = b.config.integer("second_during_peaks", 0) != 0;
+    int height = b.geometry[0].height;
+    Vldw_top& top = b.sim.top();
+
+    // The camera whose traffic decides the moment, the other one for a camera reset
+    int camera = domain == domain_front ? 0 : domain == domain_rear ? 1 : 0;
+
+    bool released = false;
+    b.on_reset = [&released, domain](int changed, bool asserted) {
+        if (changed == domain && !asserted) released = true;
+    };
+
+    co_await setup(b);
+    co_await wait_frame(b, camera, 2);
+
+    for (int round = 0; round < 2; ++round) {
+        // Mid-region, or in the second round optionally between frame end and publication
+        bool peaks = late && round == 1;
+        int wanted = round == 0 ? 1 : 0;
+        int frame = b.cameras[size_t(camera)]->frame_index() + 1;
+        for (int attempt = 0;; ++attempt) {
+            if (peaks) {
+                Time event = b.scoreboard.last_frame_end_event(camera);
+                co_await b.sim.until([&b, camera, event] { return b.scoreboard.last_frame_end_event(camera) != event; });
+            } else {
+                co_await wait_row(b, camera, frame, height / 2 + 6);
+            }
+            if (b.scoreboard.publications(camera) % 2 == wanted) break;
+            if (attempt == 3) {
+                log.fail("publication count of the camera did not change in three frames");
+                break;
+            }
+            ++frame;
+        }
+        if (peaks) co_await b.sim.delay(Time(0.4 * double(publish_delay(b, camera))));
+        int publications = b.scoreboard.publications(camera);
+        log.note(format("reset round %.0f: %.0f publications before it", round, publications));
+
+        // ASSERT
+        released = false;
+        if (domain == domain_host) {
+            // Bursts in flight would read garbage, so the interrupt service stops first
+            b.host.stop = true;
+            co_await b.sim.until([&b] { return !b.host.serving && !b.spi.busy(); });
+            b.host.stop = false;
+        }
+        Time asserted = b.sim.now();
+        if (domain == domain_host) {
+            b.sim.at(b.sim.now() + from_ns(50), [&top] { top.host_reset_n = 0; });
+        } else {
+            co_await b.host.write(reg_control, {control_reset | control_bit(domain)});
+        }
+        co_await b.sim.delay(from_us(hold_us));
+
+        // RELEASE, then an access at once. The interrupt service keeps off the bus meanwhile.
+        b.host.hold = true;
+        co_await b.sim.until([&b] { return b.host.idle || !b.host.serving; });
+        if (domain == domain_host) {
+            top.host_reset_n = 1;
+        } else {
+            co_await b.host.write(reg_control, {control_reset});
+        }
+        co_await b.sim.until([&released] { return released; }, from_us(5));
+        if (!released) log.fail(name + " reset was not seen to release");
+        if (!peaks && !b.cameras[size_t(camera)]->in_region())
+            log.fail("reset released outside the region of the " + std::string(camera ? "rear" : "front") + " camera");
+        if (peaks && b.scoreboard.latest_published(camera) &&
+            b.scoreboard.latest_published(camera)->publish_time > b.scoreboard.last_frame_end_event(camera))
+            log.fail("reset released after the publication it was meant to precede");
+
+        uint32_t value = co_await status(b);
+        if (b.spi.last_select() > b.reset_release[size_t(domain)] + from_ns(120))
+            log.note("first access " + format("%.0f ns", double(b.spi.last_select() - b.reset_release[size_t(domain)]) * 1e-3) + " after the release");
+
+        if (domain == domain_core || domain == domain_host) {
+            if (value & (status_valid(0) | status_valid(1)))
+                log.fail("STATUS " + hex(value) + " shows a valid result right after the " + name + " reset");
+            for (int side = 0; side < 2; ++side) {
+                ldw::ResultBlock block = co_await b.host.read_result(side);
+                bool zero = std::all_of(block.begin(), block.end(), [](uint32_t word) { return word == 0; });
+                bool published = b.scoreboard.publications(side) > 0 && b.scoreboard.latest_published(side) &&
+                                 b.scoreboard.latest_published(side)->publish_time > b.reset_release[size_t(domain)];
+                if (!zero && !published) log.fail(std::string(side ? "rear" : "front") + " result block is not zero after the reset");
+            }
+        }
+
+        b.host.hold = false;
+
+        if (domain == domain_host) {
+            // Everything restarts from reset values
+            co_await setup(b, false);
+            b.sim.spawn(b.host.service());
+            for (int side = 0; side < 2; ++side)
+                b.scoreboard.disturb(side, asserted, b.sim.now() + Time(b.cameras[size_t(side)]->frame_time_ps()));
+            b.allow_unread = true;
+        }
+
+        // After the next publication the result is valid again
+        co_await wait_frame(b, camera, b.cameras[size_t(camera)]->frame_index() + 2);
+        value = co_await status(b);
+        if (!(value & status_valid(camera))) log.fail("STATUS " + hex(value) + " shows no valid result two frames after the reset");
+    }
+
+    co_await finish(b, std::max(frames, b.cameras[0]->frame_index() + 2));
+    if (domain == domain_front) check_no_loss(b, 1);
+    if (domain == domain_rear) check_no_loss(b, 0);
+}
+
+// CAMERA CLOCK STOPPED
+
+Task<void> clock_stop(Bench& b) {
+    Log& log = b.sim.log();
+    int camera = b.config.text("camera", "front") == "rear" ? 1 : 0;
+    int other = 1 - camera;
+    int frame = b.config.integer("stop_frame", 3);
+    int lines = b.config.integer("stop_lines", 40);
+    bool commit_while_lost = b.config.integer("commit_while_lost", 0) != 0;
+    int frames = b.config.integer("frames", 8);
+    Camera& source = *b.cameras[size_t(camera)];
+
+    Fault fault;
+    fault.kind = FaultKind::clock_stop;
+    fault.frame = frame;
+    fault.row = b.geometry[size_t(camera)].height / 2 + b.config.integer("stop_row", 20);
+    fault.lines = lines;
+    source.add_fault(fault);
+    Time stopped = 0;
+    Time restarted = 0;
+    source.on_clock_stop = [&stopped, &restarted, &log](Time stop, Time restart) {
+        stopped = stop;
+        restarted = restart;
+        log.info(format("camera clock stopped until %.3f us", to_us(restart)));
+    };
+
+    co_await setup(b);
+    co_await b.sim.until([&stopped] { return stopped != 0; });
+    long events = b.host.lost_events[camera];
+    double frame_ps = source.frame_time_ps();
+    bool flagged = co_await b.sim.until([&b, camera, events] { return b.host.lost_events[camera] > events; },
+                                        Time(2 * frame_ps));
+    if (!flagged) {
+        log.fail("camera loss not flagged within two frames of the clock stop");
+    } else {
+        log.note(format("loss flagged %.2f us after the clock stopped", to_us(b.host.lost_seen[camera] - stopped)));
+    }
+
+    // Register view while the clock is still stopped
+    if (b.sim.now() + from_us(30) < restarted) {
+        if (b.sim.top().led & (2u << camera)) log.fail("LED of the lost camera is still lit");
+        uint32_t value = co_await status(b);
+        if (!(value & status_lost(camera))) log.fail("STATUS " + hex(value) + " does not show the camera lost");
+        uint32_t word = co_await b.host.read(camera == 0 ? reg_front_camera : reg_rear_camera);
+        int count = source.current() ? source.current()->count : -1;
+        if (!(word & (1u << 16)) || int(word & 0xFFFF) != count)
+            log.fail("camera register reads " + hex(word) + ", expected lost with last good frame count " + std::to_string(count));
+    }
+
+    if (commit_while_lost && b.sim.now() + from_us(100) < restarted) {
+        co_await b.host.write_settings(camera, variant(b.settings[size_t(camera)], 1));
+        co_await b.host.commit(1u << camera);
+        if (!(co_await wait_commit(b, camera, from_us(20)))) log.fail("commit while the camera is lost was held");
+    }
+
+    co_await b.sim.until([&restarted, &b] { return b.sim.now() > restarted; });
+    co_await finish(b, std::max(frames, frame + 3));
+
+    // The stopped frame is published as LOST, the camera rejoins and the other one carries on
+    const Expected* lost = result_of(b, camera, frame);
+    if (!lost || !lost->lost) log.fail("stopped frame " + std::to_string(frame) + " has no LOST result");
+    else if (!lost->observed) log.fail("LOST result of the stopped frame was not read");
+    const Expected* next = result_of(b, camera, frame + 1);
+    if (!next || next->lost || !next->observed) log.fail("camera did not rejoin at the frame after the stop");
+    check_no_loss(b, other);
+}
+
+// BROKEN SYNCS
+// The front camera has one short line in the region, the rear camera drops VSYNC for two frames.
+
+Task<void> sync_break(Bench& b) {
+    Log& log = b.sim.log();
+    int frames = b.config.integer("frames", 9);
+    int front_frame = b.config.integer("short_line_frame", 3);
+    int rear_frame = b.config.integer("no_vsync_frame", 3);
+    int missing = b.config.integer("no_vsync_frames", 2);
+
+    Fault short_line;
+    short_line.kind = FaultKind::line_length;
+    short_line.frame = front_frame;
+    short_line.row = b.geometry[0].height / 2 + 8;
+    short_line.delta = -12;
+    b.cameras[0]->add_fault(short_line);
+
+    Fault no_vsync;
+    no_vsync.kind = FaultKind::no_vsync;
+    no_vsync.frame = rear_frame;
+    no_vsync.lines = missing;
+    b.cameras[1]->add_fault(no_vsync);
+
+    co_await setup(b);
+
+    // Sync error bit, cleared by the read
+    co_await wait_row(b, 0, front_frame, short_line.row + 2);
+    uint32_t first = co_await b.host.read(reg_front_camera);
+    uint32_t second = co_await b.host.read(reg_front_camera);
+    if (!(first & (1u << 17))) log.fail("FRONT_CAMERA " + hex(first) + " does not show the sync error");
+    if (second & (1u << 17)) log.fail("FRONT_CAMERA sync error bit not cleared by the read");
+
+    // Rear loss within two frames of the missing VSYNC
+    co_await wait_frame(b, 1, rear_frame);
+    Time missed = b.cameras[1]->frame(rear_frame)->vsync_time;
+    long events = b.host.lost_events[1];
+    double frame_ps = b.cameras[1]->frame_time_ps();
+    bool flagged = co_await b.sim.until([&b, events] { return b.host.lost_events[1] > events; }, Time(2 * frame_ps));
+    if (!flagged) log.fail("rear camera without VSYNC not flagged lost within two frames");
+    else log.note(format("rear flagged lost %.3f ms after its missing VSYNC", to_ms(b.host.lost_seen[1] - missed)));
+
+    co_await finish(b, std::max(frames, rear_frame + missing + 3));
+
+    const Expected* lost = result_of(b, 0, front_frame);
+    if (!lost || !lost->lost || !(lost->result[ldw::result_flags] & ldw::flag_sync_error))
+        log.fail("front frame with the short line has no LOST result with SYNC_ERROR");
+    const Expected* next = result_of(b, 0, front_frame + 1);
+    if (!next || next->lost) log.fail("front camera did not rejoin after the sync error");
+    const Expected* back = result_of(b, 1, rear_frame + missing);
+    if (!back || back->lost || !back->observed) log.fail("rear camera did not rejoin at its first VSYNC");
+}
+
+// FIFO OVERFLOW
+// One front frame with a point at nearly every region pixel.
+
+Task<void> overflow(Bench& b) {
+    Log& log = b.sim.log();
+    int frames = b.config.integer("frames", 6);
+    int frame = *b.dense_frames[0].begin();
+
+    co_await setup(b);
+    co_await finish(b, std::max(frames, frame + 2));
+
+    const Expected* dense = result_of(b, 0, frame);
+    if (!dense || !dense->observed) {
+        log.fail("no result read for the dense frame");
+    } else if (!(dense->result[ldw::result_flags] & ldw::flag_dropped) || dense->result[ldw::result_dropped] == 0) {
+        log.fail("dense frame did not overflow the point FIFO");
+    } else {
+        log.note("dense frame: " + std::to_string(dense->result[ldw::result_points]) + " points read, " +
+                 std::to_string(dense->result[ldw::result_dropped]) + " dropped");
+    }
+    const Expected* next = result_of(b, 0, frame + 1);
+    if (!next || next->lost || next->result[ldw::result_dropped] != 0) log.fail("frame after the dense one is not clean");
+    check_no_loss(b, 1);
+}
+
+}  // namespace
+
+Task<void> run_scenario(Bench& b) {
+    std::string procedure = b.config.text("procedure", "plain");
+    if (procedure == "plain") co_await plain(b);
+    else if (procedure == "commits") co_await commits(b);
+    else if (procedure == "coherent") co_await coherent(b);
+    else if (procedure == "reset") co_await reset_domain(b);
+    else if (procedure == "clock_stop") co_await clock_stop(b);
+    else if (procedure == "sync_break") co_await sync_break(b);
+    else if (procedure == "overflow") co_await overflow(b);
+    else b.sim.log().fail("unknown procedure " + procedure);
+    b.host.stop = true;
+}
+
+}  // namespace tb

@@ -1,0 +1,128 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <memory>
+#include <optional>
+#include <string>
+#include <vector>
+
+#include "camera.hpp"
+#include "ldw/core.hpp"
+#include "ldw/fifo.hpp"
+#include "ldw/settings.hpp"
+#include "ldw/tables.hpp"
+#include "sim.hpp"
+
+namespace tb {
+
+enum Domain { domain_host = 0, domain_core = 1, domain_pix = 2, domain_front = 3, domain_rear = 4, domain_count = 5 };
+
+const char* domain_name(int domain);
+
+// One result the model says the core publishes
+struct Expected {
+    Time created = 0;
+    ldw::ResultBlock result{};
+    uint16_t count = 0;
+    int tag = 0;
+    bool lost = false;
+    std::shared_ptr<SentFrame> frame;
+    bool published = false;
+    bool cancelled = false;      // a core or host reset came first
+    Time publish_time = 0;
+    Time frame_end_event = 0;    // frame-end event seen by the core before the result
+    bool observed = false;
+    Time observed_time = 0;
+};
+
+struct ChannelStats {
+    int frames_checked = 0;      // front-end point lists compared
+    long fifo_peak = 0;          // entries written and not yet read
+    int results_read = 0;
+    int results_matched = 0;
+    int invalid_reads = 0;
+    double worst_pin_latency_ms = 0;
+    uint32_t worst_latency_cycles = 0;
+};
+
+class Scoreboard {
+public:
+    Scoreboard(Sim& sim, const ldw::Tables& tables);
+
+    void attach(int camera, Camera* model) { cameras_[camera] = model; }
+
+    // TAPS
+    void fifo_written(int camera, uint64_t entry);
+    void fifo_read(int camera, uint64_t entry);
+    void fifo_reset(int camera, bool in_reset);
+    void frame_end_event(int camera);
+    void published(int camera, int tag, bool lost);
+    void tag_changed(int camera, int tag);
+    void reset_changed(int domain, bool asserted);
+
+    // HOST SIDE
+    // Shadow contents as written over SPI, taken by the next commit carried out
+    void shadow_written(int camera, const ldw::Settings& settings) { channels_[camera].shadow = settings; }
+    void host_reset();
+
+    // Checks a result block read in a burst that began at select. seen is when the
+    // host first saw the publication (IRQ_N low), for the latency at the pins.
+    void result_read(int camera, const ldw::ResultBlock& words, Time select, Time seen);
+
+    bool reset_asserted(int domain) const { return resets_[domain]; }
+    int tag(int camera) const { return channels_[camera].tag; }
+    const std::deque<Expected>& expected(int camera) const { return channels_[camera].expected; }
+    int publications(int camera) const { return channels_[camera].publications; }
+    const Expected* latest_published(int camera) const;
+    ChannelStats& stats(int camera) { return channels_[camera].stats; }
+    Time last_frame_end_event(int camera) const { return channels_[camera].frame_end_event; }
+
+    // End of scenario: every frame sent clean since begin has a matching result
+    void final_checks(Time begin, bool allow_unread);
+
+    // Marks frames of a camera that overlap [from, to] as disturbed
+    void disturb(int camera, Time from, Time to);
+
+private:
+    struct Channel {
+        explicit Channel(const ldw::Tables& tables) : core(tables) {}
+        ldw::CoreChannel core;
+        std::array<ldw::Settings, 2> sets;
+        ldw::Settings shadow;
+        int tag = 0;
+        std::deque<Expected> expected;
+        int publications = 0;
+        ChannelStats stats;
+        Time frame_end_event = 0;
+
+        // Frame as read from the FIFO
+        bool open = false;
+        std::shared_ptr<SentFrame> frame;
+        std::vector<uint64_t> points;
+        int open_tag = 0;
+
+        // Frames by capture count, filled when the start-of-frame marker is written
+        std::deque<std::shared_ptr<SentFrame>> by_count;
+        long written = 0;
+        long read = 0;
+    };
+
+    void push(int camera, uint64_t entry);
+    void add_expected(int camera, ldw::FrameRecord record);
+    void check_points(int camera, uint32_t dropped);
+    void cancel_unpublished(int camera, const char* why);
+
+    Sim& sim_;
+    Log& log_;
+    const ldw::Tables& tables_;
+    std::array<Camera*, 2> cameras_{};
+    std::array<Channel, 2> channels_;
+    std::array<bool, domain_count> resets_{};
+    std::array<Time, domain_count> reset_since_{};
+};
+
+std::string hex(uint32_t value);
+
+}  // namespace tb
