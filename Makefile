@@ -15,7 +15,7 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint model-tests model-smoke accuracy-smoke unit-smoke formal tb-test check-lpf check-lpf-selftest synth pack mutation
+TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test check-lpf check-lpf-selftest synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
@@ -26,7 +26,7 @@ include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
+.PHONY: test lint unit-smoke unit-tests formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
 
 # TEST
 test:
@@ -52,13 +52,17 @@ lint:
 	iverilog -g2012 -DSYNTHESIS -o /dev/null -s $(TOP) -f $(RTL_LIST)
 
 # UNIT SMOKE TESTS
-UNIT_SMOKE := camera_smoke host_smoke peak_smoke core_smoke
+UNIT_SMOKE := camera_smoke host_smoke peak_smoke core_smoke fit
 
 unit-smoke:
 	@for unit in $(UNIT_SMOKE); do \
 	  echo "-- $$unit"; bash tb/$$unit/run.sh > $(BUILD)/$$unit.log 2>&1 || { tail -n 20 $(BUILD)/$$unit.log; exit 1; }; \
 	  tail -n 2 $(BUILD)/$$unit.log; \
 	done
+
+# RTL UNIT TESTS
+unit-tests:
+	bash tb/unit/run_all.sh $(BUILD)/utest
 
 # FORMAL
 formal:

@@ -19,47 +19,47 @@ First review
      - A core reset alone at row 600 leaves the FIFO write pointer at 300 and the read pointer at 0, so 300 points are voted twice. A camera reset alone shows 724 entries in a 512-entry RAM, and the write port takes points while the core is in reset.
      - high
      - The point FIFO is one reset unit. A reset on either side clears both halves, the write side drops and counts until both are out of reset, and the core discards up to the next start-of-frame.
-     - open: top-level reset tests (each domain alone, mid-region, access in the first cycle after release)
+     - ``tb-test`` scenarios reset_front, reset_rear, reset_core, reset_display and reset_host, each in mid-region traffic with pixels in the first cycle after release; ``tb/unit/point_fifo`` resets of each side
    * - 2
      - EBR contents survive a core reset, so about 38,000 points' votes stay in the banks and the next frame's peaks differ.
      - high
      - The core sweeps all banks in 1,024 cycles after every reset and after a lost frame, before it reads the FIFO.
-     - open: top-level reset tests during voting and during peak readout
+     - ``tb-test`` reset_core, in mid-region voting and between frame end and publication
    * - 3
      - Camera loss reached the core out of band and could abort a rejoined frame or let stale votes into it.
      - high
      - Loss travels in the stream as abort markers. The core ends an open frame on an abort or on a start-of-frame without end-of-frame. The host flag is status only.
-     - open: top-level loss tests (clock stopped mid-region, broken syncs)
+     - ``tb-test`` clock_stop_front, clock_stop_rear and sync_break
    * - 4
      - A frame above the ceiling was dropped, so no lanes were published.
      - high
      - Every frame is voted and published. Points above 57,600 set DENSE, points lost to a full FIFO set DROPPED and are counted. Markers have a reserved entry.
-     - open: top-level test above the ceiling
+     - ``tb-full`` density_over (58,000 points, DENSE set, published in time), ``tb-test`` overflow (DROPPED counted)
    * - 5
      - A per-line lossless rule lets 600 points in 600 pixels overflow a 512-entry FIFO, and a perspective ramp backs up about 3,120 points.
      - medium
      - A 4,096-entry FIFO and a lossless rule per interval of pixel clocks.
-     - open: FIFO unit test at the edge of the rule and one point past it, full-length ceiling runs
+     - ``tb/unit/point_fifo`` at the exact edge and one point past it, ``tb-full`` density_uniform and density_ramp with no point dropped
    * - 6
      - Thirty-two parallel peak engines need about 9,000 LUTs per camera against 2,500.
      - medium
      - One shared engine per camera reads one heading plane at a time with EBR plane buffers.
-     - open: out-of-context run of the peak engine, latency check at frame end
+     - out-of-context run of ``peak_engine`` (194 MHz at speed 8, 1,184 LUT4 and carry cells, 3 EBR), 33,877 cycles per frame in its smoke test
    * - 7
      - Pooled 3x3 maxima cannot break ties, so a two-bin plateau gives two candidates or none.
      - medium
      - Every bin is compared with all 26 neighbours, not below earlier ones and above later ones.
-     - open: model and RTL plateau tests
+     - ``model-tests`` peak group, ``tb/unit/peak_engine`` (232 cases at three read latencies)
    * - 8
      - One commit applied at different frames in different stages, so fit settings changed between IRLS passes.
      - medium
      - One apply point at VSYNC with the settings tag in the start-of-frame marker, two sets in the core, settings fixed until publication.
-     - open: top-level test with commits at random times
+     - ``tb-test`` commits, with commits at random times and one during the fit
    * - 9
      - SPI at 5 MHz drives MISO 80 to 117 ns after the falling edge while the master samples at 100 ns.
      - high
      - MISO is launched from the detected rising edge, with one turnaround byte.
-     - open: SPI tests with the SCK phase swept, interface timing budget
+     - ``tb/host_smoke`` with the SCK phase swept in 1 ns steps, ``tb-test`` at 5 MHz (worst MISO setup 34 ns over the 10 ns the master needs), budget in ``doc/interface.rst``
    * - 10
      - A free-running display drifts against the front camera and shows lanes two frames late for seconds at a time.
      - low
@@ -74,7 +74,7 @@ First review
      - A constraint fault such as a camera clock cut tenfold or two swapped pins passes every CI step.
      - medium
      - CI checks every LPF location, I/O type and frequency against the pin and clock plan, and packs with the LPF.
-     - open: LPF check and its self-test on bad LPFs
+     - ``check-lpf-selftest`` on nine bad LPFs, planted fault M001 in ``mutation``
 
 Second review
 -------------
@@ -92,7 +92,7 @@ Second review
      - With two settings sets, a second commit before the next VSYNC overwrites the set that the live frame is still using, and a commit between VSYNC and the end of the frame's processing has no free set.
      - high
      - A commit is held pending, with COMMIT_BUSY readable, until a frame carrying the previous tag has been published or aborted or the camera is flagged lost.
-     - open: top-level test of two commits inside one frame and a commit during the fit
+     - ``tb-test`` commits (the second commit inside one frame held by COMMIT_BUSY for about 2.5 ms), ``tb/host_smoke``
    * - 14
      - Re-locking the display by shortening one frame removes up to 400 lines and so cuts active video.
      - high
@@ -102,9 +102,9 @@ Second review
      - A core reset alone after an odd number of publications leaves core and host on the same result bank, and a reset toggle synchroniser sends a false event.
      - high
      - Every handshake, bank swap and event synchroniser is one reset unit, and results read invalid until the next publication.
-     - open: top-level core reset after an odd and an even number of publications
+     - ``tb-test`` reset_core and reset_host, each after an odd and an even number of publications
    * - 16
      - A controller reading 48 bytes across a publication gets one lane's coefficients from two frames.
      - high
      - A coherent read: one CS_N burst sees one frozen bank of a triple buffer, and the core always writes a third bank, so a reader never delays a publication.
-     - open: SPI burst started just before a publication
+     - ``tb-test`` coherent (two publications inside one slow burst, each burst reads one frame), ``tb/host_smoke``

@@ -147,9 +147,9 @@ module fit_solver (
   endfunction
 
   // PROGRAM
-  // The jobs are unrolled at elaboration into one operation per cycle: every
-  // limb pair of a column, terms in order, and one empty operation for a term
-  // with no pair in that column.
+  // The jobs are unrolled at elaboration into one operation per cycle. A column
+  // holds every limb pair of each term in turn, and a term with no pair in
+  // that column gets one empty operation.
   typedef struct packed {
     logic       product;         // 0 for an empty operation
     logic       a_ram;
@@ -330,7 +330,7 @@ module fit_solver (
   assign pipeline_busy = issue || fetched || |op_valid;
 
   // LIMB RAM
-  (* ram_style = "block" *)
+  (* ram_style = "block", no_rw_check *)
   logic [17:0] limb_ram [0:127];
   logic [6:0]  read_address;
   logic [17:0] read_data, read_data_held;
@@ -437,7 +437,7 @@ module fit_solver (
   assign write_address = op_5.write_address;
   assign write_data    = limb_value;
 
-  // D is kept in a register for its top window; Dj signs and remainder signs are noted
+  // D is kept in a register for its top window, and the signs of Dj and of each remainder are noted
   logic [101:0] d_register;
   logic         d_negative;
   logic         d_nonzero;

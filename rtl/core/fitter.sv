@@ -267,7 +267,9 @@ module fitter #(
   // Band l keeps its points at 1024 l + index, 64 at most in each Z cell.
   // Bands 0 and 1 and bands 2 and 3 are separate RAMs, so that no bank
   // multiplexer follows the slow RAM output before its register.
+  (* no_rw_check *)
   logic [25:0] store_low [0:2047];
+  (* no_rw_check *)
   logic [25:0] store_high [0:2047];
   logic [10:0] store_write_address;
   logic [11:0] store_read_address;
@@ -386,6 +388,9 @@ module fitter #(
   // FIT CONTROL
   logic [1:0]         slot;
   logic [3:0]         pass_count;
+  logic [3:0]         pass_limit;                 // min(fit_passes, 8)
+
+  assign pass_limit = (fit_passes > 4'd8) ? 4'd8 : fit_passes;
   logic signed [23:0] estimate_c0, estimate_c1, estimate_c2;
   logic               refined;
   logic [10:0]        refined_points;
@@ -568,7 +573,7 @@ module fitter #(
 
         // The new estimate is loaded in this cycle
         ADOPT: begin
-          if (pass_count == fit_passes) begin
+          if (pass_count == pass_limit) begin
             storing <= 1'b1;
             state   <= STORE;
           end else begin

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Exact fitter reference and vector generator for the fitter smoke tests."""
-
 import argparse
 import math
 import os
@@ -147,7 +145,7 @@ class Fitter:
             estimate = self.lanes[slot]
             refined = 0
             points = 0
-            for _ in range(settings["fit_passes"]):
+            for _ in range(min(settings["fit_passes"], 8)):
                 s, t, n = sums(self.store[slot], estimate, settings["weight_shift"])
                 if n < settings["fit_min_points"]:
                     break
@@ -322,7 +320,7 @@ def fitter_scenario(rng):
     for _ in range(6):
         sc.set(band_half=rng.choice((205, 1000, 20000, 65535)), cell_shift=rng.randrange(8, 13),
                zmin=-3072, zmax=15360, match_dist=rng.choice((256, 2000, 65535)),
-               fit_passes=rng.randrange(0, 9), weight_shift=rng.randrange(0, 16),
+               fit_passes=rng.randrange(0, 16), weight_shift=rng.randrange(0, 16),
                fit_min_points=rng.choice((0, 3, 16, 100)))
         sc.frame()
         for _ in range(rng.randrange(50, 400)):
@@ -542,7 +540,7 @@ def self_check(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Exact fitter reference and test vectors")
     parser.add_argument("kind", choices=("solver", "fitter", "budget", "datapath", "check"))
     parser.add_argument("output", nargs="?")
     parser.add_argument("--seed", type=int, default=1)

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Fitter smoke tests against the exact Python reference, in Icarus and in Verilator.
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
