@@ -107,12 +107,12 @@ pack: $(BUILD)/pack/$(TOP).json
 # A run folder is named speed<grade>-seed<seed>, e.g. build/pnr/speed8-seed1.
 PNR_CLOCKS  ?= clk_ref front_pclk rear_pclk clk_pix clk_core
 PNR_THREADS ?= 2
-PNR_OPTIONS := --placer static --threads $(PNR_THREADS)
+PNR_OPTIONS := --placer static --threads $(PNR_THREADS) --pre-place flow/floorplan.py
 run_speed = $(patsubst speed%,%,$(word 1,$(subst -, ,$(1))))
 run_seed  = $(patsubst seed%,%,$(word 2,$(subst -, ,$(1))))
 
 $(BUILD)/stamps/pnr-%: $(NETLIST) FORCE
-	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --file flow/placement_dump.py --file flow/placement_png.py --option="$(DEVICE)" --option="$(PNR_OPTIONS)" \
+	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --file flow/placement_dump.py --file flow/placement_png.py --file flow/floorplan.py --option="$(DEVICE)" --option="$(PNR_OPTIONS)" \
 	  --option="$*" --option="$(PNR_CLOCKS)" --tool "nextpnr-ecp5 --version"
 
 $(BUILD)/pnr/%/report.txt: $(BUILD)/stamps/pnr-%
