@@ -69,7 +69,6 @@ module point_fifo (
   logic [12:0] write_pointer_next;
   logic [12:0] write_gray;
   logic [12:0] read_gray_seen;
-  logic [12:0] read_pointer_seen;
   logic        write_accept;
   logic        frame_end_toggle;
 
@@ -113,16 +112,11 @@ module point_fifo (
   logic        marker_room_now;
   logic        marker_room_after;
 
-  assign used = write_pointer - read_pointer_seen;
+  assign used = write_pointer - from_gray(read_gray_seen);
 
   always_ff @(posedge write_clock) begin
-    if (write_reset) begin
-      read_pointer_seen <= '0;
-      written           <= 1'b0;
-    end else begin
-      read_pointer_seen <= from_gray(read_gray_seen);
-      written           <= write_accept;
-    end
+    if (write_reset) written <= 1'b0;
+    else             written <= write_accept;
     point_room_now    <= used <= LAST_FOR_POINT;
     point_room_after  <= used <= LAST_FOR_POINT - 13'd1;
     marker_room_now   <= used <= LAST_FOR_MARKER;

@@ -25,23 +25,16 @@ The drain is 135 / 16 / 74.25 = 5/44 entries per pixel clock. A burst from an em
 Every case checks that every accepted entry comes out once and in order. The cases are:
 
 - the largest burst, with no point dropped and an end-of-frame marker after it;
-- the same burst plus one point, with exactly one point dropped, which must be the last. At one point a clock the marker that follows must go in while `write_ready_point` is low, so it takes the reserved entry. The frame-end event must give one `frame_end_pulse`;
+- the same burst plus one point, where no point but the last may be dropped. The rule guarantees only the points up to its edge, and whether the last one finds two free entries depends on the pointer crossing, so it may go in. At one point a clock the marker that follows must go in while `write_ready_point` is low, so it takes the reserved entry. The frame-end event must give one `frame_end_pulse`;
 - a reset of the write side alone and of the read side alone, 1, 3 and 20 cycles long, in the middle of a burst of one point a clock, and once while the FIFO is full and dropping.
 
 In the reset cases both `write_in_reset` and `read_in_reset` must be high while either reset input is high, both ready outputs must be low, and `read_empty` must be high from the second read edge in reset. The entries accepted before the reset and not yet read are lost, and after it the reader must get the entries accepted after the release and no others, starting with the point offered in the first write cycle after `write_in_reset` falls. The reader also asserts `read_enable` in the first read cycle after its reset ends, and nothing may be taken there.
 
 ### Result
 
-Every case passes except the largest one-point-a-clock burst at the phases 1.85 ns and 2.0 ns. There the FIFO drops point 4,619 of 4,620, and with 4,621 points it drops point 4,619 instead of the last one. A sweep in 50 ps steps puts the failing phases at 1.70 to 2.35 ns of every 7.41 ns, about 9 % of all phases. Spacings of 2 and 4 pass at every phase, because their limits leave a fraction of a point to spare.
+The first version of the FIFO dropped point 4,619 of the largest one-point-a-clock burst at about 9 % of the read clock phases (1.70 to 2.35 ns of every 7.41 ns), because the round trip from a write to the writer seeing the pop it allows was one register too long: the first pop of an empty FIFO came 6 + d read cycles after the write (d from 0 to 1 for the wait for the first read edge), and a pop reached the write side at the fifth write clock after it. With the 525th pop at 8,390 + d read cycles after the first write, the margin was 0.5 - 0.55 d pixel clocks, between +6.7 ns and -0.7 ns.
 
-The cause is the round trip from a write to the writer seeing the pop that it allows:
-
-- the first pop of an empty FIFO comes 6 + d read cycles after the write, where d (0 to 1) is the wait for the first read clock edge;
-- a pop is used by the write at the fifth write clock edge after it (two synchroniser stages, `read_pointer_seen` and the registered room flags).
-
-With the 525th pop at 8,390 + d read cycles after the first write, the pop reaches write 4,619 only when (8,390 + d) x 11/20 < 4,615, that is d < 0.909. The margin is therefore 0.5 - 0.55 d pixel clocks, between +6.7 ns and -0.7 ns. One register less anywhere in the loop would give a positive margin at every phase. Read with 0.1136 as written, the rule allows 4,619 points, and that burst passes at every phase.
-
-Note that `read_empty` can still be low in the first read cycle of a reset, because the reset is asserted asynchronously and the output queue is cleared on the next edge. The core does not read then, since it gates its reads with `read_in_reset`.
+The write side now uses a pop one write clock earlier (the binary conversion register after the two-flop synchroniser was removed), which gives a margin of about 0.95 pixel clocks (12.8 ns) at the worst phase, and every case passes. The burst plus one point at a spacing of 4 then keeps all its points, which the rule allows.
 
 ## Peak engine
 
