@@ -26,7 +26,7 @@ include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke unit-tests formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc release rebuild-all FORCE
+.PHONY: test lint unit-smoke unit-tests formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
 
 # TEST
 test:
@@ -160,6 +160,7 @@ bit: $(BUILD)/bit/$(TOP).bit
 # ctx.addClock("clk", MHz) lines, because nextpnr rejects an LPF that leaves
 # the unit's ports unplaced.
 OOC_DIR    = $(BUILD)/ooc/$(UNIT)
+OOC_SPEED ?= 8
 OOC_CLOCKS = $(wildcard rtl/*/$(UNIT).ooc.py)
 
 $(BUILD)/stamps/ooc-synth-$(UNIT): FORCE
@@ -171,23 +172,43 @@ $(OOC_DIR)/synth/$(UNIT).json: $(BUILD)/stamps/ooc-synth-$(UNIT)
 	TOP=$(UNIT) OUT=$(@D) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	$(PYTHON) flow/check_synth_log.py $(@D)/synth.log
 
-$(BUILD)/stamps/ooc-pnr-$(UNIT): $(OOC_DIR)/synth/$(UNIT).json FORCE
+$(BUILD)/stamps/ooc-pnr-$(UNIT)-speed$(OOC_SPEED): $(OOC_DIR)/synth/$(UNIT).json FORCE
 	@$(STAMP) $@ --file $< $(addprefix --file ,$(OOC_CLOCKS)) --file flow/report_pnr.py \
-	  --option="freq=$(FREQ)" --option="$(PNR_OPTIONS)" --tool "nextpnr-ecp5 --version"
+	  --option="freq=$(FREQ)" --option="speed=$(OOC_SPEED)" --option="$(PNR_OPTIONS)" --tool "nextpnr-ecp5 --version"
 
-$(OOC_DIR)/report.txt: $(BUILD)/stamps/ooc-pnr-$(UNIT)
-	rm -f $(@D)/report.json
-	nextpnr-ecp5 $(DEVICE) --speed 8 --seed $(SEED) $(PNR_OPTIONS) --out-of-context \
+$(OOC_DIR)/speed$(OOC_SPEED)/report.txt: $(BUILD)/stamps/ooc-pnr-$(UNIT)-speed$(OOC_SPEED)
+	@mkdir -p $(@D)
+	rm -f $(@D)/report.json $(@D)/failed.txt
+	nextpnr-ecp5 $(DEVICE) --speed $(OOC_SPEED) --seed $(SEED) $(PNR_OPTIONS) --out-of-context \
 	  --json $(OOC_DIR)/synth/$(UNIT).json $(if $(FREQ),--freq $(FREQ)) $(addprefix --pre-pack ,$(OOC_CLOCKS)) \
 	  --report $(@D)/report.json -q -l $(@D)/nextpnr.log \
-	  || ($(PYTHON) flow/report_pnr.py --title "$(UNIT) (nextpnr failed)" $(@D)/report.json; false)
-	$(PYTHON) flow/report_pnr.py --title "$(UNIT) out of context" $(@D)/report.json > $@.tmp
+	  || ($(PYTHON) flow/report_pnr.py --title "$(UNIT) out of context, speed $(OOC_SPEED) (nextpnr failed)" \
+	      $(@D)/report.json > $(@D)/failed.txt; cat $(@D)/failed.txt; false)
+	$(PYTHON) flow/report_pnr.py --title "$(UNIT) out of context, speed $(OOC_SPEED)" $(@D)/report.json > $@.tmp
 	@mv $@.tmp $@; cat $@
+
+# Every unit alone: core units at 180 MHz, pixel and display units at 100 MHz,
+# units with two clocks from their .ooc.py files.
+OOC_UNITS := cam_channel projection:180 vote_engine:180 peak_engine:180 fitter:180 core_channel:180 \
+             host_unit display_timing:100
+
+ooc-all: $(foreach unit,$(OOC_UNITS),ooc-$(word 1,$(subst :, ,$(unit))))
+	@for unit in $(foreach unit,$(OOC_UNITS),$(word 1,$(subst :, ,$(unit)))); do \
+	  cat $(BUILD)/ooc/$$unit/speed$(OOC_SPEED)/report.txt 2>/dev/null \
+	  || cat $(BUILD)/ooc/$$unit/speed$(OOC_SPEED)/failed.txt 2>/dev/null \
+	  || echo "$$unit: no report"; echo; done
+
+define ooc_unit
+ooc-$(word 1,$(subst :, ,$(1))):
+	-@$$(MAKE) --no-print-directory ooc UNIT=$(word 1,$(subst :, ,$(1))) OOC_SPEED=$$(OOC_SPEED) \
+	  $(if $(word 2,$(subst :, ,$(1))),FREQ=$(word 2,$(subst :, ,$(1)))) > /dev/null 2>&1
+endef
+$(foreach unit,$(OOC_UNITS),$(eval $(call ooc_unit,$(unit))))
 
 ooc:
 	@test -n "$(UNIT)" || (echo "ooc: set UNIT=<module>"; false)
 	@test -n "$(FREQ)$(OOC_CLOCKS)" || (echo "ooc: set FREQ=<MHz> or add rtl/*/$(UNIT).ooc.py"; false)
-	@$(MAKE) --no-print-directory $(OOC_DIR)/report.txt
+	@$(MAKE) --no-print-directory $(OOC_DIR)/speed$(OOC_SPEED)/report.txt
 
 # RELEASE
 release: lint check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit

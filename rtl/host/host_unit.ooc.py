@@ -1,0 +1,2 @@
+ctx.addClock("clk_host", 50)
+ctx.addClock("clk_core", 180)
