@@ -20,6 +20,7 @@ module proj_divider #(
   logic [DIVISOR_WIDTH-1:0]  divisor_held;
   logic [QUOTIENT_WIDTH-1:0] low_bits;
   logic [COUNT_WIDTH-1:0]    remaining;
+  logic                      dividing;    // remaining != 0, registered for the wide enable
   logic                      too_large;
 
   // OVERFLOW TEST
@@ -51,7 +52,7 @@ module proj_divider #(
       divisor_held <= divisor;
       low_bits     <= dividend_low;
       overflow     <= too_large;
-    end else if (remaining != '0) begin
+    end else if (dividing) begin
       low_bits <= low_bits << 1;
       quotient <= {quotient[QUOTIENT_WIDTH-2:0], !trial[DIVISOR_WIDTH+1]};
       if (!trial[DIVISOR_WIDTH+1]) remainder <= trial[DIVISOR_WIDTH-1:0];
@@ -60,9 +61,16 @@ module proj_divider #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst)               remaining <= '0;
-    else if (start)        remaining <= COUNT_WIDTH'(QUOTIENT_WIDTH);
-    else if (remaining != '0) remaining <= remaining - 1'b1;
+    if (rst) begin
+      remaining <= '0;
+      dividing  <= 1'b0;
+    end else if (start) begin
+      remaining <= COUNT_WIDTH'(QUOTIENT_WIDTH);
+      dividing  <= 1'b1;
+    end else if (dividing) begin
+      remaining <= remaining - 1'b1;
+      dividing  <= remaining != COUNT_WIDTH'(1);
+    end
   end
 
 endmodule

@@ -12,21 +12,29 @@ module proj_shifter #(
 );
 
   logic [3:0] remaining;
+  logic       shifting;    // remaining != 0, registered for the wide enable
 
   always_ff @(posedge clk) begin
     if (start) begin
       result <= amount[0] ? {value[WIDTH-2:0], 1'b0} : value;
       lost   <= amount[0] && value[WIDTH-1];
-    end else if (remaining != 4'd0) begin
+    end else if (shifting) begin
       result <= {result[WIDTH-3:0], 2'b00};
       lost   <= lost || (|result[WIDTH-1:WIDTH-2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst)                    remaining <= 4'd0;
-    else if (start)             remaining <= amount[4:1];
-    else if (remaining != 4'd0) remaining <= remaining - 4'd1;
+    if (rst) begin
+      remaining <= 4'd0;
+      shifting  <= 1'b0;
+    end else if (start) begin
+      remaining <= amount[4:1];
+      shifting  <= amount[4:1] != 4'd0;
+    end else if (shifting) begin
+      remaining <= remaining - 4'd1;
+      shifting  <= remaining != 4'd1;
+    end
   end
 
 endmodule

@@ -25,7 +25,7 @@ module projection #(
   output logic         out_marker,
   output logic [1:0]   out_kind,
   output logic [33:0]  out_payload,
-  output logic         busy
+  output logic         busy            // registered, rises the cycle after in_valid
 );
 
   // Every step runs a fixed number of cycles after in_valid. A register may
@@ -37,23 +37,30 @@ module projection #(
   localparam int STEP_SLOPE  = 45;
   localparam int STEP_OUTPUT = 60;
 
+  localparam int SINCE_WIDTH = $clog2(STEP_OUTPUT + 1);
+
   logic [STEP_OUTPUT-1:0] live;
   logic [STEP_OUTPUT:0]   at;
-  logic                   live_any;   // an entry is inside, up to the output cycle
+  logic [SINCE_WIDTH-1:0] since_entry;   // cycles since the last in_valid, saturating
+  logic                   live_any;      // an entry is inside, up to the output cycle
 
   assign at = {live, in_valid};
 
+  // A counter replaces the OR of live, whose bits are spread over the whole unit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      live     <= '0;
-      live_any <= 1'b0;
+      live        <= '0;
+      since_entry <= '1;
+      live_any    <= 1'b0;
     end else begin
       live     <= {live[STEP_OUTPUT-2:0], in_valid};
-      live_any <= in_valid || (|live);
+      live_any <= in_valid || since_entry < SINCE_WIDTH'(STEP_OUTPUT);
+      if (in_valid)              since_entry <= '0;
+      else if (since_entry != '1) since_entry <= since_entry + 1'b1;
     end
   end
 
-  assign busy = in_valid || live_any;
+  assign busy = live_any;
 
   logic signed [17:0] coef [9];
 
@@ -65,11 +72,9 @@ module projection #(
   logic               point_1;
   logic [1:0]         kind_1;
   logic [33:0]        payload_1;
-  logic signed [10:0] point_x;
   logic [9:0]         point_y;
   logic [9:0]         theta;
 
-  assign point_x = payload_1[33:23];
   assign point_y = payload_1[22:13];
   assign theta   = payload_1[12:3];
 
@@ -100,16 +105,17 @@ module projection #(
   end
 
   // HOMOGRAPHY ROWS
-  // One multiplier per row forms h1 x, h2 y, h1 ex and h2 ey in turn. Each row
-  // clears its second operand at a different idle step, so synthesis keeps one
-  // operand register per MULT18X18D instead of sharing one between three.
-  logic signed [17:0] row_a [3];
-  logic signed [17:0] row_b [3];
+  // One multiplier per row forms h1 x, h2 y, h1 ex and h2 ey in turn. The
+  // operands are set up a cycle early and then copied into registers that
+  // feed only their own MULT18X18D, so the long net to a distant multiplier
+  // ends on a plain copy. keep stops synthesis from merging the copies.
+  logic signed [17:0] direction;
+  logic signed [17:0] row_a_next [3];
+  logic signed [17:0] row_b_next;
   logic signed [35:0] row_product [3];
   logic signed [31:0] row_term [3];
   logic signed [31:0] s_sum [3];
   logic signed [31:0] t_sum [3];
-  logic signed [17:0] direction;
 
   // ex = -SIN[theta] after step 3, ey = COS[theta] after step 4
   always_ff @(posedge clk) begin
@@ -118,27 +124,37 @@ module projection #(
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 3; row++) begin
-      if (at[1]) begin
-        row_a[row] <= coef[3*row];
-        row_b[row] <= {{7{point_x[10]}}, point_x};
-      end else if (at[2]) begin
-        row_a[row] <= coef[3*row+1];
-        row_b[row] <= {8'd0, point_y};
-      end else if (at[4]) begin
-        row_a[row] <= coef[3*row];
-        row_b[row] <= direction;
-      end else if (at[5]) begin
-        row_a[row] <= coef[3*row+1];
-        row_b[row] <= direction;
-      end else if (at[6+row]) begin
-        row_b[row] <= '0;
-      end
+      if (at[0] || at[4])      row_a_next[row] <= coef[3*row];
+      else if (at[1] || at[5]) row_a_next[row] <= coef[3*row+1];
+    end
 
-      row_product[row] <= row_a[row] * row_b[row];
-      row_term[row]    <= 32'(row_product[row]);
+    if (at[0])               row_b_next <= 18'($signed(in_entry[33:23]));
+    else if (at[1])          row_b_next <= {8'd0, point_y};
+    else if (at[4] || at[5]) row_b_next <= direction;
+  end
 
-      if (at[4] || at[5]) s_sum[row] <= (at[4] ? 32'(coef[3*row+2]) : s_sum[row]) + row_term[row];
-      if (at[7] || at[8]) t_sum[row] <= (at[7] ? 32'd0 : t_sum[row]) + row_term[row];
+  // Yosys drops keep on array elements, so each row has its own scalars.
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    logic signed [17:0] a_operand;
+    logic signed [17:0] b_operand;
+
+    (* keep *) always_ff @(posedge clk) begin
+      a_operand <= row_a_next[row];
+      b_operand <= row_b_next;
+    end
+
+    always_ff @(posedge clk) row_product[row] <= a_operand * b_operand;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 3; row++) begin
+      row_term[row] <= 32'(row_product[row]);
+
+      if (at[3])               s_sum[row] <= 32'(coef[3*row+2]);
+      else if (at[4] || at[5]) s_sum[row] <= s_sum[row] + row_term[row];
+
+      if (at[8])      t_sum[row] <= row_term[row];
+      else if (at[9]) t_sum[row] <= t_sum[row] + row_term[row];
     end
   end
 
@@ -280,7 +296,16 @@ module projection #(
   logic               placed_4;
   logic signed [15:0] x_value;
   logic signed [15:0] z_value;
-  logic signed [31:0] c_4;
+  logic signed [15:0] z_window_min;   // local copies, zmin and zmax also feed the fitter
+  logic signed [15:0] z_window_max;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [16:0] z_over_min;     // only the sign is used
+  logic signed [16:0] z_under_max;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               z_above_min;
+  logic               z_below_max;
+  logic signed [17:0] c_half;
+  logic signed [17:0] c_high;
   logic signed [15:0] x_operand;
   logic signed [15:0] z_operand;
   logic signed [15:0] square_operand;
@@ -301,7 +326,15 @@ module projection #(
   logic [52:0]        den_magnitude;
   logic               slope_negative;
 
+  // The window test takes the sign of a difference, because ABC maps the
+  // relational operators into a deeper cone than one carry chain.
+  assign z_over_min  = 17'(z_value) - 17'(z_window_min);
+  assign z_under_max = 17'(z_window_max) - 17'(z_value);
+
   always_ff @(posedge clk) begin
+    z_window_min <= zmin;
+    z_window_max <= zmax;
+
     if (at[STEP_NUMDEN]) begin
       point_4   <= point_3;
       kind_4    <= kind_3;
@@ -309,29 +342,38 @@ module projection #(
       x_value   <= x_negative_3 ? -{1'b0, x_quotient} : {1'b0, x_quotient};
       z_value   <= z_negative_3 ? -{1'b0, z_quotient} : {1'b0, z_quotient};
       projected <= w_positive_3 && !x_overflow && !z_overflow;
-      c_4       <= c_3;
     end
 
     if (at[STEP_NUMDEN+1]) begin
-      placed_4 <= projected && z_value >= $signed(zmin) && z_value <= $signed(zmax);
+      z_above_min <= !z_over_min[16];
+      z_below_max <= !z_under_max[16];
+    end
+    if (at[STEP_NUMDEN+2]) begin
+      placed_4 <= projected && z_above_min && z_below_max;
     end
 
-    // MULTIPLIERS
-    // Every multiplier has its own operand and product registers to keep the
-    // routing around the MULT18X18D short. c is split at bit 17, and the two
-    // halves go to the X and Z multipliers in opposite order, which also keeps
-    // synthesis from merging the two operand registers.
-    if (at[STEP_NUMDEN+1]) begin
-      x_operand      <= x_value;
-      z_operand      <= z_value;
-      x_coef_operand <= {1'b0, c_4[16:0]};
-      z_coef_operand <= {{3{c_4[31]}}, c_4[31:17]};
-    end else if (at[STEP_NUMDEN+2]) begin
-      square_operand <= z_value;
-      x_coef_operand <= {{3{c_4[31]}}, c_4[31:17]};
-      z_coef_operand <= {1'b0, c_4[16:0]};
+    // c is split at bit 17, low half first. Both halves are taken at
+    // STEP_NUMDEN, because the next entry can overwrite c_3 right after it.
+    if (at[STEP_NUMDEN]) begin
+      c_half <= {1'b0, c_3[16:0]};
+      c_high <= {{3{c_3[31]}}, c_3[31:17]};
+    end else if (at[STEP_NUMDEN+1]) begin
+      c_half <= c_high;
     end
+  end
 
+  // MULTIPLIERS
+  // Each copy feeds one MULT18X18D only. keep stops synthesis from merging
+  // z_operand with square_operand and the two copies of c_half.
+  (* keep *) always_ff @(posedge clk) begin
+    x_operand      <= x_value;
+    z_operand      <= z_value;
+    square_operand <= z_value;
+    x_coef_operand <= c_half;
+    z_coef_operand <= c_half;
+  end
+
+  always_ff @(posedge clk) begin
     x_product <= x_operand * x_coef_operand;
     z_product <= z_operand * z_coef_operand;
     square    <= square_operand * square_operand;
@@ -341,11 +383,11 @@ module projection #(
 
     if (at[STEP_NUMDEN+4]) begin
       num_partial <= $signed(a_shifted) - 53'(x_term);
-      den_partial <= $signed(b_shifted) - (53'(z_term) <<< 17);
+      den_partial <= $signed(b_shifted) - 53'(z_term);
     end
     if (at[STEP_NUMDEN+5]) begin
       num <= num_partial - (53'(x_term) <<< 17);
-      den <= den_partial - 53'(z_term);
+      den <= den_partial - (53'(z_term) <<< 17);
       e_4 <= e_term;
     end
     if (at[STEP_NUMDEN+6]) begin

@@ -21,53 +21,58 @@ module vote_bank (
   output logic               count_saturated
 );
 
-  localparam logic [17:0] BIN_MAX = 18'h3ffff;
-
   // TANGENT PRODUCT
+  // The multiplier has an input and an output register that nothing else uses,
+  // so that the placer can put both beside the DSP and give the long nets on
+  // either side a cycle of their own. Keep stops yosys from merging them.
   logic signed [15:0] z_hold;
-  logic signed [31:0] product;
+  logic signed [31:0] full_product;
+  logic signed [21:0] product;
   logic signed [21:0] tangent;                // T_b
 
-  assign product = tan_value * z_hold;
+  assign full_product = tan_value * z_hold;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (z_load) begin
       z_hold <= z_value;
     end
-    tangent <= 22'(product >>> 10);
+    product <= 22'(full_product >>> 10);
+  end
+
+  always_ff @(posedge clk) begin
+    tangent <= product;
   end
 
   // STAGE A, OFFSET AND BIN
   logic               a_vote;
   logic               a_read;
-  logic               a_clear;
+  logic               a_access;               // read or clear
   logic [3:0]         a_row;
   logic [10:0]        a_offset;               // (A_k + 65536) >> 11
   logic [9:0]         a_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_vote  <= 1'b0;
-      a_read  <= 1'b0;
-      a_clear <= 1'b0;
+      a_vote   <= 1'b0;
+      a_read   <= 1'b0;
+      a_access <= 1'b0;
     end else begin
-      a_vote  <= vote;
-      a_read  <= read;
-      a_clear <= clear;
+      a_vote   <= vote;
+      a_read   <= read;
+      a_access <= read | clear;
     end
     a_row    <= row;
     a_offset <= 11'((base - tangent) >>> 11);
     a_addr   <= access_addr;
   end
 
-  logic       a_access;
   logic       a_in_range;
   logic       a_update;
   logic       a_out_range;
   logic [9:0] a_bin;
 
   // A read or a clear takes the cycle when it meets a vote.
-  assign a_access    = a_read | a_clear;
   assign a_in_range  = a_offset[10:6] == 5'd0;
   assign a_update    = a_vote & ~a_access & a_in_range;
   assign a_out_range = a_vote & ~a_access & ~a_in_range;
@@ -111,6 +116,7 @@ module vote_bank (
   logic [9:0]  c_bin;
   logic [17:0] c_data;
   logic        c_saturated;
+  logic [18:0] c_sum;
   logic [17:0] c_increment;
 
   always_ff @(posedge clk) begin
@@ -129,8 +135,12 @@ module vote_bank (
     c_data <= b_data;
   end
 
-  assign c_saturated = c_data == BIN_MAX;
-  assign c_increment = c_data + 18'd1;
+  // The carry out of the increment is the saturation test, and a full bin
+  // wraps to zero, so OR with the carry holds it at 262,143. This keeps an
+  // 18-bit compare out of the path from the EBR register.
+  assign c_sum       = {1'b0, c_data} + 19'd1;
+  assign c_saturated = c_sum[18];
+  assign c_increment = c_sum[17:0] | {18{c_saturated}};
 
   // STAGE D, WRITE BACK
   logic        d_write;
@@ -143,14 +153,8 @@ module vote_bank (
     end else begin
       d_write <= c_update | c_zero;
     end
-    d_bin <= c_bin;
-    if (c_zero) begin
-      d_next <= 18'd0;
-    end else if (c_saturated) begin
-      d_next <= c_data;
-    end else begin
-      d_next <= c_increment;
-    end
+    d_bin  <= c_bin;
+    d_next <= c_zero ? 18'd0 : c_increment;
   end
 
   always_ff @(posedge clk) begin

@@ -36,7 +36,7 @@ module vote_engine #(
 
   // Cycles from the root register to the bank write and to the count totals
   localparam int CLEAR_DEPTH  = 6;
-  localparam int COUNT_DRAIN  = 8;
+  localparam int COUNT_DRAIN  = 10;
   localparam int READ_LATENCY = 9;            // rd_en to rd_data
 
   if (VOTE_RD_LATENCY < READ_LATENCY) begin : g_latency_check
@@ -117,7 +117,6 @@ module vote_engine #(
   logic signed [15:0] prep_s;
   logic signed [15:0] prep_g;                 // 15 G
   logic signed [15:0] prep_g2;                // 2 G
-  logic signed [15:0] prep_z;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -131,7 +130,6 @@ module vote_engine #(
     prep_s  <= 16'(point_s);
     prep_g  <= (16'(point_g) <<< 4) - 16'(point_g);
     prep_g2 <= 16'(point_g) <<< 1;
-    prep_z  <= point_z;
   end
 
   // SLOT ITERATOR
@@ -186,6 +184,8 @@ module vote_engine #(
   end
 
   // BROADCAST ROOT
+  // Z'_u leaves one cycle ahead of the slot, because the bank multiplier has
+  // three registers from z_load to T_b and row 0 needs T_b in its stage a.
   logic               root_z_load;
   logic signed [15:0] root_z;
   logic [3:0]         root_row;
@@ -202,14 +202,14 @@ module vote_engine #(
       root_read   <= '0;
       root_clear  <= 1'b0;
     end else begin
-      root_z_load <= prep_start;
+      root_z_load <= point_start;
       for (int b = 0; b < BANKS; b++) begin
         root_vote[b] <= head_on & ~sweep_run & head_above[b] & ~head_above[b + 5];
         root_read[b] <= rd_en & (rd_bank == 5'(b));
       end
       root_clear <= sweep_run;
     end
-    root_z    <= prep_z;
+    root_z    <= point_z;
     root_row  <= head_row;
     root_base <= head_base;
     root_addr <= sweep_run ? sweep_addr : rd_addr;
@@ -308,20 +308,31 @@ module vote_engine #(
     end
 
     // Group counts and read data
-    logic [3:0]  votes;
-    logic [3:0]  out_range;
-    logic [3:0]  saturated;
-    logic [17:0] data;
+    // The bank flags are registered at the group before they are counted, so
+    // that the nets from the banks and the count logic get a cycle each.
+    logic [GROUP_BANKS-1:0] arrived_vote;
+    logic [GROUP_BANKS-1:0] arrived_out_range;
+    logic [GROUP_BANKS-1:0] arrived_saturated;
+    logic [3:0]             votes;
+    logic [3:0]             out_range;
+    logic [3:0]             saturated;
+    logic [17:0]            data;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        votes     <= 4'd0;
-        out_range <= 4'd0;
-        saturated <= 4'd0;
+        arrived_vote      <= '0;
+        arrived_out_range <= '0;
+        arrived_saturated <= '0;
+        votes             <= 4'd0;
+        out_range         <= 4'd0;
+        saturated         <= 4'd0;
       end else begin
-        votes     <= 4'($countones(bank_vote));
-        out_range <= 4'($countones(bank_out_range));
-        saturated <= 4'($countones(bank_saturated));
+        arrived_vote      <= bank_vote;
+        arrived_out_range <= bank_out_range;
+        arrived_saturated <= bank_saturated;
+        votes             <= 4'($countones(arrived_vote));
+        out_range         <= 4'($countones(arrived_out_range));
+        saturated         <= 4'($countones(arrived_saturated));
       end
       data <= bank_data[0] | bank_data[1] | bank_data[2] | bank_data[3]
             | bank_data[4] | bank_data[5] | bank_data[6] | bank_data[7];
@@ -334,23 +345,34 @@ module vote_engine #(
   end
 
   // COUNTERS
-  logic [5:0]  total_votes;
-  logic [5:0]  total_out_range;
-  logic [5:0]  total_saturated;
-  logic [17:0] total_data;
+  // The group counts are registered again beside the adders, for the same
+  // reason as the bank flags.
+  logic [GROUPS-1:0][3:0] collected_votes;
+  logic [GROUPS-1:0][3:0] collected_out_range;
+  logic [GROUPS-1:0][3:0] collected_saturated;
+  logic [5:0]             total_votes;
+  logic [5:0]             total_out_range;
+  logic [5:0]             total_saturated;
+  logic [17:0]            total_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      total_votes     <= 6'd0;
-      total_out_range <= 6'd0;
-      total_saturated <= 6'd0;
+      collected_votes     <= '0;
+      collected_out_range <= '0;
+      collected_saturated <= '0;
+      total_votes         <= 6'd0;
+      total_out_range     <= 6'd0;
+      total_saturated     <= 6'd0;
     end else begin
-      total_votes     <= 6'(group_votes[0]) + 6'(group_votes[1])
-                       + 6'(group_votes[2]) + 6'(group_votes[3]);
-      total_out_range <= 6'(group_out_range[0]) + 6'(group_out_range[1])
-                       + 6'(group_out_range[2]) + 6'(group_out_range[3]);
-      total_saturated <= 6'(group_saturated[0]) + 6'(group_saturated[1])
-                       + 6'(group_saturated[2]) + 6'(group_saturated[3]);
+      collected_votes     <= group_votes;
+      collected_out_range <= group_out_range;
+      collected_saturated <= group_saturated;
+      total_votes         <= 6'(collected_votes[0]) + 6'(collected_votes[1])
+                           + 6'(collected_votes[2]) + 6'(collected_votes[3]);
+      total_out_range     <= 6'(collected_out_range[0]) + 6'(collected_out_range[1])
+                           + 6'(collected_out_range[2]) + 6'(collected_out_range[3]);
+      total_saturated     <= 6'(collected_saturated[0]) + 6'(collected_saturated[1])
+                           + 6'(collected_saturated[2]) + 6'(collected_saturated[3]);
     end
     total_data <= group_data[0] | group_data[1] | group_data[2] | group_data[3];
   end
@@ -388,20 +410,22 @@ module vote_engine #(
 
   // STATUS
   // The drain count covers a vote from the root to the totals, and the clear
-  // shift register a sweep write from the root to the bank.
+  // shift register a sweep write from the root to the bank. root_busy is set
+  // for every slot cycle and sweep cycle at the root, whether a bank votes or
+  // not, which avoids an OR over the 32 vote flags.
   logic [3:0]             drain;
   logic [CLEAR_DEPTH-1:0] clear_flight;
   logic                   root_busy;
 
-  assign root_busy = (|root_vote) | root_clear;
-
   always_ff @(posedge clk) begin
     if (rst) begin
+      root_busy    <= 1'b0;
       drain        <= 4'd0;
       clear_flight <= '0;
       idle         <= 1'b0;
       sweep_busy   <= 1'b0;
     end else begin
+      root_busy    <= head_on | sweep_run;
       if (root_busy) begin
         drain <= 4'(COUNT_DRAIN);
       end else if (drain != 4'd0) begin

@@ -8,12 +8,13 @@ rtl=${RTL:-$root/rtl}
 seed=${SEED:-1}
 blocks=${BLOCKS:-120}
 
-for tool in python3 iverilog vvp timeout; do
+for tool in python3 iverilog vvp timeout yosys; do
   command -v "$tool" > /dev/null || { echo "core_smoke: $tool not found" >&2; exit 1; }
 done
 
 mkdir -p "$out"
-rm -f "$out"/projection.vec "$out"/projection.vec.count "$out"/projection_tb.vvp "$out"/projection.log
+rm -f "$out"/projection.vec "$out"/projection.vec.count "$out"/projection_tb.vvp "$out"/projection.log \
+  "$out"/projection.json "$out"/synth.log
 
 python3 "$here/projection_vectors.py" --tables "$rtl/tables" --out "$out/projection.vec" \
   --seed "$seed" --blocks "$blocks"
@@ -31,3 +32,11 @@ grep -q "^PASS: $expected outputs checked$" "$out/projection.log" || {
   echo "core_smoke: projection failed or checked fewer than $expected outputs" >&2
   exit 1
 }
+
+# MULTIPLIER REGISTERS
+# Every MULT18X18D must keep operand copies and product registers of its own,
+# because the full device places the multipliers far from the projection.
+timeout 300 yosys -q -l "$out/synth.log" -p "read_slang -G TABLE_DIR=\"$rtl/tables\" \
+  $rtl/core/proj_divider.sv $rtl/core/proj_shifter.sv $rtl/core/projection.sv --top projection; \
+  synth_ecp5 -top projection -nowidelut -json $out/projection.json"
+python3 "$here/check_multipliers.py" "$out/projection.json" --top projection --expect 6
