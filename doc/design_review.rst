@@ -69,7 +69,7 @@ First review
      - Grade 7 is about 16 % slower, so a path that only meets 135 MHz on grade 8 needs a stage that changes latency.
      - medium
      - Every pipeline is built for grade 7, and every full-size run also routes at speed 7.
-     - open: full-size runs on both grades
+     - full-size runs at speed 8 and 7 in ``runs/pnr-2026-12-21-first.md`` and later records (the core clock is not met yet, see the README)
    * - 12
      - A constraint fault such as a camera clock cut tenfold or two swapped pins passes every CI step.
      - medium
