@@ -20,6 +20,7 @@ module fit_datapath #(
   output logic               band_valid,
   output logic               band_hit,
   output logic [5:0]         band_tag,
+  output logic [5:0]         band_next_tag,      // tag of the band result one cycle later
   output logic signed [15:0] band_x,
   output logic signed [9:0]  band_z,
 
@@ -41,12 +42,18 @@ module fit_datapath #(
   output logic signed [35:0] mac_product
 );
 
-  // Every multiplier takes its operands from registers that feed nothing else
-  // but the next delay stage, so the operands of different multipliers come
-  // from different stages. Each sum takes its product at the stage where that
-  // product is ready.
+  // Every multiplier has operand registers that feed only that multiplier and
+  // a product register that feeds only other registers. On the full device a
+  // multiplier can be placed far from this logic, and its registers can then
+  // be placed beside it, so that the long routes fall on register-to-register
+  // paths with no logic.
+  //
+  // Operand registers that copy a delay line load only with a valid point, so
+  // that yosys cannot merge them with the line. A (* keep *) would not stop the
+  // merge, because read_slang puts it on the wire and not on the flip-flop. For
+  // the same reason no two multipliers copy one register in the same stage.
 
-  localparam int DEPTH = 23;
+  localparam int DEPTH = 24;
 
   // STAGE CONTROL
   // A register named name_s holds stage s and is loaded from stage s - 1.
@@ -75,51 +82,47 @@ module fit_datapath #(
   end
 
   // DELAY LINES
-  logic [19:0][15:0] x_line;            // stage s at index s - 1
+  logic [18:0][15:0] x_line;            // stage s at index s - 1
   logic [15:0][9:0]  z_line;
-  logic [18:0][17:0] zz_line;           // stage s at index s - 3
-
-  always_ff @(posedge clk) begin
-    x_line <= {x_line[18:0], in_x};
-    z_line <= {z_line[14:0], in_z};
-  end
+  logic [16:0][17:0] zz_line;           // stage s at index s - 4
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] square_2;         // full products, only the low bits are live
-  logic signed [35:0] c1_low_z_3;
-  logic signed [35:0] c2_low_zz_3;
-  logic signed [35:0] c2_high_zz_4;
+  logic signed [35:0] square_3;         // full products, only the low bits are live
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic signed [15:0] x_9, x_12, x_14, x_20;
+  always_ff @(posedge clk) begin
+    x_line  <= {x_line[17:0], in_x};
+    z_line  <= {z_line[14:0], in_z};
+    zz_line <= {zz_line[15:0], square_3[17:0]};
+  end
+
+  logic signed [15:0] x_9, x_12, x_14, x_19;
   logic signed [9:0]  z_1, z_2, z_3, z_12, z_16;
-  logic signed [17:0] zz_2, zz_3, zz_15, zz_17, zz_18, zz_19, zz_20, zz_21;
+  logic signed [17:0] zz_4, zz_15, zz_17, zz_18, zz_19, zz_20;
 
   assign x_9   = x_line[8];
   assign x_12  = x_line[11];
   assign x_14  = x_line[13];
-  assign x_20  = x_line[19];
+  assign x_19  = x_line[18];
   assign z_1   = z_line[0];
   assign z_2   = z_line[1];
   assign z_3   = z_line[2];
   assign z_12  = z_line[11];
   assign z_16  = z_line[15];
-  assign zz_2  = square_2[17:0];
-  assign zz_3  = zz_line[0];
-  assign zz_15 = zz_line[12];
-  assign zz_17 = zz_line[14];
-  assign zz_18 = zz_line[15];
-  assign zz_19 = zz_line[16];
-  assign zz_20 = zz_line[17];
-  assign zz_21 = zz_line[18];
+  assign zz_4  = zz_line[0];
+  assign zz_15 = zz_line[11];
+  assign zz_17 = zz_line[13];
+  assign zz_18 = zz_line[14];
+  assign zz_19 = zz_line[15];
+  assign zz_20 = zz_line[16];
 
   // LANE VALUE
   // p = c0 + ((c1 z) >>> 10) + ((c2 z^2) >>> 21) with c1 and c2 split at bit 17
   logic [6:0][23:0]   c0_line;          // stages 1 to 7
   logic signed [17:0] c1_low_1, c1_low_2;
   logic [6:0]         c1_high_1, c1_high_2, c1_high_3;
-  logic signed [17:0] c2_low_1, c2_low_2;
-  logic signed [17:0] c2_high_1, c2_high_2, c2_high_3;
+  logic signed [17:0] c2_low_1, c2_low_2, c2_low_3;
+  logic signed [17:0] c2_high_1, c2_high_2, c2_high_3, c2_high_4;
 
   always_ff @(posedge clk) begin
     c0_line   <= {c0_line[5:0], in_c0};
@@ -131,28 +134,54 @@ module fit_datapath #(
     c1_high_2 <= c1_high_1;
     c1_high_3 <= c1_high_2;
     c2_low_2  <= c2_low_1;
+    c2_low_3  <= c2_low_2;
     c2_high_2 <= c2_high_1;
     c2_high_3 <= c2_high_2;
+    c2_high_4 <= c2_high_3;
   end
 
-  logic signed [27:0] c1_low_z_4, c1_low_z_5, c1_low_z_6;
-  logic signed [33:0] c2_low_zz_4;
-  logic signed [16:0] c1_high_z_6;
+  // Operand registers
+  logic signed [17:0] square_z_2;
+  logic signed [17:0] c1_low_3, c1_z_3;
+  logic signed [17:0] c2_low_4, c2_zz_low_4;
+  logic signed [17:0] c2_high_5, c2_zz_high_5;
 
   always_ff @(posedge clk) begin
-    square_2     <= 18'(z_1) * 18'(z_1);
-    c1_low_z_3   <= c1_low_2 * 18'(z_2);
-    c2_low_zz_3  <= c2_low_2 * zz_2;
-    c2_high_zz_4 <= c2_high_3 * zz_3;
-    c1_low_z_4   <= 28'(c1_low_z_3);
-    c1_low_z_5   <= c1_low_z_4;
-    c1_low_z_6   <= c1_low_z_5;
-    c2_low_zz_4  <= 34'(c2_low_zz_3);
+    if (valid[1]) square_z_2 <= 18'(z_1);
+    if (valid[2]) begin
+      c1_low_3 <= c1_low_2;
+      c1_z_3   <= 18'(z_2);
+    end
+    if (valid[3]) begin
+      c2_low_4    <= c2_low_3;
+      c2_zz_low_4 <= square_3[17:0];
+    end
+    if (valid[4]) begin
+      c2_high_5    <= c2_high_4;
+      c2_zz_high_5 <= zz_4;
+    end
   end
+
+  // Products and their copies
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] c1_low_z_4, c2_low_zz_5, c2_high_zz_6;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [27:0] c1_low_z_5, c1_low_z_6;
+  logic signed [33:0] c2_low_zz_6, c2_low_zz_7;
+  logic signed [24:0] c2_high_zz_7;
+  logic signed [16:0] c1_high_z_6;
 
   // z^2 is at most 2^16, so 18 signed bits carry it
   always_ff @(posedge clk) begin
-    zz_line <= {zz_line[17:0], square_2[17:0]};
+    square_3     <= square_z_2 * square_z_2;
+    c1_low_z_4   <= c1_low_3 * c1_z_3;
+    c2_low_zz_5  <= c2_low_4 * c2_zz_low_4;
+    c2_high_zz_6 <= c2_high_5 * c2_zz_high_5;
+    c1_low_z_5   <= 28'(c1_low_z_4);
+    c1_low_z_6   <= c1_low_z_5;
+    c2_low_zz_6  <= 34'(c2_low_zz_5);
+    c2_low_zz_7  <= c2_low_zz_6;
+    c2_high_zz_7 <= 25'(c2_high_zz_6);
   end
 
   fit_small_multiplier #(.A_WIDTH(7), .A_SIGNED(1'b1), .B_WIDTH(10)) c1_high_multiplier (
@@ -162,9 +191,8 @@ module fit_datapath #(
     .product (c1_high_z_6)
   );
 
-  logic signed [24:0] bend_sum_5;
-  logic signed [20:0] bend_6, bend_7, bend_8;
   logic signed [23:0] slope_7;
+  logic signed [24:0] bend_8;
   logic signed [25:0] partial_8;
   logic signed [26:0] lane_9;
   logic signed [27:0] residual_10;
@@ -172,13 +200,10 @@ module fit_datapath #(
 
   // (a 2^17 + b) >>> 21 equals (a + (b >>> 17)) >>> 4 for any b
   always_ff @(posedge clk) begin
-    bend_sum_5   <= 25'(c2_high_zz_4) + 25'(c2_low_zz_4 >>> 17);
-    bend_6       <= 21'(bend_sum_5 >>> 4);
-    bend_7       <= bend_6;
-    bend_8       <= bend_7;
     slope_7      <= (24'(c1_high_z_6) <<< 7) + 24'(c1_low_z_6 >>> 10);
+    bend_8       <= c2_high_zz_7 + 25'(c2_low_zz_7 >>> 17);
     partial_8    <= 26'($signed(c0_line[6])) + 26'(slope_7);
-    lane_9       <= 27'(partial_8) + 27'(bend_8);
+    lane_9       <= 27'(partial_8) + 27'(bend_8 >>> 4);
     residual_10  <= 28'(x_9) - 28'(lane_9);
     magnitude_11 <= residual_10[27] ? 27'(-residual_10) : 27'(residual_10);
   end
@@ -193,10 +218,11 @@ module fit_datapath #(
     index_13   <= |shifted_12[26:6] ? 6'd63 : shifted_12[5:0];
   end
 
-  assign band_valid = valid[12] && !accumulate[12];
-  assign band_tag   = tag[11];
-  assign band_x     = x_12;
-  assign band_z     = z_12;
+  assign band_valid    = valid[12] && !accumulate[12];
+  assign band_tag      = tag[11];
+  assign band_next_tag = tag[10];
+  assign band_x        = x_12;
+  assign band_z        = z_12;
 
   // TUKEY WEIGHT
   logic [7:0] weight_table [0:63];
@@ -212,21 +238,38 @@ module fit_datapath #(
   end
 
   // FIRST PRODUCTS
+  logic signed [17:0] wx_w_15, wx_x_15;
+  logic signed [17:0] wz2_w_16, wz2_zz_16;
+
+  always_ff @(posedge clk) begin
+    if (accumulate[14]) begin
+      wx_w_15 <= $signed({10'd0, w_14});
+      wx_x_15 <= 18'(x_14);
+    end
+    if (accumulate[15]) begin
+      wz2_w_16  <= $signed({10'd0, w_15});
+      wz2_zz_16 <= zz_15;
+    end
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] wx_15, wz2_16;
+  logic signed [35:0] wx_16, wz2_17;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [23:0] wx_16;
-  logic signed [24:0] wz2_17, wz2_18, wz2_19;
+  logic signed [23:0] wx_17;
+  logic [6:0]         wx_high_18;
+  logic signed [24:0] wz2_18, wz2_19;
+  logic [7:0]         wz2_high_20;
   logic signed [17:0] wz_19, wz_20;
 
   always_ff @(posedge clk) begin
-    wx_15  <= $signed({10'd0, w_14}) * 18'(x_14);
-    wz2_16 <= $signed({10'd0, w_15}) * zz_15;
-    wx_16  <= 24'(wx_15);
-    wz2_17 <= 25'(wz2_16);
-    wz2_18 <= wz2_17;
-    wz2_19 <= wz2_18;
-    wz_20  <= wz_19;
+    wx_16       <= wx_w_15 * wx_x_15;
+    wz2_17      <= wz2_w_16 * wz2_zz_16;
+    wx_17       <= 24'(wx_16);
+    wx_high_18  <= wx_17[23:17];
+    wz2_18      <= 25'(wz2_17);
+    wz2_19      <= wz2_18;
+    wz2_high_20 <= wz2_19[24:17];
+    wz_20       <= wz_19;
   end
 
   fit_small_multiplier #(.A_WIDTH(8), .A_SIGNED(1'b0), .B_WIDTH(10)) wz_multiplier (
@@ -238,58 +281,95 @@ module fit_datapath #(
 
   // SECOND PRODUCTS
   // The w z times z^2 multiplier also serves the solver while no pass runs.
-  logic signed [17:0] shared_a_20, shared_b_20;
-  logic signed [17:0] wx_low_17, wx_high_17, wx_high_18;
-  logic signed [17:0] wz2_low_20, wz2_high_20, wz2_high_21;
+  // Its operands are selected a stage ahead of the operand registers, because
+  // the solver operands come through two multiplexers from the solver.
+  logic signed [17:0] shared_select_a_20, shared_select_b_20;
+  logic signed [17:0] shared_a_21, shared_b_21;
+  logic signed [17:0] wx_low_18, wxz2_zz_low_18;
+  logic signed [17:0] wx_high_19, wxz2_zz_high_19;
+  logic signed [17:0] wxz_wz_20, wxz_x_20;
+  logic signed [17:0] wz2_low_20, wz4_zz_low_20;
+  logic signed [17:0] wz2_high_21, wz4_zz_high_21;
 
   always_ff @(posedge clk) begin
-    shared_a_20 <= mac_enable ? mac_a : wz_19;
-    shared_b_20 <= mac_enable ? mac_b : zz_19;
-    wx_low_17   <= {1'b0, wx_16[16:0]};
-    wx_high_17  <= 18'($signed(wx_16[23:17]));
-    wx_high_18  <= wx_high_17;
-    wz2_low_20  <= {1'b0, wz2_19[16:0]};
-    wz2_high_20 <= 18'(wz2_19[24:17]);
-    wz2_high_21 <= wz2_high_20;
+    shared_select_a_20 <= mac_enable ? mac_a : wz_19;
+    shared_select_b_20 <= mac_enable ? mac_b : zz_19;
+    shared_a_21        <= shared_select_a_20;
+    shared_b_21        <= shared_select_b_20;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accumulate[17]) begin
+      wx_low_18      <= {1'b0, wx_17[16:0]};
+      wxz2_zz_low_18 <= zz_17;
+    end
+    if (accumulate[18]) begin
+      wx_high_19      <= 18'($signed(wx_high_18));
+      wxz2_zz_high_19 <= zz_18;
+    end
+    if (accumulate[19]) begin
+      wxz_wz_20     <= wz_19;
+      wxz_x_20      <= 18'(x_19);
+      wz2_low_20    <= {1'b0, wz2_19[16:0]};
+      wz4_zz_low_20 <= zz_19;
+    end
+    if (accumulate[20]) begin
+      wz2_high_21    <= 18'(wz2_high_20);
+      wz4_zz_high_21 <= zz_20;
+    end
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] shared_21, wxz_21, wxz2_low_18, wxz2_high_19, wz4_low_21, wz4_high_22;
+  logic signed [35:0] wxz2_low_19, wxz2_high_20, wxz_21, wz4_low_21, shared_22, wz4_high_22;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [33:0] wxz2_low_19;
-  logic signed [33:0] wz4_low_22;
+  logic signed [33:0] wxz2_low_20, wxz2_low_21;
+  logic signed [22:0] wxz2_high_21;
+  logic signed [35:0] wxz_22;
+  logic signed [33:0] wz4_low_22, wz4_low_23;
+  logic signed [23:0] wz4_high_23;
+  logic signed [35:0] wz3_23;
 
   always_ff @(posedge clk) begin
-    shared_21    <= shared_a_20 * shared_b_20;
-    wxz_21       <= wz_20 * 18'(x_20);
-    wxz2_low_18  <= wx_low_17 * zz_17;
-    wxz2_high_19 <= wx_high_18 * zz_18;
-    wz4_low_21   <= wz2_low_20 * zz_20;
-    wz4_high_22  <= wz2_high_21 * zz_21;
-    wxz2_low_19  <= 34'(wxz2_low_18);
+    wxz2_low_19  <= wx_low_18 * wxz2_zz_low_18;
+    wxz2_high_20 <= wx_high_19 * wxz2_zz_high_19;
+    wxz_21       <= wxz_wz_20 * wxz_x_20;
+    wz4_low_21   <= wz2_low_20 * wz4_zz_low_20;
+    shared_22    <= shared_a_21 * shared_b_21;
+    wz4_high_22  <= wz2_high_21 * wz4_zz_high_21;
+    wxz2_low_20  <= 34'(wxz2_low_19);
+    wxz2_low_21  <= wxz2_low_20;
+    wxz2_high_21 <= 23'(wxz2_high_20);
+    wxz_22       <= wxz_21;
     wz4_low_22   <= 34'(wz4_low_21);
+    wz4_low_23   <= wz4_low_22;
+    wz4_high_23  <= 24'(wz4_high_22);
+    mac_product  <= shared_22;
   end
 
-  assign mac_product = shared_21;
+  // The s3 sum and the solver take their own copies of the shared product, so
+  // that each copy can be placed by its user. The enable keeps them apart.
+  always_ff @(posedge clk) begin
+    if (accumulate[22]) wz3_23 <= shared_22;
+  end
 
   // Only the bits above 17 need an adder when a high part is put back
-  logic signed [39:0] wxz2_20;
-  logic signed [40:0] wz4_23;
+  logic signed [39:0] wxz2_22;
+  logic signed [40:0] wz4_24;
 
   always_ff @(posedge clk) begin
-    wxz2_20 <= {23'(wxz2_high_19) + 23'(wxz2_low_19 >>> 17), wxz2_low_19[16:0]};
-    wz4_23  <= {24'(wz4_high_22) + 24'(wz4_low_22 >>> 17), wz4_low_22[16:0]};
+    wxz2_22 <= {wxz2_high_21 + 23'(wxz2_low_21 >>> 17), wxz2_low_21[16:0]};
+    wz4_24  <= {wz4_high_23 + 24'(wz4_low_23 >>> 17), wz4_low_23[16:0]};
   end
 
   // SUMS
   fit_accumulator #(.IN_WIDTH(9),  .WIDTH(19)) s0_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[15]), .value($signed({1'b0, w_15})), .sum(sum_s0));
   fit_accumulator #(.IN_WIDTH(18), .WIDTH(27)) s1_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[20]), .value(wz_20),      .sum(sum_s1));
-  fit_accumulator #(.IN_WIDTH(25), .WIDTH(35)) s2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[17]), .value(wz2_17),     .sum(sum_s2));
-  fit_accumulator #(.IN_WIDTH(36), .WIDTH(43)) s3_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[21]), .value(shared_21),  .sum(sum_s3));
-  fit_accumulator #(.IN_WIDTH(41), .WIDTH(51)) s4_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[23]), .value(wz4_23),     .sum(sum_s4));
-  fit_accumulator #(.IN_WIDTH(24), .WIDTH(34)) t0_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[16]), .value(wx_16),      .sum(sum_t0));
-  fit_accumulator #(.IN_WIDTH(36), .WIDTH(42)) t1_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[21]), .value(wxz_21),     .sum(sum_t1));
-  fit_accumulator #(.IN_WIDTH(40), .WIDTH(50)) t2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[20]), .value(wxz2_20),    .sum(sum_t2));
+  fit_accumulator #(.IN_WIDTH(25), .WIDTH(35)) s2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[18]), .value(wz2_18),     .sum(sum_s2));
+  fit_accumulator #(.IN_WIDTH(36), .WIDTH(43)) s3_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[23]), .value(wz3_23),     .sum(sum_s3));
+  fit_accumulator #(.IN_WIDTH(41), .WIDTH(51)) s4_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[24]), .value(wz4_24),     .sum(sum_s4));
+  fit_accumulator #(.IN_WIDTH(24), .WIDTH(34)) t0_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[17]), .value(wx_17),      .sum(sum_t0));
+  fit_accumulator #(.IN_WIDTH(36), .WIDTH(42)) t1_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[22]), .value(wxz_22),     .sum(sum_t1));
+  fit_accumulator #(.IN_WIDTH(40), .WIDTH(50)) t2_sum (.clk(clk), .clear(sum_clear), .enable(accumulate[22]), .value(wxz2_22),    .sum(sum_t2));
 
   always_ff @(posedge clk) begin
     if (sum_clear)                          sum_n <= '0;

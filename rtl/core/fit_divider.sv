@@ -17,6 +17,7 @@ module fit_divider (
   logic [25:0] low_bits;
   logic [50:0] divisor_held;
   logic        high_set;
+  logic [25:0] bits;
 
   logic [51:0] trial;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,7 +44,9 @@ module fit_divider (
   end
 
   // STEPS
-  // Step 0 yields quotient bit 25, which can only be set on overflow.
+  // Step 0 yields quotient bit 25, which can only be set on overflow. It is
+  // kept in the shift register rather than tested at step 0, so that the long
+  // borrow chain drives no enable.
   always_ff @(posedge clk) begin
     if (start) begin
       step         <= '0;
@@ -54,13 +57,13 @@ module fit_divider (
     end else if (running) begin
       step     <= step + 5'd1;
       low_bits <= {low_bits[24:0], 1'b0};
-      quotient <= {quotient[23:0], !difference[52]};
+      bits     <= {bits[24:0], !difference[52]};
       if (!difference[52]) remainder <= difference[50:0];
       else                 remainder <= trial[50:0];
-      if (step == 5'd0 && !difference[52]) high_set <= 1'b1;
     end
   end
 
-  assign overflow = high_set;
+  assign quotient = bits[24:0];
+  assign overflow = high_set || bits[25];
 
 endmodule

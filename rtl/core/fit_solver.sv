@@ -300,12 +300,13 @@ module fit_solver (
   end
 
   // OPERATION PIPELINE
-  // Stage 0 issues the RAM read, stage 2 has the operands, stage 4 the
-  // product, stage 5 the updated accumulator.
+  // Stage 0 issues the RAM read, stage 2 has the operands, stage 6 the
+  // product, stage 7 the updated accumulator. The multiplier takes four
+  // cycles because it has registers of its own on both sides.
   /* verilator lint_off UNUSEDSIGNAL */
-  operation_t op_0, op_1, op_2, op_3, op_4, op_5;   // late stages use a few fields
+  operation_t op_0, op_1, op_2, op_3, op_4, op_5, op_6, op_7;   // late stages use a few fields
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0] op_valid;
+  logic [7:0] op_valid;
   logic       pipeline_busy;
 
   always_ff @(posedge clk) begin
@@ -314,7 +315,7 @@ module fit_solver (
       op_valid <= '0;
     end else begin
       fetched  <= issue;
-      op_valid <= {op_valid[4:0], fetched};
+      op_valid <= {op_valid[6:0], fetched};
     end
   end
 
@@ -325,6 +326,8 @@ module fit_solver (
     op_3 <= op_2;
     op_4 <= op_3;
     op_5 <= op_4;
+    op_6 <= op_5;
+    op_7 <= op_6;
   end
 
   assign pipeline_busy = issue || fetched || |op_valid;
@@ -413,28 +416,28 @@ module fit_solver (
   logic signed [39:0] addend;
 
   always_comb begin
-    case (op_4.base)
+    case (op_6.base)
       BASE_CLEAR: base = '0;
       BASE_SHIFT: base = accumulator >>> 17;
       default:    base = accumulator;
     endcase
-    if (!op_4.product)       addend = '0;
-    else if (op_4.subtract)  addend = ~40'(mac_product);
+    if (!op_6.product)       addend = '0;
+    else if (op_6.subtract)  addend = ~40'(mac_product);
     else                     addend = 40'(mac_product);
   end
 
   always_ff @(posedge clk) begin
-    if (op_valid[4]) accumulator <= base + addend + 40'(op_4.product && op_4.subtract);
+    if (op_valid[6]) accumulator <= base + addend + 40'(op_6.product && op_6.subtract);
   end
 
   // RESULT LIMBS
   logic        limb_out;
   logic [17:0] limb_value;
 
-  assign limb_out      = op_valid[5] && op_5.column_end;
-  assign limb_value    = op_5.result_top ? accumulator[17:0] : {1'b0, accumulator[16:0]};
-  assign write_enable  = limb_out && op_5.write;
-  assign write_address = op_5.write_address;
+  assign limb_out      = op_valid[7] && op_7.column_end;
+  assign limb_value    = op_7.result_top ? accumulator[17:0] : {1'b0, accumulator[16:0]};
+  assign write_enable  = limb_out && op_7.write;
+  assign write_address = op_7.write_address;
   assign write_data    = limb_value;
 
   // D is kept in a register for its top window, and the signs of Dj and of each remainder are noted
@@ -450,20 +453,20 @@ module fit_solver (
     if (start) begin
       d_nonzero  <= 1'b0;
       d_top_limb <= '0;
-    end else if (limb_out && op_5.capture == CAPTURE_D) begin
+    end else if (limb_out && op_7.capture == CAPTURE_D) begin
       d_register <= {accumulator[16:0], d_register[101:17]};
       if (limb_value != '0) begin
         d_nonzero  <= 1'b1;
-        d_top_limb <= op_5.write_address[2:0];
+        d_top_limb <= op_7.write_address[2:0];
       end
-      if (op_5.result_top) d_negative <= accumulator[39];
+      if (op_7.result_top) d_negative <= accumulator[39];
     end else if (shift_d) begin
       d_register <= {17'd0, d_register[101:17]};
     end
 
-    if (limb_out && op_5.result_top && op_5.capture == CAPTURE_SIGN)
-      n_negative[op_5.write_address[4:3]] <= accumulator[39];
-    if (limb_out && op_5.result_top && op_5.capture == CAPTURE_REMAINDER)
+    if (limb_out && op_7.result_top && op_7.capture == CAPTURE_SIGN)
+      n_negative[op_7.write_address[4:3]] <= accumulator[39];
+    if (limb_out && op_7.result_top && op_7.capture == CAPTURE_REMAINDER)
       remainder_negative <= accumulator[39];
   end
 
@@ -478,7 +481,7 @@ module fit_solver (
 
   logic         load_active;
   logic [3:0]   load_tick;
-  logic [2:0]   load_pipe;
+  logic [3:0]   load_pipe;
   logic [1:0]   load_in_range;
   logic         load_carry;
   logic [9:0]   previous_high;        // bits 16:7 of the last limb
@@ -505,19 +508,22 @@ module fit_solver (
   end
 
   logic [16:0] magnitude_limb;
+  logic [16:0] magnitude_held;
   logic [17:0] negated_limb;
   logic [16:0] merged_limb;
 
-  // Multiply by 2^10 or by 2^21 = 2^17 2^4 while the limbs go past
+  // Multiply by 2^10 or by 2^21 = 2^17 2^4 while the limbs go past. The
+  // magnitude is registered before the merge, so that the negation carry and
+  // the window multiplexers fall in different cycles.
   always_comb begin
     negated_limb = {1'b0, ~read_data_held[16:0]} + 18'(load_carry);
     if (!load_in_range[1])      magnitude_limb = '0;
     else if (quotient_negative) magnitude_limb = negated_limb[16:0];
     else                        magnitude_limb = read_data_held[16:0];
     case (quotient_index)
-      2'd0:    merged_limb = magnitude_limb;
-      2'd1:    merged_limb = {magnitude_limb[6:0], previous_high};
-      default: merged_limb = {magnitude_limb[12:0], previous_high[9:6]};
+      2'd0:    merged_limb = magnitude_held;
+      2'd1:    merged_limb = {magnitude_held[6:0], previous_high};
+      default: merged_limb = {magnitude_held[12:0], previous_high[9:6]};
     endcase
   end
 
@@ -526,21 +532,28 @@ module fit_solver (
       load_pipe     <= '0;
       load_in_range <= '0;
     end else begin
-      load_pipe     <= {load_pipe[1:0], load_active};
+      load_pipe     <= {load_pipe[2:0], load_active};
       load_in_range <= {load_in_range[0], load_read};
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_pipe[2]) begin
-      window        <= {merged_limb, window[169:17]};
-      previous_high <= magnitude_limb[16:7];
+      magnitude_held <= magnitude_limb;
       if (load_in_range[1] && quotient_negative) load_carry <= negated_limb[17];
+    end else if (state == LOAD) begin
+      load_carry <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pipe[3]) begin
+      window        <= {merged_limb, window[169:17]};
+      previous_high <= magnitude_held[16:7];
     end else if (shift_window) begin
       window <= {17'd0, window[169:17]};
     end else if (state == LOAD) begin
       previous_high <= '0;
-      load_carry    <= 1'b1;
     end
   end
 
@@ -563,13 +576,18 @@ module fit_solver (
   );
 
   // CONTROL
+  // The sign of a coefficient is steady from the end of PRODUCTS, and the index
+  // changes a cycle before LOAD, so the sign can be registered
+  always_ff @(posedge clk) begin
+    quotient_negative <= n_negative[quotient_index];
+  end
+
   logic [1:0]  window_shift;
   logic [1:0]  shift_count;
   logic        failed;
   logic [24:0] quotient;
   logic        quotient_high;
 
-  assign quotient_negative = n_negative[quotient_index];
   assign shift_d           = state == NORMALIZE && shift_count != '0;
   assign shift_window      = state == SHIFT && shift_count != '0;
 
@@ -675,7 +693,8 @@ module fit_solver (
         end
 
         QUOTIENT: begin
-          quotient_high <= quotient > (quotient_negative ? 25'h800000 : 25'h7fffff);
+          // Above 2^23 - 1, or above 2^23 for a negative coefficient
+          quotient_high <= quotient[24] || (quotient[23] && (!quotient_negative || quotient[22:0] != '0));
           state         <= RESULT;
         end
 

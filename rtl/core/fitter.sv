@@ -63,6 +63,35 @@ module fitter #(
     assign lane_c2[24*i +: 24]     = result_c2[i];
   end
 
+  // SETTINGS
+  // The settings come from the frame's settings block, which may be placed far
+  // away, and are steady from the frame start to the publication. They are
+  // copied here so that the long nets end in registers and not in the
+  // compares and shifters. The fit start is registered for the same reason.
+  logic [15:0]        band_half_held;
+  logic [3:0]         cell_shift_held;
+  logic signed [15:0] zmin_held;
+  logic [15:0]        match_dist_held;
+  logic [3:0]         fit_passes_held;
+  logic [3:0]         weight_shift_held;
+  logic [11:0]        fit_min_points_held;
+  logic               fit_request;
+
+  always_ff @(posedge clk) begin
+    band_half_held      <= band_half;
+    cell_shift_held     <= cell_shift;
+    zmin_held           <= zmin;
+    match_dist_held     <= match_dist;
+    fit_passes_held     <= fit_passes;
+    weight_shift_held   <= weight_shift;
+    fit_min_points_held <= fit_min_points;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) fit_request <= 1'b0;
+    else     fit_request <= fit_start;
+  end
+
   // POINT PIPELINE
   logic               path_valid;
   logic               path_accumulate;
@@ -74,6 +103,7 @@ module fitter #(
   logic               band_valid;
   logic               band_hit;
   logic [5:0]         band_tag;
+  logic [5:0]         band_next_tag;
   logic signed [15:0] band_x;
   logic signed [9:0]  band_z;
   logic               sum_clear;
@@ -103,11 +133,12 @@ module fitter #(
     .in_c0         (path_c0),
     .in_c1         (path_c1),
     .in_c2         (path_c2),
-    .band_half     (band_half),
-    .weight_shift  (weight_shift),
+    .band_half     (band_half_held),
+    .weight_shift  (weight_shift_held),
     .band_valid    (band_valid),
     .band_hit      (band_hit),
     .band_tag      (band_tag),
+    .band_next_tag (band_next_tag),
     .band_x        (band_x),
     .band_z        (band_z),
     .sum_clear     (sum_clear),
@@ -187,12 +218,12 @@ module fitter #(
     if (pt_valid && pt_placed && !fitting) begin
       point_x  <= pt_x;
       point_z  <= 10'(z_rounded >>> 6);
-      z_offset <= 17'(pt_z) - 17'(zmin);
+      z_offset <= 17'(pt_z) - 17'(zmin_held);
     end
   end
 
   always_ff @(posedge clk) begin
-    cell_steps <= z_offset >>> cell_shift;
+    cell_steps <= z_offset >>> cell_shift_held;
     if (cell_steps < 0)            point_cell <= 4'd0;
     else if (cell_steps > 17'sd15) point_cell <= 4'd15;
     else                           point_cell <= 4'(cell_steps);
@@ -221,33 +252,37 @@ module fitter #(
   end
 
   // BAND COMMIT
-  // The cell count is read in the cycle after the band result and written in
-  // the next. Lanes of one point use different cells and a cell comes back no
-  // sooner than the next point 16 cycles later, so no bypass is needed.
+  // The cell and band counts are read in the cycle after the band result and
+  // written in the next. The used flag of the cell is read a cycle earlier
+  // still, to keep its 64-way select off the count register. Lanes of one point
+  // use different cells and bands, and a band comes back no sooner than the
+  // next point 16 cycles later, so no bypass is needed.
   logic [10:0]        band_count [0:3];
   logic [6:0]         cell_count [0:63];
   logic [63:0]        cell_used;
-  logic               check_valid;
   logic               check_hit;
   logic [5:0]         check_cell;
   logic [6:0]         check_count;
+  logic [9:0]         check_index;
+  logic               cell_known;
   logic signed [15:0] check_x;
   logic signed [9:0]  check_z;
   logic [1:0]         commit_lane;
   logic               commit;
 
   always_ff @(posedge clk) begin
-    if (rst) check_valid <= 1'b0;
-    else     check_valid <= band_valid;
-    check_hit   <= band_hit && state_valid[band_tag[5:4]];
+    if (rst) check_hit <= 1'b0;
+    else     check_hit <= band_valid && band_hit && state_valid[band_tag[5:4]];
     check_cell  <= band_tag;
-    check_count <= cell_used[band_tag] ? cell_count[band_tag] : 7'd0;
+    cell_known  <= cell_used[band_next_tag];
+    check_count <= cell_known ? cell_count[band_tag] : 7'd0;
+    check_index <= 10'(band_count[band_tag[5:4]]);
     check_x     <= band_x;
     check_z     <= band_z;
   end
 
   assign commit_lane = check_cell[5:4];
-  assign commit      = check_valid && check_hit && !check_count[6];
+  assign commit      = check_hit && !check_count[6];
 
   always_ff @(posedge clk) begin
     if (commit) cell_count[check_cell] <= check_count + 7'd1;
@@ -258,8 +293,9 @@ module fitter #(
       cell_used <= '0;
       for (int l = 0; l < 4; l++) band_count[l] <= '0;
     end else if (commit) begin
-      cell_used[check_cell]   <= 1'b1;
-      band_count[commit_lane] <= band_count[commit_lane] + 11'd1;
+      cell_used[check_cell] <= 1'b1;
+      for (int l = 0; l < 4; l++)
+        if (commit_lane == 2'(l)) band_count[l] <= band_count[l] + 11'd1;
     end
   end
 
@@ -277,7 +313,7 @@ module fitter #(
   logic [25:0] store_held_low, store_held_high;
   logic [25:0] store_read_held;
 
-  assign store_write_address = {commit_lane[0], 10'(band_count[commit_lane])};
+  assign store_write_address = {commit_lane[0], check_index};
 
   always_ff @(posedge clk) begin
     if (commit && !commit_lane[1]) store_low[store_write_address] <= {check_x, check_z};
@@ -360,8 +396,10 @@ module fitter #(
   logic [24:0]        probe_distance;
   logic               closer_valid;
   logic               closer;
+  logic               closer_within;
   logic [1:0]         closer_lane;
   logic [24:0]        closer_distance;
+  logic               match_best_within;
   logic               matched;
 
   assign distance_up   = 25'(coarse_c0) - 25'(match_c0);
@@ -381,6 +419,7 @@ module fitter #(
     probe_distance  <= distance;
     closer_valid    <= probe_valid && probe_eligible;
     closer          <= !match_found || probe_distance < match_best_distance;
+    closer_within   <= probe_distance <= 25'(match_dist_held);
     closer_lane     <= probe_lane;
     closer_distance <= probe_distance;
   end
@@ -388,9 +427,9 @@ module fitter #(
   // FIT CONTROL
   logic [1:0]         slot;
   logic [3:0]         pass_count;
-  logic [3:0]         pass_limit;                 // min(fit_passes, 8)
-
-  assign pass_limit = (fit_passes > 4'd8) ? 4'd8 : fit_passes;
+  logic [3:0]         pass_limit;                 // min(FIT_PASSES, 8)
+  logic               no_passes;
+  logic               few_points;
   logic signed [23:0] estimate_c0, estimate_c1, estimate_c2;
   logic               refined;
   logic [10:0]        refined_points;
@@ -399,13 +438,15 @@ module fitter #(
   logic               stream_more;
   logic               stream_start;
   logic               stream_read;
-  logic               storing;
+  logic [3:0]         storing;                    // one bit per candidate
+  logic [3:0]         candidate_bit;
   logic [1:0]         stream_pipe;
 
-  assign fitting = state != IDLE;
+  assign fitting       = state != IDLE;
+  assign candidate_bit = 4'd1 << candidate;
 
-  // The estimate and lane state loads are decided a cycle ahead, so their
-  // wide enables come straight from registers
+  // The estimate, result and lane state loads are decided a cycle ahead, so
+  // their wide enables come straight from registers
   localparam logic [1:0] FROM_LANE     = 2'd0;
   localparam logic [1:0] FROM_COARSE   = 2'd1;
   localparam logic [1:0] FROM_SOLUTION = 2'd2;
@@ -416,7 +457,15 @@ module fitter #(
   logic       publish;
   logic       match_now;
 
-  assign match_now = cand_valid[candidate] && match_found && match_best_distance <= 25'(match_dist);
+  assign match_now = cand_valid[candidate] && match_found && match_best_within;
+
+  // The settings are steady during a fit and sum_n is steady from SETTLE on,
+  // so their comparisons are taken a cycle early to keep them off the state logic
+  always_ff @(posedge clk) begin
+    pass_limit <= (fit_passes_held > 4'd8) ? 4'd8 : fit_passes_held;
+    no_passes  <= fit_passes_held == '0;
+    few_points <= 12'(sum_n) < fit_min_points_held;
+  end
 
   always_ff @(posedge clk) begin
     if (estimate_enable) begin
@@ -474,7 +523,7 @@ module fitter #(
       estimate_enable <= 1'b0;
       publish         <= 1'b0;
       stream_start    <= 1'b0;
-      storing         <= 1'b0;
+      storing         <= '0;
       fit_done        <= 1'b0;
       sum_clear       <= 1'b0;
       solve_start     <= 1'b0;
@@ -483,7 +532,7 @@ module fitter #(
       sum_clear       <= 1'b0;
       solve_start     <= 1'b0;
       stream_start    <= 1'b0;
-      storing         <= 1'b0;
+      storing         <= '0;
       estimate_enable <= 1'b0;
       publish         <= 1'b0;
 
@@ -491,7 +540,7 @@ module fitter #(
         IDLE: begin
           estimate_enable <= 1'b1;
           estimate_source <= FROM_LANE;
-          if (fit_start) begin
+          if (fit_request) begin
             candidate   <= '0;
             lane_used   <= '0;
             match_lane  <= '0;
@@ -505,6 +554,7 @@ module fitter #(
             match_found         <= 1'b1;
             match_best          <= closer_lane;
             match_best_distance <= closer_distance;
+            match_best_within   <= closer_within;
           end
           match_lane <= match_lane + 4'd1;
           if (match_lane == 4'd11) begin
@@ -524,15 +574,15 @@ module fitter #(
           if (matched) begin
             lane_used[match_best] <= 1'b1;
             slot                  <= match_best;
-            if (fit_passes == '0) begin
-              storing <= 1'b1;
+            if (no_passes) begin
+              storing <= candidate_bit;
               state   <= STORE;
             end else begin
               state <= PASS;
             end
           end else begin
             slot    <= '0;
-            storing <= 1'b1;
+            storing <= candidate_bit;
             state   <= STORE;
           end
         end
@@ -548,8 +598,8 @@ module fitter #(
         SETTLE: if (stream_pipe == '0 && !path_valid && !sums_busy) state <= SOLVE;
 
         SOLVE: begin
-          if (12'(sum_n) < fit_min_points) begin
-            storing <= 1'b1;
+          if (few_points) begin
+            storing <= candidate_bit;
             state   <= STORE;
           end else begin
             solve_start <= 1'b1;
@@ -566,7 +616,7 @@ module fitter #(
             pass_count      <= pass_count + 4'd1;
             state           <= ADOPT;
           end else begin
-            storing <= 1'b1;
+            storing <= candidate_bit;
             state   <= STORE;
           end
         end
@@ -574,7 +624,7 @@ module fitter #(
         // The new estimate is loaded in this cycle
         ADOPT: begin
           if (pass_count == pass_limit) begin
-            storing <= 1'b1;
+            storing <= candidate_bit;
             state   <= STORE;
           end else begin
             state <= PASS;
@@ -613,15 +663,19 @@ module fitter #(
         result_c1[i]     <= '0;
         result_c2[i]     <= '0;
       end
-    end else if (storing) begin
-      lane_valid[candidate]    <= cand_valid[candidate];
-      lane_matched[candidate]  <= matched;
-      lane_refined[candidate]  <= refined;
-      result_slot[candidate]   <= slot;
-      result_points[candidate] <= refined_points;
-      result_c0[candidate]     <= estimate_c0;
-      result_c1[candidate]     <= estimate_c1;
-      result_c2[candidate]     <= estimate_c2;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (storing[i]) begin
+          lane_valid[i]    <= cand_valid[i];
+          lane_matched[i]  <= matched;
+          lane_refined[i]  <= refined;
+          result_slot[i]   <= slot;
+          result_points[i] <= refined_points;
+          result_c0[i]     <= estimate_c0;
+          result_c1[i]     <= estimate_c1;
+          result_c2[i]     <= estimate_c2;
+        end
+      end
     end
   end
 

@@ -22,7 +22,7 @@ module fit_datapath_tb;
   logic signed [49:0] t2;
   logic [10:0]        n;
   logic               band_valid, band_hit;
-  logic [5:0]         band_tag;
+  logic [5:0]         band_tag, band_next_tag;
   logic signed [15:0] band_x;
   logic signed [9:0]  band_z;
   logic signed [35:0] mac_product;
@@ -31,7 +31,7 @@ module fit_datapath_tb;
     .clk(clk), .rst(rst),
     .in_valid(in_valid), .in_accumulate(1'b1), .in_tag(6'd0), .in_x(in_x), .in_z(in_z),
     .in_c0(c0), .in_c1(c1), .in_c2(c2), .band_half(16'd0), .weight_shift(weight_shift),
-    .band_valid(band_valid), .band_hit(band_hit), .band_tag(band_tag), .band_x(band_x), .band_z(band_z),
+    .band_valid(band_valid), .band_hit(band_hit), .band_tag(band_tag), .band_next_tag(band_next_tag), .band_x(band_x), .band_z(band_z),
     .sum_clear(sum_clear), .busy(busy),
     .sum_s0(s0), .sum_s1(s1), .sum_s2(s2), .sum_s3(s3), .sum_s4(s4),
     .sum_t0(t0), .sum_t1(t1), .sum_t2(t2), .sum_n(n),

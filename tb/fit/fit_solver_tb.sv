@@ -16,8 +16,8 @@ module fit_solver_tb;
   logic signed [41:0] t1;
   logic signed [49:0] t2;
   logic               mac_enable;
-  logic signed [17:0] mac_a, mac_b, a_held, b_held;
-  logic signed [35:0] mac_product;
+  logic signed [17:0] mac_a, mac_b, a_selected, b_selected, a_held, b_held;
+  logic signed [35:0] mac_product, product;
   logic               done, ok;
   logic signed [23:0] c0, c1, c2;
 
@@ -28,11 +28,14 @@ module fit_solver_tb;
     .done(done), .ok(ok), .c0(c0), .c1(c1), .c2(c2)
   );
 
-  // Same two-cycle latency as the shared multiplier in the point pipeline
+  // Same four-cycle latency as the shared multiplier in the point pipeline
   always_ff @(posedge clk) begin
-    a_held      <= mac_a;
-    b_held      <= mac_b;
-    mac_product <= a_held * b_held;
+    a_selected  <= mac_a;
+    b_selected  <= mac_b;
+    a_held      <= a_selected;
+    b_held      <= b_selected;
+    product     <= a_held * b_held;
+    mac_product <= product;
   end
 
   string  vectors;

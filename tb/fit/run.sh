@@ -26,6 +26,10 @@ verilator --lint-only -Wall --top-module fitter $RTL
 yosys -q -p "read_slang $RTL --top fitter"
 iverilog -g2012 -o "$OUT/lint.vvp" $RTL
 
+# MULTIPLIER REGISTERS
+yosys -q -l "$OUT/synth.log" -p "read_slang $RTL --top fitter; synth_ecp5 -top fitter -nowidelut -json $OUT/fitter.json"
+python3 tb/fit/multiplier_registers.py "$OUT/fitter.json" --expect 12
+
 # Every run must print its PASSED line as well as exit cleanly
 check() {
   local log=$1 word=$2
