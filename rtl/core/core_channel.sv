@@ -72,6 +72,24 @@ module core_channel #(
 
   state_t state;
 
+  // RESET COPIES
+  // The core reset reaches several thousand flip-flops. Each unit takes it
+  // from a register of its own, all released in the same cycle, so that the
+  // copies can be placed beside their units.
+  (* keep *) logic rst_control;
+  (* keep *) logic rst_projection;
+  (* keep *) logic rst_vote;
+  (* keep *) logic rst_peak;
+  (* keep *) logic rst_fitter;
+
+  always_ff @(posedge clk) begin
+    rst_control    <= rst;
+    rst_projection <= rst;
+    rst_vote       <= rst;
+    rst_peak       <= rst;
+    rst_fitter     <= rst;
+  end
+
   // FIFO READ
   // One entry per 16-cycle slot, taken in the cycle fifo_rd_en is high and
   // handled in the next one.
@@ -86,7 +104,7 @@ module core_channel #(
   assign entry_kind = entry[35:34];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_control) begin
       slot_wait   <= 4'd0;
       entry_valid <= 1'b0;
     end else begin
@@ -160,7 +178,8 @@ module core_channel #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   projection projection (
-    .clk, .rst,
+    .clk,
+    .rst         (rst_projection),
     .in_valid    (proj_valid),
     .in_entry    (entry),
     .homography, .e1, .e2, .zmin, .zmax,
@@ -193,7 +212,7 @@ module core_channel #(
 
   vote_engine #(.VOTE_RD_LATENCY(VOTE_RD_LATENCY)) vote_engine (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_vote),
     .pt_valid      (pt_valid && pt_votable),
     .pt_x          (pt_x),
     .pt_z          (pt_z),
@@ -225,7 +244,7 @@ module core_channel #(
 
   peak_engine #(.RD_LATENCY(VOTE_RD_LATENCY)) peak_engine (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_peak),
     .start          (peak_start),
     .peak_threshold (peak_threshold),
     .done           (peak_done),
@@ -258,7 +277,7 @@ module core_channel #(
 
   fitter fitter (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_fitter),
     .frame_start      (fit_frame_start),
     .pt_valid         (pt_valid),
     .pt_placed        (pt_placed),
@@ -321,7 +340,7 @@ module core_channel #(
   assign take_frame_end = state == FRAME && entry_valid && entry_kind == KIND_END;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_control) begin
       cycle          <= '0;
       frame_end_seen <= 1'b0;
       latency_known  <= 1'b0;
@@ -361,19 +380,19 @@ module core_channel #(
   // The fitter and the vote engine get the last point from the projection, so
   // after it has been empty for a while only vote_idle is left to wait for.
   always_ff @(posedge clk) begin
-    if (rst || proj_busy || proj_valid) quiet <= '0;
+    if (rst_control || proj_busy || proj_valid) quiet <= '0;
     else if (quiet != 5'd31)            quiet <= quiet + 5'd1;
   end
 
   assign drained = quiet == 5'd31 && !proj_busy && !proj_valid && vote_idle;
 
   always_ff @(posedge clk) begin
-    if (rst || open_frame)  fifo_reset_seen <= 1'b0;
-    if (!rst && fifo_in_reset) fifo_reset_seen <= 1'b1;
+    if (rst_control || open_frame)  fifo_reset_seen <= 1'b0;
+    if (!rst_control && fifo_in_reset) fifo_reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_control) begin
       state            <= SWEEP;
       proj_valid       <= 1'b0;
       sweep_start      <= 1'b0;
@@ -550,7 +569,7 @@ module core_channel #(
 
   // WORD SEQUENCE
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_control) begin
       write_busy  <= 1'b0;
       word_select <= '0;
       word_valid  <= 1'b0;
