@@ -47,21 +47,23 @@ Figures are from commit `(pending)` unless a row names another run. Each run has
 | Results within 3 ms of frame end | at most 0.805 ms after frame end at the pins (ramped ceiling), LATENCY up to 108,651 core cycles | met | `runs/top-testbench-2026-12-21.md` |
 | Camera loss flagged within two frames | 2.4 to 2.6 us after a clock stop, 0.81 ms after a missing VSYNC | met | `runs/top-testbench-2026-12-21.md` |
 | Line coverage of the RTL by the testbench, 90 % | 93.3 % | met | `runs/top-testbench-2026-12-21.md` |
-| Every clock met at speed 8 | core clock 128.88 MHz against 135 MHz, other clocks pass | not met | `runs/pnr-2026-12-21-first.md` |
-| Every clock met at speed 7 | core clock 113.92 MHz (without the floorplan) | not met | `runs/pnr-2026-12-21-first.md` |
-| Resources | 34,488 LUT4, 110 EBR, 100 multipliers (display not built) | within the estimates | `runs/pnr-2026-12-21-first.md` |
+| Every clock met at speed 8 on the committed seed and one of three others | all clocks on seeds 1 to 4 at `a8a6c58`, core clock 137.2 to 140.5 MHz against 135 MHz | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
+| Every clock met at speed 7 | core clock 104.4 MHz at `a8a6c58`, limited by the core reset fan-out | not met | `runs/pnr-2026-12-21-multiplier-registers.md` |
+| Every clock crossing bounded by one destination period in the routed design | largest 4.02 ns (rear_pclk to clk_core, 7.41 ns period) | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
+| Bitstream packs | ecppack on seed 1 at `a8a6c58` | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
+| Resources | 33,780 LUT4, 42,051 flip-flops, 110 EBR, 100 multipliers (display not built) | within the estimates | `runs/pnr-2026-12-21-multiplier-registers.md` |
 
 ## Known issues
 
-- **Core clock below 135 MHz on the full device.** The best run so far reaches 128.88 MHz at speed 8 (run D in `runs/pnr-2026-12-21-first.md`), and speed 7 has only been run without the floorplan (113.92 MHz). The worst paths go through multipliers whose operands or products cross long nets. The floorplan (each core channel in its own half) was the first fix, registers on both sides of every multiplier the second; see the run records for the figures after each.
+- **Core clock below 135 MHz at speed 7, and little margin at speed 8.** At speed 8 every clock passes on four seeds, but the core clock keeps only 1.6 to 4 % of margin where a third was the aim. At speed 7 the core clock reaches 104.4 MHz. Three fixes have been made so far: the floorplan (each core channel in its own half, 116.4 to 128.9 MHz at speed 8 on one netlist), registers on both sides of every multiplier (to 137.2 MHz) and a registered copy of the core reset for each unit. A multiplier between fabric registers still costs about 5.5 ns at speed 8 and 6.5 ns at speed 7, so grade 7 needs the multipliers' internal registers, which Yosys does not infer, or more pipeline stages.
 - **Display overlay not built.** The display pins are driven by a 720p timing generator with three status squares. The locking to the front camera (3.5 ms after front frame end, corrected in vertical blanking by at most 30 added lines or one removed line a frame) and the lane drawing are specified but not built, so design review rows 10 and 14 have no test.
 - **Hold is checked only against zero clock skew.** nextpnr 0.11 reported no hold violation, but its ECP5 model gives global clock nets no delay.
-- **Out-of-context figures below the 180 MHz goal.** The projection (173 MHz static, 172 MHz heap) and the fitter (162 to 175 MHz) miss the goal of a third of margin at speed 8, and at speed 7 the units reach 152 to 167 MHz. A multiplier between fabric registers costs about 5.5 ns at speed 8 because Yosys does not use its internal registers.
-- **IRLS takes 49,338 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the specification's budget. The frame-end total stays near 1.1 ms of the 3 ms.
+- **Out-of-context figures below the 180 MHz goal.** `make ooc-all` at `a8a6c58`, speed 8: projection 173.1 MHz, vote engine 179.0 MHz, fitter 178.3 MHz and the whole core channel 161.4 MHz miss the goal of a third of margin over 135 MHz. In each the worst path is a multiplier between its own registers. The camera channel, peak engine, host unit and display timing pass.
+- **IRLS takes 49,723 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the specification's budget. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
 - **Stray lanes.** With fewer than four markings in view, side lobes of the votes and, on wet roads, bright streaks take the free candidate places. In the accuracy run 332 of 6,514 published lanes lie more than 0.5 m from every marking. The wet sequences (not a judged road kind) reach 67 % within 10 cm.
 - **The accuracy settings were chosen on the scenes that give the figure.** The candidate limit of a sixteenth and the CELL_SHIFT rule per camera were set from the accuracy scenes themselves; no held-out set was used.
 - **First SPI access after a soft reset** comes about 300 ns after release in the top-level test, because the soft reset is released by the last bit of the CONTROL write. Pixels and FIFO traffic do arrive in the first cycle after each release.
 - **Marker loss is not readable.** The camera channel's sticky marker-lost bit (which the FIFO's reserved entry should keep at zero) reaches no host register.
-- **Release checks not run yet:** four placement seeds, the gate-level smoke test of the synthesized netlist, the four-state Icarus run of the top, the routed delays of every clock crossing, and the camera input timing (the sensor's output timing is not known, and no input delay cells are set).
+- **Release checks not run yet:** the gate-level smoke test of the synthesized netlist, the four-state Icarus run of the top, and the camera input timing (the sensor's output timing is not known, and no input delay cells are set).
 - **The formal proof covers the bank alone.** The broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
