@@ -252,11 +252,13 @@ module fitter #(
   end
 
   // BAND COMMIT
-  // The cell and band counts are read in the cycle after the band result and
-  // written in the next. The used flag of the cell is read a cycle earlier
-  // still, to keep its 64-way select off the count register. Lanes of one point
-  // use different cells and bands, and a band comes back no sooner than the
-  // next point 16 cycles later, so no bypass is needed.
+  // A band result is checked against its cell and band counts in the next
+  // cycle and committed in the one after, from registers that drive the
+  // spread-out counts, cell flags and point store directly. The used flag of
+  // the cell is read a cycle early to keep its 64-way select off the count
+  // register. Lanes of one point use different cells and bands, and a band
+  // comes back no sooner than the next point 16 cycles later, so no bypass is
+  // needed.
   logic [10:0]        band_count [0:3];
   logic [6:0]         cell_count [0:63];
   logic [63:0]        cell_used;
@@ -267,8 +269,14 @@ module fitter #(
   logic               cell_known;
   logic signed [15:0] check_x;
   logic signed [9:0]  check_z;
-  logic [1:0]         commit_lane;
+  logic               check_commit;
   logic               commit;
+  logic [3:0]         commit_band;
+  logic [1:0]         commit_store;     // bands 0 and 1, bands 2 and 3
+  logic [5:0]         commit_cell;
+  logic [6:0]         commit_count;
+  logic [10:0]        commit_address;
+  logic [25:0]        commit_entry;
 
   always_ff @(posedge clk) begin
     if (rst) check_hit <= 1'b0;
@@ -281,21 +289,36 @@ module fitter #(
     check_z     <= band_z;
   end
 
-  assign commit_lane = check_cell[5:4];
-  assign commit      = check_hit && !check_count[6];
+  assign check_commit = check_hit && !check_count[6];
 
   always_ff @(posedge clk) begin
-    if (commit) cell_count[check_cell] <= check_count + 7'd1;
+    if (rst) begin
+      commit       <= 1'b0;
+      commit_band  <= '0;
+      commit_store <= '0;
+    end else begin
+      commit       <= check_commit;
+      commit_band  <= check_commit ? 4'd1 << check_cell[5:4] : '0;
+      commit_store <= check_commit ? 2'd1 << check_cell[5] : '0;
+    end
+    commit_cell    <= check_cell;
+    commit_count   <= check_count + 7'd1;
+    commit_address <= {check_cell[4], check_index};
+    commit_entry   <= {check_x, check_z};
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) cell_count[commit_cell] <= commit_count;
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       cell_used <= '0;
       for (int l = 0; l < 4; l++) band_count[l] <= '0;
-    end else if (commit) begin
-      cell_used[check_cell] <= 1'b1;
+    end else begin
+      if (commit) cell_used[commit_cell] <= 1'b1;
       for (int l = 0; l < 4; l++)
-        if (commit_lane == 2'(l)) band_count[l] <= band_count[l] + 11'd1;
+        if (commit_band[l]) band_count[l] <= band_count[l] + 11'd1;
     end
   end
 
@@ -307,22 +330,19 @@ module fitter #(
   logic [25:0] store_low [0:2047];
   (* no_rw_check *)
   logic [25:0] store_high [0:2047];
-  logic [10:0] store_write_address;
   logic [11:0] store_read_address;
   logic [25:0] store_read_low, store_read_high;
   logic [25:0] store_held_low, store_held_high;
   logic [25:0] store_read_held;
 
-  assign store_write_address = {commit_lane[0], check_index};
-
   always_ff @(posedge clk) begin
-    if (commit && !commit_lane[1]) store_low[store_write_address] <= {check_x, check_z};
+    if (commit_store[0]) store_low[commit_address] <= commit_entry;
     store_read_low  <= store_low[store_read_address[10:0]];
     store_held_low  <= store_read_low;
   end
 
   always_ff @(posedge clk) begin
-    if (commit && commit_lane[1]) store_high[store_write_address] <= {check_x, check_z};
+    if (commit_store[1]) store_high[commit_address] <= commit_entry;
     store_read_high <= store_high[store_read_address[10:0]];
     store_held_high <= store_read_high;
   end
