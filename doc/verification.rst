@@ -15,7 +15,7 @@ Target                     What it checks
 ``model-tests``            96 model unit tests: CORDIC, Sobel, marking rule, FIFO entries, projection edges, vote sets, peak rule with plateaus and list merging, IRLS against a big-integer reference, core entry streams
 ``model-smoke``            the model on synthetic stripes through its library and its command line
 ``accuracy-smoke``         16 frames of one rendered sequence through the model, bar 90 % within 10 cm
-``unit-smoke``             the unit authors' own smoke tests: camera channel (38 short frames, 6,227 entries, the CORDIC on all 4.2 M inputs), host unit (SPI with the SCK phase swept, commits, coherent reads), peak engine (24 cases), projection (3,258 outputs)
+``unit-smoke``             the unit authors' own smoke tests: camera channel (38 short frames, 6,227 entries, the CORDIC on all 4.2 M inputs), host unit (SPI with the SCK phase swept, commits, coherent reads), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize their unit and fail if a multiplier lost its own registers
 ``unit-tests``             ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters
 ``formal``                 k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
 ``tb-test``                13 top-level scenarios on short frames, both cameras on drifting clocks, listed below
