@@ -37,7 +37,7 @@ runs every CI check and ends with a line `N passed, N failed`. `.ci/run` install
 
 ## Status
 
-Figures are from commit `(pending)` unless a row names another run. Each run has its record under `runs/`.
+The place-and-route figures are from commit `0ed2d77`, whose RTL is unchanged in later commits. The testbench and accuracy figures name their runs. Each run has its record under `runs/`.
 
 | Target | Figure | Result | Record |
 |---|---|---|---|
@@ -47,15 +47,15 @@ Figures are from commit `(pending)` unless a row names another run. Each run has
 | Results within 3 ms of frame end | at most 0.805 ms after frame end at the pins (ramped ceiling), LATENCY up to 108,651 core cycles | met | `runs/top-testbench-2026-12-21.md` |
 | Camera loss flagged within two frames | 2.4 to 2.6 us after a clock stop, 0.81 ms after a missing VSYNC | met | `runs/top-testbench-2026-12-21.md` |
 | Line coverage of the RTL by the testbench, 90 % | 93.3 % | met | `runs/top-testbench-2026-12-21.md` |
-| Every clock met at speed 8 on the committed seed and one of three others | all clocks on seeds 1 to 4 at `a8a6c58`, core clock 137.2 to 140.5 MHz against 135 MHz | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
-| Every clock met at speed 7 | core clock 104.4 MHz at `a8a6c58`, limited by the core reset fan-out | not met | `runs/pnr-2026-12-21-multiplier-registers.md` |
-| Every clock crossing bounded by one destination period in the routed design | largest 4.02 ns (rear_pclk to clk_core, 7.41 ns period) | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
-| Bitstream packs | ecppack on seed 1 at `a8a6c58` | met | `runs/pnr-2026-12-21-multiplier-registers.md` |
-| Resources | 33,780 LUT4, 42,051 flip-flops, 110 EBR, 100 multipliers (display not built) | within the estimates | `runs/pnr-2026-12-21-multiplier-registers.md` |
+| Every clock met at speed 8 on the committed seed and one of three others | all clocks on seeds 1 to 4, core clock 137.1 to 146.3 MHz against 135 MHz | met | `runs/pnr-2026-12-21-reset-copies.md` |
+| Every clock met at speed 7 | core clock 118.2 MHz, the other clocks pass | not met | `runs/pnr-2026-12-21-reset-copies.md` |
+| Every clock crossing bounded by one destination period in the routed design | largest 4.95 ns (clk_ref to clk_core, 7.41 ns period) | met | `runs/pnr-2026-12-21-reset-copies.md` |
+| Bitstream packs | ecppack on seed 1 | met | `runs/pnr-2026-12-21-reset-copies.md` |
+| Resources | 33,756 LUT4, 42,112 flip-flops, 110 EBR, 100 multipliers (display not built) | within the estimates | `runs/pnr-2026-12-21-reset-copies.md` |
 
 ## Known issues
 
-- **Core clock below 135 MHz at speed 7, and little margin at speed 8.** At speed 8 every clock passes on four seeds, but the core clock keeps only 1.6 to 4 % of margin where a third was the aim. At speed 7 the core clock reaches 104.4 MHz. Three fixes have been made so far: the floorplan (each core channel in its own half, 116.4 to 128.9 MHz at speed 8 on one netlist), registers on both sides of every multiplier (to 137.2 MHz) and a registered copy of the core reset for each unit. A multiplier between fabric registers still costs about 5.5 ns at speed 8 and 6.5 ns at speed 7, so grade 7 needs the multipliers' internal registers, which Yosys does not infer, or more pipeline stages.
+- **Core clock below 135 MHz at speed 7, and little margin at speed 8.** At speed 8 every clock passes on four seeds with 1.5 to 8 % of margin on the core clock, where a third was the aim. At speed 7 the core clock reaches 118.2 MHz after three fixes (the floorplan, registers on both sides of every multiplier, and per-unit reset copies with a fitter commit stage); the figures after each are in `runs/pnr-2026-12-21-reset-copies.md`. The worst path is now the combinational FIFO read request from the core channel's slot counter into the point FIFO's read queue, and behind it every multiplier between its own registers takes about 6.5 ns at speed 7 because Yosys does not use the multipliers' internal registers.
 - **Display overlay not built.** The display pins are driven by a 720p timing generator with three status squares. The locking to the front camera (3.5 ms after front frame end, corrected in vertical blanking by at most 30 added lines or one removed line a frame) and the lane drawing are specified but not built, so design review rows 10 and 14 have no test.
 - **Hold is checked only against zero clock skew.** nextpnr 0.11 reported no hold violation, but its ECP5 model gives global clock nets no delay.
 - **Out-of-context figures below the 180 MHz goal.** `make ooc-all` at `a8a6c58`, speed 8: projection 173.1 MHz, vote engine 179.0 MHz, fitter 178.3 MHz and the whole core channel 161.4 MHz miss the goal of a third of margin over 135 MHz. In each the worst path is a multiplier between its own registers. The camera channel, peak engine, host unit and display timing pass.
