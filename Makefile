@@ -211,7 +211,10 @@ ooc:
 	@$(MAKE) --no-print-directory $(OOC_DIR)/speed$(OOC_SPEED)/report.txt
 
 # RELEASE
-release: lint check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit
+# Speed 7 is routed and reported for the later move to grade 7, and its result
+# does not gate a grade-8 release.
+release: lint check-lpf check-lpf-selftest synth pack pnr seeds bit ooc-all tb-full tb-coverage accuracy
+	-$(MAKE) --no-print-directory pnr7
 
 # Removes this flow's results under $(BUILD), then builds them again.
 rebuild-all:

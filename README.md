@@ -29,8 +29,10 @@ runs every CI check and ends with a line `N passed, N failed`. `.ci/run` install
 | `make lint` | Verilator, slang and Icarus on the whole RTL |
 | `make synth`, `make pack` | synthesis of the whole design, pack with the LPF and the I/O register check |
 | `make pnr`, `make pnr7`, `make seeds`, `make bit` | place and route at speed 8 and 7, four seeds, bitstream |
-| `make ooc UNIT=<module> FREQ=<MHz>` | one unit alone out of context |
-| `make release` | every full-size run, from a clean checkout |
+| `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
+| `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
+| `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
+| `make release` | every full-size flow run and the bitstream, from a clean checkout |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
 `build/` holds every result and is never committed.
