@@ -261,4 +261,178 @@ The display receives disp_draw_lanes and disp_draw_status, which change one host
 Ports
 -----
 
-The pin and I/O standard table is filled in from the pin and bank plan.
+The table lists every port of ``ldw_top`` with the pin and bank of the pin plan (``constraints/pin_plan.csv``, checked against the LPF in CI) and its I/O standard. The camera banks run at 1.8 V and the others at 3.3 V. Camera inputs are captured in the I/O registers on their own pixel clock, and the display and host outputs leave from I/O registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 6 10 8 38
+
+   * - Port
+     - Pin
+     - Bank
+     - I/O standard
+     - Direction
+     - Function
+   * - front_pclk
+     - F2
+     - 7
+     - LVCMOS18
+     - input
+     - front camera pixel clock, 74.25 MHz
+   * - front_vsync
+     - G3
+     - 7
+     - LVCMOS18
+     - input
+     - front camera frame sync, active high
+   * - front_hsync
+     - F3
+     - 7
+     - LVCMOS18
+     - input
+     - front camera line sync, active high
+   * - front_de
+     - E2
+     - 7
+     - LVCMOS18
+     - input
+     - front camera data enable, active high
+   * - front_d[15:0]
+     - H4, G5, H5, H3, C1, D1, D2, E1, A2, B1, B2, C2, F4, E3, E5, F5 (bit 0 first)
+     - 7
+     - LVCMOS18
+     - input
+     - front camera pixel bit, D[15:8] luma, D[7:0] chroma
+   * - front_reset_n
+     - E4
+     - 7
+     - LVCMOS18
+     - output
+     - front camera camera reset, low holds the sensor in reset (CONTROL bit)
+   * - rear_pclk
+     - H2
+     - 6
+     - LVCMOS18
+     - input
+     - rear camera pixel clock, 74.25 MHz
+   * - rear_vsync
+     - G2
+     - 6
+     - LVCMOS18
+     - input
+     - rear camera frame sync, active high
+   * - rear_hsync
+     - F1
+     - 6
+     - LVCMOS18
+     - input
+     - rear camera line sync, active high
+   * - rear_de
+     - G1
+     - 6
+     - LVCMOS18
+     - input
+     - rear camera data enable, active high
+   * - rear_d[15:0]
+     - J4, J5, J3, K3, K2, J1, H1, K1, K4, K5, L4, L5, M5, M4, N5, N4 (bit 0 first)
+     - 6
+     - LVCMOS18
+     - input
+     - rear camera pixel bit, D[15:8] luma, D[7:0] chroma
+   * - rear_reset_n
+     - P5
+     - 6
+     - LVCMOS18
+     - output
+     - rear camera camera reset, low holds the sensor in reset (CONTROL bit)
+   * - disp_pclk
+     - L20
+     - 3
+     - LVCMOS33
+     - output
+     - display pixel clock, 74.25 MHz, forwarded through an output DDR cell
+   * - disp_de
+     - M20
+     - 3
+     - LVCMOS33
+     - output
+     - display data enable
+   * - disp_hsync
+     - L19
+     - 3
+     - LVCMOS33
+     - output
+     - display line sync, active high
+   * - disp_vsync
+     - M19
+     - 3
+     - LVCMOS33
+     - output
+     - display frame sync, active high
+   * - disp_b[7:0]
+     - L16, L17, L18, M18, N16, M17, N18, P17 (bit 0 first)
+     - 3
+     - LVCMOS33
+     - output
+     - display blue
+   * - disp_r[7:0]
+     - J19, K19, J20, K20, G19, H20, J18, K18 (bit 0 first)
+     - 2
+     - LVCMOS33
+     - output
+     - display red
+   * - disp_g[7:0]
+     - E20, F19, F20, G20, C20, D19, D20, E19 (bit 0 first)
+     - 2
+     - LVCMOS33
+     - output
+     - display green
+   * - clk_ref
+     - B12
+     - 1
+     - LVCMOS33
+     - input
+     - 27 MHz board reference
+   * - spi_sck
+     - D12
+     - 1
+     - LVCMOS33
+     - input
+     - SPI clock, mode 0, up to 5 MHz
+   * - spi_cs_n
+     - E12
+     - 1
+     - LVCMOS33
+     - input
+     - SPI chip select, active low
+   * - spi_mosi
+     - A12
+     - 1
+     - LVCMOS33
+     - input
+     - SPI data in
+   * - spi_miso
+     - A13
+     - 1
+     - LVCMOS33
+     - output
+     - SPI data out, launched from the detected SCK rising edge
+   * - irq_n
+     - B13
+     - 1
+     - LVCMOS33
+     - output
+     - interrupt, active low
+   * - host_reset_n
+     - C13
+     - 1
+     - LVCMOS33
+     - input
+     - RESET_N, resets every domain
+   * - led[2:0]
+     - D13, E13, A14 (bit 0 first)
+     - 1
+     - LVCMOS33
+     - output
+     - status LED, lit at 1
+
