@@ -39,16 +39,16 @@ runs every CI check and ends with a line `N passed, N failed`. `.ci/run` install
 
 ## Status
 
-The place-and-route figures are from commit `0ed2d77`, whose RTL is unchanged in later commits. The testbench and accuracy figures name their runs. Each run has its record under `runs/`.
+The place-and-route figures are from commit `0ed2d77`, whose RTL is unchanged in later commits. The testbench figures are from the final rerun in `runs/top-testbench-2026-12-21.md` on the same RTL, and the accuracy figure from `d3d5102`, whose model is unchanged since. Each run has its record under `runs/`.
 
 | Target | Figure | Result | Record |
 |---|---|---|---|
 | Fitted offset at 10 m within 10 cm on 95 % of visible-marking frames | 97.77 % of 4,530 marking frames over straight, curved, dashed, worn and shadowed roads, both cameras (model) | met | `runs/accuracy-2026-12-21.md` |
 | RTL equal to the model on peaks and coefficients | every result word of 13 short-frame scenarios and of the full-length runs equal to the model | met | `runs/top-testbench-2026-12-21.md` |
 | No vote lost at the density ceiling | uniform and ramped 57,600-point frames on both cameras at full 720p: VOTES equal to the model, DROPPED 0, FIFO up to 3,242 entries | met | `runs/top-testbench-2026-12-21.md` |
-| Results within 3 ms of frame end | at most 0.805 ms after frame end at the pins (ramped ceiling), LATENCY up to 108,651 core cycles | met | `runs/top-testbench-2026-12-21.md` |
+| Results within 3 ms of frame end | at most 0.808 ms after frame end at the pins (ramped ceiling), LATENCY up to 109,036 core cycles | met | `runs/top-testbench-2026-12-21.md` |
 | Camera loss flagged within two frames | 2.4 to 2.6 us after a clock stop, 0.81 ms after a missing VSYNC | met | `runs/top-testbench-2026-12-21.md` |
-| Line coverage of the RTL by the testbench, 90 % | 93.3 % | met | `runs/top-testbench-2026-12-21.md` |
+| Line coverage of the RTL by the testbench, 90 % | 93.7 % | met | `runs/top-testbench-2026-12-21.md` |
 | Every clock met at speed 8 on the committed seed and one of three others | all clocks on seeds 1 to 4, core clock 137.1 to 146.3 MHz against 135 MHz | met | `runs/pnr-2026-12-21-reset-copies.md` |
 | Every clock met at speed 7 | core clock 118.2 MHz, the other clocks pass | not met | `runs/pnr-2026-12-21-reset-copies.md` |
 | Every clock crossing bounded by one destination period in the routed design | largest 4.95 ns (clk_ref to clk_core, 7.41 ns period) | met | `runs/pnr-2026-12-21-reset-copies.md` |

@@ -25,3 +25,17 @@ Not checked here:
 
 - The display image. The display overlay is not in the top yet, and the testbench checks only the raster size at the display pins.
 - More than three frames a camera at full length.
+
+## Rerun on the final RTL
+
+After the multiplier registers, the reset copies, the fitter commit stage and the FIFO fix, `make tb-full` and `make tb-coverage` were run again on the RTL of `0ed2d77` (the tree at `6a1d791`, clean). All three full-length scenarios passed with every result word equal to the model, no point dropped and VOTES equal to the model:
+
+| Scene | Worst LATENCY | Worst result seen after frame end | FIFO fill up to |
+|---|---|---|---|
+| density_uniform | 58,122 cycles | 0.431 ms | 87 |
+| density_ramp | 109,036 cycles | 0.808 ms | 3,242 |
+| density_over (DENSE set) | 53,094 cycles | 0.394 ms | 96 |
+
+    rear: 4 frames sent, 3 point lists checked, 3 results read (3 matched, 0 invalid), 3 publications, worst LATENCY 109036 cycles, worst result seen 0.808 ms after frame end, FIFO fill up to 3242
+
+Line coverage of the 13 CI scenarios is now 2,260 of 2,412 RTL lines, 93.7 %, with `fit_solver.sv` lowest at 63.5 %. The `make tb-test` run of the clean-checkout CI on `0a41918` (same RTL) passed 13 of 13.
