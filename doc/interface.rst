@@ -90,9 +90,12 @@ Address    Name            Access         Reset       Bits
 0x03       IRQ_ENABLE      RW             0           same bits as IRQ_STATUS
 0x04       CONTROL         RW             0x00000300  [0] front soft reset, [1] rear soft reset, [2] core soft reset, [3] display soft reset, [8] front camera RESET_N pin level, [9] rear camera RESET_N pin level
 0x05       COMMIT          W, reads 0     -           [0] commit front settings, [1] commit rear settings, [2] commit display settings
-0x06       FRONT_CAMERA    R              0           [15:0] last good frame count, [16] lost, [17] sync error seen since the last read, cleared on read
+0x06       FRONT_CAMERA    R              0           [15:0] last good frame count, [16] lost, [17] sync error seen since the last read, cleared on read, [18] marker lost since the last read, cleared on read
 0x07       REAR_CAMERA     R              0           same as FRONT_CAMERA for the rear camera
 0x08       DISPLAY         RW, committed  0x3         [0] draw lanes, [1] draw status marks
+0x09       DISPLAY_ACTIVE  RW, committed  see bits    [10:0] active width W_D (1280), [26:16] active height H_D (720)
+0x0A       DISPLAY_TOTAL   RW, committed  see bits    [11:0] line length L_D (1650), [27:16] nominal frame lines F_D (750)
+0x0B       DISPLAY_DELAY   RW, committed  259875      [19:0] lock delay D in display pixel clocks (3.5 ms)
 0x20-0x30  front settings  RW shadow      see below   settings block of the front camera
 0x40-0x50  rear settings   RW shadow      see below   settings block of the rear camera
 0x80-0x9F  front result    R              0           result block of the front camera
@@ -166,7 +169,7 @@ A commit carried out only because the camera was flagged lost is not completed b
 
 Until then the commit is pending and its COMMIT_BUSY bit in STATUS reads 1. A commit written while one is pending merges with it, and the copy takes the shadow as it is when the commit is carried out. After a host reset both sets hold the reset values, the tag is 0 and no commit is pending.
 
-The display settings have no sets. A display commit copies DISPLAY to the display unit and toggles disp_tag one host cycle later. A further display commit is held pending for 8 host cycles after the toggle, so the display has time to take the values of the first.
+The display settings (DISPLAY, DISPLAY_ACTIVE, DISPLAY_TOTAL and DISPLAY_DELAY) have no sets. A display commit copies them to the display unit and toggles disp_tag one host cycle later, and the display applies them at its next frame start. The ranges the display needs are in the specification's Display section. A further display commit is held pending for 8 host cycles after the toggle, so the display has time to take the values of the first.
 
 Results
 -------
@@ -256,7 +259,7 @@ res_we, res_addr, res_wdata                            in         write of one r
 res_publish, res_tag, res_lost                         in         publication strobe with the settings tag and the LOST flag of the frame (core clock)
 =====================================================  =========  ===================================================================
 
-The display receives disp_draw_lanes and disp_draw_status, which change one host cycle before disp_tag toggles and then stay stable for at least 8 host cycles (296 ns), so the display must take them within that time of seeing the toggle. The soft reset levels (soft_rst_front, soft_rst_rear, soft_rst_core, soft_rst_disp) and the camera reset levels come from CONTROL flops in the host domain.
+The display receives disp_draw_lanes, disp_draw_status, disp_active_width, disp_active_height, disp_line_length, disp_frame_lines and disp_delay, which change one host cycle before disp_tag toggles and then stay stable for at least 8 host cycles (296 ns), so the display must take them within that time of seeing the toggle. The soft reset levels (soft_rst_front, soft_rst_rear, soft_rst_core, soft_rst_disp) and the camera reset levels come from CONTROL flops in the host domain.
 
 Ports
 -----

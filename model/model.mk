@@ -2,7 +2,7 @@
 
 MODEL_INC := model/include
 MODEL_SRCS := $(filter-out model/src/ldw_model.cpp model/src/model_smoke.cpp,$(wildcard model/src/*.cpp))
-MODEL_BUILD := build/model
+MODEL_BUILD := $(BUILD)/model
 
 MODEL_CXX ?= g++
 MODEL_TABLES ?= $(CURDIR)/rtl/tables

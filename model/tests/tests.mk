@@ -1,6 +1,6 @@
 # MODEL UNIT TESTS
 
-MODEL_TEST_BUILD := build/mtest
+MODEL_TEST_BUILD := $(BUILD)/mtest
 MODEL_TEST_SRCS := $(addprefix model/tests/,main.cpp test_gradient.cpp test_fifo.cpp test_projection.cpp \
   test_vote.cpp test_peaks.cpp test_fitter.cpp test_core.cpp)
 MODEL_TEST_OBJS := $(patsubst model/tests/%.cpp,$(MODEL_TEST_BUILD)/obj/%.o,$(MODEL_TEST_SRCS))

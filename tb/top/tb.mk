@@ -8,7 +8,7 @@ ifndef SCENE_DIR
 include model/scene/scene.mk
 endif
 
-TB_BUILD      := build/tb
+TB_BUILD      := $(BUILD)/tb
 TB_RTL_LIST   ?= rtl/files.f
 TB_CASES      := tests/cases/top
 TB_SOURCES    := $(wildcard tb/top/*.cpp)

@@ -1,6 +1,6 @@
 # ACCURACY RUN
 
-ACCURACY_BUILD := build/accuracy
+ACCURACY_BUILD := $(BUILD)/accuracy
 ACCURACY_SCENES ?= tests/cases/scenes
 ACCURACY_THREADS ?= 6
 ACCURACY_TIMEOUT ?= 3600
