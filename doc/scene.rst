@@ -179,6 +179,35 @@ wet               wet_streaks, wet_curve                     108, 108
 
 That is 1,874 camera frames with at least one visible marking and 5,202 visible markings in all. ``worn_faded`` keeps one line at 20 % contrast, which the truth marks as not visible.
 
+Second set
+~~~~~~~~~~
+
+``tests/cases/scenes_second`` holds fifteen more road sequences of the five judged kinds. They were written after the register rule and the lane trust rule of the accuracy run were frozen, so they serve as a held-out set, and nothing is tuned on them. The seeds (201 to 215) and the geometry are new:
+
+- poses of a van (front camera 1.9 m high, rear 1.6 m) and a bus (front 2.7 m, rear 3.1 m) beside new car and truck poses, focal lengths from 900 to 1,150 pixels, yaws up to 0.25° and rolls up to 0.15°;
+- lane widths of 3.25 m and 3.9 m, a road of five markings and a yellow edge line 0.10 m wide;
+- radii of 280 m and 650 m, a clothoid that leaves a 333 m bend and an S-bend from 333 m right to 357 m left;
+- dash patterns of 2 m and 4 m, 4.5 m and 7.5 m, 4.5 m and 13.5 m, 5 m and 10 m, and 9 m and 3 m, and a lane change to the right;
+- worn paint with 40 % gaps of 1 m and heavy pitting, and a worn curve on brighter asphalt;
+- an avenue of ten trees per 100 m with the sun on the other side (shadow factor 0.30), two bridges and a truck (0.45), and a convoy of three trucks under a few trees (0.40).
+
+The renderer was not changed for them.
+
+================  =================================================  =====================================
+Road label        Files                                              Frames with a visible marking
+                                                                     (front, rear)
+================  =================================================  =====================================
+straight          straight_van, straight_bus, straight_narrow        168, 168
+curved            curved_right_280, curved_left_650, curve_exit,     300, 300
+                  s_bend_tight
+dashed            dashed_short, dashed_long, dashed_wide_gaps        282, 222
+worn              worn_patchy, worn_curve_left                       120, 120
+shadowed          shadowed_avenue, shadowed_underpass,               216, 216
+                  shadowed_convoy
+================  =================================================  =====================================
+
+That is 2,112 camera frames with at least one visible marking and 5,973 visible markings, against 1,658 frames and 4,530 markings of the same five kinds in the first set. The truth marks no marking visible for the rear camera of ``dashed_short``. That camera reaches about 9 m, so the outer lines stay outside the image on most rows between 5 m and 9 m, and that stretch rarely holds two dashes of 2 m. ``scene_test`` checks the coverage of the first folder only, since it also asks for the wet and density cases. The accuracy tool stops on a second-set file that does not parse.
+
 Building and checking
 ---------------------
 
@@ -188,4 +217,4 @@ Building and checking
 - ``make scene-test`` runs ``scene_test --cases tests/cases/scenes``, which ends with a line of passed and failed counts and exits non-zero on any failure. It covers the counter, the camera conventions, the registers and their rounding bound, the truth against analytic straight and curved roads, paint under the truth line, adaptive against exhaustive sampling, the three density targets, raw file round trips, parser rejections, render time and the case coverage above.
 - ``make scene-frames`` renders every case into ``$(BUILD)/scene/frames``, 1.8 MB a frame and about 4 GB in all.
 
-A missing cases folder, a case that does not parse, a planted bright pixel in a density frame and a register coefficient off by 3 each make ``scene_test`` fail. We ran ``scene_test`` with 42 checks passing, also under AddressSanitizer and UndefinedBehaviorSanitizer. Every frame of every case, 2,160 in all, was rendered once without an error, every density frame passed its row check, and a few frames of each kind were looked at by eye. The cases have not yet been run through the bit-exact model, so the accuracy figure is still open.
+A missing cases folder, a case that does not parse, a planted bright pixel in a density frame and a register coefficient off by 3 each make ``scene_test`` fail. We ran ``scene_test`` with 42 checks passing, also under AddressSanitizer and UndefinedBehaviorSanitizer. Every frame of every case, 2,160 in all, was rendered once without an error, every density frame passed its row check, and a few frames of each kind were looked at by eye. The accuracy run has since rendered every frame of both folders (2,172 in the second) and put them through the bit-exact model. Its figures are in the accuracy run records under ``runs/``, and ``make accuracy-second`` runs the second folder.

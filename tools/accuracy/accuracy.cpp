@@ -22,6 +22,15 @@ constexpr double pass_limit = 0.10;   // metres
 constexpr double near_limit = 0.50;   // metres, a lane farther away is no lane for the marking
 constexpr double peak_limit = 0.375;  // metres, one and a half offset bins
 
+// Controller rule for which published lanes to trust, from result block fields only
+struct TrustRule {
+    bool matched = true;
+    bool refined = true;
+    int min_points = 0;      // fit points n
+    int min_votes = 0;       // candidate votes
+    int vote_ratio = 0;      // trusted when ratio x votes >= votes of lane 0, 0 for no limit
+};
+
 struct Options {
     std::vector<std::string> scenes;
     std::string cases;
@@ -36,6 +45,7 @@ struct Options {
     int threads = 1;
     double bar = 0.95;
     int min_marking_frames = 400;
+    TrustRule trust;
 };
 
 [[noreturn]] void usage() {
@@ -43,7 +53,8 @@ struct Options {
                  "usage: accuracy (--cases DIR | --scene FILE ...) --out DIR [--camera front|rear|both]\n"
                  "                [--frames N] [--threads N] [--settings FILE] [--tables DIR]\n"
                  "                [--bar SHARE] [--min-marking-frames N] [--judge ROAD,ROAD,...]\n"
-                 "                [--cells-in-view] [--commit TEXT]\n");
+                 "                [--cells-in-view] [--commit TEXT] [--trust RULE,RULE,...]\n"
+                 "rules: any, matched, refined, points=N, votes=N, ratio=K (default matched,refined)\n");
     std::exit(2);
 }
 
@@ -110,16 +121,55 @@ Options parse_options(int argc, char** argv) {
             while (std::getline(list, road, ','))
                 if (!road.empty())
                     options.judged.push_back(road);
+        } else if (arg == "--trust") {
+            options.trust = TrustRule{false, false, 0, 0, 0};
+            std::istringstream list(value());
+            std::string rule;
+            while (std::getline(list, rule, ',')) {
+                const std::size_t equals = rule.find('=');
+                const std::string key = rule.substr(0, equals);
+                if (equals == std::string::npos && key == "matched")
+                    options.trust.matched = true;
+                else if (equals == std::string::npos && key == "refined")
+                    options.trust.refined = true;
+                else if (equals == std::string::npos && key == "any")
+                    continue;
+                else if (equals != std::string::npos && key == "points")
+                    options.trust.min_points = to_int(rule.substr(equals + 1));
+                else if (equals != std::string::npos && key == "votes")
+                    options.trust.min_votes = to_int(rule.substr(equals + 1));
+                else if (equals != std::string::npos && key == "ratio")
+                    options.trust.vote_ratio = to_int(rule.substr(equals + 1));
+                else
+                    usage();
+            }
         } else if (arg == "--cells-in-view")
             options.cells_in_view = true;
         else
             usage();
     }
     if (options.out.empty() || (options.cases.empty() == options.scenes.empty()) || options.frames < 0 ||
+        options.trust.min_points < 0 || options.trust.min_votes < 0 || options.trust.vote_ratio < 0 ||
         options.threads < 1 || options.threads > 64 || options.bar <= 0 || options.bar > 1 ||
         (options.camera != "front" && options.camera != "rear" && options.camera != "both"))
         usage();
     return options;
+}
+
+std::string trust_text(const TrustRule& rule) {
+    std::string text;
+    const auto add = [&](const std::string& part) { text += (text.empty() ? "" : ", ") + part; };
+    if (rule.matched)
+        add("matched");
+    if (rule.refined)
+        add("refined");
+    if (rule.min_points)
+        add("n >= " + std::to_string(rule.min_points));
+    if (rule.min_votes)
+        add("votes >= " + std::to_string(rule.min_votes));
+    if (rule.vote_ratio)
+        add(std::to_string(rule.vote_ratio) + " x votes >= votes of lane 0");
+    return text.empty() ? "every lane" : text;
 }
 
 std::vector<std::string> case_files(const std::string& folder) {
@@ -189,6 +239,7 @@ struct MarkingResult {
     Cause cause = Cause::no_lane;
     uint32_t peak_votes = 0;          // strongest peak whose bin centre lies within peak_limit
     Stage stage = Stage::no_peak;
+    double trusted_error = INFINITY;  // metres, nearest trusted lane
 };
 
 struct PublishedLane {
@@ -200,6 +251,9 @@ struct PublishedLane {
     bool refined = false;
     int fit_points = 0;
     double band_near = 0, band_far = 0;   // Z range of the band points a matched lane was fitted to, metres
+    bool trusted = false;
+    double marking_distance = INFINITY;   // metres to the nearest visible marking
+    double any_distance = INFINITY;       // metres to the nearest marking, hidden ones included
 };
 
 struct FrameResult {
@@ -210,7 +264,9 @@ struct FrameResult {
     std::vector<MarkingResult> markings;   // visible markings only
     int hidden = 0;                        // markings the truth marks not visible
     int on_hidden = 0;                     // lanes near a hidden marking only
-    int spurious = 0;                      // lanes with no marking within near_limit
+    int spurious = 0;                      // lanes not claimed by the nearest-lane search
+    int stray = 0;                         // lanes farther than near_limit from every marking
+    int stray_trusted = 0;
 };
 
 struct Job {
@@ -234,7 +290,14 @@ const char* paint_name(scene::Paint paint) {
     return "?";
 }
 
-FrameResult score_frame(int frame, const ldw::FrameRecord& record, const scene::FrameTruth& truth) {
+bool is_trusted(const TrustRule& rule, const ldw::LaneResult& lane, uint32_t lead_votes) {
+    return (!rule.matched || lane.matched) && (!rule.refined || lane.refined) && lane.fit_points >= rule.min_points &&
+           lane.peak.votes >= static_cast<uint32_t>(rule.min_votes) &&
+           uint64_t(rule.vote_ratio) * lane.peak.votes >= (rule.vote_ratio ? lead_votes : 0);
+}
+
+FrameResult score_frame(int frame, const ldw::FrameRecord& record, const scene::FrameTruth& truth,
+                        const TrustRule& trust) {
     FrameResult result;
     result.frame = frame;
     result.points = record.points_read;
@@ -251,6 +314,7 @@ FrameResult score_frame(int frame, const ldw::FrameRecord& record, const scene::
         published.matched = lane.matched;
         published.refined = lane.refined;
         published.fit_points = lane.fit_points;
+        published.trusted = is_trusted(trust, lane, result.lead_votes);
         if (lane.matched && !record.bands[lane.slot].empty()) {
             const auto [nearest, farthest] = std::minmax_element(
                 record.bands[lane.slot].begin(), record.bands[lane.slot].end(),
@@ -285,6 +349,8 @@ FrameResult score_frame(int frame, const ldw::FrameRecord& record, const scene::
                 scored.lane = static_cast<int>(i);
                 scored.c0_fit = c0;
             }
+            if (result.lanes[i].trusted)
+                scored.trusted_error = std::min(scored.trusted_error, error);
         }
         const auto near_truth = [&](const ldw::Peak& peak) { return std::fabs(peak_c0(peak) - marking.c0) <= peak_limit; };
         const ldw::Peak* best = nullptr;
@@ -338,10 +404,25 @@ FrameResult score_frame(int frame, const ldw::FrameRecord& record, const scene::
         }
     }
     result.spurious = static_cast<int>(std::count(claimed.begin(), claimed.end(), false));
+
+    // Stray lanes by distance alone, so a second lane on one marking is not stray
+    for (PublishedLane& lane : result.lanes) {
+        const double c0 = lane.coefficients.c0 * metres_per_unit;
+        for (const scene::MarkingTruth& marking : truth.markings) {
+            const double distance = std::fabs(c0 - marking.c0);
+            lane.any_distance = std::min(lane.any_distance, distance);
+            if (marking.visible)
+                lane.marking_distance = std::min(lane.marking_distance, distance);
+        }
+        if (lane.any_distance > near_limit) {
+            ++result.stray;
+            result.stray_trusted += lane.trusted ? 1 : 0;
+        }
+    }
     return result;
 }
 
-void run_job(Job& job, const ldw::Tables& tables) {
+void run_job(Job& job, const ldw::Tables& tables, const TrustRule& trust) {
     using clock = std::chrono::steady_clock;
     try {
         scene::Renderer renderer(job.sequence);
@@ -354,7 +435,7 @@ void run_job(Job& job, const ldw::Tables& tables) {
             renderer.render(frame, job.camera, &image, &truth);
             const auto rendered = clock::now();
             const ldw::FrameRecord record = channel.process(image);
-            job.results.push_back(score_frame(frame, record, truth));
+            job.results.push_back(score_frame(frame, record, truth, trust));
             job.render_seconds += std::chrono::duration<double>(rendered - start).count();
             job.model_seconds += std::chrono::duration<double>(clock::now() - rendered).count();
         }
@@ -371,14 +452,29 @@ struct Tally {
     std::map<Cause, long> causes;
     long frames = 0;                 // frames with at least one visible marking
     long frames_within = 0;          // every visible marking within pass_limit
+    long trusted_within = 0;         // marking frames with a trusted lane within pass_limit
+    long trust_cost = 0;             // marking frames whose only lanes within pass_limit are not trusted
+    long lanes = 0, trusted = 0, stray = 0, stray_trusted = 0;
+    long trusted_on_marking = 0;     // trusted lanes within pass_limit of a visible marking
+    long trusted_on_any = 0;         // trusted lanes within pass_limit of any marking, hidden ones included
 
     void add(const FrameResult& frame) {
+        for (const PublishedLane& lane : frame.lanes) {
+            ++lanes;
+            trusted += lane.trusted ? 1 : 0;
+            trusted_on_marking += lane.trusted && lane.marking_distance <= pass_limit ? 1 : 0;
+            trusted_on_any += lane.trusted && lane.any_distance <= pass_limit ? 1 : 0;
+        }
+        stray += frame.stray;
+        stray_trusted += frame.stray_trusted;
         if (frame.markings.empty())
             return;
         bool all = true;
         for (const MarkingResult& marking : frame.markings) {
             ++marking_frames;
             ++causes[marking.cause];
+            trusted_within += marking.trusted_error <= pass_limit ? 1 : 0;
+            trust_cost += marking.cause == Cause::pass && marking.trusted_error > pass_limit ? 1 : 0;
             if (marking.cause == Cause::pass)
                 ++within;
             else
@@ -390,6 +486,8 @@ struct Tally {
 
     double share() const { return marking_frames ? double(within) / double(marking_frames) : 0; }
     double frame_share() const { return frames ? double(frames_within) / double(frames) : 0; }
+    double trusted_share() const { return marking_frames ? double(trusted_within) / double(marking_frames) : 0; }
+    double trusted_lane_share() const { return trusted ? double(trusted_on_any) / double(trusted) : 0; }
 };
 
 std::string percent(double share) {
@@ -411,6 +509,15 @@ void print_table(std::FILE* file, const char* title, const std::map<std::string,
                      count(Cause::refined_off), tally.frames, tally.frames_within,
                      percent(tally.frame_share()).c_str());
     }
+}
+
+void print_trust_table(std::FILE* file, const char* title, const std::map<std::string, Tally>& rows) {
+    std::fprintf(file, "\n%-26s %8s %8s %8s %9s %9s %8s %8s %10s %9s %8s\n", title, "lanes", "trusted", "stray",
+                 "stray_tr", "tr_10cm", "marking", "within", "tr_within", "tr_share", "cost");
+    for (const auto& [name, tally] : rows)
+        std::fprintf(file, "%-26s %8ld %8ld %8ld %9ld %9ld %8ld %8ld %10ld %9s %8ld\n", name.c_str(), tally.lanes,
+                     tally.trusted, tally.stray, tally.stray_trusted, tally.trusted_on_any, tally.marking_frames,
+                     tally.within, tally.trusted_within, percent(tally.trusted_share()).c_str(), tally.trust_cost);
 }
 
 std::string frame_band(int frame) {
@@ -518,7 +625,7 @@ int main(int argc, char** argv) {
     for (int t = 0; t < thread_count; ++t) {
         workers.emplace_back([&]() {
             for (std::size_t i = next++; i < order.size(); i = next++)
-                run_job(jobs[order[i]], tables);
+                run_job(jobs[order[i]], tables, options.trust);
         });
     }
     for (std::thread& worker : workers)
@@ -552,8 +659,9 @@ int main(int argc, char** argv) {
         return 2;
     }
     std::fprintf(markings_file, "sequence,road,camera,frame,marking,type,c0_true,lane,c0_fit,error_mm,matched,refined,"
-                                "fit_points,band_near,band_far,cause,peak_votes,lead_votes,stage\n");
-    std::fprintf(lanes_file, "sequence,camera,frame,lane,status,votes,b,k,o,matched,refined,fit_points,c0,c1,c2\n");
+                                "fit_points,band_near,band_far,cause,peak_votes,lead_votes,stage,trusted_error_mm\n");
+    std::fprintf(lanes_file, "sequence,road,camera,frame,lane,status,votes,lead_votes,b,k,o,matched,refined,fit_points,c0,c1,c2,"
+                            "trusted,marking_mm,any_marking_mm\n");
 
     Tally total, judged;
     const auto is_judged = [&](const std::string& road) {
@@ -561,7 +669,7 @@ int main(int argc, char** argv) {
     };
     std::map<std::string, Tally> by_road, by_camera, by_frame, by_sequence;
     std::map<Stage, std::map<Cause, long>> stages;
-    std::vector<double> errors;
+    std::vector<double> errors, points;
     double render_seconds = 0, model_seconds = 0;
     long frames_run = 0, spurious = 0, on_hidden = 0, hidden = 0, lanes = 0;
     for (const Job& job : jobs) {
@@ -570,6 +678,7 @@ int main(int argc, char** argv) {
         model_seconds += job.model_seconds;
         for (const FrameResult& frame : job.results) {
             ++frames_run;
+            points.push_back(frame.points);
             spurious += frame.spurious;
             on_hidden += frame.on_hidden;
             lanes += static_cast<long>(frame.lanes.size());
@@ -583,22 +692,26 @@ int main(int argc, char** argv) {
             by_sequence[job.sequence.name + " " + camera].add(frame);
             for (const MarkingResult& marking : frame.markings) {
                 errors.push_back(marking.error);
-                std::fprintf(markings_file, "%s,%s,%s,%d,%d,%s,%.4f,%d,%.4f,%.1f,%d,%d,%d,%.1f,%.1f,%s,%u,%u,%s\n",
+                std::fprintf(markings_file, "%s,%s,%s,%d,%d,%s,%.4f,%d,%.4f,%.1f,%d,%d,%d,%.1f,%.1f,%s,%u,%u,%s,%.1f\n",
                              job.sequence.name.c_str(), job.sequence.road.c_str(), camera.c_str(), frame.frame,
                              marking.marking, marking.type, marking.c0_true, marking.lane,
                              marking.lane >= 0 ? marking.c0_fit : 0.0,
                              marking.lane >= 0 ? 1000 * marking.error : -1.0, marking.matched, marking.refined,
                              marking.fit_points, marking.band_near, marking.band_far, cause_name(marking.cause), marking.peak_votes, frame.lead_votes,
-                             stage_name(marking.stage));
+                             stage_name(marking.stage),
+                             std::isfinite(marking.trusted_error) ? 1000 * marking.trusted_error : -1.0);
                 if (marking.cause != Cause::pass)
                     ++stages[marking.stage][marking.cause];
             }
             for (std::size_t i = 0; i < frame.lanes.size(); ++i) {
                 const PublishedLane& lane = frame.lanes[i];
-                std::fprintf(lanes_file, "%s,%s,%d,%zu,0x%08x,%u,%d,%d,%d,%d,%d,%d,%d,%d,%d\n",
-                             job.sequence.name.c_str(), camera.c_str(), frame.frame, i, lane.status, lane.votes,
-                             lane.peak.heading, lane.peak.curvature, lane.peak.offset, lane.matched, lane.refined,
-                             lane.fit_points, lane.coefficients.c0, lane.coefficients.c1, lane.coefficients.c2);
+                std::fprintf(lanes_file, "%s,%s,%s,%d,%zu,0x%08x,%u,%u,%d,%d,%d,%d,%d,%d,%d,%d,%d,%d,%.1f,%.1f\n",
+                             job.sequence.name.c_str(), job.sequence.road.c_str(), camera.c_str(), frame.frame, i,
+                             lane.status, lane.votes, frame.lead_votes, lane.peak.heading, lane.peak.curvature,
+                             lane.peak.offset, lane.matched, lane.refined, lane.fit_points, lane.coefficients.c0,
+                             lane.coefficients.c1, lane.coefficients.c2, lane.trusted,
+                             std::isfinite(lane.marking_distance) ? 1000 * lane.marking_distance : -1.0,
+                             std::isfinite(lane.any_distance) ? 1000 * lane.any_distance : -1.0);
             }
         }
     }
@@ -631,8 +744,12 @@ int main(int argc, char** argv) {
                   std::to_string(job.settings.cell_shift);
     std::fprintf(file, "cell_shift%s%s\n", options.cells_in_view ? " in view:" : ":", shifts.c_str());
     std::fprintf(file, "%zu camera sequences, %ld frames, %ld hidden markings\n", jobs.size(), frames_run, hidden);
-    std::fprintf(file, "%ld lanes published, %ld near a hidden marking only, %ld with no marking within %.2f m\n", lanes,
-                 on_hidden, spurious, near_limit);
+    std::fprintf(file, "%ld lanes published, %ld near a hidden marking only, %ld not the nearest lane of a marking "
+                       "within %.2f m\n",
+                 lanes, on_hidden, spurious, near_limit);
+    std::fprintf(file, "points per frame: median %.0f, largest %.0f, %ld frames above 57,600\n", quantile(points, 0.5),
+                 points.empty() ? 0.0 : *std::max_element(points.begin(), points.end()),
+                 static_cast<long>(std::count_if(points.begin(), points.end(), [](double count) { return count > 57600; })));
     std::fprintf(file, "time %.1f s wall on %d threads, render %.1f s, model %.1f s (%.1f ms a frame)\n",
                  wall_seconds, thread_count, render_seconds, model_seconds, 1000 * model_seconds / frames_run);
     std::fprintf(file, "error at 10 m, mm: median %.1f, 90 %% %.1f, 95 %% %.1f, 99 %% %.1f, largest %.1f "
@@ -651,11 +768,23 @@ int main(int argc, char** argv) {
                  percent(judged.frame_share()).c_str());
     std::fprintf(file, "bar %s of judged marking frames, at least %d of them: %s\n", percent(options.bar).c_str(),
                  options.min_marking_frames, met ? "met" : enough ? "MISSED" : "TOO FEW MARKING FRAMES");
-
+    std::fprintf(file, "stray lanes (farther than %.2f m from every marking), every road: %ld of %ld lanes, %ld of %ld "
+                       "trusted lanes\n",
+                 near_limit, total.stray, total.lanes, total.stray_trusted, total.trusted);
+    std::fprintf(file, "trust rule %s, judged roads: marking frames with a trusted lane within %.2f m %ld of %ld, %s, "
+                       "%ld lost to the rule\n",
+                 trust_text(options.trust).c_str(), pass_limit, judged.trusted_within, judged.marking_frames,
+                 percent(judged.trusted_share()).c_str(), judged.trust_cost);
+    std::fprintf(file, "trust rule %s, every road: trusted lanes within %.2f m of a marking %ld of %ld, %s, "
+                       "of a visible marking %ld\n\n",
+                 trust_text(options.trust).c_str(), pass_limit, total.trusted_on_any, total.trusted,
+                 percent(total.trusted_lane_share()).c_str(), total.trusted_on_marking);
     print_table(file, "road", by_road);
     print_table(file, "camera", by_camera);
     print_table(file, "frame in sequence", by_frame);
     print_table(file, "sequence", by_sequence);
+    print_trust_table(file, "trust by road", by_road);
+    print_trust_table(file, "trust by camera", by_camera);
 
     std::fprintf(file, "\n%-26s %8s %8s %8s\n", "failures by peak stage", "no_lane", "coarse", "off");
     for (Stage stage : {Stage::candidate, Stage::no_peak, Stage::weak, Stage::merged, Stage::crowded}) {

@@ -2,6 +2,7 @@
 
 ACCURACY_BUILD := $(BUILD)/accuracy
 ACCURACY_SCENES ?= tests/cases/scenes
+ACCURACY_SECOND_SCENES ?= tests/cases/scenes_second
 ACCURACY_THREADS ?= 6
 ACCURACY_TIMEOUT ?= 3600
 ACCURACY_SETTINGS ?=
@@ -14,7 +15,7 @@ ACCURACY_OBJS := $(patsubst model/scene/%.cpp,$(ACCURACY_BUILD)/obj/scene/%.o,$(
 ACCURACY_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INC) -Imodel/scene
 ACCURACY_COMMIT = $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo +changes)
 
-.PHONY: accuracy accuracy-smoke
+.PHONY: accuracy accuracy-second accuracy-smoke
 
 $(ACCURACY_BUILD)/obj/scene/%.o: model/scene/%.cpp
 	@mkdir -p $(@D)
@@ -33,6 +34,12 @@ accuracy: $(ACCURACY_BUILD)/accuracy
 	@mkdir -p $(ACCURACY_BUILD)/full
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_SCENES) --threads $(ACCURACY_THREADS) \
 	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/full
+
+# The held-out set, written after the settings and the trust rule were frozen
+accuracy-second: $(ACCURACY_BUILD)/accuracy
+	@mkdir -p $(ACCURACY_BUILD)/second
+	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_SECOND_SCENES) --threads $(ACCURACY_THREADS) \
+	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/second
 
 # Frames 0 to 15 of one front sequence, 45 visible marking frames. With FIT_PASSES
 # at 0 only 29 of them pass, so the bar catches a fit that does nothing.
