@@ -19,7 +19,7 @@ First review
      - A core reset alone at row 600 leaves the FIFO write pointer at 300 and the read pointer at 0, so 300 points are voted twice. A camera reset alone shows 724 entries in a 512-entry RAM, and the write port takes points while the core is in reset.
      - high
      - The point FIFO is one reset unit. A reset on either side clears both halves, the write side drops and counts until both are out of reset, and the core discards up to the next start-of-frame.
-     - ``tb-test`` scenarios reset_front, reset_rear, reset_core, reset_display and reset_host, each in mid-region traffic with pixels in the first cycle after release; ``tb/unit/point_fifo`` resets of each side
+     - ``tb-test`` scenarios reset_front, reset_rear, reset_core, reset_display and reset_host, each in mid-region traffic with pixels in the first cycle after release; access_host, access_front, access_rear, access_core and access_display with the first SPI burst in the first host cycle after the release, or for the core and display at the earliest time the SPI timing allows; ``tb/unit/point_fifo`` resets of each side
    * - 2
      - EBR contents survive a core reset, so about 38,000 points' votes stay in the banks and the next frame's peaks differ.
      - high
@@ -34,7 +34,7 @@ First review
      - A frame above the ceiling was dropped, so no lanes were published.
      - high
      - Every frame is voted and published. Points above 57,600 set DENSE, points lost to a full FIFO set DROPPED and are counted. Markers have a reserved entry.
-     - ``tb-full`` density_over (58,000 points, DENSE set, published in time), ``tb-test`` overflow (DROPPED counted)
+     - ``tb-full`` density_over (58,000 points, DENSE set, published in time), ``tb-test`` overflow (DROPPED counted), marker_front and marker_rear (a planted marker loss reported once in the camera register)
    * - 5
      - A per-line lossless rule lets 600 points in 600 pixels overflow a 512-entry FIFO, and a perspective ramp backs up about 3,120 points.
      - medium
@@ -64,7 +64,7 @@ First review
      - A free-running display drifts against the front camera and shows lanes two frames late for seconds at a time.
      - low
      - Display timing locked to the front frame end plus 3.5 ms, corrected in vertical blanking.
-     - open: display locking is not built
+     - ``tb-test`` display_straight, display_curved, display_lane_change, display_dashed and display_first_lock (lock after power-up, every frame equal to the model, lanes one frame late), display_drift_fast and display_drift_slow (lock held through two one-line corrections at 100 ppm either way); ``tb-full`` full_display_straight, full_display_curved, full_display_dashed, full_display_drift_fast and full_display_drift_slow at 720p
    * - 11
      - Grade 7 is about 16 % slower, so a path that only meets 135 MHz on grade 8 needs a stage that changes latency.
      - medium
@@ -97,7 +97,7 @@ Second review
      - Re-locking the display by shortening one frame removes up to 400 lines and so cuts active video.
      - high
      - The phase is taken up only in vertical blanking, at most 30 added lines or one removed line a frame, with 720 active rows always sent.
-     - open: display locking is not built
+     - ``tb-test`` display_rejoin_a, display_rejoin_b and display_rejoin_c, rejoins at eight phases that include the largest correction and a start 133 of 250 lines past the target, with H_D active rows and F_D - 1 to F_D + 30 lines in every frame and the lock within ceil(F_D / 30) + 2 frames; ``tb-full`` full_display_rejoin_a and full_display_rejoin_b at 720p, one rejoin 400 lines past the target
    * - 15
      - A core reset alone after an odd number of publications leaves core and host on the same result bank, and a reset toggle synchroniser sends a false event.
      - high

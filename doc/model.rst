@@ -10,9 +10,9 @@ Stages
 Header              Contents
 ==================  ============================================================================
 ``tables.hpp``      ``Tables::load`` reads the six constant tables
-``settings.hpp``    ``Settings`` with the register reset values, conversion from and to the 17 words of a settings block, the text form
+``settings.hpp``    ``Settings`` with the register reset values, conversion from and to the 18 words of a settings block, the text form, ``set_stripe_reach`` (the controller's STRIPE rule)
 ``gradient.hpp``    ``sobel``, ``luma_max``, ``cordic`` and ``gradient`` (per-pixel planes of a frame)
-``fifo.hpp``        ``marking_points`` in raster order, 36-bit entries (``encode_*``, ``decode_entry``), ``frame_entries``
+``fifo.hpp``        ``marking_points`` in raster order with ``stripe_reach`` and ``stripe_test``, 36-bit entries (``encode_*``, ``decode_entry``), ``frame_entries``
 ``projection.hpp``  ``project``: S1, S2, S3, X_u, Z'_u, placed, a, b, c, num, den, s, E, G, votable
 ``vote.hpp``        ``vote_set`` (the votes of one point), ``Accumulator`` with its three counters
 ``peaks.hpp``       ``is_peak``, ``insert_candidate``, ``scan_peaks``, ``coarse_lane``
@@ -20,7 +20,7 @@ Header              Contents
 ``lane.hpp``        ``Coefficients``, ``Lane``, ``LaneState``
 ``core.hpp``        ``CoreChannel``, ``FrameRecord``, ``build_result``
 ``detector.hpp``    ``Channel`` (frames to results for one camera), ``Detector`` (both cameras and the display)
-``display.hpp``     ``render_display``, ``display_lane_value``, ``write_ppm``
+``display.hpp``     ``DisplaySettings``, ``DisplaySnapshot``, ``render_display``, ``display_lane_terms``, ``lock_lines``, ``write_ppm``
 ==================  ============================================================================
 
 ``ldw/ldw.hpp`` includes them all. Every stage takes the tables as an argument.
@@ -63,18 +63,16 @@ The model makes the following choices. Each is marked in the code where it is ma
 Bound checks
 ------------
 
-The debug build keeps the bound checks (``LDW_CHECK``), which abort with the file and line when a value leaves its stated range. They cover the Sobel outputs, the CORDIC x, y and z widths, the magnitude and theta, the S terms, the projection numerators, num and den, s, E and G, A_k and t_k, the entry fields, the IRLS sums and the determinants. Checks whose bound relies on the settings ranges (numerators, num, den, E and G) run only when the settings are inside them. The release build drops every check.
+The debug build keeps the bound checks (``LDW_CHECK``), which abort with the file and line when a value leaves its stated range. They cover the Sobel outputs, the CORDIC x, y and z widths, the magnitude and theta, the S terms, the projection numerators, num and den, s, E and G, A_k and t_k, the entry fields, the IRLS sums, the determinants and every term of the display test. Checks whose bound relies on the settings ranges (numerators, num, den, E and G) run only when the settings are inside them. The release build drops every check.
 
 Display
 -------
 
-``render_display`` draws a 1280 x 720 RGB image from the front settings, the front result block and the rear result block. A pixel of row v >= 360 at x = u - 640 and y = v - 360 is tested when S3 > 0 and trunc(S2 2^e2 / S3) lies in the Z window. For lane i of the front result the model forms the exact integer
+``render_display`` draws one W_D x H_D frame from a ``DisplaySnapshot`` and the ``DisplaySettings`` (the four display registers). A snapshot holds whether a result was published since the last reset of the crossing, the four lanes with their valid bits and coefficients, the homography, e1, e2, ZMIN and ZMAX of the set named by the result's tag, and both lost flags. ``make_snapshot`` builds it from a front result block and that set, and ``empty_snapshot`` gives the state after a reset of the crossing.
 
-    F = 2^33 S1 2^e1 S3 - 2^33 c0 S3^2 - 2^17 c1 S2 2^e2 S3 - c2 S2^2 2^(2 e2)
+The lane test is evaluated for every pixel of rows v >= H_D / 2 directly as the specification writes it, with S3 > 0, the multiplied-out Z window and -B <= F <= B, all in ``__int128``. The debug build checks every term against the width the specification derives for it (S below 2^27, the products below 2^54, the four terms of F below 2^105, 2^110, 2^112 and 2^113, F below 2^114, B below 2^93, F - B and F + B in 116 bits and the window terms in 47 bits), so no pixel is skipped and a register value outside its field stops the run. ``display_lane_terms`` returns F and B for one pixel so that a test can compare them with its own arithmetic.
 
-and draws the lane when abs(F) <= 41 x 2^33 S3^2, a stroke half width of 41 u (0.08 m). Lanes are tested in index order and the first hit takes the pixel. The colours are yellow, cyan, magenta and white for lanes 0 to 3. The status marks are 16 x 16 squares at u 8 to 23 (front) and u 32 to 47 (rear), rows 8 to 23, green when the camera's last result is not LOST and red when it is.
-
-With legal registers every S term is at most 2^17 x 1000 < 2^27 in magnitude, and the largest term is c2 S2^2 2^36 < 2^23 x 2^54 x 2^36 = 2^113, so the test always fits 128 bits. Row shifts up to 31, which the 5-bit fields allow, can overflow. A pixel whose test overflows is left black and counted in ``skipped_pixels``.
+``lock_lines`` gives the lines n that the display adds to a frame, from the pixel clocks c since the latest front frame-end event, whether an event was seen since the display reset and the front lost flag, as the specification's table does. The top-level testbench uses it to judge the frame lengths at the display pins.
 
 Command-line tool
 -----------------
@@ -97,7 +95,7 @@ Option            Meaning
 --projections     every projected point, per result
 --accumulator     non-zero bins before the peak pass, per result
 --fits            every IRLS pass, per result
---display         display image after the last result (PPM), rear shown as not lost
+--display         display image after the last result (PPM), at the camera's active size, both cameras shown as not lost
 ================  ==========================================================================
 
 The settings file holds one ``key = value`` a line, with ``#`` starting a comment. The keys are the field names of ``Settings`` (``width``, ``height``, ``line_length``, ``frame_lines``, ``mag_min``, ``luma_min``, ``h11`` to ``h33``, ``e1``, ``e2``, ``zmin``, ``zmax``, ``peak_threshold``, ``band_half``, ``match_dist``, ``fit_passes``, ``weight_shift``, ``fit_min_points``, ``cell_shift``). A key that is not given keeps its reset value. Values are decimal or ``0x`` hex, and a value that does not fit its register field is an error.

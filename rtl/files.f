@@ -1,4 +1,6 @@
 rtl/platform/ecp5_cells.sv
+rtl/platform/ecp5_multiplier.sv
+rtl/platform/ecp5_row_buffer.sv
 rtl/platform/reset_sync.sv
 rtl/platform/level_sync.sv
 rtl/platform/ecp5_pll.sv
@@ -6,8 +8,6 @@ rtl/platform/clocks_resets.sv
 rtl/platform/input_register.sv
 rtl/platform/output_register.sv
 rtl/platform/clock_forward.sv
-rtl/platform/display_timing.sv
-rtl/platform/status_marks.sv
 rtl/common/sync_stages.sv
 rtl/common/sync_reset_either.sv
 rtl/camera/camera_pkg.sv
@@ -21,6 +21,7 @@ rtl/core/proj_divider.sv
 rtl/core/proj_shifter.sv
 rtl/core/projection.sv
 rtl/core/vote_bank.sv
+rtl/core/vote_bank_checker.sv
 rtl/core/vote_engine.sv
 rtl/core/peak_ram.sv
 rtl/core/peak_list.sv
@@ -38,4 +39,9 @@ rtl/host/camera_settings.sv
 rtl/host/camera_monitor.sv
 rtl/host/result_xfer.sv
 rtl/host/host_unit.sv
+rtl/display/display_test.sv
+rtl/display/display_engine.sv
+rtl/display/display_raster.sv
+rtl/display/display_crossing.sv
+rtl/display/display_unit.sv
 rtl/top/ldw_top.sv

@@ -37,10 +37,12 @@ FrameRecord Channel::process(const Frame& frame) {
 Detector::Detector(const Tables& tables, const Settings& front_settings, const Settings& rear_settings)
     : front(tables, front_settings), rear(tables, rear_settings) {}
 
-DisplayImage Detector::display() const {
-    const ResultBlock none{};
-    return render_display(front.active_settings(), front.last_result().value_or(none),
-                          rear.last_result().value_or(none), display_control);
+DisplayImage Detector::display(bool front_lost, bool rear_lost) const {
+    const DisplaySnapshot snapshot = front.last_result()
+                                         ? make_snapshot(*front.last_result(), front.active_settings(), front_lost,
+                                                         rear_lost)
+                                         : empty_snapshot(front_lost, rear_lost);
+    return render_display(snapshot, display_settings);
 }
 
 }  // namespace ldw

@@ -196,12 +196,21 @@ private:
     std::unique_ptr<std::ofstream> fits_;
 };
 
+// The display takes the camera's active size, with the camera's line and frame totals
 void write_display(const std::string& path, const ldw::Settings& settings, const ldw::ResultBlock& result) {
-    const ldw::ResultBlock rear{};
-    const ldw::DisplayImage image = ldw::render_display(settings, result, rear);
-    ldw::write_ppm(image, path);
-    if (image.skipped_pixels)
-        std::cerr << "display: " << image.skipped_pixels << " pixels skipped, lane test wider than 128 bits\n";
+    ldw::DisplaySettings display;
+    if (settings.width != display.width || settings.height != display.height) {
+        display.width = settings.width;
+        display.height = settings.height;
+        display.line_length = settings.line_length;
+        display.frame_lines = settings.frame_lines;
+        display.delay = static_cast<int>(
+            std::min<int64_t>(display.nominal_rest() + 29 * int64_t(display.line_length), (1 << 20) - 1));
+    }
+    const std::string problems = ldw::display_problems(display);
+    if (!problems.empty())
+        throw std::runtime_error("cannot draw the display for this geometry: " + problems);
+    ldw::write_ppm(ldw::render_display(ldw::make_snapshot(result, settings, false, false), display), path);
 }
 
 // FRAMES MODE

@@ -120,16 +120,66 @@ void check_stripes(const ldw::Tables& tables, const std::string& work) {
     expect(records[2].result[ldw::result_points] == points.size(), "POINTS word counts the frame's points");
 
     // Display
-    const ldw::DisplayImage image = detector.display();
+    const ldw::DisplayImage image = detector.display(false, true);
     long lit = 0;
     for (std::size_t i = 0; i < image.rgb.size(); i += 3)
         lit += image.rgb[i] == 255 && image.rgb[i + 1] == 255 && image.rgb[i + 2] == 0;
-    std::printf("display: %ld pixels in the lane 0 colour, %llu skipped\n", lit,
-                static_cast<unsigned long long>(image.skipped_pixels));
-    expect(lit > 360 && image.skipped_pixels == 0, "lane 0 drawn on the display");
+    std::printf("display: %ld pixels in the lane 0 colour\n", lit);
+    expect(lit > 360, "lane 0 drawn on the display");
     expect(image.rgb[(16 * 1280 + 16) * 3 + 1] == 255 && image.rgb[(16 * 1280 + 16) * 3] == 0,
            "front status mark green");
+    expect(image.rgb[(16 * 1280 + 40) * 3] == 255 && image.rgb[(16 * 1280 + 40) * 3 + 1] == 0,
+           "rear status mark red");
     ldw::write_ppm(image, work + "/display.ppm");
+}
+
+// DISPLAY AT THE REGISTER EXTREMES
+// This build keeps the bound checks, which abort on a term wider than the specification derives.
+// The lane terms are taken at the corners of the tested half frame for every sign of the
+// homography and the coefficients, and whole frames are drawn with each shift at its extremes.
+
+void check_display_extremes() {
+    const ldw::DisplaySettings settings;
+    const int corners[4][2] = {{0, 360}, {1279, 360}, {0, 719}, {1279, 719}};
+    long evaluated = 0;
+    for (int e : {0, 18}) {
+        for (int pattern = 0; pattern < 512; ++pattern) {
+            ldw::DisplaySnapshot snapshot = ldw::empty_snapshot(false, false);
+            int* entries[9] = {&snapshot.h11, &snapshot.h12, &snapshot.h13, &snapshot.h21, &snapshot.h22,
+                               &snapshot.h23, &snapshot.h31, &snapshot.h32, &snapshot.h33};
+            for (int i = 0; i < 9; ++i)
+                *entries[i] = (pattern >> i) & 1 ? (1 << 17) - 1 : -(1 << 17);
+            snapshot.e1 = snapshot.e2 = e;
+            for (const auto& corner : corners) {
+                int64_t s1 = 0, s2 = 0, s3 = 0;
+                ldw::display_rows(snapshot, settings, corner[0], corner[1], s1, s2, s3);
+                for (int32_t c0 : {ldw::coefficient_min, ldw::coefficient_max})
+                    for (int32_t c1 : {ldw::coefficient_min, ldw::coefficient_max})
+                        for (int32_t c2 : {ldw::coefficient_min, ldw::coefficient_max}) {
+                            ldw::display_lane_terms(snapshot, {c0, c1, c2}, s1, s2, s3);
+                            ++evaluated;
+                        }
+            }
+        }
+    }
+    expect(evaluated == 2L * 512 * 4 * 8, "lane terms at the register extremes within their bounds");
+
+    int frames = 0;
+    for (int e : {0, 18}) {
+        ldw::DisplaySnapshot snapshot = ldw::empty_snapshot(false, false);
+        snapshot.holds_result = true;
+        snapshot.h11 = snapshot.h12 = snapshot.h13 = -(1 << 17);
+        snapshot.h21 = snapshot.h22 = -(1 << 17);
+        snapshot.h31 = snapshot.h32 = snapshot.h33 = -(1 << 17);
+        snapshot.e1 = snapshot.e2 = e;
+        snapshot.zmin = -32768;
+        snapshot.zmax = 32767;
+        snapshot.lanes[0] = {true, {ldw::coefficient_min, ldw::coefficient_min, ldw::coefficient_min}};
+        snapshot.lanes[1] = {true, {ldw::coefficient_max, ldw::coefficient_max, ldw::coefficient_max}};
+        ldw::render_display(snapshot, settings);
+        ++frames;
+    }
+    expect(frames == 2, "720p frames drawn at the register extremes within their bounds");
 }
 
 // LOST FRAMES
@@ -258,6 +308,7 @@ int main(int argc, char** argv) {
         check_stripes(tables, work);
         check_lost(tables);
         check_plateau(tables);
+        check_display_extremes();
         if (!cli.empty())
             check_cli(cli, work);
         else

@@ -108,6 +108,8 @@ module ldw_top (
   logic [11:0] front_set_frame_lines;
   logic [11:0] front_set_mag_min;
   logic [7:0] front_set_luma_min;
+  logic [15:0] front_set_stripe_base;
+  logic [15:0] front_set_stripe_slope;
   logic front_set_tag;
   logic front_lost_flag;
   logic front_mon_clock_toggle;
@@ -144,6 +146,8 @@ module ldw_top (
   logic [11:0] rear_set_frame_lines;
   logic [11:0] rear_set_mag_min;
   logic [7:0] rear_set_luma_min;
+  logic [15:0] rear_set_stripe_base;
+  logic [15:0] rear_set_stripe_slope;
   logic rear_set_tag;
   logic rear_lost_flag;
   logic rear_mon_clock_toggle;
@@ -191,15 +195,20 @@ module ldw_top (
   logic disp_draw_lanes;
   logic disp_draw_status;
   logic disp_tag;
+  logic [10:0] disp_active_width;
+  logic [10:0] disp_active_height;
+  logic [11:0] disp_line_length;
+  logic [11:0] disp_frame_lines;
+  logic [19:0] disp_delay;
 
-  logic front_mon_marker_lost;
+  logic front_mon_marker_lost_toggle;
   logic front_fifo_rd_en;
   logic [35:0] front_fifo_rd_data;
   logic front_fifo_empty;
   logic front_fifo_in_reset;
   logic front_frame_end_pulse;
   logic front_core_busy;
-  logic rear_mon_marker_lost;
+  logic rear_mon_marker_lost_toggle;
   logic rear_fifo_rd_en;
   logic [35:0] rear_fifo_rd_data;
   logic rear_fifo_empty;
@@ -221,13 +230,15 @@ module ldw_top (
     .set_frame_lines       (front_set_frame_lines),
     .set_mag_min           (front_set_mag_min),
     .set_luma_min          (front_set_luma_min),
+    .set_stripe_base       (front_set_stripe_base),
+    .set_stripe_slope      (front_set_stripe_slope),
     .set_tag               (front_set_tag),
     .lost_flag             (front_lost_flag),
     .mon_clock_toggle      (front_mon_clock_toggle),
     .mon_sof_toggle        (front_mon_sof_toggle),
     .mon_frame_count_gray  (front_mon_frame_count_gray),
     .mon_sync_error_toggle (front_mon_sync_error_toggle),
-    .mon_marker_lost       (front_mon_marker_lost),
+    .mon_marker_lost_toggle (front_mon_marker_lost_toggle),
     .clk_core              (clk_core),
     .rst_core              (rst_core),
     .fifo_rd_en            (front_fifo_rd_en),
@@ -251,13 +262,15 @@ module ldw_top (
     .set_frame_lines       (rear_set_frame_lines),
     .set_mag_min           (rear_set_mag_min),
     .set_luma_min          (rear_set_luma_min),
+    .set_stripe_base       (rear_set_stripe_base),
+    .set_stripe_slope      (rear_set_stripe_slope),
     .set_tag               (rear_set_tag),
     .lost_flag             (rear_lost_flag),
     .mon_clock_toggle      (rear_mon_clock_toggle),
     .mon_sof_toggle        (rear_mon_sof_toggle),
     .mon_frame_count_gray  (rear_mon_frame_count_gray),
     .mon_sync_error_toggle (rear_mon_sync_error_toggle),
-    .mon_marker_lost       (rear_mon_marker_lost),
+    .mon_marker_lost_toggle (rear_mon_marker_lost_toggle),
     .clk_core              (clk_core),
     .rst_core              (rst_core),
     .fifo_rd_en            (rear_fifo_rd_en),
@@ -377,12 +390,15 @@ module ldw_top (
     .front_set_frame_lines       (front_set_frame_lines),
     .front_set_mag_min           (front_set_mag_min),
     .front_set_luma_min          (front_set_luma_min),
+    .front_set_stripe_base       (front_set_stripe_base),
+    .front_set_stripe_slope      (front_set_stripe_slope),
     .front_set_tag               (front_set_tag),
     .front_lost_flag             (front_lost_flag),
     .front_mon_clock_toggle      (front_mon_clock_toggle),
     .front_mon_sof_toggle        (front_mon_sof_toggle),
     .front_mon_frame_count_gray  (front_mon_frame_count_gray),
     .front_mon_sync_error_toggle (front_mon_sync_error_toggle),
+    .front_mon_marker_lost_toggle (front_mon_marker_lost_toggle),
     .front_set0_homography       (front_set0_homography),
     .front_set0_e1               (front_set0_e1),
     .front_set0_e2               (front_set0_e2),
@@ -413,12 +429,15 @@ module ldw_top (
     .rear_set_frame_lines        (rear_set_frame_lines),
     .rear_set_mag_min            (rear_set_mag_min),
     .rear_set_luma_min           (rear_set_luma_min),
+    .rear_set_stripe_base        (rear_set_stripe_base),
+    .rear_set_stripe_slope       (rear_set_stripe_slope),
     .rear_set_tag                (rear_set_tag),
     .rear_lost_flag              (rear_lost_flag),
     .rear_mon_clock_toggle       (rear_mon_clock_toggle),
     .rear_mon_sof_toggle         (rear_mon_sof_toggle),
     .rear_mon_frame_count_gray   (rear_mon_frame_count_gray),
     .rear_mon_sync_error_toggle  (rear_mon_sync_error_toggle),
+    .rear_mon_marker_lost_toggle  (rear_mon_marker_lost_toggle),
     .rear_set0_homography        (rear_set0_homography),
     .rear_set0_e1                (rear_set0_e1),
     .rear_set0_e2                (rear_set0_e2),
@@ -461,22 +480,16 @@ module ldw_top (
     .rear_res_lost               (rear_res_lost),
     .disp_draw_lanes             (disp_draw_lanes),
     .disp_draw_status            (disp_draw_status),
+    .disp_active_width           (disp_active_width),
+    .disp_active_height          (disp_active_height),
+    .disp_line_length            (disp_line_length),
+    .disp_frame_lines            (disp_frame_lines),
+    .disp_delay                  (disp_delay),
     .disp_tag                    (disp_tag)
   );
 
-  // STATUS FOR THE DISPLAY
-  logic front_ok;
-  logic rear_ok;
-  logic core_ok;
-
-  assign front_ok = ~front_lost_flag;
-  assign rear_ok  = ~rear_lost_flag;
-  assign core_ok  = pll_core_locked & ~soft_rst_core;
-
-  // The display overlay is not built yet, so its settings are unused.
   logic unused_units;
-  assign unused_units = ^{front_mon_marker_lost, rear_mon_marker_lost, front_core_busy, rear_core_busy,
-                          disp_draw_lanes, disp_draw_status, disp_tag};
+  assign unused_units = ^{front_core_busy, rear_core_busy};
 
   // CAMERA RESETS
   output_register #(.WIDTH(2)) u_camera_reset (
@@ -494,27 +507,7 @@ module ldw_top (
     .pad   ({led, irq_n, spi_miso})
   );
 
-  // DISPLAY TIMING
-  logic [10:0] raster_x;
-  logic [9:0]  raster_y;
-  logic        raster_de;
-  logic        raster_hsync;
-  logic        raster_vsync;
-  logic        raster_frame_start;
-
-  display_timing u_display_timing (
-    .clk         (clk_pix),
-    .reset       (rst_pix),
-    .x           (raster_x),
-    .y           (raster_y),
-    .de          (raster_de),
-    .hsync       (raster_hsync),
-    .vsync       (raster_vsync),
-    .frame_start (raster_frame_start)
-  );
-
-  // STATUS SQUARES
-  logic [2:0] status_ok;
+  // DISPLAY
   logic [7:0] pixel_r;
   logic [7:0] pixel_g;
   logic [7:0] pixel_b;
@@ -522,32 +515,45 @@ module ldw_top (
   logic       pixel_hsync;
   logic       pixel_vsync;
 
-  level_sync #(.WIDTH(3)) u_status_sync (
-    .clk       (clk_pix),
-    .reset     (rst_pix),
-    .level_in  ({core_ok, rear_ok, front_ok}),
-    .level_out (status_ok)
+  display_unit u_display (
+    .clk_pix               (clk_pix),
+    .rst_pix               (rst_pix),
+    .clk_core              (clk_core),
+    .rst_core              (rst_core),
+    .disp_tag              (disp_tag),
+    .disp_draw_lanes       (disp_draw_lanes),
+    .disp_draw_status      (disp_draw_status),
+    .disp_active_width     (disp_active_width),
+    .disp_active_height    (disp_active_height),
+    .disp_line_length      (disp_line_length),
+    .disp_frame_lines      (disp_frame_lines),
+    .disp_delay            (disp_delay),
+    .front_lost_flag       (front_lost_flag),
+    .rear_lost_flag        (rear_lost_flag),
+    .front_frame_end_pulse (front_frame_end_pulse),
+    .front_res_we          (front_res_we),
+    .front_res_addr        (front_res_addr),
+    .front_res_wdata       (front_res_wdata),
+    .front_res_publish     (front_res_publish),
+    .front_res_tag         (front_res_tag),
+    .front_res_lost        (front_res_lost),
+    .front_set0_homography (front_set0_homography),
+    .front_set1_homography (front_set1_homography),
+    .front_set0_e1         (front_set0_e1),
+    .front_set0_e2         (front_set0_e2),
+    .front_set1_e1         (front_set1_e1),
+    .front_set1_e2         (front_set1_e2),
+    .front_set0_zmin       (front_set0_zmin),
+    .front_set0_zmax       (front_set0_zmax),
+    .front_set1_zmin       (front_set1_zmin),
+    .front_set1_zmax       (front_set1_zmax),
+    .red                   (pixel_r),
+    .green                 (pixel_g),
+    .blue                  (pixel_b),
+    .de                    (pixel_de),
+    .hsync                 (pixel_hsync),
+    .vsync                 (pixel_vsync)
   );
-
-  status_marks u_status_marks (
-    .clk       (clk_pix),
-    .reset     (rst_pix),
-    .x         (raster_x),
-    .y         (raster_y),
-    .de        (raster_de),
-    .hsync     (raster_hsync),
-    .vsync     (raster_vsync),
-    .ok        (status_ok),
-    .red       (pixel_r),
-    .green     (pixel_g),
-    .blue      (pixel_b),
-    .de_out    (pixel_de),
-    .hsync_out (pixel_hsync),
-    .vsync_out (pixel_vsync)
-  );
-
-  logic unused_raster;
-  assign unused_raster = raster_frame_start;
 
   // DISPLAY OUTPUTS
   output_register #(.WIDTH(27)) u_display_out (

@@ -70,40 +70,6 @@ std::vector<std::string> Config::unused() const {
     return keys;
 }
 
-// DISPLAY MONITOR
-
-DisplayMonitor::DisplayMonitor(Sim& sim) : sim_(sim) {
-    sim_.after_eval([this] { sample(); });
-}
-
-void DisplayMonitor::sample() {
-    Vldw_top& top = sim_.top();
-    uint8_t clock = top.disp_pclk;
-    bool rise = clock && !clock_last_;
-    clock_last_ = clock;
-    if (!rise) return;
-
-    auto report = [this](const std::string& text) {
-        if (errors_++ < 5) sim_.log().fail("display: " + text);
-    };
-
-    if (top.disp_vsync && !vsync_last_) {
-        if (valid_ && rows_ != 720) report("frame with " + std::to_string(rows_) + " active lines");
-        valid_ = true;
-        rows_ = 0;
-        ++frames_;
-    }
-    vsync_last_ = top.disp_vsync;
-
-    if (top.disp_de) {
-        ++run_;
-    } else if (run_ > 0) {
-        if (valid_ && run_ != 1280) report("active line of " + std::to_string(run_) + " pixels");
-        ++rows_;
-        run_ = 0;
-    }
-}
-
 // BENCH
 
 Bench::Bench(int argc, char** argv, Config config_in)
@@ -122,7 +88,8 @@ Bench::Bench(int argc, char** argv, Config config_in)
     // CLOCKS
     double drift = config.number("drift_ppm", 20);
     double period = config.number("drift_period_ms", 6) * 1e-3;
-    reference = &sim.add_clock(std::make_unique<SourceClock>(27e6, config.number("reference_ppm", 0), 0, 0, 5000));
+    reference = &sim.add_clock(std::make_unique<SourceClock>(27e6, config.number("reference_ppm", 0), 0, 0,
+                                                             config.number("reference_phase_ps", 5000)));
     pclk[0] = &sim.add_clock(std::make_unique<SourceClock>(74.25e6, config.number("front_ppm", 80), drift, period, 1111));
     pclk[1] = &sim.add_clock(std::make_unique<SourceClock>(74.25e6, config.number("rear_ppm", -60), drift, period * 1.37, 3333));
     reference->on_edge = [&top](bool level, Time) { top.clk_ref = level; };
@@ -160,6 +127,7 @@ Bench::Bench(int argc, char** argv, Config config_in)
         road.curvature = config.number(key("curvature"), road.kind == "curved" ? 0.0015 : 0);
         road.lateral = config.number(key("lateral"), camera == 0 ? 0.1 : -0.15);
         road.lateral_step = config.number(key("lateral_step"), camera == 0 ? 0.01 : -0.008);
+        road.noise = config.integer(key("noise"), road.noise);
         road.seed = uint64_t(config.integer("seed", 1) * 2 + camera);
 
         if (renderer) {
@@ -183,6 +151,29 @@ Bench::Bench(int argc, char** argv, Config config_in)
         int dense = config.integer(key("dense_frame"), -1);
         if (dense >= 0) dense_frames[size_t(camera)].insert(dense);
     }
+
+    // DISPLAY
+    ldw::DisplaySettings& shown = display_settings;
+    const char* display_keys[] = {"display_control", "display_width", "display_height", "display_line_length",
+                                  "display_frame_lines", "display_delay"};
+    for (const char* name : display_keys) display_given = display_given || !config.text(name, "").empty();
+    shown.control = uint32_t(config.integer("display_control", int(shown.control)));
+    shown.width = config.integer("display_width", shown.width);
+    shown.height = config.integer("display_height", shown.height);
+    shown.line_length = config.integer("display_line_length", shown.line_length);
+    shown.frame_lines = config.integer("display_frame_lines", shown.frame_lines);
+    shown.delay = config.integer("display_delay", shown.delay);
+    std::string display_problems = ldw::display_problems(shown);
+    if (!display_problems.empty()) throw std::runtime_error("display settings: " + display_problems);
+
+    bool display_procedure = config.text("procedure", "plain").rfind("display", 0) == 0;
+    std::string check = config.text("display_check", display_procedure ? "full" : "raster");
+    if (check == "full") display.level = DisplayCheck::full;
+    else if (check == "raster") display.level = DisplayCheck::raster;
+    else if (check == "none") display.level = DisplayCheck::none;
+    else throw std::runtime_error("display_check = " + check + " is not full, raster or none");
+    display.dump_folder = config.text("display_dump", "");
+    display.attach(*this);
 
     // HOST PINS
     top.host_reset_n = 0;
@@ -243,9 +234,10 @@ int Bench::run() {
         log.note(text);
     }
     char text[256];
-    std::snprintf(text, sizeof text, "SPI: %ld bursts, worst MISO setup margin %.1f ns, hold margin %.1f ns; display: %ld frames",
-                  spi.bursts(), spi.worst_setup_ns(), spi.worst_hold_ns(), display.frames());
+    std::snprintf(text, sizeof text, "SPI: %ld bursts, worst MISO setup margin %.1f ns, hold margin %.1f ns",
+                  spi.bursts(), spi.worst_setup_ns(), spi.worst_hold_ns());
     log.note(text);
+    display.finish();
     std::snprintf(text, sizeof text, "%.3f ms simulated in %.1f s", to_ms(sim.now()), seconds);
     log.note(text);
 
@@ -281,6 +273,21 @@ extern "C" void tb_fifo_reset(int camera, svBit in_reset) {
 
 extern "C" void tb_frame_end(int camera) {
     if (camera >= 0) bench->scoreboard.frame_end_event(camera);
+    if (camera == 0) bench->display.front_event_delivered();
+}
+
+extern "C" void tb_lost_flag(int camera, svBit lost) { bench->display.lost_changed(camera, lost != 0); }
+
+extern "C" void tb_display_commit(svBit draw_lanes, svBit draw_status, int width, int height, int line_length,
+                                  int frame_lines, int delay) {
+    ldw::DisplaySettings values;
+    values.control = (draw_lanes ? ldw::display_draw_lanes : 0u) | (draw_status ? ldw::display_draw_marks : 0u);
+    values.width = width;
+    values.height = height;
+    values.line_length = line_length;
+    values.frame_lines = frame_lines;
+    values.delay = delay;
+    bench->display.committed(values);
 }
 
 extern "C" void tb_publish(int camera, svBit tag, svBit lost) { bench->scoreboard.published(camera, tag, lost != 0); }
@@ -292,7 +299,8 @@ extern "C" void tb_reset_change(int domain, svBit asserted) {
     if (bench->reset_level[size_t(domain)] == level) return;
     bench->reset_level[size_t(domain)] = level;
     if (!level) bench->reset_release[size_t(domain)] = bench->sim.now();
-    if (domain == tb::domain_pix && level) bench->display.reset_seen();
+    if (domain == tb::domain_host && level) bench->display.host_reset();
+    bench->display.reset_changed(domain, level);
     bench->scoreboard.reset_changed(domain, level);
     if (bench->on_reset) bench->on_reset(domain, level);
 }

@@ -9,7 +9,9 @@
 #include <string>
 
 #include "camera.hpp"
+#include "display_monitor.hpp"
 #include "host.hpp"
+#include "ldw/display.hpp"
 #include "ldw/settings.hpp"
 #include "ldw/tables.hpp"
 #include "road.hpp"
@@ -38,26 +40,6 @@ private:
     mutable std::set<std::string> used_;
 };
 
-// Display raster at the pins: 1280 active pixels a line, 720 active lines a frame
-class DisplayMonitor {
-public:
-    explicit DisplayMonitor(Sim& sim);
-    void reset_seen() { valid_ = false; }
-    long frames() const { return frames_; }
-
-private:
-    void sample();
-
-    Sim& sim_;
-    uint8_t clock_last_ = 0;
-    uint8_t vsync_last_ = 0;
-    bool valid_ = false;
-    int run_ = 0;
-    int rows_ = 0;
-    long frames_ = 0;
-    int errors_ = 0;
-};
-
 class Bench {
 public:
     Bench(int argc, char** argv, Config config);
@@ -81,6 +63,11 @@ public:
     std::array<scene::Camera, 2> views;
     std::unique_ptr<scene::Renderer> renderer;
     std::array<std::set<int>, 2> dense_frames;   // camera frame indices drawn as a checkerboard
+
+    // Display registers the setup writes and commits when a scenario gives any of them
+    ldw::DisplaySettings display_settings;
+    bool display_given = false;
+    bool defer_cameras = false;  // the scenario starts the cameras itself
 
     // Reset synchroniser outputs
     std::array<bool, domain_count> reset_level{};

@@ -22,6 +22,9 @@ enum Register : int {
     reg_front_camera = 0x06,
     reg_rear_camera = 0x07,
     reg_display = 0x08,
+    reg_display_active = 0x09,
+    reg_display_total = 0x0A,
+    reg_display_delay = 0x0B,
 };
 
 constexpr uint32_t id_value = 0x4C445731;

@@ -22,6 +22,8 @@ bool on_paint(const Road& road, int frame, double x, double z) {
     double along = z - 10;
     double centre = road.heading * along + road.curvature * along * along;
     for (int marking = -1; marking <= 2; ++marking) {
+        // Dashed: 4 m of paint in every 12 m right of the ego lane's left marking, moving 1.5 m a frame
+        if (road.kind == "dashed" && marking >= 1 && std::fmod(z + 1.5 * frame, 12.0) >= 4.0) continue;
         double position = (marking - 0.5) * road.lane_width - offset + centre;
         if (std::fabs(x - position) <= road.marking_width / 2) return true;
     }
@@ -89,6 +91,7 @@ void load_homography(ldw::Settings& settings, const scene::Camera& camera) {
     for (int i = 0; i < 9; ++i) *fields[i] = regs.h[size_t(i)];
     settings.e1 = regs.e1;
     settings.e2 = regs.e2;
+    ldw::set_stripe_reach(settings);
 }
 
 }  // namespace tb

@@ -11,7 +11,7 @@ namespace tb {
 
 // Road drawn for short frames. The scene renderer draws 1280 x 720 only.
 struct Road {
-    std::string kind = "straight";   // straight, curved, dense, flat
+    std::string kind = "straight";   // straight, curved, dashed, dense, flat
     double lane_width = 3.6;         // metres
     double marking_width = 0.15;
     double lateral = 0;              // ego position right of the lane centre, metres

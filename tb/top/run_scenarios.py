@@ -33,7 +33,10 @@ def run_one(binary, scenario, logs, timeout, coverage):
     if timed_out:
         return name, False, f"timed out after {timeout} s", seconds, log_path
     if not verdicts:
-        return name, False, f"no verdict, exit code {code}", seconds, log_path
+        # A failed assertion stops Verilator before the testbench prints a verdict.
+        errors = [line for line in lines if "%Error" in line]
+        detail = f"no verdict, exit code {code}" + (f": {errors[0]}" if errors else "")
+        return name, False, detail, seconds, log_path
     passed = verdicts[-1] == f"PASS {name}" and code == 0
     reasons = [line.split("FAIL  ", 1)[1] for line in lines if "  FAIL  " in line]
     detail = "; ".join(reasons[:3]) if reasons else verdicts[-1]

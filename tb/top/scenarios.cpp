@@ -4,6 +4,8 @@
 
 #include "Vldw_top.h"
 #include "bench.hpp"
+#include "display_scenarios.hpp"
+#include "scenarios_access.hpp"
 
 namespace tb {
 
@@ -83,14 +85,14 @@ Task<void> setup(Bench& b, bool first = true) {
         if (!top.front_reset_n || !top.rear_reset_n) log.fail("camera RESET_N pins do not return to 1");
     }
 
-    // Reset values from IRQ_STATUS to DISPLAY. The camera words are left out after a reset
+    // Reset values from IRQ_STATUS to DISPLAY_DELAY. The camera words are left out after a reset
     // with the cameras running.
-    std::vector<uint32_t> words = co_await b.host.read(reg_irq_status, 7);
-    const uint32_t reset_values[7] = {0, 0, control_reset, 0, 0, 0, 0x3};
-    for (int i = 0; i < 7; ++i) {
+    std::vector<uint32_t> words = co_await b.host.read(reg_irq_status, 10);
+    const uint32_t reset_values[10] = {0, 0, control_reset, 0, 0, 0, 0x3, 0x02D00500, 0x02EE0672, 259875};
+    for (int i = 0; i < 10; ++i) {
         if (!first && (i == 0 || i == 4 || i == 5)) continue;
         if (words[size_t(i)] != reset_values[i])
-            log.fail("register 0x0" + std::to_string(reg_irq_status + i) + " reads " + hex(words[size_t(i)]) + " after reset");
+            log.fail("register " + hex(uint32_t(reg_irq_status + i)) + " reads " + hex(words[size_t(i)]) + " after reset");
     }
     ldw::SettingsWords defaults = ldw::settings_to_words(ldw::Settings());
     for (int camera = 0; camera < 2; ++camera) {
@@ -103,7 +105,20 @@ Task<void> setup(Bench& b, bool first = true) {
     }
 
     for (int camera = 0; camera < 2; ++camera) co_await b.host.write_settings(camera, b.settings[size_t(camera)]);
-    co_await b.host.commit(0x3);
+    uint32_t commit_mask = 0x3;
+    if (b.display_given) {
+        ldw::DisplayWords shown = ldw::display_to_words(b.display_settings);
+        co_await b.host.write(reg_display, std::vector<uint32_t>(shown.begin(), shown.end()));
+        b.display.shadow_written(b.display_settings);
+        words = co_await b.host.read(reg_display, ldw::display_word_count);
+        for (int i = 0; i < ldw::display_word_count; ++i) {
+            if (words[size_t(i)] != shown[size_t(i)])
+                log.fail("register " + hex(uint32_t(reg_display + i)) + " reads " + hex(words[size_t(i)]) + ", written " +
+                         hex(shown[size_t(i)]));
+        }
+        commit_mask |= 0x4;
+    }
+    co_await b.host.commit(commit_mask);
     if (!(co_await wait_commit(b, 0, from_us(5))) || !(co_await wait_commit(b, 1, from_us(5))))
         log.fail("the first commit after reset is still pending");
     co_await b.host.write(reg_irq_enable, {0xF});
@@ -111,6 +126,7 @@ Task<void> setup(Bench& b, bool first = true) {
     if (!first) co_return;
     b.sim.spawn(b.host.service());
     b.begin = b.sim.now();
+    if (b.defer_cameras) co_return;
     b.cameras[0]->start(b.geometry[0]);
     std::uniform_real_distribution<double> share(0.05, 0.4);
     const Geometry& rear = b.geometry[1];
@@ -624,6 +640,9 @@ Task<void> run_scenario(Bench& b) {
     else if (procedure == "clock_stop") co_await clock_stop(b);
     else if (procedure == "sync_break") co_await sync_break(b);
     else if (procedure == "overflow") co_await overflow(b);
+    else if (procedure == "first_access") co_await first_access(b, ScenarioSteps{setup, finish});
+    else if (procedure == "marker_loss") co_await marker_loss(b, ScenarioSteps{setup, finish});
+    else if (procedure.rfind("display_", 0) == 0) co_await display_scenario(b, ScenarioSteps{setup, finish});
     else b.sim.log().fail("unknown procedure " + procedure);
     b.host.stop = true;
 }

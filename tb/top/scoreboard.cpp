@@ -108,6 +108,7 @@ void Scoreboard::add_expected(int camera, ldw::FrameRecord record) {
     expected.count = record.frame_count;
     expected.tag = record.tag;
     expected.lost = record.lost;
+    expected.settings = channel.core.settings(record.tag);
     for (auto it = channel.by_count.rbegin(); it != channel.by_count.rend(); ++it) {
         if ((*it)->count == record.frame_count) {
             expected.frame = *it;
@@ -245,9 +246,19 @@ void Scoreboard::disturb(int camera, Time from, Time to) {
     }
 }
 
+// A core or host reset soon after a publication makes the result read as zero before a reader
+// that took the interrupt has fetched all of it
+bool Scoreboard::invalidated(Time published) const {
+    for (Time reset : crossing_resets_) {
+        if (reset >= published && reset < published + from_us(500)) return true;
+    }
+    return false;
+}
+
 void Scoreboard::reset_changed(int domain, bool asserted) {
     resets_[domain] = asserted;
     reset_since_[domain] = sim_.now();
+    if (asserted && (domain == domain_core || domain == domain_host)) crossing_resets_.push_back(sim_.now());
     log_.info(std::string(domain_name(domain)) + (asserted ? " reset asserted" : " reset released"));
 
     if (domain == domain_front || domain == domain_rear) {
@@ -366,7 +377,7 @@ void Scoreboard::final_checks(Time begin, bool allow_unread) {
                               camera_name(camera), expected.count);
                 log_.fail(text);
             } else if (expected.published && !expected.observed && !allow_unread &&
-                       expected.publish_time + from_us(500) <= sim_.now()) {
+                       expected.publish_time + from_us(500) <= sim_.now() && !invalidated(expected.publish_time)) {
                 std::snprintf(text, sizeof text, "%s frame count %u: result published at %.3f us but never read",
                               camera_name(camera), expected.count, to_us(expected.publish_time));
                 log_.fail(text);

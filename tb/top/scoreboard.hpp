@@ -28,6 +28,7 @@ struct Expected {
     uint16_t count = 0;
     int tag = 0;
     bool lost = false;
+    ldw::Settings settings;      // the set named by the tag, which the display snapshot takes
     std::shared_ptr<SentFrame> frame;
     bool published = false;
     bool cancelled = false;      // a core or host reset came first
@@ -113,6 +114,7 @@ private:
     void add_expected(int camera, ldw::FrameRecord record);
     void check_points(int camera, uint32_t dropped);
     void cancel_unpublished(int camera, const char* why);
+    bool invalidated(Time published) const;
 
     Sim& sim_;
     Log& log_;
@@ -121,6 +123,7 @@ private:
     std::array<Channel, 2> channels_;
     std::array<bool, domain_count> resets_{};
     std::array<Time, domain_count> reset_since_{};
+    std::vector<Time> crossing_resets_;   // core and host reset assertions
 };
 
 std::string hex(uint32_t value);

@@ -29,7 +29,7 @@ void SpiMaster::release() {
     sim_.at(sim_.now(), [next] { next.resume(); });
 }
 
-Task<std::vector<uint8_t>> SpiMaster::transfer(std::vector<uint8_t> mosi) {
+Task<std::vector<uint8_t>> SpiMaster::transfer(std::vector<uint8_t> mosi, Time select_pin) {
     co_await Lock{*this};
     Vldw_top& top = sim_.top();
 
@@ -38,6 +38,11 @@ Task<std::vector<uint8_t>> SpiMaster::transfer(std::vector<uint8_t> mosi) {
     std::uniform_real_distribution<double> phase(0, 37037.0);
     Time select = std::max(sim_.now() + from_ns(5), last_release_ + from_ns(gap_ns)) + Time(phase(random_));
     Time pin = from_ns(sck_delay_ns);
+    if (select_pin != 0) {
+        if (select_pin < sim_.now() + pin || select_pin < last_release_ + from_ns(gap_ns))
+            sim_.log().fail("SPI: a burst asked to start at " + std::to_string(to_us(select_pin)) + " us cannot start then");
+        select = std::max(select_pin, sim_.now() + pin) - pin;
+    }
     double period = sck_period_ns * 1e3;
     int bits = int(mosi.size()) * 8;
     auto bit = [&mosi](int k) -> uint8_t { return (mosi[size_t(k / 8)] >> (7 - k % 8)) & 1; };

@@ -24,8 +24,9 @@ public:
     double setup_ns = 10;
     double hold_ns = 5;
 
-    // One CS_N low burst. Bursts are served in the order they were asked for.
-    Task<std::vector<uint8_t>> transfer(std::vector<uint8_t> mosi);
+    // One CS_N low burst. Bursts are served in the order they were asked for. A nonzero
+    // select_pin makes CS_N fall at the FPGA pin at exactly that time instead of a random one.
+    Task<std::vector<uint8_t>> transfer(std::vector<uint8_t> mosi, Time select_pin = 0);
 
     // CS_N edges of the last burst at the FPGA pins
     Time last_select() const { return last_select_; }

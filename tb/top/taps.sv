@@ -1,4 +1,4 @@
-// Testbench taps on the point FIFOs, the host unit and the reset synchronisers.
+// Testbench taps on the point FIFOs, the host unit, the reset synchronisers and the capture.
 
 module tb_fifo_tap (
   input logic        write_clock,
@@ -31,7 +31,7 @@ module tb_fifo_tap (
     if (write_enable && write_ready_marker) tb_fifo_write(camera, 64'(write_data));
 
   always @(posedge read_clock) begin
-    if (read_enable && !read_empty) tb_fifo_read(camera, 64'(read_data));
+    if (read_enable && !read_empty && !read_in_reset) tb_fifo_read(camera, 64'(read_data));
     if (frame_end_pulse) tb_frame_end(camera);
     if (read_in_reset != in_reset_last) tb_fifo_reset(camera, read_in_reset);
     in_reset_last <= read_in_reset;
@@ -48,11 +48,25 @@ module tb_host_tap (
   input logic rear_res_tag,
   input logic rear_res_lost,
   input logic front_set_tag,
-  input logic rear_set_tag
+  input logic rear_set_tag,
+  input logic front_lost_flag,
+  input logic rear_lost_flag,
+  input logic        disp_draw_lanes,
+  input logic        disp_draw_status,
+  input logic [10:0] disp_active_width,
+  input logic [10:0] disp_active_height,
+  input logic [11:0] disp_line_length,
+  input logic [11:0] disp_frame_lines,
+  input logic [19:0] disp_delay,
+  input logic        disp_tag
 );
 
   import "DPI-C" function void tb_publish(input int camera, input bit tag, input bit lost);
   import "DPI-C" function void tb_set_tag(input int camera, input bit tag);
+  import "DPI-C" function void tb_lost_flag(input int camera, input bit lost);
+  import "DPI-C" function void tb_display_commit(input bit draw_lanes, input bit draw_status, input int width,
+                                                 input int height, input int line_length, input int frame_lines,
+                                                 input int delay);
 
   always @(posedge clk_core) begin
     if (front_res_publish) tb_publish(0, front_res_tag, front_res_lost);
@@ -61,6 +75,14 @@ module tb_host_tap (
 
   always @(front_set_tag) tb_set_tag(0, front_set_tag);
   always @(rear_set_tag)  tb_set_tag(1, rear_set_tag);
+
+  always @(front_lost_flag) tb_lost_flag(0, front_lost_flag);
+  always @(rear_lost_flag)  tb_lost_flag(1, rear_lost_flag);
+
+  // The display values are stable from one host cycle before the toggle
+  always @(disp_tag)
+    tb_display_commit(disp_draw_lanes, disp_draw_status, int'(disp_active_width), int'(disp_active_height),
+                      int'(disp_line_length), int'(disp_frame_lines), int'(disp_delay));
 
 endmodule
 
@@ -79,6 +101,39 @@ module tb_reset_tap (
   always @(rst_pix)   tb_reset_change(2, rst_pix);
   always @(rst_front) tb_reset_change(3, rst_front);
   always @(rst_rear)  tb_reset_change(4, rst_rear);
+
+endmodule
+
+// Makes the capture of one camera see a full FIFO while the scenario asks for it, so
+// that a frame marker is lost. The force is on the capture's inputs only and the FIFO
+// itself is untouched.
+module tb_marker_tap (
+  input logic clk
+);
+
+  import "DPI-C" function int tb_marker_register(input string path);
+  import "DPI-C" function int tb_marker_drop(input int camera);
+
+  int   camera;
+  logic dropping;
+
+  initial begin
+    camera   = tb_marker_register($sformatf("%m"));
+    dropping = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if ((tb_marker_drop(camera) != 0) != dropping) begin
+      dropping = !dropping;
+      if (dropping) begin
+        force u_capture.fifo_ready_marker = 1'b0;
+        force u_capture.fifo_ready_point  = 1'b0;
+      end else begin
+        release u_capture.fifo_ready_marker;
+        release u_capture.fifo_ready_point;
+      end
+    end
+  end
 
 endmodule
 
@@ -104,7 +159,17 @@ bind host_unit tb_host_tap u_tb_host_tap (
   .rear_res_tag      (rear_res_tag),
   .rear_res_lost     (rear_res_lost),
   .front_set_tag     (front_set_tag),
-  .rear_set_tag      (rear_set_tag)
+  .rear_set_tag      (rear_set_tag),
+  .front_lost_flag   (front_lost_flag),
+  .rear_lost_flag    (rear_lost_flag),
+  .disp_draw_lanes   (disp_draw_lanes),
+  .disp_draw_status  (disp_draw_status),
+  .disp_active_width (disp_active_width),
+  .disp_active_height(disp_active_height),
+  .disp_line_length  (disp_line_length),
+  .disp_frame_lines  (disp_frame_lines),
+  .disp_delay        (disp_delay),
+  .disp_tag          (disp_tag)
 );
 
 bind clocks_resets tb_reset_tap u_tb_reset_tap (
@@ -113,4 +178,8 @@ bind clocks_resets tb_reset_tap u_tb_reset_tap (
   .rst_pix   (rst_pix),
   .rst_front (rst_front),
   .rst_rear  (rst_rear)
+);
+
+bind cam_channel tb_marker_tap u_tb_marker_tap (
+  .clk (pclk)
 );

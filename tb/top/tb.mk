@@ -18,12 +18,12 @@ TB_MODEL_LIB  ?= $(MODEL_BUILD)/libldwmodel.a
 TB_SCENE_LIB  ?= $(SCENE_BUILD)/scene/libscene.a
 TB_CI         := $(sort $(wildcard $(TB_CASES)/ci_*.txt))
 TB_FULL       := $(sort $(wildcard $(TB_CASES)/full_*.txt))
-TB_JOBS       ?= 2
+TB_JOBS       ?= 6
 TB_TIMEOUT    ?= 900
 TB_PYTHON     ?= python3
 
 # The PLL model of the platform runs on delays, so the testbench needs --timing.
-TB_VERILATOR = verilator --cc --exe --build --timing --timescale 1ns/1ps --top-module ldw_top -j 2 \
+TB_VERILATOR = verilator --cc --exe --build --timing --assert --timescale 1ns/1ps --top-module ldw_top -j 2 \
   -Wno-fatal -Wno-lint -Wno-style \
   -CFLAGS "-std=c++20 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/model/scene -I$(CURDIR)/tb/top" \
   -LDFLAGS "$(abspath $(TB_MODEL_LIB)) $(abspath $(TB_SCENE_LIB))" \

@@ -46,9 +46,10 @@ public:
 
     Channel front;
     Channel rear;
-    uint32_t display_control = display_draw_lanes | display_draw_marks;
+    DisplaySettings display_settings;
 
-    DisplayImage display() const;
+    // The front lanes of the last result with the lost flags of the host monitor
+    DisplayImage display(bool front_lost = false, bool rear_lost = false) const;
 };
 
 }  // namespace ldw

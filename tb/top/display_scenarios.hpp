@@ -1,0 +1,12 @@
+#pragma once
+
+#include "bench.hpp"
+#include "scenarios_access.hpp"
+
+namespace tb {
+
+// Display scenarios, chosen by the procedure key: display_plain, display_rejoin, display_drift,
+// display_resets and display_copy
+Task<void> display_scenario(Bench& b, ScenarioSteps steps);
+
+}  // namespace tb
