@@ -15,7 +15,7 @@ The slave uses SPI mode 0 (SCK idle low, data sampled on the rising edge) with S
 
 The address increments after each word and wraps from 0xFF to 0x00. Bytes are sent most significant bit first. A write to a read-only or unmapped word is ignored, and a read of an unmapped word returns 0. A write word that CS_N cuts short is discarded. MISO is driven low whenever the slave has no read data to send, including while CS_N is high.
 
-A write takes effect when the last bit of its word is received. A read word is sampled when it is fetched, which is one word ahead of its transfer. The first word of a read is fetched at the end of the address byte, and each later word when the word before it starts to shift out. A burst that stops early leaves its last fetched word unsent, and that word has no side effect.
+A write takes effect when the last bit of its word is received, except for the release of a soft reset (see Resets). A read word is sampled when it is fetched, which is one word ahead of its transfer. The first word of a read is fetched at the end of the address byte, and each later word when the word before it starts to shift out. A burst that stops early leaves its last fetched word unsent, and that word has no side effect.
 
 Examples
 ~~~~~~~~
@@ -78,6 +78,60 @@ For MOSI, the master changes the bit at each falling edge, half a period away fr
 
 The smoke testbench sweeps the SCK phase against the host clock in 1 ns steps and measures a MISO setup of 43.9 ns at the master (33.9 ns over the 10 ns setup), with the board and output delays set to 1 ns for SCK and 7 ns for MISO.
 
+Camera input timing
+-------------------
+
+VSYNC, HSYNC, DE and D[15:0] of each camera are captured in the PIO input registers (IFS1P3DX) at the rising edge of that camera's own PCLK, with no input delay cell. PCLK enters on a primary clock pin (PCLKT7_0 for the front camera, PCLKT6_0 for the rear) and reaches the input registers over the primary clock network. A data bit passes only its input buffer and the dedicated connection from the PIO to its input register. Both paths start at the pins, so the budget depends on the sensor's output timing and on how much longer the clock path is than the data path.
+
+The budget is counted from a PCLK edge at the FPGA pin. Figures marked A are assumptions until the sensor and the board are known. We assume a sensor that launches its outputs at the falling edge of PCLK, so that they are stable around the rising edge.
+
+================================================================  ==================
+Parameter                                                         Value
+================================================================  ==================
+PCLK period (74.25 MHz)                                           13.468 ns
+Sensor launch edge (A)                                            falling
+Sensor clock-to-output from the launch edge (A)                   0 to 4.0 ns
+Board skew of any data line against PCLK (A)                      -0.5 to +0.5 ns
+Primary clock network, PCLK buffer to the input registers (A)     1.0 to 3.0 ns
+================================================================  ==================
+
+The device figures are from the Trellis timing database of the LFE5U-85F, cell type PIO with IOTYPE=LVCMOS18 (path PAD to PADDI, minimum and maximum corner) and cell type IOLOGIC with MODE=IREG (DI against the rising edge of CLK). The database has no delay for the primary clock network, and nextpnr 0.11 gives global nets none either, so no tool times these inputs and the network delay above is an assumption. The connection from PADDI to the input register is dedicated and has no routing delay in the database.
+
+==========================================  =================  =================
+Device figure                               Speed 8 (ns)       Speed 7 (ns)
+==========================================  =================  =================
+Input buffer, LVCMOS18, PAD to PADDI        1.145 to 1.237     1.228 to 1.352
+Input register setup, DI to CLK             0.317              0.378
+Input register hold, CLK to DI              0.258              0.285
+==========================================  =================  =================
+
+With the falling-edge launch, a bit changes at the FPGA pin between 7.234 ns and 2.234 ns before the capturing edge, and next at 6.234 ns after it. The PCLK buffer and the data buffer have the same range, so only their spread (0.092 ns at speed 8, 0.124 ns at speed 7) counts against the margins:
+
+==========================================================  ==========  ==========
+Step                                                        Speed 8     Speed 7
+==========================================================  ==========  ==========
+Latest data change at the pin, before the edge              -2.234      -2.234
+Data input buffer, maximum                                  1.237       1.352
+Latest data change at the input register                    -0.997      -0.882
+Earliest clock at the input register (buffer and network)   2.145       2.228
+Setup                                                       0.317       0.378
+Setup margin                                                2.825       2.732
+Earliest next data change at the pin                        6.234       6.234
+Data input buffer, minimum                                  1.145       1.228
+Earliest next data change at the input register             7.379       7.462
+Latest clock at the input register                          4.237       4.352
+Hold                                                        0.258       0.285
+Hold margin                                                 2.884       2.825
+==========================================================  ==========  ==========
+
+Both margins are positive and nearly equal, so the window needs no input delay. Each margin falls by 1 ns for every further nanosecond of sensor clock-to-output spread or board skew.
+
+A sensor that launches at the rising edge of PCLK is plausible too, because many sensors can select the PCLK polarity and some give their timing against the rising edge. Its outputs change 0.5 ns before to 4.5 ns after the capturing edge at the pin, and with the same figures the setup margin to the next edge is 9.559 ns at speed 8 (9.466 ns at speed 7) while the hold margin is -3.850 ns (-3.909 ns). A data delay D moves margin from setup to hold, so D = (9.559 + 3.850) / 2 = 6.70 ns would centre the window (6.69 ns at speed 7). A DELAYG with DEL_MODE USER_DEFINED has taps of about 25 ps (A), so that is DEL_VALUE 268, but the largest setting is 127 (3.2 ns), which leaves a hold margin of -0.68 ns at speed 8 with the largest network delay. Such a sensor therefore needs the input registers clocked on the falling edge of PCLK, which gives the margins of the table above, and not an input delay cell. The RTL is unchanged, and the open items are:
+
+- The sensor's output timing, its launch edge and the board skew are not known, so every figure marked A must be replaced and the margins recomputed.
+- The primary clock network delay must be taken from the device data sheet or measured, because no tool in the flow times it.
+- A rising-edge sensor needs falling-edge capture (an RTL change), because no DELAYG setting centres its window.
+
 Register map
 ------------
 
@@ -96,8 +150,8 @@ Address    Name            Access         Reset       Bits
 0x09       DISPLAY_ACTIVE  RW, committed  see bits    [10:0] active width W_D (1280), [26:16] active height H_D (720)
 0x0A       DISPLAY_TOTAL   RW, committed  see bits    [11:0] line length L_D (1650), [27:16] nominal frame lines F_D (750)
 0x0B       DISPLAY_DELAY   RW, committed  259875      [19:0] lock delay D in display pixel clocks (3.5 ms)
-0x20-0x30  front settings  RW shadow      see below   settings block of the front camera
-0x40-0x50  rear settings   RW shadow      see below   settings block of the rear camera
+0x20-0x31  front settings  RW shadow      see below   settings block of the front camera
+0x40-0x51  rear settings   RW shadow      see below   settings block of the rear camera
 0x80-0x9F  front result    R              0           result block of the front camera
 0xA0-0xBF  rear result     R              0           result block of the rear camera
 =========  ==============  =============  ==========  ===========================================================================================================================================================================================
@@ -105,6 +159,8 @@ Address    Name            Access         Reset       Bits
 Bits not listed read 0 and ignore writes. IRQ_N is low while (IRQ_STATUS & IRQ_ENABLE) is not zero. A soft reset bit holds its domain in reset for as long as it is 1.
 
 The frame count in FRONT_CAMERA and REAR_CAMERA follows the camera's count of VSYNC rising edges while the camera is not flagged lost, and keeps the last value seen before the flag while it is. The sync error bit is set by every sync error the capture reports. It is cleared when the word has been shifted out completely, and a sync error that arrives after the word was fetched stays set for the next read.
+
+The marker lost bit is set when the capture drops a start-of-frame, end-of-frame or abort marker because the point FIFO has no free entry. While the core channel drains the FIFO this cannot happen, since a point is written only while two entries are free, so a set bit means that the core channel stopped reading and not that the road was busy. A lost start-of-frame marker costs that frame its result. A lost end-of-frame or abort marker leaves the frame open until the next start of frame, which ends it as LOST. The capture turns losses into a toggle that changes at most once every 16 pixel clocks, so losses close together merge into one, and the monitor passes the toggle through the synchroniser of the sync error toggle with the same masking during a camera reset. The bit is set within 0.5 us of the loss and is cleared on read like the sync error bit. A camera soft reset leaves it set, RESET_N clears it, and a loss in the last 16 pixel clocks before a camera reset can go unreported. The controller should log each report as a fault of the image. No recovery step is needed, because the core resynchronises at the next start-of-frame marker, but a loss that repeats calls for a core reset.
 
 Settings block
 ~~~~~~~~~~~~~~
@@ -123,9 +179,23 @@ Offset  Name                Reset                     Bits
 14      PEAK                40                        [17:0] PEAK_THRESHOLD
 15      BAND                205, 256                  [15:0] BAND_HALF, [31:16] MATCH_DIST
 16      FIT                 8, 2, 16, 11              [3:0] FIT_PASSES, [7:4] WEIGHT_SHIFT, [19:8] FIT_MIN_POINTS, [27:24] CELL_SHIFT
+17      STRIPE              0, 0                      [15:0] STRIPE_BASE, [31:16] STRIPE_SLOPE, both unsigned
 ======  ==================  ========================  ===========================================================================
 
-The homography is zero after reset, so S3 is zero, no point is placed and no lane is published until the controller loads a homography and commits it.
+The homography is zero after reset, so S3 is zero, no point is placed and no lane is published until the controller loads a homography and commits it. The STRIPE word is zero after reset, which turns the stripe test of the marking-point rule off.
+
+Stripe reach
+^^^^^^^^^^^^
+
+The STRIPE word gives the reach R of the stripe test (specification, Marking points) as a straight line over the region rows. It should be about 0.3 m of road at x = 0 on every row, and the controller computes it from the homography it loads. The lateral pixels per metre on row y at x = 0 are
+
+    P(y) = 512 S3^2 / (2^e1 abs(h11 S3 - h31 S1)),   S1 = h12 y + h13,   S3 = h32 y + h33
+
+with P(y) = 0 where S3 <= 0 or the divisor is zero. With y_L = H - 1 - H/2, the last region row, the controller writes
+
+    STRIPE_BASE = round(76.8 P(0)),   STRIPE_SLOPE = round(76.8 (P(y_L) - P(0)) / y_L)
+
+in double precision, rounding halves away from zero and limiting each field to 0 .. 65535 (STRIPE_SLOPE is 0 when y_L is 0). The factor 76.8 is 256 x 0.3 m. The word belongs to the settings block, so it is committed with the homography and a frame never mixes the reach of one homography with another. A controller that leaves the word at zero keeps the luma test alone, and it then loses markings in deep shadow.
 
 Result block
 ~~~~~~~~~~~~
@@ -154,6 +224,13 @@ Offset   Name       Bits
 =======  =========  =======================================================================================================================================================================================================
 
 Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For a LOST frame only FRAME, FLAGS, POINTS and DROPPED carry information and every lane word is zero. Until the first publication after a reset of the result crossing, STATUS shows the result as not valid and every word of the block reads 0.
+
+Lanes to trust
+^^^^^^^^^^^^^^
+
+The controller should steer by a lane only when its STATUS has valid, matched and refined set (bits 0 to 2, and refined is never set without matched). Such a lane lies near a lane of the previous frame and at least one IRLS pass succeeded on its band, so its coefficients come from a fit. Every other valid lane is the centre of its candidate's accumulator bin, which is up to 12.5 cm off at 10 m even when the bin is the right one, and many of these lanes are new peaks from the side lobes of a strong marking, which are gone again by the next frame. A marking that comes into view is therefore trusted from its second frame on.
+
+The rule sets no floor on VOTES or on the fit points n. A near dashed line can have fewer votes and points than a side lobe of a solid line, so a floor that removes stray lanes removes dashed lines first. Note that a bright feature that runs along the road, such as a reflection on a wet road, is refined like a marking and passes the rule.
 
 Settings and commit
 -------------------
@@ -203,7 +280,40 @@ While the controller holds a camera in soft reset, the monitor of that camera is
 Resets
 ------
 
-RESET_N resets every domain, and it is the only reset of the host domain. The CONTROL soft reset bits hold the front camera, rear camera, core and display domains in reset while they are 1. The clock and reset unit applies them at once and releases each through the synchroniser of its domain. The camera RESET_N pins follow CONTROL bits 8 and 9, which are 1 after reset.
+RESET_N resets every domain, and it is the only reset of the host domain. The CONTROL soft reset bits hold the front camera, rear camera, core and display domains in reset while they are 1. The clock and reset unit applies them at once and releases each through the synchroniser of its domain. The camera RESET_N pins follow CONTROL bits 8 and 9, which are 1 after reset, and change with the write.
+
+A domain leaves reset at the second rising edge of its own clock after its reset input falls. For the host domain that is the second reference clock edge after RESET_N rises. CS_N must be high at that edge. A burst whose CS_N falls in the first host cycle after it, or later, is received whole, because the SPI pin synchronisers leave reset holding CS_N high. That burst reads every register at its reset value, STATUS with the PLL lock as it stands and no result valid, both result blocks as zero and the camera words with the count of VSYNC edges since the release.
+
+A CONTROL write that sets a soft reset bit puts the domain into reset at once. The bit is set at the fourth host clock edge after the SCK rising edge of the word's last bit reaches the pin (two edges in the pin synchroniser, one for the write strobe and one for the CONTROL flop). A bit written 0 while it is 1 is cleared later, four host cycles after the host sees CS_N high at the end of that burst. A bit written 0 while it is 0 does nothing. The count starts only when the burst has ended, and once started it ignores CS_N.
+
+The delay is chosen so that every CS_N falling edge in the first host cycle after the release is legal, whatever the phase of CS_N against the host clock. We count host clock edges from the CS_N rising edge at the pin, edge 1 being the first that samples CS_N high, and T = 37.04 ns:
+
+===============================================  ==========  ===================================
+Event                                            Host edge   After CS_N rises (ns)
+===============================================  ==========  ===================================
+First synchroniser flop samples CS_N high        1           0 to 37.0
+bus_idle high, the host sees CS_N high           2           37.0 to 74.1
+Soft reset bit cleared                           6           185.2 to 222.2
+Core leaves reset (second clk_core edge)                     192.6 to 237.0
+Display or camera leaves reset (second edge)                 198.7 to 249.1
+First host cycle after the release begins        7           222.2 to 259.3
+===============================================  ==========  ===================================
+
+The input buffer adds 1 to 3 ns (A) to every time. A metastable first flop in the CS_N synchroniser adds one host cycle to every row. A reset synchroniser whose first flop misses the recovery time releases one domain clock later, which moves the core release to at most 22.2 ns after edge 6, and the display or camera release to at most 40.4 ns, so the first host cycle after a display or camera release then begins at edge 8. Simulation has none of these effects, so there the first host cycle after a soft reset release always begins at the seventh host edge after CS_N rises.
+
+Because edge 1 comes after CS_N rises, edge 7 comes more than 6T = 222.2 ns after it, and a burst whose CS_N falls in the first host cycle after the release keeps at least 22.2 ns more than the 200 ns minimum. With a count of three the first host cycle would begin at edge 6, which can come 185.2 ns after CS_N rises, and a burst at the start of that cycle would break the minimum.
+
+No count can also keep the earliest CS_N falling edge the master may make (200 ns after CS_N rises) from coming before the release. That edge would have to lie between the release and the next host edge at every phase, and this interval is shorter than one host period while the phase covers a whole one. We keep the master's 200 ns and make the whole first host cycle legal instead. With a count of four, the master's earliest burst can begin at the pins up to 49 ns before a display or camera release. The host sees that CS_N falling edge more than 237 ns after CS_N rose, which is at edge 7 or later, after every domain has left reset. Only a metastable CS_N synchroniser lets the host see it at edge 6, in the cycle the bit is cleared. The outcome is the same as for a later burst (see Where requests meet).
+
+A camera domain whose pixel clock is stopped leaves reset at the second edge of the returning clock, which can be long after the bit is cleared. The first burst after a soft reset sees:
+
+===============  ================================================================================================================================================================================
+Reset            First burst after the release
+===============  ================================================================================================================================================================================
+front or rear    the camera word with frame count 0 until the first VSYNC, which counts 1, and bits 16 to 18 as before the reset. The result of that camera stays valid, and the frame the reset cut is published as LOST.
+core             STATUS with no result valid and both result blocks as zero, until the first publication after the reset, which needs a whole camera frame.
+display          no change in any register. A display commit in that burst is carried out when its CS_N rises.
+===============  ================================================================================================================================================================================
 
 Where requests meet
 -------------------
@@ -219,10 +329,14 @@ A settings write while a commit is pending                 The write goes to the
 A commit in a burst that goes on writing settings          The copy waits for CS_N high, so it includes the words written later in the same burst.
 A commit while the camera is flagged lost                  The commit is carried out between bursts without waiting for a publication. The first LOST result with its tag does not complete it.
 A soft reset written to CONTROL during traffic             The domain enters reset when the last bit of the CONTROL word is received. Host registers and SPI transfers are not affected. A core reset makes both results invalid at once, so later words of the same burst read 0.
+A soft reset released in a burst that goes on writing      The release is counted from the end of the burst, so the domain leaves reset after the last word. A later CONTROL word in the same burst replaces the earlier one.
+A burst that begins before the release                     The bit is still cleared at host edge 6 after the CS_N rising edge, because the count ignores CS_N. The burst fetches or writes its first word at least 3.1 us after its CS_N falls, long after the release, so it sees the outcome given under Resets. For a core reset the result freeze at CS_N falling can come while the host half of the crossing is still in reset. No bank is then frozen, and both result blocks read as zero, as they would after the release.
 A write-1-to-clear of IRQ_STATUS and a new event           A new event on the same bit in the same host cycle wins, and the bit stays 1.
 A read of a result block during a core reset               STATUS shows the result as not valid and every word reads 0, until the first publication after the reset.
 A publication while the host half is in reset              The publication is dropped and the core side restarts with the reset of the crossing.
-Reads of FRONT_CAMERA and a sync error                     A sync error after the word was fetched survives the clear on read.
+Reads of FRONT_CAMERA and a sync error or a lost marker    An event after the word was fetched survives the clear on read.
+A burst in the first host cycle after RESET_N is released  The burst is received whole and reads reset values, as given under Resets. CS_N must be high when the host domain leaves reset.
+A burst in the first host cycle after a soft reset         The burst is legal at every phase, because its CS_N falls more than 222 ns after the CONTROL burst. It sees the outcome given under Resets.
 =========================================================  ===============================================================================================================================================================================
 
 Status LEDs
@@ -239,7 +353,7 @@ LED  Lit (1) when
 Host unit connections
 ---------------------
 
-The settings outputs are host-domain flops. The committed sets change only while no frame uses them, so the core reads them without synchronisers. The capture synchronises set_tag and takes it with the geometry and thresholds at a VSYNC where the synchronised tag differs from the one it holds. It must also take them at the first VSYNC after its own reset and at the first VSYNC after a rising edge of lost_flag, because commits made while the camera is lost can toggle the tag back to the value the capture holds.
+The settings outputs are host-domain flops. The committed sets change only while no frame uses them, so the core reads them without synchronisers. The capture synchronises set_tag and takes it with the geometry, thresholds and stripe reach at a VSYNC where the synchronised tag differs from the one it holds. It must also take them at the first VSYNC after its own reset and at the first VSYNC after a rising edge of lost_flag, because commits made while the camera is lost can toggle the tag back to the value the capture holds.
 
 =====================================================  =========  ===================================================================
 Signal (per camera, prefix front\_ or rear\_)          Direction  Description
@@ -247,12 +361,14 @@ Signal (per camera, prefix front\_ or rear\_)          Direction  Description
 set_active_width, set_active_height                    out        committed W and H, 11 bits each
 set_line_length, set_frame_lines                       out        committed line length and frame lines, 12 bits each
 set_mag_min, set_luma_min                              out        committed MAG_MIN (12 bits) and LUMA_MIN (8 bits)
+set_stripe_base, set_stripe_slope                      out        committed STRIPE_BASE and STRIPE_SLOPE, 16 bits each
 set_tag                                                out        tag of the latest commit
 lost_flag                                              out        camera flagged lost
 mon_clock_toggle                                       in         toggles every 16 pixel clocks while the capture is out of reset
 mon_sof_toggle                                         in         toggles at every start-of-frame marker
 mon_frame_count_gray                                   in         frame count, Gray coded, 16 bits
 mon_sync_error_toggle                                  in         toggles at every sync error
+mon_marker_lost_toggle                                 in         toggles after a lost frame marker, at most once every 16 pixel clocks
 set0\_*, set1\_*                                       out        homography (162 bits, H11 in bits 17:0), e1, e2, zmin, zmax, peak_threshold, band_half, match_dist, fit_passes, weight_shift, fit_min_points, cell_shift
 res_ready                                              out        a free bank is ready for the core to write (core clock)
 res_we, res_addr, res_wdata                            in         write of one result word (core clock)

@@ -8,6 +8,7 @@ module camera_monitor (
   input  logic        mon_sof_toggle,
   input  logic [15:0] mon_frame_count_gray,
   input  logic        mon_sync_error_toggle,
+  input  logic        mon_marker_lost_toggle,
 
   input  logic [11:0] line_length,
   input  logic [11:0] frame_lines,
@@ -15,7 +16,8 @@ module camera_monitor (
   output logic        lost,
   output logic        lost_rise,
   output logic [15:0] frame_count,
-  output logic        sync_error
+  output logic        sync_error,
+  output logic        marker_lost
 );
 
   localparam int CLOCK_TIMEOUT = 64;
@@ -28,13 +30,15 @@ module camera_monitor (
   logic        clock_toggle;
   logic        sof_toggle;
   logic        sync_error_toggle;
+  logic        marker_lost_toggle;
   logic [15:0] count_gray;
 
-  sync_stages #(.WIDTH(19)) u_sync (
+  sync_stages #(.WIDTH(20)) u_sync (
     .clk      (clk),
     .rst      (rst),
-    .async_in ({mon_clock_toggle, mon_sof_toggle, mon_sync_error_toggle, mon_frame_count_gray}),
-    .sync_out ({clock_toggle, sof_toggle, sync_error_toggle, count_gray})
+    .async_in ({mon_clock_toggle, mon_sof_toggle, mon_sync_error_toggle, mon_marker_lost_toggle,
+                mon_frame_count_gray}),
+    .sync_out ({clock_toggle, sof_toggle, sync_error_toggle, marker_lost_toggle, count_gray})
   );
 
   // EVENTS
@@ -44,6 +48,7 @@ module camera_monitor (
   logic       clock_last;
   logic       sof_last;
   logic       sync_error_last;
+  logic       marker_lost_last;
   logic       clock_event;
   logic       sof_event;
 
@@ -51,17 +56,23 @@ module camera_monitor (
     if (rst || hold) quiet <= 2'(QUIET_CYCLES);
     else if (quiet != '0) quiet <= quiet - 2'd1;
 
-    clock_last      <= clock_toggle;
-    sof_last        <= sof_toggle;
-    sync_error_last <= sync_error_toggle;
+    clock_last       <= clock_toggle;
+    sof_last         <= sof_toggle;
+    sync_error_last  <= sync_error_toggle;
+    marker_lost_last <= marker_lost_toggle;
   end
 
   assign clock_event = quiet == '0 && clock_toggle != clock_last;
   assign sof_event   = quiet == '0 && sof_toggle != sof_last;
 
   always_ff @(posedge clk) begin
-    if (rst) sync_error <= 1'b0;
-    else     sync_error <= quiet == '0 && sync_error_toggle != sync_error_last;
+    if (rst) begin
+      sync_error  <= 1'b0;
+      marker_lost <= 1'b0;
+    end else begin
+      sync_error  <= quiet == '0 && sync_error_toggle != sync_error_last;
+      marker_lost <= quiet == '0 && marker_lost_toggle != marker_lost_last;
+    end
   end
 
   // CLOCK TIMER

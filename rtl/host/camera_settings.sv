@@ -23,6 +23,8 @@ module camera_settings (
   output logic [11:0]  set_frame_lines,
   output logic [11:0]  set_mag_min,
   output logic [7:0]   set_luma_min,
+  output logic [15:0]  set_stripe_base,
+  output logic [15:0]  set_stripe_slope,
   output logic         set_tag,
 
   output logic [161:0] set0_homography,
@@ -52,9 +54,9 @@ module camera_settings (
   output logic [3:0]   set1_cell_shift
 );
 
-  localparam int WORDS        = 17;
+  localparam int WORDS        = 18;
   localparam int CORE_WIDTH   = 278;
-  localparam int CAMERA_WIDTH = 66;
+  localparam int CAMERA_WIDTH = 98;
 
   // WORD LAYOUT
   function automatic logic [31:0] word_mask(input int offset);
@@ -67,6 +69,7 @@ module camera_settings (
       14:      word_mask = 32'h0003_ffff;   // PEAK_THRESHOLD
       15:      word_mask = 32'hffff_ffff;   // BAND_HALF, MATCH_DIST
       16:      word_mask = 32'h0f0f_ffff;   // FIT_PASSES, WEIGHT_SHIFT, FIT_MIN_POINTS, CELL_SHIFT
+      17:      word_mask = 32'hffff_ffff;   // STRIPE_BASE, STRIPE_SLOPE
       default: word_mask = 32'h0003_ffff;   // h11 .. h33
     endcase
   endfunction
@@ -94,7 +97,8 @@ module camera_settings (
   endfunction
 
   function automatic logic [CAMERA_WIDTH-1:0] camera_fields(input logic [WORDS-1:0][31:0] words);
-    camera_fields = {words[2][23:16], words[2][11:0], words[1][27:16], words[1][11:0],
+    camera_fields = {words[17][31:16], words[17][15:0],
+                     words[2][23:16], words[2][11:0], words[1][27:16], words[1][11:0],
                      words[0][26:16], words[0][10:0]};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -176,7 +180,8 @@ module camera_settings (
     end
   end
 
-  assign {set_luma_min, set_mag_min, set_frame_lines, set_line_length,
+  assign {set_stripe_slope, set_stripe_base,
+          set_luma_min, set_mag_min, set_frame_lines, set_line_length,
           set_active_height, set_active_width} = camera;
 
   assign {set0_cell_shift, set0_fit_min_points, set0_weight_shift, set0_fit_passes,

@@ -6,7 +6,7 @@ module host_registers (
   input  logic        bus_idle,
   input  logic        write_strobe,
   input  logic [7:0]  write_address,
-  input  logic [9:0]  write_data,
+  input  logic [31:0] write_data,
   input  logic        fetch_strobe,
   input  logic [7:0]  fetch_address,
   output logic [31:0] fetch_data,          // two cycles after fetch_address
@@ -23,6 +23,8 @@ module host_registers (
   input  logic [15:0] rear_frame_count,
   input  logic        front_sync_error,
   input  logic        rear_sync_error,
+  input  logic        front_marker_lost,
+  input  logic        rear_marker_lost,
   input  logic        front_result_valid,
   input  logic        rear_result_valid,
   input  logic        front_published,
@@ -48,6 +50,11 @@ module host_registers (
   output logic        rear_cam_reset_n,
   output logic        disp_draw_lanes,
   output logic        disp_draw_status,
+  output logic [10:0] disp_active_width,
+  output logic [10:0] disp_active_height,
+  output logic [11:0] disp_line_length,
+  output logic [11:0] disp_frame_lines,
+  output logic [19:0] disp_delay,
   output logic        disp_tag
 );
 
@@ -59,9 +66,19 @@ module host_registers (
   localparam logic [7:0]  ADDRESS_COMMIT       = 8'h05;
   localparam logic [7:0]  ADDRESS_FRONT_CAMERA = 8'h06;
   localparam logic [7:0]  ADDRESS_REAR_CAMERA  = 8'h07;
-  localparam logic [7:0]  ADDRESS_DISPLAY      = 8'h08;
-  localparam logic [31:0] ID_VALUE             = 32'h4c44_5731;   // "LDW1"
-  localparam logic [3:0]  DISPLAY_HOLDOFF      = 4'd8;
+  localparam logic [7:0]  ADDRESS_DISPLAY        = 8'h08;
+  localparam logic [7:0]  ADDRESS_DISPLAY_ACTIVE = 8'h09;
+  localparam logic [7:0]  ADDRESS_DISPLAY_TOTAL  = 8'h0a;
+  localparam logic [7:0]  ADDRESS_DISPLAY_DELAY  = 8'h0b;
+  localparam logic [31:0] ID_VALUE               = 32'h4c44_5731;   // "LDW1"
+  localparam logic [3:0]  DISPLAY_HOLDOFF        = 4'd8;
+
+  // CEA-861 720p60 with the lock 3.5 ms after the front frame end
+  localparam logic [10:0] RESET_ACTIVE_WIDTH  = 11'd1280;
+  localparam logic [10:0] RESET_ACTIVE_HEIGHT = 11'd720;
+  localparam logic [11:0] RESET_LINE_LENGTH   = 12'd1650;
+  localparam logic [11:0] RESET_FRAME_LINES   = 12'd750;
+  localparam logic [19:0] RESET_DELAY         = 20'd259875;
 
   // WRITE DECODE
   logic write_irq_status;
@@ -69,20 +86,26 @@ module host_registers (
   logic write_control;
   logic write_commit;
   logic write_display;
+  logic write_display_active;
+  logic write_display_total;
+  logic write_display_delay;
 
   assign write_irq_status     = write_strobe && write_address == ADDRESS_IRQ_STATUS;
   assign write_irq_enable     = write_strobe && write_address == ADDRESS_IRQ_ENABLE;
   assign write_control        = write_strobe && write_address == ADDRESS_CONTROL;
   assign write_commit         = write_strobe && write_address == ADDRESS_COMMIT;
   assign write_display        = write_strobe && write_address == ADDRESS_DISPLAY;
+  assign write_display_active = write_strobe && write_address == ADDRESS_DISPLAY_ACTIVE;
+  assign write_display_total  = write_strobe && write_address == ADDRESS_DISPLAY_TOTAL;
+  assign write_display_delay  = write_strobe && write_address == ADDRESS_DISPLAY_DELAY;
   assign front_settings_write = write_strobe && write_address[7:5] == 3'b001;
   assign rear_settings_write  = write_strobe && write_address[7:5] == 3'b010;
   assign front_commit         = write_commit && write_data[0];
   assign rear_commit          = write_commit && write_data[1];
 
-  logic unused_control_bits;
+  logic unused_write_bits;
 
-  assign unused_control_bits = ^write_data[7:4];
+  assign unused_write_bits = ^write_data[31:28];
 
   // INTERRUPT
   // A new event wins over a write-1-to-clear of the same bit in the same cycle.
@@ -105,71 +128,132 @@ module host_registers (
   assign irq = |(irq_status & irq_enable);
 
   // CONTROL
+  // A soft reset bit is set at once, but a bit written 0 is cleared RELEASE_DELAY
+  // cycles after bus_idle rises at the end of the burst, so that CS_N falling in
+  // the first host cycle after the domain leaves reset is never less than 200 ns
+  // after that burst. Once started, the count ignores CS_N.
+  localparam int RELEASE_DELAY = 4;
+
+  logic [3:0] soft_resets;
+  logic [3:0] release_pending;
+  logic [1:0] release_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      {soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front} <= 4'b0000;
-      {rear_cam_reset_n, front_cam_reset_n}                         <= 2'b11;
+      soft_resets                           <= 4'b0000;
+      release_pending                       <= 4'b0000;
+      release_count                         <= '0;
+      {rear_cam_reset_n, front_cam_reset_n} <= 2'b11;
     end else if (write_control) begin
-      {soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front} <= write_data[3:0];
-      {rear_cam_reset_n, front_cam_reset_n}                         <= write_data[9:8];
+      soft_resets                           <= soft_resets | write_data[3:0];
+      release_pending                       <= soft_resets & ~write_data[3:0];
+      release_count                         <= '0;
+      {rear_cam_reset_n, front_cam_reset_n} <= write_data[9:8];
+    end else if (release_pending != '0 && (bus_idle || release_count != '0)) begin
+      if (release_count == 2'(RELEASE_DELAY - 1)) begin
+        soft_resets     <= soft_resets & ~release_pending;
+        release_pending <= '0;
+        release_count   <= '0;
+      end else begin
+        release_count <= release_count + 2'd1;
+      end
     end
   end
 
-  // SYNC ERROR SEEN, CLEARED ON READ
-  // Only events after the word was fetched survive a completed read of it.
-  logic front_sync_seen;
-  logic rear_sync_seen;
-  logic front_sync_since_fetch;
-  logic rear_sync_since_fetch;
+  assign {soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front} = soft_resets;
+
+  // CAMERA EVENTS SEEN, CLEARED ON READ
+  // Bit 0 is the sync error and bit 1 the marker loss. Only events after the
+  // word was fetched survive a completed read of it.
+  logic [1:0] front_events;
+  logic [1:0] rear_events;
+  logic [1:0] front_seen;
+  logic [1:0] rear_seen;
+  logic [1:0] front_since_fetch;
+  logic [1:0] rear_since_fetch;
+
+  assign front_events = {front_marker_lost, front_sync_error};
+  assign rear_events  = {rear_marker_lost, rear_sync_error};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      front_sync_seen        <= 1'b0;
-      rear_sync_seen         <= 1'b0;
-      front_sync_since_fetch <= 1'b0;
-      rear_sync_since_fetch  <= 1'b0;
+      front_seen        <= '0;
+      rear_seen         <= '0;
+      front_since_fetch <= '0;
+      rear_since_fetch  <= '0;
     end else begin
-      if (fetch_strobe && fetch_address == ADDRESS_FRONT_CAMERA) front_sync_since_fetch <= front_sync_error;
-      else if (front_sync_error)                                 front_sync_since_fetch <= 1'b1;
+      if (fetch_strobe && fetch_address == ADDRESS_FRONT_CAMERA) front_since_fetch <= front_events;
+      else                                                       front_since_fetch <= front_since_fetch | front_events;
 
-      if (fetch_strobe && fetch_address == ADDRESS_REAR_CAMERA) rear_sync_since_fetch <= rear_sync_error;
-      else if (rear_sync_error)                                 rear_sync_since_fetch <= 1'b1;
+      if (fetch_strobe && fetch_address == ADDRESS_REAR_CAMERA) rear_since_fetch <= rear_events;
+      else                                                      rear_since_fetch <= rear_since_fetch | rear_events;
 
-      if (sent_strobe && sent_address == ADDRESS_FRONT_CAMERA) front_sync_seen <= front_sync_since_fetch || front_sync_error;
-      else if (front_sync_error)                               front_sync_seen <= 1'b1;
+      if (sent_strobe && sent_address == ADDRESS_FRONT_CAMERA) front_seen <= front_since_fetch | front_events;
+      else                                                     front_seen <= front_seen | front_events;
 
-      if (sent_strobe && sent_address == ADDRESS_REAR_CAMERA) rear_sync_seen <= rear_sync_since_fetch || rear_sync_error;
-      else if (rear_sync_error)                               rear_sync_seen <= 1'b1;
+      if (sent_strobe && sent_address == ADDRESS_REAR_CAMERA) rear_seen <= rear_since_fetch | rear_events;
+      else                                                    rear_seen <= rear_seen | rear_events;
     end
   end
 
   // DISPLAY SETTINGS AND COMMIT
   // A second display commit is held for DISPLAY_HOLDOFF cycles after the tag
   // toggles, so the display has time to take the first one.
-  logic [1:0] display_shadow;
-  logic       display_pending;
-  logic       display_start;
-  logic       display_toggle_next;
-  logic [3:0] display_holdoff;
+  logic [1:0]  display_shadow;
+  logic [10:0] active_width_shadow;
+  logic [10:0] active_height_shadow;
+  logic [11:0] line_length_shadow;
+  logic [11:0] frame_lines_shadow;
+  logic [19:0] delay_shadow;
+  logic        display_pending;
+  logic        display_start;
+  logic        display_toggle_next;
+  logic [3:0]  display_holdoff;
 
   assign display_start = display_pending && bus_idle && !display_toggle_next && display_holdoff == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      display_shadow      <= 2'b11;
-      display_pending     <= 1'b0;
-      display_toggle_next <= 1'b0;
-      display_holdoff     <= '0;
-      disp_draw_lanes     <= 1'b1;
-      disp_draw_status    <= 1'b1;
-      disp_tag            <= 1'b0;
+      display_shadow       <= 2'b11;
+      active_width_shadow  <= RESET_ACTIVE_WIDTH;
+      active_height_shadow <= RESET_ACTIVE_HEIGHT;
+      line_length_shadow   <= RESET_LINE_LENGTH;
+      frame_lines_shadow   <= RESET_FRAME_LINES;
+      delay_shadow         <= RESET_DELAY;
+      display_pending      <= 1'b0;
+      display_toggle_next  <= 1'b0;
+      display_holdoff      <= '0;
+      disp_draw_lanes      <= 1'b1;
+      disp_draw_status     <= 1'b1;
+      disp_active_width    <= RESET_ACTIVE_WIDTH;
+      disp_active_height   <= RESET_ACTIVE_HEIGHT;
+      disp_line_length     <= RESET_LINE_LENGTH;
+      disp_frame_lines     <= RESET_FRAME_LINES;
+      disp_delay           <= RESET_DELAY;
+      disp_tag             <= 1'b0;
     end else begin
       if (write_display) display_shadow <= write_data[1:0];
+      if (write_display_active) begin
+        active_width_shadow  <= write_data[10:0];
+        active_height_shadow <= write_data[26:16];
+      end
+      if (write_display_total) begin
+        line_length_shadow <= write_data[11:0];
+        frame_lines_shadow <= write_data[27:16];
+      end
+      if (write_display_delay) delay_shadow <= write_data[19:0];
 
       display_pending     <= (write_commit && write_data[2]) || (display_pending && !display_start);
       display_toggle_next <= display_start;
 
-      if (display_start) {disp_draw_status, disp_draw_lanes} <= display_shadow;
+      if (display_start) begin
+        {disp_draw_status, disp_draw_lanes} <= display_shadow;
+        disp_active_width                   <= active_width_shadow;
+        disp_active_height                  <= active_height_shadow;
+        disp_line_length                    <= line_length_shadow;
+        disp_frame_lines                    <= frame_lines_shadow;
+        disp_delay                          <= delay_shadow;
+      end
 
       if (display_toggle_next) begin
         disp_tag        <= ~disp_tag;
@@ -190,18 +274,21 @@ module host_registers (
     case (fetch_address[7:5])
       3'b000: begin
         case (fetch_address)
-          ADDRESS_ID:           register_value <= ID_VALUE;
-          ADDRESS_STATUS:       register_value <= {23'd0, display_pending, rear_commit_busy, front_commit_busy,
-                                                   rear_result_valid, front_result_valid, rear_lost, front_lost,
-                                                   pll_pix_locked, pll_core_locked};
-          ADDRESS_IRQ_STATUS:   register_value <= {28'd0, irq_status};
-          ADDRESS_IRQ_ENABLE:   register_value <= {28'd0, irq_enable};
-          ADDRESS_CONTROL:      register_value <= {22'd0, rear_cam_reset_n, front_cam_reset_n, 4'd0,
-                                                   soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front};
-          ADDRESS_FRONT_CAMERA: register_value <= {14'd0, front_sync_seen, front_lost, front_frame_count};
-          ADDRESS_REAR_CAMERA:  register_value <= {14'd0, rear_sync_seen, rear_lost, rear_frame_count};
-          ADDRESS_DISPLAY:      register_value <= {30'd0, display_shadow};
-          default:              register_value <= 32'd0;
+          ADDRESS_ID:             register_value <= ID_VALUE;
+          ADDRESS_STATUS:         register_value <= {23'd0, display_pending, rear_commit_busy, front_commit_busy,
+                                                     rear_result_valid, front_result_valid, rear_lost, front_lost,
+                                                     pll_pix_locked, pll_core_locked};
+          ADDRESS_IRQ_STATUS:     register_value <= {28'd0, irq_status};
+          ADDRESS_IRQ_ENABLE:     register_value <= {28'd0, irq_enable};
+          ADDRESS_CONTROL:        register_value <= {22'd0, rear_cam_reset_n, front_cam_reset_n, 4'd0,
+                                                     soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front};
+          ADDRESS_FRONT_CAMERA:   register_value <= {13'd0, front_seen, front_lost, front_frame_count};
+          ADDRESS_REAR_CAMERA:    register_value <= {13'd0, rear_seen, rear_lost, rear_frame_count};
+          ADDRESS_DISPLAY:        register_value <= {30'd0, display_shadow};
+          ADDRESS_DISPLAY_ACTIVE: register_value <= {5'd0, active_height_shadow, 5'd0, active_width_shadow};
+          ADDRESS_DISPLAY_TOTAL:  register_value <= {4'd0, frame_lines_shadow, 4'd0, line_length_shadow};
+          ADDRESS_DISPLAY_DELAY:  register_value <= {12'd0, delay_shadow};
+          default:                register_value <= 32'd0;
         endcase
       end
       3'b001:  register_value <= front_settings_data;

@@ -26,12 +26,15 @@ module host_unit (
   output logic [11:0]  front_set_frame_lines,
   output logic [11:0]  front_set_mag_min,
   output logic [7:0]   front_set_luma_min,
+  output logic [15:0]  front_set_stripe_base,
+  output logic [15:0]  front_set_stripe_slope,
   output logic         front_set_tag,
   output logic         front_lost_flag,
   input  logic         front_mon_clock_toggle,   // asynchronous
   input  logic         front_mon_sof_toggle,
   input  logic [15:0]  front_mon_frame_count_gray,
   input  logic         front_mon_sync_error_toggle,
+  input  logic         front_mon_marker_lost_toggle,
 
   output logic [161:0] front_set0_homography,
   output logic [4:0]   front_set0_e1,
@@ -66,12 +69,15 @@ module host_unit (
   output logic [11:0]  rear_set_frame_lines,
   output logic [11:0]  rear_set_mag_min,
   output logic [7:0]   rear_set_luma_min,
+  output logic [15:0]  rear_set_stripe_base,
+  output logic [15:0]  rear_set_stripe_slope,
   output logic         rear_set_tag,
   output logic         rear_lost_flag,
   input  logic         rear_mon_clock_toggle,   // asynchronous
   input  logic         rear_mon_sof_toggle,
   input  logic [15:0]  rear_mon_frame_count_gray,
   input  logic         rear_mon_sync_error_toggle,
+  input  logic         rear_mon_marker_lost_toggle,
 
   output logic [161:0] rear_set0_homography,
   output logic [4:0]   rear_set0_e1,
@@ -119,6 +125,11 @@ module host_unit (
 
   output logic         disp_draw_lanes,
   output logic         disp_draw_status,
+  output logic [10:0]  disp_active_width,
+  output logic [10:0]  disp_active_height,
+  output logic [11:0]  disp_line_length,
+  output logic [11:0]  disp_frame_lines,
+  output logic [19:0]  disp_delay,
   output logic         disp_tag
 );
 
@@ -171,37 +182,43 @@ module host_unit (
   logic        rear_lost_rise;
   logic        front_sync_error;
   logic        rear_sync_error;
+  logic        front_marker_lost;
+  logic        rear_marker_lost;
 
   camera_monitor u_front_monitor (
-    .clk                   (clk_host),
-    .rst                   (rst_host),
-    .hold                  (soft_rst_front),
-    .mon_clock_toggle      (front_mon_clock_toggle),
-    .mon_sof_toggle        (front_mon_sof_toggle),
-    .mon_frame_count_gray  (front_mon_frame_count_gray),
-    .mon_sync_error_toggle (front_mon_sync_error_toggle),
-    .line_length           (front_set_line_length),
-    .frame_lines           (front_set_frame_lines),
-    .lost                  (front_lost_flag),
-    .lost_rise             (front_lost_rise),
-    .frame_count           (front_frame_count),
-    .sync_error            (front_sync_error)
+    .clk                    (clk_host),
+    .rst                    (rst_host),
+    .hold                   (soft_rst_front),
+    .mon_clock_toggle       (front_mon_clock_toggle),
+    .mon_sof_toggle         (front_mon_sof_toggle),
+    .mon_frame_count_gray   (front_mon_frame_count_gray),
+    .mon_sync_error_toggle  (front_mon_sync_error_toggle),
+    .mon_marker_lost_toggle (front_mon_marker_lost_toggle),
+    .line_length            (front_set_line_length),
+    .frame_lines            (front_set_frame_lines),
+    .lost                   (front_lost_flag),
+    .lost_rise              (front_lost_rise),
+    .frame_count            (front_frame_count),
+    .sync_error             (front_sync_error),
+    .marker_lost            (front_marker_lost)
   );
 
   camera_monitor u_rear_monitor (
-    .clk                   (clk_host),
-    .rst                   (rst_host),
-    .hold                  (soft_rst_rear),
-    .mon_clock_toggle      (rear_mon_clock_toggle),
-    .mon_sof_toggle        (rear_mon_sof_toggle),
-    .mon_frame_count_gray  (rear_mon_frame_count_gray),
-    .mon_sync_error_toggle (rear_mon_sync_error_toggle),
-    .line_length           (rear_set_line_length),
-    .frame_lines           (rear_set_frame_lines),
-    .lost                  (rear_lost_flag),
-    .lost_rise             (rear_lost_rise),
-    .frame_count           (rear_frame_count),
-    .sync_error            (rear_sync_error)
+    .clk                    (clk_host),
+    .rst                    (rst_host),
+    .hold                   (soft_rst_rear),
+    .mon_clock_toggle       (rear_mon_clock_toggle),
+    .mon_sof_toggle         (rear_mon_sof_toggle),
+    .mon_frame_count_gray   (rear_mon_frame_count_gray),
+    .mon_sync_error_toggle  (rear_mon_sync_error_toggle),
+    .mon_marker_lost_toggle (rear_mon_marker_lost_toggle),
+    .line_length            (rear_set_line_length),
+    .frame_lines            (rear_set_frame_lines),
+    .lost                   (rear_lost_flag),
+    .lost_rise              (rear_lost_rise),
+    .frame_count            (rear_frame_count),
+    .sync_error             (rear_sync_error),
+    .marker_lost            (rear_marker_lost)
   );
 
   // RESULT CROSSINGS
@@ -289,6 +306,8 @@ module host_unit (
     .set_frame_lines     (front_set_frame_lines),
     .set_mag_min         (front_set_mag_min),
     .set_luma_min        (front_set_luma_min),
+    .set_stripe_base     (front_set_stripe_base),
+    .set_stripe_slope    (front_set_stripe_slope),
     .set_tag             (front_set_tag),
     .set0_homography     (front_set0_homography),
     .set0_e1             (front_set0_e1),
@@ -337,6 +356,8 @@ module host_unit (
     .set_frame_lines     (rear_set_frame_lines),
     .set_mag_min         (rear_set_mag_min),
     .set_luma_min        (rear_set_luma_min),
+    .set_stripe_base     (rear_set_stripe_base),
+    .set_stripe_slope    (rear_set_stripe_slope),
     .set_tag             (rear_set_tag),
     .set0_homography     (rear_set0_homography),
     .set0_e1             (rear_set0_e1),
@@ -373,7 +394,7 @@ module host_unit (
     .bus_idle             (bus_idle),
     .write_strobe         (write_strobe),
     .write_address        (write_address),
-    .write_data           (write_data[9:0]),
+    .write_data           (write_data),
     .fetch_strobe         (fetch_strobe),
     .fetch_address        (fetch_address),
     .fetch_data           (fetch_data),
@@ -389,6 +410,8 @@ module host_unit (
     .rear_frame_count     (rear_frame_count),
     .front_sync_error     (front_sync_error),
     .rear_sync_error      (rear_sync_error),
+    .front_marker_lost    (front_marker_lost),
+    .rear_marker_lost     (rear_marker_lost),
     .front_result_valid   (front_result_valid),
     .rear_result_valid    (rear_result_valid),
     .front_published      (front_published),
@@ -412,6 +435,11 @@ module host_unit (
     .rear_cam_reset_n     (rear_cam_reset_n),
     .disp_draw_lanes      (disp_draw_lanes),
     .disp_draw_status     (disp_draw_status),
+    .disp_active_width    (disp_active_width),
+    .disp_active_height   (disp_active_height),
+    .disp_line_length     (disp_line_length),
+    .disp_frame_lines     (disp_frame_lines),
+    .disp_delay           (disp_delay),
     .disp_tag             (disp_tag)
   );
 

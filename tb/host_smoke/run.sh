@@ -13,6 +13,7 @@ done
 sources=(
   "$rtl/common/sync_stages.sv"
   "$rtl/common/sync_reset_either.sv"
+  "$rtl/platform/reset_sync.sv"
   "$rtl/host/spi_slave.sv"
   "$rtl/host/camera_settings.sv"
   "$rtl/host/camera_monitor.sv"

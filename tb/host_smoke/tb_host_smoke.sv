@@ -51,11 +51,14 @@ module tb_host_smoke;
   logic [11:0]  front_set_line_length, front_set_frame_lines, front_set_mag_min;
   logic [11:0]  rear_set_line_length, rear_set_frame_lines, rear_set_mag_min;
   logic [7:0]   front_set_luma_min, rear_set_luma_min;
+  logic [15:0]  front_set_stripe_base, front_set_stripe_slope, rear_set_stripe_base, rear_set_stripe_slope;
   logic         front_set_tag, rear_set_tag, front_lost_flag, rear_lost_flag;
 
   logic         front_clock_toggle = 1'b0, front_sof_toggle = 1'b0, front_sync_error_toggle = 1'b0;
+  logic         front_marker_lost_toggle = 1'b0;
   logic [15:0]  front_count_gray = '0;
   logic         rear_clock_toggle = 1'b0, rear_sof_toggle = 1'b0, rear_sync_error_toggle = 1'b0;
+  logic         rear_marker_lost_toggle = 1'b0;
   logic [15:0]  rear_count_gray = '0;
 
   logic [161:0] front_set0_homography, front_set1_homography, rear_set0_homography, rear_set1_homography;
@@ -80,19 +83,33 @@ module tb_host_smoke;
   logic [4:0]   rear_res_addr = '0;
   logic [31:0]  rear_res_wdata = '0;
   logic         disp_draw_lanes, disp_draw_status, disp_tag;
+  logic [10:0]  disp_active_width, disp_active_height;
+  logic [11:0]  disp_line_length, disp_frame_lines;
+  logic [19:0]  disp_delay;
+
+  logic         core_domain_reset;
+  logic         display_domain_reset;
 
   host_unit dut (.*,
+    .rst_core                    (rst_core | core_domain_reset),
     .pll_core_locked             (1'b1),
     .pll_pix_locked              (1'b1),
     .front_mon_clock_toggle      (front_clock_toggle),
     .front_mon_sof_toggle        (front_sof_toggle),
     .front_mon_frame_count_gray  (front_count_gray),
     .front_mon_sync_error_toggle (front_sync_error_toggle),
+    .front_mon_marker_lost_toggle (front_marker_lost_toggle),
     .rear_mon_clock_toggle       (rear_clock_toggle),
     .rear_mon_sof_toggle         (rear_sof_toggle),
     .rear_mon_frame_count_gray   (rear_count_gray),
-    .rear_mon_sync_error_toggle  (rear_sync_error_toggle)
+    .rear_mon_sync_error_toggle  (rear_sync_error_toggle),
+    .rear_mon_marker_lost_toggle  (rear_marker_lost_toggle)
   );
+
+  // DOMAIN RESETS
+  // The soft resets are released through the synchronisers of the clock and reset unit.
+  reset_sync u_core_domain    (.clk(clk_core), .reset_in(soft_rst_core), .reset_out(core_domain_reset));
+  reset_sync u_display_domain (.clk(pclk),     .reset_in(soft_rst_disp), .reset_out(display_domain_reset));
 
   // CHECKS
   int  errors = 0;
@@ -105,6 +122,104 @@ module tb_host_smoke;
       $display("ERROR at %0t ns: %s", $realtime, message);
     end
   endtask
+
+  // DISPLAY SETTINGS TIMING
+  // The display values must change exactly one host cycle before disp_tag
+  // toggles and then hold for the 8 cycles of the commit hold-off.
+  logic [67:0] display_values;
+  logic [67:0] display_values_last;
+  logic        disp_tag_last;
+  int          host_cycle     = 0;
+  int          display_change = -100;
+  int          tag_toggle     = -100;
+  int          tag_toggles    = 0;
+
+  assign display_values = {disp_draw_lanes, disp_draw_status, disp_active_width, disp_active_height,
+                           disp_line_length, disp_frame_lines, disp_delay};
+
+  always @(posedge clk_host) begin
+    host_cycle++;
+    if (!rst_host && display_values !== display_values_last) begin
+      check(host_cycle - tag_toggle > 8, $sformatf("display values changed %0d cycles after the tag",
+                                                   host_cycle - tag_toggle));
+      display_change = host_cycle;
+    end
+    if (!rst_host && disp_tag !== disp_tag_last) begin
+      check(display_change == host_cycle - 1, $sformatf("display values changed %0d cycles before the tag",
+                                                        host_cycle - display_change));
+      tag_toggle = host_cycle;
+      tag_toggles++;
+    end
+    display_values_last <= display_values;
+    disp_tag_last       <= disp_tag;
+  end
+
+  // SOFT RESET TIMING
+  // Host edges are counted from the last SCK rising edge and from CS_N rising at
+  // the pins. A bit must be set at the fourth edge after that SCK edge and cleared
+  // at the sixth after CS_N rises, and the first host cycle after a domain release
+  // must begin at the seventh, which is more than 200 ns after CS_N rises.
+  int         edges_after_sck = 0;
+  int         edges_after_cs  = 0;
+  real        cs_rise_time    = 0.0;
+  real        host_edge_time  = 0.0;
+  real        first_cycle_min = 1.0e9;
+  int         soft_entries    = 0;
+  int         soft_releases   = 0;
+  int         domain_releases = 0;
+  logic [3:0] soft_bits;
+  logic [3:0] soft_bits_seen  = '0;
+
+  assign soft_bits = {soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front};
+
+  always @(posedge spi_sck) edges_after_sck = 0;
+
+  always @(posedge spi_cs_n) begin
+    edges_after_cs = 0;
+    cs_rise_time   = $realtime;
+  end
+
+  always @(posedge clk_host) begin
+    edges_after_sck++;
+    edges_after_cs++;
+    host_edge_time = $realtime;
+  end
+
+  always @(soft_bits) begin
+    for (int i = 0; i < 4; i++) begin
+      if (soft_bits[i] === 1'b1 && !soft_bits_seen[i]) begin
+        soft_entries++;
+        check(edges_after_sck == 4, $sformatf("soft reset bit %0d set at host edge %0d after the last SCK rise",
+                                              i, edges_after_sck));
+      end
+      if (soft_bits[i] === 1'b0 && soft_bits_seen[i]) begin
+        soft_releases++;
+        check(edges_after_cs == 6, $sformatf("soft reset bit %0d cleared at host edge %0d after CS_N rose",
+                                             i, edges_after_cs));
+      end
+    end
+    soft_bits_seen = $isunknown(soft_bits) ? 4'b0000 : soft_bits;
+  end
+
+  task automatic first_host_cycle(input string domain);
+    real release_time;
+    real start;
+    release_time = $realtime;
+    if (host_edge_time != release_time) @(posedge clk_host);
+    start = $realtime;
+    domain_releases++;
+    if (start - cs_rise_time < first_cycle_min) first_cycle_min = start - cs_rise_time;
+    check(start - cs_rise_time > 6.0 * 2.0 * HOST_HALF && start - cs_rise_time <= 7.0 * 2.0 * HOST_HALF,
+          $sformatf("first host cycle after the %s release begins %0.1f ns after CS_N rose", domain, start - cs_rise_time));
+  endtask
+
+  // Bursts whose CS_N falls while a release is still being counted
+  int early_bursts = 0;
+
+  always @(negedge spi_cs_n) if (dut.u_registers.release_pending != '0) early_bursts++;
+
+  always @(negedge core_domain_reset)    if (!rst_host) first_host_cycle("core");
+  always @(negedge display_domain_reset) if (!rst_host) first_host_cycle("display");
 
   // CAMERA MODELS
   // Short frames of 100 clocks by 40 lines keep the frame timer within reach.
@@ -236,7 +351,7 @@ module tb_host_smoke;
       1: return 32'h0fff_0fff;
       2: return 32'h00ff_0fff;
       12: return 32'h0000_1f1f;
-      13, 15: return 32'hffff_ffff;
+      13, 15, 17: return 32'hffff_ffff;
       16: return 32'h0f0f_ffff;
       default: return 32'h0003_ffff;
     endcase
@@ -271,12 +386,20 @@ module tb_host_smoke;
     check(value == 32'h4c44_5731, $sformatf("ID read %h", value));
     read_word(8'h04, value);
     check(value == 32'h0000_0300, $sformatf("CONTROL reset %h", value));
-    spi_read(8'h20, 17);
+    spi_read(8'h20, 18);
     check(read_words[0] == 32'h02d0_0500, $sformatf("GEOMETRY_ACTIVE reset %h", read_words[0]));
     check(read_words[13] == 32'h3c00_f400, $sformatf("Z_WINDOW reset %h", read_words[13]));
     check(read_words[16] == 32'h0b00_1028, $sformatf("FIT reset %h", read_words[16]));
+    check(read_words[17] == 32'h0000_0000, $sformatf("STRIPE reset %h", read_words[17]));
     read_word(8'h01, value);
     check(value[1:0] == 2'b11 && value[8:2] == '0, $sformatf("STATUS after reset %h", value));
+    spi_read(8'h08, 4);
+    check(read_words[0] == 32'h0000_0003, $sformatf("DISPLAY reset %h", read_words[0]));
+    check(read_words[1] == 32'h02d0_0500, $sformatf("DISPLAY_ACTIVE reset %h", read_words[1]));
+    check(read_words[2] == 32'h02ee_0672, $sformatf("DISPLAY_TOTAL reset %h", read_words[2]));
+    check(read_words[3] == 32'h0003_f723, $sformatf("DISPLAY_DELAY reset %h", read_words[3]));
+    check(display_values == {2'b11, 11'd1280, 11'd720, 12'd1650, 12'd750, 20'd259875},
+          "display outputs after reset");
 
     // SCK PHASE SWEEP
     // 200 ns is 5.4 host cycles, so one burst sees five phases and the start
@@ -292,12 +415,12 @@ module tb_host_smoke;
     write_word(8'h03, 32'h0000_000f);
 
     // SHORT GEOMETRY AND FIRST COMMIT
-    for (int i = 0; i < 17; i++) settings[i] = 32'hda00_3c00 ^ (32'h0103_0507 * 32'(i));
+    for (int i = 0; i < 18; i++) settings[i] = 32'hda00_3c00 ^ (32'h0103_0507 * 32'(i));
     settings[1] = {16'(FRAME_LINES), 16'(LINE_LENGTH)};
-    for (int i = 0; i < 17; i++) write_words[i] = settings[i];
-    spi_write(8'h20, 17);
-    spi_read(8'h20, 17);
-    for (int i = 0; i < 17; i++)
+    for (int i = 0; i < 18; i++) write_words[i] = settings[i];
+    spi_write(8'h20, 18);
+    spi_read(8'h20, 18);
+    for (int i = 0; i < 18; i++)
       check(read_words[i] == (settings[i] & settings_mask(i)), $sformatf("front shadow %0d read %h", i, read_words[i]));
 
     write_word(8'h05, 32'h0000_0001);
@@ -309,6 +432,8 @@ module tb_host_smoke;
     check(front_set0_peak_threshold == 18'd40, "set 0 changed by the first commit");
     check(front_set_line_length == 12'(LINE_LENGTH) && front_set_frame_lines == 12'(FRAME_LINES), "committed geometry");
     check(front_set_active_width == settings[0][10:0], "committed width");
+    check({front_set_stripe_slope, front_set_stripe_base} == settings[17], "committed STRIPE");
+    check({rear_set_stripe_slope, rear_set_stripe_base} == 32'd0, "rear STRIPE changed by a front commit");
 
     // SECOND COMMIT IS HELD UNTIL A FRAME WITH TAG 1 IS PUBLISHED
     write_word(8'h2e, 32'h0000_1234);
@@ -412,11 +537,56 @@ module tb_host_smoke;
     read_word(8'h06, value);
     check(value[17] == 1'b0, "sync error bit not cleared by a complete read");
 
+    // MARKER LOST SEEN, CLEARED ON READ
+    front_marker_lost_toggle = ~front_marker_lost_toggle;
+    #500;
+    read_word(8'h07, value);
+    check(value[18:17] == 2'b00, $sformatf("rear marker lost bit set by the front camera %h", value));
+    tx_bytes[0] = 8'h03;
+    tx_bytes[1] = 8'h06;
+    for (int i = 2; i < 5; i++) tx_bytes[i] = 8'h00;
+    spi_burst(5);
+    check(rx_bytes[4][2] == 1'b1, "marker lost bit in a partial read");
+    read_word(8'h06, value);
+    check(value[18:17] == 2'b10, $sformatf("marker lost bit after a partial read %h", value));
+    read_word(8'h06, value);
+    check(value[18] == 1'b0, "marker lost bit not cleared by a complete read");
+    rear_marker_lost_toggle = ~rear_marker_lost_toggle;
+    #500;
+    rear_marker_lost_toggle = ~rear_marker_lost_toggle;
+    #500;
+    read_word(8'h07, value);
+    check(value[18:17] == 2'b10, $sformatf("rear marker lost bit after two losses %h", value));
+    read_word(8'h07, value);
+    check(value[18] == 1'b0, "rear marker lost bit not cleared by a complete read");
+
     // DISPLAY COMMIT
-    write_word(8'h08, 32'h0000_0002);
+    // Bits outside the fields are written as ones and must read 0.
+    write_words[0] = 32'hffff_fffe;
+    write_words[1] = 32'hf880_f940;
+    write_words[2] = 32'hf0fa_f1e0;
+    write_words[3] = 32'hfff1_e240;
+    spi_write(8'h08, 4);
+    spi_read(8'h08, 4);
+    check(read_words[0] == 32'h0000_0002, $sformatf("DISPLAY shadow %h", read_words[0]));
+    check(read_words[1] == 32'h0080_0140, $sformatf("DISPLAY_ACTIVE shadow %h", read_words[1]));
+    check(read_words[2] == 32'h00fa_01e0, $sformatf("DISPLAY_TOTAL shadow %h", read_words[2]));
+    check(read_words[3] == 32'h0001_e240, $sformatf("DISPLAY_DELAY shadow %h", read_words[3]));
+    check(disp_tag == 1'b0 && display_values == {2'b11, 11'd1280, 11'd720, 12'd1650, 12'd750, 20'd259875},
+          "display outputs changed before the commit");
     write_word(8'h05, 32'h0000_0004);
     #200;
-    check(disp_tag == 1'b1 && disp_draw_lanes == 1'b0 && disp_draw_status == 1'b1, "display commit");
+    check(disp_tag == 1'b1 && display_values == {2'b01, 11'd320, 11'd128, 12'd480, 12'd250, 20'd123456},
+          "display commit");
+
+    // SECOND DISPLAY COMMIT
+    write_word(8'h0b, 32'h0000_0005);
+    read_word(8'h01, value);
+    check(value[8] == 1'b0 && disp_delay == 20'd123456, "display delay changed without a commit");
+    write_word(8'h05, 32'h0000_0004);
+    #200;
+    check(tag_toggles == 2 && disp_tag == 1'b0 && display_values == {2'b01, 11'd320, 11'd128, 12'd480, 12'd250, 20'd5},
+          $sformatf("%0d display commits, delay %0d", tag_toggles, disp_delay));
 
     // CORE RESET
     rst_core = 1'b1;
@@ -431,6 +601,35 @@ module tb_host_smoke;
     core_publish(1'b0, 32'hd000_0000, 1'b1, 1'b0);
     #1000;
     check_result(8'h80, 32'hd000_0000, "first result after core reset");
+
+    // SOFT RESET ENTRY AND RELEASE
+    // CS_N rises at 16 phases against the host clock, and each burst begins 200 ns
+    // after the one before, so some begin before the release count has run out.
+    for (int step = 0; step < 16; step++) begin
+      @(posedge clk_host);
+      #(2.3 * step);
+      write_word(8'h04, 32'h0000_030c);
+      check(soft_bits == 4'b1100 && front_cam_reset_n && rear_cam_reset_n, $sformatf("CONTROL entry %b", soft_bits));
+      write_word(8'h04, 32'h0000_0209);
+      check(soft_bits[3] && soft_bits[0] && !soft_bits[1] && !front_cam_reset_n && rear_cam_reset_n,
+            $sformatf("front entry with the core release pending %b", soft_bits));
+      spi_read(8'h01, 4);
+      check(read_words[0][5:4] == 2'b00, $sformatf("STATUS after the core reset %h", read_words[0]));
+      check(read_words[3] == 32'h0000_0209, $sformatf("CONTROL after the core release %h", read_words[3]));
+      write_word(8'h04, 32'h0000_0300);
+      spi_read(8'h80, 32);
+      for (int i = 0; i < 32; i++)
+        check(read_words[i] == 32'd0, $sformatf("result word %0d after a core soft reset %h", i, read_words[i]));
+      check(soft_bits == 4'b0000 && !core_domain_reset && !display_domain_reset, "domains still in reset");
+    end
+    $display("soft resets: %0d entries, %0d releases, %0d bursts began while a release was counted",
+             soft_entries, soft_releases, early_bursts);
+    $display("first host cycle after a domain release: %0.1f ns after CS_N rose at the earliest", first_cycle_min);
+    check(soft_entries == 48 && soft_releases == 48 && domain_releases == 32, "soft reset changes missing");
+    check(early_bursts > 0, "no burst began while a release was counted");
+    core_publish(1'b0, 32'hd100_0000, 1'b0, 1'b0);
+    #1000;
+    check_result(8'h80, 32'hd100_0000, "first result after a core soft reset");
 
     $display("MISO setup at the master: minimum %0.1f ns, margin %0.1f ns over %0.1f ns",
              setup_min, setup_min - MASTER_SETUP, MASTER_SETUP);
