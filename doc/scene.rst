@@ -135,28 +135,28 @@ A ``marking`` line gives id, type, width, colour, c0, c1, c2 (metres), the visib
 Density scenes
 --------------
 
-The density scenes load the point rule exactly. A region pixel is a point when the CORDIC magnitude of its Sobel pair is at least 200 and the brightest luma of its 3x3 neighbourhood is at least 128. ``count_points`` applies this rule with the specification's twelve-step integer CORDIC and replicated borders, independently of the planner.
+The density scenes load the point rule exactly. A region pixel is a point when the CORDIC magnitude of its Sobel pair is at least 200 and the brightest luma of its 3x3 neighbourhood is at least 128. ``count_points`` applies this rule with the specification's twelve-step integer CORDIC and replicated borders, independently of the planner. The stripe test of the marking-point rule never decides in a density frame, whatever the STRIPE word, because no pixel below LUMA_MIN reaches a magnitude of 200 (see the levels below). ``count_points`` counts such pixels, and a frame with any of them throws.
 
 Every density scene uses one fixed pose for both cameras (fx = fy = 1000, principal point at the centre, height 3.0 m, pitch atan 0.25 = 14.04°). The vanishing point of road-parallel lines is then row 110, an integer row. The region covers Z from 4.48 m to 12 m, inside the reset Z window, and the stripe edges lie between -6.97 m and 6.97 m at 10 m. All stripes run parallel to the road, and every edge is an image line through the vanishing point. A density sequence moves the vanishing point by ``density_shift`` pixels a frame within ±12 pixels, which yaws the whole pattern slowly. The stripe levels below are planned afresh for every frame, so the dash pattern does not carry over from one frame to the next.
 
 An edge rasterised without antialiasing gives 2 + (e_max - e_min) points on a row, where e is its column on the row and the rows either side. A slanted edge therefore varies by a point from row to row, and a stripe that starts or ends with a hard cap adds its width to two rows. We control each stripe through its luma instead.
 
-- A stripe row is 0 (absent), 118 (present, below LUMA_MIN) or 138 (counted). A row counts the points of a stripe when a 138 pixel lies in their 3x3 neighbourhood, which the isolated-stripe counts cover exactly, partial rows included.
-- A 138 row keeps at least three rows from a 0 row. The luma inside a stripe then changes by at most 20 between rows r - 1 and r + 1, so gy inside it stays at 80 (m about 132) and the stripe adds no cap points.
+- The background is 92, and a stripe row is 92 (absent), 118 (present, below LUMA_MIN) or 142 (counted). A row counts the points of a stripe when a 142 pixel lies in their 3x3 neighbourhood, which the isolated-stripe counts cover exactly, partial rows included.
+- No 3x3 window of 92 and 118 alone reaches a magnitude of 200 (192 at most), so a pixel whose window stays below LUMA_MIN is never an edge strong enough for the stripe test. On a black background a 118 stripe is narrow paint to that test and would add about 50,000 points a frame.
+- A 142 row keeps at least three rows from a 92 row. The luma inside a stripe then changes by at most 24 between rows r - 1 and r + 1, so gy inside it stays at 96 (m about 158) and the stripe adds no cap points.
 - Row 720 repeats row 719, so every edge used on the last rows is nudged to take no step between rows 717 and 718. Rows 718 and 719 then see the same staircase.
 
 The layout has 32 stripes 0.02 wide in slope (dx/dy) between -0.96 and 0.96, 31 narrower stripes in their gaps that appear from row 523 where the gaps are wide enough, and 34 steeper stripes beyond ±1.03 that serve the upper rows and leave before they reach the image side. The planner walks down the rows and picks the next level of every stripe. Switching a stripe on shows on the current row, but switching it off shows only two rows later, so each step makes its row exact with a small dynamic program over the stripes and steers the row two ahead to 7 points below its target. A step with no solution backs up a few rows, and a frame that still fails is planned again with another seed. The frame is then counted as a whole, and any row off its target throws.
 
-=========  =====================================  ===========  ==============  =====================
-Scene      Points per region row                  Frame total  Frames checked  Time per frame, mean
-                                                                               and largest
-=========  =====================================  ===========  ==============  =====================
-uniform    160 on every row                       57,600       48 (24 x 2)     0.17 s, 0.49 s
-ramp       80 + round(160 i / 359), i = v - 360   57,600       48 (24 x 2)     0.19 s, 0.59 s
-over       162 on rows 360 to 399, 161 below      58,000       48 (24 x 2)     0.17 s, 0.50 s
-=========  =====================================  ===========  ==============  =====================
+=========  =====================================  ===========  ==============
+Scene      Points per region row                  Frame total  Frames checked
+=========  =====================================  ===========  ==============
+uniform    160 on every row                       57,600       48 (24 x 2)
+ramp       80 + round(160 i / 359), i = v - 360   57,600       48 (24 x 2)
+over       162 on rows 360 to 399, 161 below      58,000       48 (24 x 2)
+=========  =====================================  ===========  ==============
 
-Every frame hit every row. Across all of them the smallest magnitude of a point is 246 and the largest magnitude of a bright non-point is 132, so the counts do not depend on the last bits of the CORDIC. The times include the check count of the whole frame. Seven of the 144 frames needed a second plan, which gives the largest times.
+Every frame hit every row. Across all of them the smallest magnitude of a point is 206 and the largest magnitude of a bright non-point is 190. The edges of a 142 stripe on the background are a step of 50, against 138 before the stripe test, so the margins to the threshold of 200 are narrow, and the counts hold for the specification's CORDIC exactly rather than for any CORDIC. ``scene_test`` asks for at least 204 and at most 196. A frame takes 0.20 s on average and 0.41 s at most to plan, render and count, over the 144 frames in one run. Every frame was also put through the bit-exact model with the STRIPE word zero, with the word the controller derives for the density pose (R from 24 to 59), with STRIPE_BASE 1 (R = 2 on every row) and with both fields at 65535, and gave the same points each time.
 
 Cases
 -----

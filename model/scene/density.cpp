@@ -10,8 +10,13 @@ namespace scene {
 namespace {
 
 constexpr int kVanishingRow = 110;            // y = -250, an integer row
-constexpr int kFirstRow = kRegionTop - 3;     // rows above are black
-constexpr int kLevels[3] = {0, 118, 138};     // absent, present but below LUMA_MIN, counted
+constexpr int kFirstRow = kRegionTop - 3;     // rows above hold the background only
+
+// Absent (the background), present but below LUMA_MIN, counted. The background lies 26 below
+// the middle level, so no 3x3 window of those two levels reaches a magnitude of 200 (192 at
+// most). Every pixel with m >= MAG_MIN then sees level 2 and passes LUMA_MIN, and the stripe
+// test of the marking-point rule never decides, whatever the STRIPE word.
+constexpr int kLevels[3] = {92, 118, 142};
 constexpr double kCoreSlope = 0.96;
 constexpr double kStripe = 0.02;              // slope width of a stripe
 constexpr double kPeriod = 0.06;              // a stripe, a gap, a late stripe between two gaps
@@ -127,7 +132,7 @@ private:
         int low = std::min({begin[0], begin[1], begin[2]}) - 3;
         int high = std::max({end[0], end[1], end[2]}) + 3;
         if (low < 1 || high > kWidth - 1) throw Error("density: stripe reaches the image side");
-        auto luma = [&](int i, int u) { return (u >= begin[i] && u < end[i]) ? kLevels[levels[i]] : 0; };
+        auto luma = [&](int i, int u) { return (u >= begin[i] && u < end[i]) ? kLevels[levels[i]] : kLevels[0]; };
         int points = 0;
         for (int u = low + 1; u < high - 1; ++u) {
             int gx = (luma(0, u + 1) + 2 * luma(1, u + 1) + luma(2, u + 1)) - (luma(0, u - 1) + 2 * luma(1, u - 1) + luma(2, u - 1));
@@ -393,7 +398,10 @@ PointCount count_points(const Image& image, int mag_min, int luma_min) {
                 for (int du = -1; du <= 1; ++du) brightest = std::max(brightest, luma(u + du, v + dv));
             }
             int magnitude = cordic_magnitude(gx, gy);
-            if (brightest < luma_min) continue;
+            if (brightest < luma_min) {
+                if (magnitude >= mag_min) ++out.dim_edges;
+                continue;
+            }
             if (magnitude >= mag_min) {
                 ++out.per_row[size_t(v - kRegionTop)];
                 ++out.total;
@@ -465,7 +473,7 @@ void render_density(const Sequence& sequence, int frame, CameraId id, Image* ima
 
     Image local;
     Image* out = image ? image : &local;
-    out->assign(size_t(kWidth) * kHeight, 128);
+    out->assign(size_t(kWidth) * kHeight, uint16_t((kLevels[0] << 8) | 128));
     for (int row = kFirstRow; row < kHeight; ++row) {
         uint16_t* line = out->data() + size_t(row) * kWidth;
         for (size_t s = 0; s < stripes.size(); ++s) {
@@ -479,6 +487,8 @@ void render_density(const Sequence& sequence, int frame, CameraId id, Image* ima
 
     // The counter over the whole frame must agree with the plan row by row
     PointCount counted = count_points(*out);
+    if (counted.dim_edges != 0)
+        throw Error("density: " + std::to_string(counted.dim_edges) + " edges below LUMA_MIN would meet the stripe test");
     for (int r = 0; r < kRegionRows; ++r) {
         if (counted.per_row[size_t(r)] != target[size_t(r)]) {
             throw Error("density: row " + std::to_string(kRegionTop + r) + " has " + std::to_string(counted.per_row[size_t(r)]) +

@@ -217,6 +217,7 @@ struct PointCount {
     long total = 0;
     int min_point_magnitude = 0;     // smallest m among points
     int max_other_magnitude = 0;     // largest m among bright non-points
+    long dim_edges = 0;              // m >= mag_min below luma_min, left to the stripe test
 };
 
 int cordic_magnitude(int gx, int gy);

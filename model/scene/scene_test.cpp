@@ -280,18 +280,20 @@ void test_density(Tally& tally) {
             // A bright pixel in the dark between stripes must show in its row
             Image planted = image;
             int row = 500, u = 0;
-            while (u < kWidth && (planted[size_t(row) * kWidth + size_t(u)] >> 8) != 0) ++u;
-            while (u < kWidth && (planted[size_t(row) * kWidth + size_t(u)] >> 8) == 0) ++u;
+            const int background = image[0] >> 8;
+            while (u < kWidth && (planted[size_t(row) * kWidth + size_t(u)] >> 8) != background) ++u;
+            while (u < kWidth && (planted[size_t(row) * kWidth + size_t(u)] >> 8) == background) ++u;
             u -= 3;
             planted[size_t(row) * kWidth + size_t(u)] = uint16_t((200 << 8) | 128);
             tally.check(count_points(planted).per_row != target, "density: the row check sees one planted pixel");
         }
-        tally.check(rows && counted.total == expected && counted.min_point_magnitude >= 230 && counted.max_other_magnitude <= 170,
+        tally.check(rows && counted.total == expected && counted.min_point_magnitude >= 204 && counted.max_other_magnitude <= 196 &&
+                        counted.dim_edges == 0,
                     std::string("density: ") + name + " rows hit their targets",
                     format("total %g, first row %g, last row %g, ", double(counted.total), double(counted.per_row.front()),
                            double(counted.per_row.back())) +
-                        format("smallest point m %g, largest other m %g, %.0f ms", double(counted.min_point_magnitude),
-                               double(counted.max_other_magnitude), ms));
+                        format("smallest point m %g, largest other m %g, %g dim edges, %.0f ms", double(counted.min_point_magnitude),
+                               double(counted.max_other_magnitude), double(counted.dim_edges), ms));
     }
 }
 

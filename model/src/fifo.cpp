@@ -1,5 +1,6 @@
 #include "ldw/fifo.hpp"
 
+#include <algorithm>
 #include <stdexcept>
 
 #include "ldw/check.hpp"
@@ -19,17 +20,38 @@ std::vector<Point> marking_points(const Frame& frame, const Settings& settings, 
     // Every row with y >= 0, which is H - H/2 rows when H is odd
     std::vector<Point> points;
     for (int v = height / 2; v < height; ++v) {
+        const int y = v - height / 2;
+        const int reach = stripe_reach(settings, y);
         for (int u = 0; u < width; ++u) {
             const Sobel g = sobel(frame, width, height, u, v);
             const Orientation orientation = cordic(g.gx, g.gy, tables);
             if (orientation.magnitude < settings.mag_min)
                 continue;
-            if (luma_max(frame, width, height, u, v) < settings.luma_min)
+            if (luma_max(frame, width, height, u, v) < settings.luma_min &&
+                !stripe_test(frame, settings, g.gx, reach, u, v))
                 continue;
-            points.push_back({u - width / 2, v - height / 2, orientation.theta});
+            points.push_back({u - width / 2, y, orientation.theta});
         }
     }
     return points;
+}
+
+int stripe_reach(const Settings& settings, int y) {
+    const int64_t line = int64_t(settings.stripe_slope) * y + settings.stripe_base;
+    LDW_CHECK(line >= 0 && line < (int64_t(1) << 26), "stripe reach line wider than 26 bits");
+    return std::max(2, static_cast<int>(line >> 8));
+}
+
+bool stripe_test(const Frame& frame, const Settings& settings, int gx, int reach, int u, int v) {
+    if ((settings.stripe_base == 0 && settings.stripe_slope == 0) || gx == 0)
+        return false;
+    const int side = gx > 0 ? 1 : -1;
+    auto luma = [&](int64_t column) {
+        column = std::min<int64_t>(std::max<int64_t>(column, 0), settings.width - 1);
+        return frame[std::size_t(v) * settings.width + std::size_t(column)] >> 8;
+    };
+    const int beyond = luma(u + int64_t(side) * (reach + 1));
+    return 2 * beyond <= luma(u + side) + luma(u - side);
 }
 
 // FIFO ENTRIES

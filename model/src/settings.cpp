@@ -1,5 +1,7 @@
 #include "ldw/settings.hpp"
 
+#include <algorithm>
+#include <cmath>
 #include <fstream>
 #include <sstream>
 #include <stdexcept>
@@ -46,6 +48,8 @@ Settings settings_from_words(const SettingsWords& words) {
     s.weight_shift = static_cast<int>(field(words[16], 4, 4));
     s.fit_min_points = static_cast<int>(field(words[16], 8, 12));
     s.cell_shift = static_cast<int>(field(words[16], 24, 4));
+    s.stripe_base = static_cast<int>(field(words[17], 0, 16));
+    s.stripe_slope = static_cast<int>(field(words[17], 16, 16));
     return s;
 }
 
@@ -65,6 +69,7 @@ SettingsWords settings_to_words(const Settings& s) {
     words[15] = pack(s.band_half, 0, 16) | pack(s.match_dist, 16, 16);
     words[16] = pack(s.fit_passes, 0, 4) | pack(s.weight_shift, 4, 4) | pack(s.fit_min_points, 8, 12) |
                 pack(s.cell_shift, 24, 4);
+    words[17] = pack(s.stripe_base, 0, 16) | pack(s.stripe_slope, 16, 16);
     return words;
 }
 
@@ -76,7 +81,31 @@ std::string settings_problems(const Settings& s) {
         problems << "Z window outside -4096 <= ZMIN < ZMAX <= 16383; ";
     if (s.width < 2 || s.height < 2)
         problems << "active size below 2 x 2; ";
+    if (s.stripe_base < 0 || s.stripe_base > 65535 || s.stripe_slope < 0 || s.stripe_slope > 65535)
+        problems << "STRIPE field outside 0 .. 65535; ";
     return problems.str();
+}
+
+// CONTROLLER RULES
+
+void set_stripe_reach(Settings& s) {
+    constexpr double metres = 0.3;
+
+    // Lateral pixels per metre at x = 0, zero where the row sees no road
+    auto pixels_per_metre = [&](int y) {
+        const double s1 = double(s.h12) * y + s.h13;
+        const double s3 = double(s.h32) * y + s.h33;
+        const double units_per_pixel = std::ldexp(double(s.h11) * s3 - double(s.h31) * s1, s.e1) / (s3 * s3);
+        return s3 > 0 && units_per_pixel != 0 ? 512 / std::fabs(units_per_pixel) : 0.0;
+    };
+    auto field_value = [](double value) {
+        return static_cast<int>(std::min<long long>(std::max<long long>(std::llround(value), 0), 65535));
+    };
+
+    const int last = s.height - 1 - s.height / 2;
+    const double first = pixels_per_metre(0);
+    s.stripe_base = field_value(256 * metres * first);
+    s.stripe_slope = last > 0 ? field_value(256 * metres * (pixels_per_metre(last) - first) / last) : 0;
 }
 
 // TEXT FORM
@@ -117,6 +146,8 @@ const Key keys[] = {
     {"weight_shift", &Settings::weight_shift, 4, false},
     {"fit_min_points", &Settings::fit_min_points, 12, false},
     {"cell_shift", &Settings::cell_shift, 4, false},
+    {"stripe_base", &Settings::stripe_base, 16, false},
+    {"stripe_slope", &Settings::stripe_slope, 16, false},
 };
 
 std::string trim(const std::string& text) {

@@ -2,7 +2,8 @@
 
 MODEL_TEST_BUILD := $(BUILD)/mtest
 MODEL_TEST_SRCS := $(addprefix model/tests/,main.cpp test_gradient.cpp test_fifo.cpp test_projection.cpp \
-  test_vote.cpp test_peaks.cpp test_fitter.cpp test_core.cpp)
+  test_vote.cpp test_peaks.cpp test_fitter.cpp test_core.cpp test_display.cpp \
+  test_stripe.cpp)
 MODEL_TEST_OBJS := $(patsubst model/tests/%.cpp,$(MODEL_TEST_BUILD)/obj/%.o,$(MODEL_TEST_SRCS))
 MODEL_TEST_CASES ?= tests/cases/model
 MODEL_TEST_TIMEOUT ?= 600

@@ -16,6 +16,8 @@ module cam_capture
   input  logic [11:0]          set_frame_lines,
   input  logic [11:0]          set_mag_min,
   input  logic [7:0]           set_luma_min,
+  input  logic [15:0]          set_stripe_base,
+  input  logic [15:0]          set_stripe_slope,
   input  logic                 set_tag,
   input  logic                 lost_flag,
 
@@ -32,6 +34,8 @@ module cam_capture
 
   output logic [11:0]          frame_mag_min,
   output logic [7:0]           frame_luma_min,
+  output logic [15:0]          frame_stripe_base,
+  output logic [15:0]          frame_stripe_slope,
 
   input  logic                 mark_valid,
   input  logic                 mark_point,
@@ -50,7 +54,7 @@ module cam_capture
   output logic                 mon_sof_toggle,
   output logic [15:0]          mon_frame_count_gray,
   output logic                 mon_sync_error_toggle,
-  output logic                 mon_marker_lost
+  output logic                 mon_marker_lost_toggle
 );
 
   // INPUT REGISTERS
@@ -110,6 +114,8 @@ module cam_capture
   logic [11:0] frame_lines;
   logic [11:0] mag_min;
   logic [7:0]  luma_min;
+  logic [15:0] stripe_base;
+  logic [15:0] stripe_slope;
   logic        settings_tag;
   logic        settings_fresh;
   logic        take_settings;
@@ -134,12 +140,16 @@ module cam_capture
       frame_lines  <= set_frame_lines;
       mag_min      <= set_mag_min;
       luma_min     <= set_luma_min;
+      stripe_base  <= set_stripe_base;
+      stripe_slope <= set_stripe_slope;
       settings_tag <= tag_seen;
     end
   end
 
-  assign frame_mag_min  = mag_min;
-  assign frame_luma_min = luma_min;
+  assign frame_mag_min      = mag_min;
+  assign frame_luma_min     = luma_min;
+  assign frame_stripe_base  = stripe_base;
+  assign frame_stripe_slope = stripe_slope;
 
   // FRAME STATE
   logic        in_frame;
@@ -393,26 +403,41 @@ module cam_capture
   end
 
   // MONITOR OUTPUTS
+  // A lost marker toggles mon_marker_lost_toggle only with the clock toggle,
+  // once in 16 pixel clocks, because markers can be lost in consecutive cycles
+  // and the host samples slower. Losses in between merge into one toggle.
   logic [3:0]  clock_divider;
   logic [15:0] count_plus_one;
+  logic        marker_dropped;
+  logic        marker_lost_pending;
 
   assign count_plus_one = frame_count + 16'd1;
+  assign marker_dropped = marker_go && !fifo_ready_marker && !fifo_in_reset;
 
-  always_ff @(posedge clk) begin
+  // The host samples these without the camera clock, so they are cleared
+  // asynchronously and read zero during a reset even with the clock stopped.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      clock_divider         <= '0;
-      mon_clock_toggle      <= 1'b0;
-      mon_sof_toggle        <= 1'b0;
-      mon_frame_count_gray  <= '0;
-      mon_sync_error_toggle <= 1'b0;
-      mon_marker_lost       <= 1'b0;
+      clock_divider          <= '0;
+      mon_clock_toggle       <= 1'b0;
+      mon_sof_toggle         <= 1'b0;
+      mon_frame_count_gray   <= '0;
+      mon_sync_error_toggle  <= 1'b0;
+      mon_marker_lost_toggle <= 1'b0;
+      marker_lost_pending    <= 1'b0;
     end else begin
       clock_divider <= clock_divider + 4'd1;
       if (clock_divider == 4'd15) mon_clock_toggle <= ~mon_clock_toggle;
       if (take_start)             mon_sof_toggle <= ~mon_sof_toggle;
       if (vsync_rise)             mon_frame_count_gray <= count_plus_one ^ (count_plus_one >> 1);
       if (sync_error)             mon_sync_error_toggle <= ~mon_sync_error_toggle;
-      if (marker_go && !fifo_ready_marker && !fifo_in_reset) mon_marker_lost <= 1'b1;
+
+      if (clock_divider == 4'd15) begin
+        if (marker_lost_pending) mon_marker_lost_toggle <= ~mon_marker_lost_toggle;
+        marker_lost_pending <= marker_dropped;
+      end else if (marker_dropped) begin
+        marker_lost_pending <= 1'b1;
+      end
     end
   end
 

@@ -15,6 +15,8 @@ module cam_channel
   input  logic [11:0] set_frame_lines,
   input  logic [11:0] set_mag_min,
   input  logic [7:0]  set_luma_min,
+  input  logic [15:0] set_stripe_base,
+  input  logic [15:0] set_stripe_slope,
   input  logic        set_tag,
   input  logic        lost_flag,
 
@@ -22,7 +24,7 @@ module cam_channel
   output logic        mon_sof_toggle,
   output logic [15:0] mon_frame_count_gray,
   output logic        mon_sync_error_toggle,
-  output logic        mon_marker_lost,
+  output logic        mon_marker_lost_toggle,
 
   input  logic        clk_core,
   input  logic        rst_core,
@@ -50,6 +52,8 @@ module cam_channel
   logic [TAG_WIDTH-1:0] stream_tag;
   logic [11:0]          frame_mag_min;
   logic [7:0]           frame_luma_min;
+  logic [15:0]          frame_stripe_base;
+  logic [15:0]          frame_stripe_slope;
 
   logic                 mark_valid;
   logic                 mark_point;
@@ -77,6 +81,8 @@ module cam_channel
     .set_frame_lines       (set_frame_lines),
     .set_mag_min           (set_mag_min),
     .set_luma_min          (set_luma_min),
+    .set_stripe_base       (set_stripe_base),
+    .set_stripe_slope      (set_stripe_slope),
     .set_tag               (set_tag),
     .lost_flag             (lost_flag),
     .stream_valid          (stream_valid),
@@ -91,6 +97,8 @@ module cam_channel
     .stream_tag            (stream_tag),
     .frame_mag_min         (frame_mag_min),
     .frame_luma_min        (frame_luma_min),
+    .frame_stripe_base     (frame_stripe_base),
+    .frame_stripe_slope    (frame_stripe_slope),
     .mark_valid            (mark_valid),
     .mark_point            (mark_point),
     .mark_frame_last       (mark_frame_last),
@@ -106,7 +114,7 @@ module cam_channel
     .mon_sof_toggle        (mon_sof_toggle),
     .mon_frame_count_gray  (mon_frame_count_gray),
     .mon_sync_error_toggle (mon_sync_error_toggle),
-    .mon_marker_lost       (mon_marker_lost)
+    .mon_marker_lost_toggle (mon_marker_lost_toggle)
   );
 
   // GRADIENT
@@ -114,6 +122,7 @@ module cam_channel
   logic signed [10:0]   gradient_gx;
   logic signed [10:0]   gradient_gy;
   logic [7:0]           gradient_luma_max;
+  logic                 gradient_stripe;
   logic [TAG_WIDTH-1:0] gradient_tag;
 
   gradient #(.TAG_WIDTH(TAG_WIDTH)) u_gradient (
@@ -128,11 +137,15 @@ module cam_channel
     .in_bottom_clamp (stream_bottom_clamp),
     .in_first        (stream_first),
     .in_last         (stream_last),
+    .in_region_top   (stream_tag[TAG_Y +: 10] == 10'd0),
     .in_tag          (stream_tag),
+    .stripe_base     (frame_stripe_base),
+    .stripe_slope    (frame_stripe_slope),
     .out_valid       (gradient_valid),
     .out_gx          (gradient_gx),
     .out_gy          (gradient_gy),
     .out_luma_max    (gradient_luma_max),
+    .out_stripe      (gradient_stripe),
     .out_tag         (gradient_tag)
   );
 
@@ -148,7 +161,7 @@ module cam_channel
     .in_valid      (gradient_valid),
     .in_gx         (gradient_gx),
     .in_gy         (gradient_gy),
-    .in_tag        ({gradient_luma_max, gradient_tag}),
+    .in_tag        ({gradient_stripe, gradient_luma_max, gradient_tag}),
     .out_valid     (cordic_valid),
     .out_magnitude (cordic_magnitude),
     .out_theta     (cordic_theta),
@@ -184,7 +197,7 @@ module cam_channel
     .frame_end          (frame_end),
     .read_clock         (clk_core),
     .read_reset_in      (rst_core),
-    .read_enable        (fifo_rd_en),
+    .read_request       (fifo_rd_en),
     .read_data          (fifo_rd_data),
     .read_empty         (fifo_empty),
     .read_in_reset      (fifo_in_reset),

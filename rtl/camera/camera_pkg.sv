@@ -22,8 +22,10 @@ package camera_pkg;
   localparam int TAG_FRAME_LAST = 23;
   localparam int TAG_WIDTH      = 24;
 
-  // Luma maximum rides above the pixel tag through the CORDIC.
-  localparam int CORDIC_TAG_WIDTH = TAG_WIDTH + 8;
+  // Luma maximum and the stripe verdict ride above the pixel tag through the CORDIC.
+  localparam int CORDIC_LUMA_MAX  = TAG_WIDTH;        // 8 bits
+  localparam int CORDIC_STRIPE    = TAG_WIDTH + 8;
+  localparam int CORDIC_TAG_WIDTH = TAG_WIDTH + 9;
 
   /* verilator lint_on UNUSEDPARAM */
 

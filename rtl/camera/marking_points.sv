@@ -21,14 +21,16 @@ module marking_points
 );
 
   logic [7:0] luma_max;
+  logic       stripe;
 
-  assign luma_max = in_tag[TAG_WIDTH +: 8];
+  assign luma_max = in_tag[CORDIC_LUMA_MAX +: 8];
+  assign stripe   = in_tag[CORDIC_STRIPE];
 
   always_ff @(posedge clk) begin
     if (rst) out_valid <= 1'b0;
     else     out_valid <= in_valid;
 
-    out_point      <= in_tag[TAG_REGION] & (in_magnitude >= mag_min) & (luma_max >= luma_min);
+    out_point      <= in_tag[TAG_REGION] & (in_magnitude >= mag_min) & ((luma_max >= luma_min) | stripe);
     out_frame_last <= in_tag[TAG_FRAME_LAST];
     out_epoch      <= in_tag[TAG_EPOCH];
     out_entry      <= {KIND_POINT, in_tag[TAG_X +: 11], in_tag[TAG_Y +: 10], in_theta, 3'd0};

@@ -33,6 +33,8 @@ module cam_channel_tb;
   logic [11:0] set_frame_lines   = 12'(FRAME_LINES);
   logic [11:0] set_mag_min       = 12'd200;
   logic [7:0]  set_luma_min      = 8'd128;
+  logic [15:0] set_stripe_base   = 16'd0;
+  logic [15:0] set_stripe_slope  = 16'd0;
   logic        set_tag           = 1'b0;
   logic        lost_flag         = 1'b0;
 
@@ -40,7 +42,7 @@ module cam_channel_tb;
   logic        mon_sof_toggle;
   logic [15:0] mon_frame_count_gray;
   logic        mon_sync_error_toggle;
-  logic        mon_marker_lost;
+  logic        mon_marker_lost_toggle;
 
   logic        fifo_rd_en = 1'b0;
   logic [35:0] fifo_rd_data;
@@ -61,13 +63,15 @@ module cam_channel_tb;
     .set_frame_lines       (set_frame_lines),
     .set_mag_min           (set_mag_min),
     .set_luma_min          (set_luma_min),
+    .set_stripe_base       (set_stripe_base),
+    .set_stripe_slope      (set_stripe_slope),
     .set_tag               (set_tag),
     .lost_flag             (lost_flag),
     .mon_clock_toggle      (mon_clock_toggle),
     .mon_sof_toggle        (mon_sof_toggle),
     .mon_frame_count_gray  (mon_frame_count_gray),
     .mon_sync_error_toggle (mon_sync_error_toggle),
-    .mon_marker_lost       (mon_marker_lost),
+    .mon_marker_lost_toggle (mon_marker_lost_toggle),
     .clk_core              (clk_core),
     .rst_core              (rst_core),
     .fifo_rd_en            (fifo_rd_en),
@@ -90,6 +94,8 @@ module cam_channel_tb;
   integer commit;
   integer mag_min;
   integer luma_min;
+  integer stripe_base;
+  integer stripe_slope;
   integer stall;
   integer core_reset_line;
   integer camera_reset_line;
@@ -102,10 +108,11 @@ module cam_channel_tb;
 
   task automatic read_frame;
     integer value;
-    fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d", short_row, loss_line,
+    fields = $fscanf(stimulus, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", short_row, loss_line,
                      commit, mag_min, luma_min, stall, core_reset_line, camera_reset_line,
-                     frame_lines, vsync_column, late_hsync_line, loss_column, first_line, vsync_de);
-    if (fields != 14) $fatal(1, "stimulus: frame header unreadable");
+                     frame_lines, vsync_column, late_hsync_line, loss_column, first_line, vsync_de,
+                     stripe_base, stripe_slope);
+    if (fields != 16) $fatal(1, "stimulus: frame header unreadable");
     for (int v = 0; v < HEIGHT; v++) begin
       for (int u = 0; u < WIDTH; u++) begin
         if ($fscanf(stimulus, "%h", value) != 1) $fatal(1, "stimulus: image unreadable");
@@ -134,10 +141,14 @@ module cam_channel_tb;
   logic logging             = 1'b0;
   integer sync_error_toggles = 0;
   logic sync_error_last     = 1'b0;
+  integer marker_lost_toggles = 0;
+  logic marker_lost_last    = 1'b0;
 
   always @(posedge pclk) begin
     if (!rst_cam && mon_sync_error_toggle != sync_error_last) sync_error_toggles++;
-    sync_error_last <= mon_sync_error_toggle;
+    if (!rst_cam && mon_marker_lost_toggle != marker_lost_last) marker_lost_toggles++;
+    sync_error_last  <= mon_sync_error_toggle;
+    marker_lost_last <= mon_marker_lost_toggle;
   end
 
   // UNKNOWN OUTPUTS
@@ -145,7 +156,7 @@ module cam_channel_tb;
   // checks reduce to one bit first.
   always @(posedge pclk) begin
     if (logging && (^{mon_clock_toggle, mon_sof_toggle, mon_frame_count_gray,
-                      mon_sync_error_toggle, mon_marker_lost}) === 1'bx)
+                      mon_sync_error_toggle, mon_marker_lost_toggle}) === 1'bx)
       $fatal(1, "unknown monitor output at %0t", $realtime);
   end
 
@@ -173,12 +184,14 @@ module cam_channel_tb;
                                (line == 2 && column < vsync_column));
 
         if (!blank && line == 0 && column == 0) begin
-          if (reader_stall && !stall) $fdisplay(log_file, "T %0d", mon_marker_lost);
-          $fdisplay(log_file, "M %0d", mon_marker_lost);
+          if (reader_stall && !stall) $fdisplay(log_file, "T %0d", marker_lost_toggles);
+          $fdisplay(log_file, "M %0d", marker_lost_toggles);
           reader_stall = stall != 0;
           if (commit != 0) begin
-            set_mag_min  <= 12'(mag_min);
-            set_luma_min <= 8'(luma_min);
+            set_mag_min      <= 12'(mag_min);
+            set_luma_min     <= 8'(luma_min);
+            set_stripe_base  <= 16'(stripe_base);
+            set_stripe_slope <= 16'(stripe_slope);
           end
         end
         if (!blank && commit != 0 && line == 0 && column == 8) set_tag <= ~set_tag;
@@ -192,15 +205,24 @@ module cam_channel_tb;
   endtask
 
   // CORE READER
-  // Pops about three cycles in four, and not at all while stalled.
+  // Requests a read about three cycles in four, and not at all while stalled.
+  // The FIFO registers the request and reads in the next cycle unless it is
+  // empty, in reset or read in the cycle before.
   logic [15:0] lfsr             = 16'hace1;
   integer      core_reset_count = 20;
   logic        core_reset_seen  = 1'b0;
   logic        in_reset_last    = 1'b1;
+  logic        requested        = 1'b0;
+  logic        read_last        = 1'b0;
+  logic        read_now;
+
+  assign read_now = requested && !read_last && !fifo_in_reset && !fifo_empty;
 
   always @(posedge clk_core) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-    if (fifo_rd_en && !fifo_empty) $fdisplay(log_file, "E %09h", fifo_rd_data);
+    if (read_now) $fdisplay(log_file, "E %09h", fifo_rd_data);
+    requested <= fifo_rd_en && !fifo_in_reset;
+    read_last <= read_now;
     if (frame_end_pulse) $fdisplay(log_file, "P");
     if (logging && fifo_in_reset != in_reset_last) $fdisplay(log_file, "I %0d", fifo_in_reset);
     in_reset_last <= fifo_in_reset;
@@ -241,7 +263,7 @@ module cam_channel_tb;
     // HSYNC would count as a sync error.
     repeat (40) @(posedge clk_core);
     if (!fifo_empty) $fatal(1, "FIFO not drained at the end");
-    $fdisplay(log_file, "M %0d", mon_marker_lost);
+    $fdisplay(log_file, "M %0d", marker_lost_toggles);
     $fdisplay(log_file, "S %0d", sync_error_toggles);
     $fdisplay(log_file, "DONE");
     $fclose(log_file);

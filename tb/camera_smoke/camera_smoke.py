@@ -55,9 +55,16 @@ def cordic(gx, gy, atan):
     return x >> 2, theta
 
 
-def marking_points(image, mag_min, luma_min, atan):
+def marking_points(image, mag_min, luma_min, atan, stripe_base=0, stripe_slope=0, counts=None):
     def luma(u, v):
         return image[min(max(v, 0), HEIGHT - 1)][min(max(u, 0), WIDTH - 1)]
+
+    def stripe(u, v, gx):
+        if (stripe_base == 0 and stripe_slope == 0) or gx == 0:
+            return False
+        reach = max(2, (stripe_slope * (v - HEIGHT // 2) + stripe_base) >> 8)
+        side = 1 if gx > 0 else -1
+        return 2 * luma(u + side * (reach + 1), v) <= luma(u + side, v) + luma(u - side, v)
 
     points = []
     for v in range(HEIGHT // 2, HEIGHT):
@@ -68,8 +75,16 @@ def marking_points(image, mag_min, luma_min, atan):
                   - luma(u - 1, v - 1) - 2 * luma(u, v - 1) - luma(u + 1, v - 1))
             brightest = max(luma(u + du, v + dv) for du in (-1, 0, 1) for dv in (-1, 0, 1))
             magnitude, theta = cordic(gx, gy, atan)
-            if magnitude >= mag_min and brightest >= luma_min:
+            if magnitude < mag_min:
+                continue
+            if brightest >= luma_min:
                 points.append(point_entry(u - WIDTH // 2, v - HEIGHT // 2, theta))
+            elif stripe(u, v, gx):
+                points.append(point_entry(u - WIDTH // 2, v - HEIGHT // 2, theta))
+                if counts is not None:
+                    counts["stripe"] += 1
+            elif counts is not None and (stripe_base or stripe_slope):
+                counts["rejected"] += 1
     return points
 
 
@@ -111,6 +126,33 @@ def noise_image(rng):
     return [[rng.randint(0, 255) for _ in range(WIDTH)] for _ in range(HEIGHT)]
 
 
+def shadowed_image(rng, columns, slope, shadow):
+    """Paint stripes of 215 on asphalt of 95, both at 0.35 in the shadow, which covers
+    the columns left of shadow(v). Stripes at the image sides test the clamped reads."""
+    image = []
+    for v in range(HEIGHT):
+        row = []
+        for u in range(WIDTH):
+            value = 95
+            for left, width in columns:
+                start = left + (v * slope) // 8
+                if start <= u < start + width:
+                    value = 215
+            if u < shadow(v):
+                value = round(value * 0.35)
+            row.append(max(0, min(255, value + rng.randint(-3, 3))))
+        image.append(row)
+    return image
+
+
+def dim_image(rng, bands):
+    """Luma below 128 everywhere. With bands the rows alternate, so gx is zero on
+    strong horizontal edges."""
+    if bands:
+        return [[(100 if (v // 2) % 2 else 10) for _ in range(WIDTH)] for v in range(HEIGHT)]
+    return [[rng.randint(0, 127) for _ in range(WIDTH)] for _ in range(HEIGHT)]
+
+
 def scenario():
     frames = []
 
@@ -118,7 +160,7 @@ def scenario():
         frame = dict(short_row=-1, loss_line=-1, commit=0, mag_min=MAG_MIN, luma_min=LUMA_MIN,
                      stall=0, core_reset_line=-1, camera_reset_line=-1, lines=FRAME_LINES,
                      vsync_column=VSYNC_COLUMN, late_hsync_line=-1, loss_column=0, first_line=FIRST_LINE,
-                     vsync_de=0)
+                     vsync_de=0, stripe_base=0, stripe_slope=0)
         frame.update(controls)
         frame["image"] = image
         frames.append(frame)
@@ -166,6 +208,24 @@ def scenario():
     add(stripe_image(rng, 18, 2), camera_reset_line=26, mag_min=300, luma_min=100)
     add(stripe_image(rng, 26, 3), mag_min=300, luma_min=100)
     add(stripe_image(rng, 36, -4), mag_min=300, luma_min=100)
+
+    # Stripe test
+    # Shadowed paint fails LUMA_MIN and is kept by its width. The reach runs
+    # from the minimum of 2 to past the image side and to saturation, and
+    # stripes at both sides reach the clamped columns.
+    add(shadowed_image(rng, [(8, 3), (40, 4)], 2, lambda v: 48 - v), commit=1,
+        stripe_base=3 * 256, stripe_slope=128)
+    add(shadowed_image(rng, [(0, 3), (30, 3), (61, 3)], 0, lambda v: 64), stripe_base=3 * 256, stripe_slope=128)
+    add(shadowed_image(rng, [(1, 2), (20, 5), (59, 3)], 1, lambda v: 40 + v // 2), commit=1,
+        stripe_base=1, stripe_slope=0)
+    add(shadowed_image(rng, [(12, 3), (44, 3)], -2, lambda v: 20 + v), commit=1,
+        stripe_base=0, stripe_slope=4 * 256)
+    add(shadowed_image(rng, [(2, 4), (58, 4)], 0, lambda v: 32), commit=1,
+        stripe_base=0xFFFF, stripe_slope=0xFFFF)
+    add(dim_image(rng, False), commit=1, stripe_base=2 * 256, stripe_slope=64)
+    add(dim_image(rng, False), stripe_base=2 * 256, stripe_slope=64)
+    add(dim_image(rng, True), stripe_base=2 * 256, stripe_slope=64)
+    add(shadowed_image(rng, [(10, 3), (50, 3)], 1, lambda v: 64), commit=1)
     return frames
 
 
@@ -176,7 +236,7 @@ def loss_cycle(frame):
     return frame["loss_line"] * LINE_LENGTH + frame["loss_column"] + LOSS_DELAY - frame["vsync_column"]
 
 
-def expectations(frames, atan):
+def expectations(frames, atan, stripe_counts=None):
     """One expectation per frame in stream order, with the stalled frames as one block."""
     result = []
     count, tag = 0, 0
@@ -186,7 +246,8 @@ def expectations(frames, atan):
         count += 1
         if frame["commit"]:
             tag ^= 1
-        points = marking_points(frame["image"], frame["mag_min"], frame["luma_min"], atan)
+        points = marking_points(frame["image"], frame["mag_min"], frame["luma_min"], atan,
+                                frame["stripe_base"], frame["stripe_slope"], stripe_counts)
         entry = dict(frame=index + 1, count=count, tag=tag, points=points, after=[])
         where = f"scenario frame {index + 1}"
 
@@ -268,7 +329,8 @@ def write_stimulus(path, frames):
             handle.write(" ".join(str(frame[key]) for key in (
                 "short_row", "loss_line", "commit", "mag_min", "luma_min", "stall",
                 "core_reset_line", "camera_reset_line", "lines", "vsync_column",
-                "late_hsync_line", "loss_column", "first_line", "vsync_de")) + "\n")
+                "late_hsync_line", "loss_column", "first_line", "vsync_de", "stripe_base",
+                "stripe_slope")) + "\n")
             for row in frame["image"]:
                 handle.write(" ".join(f"{value:02x}" for value in row) + "\n")
 
@@ -380,9 +442,10 @@ def check(expected, events):
                 if not stream.expect_entry(word, where):
                     break
             wanted_frame_ends += len(block["frames"])
-            if marker_lost.get("after_stall") != block["marker_lost"]:
-                stream.error(f"{where}: marker lost flag {marker_lost.get('after_stall')}, "
-                             f"expected {block['marker_lost']}")
+            toggles = marker_lost.get("after_stall")
+            if toggles is None or (toggles > 0) != bool(block["marker_lost"]):
+                stream.error(f"{where}: {toggles} marker lost toggles, "
+                             f"expected {'some' if block['marker_lost'] else 'none'}")
             continue
 
         where = f"frame {block['frame']}"
@@ -431,8 +494,9 @@ def check(expected, events):
                              for block in expected)
     if sync_errors != [wanted_sync_errors]:
         stream.error(f"sync error toggles {sync_errors}, expected {wanted_sync_errors}")
-    if marker_lost.get("last") != 0:
-        stream.error("marker lost flag still set after the camera reset")
+    if marker_lost.get("last") != marker_lost.get("after_stall", 0):
+        stream.error(f"marker lost toggles {marker_lost.get('last')} at the end, "
+                     f"{marker_lost.get('after_stall', 0)} after the stall")
     return stream.errors
 
 
@@ -442,11 +506,15 @@ def main():
         atan = read_atan()
         frames = scenario()
         write_stimulus(os.path.join(directory, "stimulus.txt"), frames)
-        expected = expectations(frames, atan)
+        stripe_counts = dict(stripe=0, rejected=0)
+        expected = expectations(frames, atan, stripe_counts)
         with open(os.path.join(directory, "expected.json"), "w") as handle:
             json.dump(expected, handle)
         total = sum(len(block.get("points", [])) for block in expected)
-        print(f"camera_smoke: {len(frames)} frames, {total} reference points outside the stall")
+        print(f"camera_smoke: {len(frames)} frames, {total} reference points outside the stall, "
+              f"{stripe_counts['stripe']} kept and {stripe_counts['rejected']} dropped by the stripe test")
+        if stripe_counts["stripe"] < 100 or stripe_counts["rejected"] < 100:
+            fail("the scenario gives the stripe test too few decisions")
         return
     if len(sys.argv) >= 4 and sys.argv[1] == "check":
         with open(os.path.join(sys.argv[2], "expected.json")) as handle:

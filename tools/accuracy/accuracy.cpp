@@ -567,8 +567,8 @@ int main(int argc, char** argv) {
             base = ldw::parse_settings(text, options.settings_path);
             const ldw::Settings reset;
             if (base.h11 || base.h12 || base.h13 || base.h21 || base.h22 || base.h23 || base.h31 || base.h32 ||
-                base.h33 || base.e1 != reset.e1 || base.e2 != reset.e2)
-                throw std::runtime_error(options.settings_path + ": the homography comes from each scene");
+                base.h33 || base.e1 != reset.e1 || base.e2 != reset.e2 || base.stripe_base || base.stripe_slope)
+                throw std::runtime_error(options.settings_path + ": the homography and STRIPE come from each scene");
         }
 
         const std::vector<std::string> files = options.cases.empty() ? options.scenes : case_files(options.cases);
@@ -595,6 +595,7 @@ int main(int argc, char** argv) {
                     *homography[i] = registers.h[i];
                 job.settings.e1 = registers.e1;
                 job.settings.e2 = registers.e2;
+                ldw::set_stripe_reach(job.settings);
                 if (options.cells_in_view)
                     job.settings.cell_shift = cell_shift_in_view(job.settings);
                 const std::string problems = ldw::settings_problems(job.settings);

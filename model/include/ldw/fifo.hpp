@@ -17,8 +17,14 @@ struct Point {
 
 bool operator==(const Point& left, const Point& right);
 
-// Region pixels (y >= 0) that pass MAG_MIN and LUMA_MIN, in raster order
+// Region pixels (y >= 0) that pass MAG_MIN and then LUMA_MIN or the stripe test, in raster order
 std::vector<Point> marking_points(const Frame& frame, const Settings& settings, const Tables& tables);
+
+// Stripe test reach R of region row y, at least 2
+int stripe_reach(const Settings& settings, int y);
+
+// Stripe test of pixel (u, v) with its Sobel gx, false while the STRIPE word is zero
+bool stripe_test(const Frame& frame, const Settings& settings, int gx, int reach, int u, int v);
 
 // FIFO ENTRIES
 

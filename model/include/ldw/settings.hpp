@@ -6,7 +6,7 @@
 
 namespace ldw {
 
-constexpr int settings_word_count = 17;
+constexpr int settings_word_count = 18;
 using SettingsWords = std::array<uint32_t, settings_word_count>;
 
 // One camera settings block, reset values as in the register map
@@ -46,6 +46,10 @@ struct Settings {
     int weight_shift = 2;
     int fit_min_points = 16;
     int cell_shift = 11;
+
+    // STRIPE, unsigned 16 bits each, zero turns the stripe test off
+    int stripe_base = 0;
+    int stripe_slope = 0;
 };
 
 // Word i is the register at settings block offset i. Fields are masked to their width.
@@ -54,6 +58,10 @@ SettingsWords settings_to_words(const Settings& settings);
 
 // Empty when every field lies in the range the specification allows for it
 std::string settings_problems(const Settings& settings);
+
+// STRIPE fields for about 0.3 m of road on every region row, as a controller derives them
+// from the homography, geometry and e1 already in the settings
+void set_stripe_reach(Settings& settings);
 
 // Text form: one "key = value" a line, '#' starts a comment, keys as the field names.
 // Keys not given keep their reset value. Throws std::runtime_error on an unknown key or a
