@@ -9,10 +9,11 @@ These testbenches drive the point FIFO, the peak engine and the vote engine thro
 | point_fifo | Verilator 5 (all cases), Icarus 13 (eight cases, four-state) | 32 s |
 | peak_engine | Verilator 5, RD_LATENCY 9, 4 and 1 | 41 s |
 | vote_engine | Verilator 5, VOTE_RD_LATENCY 9 and 11 | 48 s |
+| vote_checks | Icarus 13, the engines clean and with six planted faults | 70 s (four jobs) |
 
 ## Point FIFO
 
-The write clock runs at 74.25 MHz and the read clock at 135 MHz, in the exact ratio 11 : 20. The phase of the read clock against the write clock is a testbench setting, and the cases use twelve phases spread over one read period plus 2.0 ns. The reader behaves like the core channel. It takes an entry as soon as `read_empty` is low and `read_in_reset` is low, and then waits 16 cycles. The writer offers a point on its clock whatever the FIFO shows, writes it only while `write_ready_point` is high and otherwise drops and counts it. A marker is written while `write_ready_marker` is high.
+The write clock runs at 74.25 MHz and the read clock at 135 MHz, in the exact ratio 11 : 20. The phase of the read clock against the write clock is a testbench setting, and the cases use twelve phases spread over one read period plus 2.0 ns. The reader behaves like the core channel. It requests a read for the next cycle on `read_request` whenever its slot allows one by then, the FIFO registers the request and reads its head in that cycle unless it is empty, in reset or read in the cycle before, and the reader then waits 16 cycles. An idle reader therefore takes an entry in the first cycle that `read_empty` is low. The writer offers a point on its clock whatever the FIFO shows, writes it only while `write_ready_point` is high and otherwise drops and counts it. A marker is written while `write_ready_marker` is high.
 
 The drain is 135 / 16 / 74.25 = 5/44 entries per pixel clock. A burst from an empty FIFO of N points, one every g clocks, spans T = (N - 1) g + 1 clocks, and the rule allows it when N <= 4,095 + 5/44 T. The largest bursts are therefore:
 
@@ -28,13 +29,13 @@ Every case checks that every accepted entry comes out once and in order. The cas
 - the same burst plus one point, where no point but the last may be dropped. The rule guarantees only the points up to its edge, and whether the last one finds two free entries depends on the pointer crossing, so it may go in. At one point a clock the marker that follows must go in while `write_ready_point` is low, so it takes the reserved entry. The frame-end event must give one `frame_end_pulse`;
 - a reset of the write side alone and of the read side alone, 1, 3 and 20 cycles long, in the middle of a burst of one point a clock, and once while the FIFO is full and dropping.
 
-In the reset cases both `write_in_reset` and `read_in_reset` must be high while either reset input is high, both ready outputs must be low, and `read_empty` must be high from the second read edge in reset. The entries accepted before the reset and not yet read are lost, and after it the reader must get the entries accepted after the release and no others, starting with the point offered in the first write cycle after `write_in_reset` falls. The reader also asserts `read_enable` in the first read cycle after its reset ends, and nothing may be taken there.
+In the reset cases both `write_in_reset` and `read_in_reset` must be high while either reset input is high, both ready outputs must be low, and `read_empty` must be high from the second read edge in reset. The entries accepted before the reset and not yet read are lost, and after it the reader must get the entries accepted after the release and no others, starting with the point offered in the first write cycle after `write_in_reset` falls. The reader keeps requesting through the reset and in the first read cycle after it ends, and nothing may be taken there.
 
 ### Result
 
 The first version of the FIFO dropped point 4,619 of the largest one-point-a-clock burst at about 9 % of the read clock phases (1.70 to 2.35 ns of every 7.41 ns), because the round trip from a write to the writer seeing the pop it allows was one register too long: the first pop of an empty FIFO came 6 + d read cycles after the write (d from 0 to 1 for the wait for the first read edge), and a pop reached the write side at the fifth write clock after it. With the 525th pop at 8,390 + d read cycles after the first write, the margin was 0.5 - 0.55 d pixel clocks, between +6.7 ns and -0.7 ns.
 
-The write side now uses a pop one write clock earlier (the binary conversion register after the two-flop synchroniser was removed), which gives a margin of about 0.95 pixel clocks (12.8 ns) at the worst phase, and every case passes. The burst plus one point at a spacing of 4 then keeps all its points, which the rule allows.
+The write side now uses a pop one write clock earlier (the binary conversion register after the two-flop synchroniser was removed), which gives a margin of about 0.95 pixel clocks (12.8 ns) at the worst phase, and every case passes. The burst plus one point at a spacing of 4 then keeps all its points, which the rule allows. Registering the read request at the FIFO left the pop times unchanged, because an idle reader requests in every cycle, and every case still passes.
 
 ## Peak engine
 
@@ -58,6 +59,12 @@ The 32 directed cases cover box plateaus inside a plane and across headings b an
 | saturation | 262,145 copies of one point with Z' = 0, which casts 80 votes, so 80 bins reach 262,143 and 160 votes are counted as saturated |
 
 The saturation case fills the bins by votes and needs no test hook. All cases pass at both latencies. The counters must match the reference.
+
+## Vote bank checks
+
+`vote_checks_tb.sv` drives the vote engine and the peak engine in the frame order of the core channel. It waits for the same engine outputs as the core channel but takes every step in the first cycle they allow: the sweep after reset, a burst of points, the peak scan as soon as `idle` is high, another burst right after the scan, a sweep as after an abort, and a last burst once `sweep_busy` is low and `idle` high. A point is offered in every cycle, so the engine alone spaces the slots. The last point of each burst votes on all 16 rows of bank 0, which the scan reads first.
+
+`plant_fault.py` copies the RTL folder into the build folder and applies one fault, and `run.sh` simulates the clean copy and every fault, four at a time (`JOBS`). The test passes only when the clean copy fires no bank check and each fault fires its own check and no other, and every simulation runs to its end. A fault whose text is no longer found in the RTL fails the test. The faults and the checks they fire are listed in *Formal verification*, section *Assumption checks*.
 
 ## Not covered
 
