@@ -11,7 +11,7 @@ module point_fifo (
 
   input  logic        read_clock,
   input  logic        read_reset_in,
-  input  logic        read_enable,
+  input  logic        read_request,        // read the head in the next cycle
   output logic [35:0] read_data,
   output logic        read_empty,
   output logic        read_in_reset,
@@ -149,6 +149,27 @@ module point_fifo (
     .async_in (write_gray),
     .sync_out (write_gray_seen)
   );
+
+  // READ REQUEST
+  // The request is registered here, so that no logic of the reader reaches
+  // the queue. The reader forms it a cycle ahead, before it knows whether the
+  // current cycle reads, so the cycle after a read takes no request. A read
+  // in reset is void, because the reset clears the queue and the pointers.
+  logic requested;
+  logic read_last;
+  logic read_enable;                 // the head is read now unless the FIFO is empty
+
+  assign read_enable = requested & ~read_last;
+
+  always_ff @(posedge read_clock) begin
+    if (read_reset) begin
+      requested <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      requested <= read_request;
+      read_last <= pop;
+    end
+  end
 
   // The two look-ahead flags compare against a write pointer one cycle old,
   // which can only understate what is there, and keep the increment out of

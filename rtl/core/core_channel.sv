@@ -5,7 +5,7 @@ module core_channel #(
   input  logic         clk,
   input  logic         rst,
 
-  output logic         fifo_rd_en,
+  output logic         fifo_rd_en,       // read request for the next cycle, registered by the FIFO
   input  logic [35:0]  fifo_rd_data,
   input  logic         fifo_empty,
   input  logic         fifo_in_reset,
@@ -76,46 +76,63 @@ module core_channel #(
   // The core reset reaches several thousand flip-flops. Each unit takes it
   // from a register of its own, all released in the same cycle, so that the
   // copies can be placed beside their units.
+  // The fitter spreads widest and takes four copies.
   (* keep *) logic rst_control;
   (* keep *) logic rst_projection;
   (* keep *) logic rst_vote;
   (* keep *) logic rst_peak;
   (* keep *) logic rst_fitter;
+  (* keep *) logic rst_fit_band;
+  (* keep *) logic rst_fit_datapath;
+  (* keep *) logic rst_fit_solver;
 
   always_ff @(posedge clk) begin
-    rst_control    <= rst;
-    rst_projection <= rst;
-    rst_vote       <= rst;
-    rst_peak       <= rst;
-    rst_fitter     <= rst;
+    rst_control      <= rst;
+    rst_projection   <= rst;
+    rst_vote         <= rst;
+    rst_peak         <= rst;
+    rst_fitter       <= rst;
+    rst_fit_band     <= rst;
+    rst_fit_datapath <= rst;
+    rst_fit_solver   <= rst;
   end
 
   // FIFO READ
-  // One entry per 16-cycle slot, taken in the cycle fifo_rd_en is high and
-  // handled in the next one.
-  logic        reading;
+  // One entry per 16-cycle slot, taken in the cycle the FIFO reads it and
+  // handled in the next one. The FIFO registers the request, so it is formed
+  // a cycle ahead from the slot counter and the state it will be in, and the
+  // FIFO reads its head in that cycle unless it is empty or in reset. A read
+  // is never followed by another in the next cycle, on either side.
+  logic        read_state_next;   // SEEK or FRAME in the next cycle
+  logic        read_requested;    // copy of the FIFO's registered request
+  logic        taken;
   logic [3:0]  slot_wait;
   logic        entry_valid;
   logic [35:0] entry;
   logic [1:0]  entry_kind;
+  logic        sweep_done;
 
-  assign reading    = (state == SEEK || state == FRAME) && slot_wait == 4'd0 && !entry_valid;
-  assign fifo_rd_en = reading && !fifo_empty && !fifo_in_reset;
-  assign entry_kind = entry[35:34];
+  assign read_state_next = state == SEEK || state == FRAME || res_publish
+                        || (state == SWEEP_WAIT && sweep_done);
+  assign fifo_rd_en      = !rst_control && read_state_next && slot_wait <= 4'd1;
+  assign taken           = read_requested && !entry_valid && !fifo_empty && !fifo_in_reset;
+  assign entry_kind      = entry[35:34];
 
   always_ff @(posedge clk) begin
     if (rst_control) begin
-      slot_wait   <= 4'd0;
-      entry_valid <= 1'b0;
+      read_requested <= 1'b0;
+      slot_wait      <= 4'd0;
+      entry_valid    <= 1'b0;
     end else begin
-      entry_valid <= fifo_rd_en;
-      if (fifo_rd_en)             slot_wait <= 4'd15;
+      read_requested <= fifo_rd_en;
+      entry_valid    <= taken;
+      if (taken)                  slot_wait <= 4'd15;
       else if (slot_wait != 4'd0) slot_wait <= slot_wait - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_rd_en) entry <= fifo_rd_data;
+    if (taken) entry <= fifo_rd_data;
   end
 
   // FRAME SETTINGS
@@ -278,6 +295,9 @@ module core_channel #(
   fitter fitter (
     .clk              (clk),
     .rst              (rst_fitter),
+    .rst_band         (rst_fit_band),
+    .rst_datapath     (rst_fit_datapath),
+    .rst_solver       (rst_fit_solver),
     .frame_start      (fit_frame_start),
     .pt_valid         (pt_valid),
     .pt_placed        (pt_placed),
@@ -384,7 +404,8 @@ module core_channel #(
     else if (quiet != 5'd31)            quiet <= quiet + 5'd1;
   end
 
-  assign drained = quiet == 5'd31 && !proj_busy && !proj_valid && vote_idle;
+  assign drained    = quiet == 5'd31 && !proj_busy && !proj_valid && vote_idle;
+  assign sweep_done = settle == 3'd0 && !sweep_busy && vote_idle;
 
   always_ff @(posedge clk) begin
     if (rst_control || open_frame)  fifo_reset_seen <= 1'b0;
@@ -430,8 +451,8 @@ module core_channel #(
         end
 
         SWEEP_WAIT: begin
-          if (settle != 3'd0)                settle <= settle - 3'd1;
-          else if (!sweep_busy && vote_idle) state  <= SEEK;
+          if (settle != 3'd0) settle <= settle - 3'd1;
+          else if (sweep_done) state <= SEEK;
         end
 
         SEEK: begin
@@ -504,8 +525,8 @@ module core_channel #(
         end
 
         LOST_SWEEP: begin
-          if (settle != 3'd0)                settle <= settle - 3'd1;
-          else if (!sweep_busy && vote_idle) state  <= LOST_WRITE;
+          if (settle != 3'd0) settle <= settle - 3'd1;
+          else if (sweep_done) state <= LOST_WRITE;
         end
 
         LOST_WRITE: begin
@@ -607,10 +628,48 @@ module core_channel #(
     end
   end
 
+  // LANE FIELDS
+  // The fields of the lane of the next word are picked a cycle ahead, so that
+  // forming a word takes only the field select. Words 8 to 27 are lanes 0 to 3,
+  // five words each, so the lane of the word after next follows from the word
+  // select alone and is registered too.
+  logic [1:0]  lane_ahead;           // lane of the word in the next cycle
+  logic        pick_valid;
+  logic        pick_refined;
+  logic        pick_matched;
+  logic [10:0] pick_points;
+  logic [4:0]  pick_heading;
+  logic [3:0]  pick_curvature;
+  logic [5:0]  pick_offset;
+  logic [1:0]  pick_slot;
+  logic [17:0] pick_votes;
+  logic [23:0] pick_c0;
+  logic [23:0] pick_c1;
+  logic [23:0] pick_c2;
+
+  always_ff @(posedge clk) begin
+    lane_ahead <= {|word_select[25:16], (|word_select[15:11]) || (|word_select[25:21])};
+  end
+
+  always_ff @(posedge clk) begin
+    pick_valid     <= lane_valid[lane_ahead];
+    pick_refined   <= lane_refined[lane_ahead];
+    pick_matched   <= lane_matched[lane_ahead];
+    pick_points    <= lane_points[lane_ahead*11 +: 11];
+    pick_heading   <= cand_heading[lane_ahead*5 +: 5];
+    pick_curvature <= cand_curvature[lane_ahead*4 +: 4];
+    pick_offset    <= cand_offset[lane_ahead*6 +: 6];
+    pick_slot      <= lane_slot[lane_ahead*2 +: 2];
+    pick_votes     <= cand_votes[lane_ahead*18 +: 18];
+    pick_c0        <= lane_c0[lane_ahead*24 +: 24];
+    pick_c1        <= lane_c1[lane_ahead*24 +: 24];
+    pick_c2        <= lane_c2[lane_ahead*24 +: 24];
+  end
+
   // WORD CONTENTS
   always_ff @(posedge clk) begin
     word_address  <= word_index;
-    lane_selected <= (|word_select[27:8]) && !write_lost && lane_valid[lane];
+    lane_selected <= (|word_select[27:8]) && !write_lost && pick_valid;
 
     header_word <= ({32{word_select[0]}} & {15'd0, frame_tag, frame_count})
                  | ({32{word_select[1]}} & {24'd0, flags})
@@ -629,17 +688,12 @@ module core_channel #(
     end
 
     case (field)
-      3'd0:    lane_word <= {1'b0,
-                             lane_refined[lane] ? lane_points[lane*11 +: 11] : 11'd0,
-                             cand_heading[lane*5 +: 5],
-                             cand_curvature[lane*4 +: 4],
-                             cand_offset[lane*6 +: 6],
-                             lane_matched[lane] ? lane_slot[lane*2 +: 2] : 2'd0,
-                             lane_refined[lane], lane_matched[lane], 1'b1};
-      3'd1:    lane_word <= {14'd0, cand_votes[lane*18 +: 18]};
-      3'd2:    lane_word <= 32'($signed(lane_c0[lane*24 +: 24]));
-      3'd3:    lane_word <= 32'($signed(lane_c1[lane*24 +: 24]));
-      default: lane_word <= 32'($signed(lane_c2[lane*24 +: 24]));
+      3'd0:    lane_word <= {1'b0, pick_refined ? pick_points : 11'd0, pick_heading, pick_curvature,
+                             pick_offset, pick_matched ? pick_slot : 2'd0, pick_refined, pick_matched, 1'b1};
+      3'd1:    lane_word <= {14'd0, pick_votes};
+      3'd2:    lane_word <= 32'($signed(pick_c0));
+      3'd3:    lane_word <= 32'($signed(pick_c1));
+      default: lane_word <= 32'($signed(pick_c2));
     endcase
 
     res_addr  <= word_address;

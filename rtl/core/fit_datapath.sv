@@ -42,16 +42,11 @@ module fit_datapath #(
   output logic signed [35:0] mac_product
 );
 
-  // Every multiplier has operand registers that feed only that multiplier and
-  // a product register that feeds only other registers. On the full device a
-  // multiplier can be placed far from this logic, and its registers can then
-  // be placed beside it, so that the long routes fall on register-to-register
-  // paths with no logic.
-  //
-  // Operand registers that copy a delay line load only with a valid point, so
-  // that yosys cannot merge them with the line. A (* keep *) would not stop the
-  // merge, because read_slang puts it on the wire and not on the flip-flop. For
-  // the same reason no two multipliers copy one register in the same stage.
+  // Every multiplier takes its operands from registers into its own input
+  // registers and puts its product into its own output register, so that the
+  // nets to and from a multiplier placed far from this logic run between
+  // registers with no logic. The input registers load in every cycle, and a
+  // product is used only in the stage of a valid point.
 
   localparam int DEPTH = 24;
 
@@ -140,28 +135,6 @@ module fit_datapath #(
     c2_high_4 <= c2_high_3;
   end
 
-  // Operand registers
-  logic signed [17:0] square_z_2;
-  logic signed [17:0] c1_low_3, c1_z_3;
-  logic signed [17:0] c2_low_4, c2_zz_low_4;
-  logic signed [17:0] c2_high_5, c2_zz_high_5;
-
-  always_ff @(posedge clk) begin
-    if (valid[1]) square_z_2 <= 18'(z_1);
-    if (valid[2]) begin
-      c1_low_3 <= c1_low_2;
-      c1_z_3   <= 18'(z_2);
-    end
-    if (valid[3]) begin
-      c2_low_4    <= c2_low_3;
-      c2_zz_low_4 <= square_3[17:0];
-    end
-    if (valid[4]) begin
-      c2_high_5    <= c2_high_4;
-      c2_zz_high_5 <= zz_4;
-    end
-  end
-
   // Products and their copies
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] c1_low_z_4, c2_low_zz_5, c2_high_zz_6;
@@ -172,11 +145,12 @@ module fit_datapath #(
   logic signed [16:0] c1_high_z_6;
 
   // z^2 is at most 2^16, so 18 signed bits carry it
+  ecp5_multiplier square_multiplier (.clk(clk), .a(18'(z_1)), .b(18'(z_1)), .product(square_3));
+  ecp5_multiplier c1_low_multiplier (.clk(clk), .a(c1_low_2), .b(18'(z_2)), .product(c1_low_z_4));
+  ecp5_multiplier c2_low_multiplier (.clk(clk), .a(c2_low_3), .b(square_3[17:0]), .product(c2_low_zz_5));
+  ecp5_multiplier c2_high_multiplier (.clk(clk), .a(c2_high_4), .b(zz_4), .product(c2_high_zz_6));
+
   always_ff @(posedge clk) begin
-    square_3     <= square_z_2 * square_z_2;
-    c1_low_z_4   <= c1_low_3 * c1_z_3;
-    c2_low_zz_5  <= c2_low_4 * c2_zz_low_4;
-    c2_high_zz_6 <= c2_high_5 * c2_zz_high_5;
     c1_low_z_5   <= 28'(c1_low_z_4);
     c1_low_z_6   <= c1_low_z_5;
     c2_low_zz_6  <= 34'(c2_low_zz_5);
@@ -209,11 +183,18 @@ module fit_datapath #(
   end
 
   // BAND TEST AND WEIGHT INDEX
+  // The band test takes the sign of a difference, because ABC maps the
+  // relational operator into a deeper cone than one carry chain.
   logic [26:0] shifted_12;
   logic [5:0]  index_13;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [27:0] band_margin;             // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign band_margin = 28'(band_half) - 28'(magnitude_11);
 
   always_ff @(posedge clk) begin
-    band_hit   <= magnitude_11 <= 27'(band_half);
+    band_hit   <= !band_margin[27];
     shifted_12 <= magnitude_11 >> weight_shift;
     index_13   <= |shifted_12[26:6] ? 6'd63 : shifted_12[5:0];
   end
@@ -238,20 +219,6 @@ module fit_datapath #(
   end
 
   // FIRST PRODUCTS
-  logic signed [17:0] wx_w_15, wx_x_15;
-  logic signed [17:0] wz2_w_16, wz2_zz_16;
-
-  always_ff @(posedge clk) begin
-    if (accumulate[14]) begin
-      wx_w_15 <= $signed({10'd0, w_14});
-      wx_x_15 <= 18'(x_14);
-    end
-    if (accumulate[15]) begin
-      wz2_w_16  <= $signed({10'd0, w_15});
-      wz2_zz_16 <= zz_15;
-    end
-  end
-
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] wx_16, wz2_17;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -261,9 +228,10 @@ module fit_datapath #(
   logic [7:0]         wz2_high_20;
   logic signed [17:0] wz_19, wz_20;
 
+  ecp5_multiplier wx_multiplier (.clk(clk), .a($signed({10'd0, w_14})), .b(18'(x_14)), .product(wx_16));
+  ecp5_multiplier wz2_multiplier (.clk(clk), .a($signed({10'd0, w_15})), .b(zz_15), .product(wz2_17));
+
   always_ff @(posedge clk) begin
-    wx_16       <= wx_w_15 * wx_x_15;
-    wz2_17      <= wz2_w_16 * wz2_zz_16;
     wx_17       <= 24'(wx_16);
     wx_high_18  <= wx_17[23:17];
     wz2_18      <= 25'(wz2_17);
@@ -281,42 +249,13 @@ module fit_datapath #(
 
   // SECOND PRODUCTS
   // The w z times z^2 multiplier also serves the solver while no pass runs.
-  // Its operands are selected a stage ahead of the operand registers, because
-  // the solver operands come through two multiplexers from the solver.
+  // Its operands are selected a stage ahead of the multiplier, because the
+  // solver operands come through two multiplexers from the solver.
   logic signed [17:0] shared_select_a_20, shared_select_b_20;
-  logic signed [17:0] shared_a_21, shared_b_21;
-  logic signed [17:0] wx_low_18, wxz2_zz_low_18;
-  logic signed [17:0] wx_high_19, wxz2_zz_high_19;
-  logic signed [17:0] wxz_wz_20, wxz_x_20;
-  logic signed [17:0] wz2_low_20, wz4_zz_low_20;
-  logic signed [17:0] wz2_high_21, wz4_zz_high_21;
 
   always_ff @(posedge clk) begin
     shared_select_a_20 <= mac_enable ? mac_a : wz_19;
     shared_select_b_20 <= mac_enable ? mac_b : zz_19;
-    shared_a_21        <= shared_select_a_20;
-    shared_b_21        <= shared_select_b_20;
-  end
-
-  always_ff @(posedge clk) begin
-    if (accumulate[17]) begin
-      wx_low_18      <= {1'b0, wx_17[16:0]};
-      wxz2_zz_low_18 <= zz_17;
-    end
-    if (accumulate[18]) begin
-      wx_high_19      <= 18'($signed(wx_high_18));
-      wxz2_zz_high_19 <= zz_18;
-    end
-    if (accumulate[19]) begin
-      wxz_wz_20     <= wz_19;
-      wxz_x_20      <= 18'(x_19);
-      wz2_low_20    <= {1'b0, wz2_19[16:0]};
-      wz4_zz_low_20 <= zz_19;
-    end
-    if (accumulate[20]) begin
-      wz2_high_21    <= 18'(wz2_high_20);
-      wz4_zz_high_21 <= zz_20;
-    end
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -329,13 +268,14 @@ module fit_datapath #(
   logic signed [23:0] wz4_high_23;
   logic signed [35:0] wz3_23;
 
+  ecp5_multiplier wxz2_low_multiplier (.clk(clk), .a({1'b0, wx_17[16:0]}), .b(zz_17), .product(wxz2_low_19));
+  ecp5_multiplier wxz2_high_multiplier (.clk(clk), .a(18'($signed(wx_high_18))), .b(zz_18), .product(wxz2_high_20));
+  ecp5_multiplier wxz_multiplier (.clk(clk), .a(wz_19), .b(18'(x_19)), .product(wxz_21));
+  ecp5_multiplier wz4_low_multiplier (.clk(clk), .a({1'b0, wz2_19[16:0]}), .b(zz_19), .product(wz4_low_21));
+  ecp5_multiplier shared_multiplier (.clk(clk), .a(shared_select_a_20), .b(shared_select_b_20), .product(shared_22));
+  ecp5_multiplier wz4_high_multiplier (.clk(clk), .a(18'(wz2_high_20)), .b(zz_20), .product(wz4_high_22));
+
   always_ff @(posedge clk) begin
-    wxz2_low_19  <= wx_low_18 * wxz2_zz_low_18;
-    wxz2_high_20 <= wx_high_19 * wxz2_zz_high_19;
-    wxz_21       <= wxz_wz_20 * wxz_x_20;
-    wz4_low_21   <= wz2_low_20 * wz4_zz_low_20;
-    shared_22    <= shared_a_21 * shared_b_21;
-    wz4_high_22  <= wz2_high_21 * wz4_zz_high_21;
     wxz2_low_20  <= 34'(wxz2_low_19);
     wxz2_low_21  <= wxz2_low_20;
     wxz2_high_21 <= 23'(wxz2_high_20);

@@ -279,7 +279,9 @@ module fit_solver (
   logic [8:0] program_counter;
   logic [8:0] remaining;
   logic       fetched;
+  logic       fetch_held_valid;
   logic [OP_BITS-1:0] fetch_data;
+  logic [OP_BITS-1:0] fetch_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,8 +297,12 @@ module fit_solver (
     end
   end
 
+  // The ROM output has no register of its own in the EBR, and its clock to
+  // output delay is most of a cycle at speed 7, so the word is taken by a
+  // register that feeds nothing else before it enters the pipeline.
   always_ff @(posedge clk) begin
     fetch_data <= program_rom[program_counter];
+    fetch_held <= fetch_data;
   end
 
   // OPERATION PIPELINE
@@ -311,16 +317,18 @@ module fit_solver (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetched  <= 1'b0;
-      op_valid <= '0;
+      fetched          <= 1'b0;
+      fetch_held_valid <= 1'b0;
+      op_valid         <= '0;
     end else begin
-      fetched  <= issue;
-      op_valid <= {op_valid[6:0], fetched};
+      fetched          <= issue;
+      fetch_held_valid <= fetched;
+      op_valid         <= {op_valid[6:0], fetch_held_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    op_0 <= fetch_data;
+    op_0 <= fetch_held;
     op_1 <= op_0;
     op_2 <= op_1;
     op_3 <= op_2;
@@ -330,7 +338,7 @@ module fit_solver (
     op_7 <= op_6;
   end
 
-  assign pipeline_busy = issue || fetched || |op_valid;
+  assign pipeline_busy = issue || fetched || fetch_held_valid || |op_valid;
 
   // LIMB RAM
   (* ram_style = "block", no_rw_check *)
@@ -591,6 +599,9 @@ module fit_solver (
   assign shift_d           = state == NORMALIZE && shift_count != '0;
   assign shift_window      = state == SHIFT && shift_count != '0;
 
+  // The state and the strobes are reset. The registers that each state loads
+  // are kept out of the reset, so that the reset reaches only a few
+  // flip-flops and none of the enable logic of the wide registers.
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= IDLE;
@@ -607,112 +618,57 @@ module fit_solver (
 
       case (state)
         IDLE: if (start) begin
-          mac_enable       <= 1'b1;
-          failed           <= 1'b0;
-          sequence_start   <= 1'b1;
-          sequence_address <= 9'(PRODUCTS_START);
-          sequence_length  <= 9'(PRODUCTS_LENGTH);
-          quotient_index   <= 2'd0;
-          state            <= PRODUCTS;
+          mac_enable     <= 1'b1;
+          sequence_start <= 1'b1;
+          state          <= PRODUCTS;
         end
 
         // Cofactors, D and D0 to D2, until the last limb is in the RAM
         PRODUCTS: if (!sequence_start && !pipeline_busy) state <= CHECK;
 
         CHECK: begin
-          if (d_negative || !d_nonzero) begin
-            failed <= 1'b1;
-            state  <= FINISH;
-          end else begin
-            window_shift <= d_top_limb > 3'd2 ? 2'(d_top_limb - 3'd2) : 2'd0;
-            shift_count  <= d_top_limb > 3'd2 ? 2'(d_top_limb - 3'd2) : 2'd0;
-            state        <= NORMALIZE;
-          end
+          if (d_negative || !d_nonzero) state <= FINISH;
+          else                          state <= NORMALIZE;
         end
 
-        NORMALIZE: begin
-          if (shift_count != '0) shift_count <= shift_count - 2'd1;
-          else                   state <= LOAD;
-        end
+        NORMALIZE: if (shift_count == '0) state <= LOAD;
 
         LOAD: begin
           load_active <= 1'b1;
-          load_tick   <= '0;
           state       <= WINDOW;
         end
 
         // Ten limbs of |Dj| 2^h, then s limb shifts down to the window of D_top
         WINDOW: begin
           if (load_active) begin
-            load_tick <= load_tick + 4'd1;
             if (load_tick == 4'd9) load_active <= 1'b0;
           end else if (load_pipe == '0) begin
-            shift_count <= window_shift;
-            state       <= SHIFT;
+            state <= SHIFT;
           end
         end
 
-        SHIFT: begin
-          if (shift_count != '0) begin
-            shift_count <= shift_count - 2'd1;
-          end else begin
-            divide_start <= 1'b1;
-            state        <= DIVIDE;
-          end
+        SHIFT: if (shift_count == '0) begin
+          divide_start <= 1'b1;
+          state        <= DIVIDE;
         end
 
         DIVIDE: if (divide_done) begin
           if (divide_overflow) begin
-            failed <= 1'b1;
-            state  <= FINISH;
+            state <= FINISH;
           end else begin
-            estimate       <= divide_quotient;
             sequence_start <= 1'b1;
-            case (quotient_index)
-              2'd0: begin
-                sequence_address <= 9'(CORRECT_START_0);
-                sequence_length  <= 9'(CORRECT_LENGTH);
-              end
-              2'd1: begin
-                sequence_address <= 9'(CORRECT_START_1);
-                sequence_length  <= 9'(CORRECT_LENGTH);
-              end
-              default: begin
-                sequence_address <= 9'(CORRECT_START_2);
-                sequence_length  <= 9'(CORRECT_LENGTH_2);
-              end
-            endcase
-            state <= CORRECT;
+            state          <= CORRECT;
           end
         end
 
         // The estimate is q or q + 1, and a negative remainder means q + 1
-        CORRECT: if (!sequence_start && !pipeline_busy) begin
-          quotient <= estimate - 25'(remainder_negative);
-          state    <= QUOTIENT;
-        end
+        CORRECT: if (!sequence_start && !pipeline_busy) state <= QUOTIENT;
 
-        QUOTIENT: begin
-          // Above 2^23 - 1, or above 2^23 for a negative coefficient
-          quotient_high <= quotient[24] || (quotient[23] && (!quotient_negative || quotient[22:0] != '0));
-          state         <= RESULT;
-        end
+        QUOTIENT: state <= RESULT;
 
         RESULT: begin
-          case (quotient_index)
-            2'd0:    c0 <= quotient_negative ? -24'(quotient) : 24'(quotient);
-            2'd1:    c1 <= quotient_negative ? -24'(quotient) : 24'(quotient);
-            default: c2 <= quotient_negative ? -24'(quotient) : 24'(quotient);
-          endcase
-          if (quotient_high) begin
-            failed <= 1'b1;
-            state  <= FINISH;
-          end else if (quotient_index == 2'd2) begin
-            state <= FINISH;
-          end else begin
-            quotient_index <= quotient_index + 2'd1;
-            state          <= LOAD;
-          end
+          if (quotient_high || quotient_index == 2'd2) state <= FINISH;
+          else                                         state <= LOAD;
         end
 
         FINISH: begin
@@ -725,6 +681,76 @@ module fit_solver (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: if (start) begin
+        failed           <= 1'b0;
+        sequence_address <= 9'(PRODUCTS_START);
+        sequence_length  <= 9'(PRODUCTS_LENGTH);
+        quotient_index   <= 2'd0;
+      end
+
+      CHECK: begin
+        if (d_negative || !d_nonzero) begin
+          failed <= 1'b1;
+        end else begin
+          window_shift <= d_top_limb > 3'd2 ? 2'(d_top_limb - 3'd2) : 2'd0;
+          shift_count  <= d_top_limb > 3'd2 ? 2'(d_top_limb - 3'd2) : 2'd0;
+        end
+      end
+
+      NORMALIZE: if (shift_count != '0) shift_count <= shift_count - 2'd1;
+
+      LOAD: load_tick <= '0;
+
+      WINDOW: begin
+        if (load_active)              load_tick   <= load_tick + 4'd1;
+        else if (load_pipe == '0)     shift_count <= window_shift;
+      end
+
+      SHIFT: if (shift_count != '0) shift_count <= shift_count - 2'd1;
+
+      DIVIDE: if (divide_done) begin
+        if (divide_overflow) begin
+          failed <= 1'b1;
+        end else begin
+          estimate <= divide_quotient;
+          case (quotient_index)
+            2'd0: begin
+              sequence_address <= 9'(CORRECT_START_0);
+              sequence_length  <= 9'(CORRECT_LENGTH);
+            end
+            2'd1: begin
+              sequence_address <= 9'(CORRECT_START_1);
+              sequence_length  <= 9'(CORRECT_LENGTH);
+            end
+            default: begin
+              sequence_address <= 9'(CORRECT_START_2);
+              sequence_length  <= 9'(CORRECT_LENGTH_2);
+            end
+          endcase
+        end
+      end
+
+      CORRECT: if (!sequence_start && !pipeline_busy) quotient <= estimate - 25'(remainder_negative);
+
+      // Above 2^23 - 1, or above 2^23 for a negative coefficient
+      QUOTIENT: quotient_high <= quotient[24] || (quotient[23] && (!quotient_negative || quotient[22:0] != '0));
+
+      RESULT: begin
+        case (quotient_index)
+          2'd0:    c0 <= quotient_negative ? -24'(quotient) : 24'(quotient);
+          2'd1:    c1 <= quotient_negative ? -24'(quotient) : 24'(quotient);
+          default: c2 <= quotient_negative ? -24'(quotient) : 24'(quotient);
+        endcase
+        if (quotient_high)                 failed         <= 1'b1;
+        else if (quotient_index != 2'd2)   quotient_index <= quotient_index + 2'd1;
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule

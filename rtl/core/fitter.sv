@@ -3,7 +3,10 @@ module fitter #(
   parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic               clk,
-  input  logic               rst,
+  input  logic               rst,                // copies of one reset, released together
+  input  logic               rst_band,
+  input  logic               rst_datapath,
+  input  logic               rst_solver,
 
   // BAND PHASE
   input  logic               frame_start,
@@ -124,7 +127,7 @@ module fitter #(
 
   fit_datapath #(.TABLE_DIR(TABLE_DIR)) datapath (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_datapath),
     .in_valid      (path_valid),
     .in_accumulate (path_accumulate),
     .in_tag        (path_tag),
@@ -166,7 +169,7 @@ module fitter #(
 
   fit_solver solver (
     .clk         (clk),
-    .rst         (rst),
+    .rst         (rst_solver),
     .start       (solve_start),
     .s0          (sum_s0),
     .s1          (sum_s1),
@@ -224,13 +227,13 @@ module fitter #(
 
   always_ff @(posedge clk) begin
     cell_steps <= z_offset >>> cell_shift_held;
-    if (cell_steps < 0)            point_cell <= 4'd0;
-    else if (cell_steps > 17'sd15) point_cell <= 4'd15;
-    else                           point_cell <= 4'(cell_steps);
+    if (cell_steps[16])           point_cell <= 4'd0;
+    else if (|cell_steps[15:4])   point_cell <= 4'd15;
+    else                          point_cell <= cell_steps[3:0];
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_band) begin
       band_start <= 1'b0;
       band_wait  <= 1'b0;
       band_issue <= 1'b0;
@@ -260,6 +263,7 @@ module fitter #(
   // comes back no sooner than the next point 16 cycles later, so no bypass is
   // needed.
   logic [10:0]        band_count [0:3];
+  logic [3:0]         band_filled;      // band_count != 0, kept apart for the stream start
   logic [6:0]         cell_count [0:63];
   logic [63:0]        cell_used;
   logic               check_hit;
@@ -279,8 +283,8 @@ module fitter #(
   logic [25:0]        commit_entry;
 
   always_ff @(posedge clk) begin
-    if (rst) check_hit <= 1'b0;
-    else     check_hit <= band_valid && band_hit && state_valid[band_tag[5:4]];
+    if (rst_band) check_hit <= 1'b0;
+    else          check_hit <= band_valid && band_hit && state_valid[band_tag[5:4]];
     check_cell  <= band_tag;
     cell_known  <= cell_used[band_next_tag];
     check_count <= cell_known ? cell_count[band_tag] : 7'd0;
@@ -292,7 +296,7 @@ module fitter #(
   assign check_commit = check_hit && !check_count[6];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_band) begin
       commit       <= 1'b0;
       commit_band  <= '0;
       commit_store <= '0;
@@ -312,11 +316,13 @@ module fitter #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      cell_used <= '0;
+    if (rst_band || frame_start) begin
+      cell_used   <= '0;
+      band_filled <= '0;
       for (int l = 0; l < 4; l++) band_count[l] <= '0;
     end else begin
       if (commit) cell_used[commit_cell] <= 1'b1;
+      band_filled <= band_filled | commit_band;
       for (int l = 0; l < 4; l++)
         if (commit_band[l]) band_count[l] <= band_count[l] + 11'd1;
     end
@@ -448,6 +454,7 @@ module fitter #(
   logic [1:0]         slot;
   logic [3:0]         pass_count;
   logic [3:0]         pass_limit;                 // min(FIT_PASSES, 8)
+  logic               last_pass;                  // the pass now solving is the last one
   logic               no_passes;
   logic               few_points;
   logic signed [23:0] estimate_c0, estimate_c1, estimate_c2;
@@ -480,9 +487,12 @@ module fitter #(
   assign match_now = cand_valid[candidate] && match_found && match_best_within;
 
   // The settings are steady during a fit and sum_n is steady from SETTLE on,
-  // so their comparisons are taken a cycle early to keep them off the state logic
+  // so their comparisons are taken a cycle early to keep them off the state
+  // logic. The pass count changes only on leaving SOLVING, so the test for the
+  // last pass in ADOPT is taken from the count before it.
   always_ff @(posedge clk) begin
     pass_limit <= (fit_passes_held > 4'd8) ? 4'd8 : fit_passes_held;
+    last_pass  <= pass_count + 4'd1 == pass_limit;
     no_passes  <= fit_passes_held == '0;
     few_points <= 12'(sum_n) < fit_min_points_held;
   end
@@ -526,7 +536,7 @@ module fitter #(
     end else if (stream_start) begin
       stream_index <= '0;
       stream_left  <= band_count[slot];
-      stream_more  <= band_count[slot] != '0;
+      stream_more  <= band_filled[slot];
     end else if (stream_more) begin
       stream_index <= stream_index + 11'd1;
       stream_left  <= stream_left - 11'd1;
@@ -537,6 +547,8 @@ module fitter #(
   assign stream_read        = stream_more;
   assign store_read_address = {slot, 10'(stream_index)};
 
+  // The state and the strobes are reset. The registers that each state loads
+  // are kept out of the reset, so that the reset reaches none of their enables.
   always_ff @(posedge clk) begin
     if (rst) begin
       state           <= IDLE;
@@ -559,49 +571,20 @@ module fitter #(
       case (state)
         IDLE: begin
           estimate_enable <= 1'b1;
-          estimate_source <= FROM_LANE;
-          if (fit_request) begin
-            candidate   <= '0;
-            lane_used   <= '0;
-            match_lane  <= '0;
-            match_found <= 1'b0;
-            state       <= MATCH;
-          end
+          if (fit_request) state <= MATCH;
         end
 
         MATCH: begin
-          if (closer_valid && closer) begin
-            match_found         <= 1'b1;
-            match_best          <= closer_lane;
-            match_best_distance <= closer_distance;
-            match_best_within   <= closer_within;
-          end
-          match_lane <= match_lane + 4'd1;
           if (match_lane == 4'd11) begin
-            matched         <= match_now;
             estimate_enable <= 1'b1;
-            if (match_now)                   estimate_source <= FROM_LANE;
-            else if (cand_valid[candidate]) estimate_source <= FROM_COARSE;
-            else                            estimate_source <= FROM_ZERO;
-            state <= SELECT;
+            state           <= SELECT;
           end
         end
 
         SELECT: begin
-          refined        <= 1'b0;
-          refined_points <= '0;
-          pass_count     <= '0;
-          if (matched) begin
-            lane_used[match_best] <= 1'b1;
-            slot                  <= match_best;
-            if (no_passes) begin
-              storing <= candidate_bit;
-              state   <= STORE;
-            end else begin
-              state <= PASS;
-            end
+          if (matched && !no_passes) begin
+            state <= PASS;
           end else begin
-            slot    <= '0;
             storing <= candidate_bit;
             state   <= STORE;
           end
@@ -615,7 +598,9 @@ module fitter #(
 
         STREAM: if (!stream_start && !stream_more) state <= SETTLE;
 
-        SETTLE: if (stream_pipe == '0 && !path_valid && !sums_busy) state <= SOLVE;
+        // No band test starts in a fit, and a fit reaches SETTLE at least 15
+        // cycles after it starts, so only the stream and the sums are waited for.
+        SETTLE: if (stream_pipe == '0 && !sums_busy) state <= SOLVE;
 
         SOLVE: begin
           if (few_points) begin
@@ -630,10 +615,6 @@ module fitter #(
         SOLVING: if (solve_done) begin
           if (solve_ok) begin
             estimate_enable <= 1'b1;
-            estimate_source <= FROM_SOLUTION;
-            refined         <= 1'b1;
-            refined_points  <= sum_n;
-            pass_count      <= pass_count + 4'd1;
             state           <= ADOPT;
           end else begin
             storing <= candidate_bit;
@@ -643,7 +624,7 @@ module fitter #(
 
         // The new estimate is loaded in this cycle
         ADOPT: begin
-          if (pass_count == pass_limit) begin
+          if (last_pass) begin
             storing <= candidate_bit;
             state   <= STORE;
           end else begin
@@ -652,10 +633,7 @@ module fitter #(
         end
 
         STORE: begin
-          match_lane  <= '0;
-          match_found <= 1'b0;
-          candidate   <= candidate + 2'd1;
-          publish     <= candidate == 2'd3;
+          publish <= candidate == 2'd3;
           if (candidate == 2'd3) state <= FINISH;
           else                   state <= MATCH;
         end
@@ -668,6 +646,63 @@ module fitter #(
         default: state <= IDLE;
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        estimate_source <= FROM_LANE;
+        if (fit_request) begin
+          candidate   <= '0;
+          lane_used   <= '0;
+          match_lane  <= '0;
+          match_found <= 1'b0;
+        end
+      end
+
+      MATCH: begin
+        if (closer_valid && closer) begin
+          match_found         <= 1'b1;
+          match_best          <= closer_lane;
+          match_best_distance <= closer_distance;
+          match_best_within   <= closer_within;
+        end
+        match_lane <= match_lane + 4'd1;
+        if (match_lane == 4'd11) begin
+          matched <= match_now;
+          if (match_now)                   estimate_source <= FROM_LANE;
+          else if (cand_valid[candidate]) estimate_source <= FROM_COARSE;
+          else                            estimate_source <= FROM_ZERO;
+        end
+      end
+
+      SELECT: begin
+        refined        <= 1'b0;
+        refined_points <= '0;
+        pass_count     <= '0;
+        if (matched) begin
+          lane_used[match_best] <= 1'b1;
+          slot                  <= match_best;
+        end else begin
+          slot <= '0;
+        end
+      end
+
+      SOLVING: if (solve_done && solve_ok) begin
+        estimate_source <= FROM_SOLUTION;
+        refined         <= 1'b1;
+        refined_points  <= sum_n;
+        pass_count      <= pass_count + 4'd1;
+      end
+
+      STORE: begin
+        match_lane  <= '0;
+        match_found <= 1'b0;
+        candidate   <= candidate + 2'd1;
+      end
+
+      default: ;
+    endcase
   end
 
   // RESULTS OF A CANDIDATE

@@ -61,14 +61,16 @@ module peak_list (
   // PLACEMENT
   // Kept entries keep their order, and the held peak goes after every kept
   // entry with at least as many votes. With four entries kept the last one
-  // falls off, or the peak itself when it is not stronger.
+  // falls off, or the peak itself when it is not stronger. The slot that the
+  // peak would take is found without apply, which selects only at the end,
+  // because the flags of the next peak depend on it in the same cycle.
   logic                            discard;
   logic                            apply;
   logic [ENTRIES-1:0]              keep;
   logic                            full;
   logic [2:0]                      peak_place;
+  logic [ENTRIES-1:0]              target;     // the slot the peak takes when applied
   logic [ENTRIES-1:0]              write;
-  logic [ENTRIES-1:0]              survive;
   logic [ENTRIES-1:0][1:0]         next_place;
 
   always_comb begin
@@ -81,22 +83,20 @@ module peak_list (
     end
   end
 
-  assign apply = hold_valid & ~discard & ~(full & peak_place == 3'd4);
+  assign apply = hold_valid & ~discard & ~(&(keep & hold_ge));
 
   always_comb begin
     logic [ENTRIES-1:0] free_before;
 
     free_before = '0;
     for (int j = 0; j < ENTRIES; j++) begin
-      if (full) begin
-        write[j] = apply & (slot_place[j] == 2'd3);
-      end else begin
-        write[j] = apply & ~keep[j] & ~(|free_before);
-      end
+      if (full) target[j] = slot_place[j] == 2'd3;
+      else      target[j] = ~keep[j] & ~(|free_before);
       free_before[j] = ~keep[j];
     end
-    survive = keep & ~write;
   end
+
+  assign write = {ENTRIES{apply}} & target;
 
   // The place of the entry that falls off wraps to 0, but that slot is written
   always_comb begin
@@ -109,7 +109,7 @@ module peak_list (
           ahead = ahead + 2'(keep[m] && slot_place[m] < slot_place[j]);
         end
       end
-      next_place[j] = write[j] ? 2'(peak_place) : ahead;
+      next_place[j] = target[j] ? 2'(peak_place) : ahead;
     end
   end
 
@@ -134,12 +134,12 @@ module peak_list (
       if (!apply) begin
         next_near[j] = slot_near[j];
         next_ge[j]   = slot_ge[j];
-      end else if (write[j]) begin
+      end else if (target[j]) begin
         next_near[j] = held_near;
         next_ge[j]   = held_ge;
       end else begin
-        next_near[j] = survive[j] & slot_near[j];
-        next_ge[j]   = survive[j] & slot_ge[j];
+        next_near[j] = keep[j] & slot_near[j];
+        next_ge[j]   = keep[j] & slot_ge[j];
       end
     end
   end
@@ -165,7 +165,7 @@ module peak_list (
     if (rst || clear) begin
       slot_valid <= '0;
     end else if (apply) begin
-      slot_valid <= write | survive;
+      slot_valid <= keep | target;
     end
 
     if (apply) begin

@@ -1,4 +1,4 @@
-// Restoring divider for a bounded unsigned quotient, one bit per cycle.
+// Non-restoring divider for a bounded unsigned quotient, one bit per cycle.
 module proj_divider #(
   parameter int HIGH_WIDTH     = 45,
   parameter int DIVISOR_WIDTH  = 29,
@@ -10,18 +10,20 @@ module proj_divider #(
   input  logic [HIGH_WIDTH-1:0]     dividend_high,   // dividend >> QUOTIENT_WIDTH
   input  logic [QUOTIENT_WIDTH-1:0] dividend_low,
   input  logic [DIVISOR_WIDTH-1:0]  divisor,
-  output logic [QUOTIENT_WIDTH-1:0] quotient,        // valid QUOTIENT_WIDTH cycles after start
+  output logic [QUOTIENT_WIDTH-1:0] quotient,        // valid QUOTIENT_WIDTH cycles after start, from registers
   output logic                      overflow         // quotient would not fit, or divisor is zero
 );
 
   localparam int COUNT_WIDTH = $clog2(QUOTIENT_WIDTH + 1);
 
-  logic [DIVISOR_WIDTH-1:0]  remainder;
-  logic [DIVISOR_WIDTH-1:0]  divisor_held;
-  logic [QUOTIENT_WIDTH-1:0] low_bits;
-  logic [COUNT_WIDTH-1:0]    remaining;
-  logic                      dividing;    // remaining != 0, registered for the wide enable
-  logic                      too_large;
+  logic signed [DIVISOR_WIDTH:0]   remainder;     // -divisor <= remainder < divisor
+  logic [DIVISOR_WIDTH-1:0]        divisor_held;
+  logic signed [DIVISOR_WIDTH:0]   divisor_negated;
+  logic [QUOTIENT_WIDTH-1:0]       low_bits;
+  logic [QUOTIENT_WIDTH-2:0]       early_bits;    // quotient bits before the last one
+  logic [COUNT_WIDTH-1:0]          remaining;
+  logic                            dividing;      // remaining != 0, registered for the wide enable
+  logic                            too_large;
 
   // OVERFLOW TEST
   // The quotient fits exactly when the dividend bits above the quotient are
@@ -40,25 +42,39 @@ module proj_divider #(
   endgenerate
 
   // STEP
-  logic [DIVISOR_WIDTH:0]   shifted;
-  logic [DIVISOR_WIDTH+1:0] trial;
+  // Non-restoring: a negative remainder is kept and the divisor is added
+  // instead of subtracted in the next step, so that a step is one adder into
+  // the register with no restoring multiplexer behind it. The quotient bits
+  // are those of restoring division, one when the new remainder is not
+  // negative. Each bit is taken from the sign of the registered remainder a
+  // step later, so that the end of the carry chain drives only the remainder.
+  // The first shift takes the sign of the first remainder, which drops out at
+  // the top by the end. The new remainder lies within the divisor either side,
+  // so the step is one bit wider than the divisor and the top bit of the
+  // doubled remainder is not needed.
+  logic signed [DIVISOR_WIDTH:0] shifted;
+  logic signed [DIVISOR_WIDTH:0] addend;
+  logic signed [DIVISOR_WIDTH:0] next_remainder;
 
-  assign shifted = {remainder, low_bits[QUOTIENT_WIDTH-1]};
-  assign trial   = {1'b0, shifted} - {2'b00, divisor_held};
+  assign shifted        = {remainder[DIVISOR_WIDTH-1:0], low_bits[QUOTIENT_WIDTH-1]};
+  assign addend         = remainder[DIVISOR_WIDTH] ? $signed({1'b0, divisor_held}) : divisor_negated;
+  assign next_remainder = shifted + addend;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder    <= first_remainder;
-      divisor_held <= divisor;
-      low_bits     <= dividend_low;
-      overflow     <= too_large;
+      remainder       <= {1'b0, first_remainder};
+      divisor_held    <= divisor;
+      divisor_negated <= -$signed({1'b0, divisor});
+      low_bits        <= dividend_low;
+      overflow        <= too_large;
     end else if (dividing) begin
-      low_bits <= low_bits << 1;
-      quotient <= {quotient[QUOTIENT_WIDTH-2:0], !trial[DIVISOR_WIDTH+1]};
-      if (!trial[DIVISOR_WIDTH+1]) remainder <= trial[DIVISOR_WIDTH-1:0];
-      else                         remainder <= shifted[DIVISOR_WIDTH-1:0];
+      low_bits   <= low_bits << 1;
+      early_bits <= {early_bits[QUOTIENT_WIDTH-3:0], !remainder[DIVISOR_WIDTH]};
+      remainder  <= next_remainder;
     end
   end
+
+  assign quotient = {early_bits, !remainder[DIVISOR_WIDTH]};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -35,7 +35,8 @@ module projection #(
   localparam int STEP_DIVIDE = 22;
   localparam int STEP_NUMDEN = 38;
   localparam int STEP_SLOPE  = 45;
-  localparam int STEP_OUTPUT = 60;
+  localparam int STEP_HOLD   = 60;
+  localparam int STEP_OUTPUT = 61;
 
   localparam int SINCE_WIDTH = $clog2(STEP_OUTPUT + 1);
 
@@ -106,9 +107,8 @@ module projection #(
 
   // HOMOGRAPHY ROWS
   // One multiplier per row forms h1 x, h2 y, h1 ex and h2 ey in turn. The
-  // operands are set up a cycle early and then copied into registers that
-  // feed only their own MULT18X18D, so the long net to a distant multiplier
-  // ends on a plain copy. keep stops synthesis from merging the copies.
+  // operands are set up a cycle early and go straight to the input registers
+  // of the multiplier.
   logic signed [17:0] direction;
   logic signed [17:0] row_a_next [3];
   logic signed [17:0] row_b_next;
@@ -133,17 +133,13 @@ module projection #(
     else if (at[4] || at[5]) row_b_next <= direction;
   end
 
-  // Yosys drops keep on array elements, so each row has its own scalars.
   for (genvar row = 0; row < 3; row++) begin : g_row
-    logic signed [17:0] a_operand;
-    logic signed [17:0] b_operand;
-
-    (* keep *) always_ff @(posedge clk) begin
-      a_operand <= row_a_next[row];
-      b_operand <= row_b_next;
-    end
-
-    always_ff @(posedge clk) row_product[row] <= a_operand * b_operand;
+    ecp5_multiplier u_multiplier (
+      .clk     (clk),
+      .a       (row_a_next[row]),
+      .b       (row_b_next),
+      .product (row_product[row])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -306,14 +302,11 @@ module projection #(
   logic               z_below_max;
   logic signed [17:0] c_half;
   logic signed [17:0] c_high;
-  logic signed [15:0] x_operand;
-  logic signed [15:0] z_operand;
-  logic signed [15:0] square_operand;
-  logic signed [17:0] x_coef_operand;
-  logic signed [17:0] z_coef_operand;
-  logic signed [33:0] x_product;
-  logic signed [33:0] z_product;
-  logic signed [31:0] square;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] x_product;      // 34 bits are live, 32 of the square
+  logic signed [35:0] z_product;
+  logic signed [35:0] square;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [33:0] x_term;
   logic signed [33:0] z_term;
   logic [9:0]         e_term;
@@ -363,23 +356,31 @@ module projection #(
   end
 
   // MULTIPLIERS
-  // Each copy feeds one MULT18X18D only. keep stops synthesis from merging
-  // z_operand with square_operand and the two copies of c_half.
-  (* keep *) always_ff @(posedge clk) begin
-    x_operand      <= x_value;
-    z_operand      <= z_value;
-    square_operand <= z_value;
-    x_coef_operand <= c_half;
-    z_coef_operand <= c_half;
-  end
+  ecp5_multiplier u_x_multiplier (
+    .clk     (clk),
+    .a       (18'(x_value)),
+    .b       (c_half),
+    .product (x_product)
+  );
+
+  ecp5_multiplier u_z_multiplier (
+    .clk     (clk),
+    .a       (18'(z_value)),
+    .b       (c_half),
+    .product (z_product)
+  );
+
+  ecp5_multiplier u_square_multiplier (
+    .clk     (clk),
+    .a       (18'(z_value)),
+    .b       (18'(z_value)),
+    .product (square)
+  );
 
   always_ff @(posedge clk) begin
-    x_product <= x_operand * x_coef_operand;
-    z_product <= z_operand * z_coef_operand;
-    square    <= square_operand * square_operand;
-    x_term    <= x_product;
-    z_term    <= z_product;
-    e_term    <= 10'(square >> 18);
+    x_term    <= 34'(x_product);
+    z_term    <= 34'(z_product);
+    e_term    <= 10'(32'(square) >> 18);
 
     if (at[STEP_NUMDEN+4]) begin
       num_partial <= $signed(a_shifted) - 53'(x_term);
@@ -436,9 +437,18 @@ module projection #(
   );
 
   // OUTPUT
-  logic votable;
+  // The slope leaves the divider a cycle before the output, so that the last
+  // divider step and the sign of the slope get a cycle each. The values of
+  // stage 5 are still those of this entry in the output cycle.
+  logic [13:0] slope_held;
+  logic        votable;
 
-  assign votable = placed_5 && !slope_invalid;
+  always_ff @(posedge clk) begin
+    if (at[STEP_HOLD]) begin
+      slope_held <= slope_quotient;
+      votable    <= placed_5 && !slope_invalid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -459,7 +469,7 @@ module projection #(
       out_e       <= placed_5 ? e_5 : 10'd0;
       out_g       <= placed_5 ? z_5[14:7] : 8'd0;
       out_s       <= !votable   ? 15'd0
-                   : negative_5 ? -{1'b0, slope_quotient} : {1'b0, slope_quotient};
+                   : negative_5 ? -{1'b0, slope_held} : {1'b0, slope_held};
       out_kind    <= kind_5;
       out_payload <= payload_5;
     end

@@ -4,8 +4,7 @@ module vote_bank (
   input  logic               rst,
 
   input  logic signed [15:0] tan_value,     // TAN[b], Q14
-  input  logic               z_load,
-  input  logic signed [15:0] z_value,       // Z'_u
+  input  logic signed [15:0] z_value,       // Z'_u, held for the slot
 
   input  logic               vote,
   input  logic [3:0]         row,           // curvature k
@@ -22,26 +21,22 @@ module vote_bank (
 );
 
   // TANGENT PRODUCT
-  // The multiplier has an input and an output register that nothing else uses,
-  // so that the placer can put both beside the DSP and give the long nets on
-  // either side a cycle of their own. Keep stops yosys from merging them.
-  logic signed [15:0] z_hold;
-  logic signed [31:0] full_product;
-  logic signed [21:0] product;
+  // Z'_u changes only when a point reaches the bank, so the input registers of
+  // the multiplier hold it without an enable.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product;                // bits 31:10 are T_b
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [21:0] tangent;                // T_b
 
-  assign full_product = tan_value * z_hold;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (z_load) begin
-      z_hold <= z_value;
-    end
-    product <= 22'(full_product >>> 10);
-  end
+  ecp5_multiplier u_multiplier (
+    .clk     (clk),
+    .a       (18'(tan_value)),
+    .b       (18'(z_value)),
+    .product (product)
+  );
 
   always_ff @(posedge clk) begin
-    tangent <= product;
+    tangent <= product[31:10];
   end
 
   // STAGE A, OFFSET AND BIN

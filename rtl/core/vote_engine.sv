@@ -70,12 +70,31 @@ module vote_engine #(
   end
 
   // POINT INPUT
-  // A point less than 16 cycles after the last one, or during a sweep, is not taken,
-  // so that a curvature row never returns to the banks within one slot.
-  logic [3:0] spacing;
-  logic       accept;
+  // The point is registered as it arrives, so that the nets from the
+  // projection end on plain registers and not on the enable of the point
+  // registers. A point less than 16 cycles after the last one, or during a
+  // sweep, is not taken, so that a curvature row never returns to the banks
+  // within one slot.
+  logic               in_valid;
+  logic signed [15:0] in_x;
+  logic signed [15:0] in_z;
+  logic signed [14:0] in_s;
+  logic [9:0]         in_e;
+  logic signed [7:0]  in_g;
+  logic [3:0]         spacing;
+  logic               accept;
 
-  assign accept = pt_valid & (spacing == 4'd0) & ~sweep_run & ~sweep_start;
+  always_ff @(posedge clk) begin
+    if (rst) in_valid <= 1'b0;
+    else     in_valid <= pt_valid;
+    in_x <= pt_x;
+    in_z <= pt_z;
+    in_s <= pt_s;
+    in_e <= pt_e;
+    in_g <= pt_g;
+  end
+
+  assign accept = in_valid & (spacing == 4'd0) & ~sweep_run & ~sweep_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -101,11 +120,11 @@ module vote_engine #(
       point_start <= accept;
     end
     if (accept) begin
-      point_x <= pt_x;
-      point_z <= pt_z;
-      point_s <= pt_s;
-      point_e <= pt_e;
-      point_g <= pt_g;
+      point_x <= in_x;
+      point_z <= in_z;
+      point_s <= in_s;
+      point_e <= in_e;
+      point_g <= in_g;
     end
   end
 
@@ -164,11 +183,22 @@ module vote_engine #(
 
   // HEADING WINDOW
   // Bank b votes when EDGE[b] <= t_k < EDGE[b + 5], that is when exactly edges
-  // b .. b + 4 of the thermometer are set.
+  // b .. b + 4 of the thermometer are set. Each edge test takes the sign of a
+  // difference, because ABC maps the relational operator into two carry
+  // chains in a row.
   logic               head_on;
   logic [3:0]         head_row;
   logic signed [21:0] head_base;
   logic [EDGES-1:0]   head_above;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [16:0] edge_difference [EDGES];   // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int j = 0; j < EDGES; j++) begin
+      edge_difference[j] = 17'(slot_t) - 17'($signed(heading_edge[j]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,14 +209,13 @@ module vote_engine #(
     head_row  <= slot_row;
     head_base <= slot_base;
     for (int j = 0; j < EDGES; j++) begin
-      head_above[j] <= slot_t >= $signed(heading_edge[j]);
+      head_above[j] <= !edge_difference[j][16];
     end
   end
 
   // BROADCAST ROOT
   // Z'_u leaves one cycle ahead of the slot, because the bank multiplier has
-  // three registers from z_load to T_b and row 0 needs T_b in its stage a.
-  logic               root_z_load;
+  // three registers from Z'_u to T_b and row 0 needs T_b in its stage a.
   logic signed [15:0] root_z;
   logic [3:0]         root_row;
   logic signed [21:0] root_base;
@@ -197,12 +226,10 @@ module vote_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      root_z_load <= 1'b0;
       root_vote   <= '0;
       root_read   <= '0;
       root_clear  <= 1'b0;
     end else begin
-      root_z_load <= point_start;
       for (int b = 0; b < BANKS; b++) begin
         root_vote[b] <= head_on & ~sweep_run & head_above[b] & ~head_above[b + 5];
         root_read[b] <= rd_en & (rd_bank == 5'(b));
@@ -222,7 +249,6 @@ module vote_engine #(
   logic [GROUPS-1:0][17:0] group_data;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic                   z_load;
     logic signed [15:0]     z;
     logic [3:0]             row;
     logic signed [21:0]     base;
@@ -236,12 +262,10 @@ module vote_engine #(
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
-        z_load <= 1'b0;
         vote   <= '0;
         read   <= '0;
         clear  <= 1'b0;
       end else begin
-        z_load <= root_z_load;
         vote   <= root_vote[g*GROUP_BANKS +: GROUP_BANKS];
         read   <= root_read[g*GROUP_BANKS +: GROUP_BANKS];
         clear  <= root_clear;
@@ -260,7 +284,6 @@ module vote_engine #(
     for (genvar i = 0; i < GROUP_BANKS; i++) begin : g_bank
       localparam int B = g * GROUP_BANKS + i;
 
-      logic               leaf_z_load;
       logic signed [15:0] leaf_z;
       logic [3:0]         leaf_row;
       logic signed [21:0] leaf_base;
@@ -272,12 +295,10 @@ module vote_engine #(
       (* keep *)
       always_ff @(posedge clk) begin
         if (rst) begin
-          leaf_z_load <= 1'b0;
           leaf_vote   <= 1'b0;
           leaf_read   <= 1'b0;
           leaf_clear  <= 1'b0;
         end else begin
-          leaf_z_load <= z_load;
           leaf_vote   <= vote[i];
           leaf_read   <= read[i];
           leaf_clear  <= clear;
@@ -292,7 +313,6 @@ module vote_engine #(
         .clk             (clk),
         .rst             (rst),
         .tan_value       (signed'(heading_tan[B])),
-        .z_load          (leaf_z_load),
         .z_value         (leaf_z),
         .vote            (leaf_vote),
         .row             (leaf_row),
@@ -432,10 +452,29 @@ module vote_engine #(
         drain <= drain - 4'd1;
       end
       clear_flight <= {clear_flight[CLEAR_DEPTH-2:0], root_clear};
-      idle         <= ~(pt_valid | point_start | prep_start | slot_on | head_on | root_busy
+      idle         <= ~(pt_valid | in_valid | point_start | prep_start | slot_on | head_on | root_busy
                         | (drain != 4'd0) | sweep_start | sweep_run | (|clear_flight));
       sweep_busy   <= sweep_start | sweep_run | root_clear | (|clear_flight);
     end
   end
+
+`ifndef SYNTHESIS
+  // BANK INPUT CHECKS
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+    for (genvar i = 0; i < GROUP_BANKS; i++) begin : g_bank_check
+      vote_bank_checker u_check (
+        .clk         (g_group[g].g_bank[i].u_bank.clk),
+        .rst         (g_group[g].g_bank[i].u_bank.rst),
+        .tan_value   (g_group[g].g_bank[i].u_bank.tan_value),
+        .vote        (g_group[g].g_bank[i].u_bank.vote),
+        .row         (g_group[g].g_bank[i].u_bank.row),
+        .base        (g_group[g].g_bank[i].u_bank.base),
+        .read        (g_group[g].g_bank[i].u_bank.read),
+        .clear       (g_group[g].g_bank[i].u_bank.clear),
+        .access_addr (g_group[g].g_bank[i].u_bank.access_addr)
+      );
+    end
+  end
+`endif
 
 endmodule

@@ -62,4 +62,54 @@ endmodule
 module ODDRX1F (input logic SCLK, RST, D0, D1, output logic Q);
 endmodule
 
+// Only the settings that ecp5_multiplier sets are declared, and every one of
+// them is overridden there, as for EHXPLLL.
+(* blackbox *)
+module MULT18X18D #(
+  parameter string REG_INPUTA_CLK   = "NONE",
+  parameter string REG_INPUTB_CLK   = "NONE",
+  parameter string REG_PIPELINE_CLK = "NONE",
+  parameter string REG_OUTPUT_CLK   = "NONE",
+  parameter string GSR              = "ENABLED",
+  parameter string RESETMODE        = "SYNC"
+) (
+  input  logic A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0,
+  input  logic B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0,
+  input  logic C17, C16, C15, C14, C13, C12, C11, C10, C9, C8, C7, C6, C5, C4, C3, C2, C1, C0,
+  input  logic SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
+  input  logic CLK0, CLK1, CLK2, CLK3, CE0, CE1, CE2, CE3, RST0, RST1, RST2, RST3,
+  output logic P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20,
+               P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3,
+               P2, P1, P0
+);
+endmodule
+
+// Only the settings that ecp5_row_buffer sets and the outputs it reads are
+// declared, as above.
+(* blackbox *)
+module DP16KD #(
+  parameter string DATA_WIDTH_A = "18",
+  parameter string DATA_WIDTH_B = "18",
+  parameter string REGMODE_A    = "NOREG",
+  parameter string REGMODE_B    = "NOREG",
+  parameter string CSDECODE_A   = "0b000",
+  parameter string CSDECODE_B   = "0b000",
+  parameter string WRITEMODE_A  = "NORMAL",
+  parameter string WRITEMODE_B  = "NORMAL",
+  parameter string GSR          = "ENABLED",
+  parameter string RESETMODE    = "SYNC"
+) (
+  input  logic DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5,
+               DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  logic ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  logic CEA, OCEA, CLKA, WEA, CSA2, CSA1, CSA0, RSTA,
+  input  logic DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5,
+               DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  logic ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  logic CEB, OCEB, CLKB, WEB, CSB2, CSB1, CSB0, RSTB,
+  output logic DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  output logic DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+endmodule
+
 `endif

@@ -14,7 +14,7 @@ done
 
 mkdir -p "$out"
 rm -f "$out"/projection.vec "$out"/projection.vec.count "$out"/projection_tb.vvp "$out"/projection.log \
-  "$out"/projection.json "$out"/synth.log
+  "$out"/projection.json "$out"/synth.log "$out"/vote_bank.json "$out"/synth_bank.log
 
 python3 "$here/projection_vectors.py" --tables "$rtl/tables" --out "$out/projection.vec" \
   --seed "$seed" --blocks "$blocks"
@@ -22,6 +22,7 @@ expected=$(cat "$out/projection.vec.count")
 
 iverilog -g2012 -Wall -Wno-timescale -P "projection_tb.TABLE_DIR=\"$rtl/tables\"" \
   -o "$out/projection_tb.vvp" -s projection_tb \
+  "$rtl/platform/ecp5_multiplier.sv" \
   "$rtl/core/proj_divider.sv" \
   "$rtl/core/proj_shifter.sv" \
   "$rtl/core/projection.sv" \
@@ -34,9 +35,15 @@ grep -q "^PASS: $expected outputs checked$" "$out/projection.log" || {
 }
 
 # MULTIPLIER REGISTERS
-# Every MULT18X18D must keep operand copies and product registers of its own,
-# because the full device places the multipliers far from the projection.
+# Every MULT18X18D of the projection and of a vote bank must use its own input
+# and output registers, because the full device places the multipliers far
+# from the logic around them.
 timeout 300 yosys -q -l "$out/synth.log" -p "read_slang -G TABLE_DIR=\"$rtl/tables\" \
+  $rtl/platform/ecp5_cells.sv $rtl/platform/ecp5_multiplier.sv \
   $rtl/core/proj_divider.sv $rtl/core/proj_shifter.sv $rtl/core/projection.sv --top projection; \
   synth_ecp5 -top projection -nowidelut -json $out/projection.json"
-python3 "$here/check_multipliers.py" "$out/projection.json" --top projection --expect 6
+python3 "$root/flow/check_multipliers.py" "$out/projection.json" --expect 6
+timeout 300 yosys -q -l "$out/synth_bank.log" -p "read_slang $rtl/platform/ecp5_cells.sv \
+  $rtl/platform/ecp5_multiplier.sv $rtl/core/vote_bank.sv --top vote_bank; \
+  synth_ecp5 -top vote_bank -nowidelut -json $out/vote_bank.json"
+python3 "$root/flow/check_multipliers.py" "$out/vote_bank.json" --expect 1

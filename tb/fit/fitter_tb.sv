@@ -24,7 +24,7 @@ module fitter_tb;
   logic [95:0]        lane_c0, lane_c1, lane_c2;
 
   fitter dut (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .rst_band(rst), .rst_datapath(rst), .rst_solver(rst),
     .frame_start(frame_start), .pt_valid(pt_valid), .pt_placed(pt_placed), .pt_x(pt_x), .pt_z(pt_z),
     .band_half(band_half), .cell_shift(cell_shift), .zmin(zmin),
     .fit_start(fit_start), .cand_valid(cand_valid), .cand_heading(cand_heading),

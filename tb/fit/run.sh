@@ -10,7 +10,8 @@ for tool in python3 iverilog vvp verilator yosys; do
   command -v "$tool" > /dev/null || { echo "missing tool: $tool" >&2; exit 1; }
 done
 
-RTL="rtl/core/fit_accumulator.sv rtl/core/fit_small_multiplier.sv rtl/core/fit_datapath.sv"
+RTL="rtl/platform/ecp5_cells.sv rtl/platform/ecp5_multiplier.sv rtl/core/fit_accumulator.sv"
+RTL="$RTL rtl/core/fit_small_multiplier.sv rtl/core/fit_datapath.sv"
 RTL="$RTL rtl/core/fit_divider.sv rtl/core/fit_solver.sv rtl/core/fitter.sv"
 mkdir -p "$OUT"
 
@@ -28,7 +29,7 @@ iverilog -g2012 -o "$OUT/lint.vvp" $RTL
 
 # MULTIPLIER REGISTERS
 yosys -q -l "$OUT/synth.log" -p "read_slang $RTL --top fitter; synth_ecp5 -top fitter -nowidelut -json $OUT/fitter.json"
-python3 tb/fit/multiplier_registers.py "$OUT/fitter.json" --expect 12
+python3 flow/check_multipliers.py "$OUT/fitter.json" --expect 12
 
 # Every run must print its PASSED line as well as exit cleanly
 check() {
@@ -56,7 +57,8 @@ run_verilator() {
 }
 
 SOLVER="rtl/core/fit_solver.sv rtl/core/fit_divider.sv"
-DATAPATH="rtl/core/fit_datapath.sv rtl/core/fit_accumulator.sv rtl/core/fit_small_multiplier.sv"
+DATAPATH="rtl/platform/ecp5_multiplier.sv rtl/core/fit_datapath.sv rtl/core/fit_accumulator.sv"
+DATAPATH="$DATAPATH rtl/core/fit_small_multiplier.sv"
 
 # ICARUS
 run_icarus fit_solver_tb "$OUT/solver.txt" solver $SOLVER

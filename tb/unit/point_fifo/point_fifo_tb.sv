@@ -54,7 +54,7 @@ module point_fifo_tb;
   logic        write_ready_marker;
   logic        write_in_reset;
   logic        read_reset_in;
-  logic        read_enable;
+  logic        read_request;
   logic [35:0] read_data;
   logic        read_empty;
   logic        read_in_reset;
@@ -72,7 +72,7 @@ module point_fifo_tb;
     .frame_end          (frame_end),
     .read_clock         (read_clock),
     .read_reset_in      (read_reset_in),
-    .read_enable        (read_enable),
+    .read_request       (read_request),
     .read_data          (read_data),
     .read_empty         (read_empty),
     .read_in_reset      (read_in_reset),
@@ -208,9 +208,10 @@ module point_fifo_tb;
   end
 
   // READER
-  // One entry per slot of 16 read cycles, as the core channel takes them.
-  // In the first cycle after a mid-traffic reset the reader asserts
-  // read_enable whatever read_empty shows, to check that nothing is taken.
+  // One entry per slot of 16 read cycles, as the core channel takes them. The
+  // reader requests a read for the next cycle whenever its slot allows one by
+  // then, also in reset and in the first cycles after it, and the FIFO reads
+  // in that cycle unless it is empty, in reset or has read in the cycle before.
   int   slot_wait   = 0;
   int   read_cycle  = 0;
   int   last_pop    = -100;
@@ -219,6 +220,8 @@ module point_fifo_tb;
   logic read_epoch      = 1'b0;
   logic read_in_reset_last = 1'b0;
   logic read_release_seen  = 1'b0;
+  logic requested       = 1'b0;
+  logic taken_last      = 1'b0;
   logic first_read_cycle;
   logic take;
   int   reset_read_cycle = 0;
@@ -230,13 +233,15 @@ module point_fifo_tb;
   end
 
   assign first_read_cycle = read_epoch && read_in_reset_last && !read_in_reset;
-  assign read_enable      = (slot_wait == 0 && !read_empty && !read_in_reset) || first_read_cycle;
-  assign take             = read_enable && !read_empty && !read_in_reset;
+  assign read_request     = slot_wait <= 1;
+  assign take             = requested && !taken_last && !read_empty && !read_in_reset;
 
   always @(posedge read_clock) begin
     read_cycle <= read_cycle + 1;
     if (read_cycle == 8) read_reset_in <= 1'b0;
     read_in_reset_last <= read_in_reset;
+    requested          <= read_request;
+    taken_last         <= take;
 
     if (started) begin
       // Reset in mid-traffic, aligned to the read clock
