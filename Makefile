@@ -1,6 +1,6 @@
 BUILD     ?= build
 TOP       ?= ldw_top
-SEED      ?= 1
+SEED      ?= 2
 SEEDS     ?= 1 2 3 4
 SEED_JOBS ?= 4
 PYTHON    ?= python3
@@ -15,7 +15,7 @@ DEVICE   := --85k --package CABGA381
 NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
-TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test check-lpf check-lpf-selftest synth pack mutation
+TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test four-state check-lpf check-lpf-selftest synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
@@ -26,7 +26,7 @@ include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke unit-tests formal check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
+.PHONY: test lint unit-smoke unit-tests formal four-state gate-smoke check-lpf check-lpf-selftest synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
 
 # TEST
 test:
@@ -41,18 +41,21 @@ test:
 
 # LINT
 # The I/O cells clear asynchronously and the fabric synchronously, both from
-# the same synchronised reset, so SYNCASYNCNET is expected.
+# the same synchronised reset, so SYNCASYNCNET is expected. read_slang defines
+# SYNTHESIS, so the vote engine is read once more without it for the bank
+# checks. The whole top cannot be, because the platform models use delays.
 VERILATOR_LINT := --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ns/1ps
 
 lint:
 	@mkdir -p $(BUILD)/lint
 	verilator $(VERILATOR_LINT) --top-module $(TOP) -f $(RTL_LIST)
 	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -Werror -f $(RTL_LIST) --top $(TOP)"
+	yosys -q -l $(BUILD)/lint/slang_checks.log -p "read_slang -Werror --no-synthesis-define -f $(RTL_LIST) --top vote_engine"
 	iverilog -g2012 -o /dev/null -s $(TOP) -f $(RTL_LIST)
 	iverilog -g2012 -DSYNTHESIS -o /dev/null -s $(TOP) -f $(RTL_LIST)
 
 # UNIT SMOKE TESTS
-UNIT_SMOKE := camera_smoke host_smoke peak_smoke core_smoke fit
+UNIT_SMOKE := camera_smoke host_smoke peak_smoke core_smoke fit display_smoke
 
 unit-smoke:
 	@for unit in $(UNIT_SMOKE); do \
@@ -67,6 +70,10 @@ unit-tests:
 # FORMAL
 formal:
 	bash formal/vote_bank/run.sh $(BUILD)/formal/vote_bank
+
+# FOUR-STATE RUN
+four-state:
+	bash tb/four_state/run.sh $(BUILD)/four_state $(RTL_LIST)
 
 # SYNTHESIS
 # LUT4 mapping only, so LUT counts compare directly with the unit budgets.
@@ -155,7 +162,7 @@ $(BUILD)/bit/$(TOP).bit: $(BUILD)/stamps/bit
 bit: $(BUILD)/bit/$(TOP).bit
 
 # OUT-OF-CONTEXT UNIT
-# make ooc UNIT=display_timing FREQ=100 times one unit alone. A unit with
+# make ooc UNIT=peak_engine FREQ=180 times one unit alone. A unit with
 # several clocks keeps rtl/<folder>/<UNIT>.ooc.py next to its RTL, holding
 # ctx.addClock("clk", MHz) lines, because nextpnr rejects an LPF that leaves
 # the unit's ports unplaced.
@@ -190,7 +197,7 @@ $(OOC_DIR)/speed$(OOC_SPEED)/report.txt: $(BUILD)/stamps/ooc-pnr-$(UNIT)-speed$(
 # Every unit alone: core units at 180 MHz, pixel and display units at 100 MHz,
 # units with two clocks from their .ooc.py files.
 OOC_UNITS := cam_channel projection:180 vote_engine:180 peak_engine:180 fitter:180 core_channel:180 \
-             host_unit display_timing:100
+             host_unit display_unit
 
 ooc-all: $(foreach unit,$(OOC_UNITS),ooc-$(word 1,$(subst :, ,$(unit))))
 	@for unit in $(foreach unit,$(OOC_UNITS),$(word 1,$(subst :, ,$(unit)))); do \
@@ -210,10 +217,16 @@ ooc:
 	@test -n "$(FREQ)$(OOC_CLOCKS)" || (echo "ooc: set FREQ=<MHz> or add rtl/*/$(UNIT).ooc.py"; false)
 	@$(MAKE) --no-print-directory $(OOC_DIR)/speed$(OOC_SPEED)/report.txt
 
+# NETLIST SMOKE TEST
+# The netlist simulator takes about 15 minutes to build, so this runs at a
+# release and not in CI.
+gate-smoke: $(NETLIST) $(MODEL_BUILD)/ldw_model
+	bash tb/gate_smoke/run.sh $(BUILD)/gate_smoke $(NETLIST) $(MODEL_BUILD)/ldw_model
+
 # RELEASE
 # Speed 7 is routed and reported for the later move to grade 7, and its result
 # does not gate a grade-8 release.
-release: lint check-lpf check-lpf-selftest synth pack pnr seeds bit ooc-all tb-full tb-coverage accuracy
+release: lint check-lpf check-lpf-selftest synth pack pnr seeds bit ooc-all tb-full tb-coverage accuracy gate-smoke
 	-$(MAKE) --no-print-directory pnr7
 
 # Removes this flow's results under $(BUILD), then builds them again.

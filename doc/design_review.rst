@@ -69,7 +69,7 @@ First review
      - Grade 7 is about 16 % slower, so a path that only meets 135 MHz on grade 8 needs a stage that changes latency.
      - medium
      - Every pipeline is built for grade 7, and every full-size run also routes at speed 7.
-     - full-size runs at speed 8 and 7 in ``runs/pnr-2026-12-21-first.md`` and later records (the core clock is not met yet, see the README)
+     - full-size runs at speed 8 and 7 from ``runs/pnr-2026-12-21-first.md`` to ``runs/pnr-2026-12-21-display-closure.md`` (speed 7 is not met yet, see the README)
    * - 12
      - A constraint fault such as a camera clock cut tenfold or two swapped pins passes every CI step.
      - medium
@@ -108,3 +108,43 @@ Second review
      - high
      - A coherent read: one CS_N burst sees one frozen bank of a triple buffer, and the core always writes a third bank, so a reader never delays a publication.
      - ``tb-test`` coherent (two publications inside one slow burst, each burst reads one frame), ``tb/host_smoke``
+
+Cases found in later work
+-------------------------
+
+These cases were found by tests and by working the rules through while the display, the host registers and the camera were built. They are kept here with their covers in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - With a lock delay D only a little above (F_D - H_D) L_D, the steps of 30 lines pass over the window in which the lengthening stops, and at 720p with D = R + 1 about 97 % of phases never lock.
+     - high
+     - D must be at least (F_D - H_D + 29) L_D, which leaves a window of 30 lines.
+     - ``model-tests`` display group (the lock simulated from every phase), ``tb-test`` display_rejoin_a, _b and _c
+   * - 18
+     - A soft reset cleared by a CONTROL write is released inside that burst, and the SPI timing then puts the next CS_N falling edge five host cycles after the release, so no burst can begin in the first host cycle after a core or display reset.
+     - medium
+     - The release comes a fixed four host cycles after the host sees CS_N high, so the first host cycle after every release is a legal burst start.
+     - ``tb-test`` access_core, access_display, access_front_run and access_rear_run, ``tb/host_smoke`` at 16 CS_N phases
+   * - 19
+     - Paint in a deep shadow falls below LUMA_MIN, so a marking seen only beyond a bridge shadow is fitted from far points and lands 10 to 47 cm off at 10 m (shadowed roads 87.5 %).
+     - medium
+     - A stripe test by width for pixels below LUMA_MIN, with the reach set by the controller from its homography.
+     - ``make accuracy`` and ``accuracy-second``, ``model-tests`` stripe group, ``tb/camera_smoke`` shaded frames, ``tb-full`` shadowed_bridge
+   * - 20
+     - The capture's monitor toggles were cleared synchronously, so with the camera clock stopped in reset they kept their last values, and in simulation they stayed unknown until the first camera edge.
+     - low
+     - The monitor outputs are cleared asynchronously by the camera reset.
+     - ``four-state`` (camera clocks starting after the RESET_N release)
+   * - 21
+     - A sticky marker-lost level can only report the first loss after each camera reset, so a bit "since the last read" could not work.
+     - low
+     - The capture sends a marker-lost toggle, and FRONT_CAMERA and REAR_CAMERA bit 18 is set by it and cleared on read.
+     - ``tb-test`` marker_front and marker_rear

@@ -325,6 +325,89 @@ front_pclk and rear_pclk, and clk_core and clk_pix follow clk_ref. The model
 needs timing support in Verilator (``--timing``) and a default time scale for
 the other modules (``--timescale 1ns/1ps``).
 
+Clock crossings
+---------------
+
+Every signal that leaves one clock domain for another is in this list. A
+crossing whose two halves hold state is one reset unit, reset from either
+side through ``sync_reset_either``. The routed delay of every crossing is
+reported by ``flow/report_pnr.py`` against one period of the destination
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Content
+     - Method
+     - Module
+   * - front_pclk, rear_pclk
+     - clk_core
+     - points and frame markers
+     - 4,096-entry dual-clock FIFO with Gray pointers, one reset unit
+     - ``point_fifo``
+   * - front_pclk, rear_pclk
+     - clk_core
+     - frame-end event
+     - toggle and two-flop synchroniser inside the FIFO's reset unit
+     - ``point_fifo``
+   * - front_pclk, rear_pclk
+     - clk_host
+     - clock, start-of-frame, sync error and marker-lost toggles, Gray frame count
+     - two-flop synchronisers, toggles cleared asynchronously by the camera reset
+     - ``cam_capture``, ``camera_monitor``
+   * - clk_host
+     - front_pclk, rear_pclk
+     - lost flag and settings tag
+     - two-flop synchroniser; geometry and thresholds change one host cycle before the tag
+     - ``cam_capture``
+   * - clk_host
+     - clk_core
+     - settings sets
+     - no synchroniser, a set changes only while no frame uses it (commit rule)
+     - ``core_channel``
+   * - clk_core
+     - clk_host
+     - result blocks
+     - dual-clock result RAM with a toggle handshake of bank indices, one reset unit
+     - ``result_xfer``
+   * - clk_core
+     - clk_pix
+     - front lane snapshot
+     - holder and transfer register, request and acknowledge toggles, one reset unit
+     - ``display_crossing``
+   * - clk_core
+     - clk_pix
+     - front frame-end event
+     - toggle and two-flop synchroniser in the snapshot's reset unit
+     - ``display_crossing``
+   * - clk_host
+     - clk_pix
+     - display settings
+     - disp_tag toggle through a two-flop synchroniser, values stable for 8 host cycles after it
+     - ``display_raster``
+   * - clk_host
+     - clk_pix
+     - front and rear lost flags
+     - two-flop synchronisers
+     - ``display_unit``
+   * - SPI pins
+     - clk_host
+     - SCK, CS_N, MOSI
+     - two-flop synchronisers, oversampled
+     - ``spi_slave``
+   * - PLL lock
+     - clk_host
+     - core and pixel PLL lock
+     - two-flop synchronisers
+     - ``clocks_resets``, ``host_unit``
+   * - clk_host, RESET_N, PLL lock
+     - every domain
+     - resets
+     - asynchronous assertion, two-stage release in the destination clock
+     - ``clocks_resets``
+
 Resets
 ------
 

@@ -12,13 +12,14 @@ CI checks
 Target                     What it checks
 =========================  ==========================================================================================================
 ``lint``                   Verilator ``-Wall``, slang ``-Werror`` and Icarus 13 on the whole RTL
-``model-tests``            96 model unit tests: CORDIC, Sobel, marking rule, FIFO entries, projection edges, vote sets, peak rule with plateaus and list merging, IRLS against a big-integer reference, core entry streams
+``model-tests``            123 model unit tests: CORDIC, Sobel, marking rule, FIFO entries, projection edges, vote sets, peak rule with plateaus and list merging, IRLS against a big-integer reference, core entry streams, the display's lane test at the exact stroke and Z window edges and at the register extremes against a multi-word reference, the lock rule and the lock from every phase
 ``model-smoke``            the model on synthetic stripes through its library and its command line
 ``accuracy-smoke``         16 frames of one rendered sequence through the model, bar 90 % within 10 cm
-``unit-smoke``             the unit authors' own smoke tests: camera channel (38 short frames, 6,227 entries, the CORDIC on all 4.2 M inputs), host unit (SPI with the SCK phase swept, commits, coherent reads), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize their unit and fail if a multiplier lost its own registers
-``unit-tests``             ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters
+``unit-smoke``             the unit authors' own smoke tests: camera channel (47 short frames, 7,407 entries, the CORDIC on all 4.2 M inputs, and eight frames with the stripe test on, from shaded paint and stripes at both image sides to a saturated reach, where it keeps 947 points and drops 1,960), host unit (SPI with the SCK phase swept, commits, coherent reads, the display settings registers with their timing against disp_tag, the marker lost bit cleared on read, the host edges at which a soft reset bit is set and cleared at 16 phases of CS_N), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize the projection, a vote bank and the fitter and fail if a multiplier does not use its own input and output registers
+``unit-tests``             ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults
 ``formal``                 k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
-``tb-test``                13 top-level scenarios on short frames, both cameras on drifting clocks, listed below
+``tb-test``                35 top-level scenarios on short frames, both cameras on drifting clocks, listed below
+``four-state``             Icarus run of the whole top from power-up with its inputs at X or at board levels, two cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
 ``check-lpf``              every LPF location, I/O type and frequency against the pin, bank and clock plans and the Trellis database
 ``check-lpf-selftest``     the LPF check fails on each of nine bad LPFs
 ``synth``                  the whole design through Yosys, with a log check that fails on an aborted tool, an undriven net or a memory mapped to registers
@@ -29,23 +30,66 @@ Target                     What it checks
 Top-level scenarios
 ~~~~~~~~~~~~~~~~~~~
 
-==================  ====================================================================================================
-Scenario            Case
-==================  ====================================================================================================
-plain_straight      straight road, both cameras, results equal to the model word for word
-plain_curved        curved road, SPI at 2.5 MHz
-commits             commits at random times, two inside one frame (COMMIT_BUSY holds the second), one during the fit
-coherent            publications inside a slow result burst, each burst reads one frame
-reset_front         front camera reset alone in mid-region traffic, after an odd and an even publication count
-reset_rear          the same for the rear camera
-reset_core          core reset alone during voting and between frame end and publication
-reset_display       display reset alone
-reset_host          full reset through RESET_N
-clock_stop_front    front pixel clock stopped mid-region, loss flagged, LOST result, rejoin, commit while lost
-clock_stop_rear     rear pixel clock stopped for longer than the frame time-out
-sync_break          broken syncs mid-region, abort and rejoin at the next VSYNC
-overflow            a frame that overfills the FIFO, DROPPED counted, later frames equal to the model
-==================  ====================================================================================================
+====================  ====================================================================================================
+Scenario              Case
+====================  ====================================================================================================
+plain_straight        straight road, both cameras, results equal to the model word for word
+plain_curved          curved road, SPI at 2.5 MHz
+commits               commits at random times, two inside one frame (COMMIT_BUSY holds the second), one during the fit
+coherent              publications inside a slow result burst, each burst reads one frame
+reset_front           front camera reset alone in mid-region traffic, after an odd and an even publication count
+reset_rear            the same for the rear camera
+reset_core            core reset alone during voting and between frame end and publication
+reset_display         display reset alone
+reset_host            full reset through RESET_N
+clock_stop_front      front pixel clock stopped mid-region, loss flagged, LOST result, rejoin, commit while lost
+clock_stop_rear       rear pixel clock stopped for longer than the frame time-out
+sync_break            broken syncs mid-region, abort and rejoin at the next VSYNC
+overflow              a frame that overfills the FIFO, DROPPED counted, later frames equal to the model
+access_host           CS_N falls in the first host cycle after RESET_N is released, at power-on (read of ID to DISPLAY_DELAY) and in traffic (write of the display shadows), reset values read back
+access_front          front camera and sensor held in reset with the pixel clock stopped, first burst in the first host cycle after the domain leaves reset, frame count 0 and then 1
+access_rear           the same for the rear camera
+access_core           core reset in traffic, first burst of both result blocks in the first host cycle after the release, then a burst 200 ns after CONTROL that begins before the release, all zero and no result valid each time
+access_display        display reset in traffic, first burst in the first host cycle after the release and a display commit at the earliest time the SPI timing allows, then a burst that begins before the release
+access_front_run      front camera reset in traffic with the pixel clock running, first burst in the first host cycle after the release and a second one that begins before it, frame count 0, the cut frame LOST
+access_rear_run       the same for the rear camera
+marker_front          the front capture sees a full FIFO across a VSYNC, the start-of-frame marker is lost, bit 18 reads 1 once, the frame has no result
+marker_rear           the rear capture sees a full FIFO over the flush line, the end-of-frame marker is lost, bit 18 reads 1 once, the frame is LOST
+display_straight      straight road, every display frame equal to the model's image of its snapshot, lock after power-up, lanes one frame late
+display_curved        the same on a curved road
+display_lane_change   the front camera crosses a marking during the run, so the lanes change places
+display_dashed        dashed markings that move along the road from frame to frame
+display_first_lock    first lock after power-up with the reference clock and the front camera at arbitrary phases
+display_rejoin_a      front camera lost and rejoined so that the first decision sees e of -1.2 lines (the largest correction), -0.5 and 0.5 lines
+display_rejoin_b      the same at 2.5, 40 and -133 lines (400 of 750 lines at 720p)
+display_rejoin_c      the same at -60 and -200 lines
+display_drift_fast    front pixel clock 100 ppm fast, lock held through two one-line shortenings
+display_drift_slow    front pixel clock 100 ppm slow, lock held through two one-line lengthenings
+display_reset         display reset alone in mid-frame, then released next to a front publication at six offsets from -60 to 150 ns
+display_core_reset    core reset alone in mid-frame, then asserted 0 and 40 ns after a frame start, while the snapshot is taken, and released 150 ns before the next frame start
+display_copy          publications moved in steps from 100 ns before to 150 ns after the frame start, each frame equal to one whole result
+====================  ====================================================================================================
+
+Display checks
+~~~~~~~~~~~~~~
+
+The display monitor samples the display pins at every rising edge of disp_pclk and judges each frame when the next one starts. The display scenarios use all of its checks, and the other scenarios check only the active size against the committed settings.
+
+- Timing: H_D active lines of W_D pixels, lines of L_D clocks, HSYNC at columns W_D + 110 to W_D + 149, VSYNC for five lines from the leading edge of HSYNC, F_D + n lines with n from -1 to 30, and the first DE within 16 pixel clocks of every display reset release.
+- Lock rule: the n of every frame must be what the model's ``lock_lines`` gives for the clocks from the latest front frame end at the camera pins to line H_D at the display pins, give or take 16, with the front lost flag at the decision. A frame end counts once the core has seen its frame-end event.
+- Lock window: after power-up, a display reset, a rejoin, a missed front frame end or a change of the display settings, a frame start no later than ceil(F_D / 30) + 2 frames after the first front frame end must lie more than D - L_D - 16 and at most D + 16 clocks after the front frame end its decision saw, and every later start must stay in that window.
+- Pixels: every frame must equal the model's image of its snapshot pixel for pixel. The snapshot is the latest front result published before the frame start with the settings set of its tag, the lost flags at the start and the committed display settings. When a publication, a lost flag change or a reset of the crossing falls within 2 us of the start, each state around it is accepted, but the whole frame must equal one of them. A reset in that time may cut the copy, which leaves the frame without lanes, and a publication in the first 100 ns after a reset of the crossing ends may or may not be taken. A mismatch is reported with the first differing pixels and both colours.
+- One frame late: a frame that starts inside the lock window must draw the front frame whose end its decision saw, when that result was published more than 2 us before the start with no reset of the crossing after it.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``tb/four_state`` drives ldw_top in Icarus as a board does. clk_ref runs from time zero, RESET_N is low from 1 ns to 1 us, SPI is idle with MOSI undriven, and every camera pin, PCLK included, is X until that camera's clock starts. The testbench then reads ID and STATUS, commits a 32 x 16 raster (64 clocks by 24 lines) on both cameras, enables every interrupt, reads the camera words after two frames, and clears IRQ_STATUS. It fails when front_reset_n, rear_reset_n, disp_de, disp_hsync, disp_vsync, disp_pclk, spi_miso, irq_n or led is X or Z at any time from the release of RESET_N to the end, when MISO is unknown at a sampling edge, when a pixel is unknown while DE is high, when ID is not 0x4C445731, or when a domain is still in reset at the end. Both cases run side by side in 80 to 130 s on the build machine:
+
+- late: the front clock starts 0.5 us and the rear clock 5 us after the release, as with sensors that start once their reset pins are released. The rear camera is flagged lost before its first edge.
+- early: both camera clocks start while RESET_N is low.
+
+RESET_N is X for its first nanosecond, because a level that is already low at time zero gives the asynchronous set of the reset synchronisers no edge in simulation, and a camera domain whose clock starts after the release would then never be reset. The device is not affected, because the set input is a level.
 
 Runs outside CI
 ---------------
@@ -54,17 +98,27 @@ Runs outside CI
 Target               What it does
 ===================  ======================================================================================================
 ``accuracy``         every rendered road sequence, both cameras, through the model, against the 10 cm bar
-``tb-full``          full 720p frames on both cameras at the density ceiling, uniform and ramped, and above it
+``tb-full``          full 720p frames on both cameras at the density ceiling, uniform and ramped, and above it, a road under a bridge where the stripe test keeps the shaded paint, and the display checks at 720p on three rendered roads, rejoins at eight phases (one 400 lines past the target) and the front clock 100 ppm fast and slow
 ``tb-coverage``      the CI scenarios with Verilator line coverage, per file
+``gate-smoke``       the synthesized netlist through the smoke test below, about 16 minutes
 ``ooc``              one unit out of context at its target frequency
 ``pnr``, ``pnr7``    the whole design placed and routed at speed 8 and 7
 ``seeds``            four placement seeds side by side
 ``release``          all full-size runs and the bitstream from a clean checkout
 ===================  ======================================================================================================
 
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``tb/gate_smoke`` writes the netlist of ``make synth`` as Verilog and builds it in Verilator with the Yosys ECP5 models of the fabric cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4). The cells that the Yosys library leaves as black boxes are modelled in ``tb/gate_smoke/ecp5_models.sv``: EHXPLLL wraps the project's behavioural PLL, and ODDRX1F, MULT18X18D (with its input, pipeline and output registers) and DP16KD (x9, x18 and the x36 pseudo dual-port mode) are written there, each failing at elaboration on a setting it does not model. Icarus had not finished elaborating the netlist after 30 minutes, so Verilator is used, and the build takes about 14 minutes of the run.
+
+The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares every word with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, and the settings tag, which must be 1 after the one commit. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
+
 Not covered yet
 ---------------
 
-- The display overlay is not built, so its locking to the front camera, the phase correction in vertical blanking and the lane drawing have no test. The rules are in the specification, and the cases are rows 10 and 14 of ``doc/design_review.rst``.
-- A soft reset is released by the last bit of the CONTROL write, so the first SPI access after it comes about 300 ns later, not in the first host cycle. Pixels and FIFO traffic do arrive in the first cycle after each release.
-- No gate-level simulation of the netlist and no four-state run of the whole top in Icarus have been made.
+- The display resets and a publication during the snapshot copy are run on short frames only. The display settings change in mid-run only for D, in display_copy.
+- Simulation has no metastability, so the first burst after a soft reset is tested only where the derivation puts it without one (Lane detector interface, Resets). The late cases, a display or camera release whose first host cycle begins at edge 8 and a burst 200 ns after CONTROL that the host sees at edge 6, are not simulated.
+- The four-state run fails in its late case. The capture's monitor outputs to the host (the clock, start-of-frame, sync error and marker lost toggles and the Gray frame count) have a synchronous reset in the pixel clock domain, so they stay X until the camera clock has run. The host monitor takes them in once its three masked cycles after RESET_N are over, which leaves the rear lost flag unset while the rear camera has no clock, bit 3 of IRQ_STATUS and bits 17 and 18 of FRONT_CAMERA and REAR_CAMERA X, and MISO X while they are read. The device starts these flip-flops at 0, so the fault is one of the RTL and of simulation, not of the image, but a reset that clears the outputs without a clock would remove it. A copy of the RTL with an asynchronous reset on that one register group passes both cases.
+- The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
+- The camera input timing rests on assumed sensor, board and clock network figures (Lane detector interface, Camera input timing), and no tool checks it.

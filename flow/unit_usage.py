@@ -17,6 +17,7 @@ UNITS = [
     ("core channel control (front)", "u_front_core."),
     ("core channel control (rear)", "u_rear_core."),
     ("host unit", "u_host."),
+    ("display overlay", "u_display."),
 ]
 TYPES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D"]
 
