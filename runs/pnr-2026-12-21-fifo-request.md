@@ -30,7 +30,7 @@ At speed 7 the worst core path is the reset copy of the rear fitter, placed at t
     logic     4 LUTs, routing 2.26 ns
     setup     0.36  u_rear_core.fitter.solver.sequence_address LSR, 8.49 ns in all
 
-The fitter is the widest unit and one reset copy cannot sit beside all of it. The next run gives its datapath and solver copies of their own (`runs/pnr-2026-12-21-grade7.md`).
+The fitter is the widest unit and one reset copy cannot sit beside all of it. The RTL of `1fc1ed5` gives its datapath and solver copies of their own, and the whole device with it is in `runs/pnr-2026-12-21-display-closure.md`. The intermediate grade-7 runs between the two (core clock 123.9 to 142.7 MHz at speed 7, seed 1, without the display and the stripe test) were not written up.
 
 ## Not checked
 
