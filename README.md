@@ -45,9 +45,9 @@ The place-and-route figures are from commit `1fc1ed5`, the testbench figures fro
 | Target | Figure | Result | Record |
 |---|---|---|---|
 | Fitted offset at 10 m within 10 cm on 95 % of visible-marking frames | 98.87 % of 4,530 marking frames over straight, curved, dashed, worn and shadowed roads, both cameras, and 99.36 % of 5,973 on the second set of roads (model) | met | `runs/stripe-test-2026-12-21.md`, `runs/accuracy-2026-12-21-second.md` |
-| RTL equal to the model on peaks and coefficients | every result word of 35 short-frame scenarios and of the full-length density and shadowed-road runs equal to the model | met | `runs/display-testbench-2026-12-21.md`, `runs/stripe-test-2026-12-21.md` |
-| No vote lost at the density ceiling | uniform and ramped 57,600-point frames on both cameras at full 720p: VOTES equal to the model, DROPPED 0, FIFO up to 3,229 entries | met | `runs/stripe-test-2026-12-21.md` |
-| Results within 3 ms of frame end | at most 0.767 ms after frame end at the pins (ramped ceiling), LATENCY up to 103,483 core cycles | met | `runs/stripe-test-2026-12-21.md` |
+| RTL equal to the model on peaks and coefficients | every result word of 35 short-frame scenarios and of the full-length density and shadowed-road runs equal to the model | met | `runs/display-testbench-2026-12-21.md` |
+| No vote lost at the density ceiling | uniform and ramped 57,600-point frames on both cameras at full 720p: VOTES equal to the model, no point dropped, FIFO up to 3,229 entries | met | `runs/display-testbench-2026-12-21.md` |
+| Results within 3 ms of frame end | at most 0.768 ms after frame end at the pins (ramped ceiling), LATENCY up to 103,579 core cycles | met | `runs/display-testbench-2026-12-21.md` |
 | Camera loss flagged within two frames | 2.4 to 2.6 us after a clock stop, 0.81 ms after a missing VSYNC | met | `runs/top-testbench-2026-12-21.md` |
 | Display locked to the front camera, lanes one frame late, equal to the model | 13 short-frame and 7 full 720p display scenarios: every frame equal to the model pixel for pixel, lock within the specified frames after power-up, resets and rejoins at eight phases, held at +100 and -100 ppm | met | `runs/display-testbench-2026-12-21.md` |
 | Line coverage of the RTL by the testbench, 90 % | 95.4 % | met | `runs/display-testbench-2026-12-21.md` |

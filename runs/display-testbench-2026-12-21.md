@@ -28,7 +28,19 @@ The seven `full_display_*` scenarios ran at 720p with the display RTL of this co
 
 The wall times were taken on a machine loaded by other runs, at a load of 15 to 48.
 
-The full-length density scenarios and a road under a bridge (`full_shadowed_bridge`, with the stripe test keeping the shaded paint) passed on the stripe-test RTL with every result word equal to the model and no point dropped. The ramp now reaches LATENCY 103,483 cycles, 0.767 ms after frame end at the pins, with the FIFO at up to 3,229 entries (`runs/stripe-test-2026-12-21.md`).
+## Full-length density and shadowed-road runs on the final RTL
+
+The three density scenarios and the road under a bridge (`full_shadowed_bridge`, where the stripe test keeps the shaded paint) ran at full 720p on the same copy of the tree as the CI runs, equal to `1fc1ed5`. All four passed with every result word equal to the model, the FIFO entries equal to the model's points and no point dropped, 261 to 276 s each on four jobs:
+
+| Scene | Worst LATENCY | Worst result seen after frame end | FIFO fill up to |
+|---|---|---|---|
+| density_uniform | 58,165 cycles | 0.431 ms | 64 |
+| density_ramp | 103,579 cycles | 0.768 ms | 3,229 |
+| density_over (DENSE set) | 52,875 cycles | 0.392 ms | 60 |
+| shadowed_bridge | 65,574 cycles | 0.486 ms | 571 |
+
+    front: 4 frames sent, 3 point lists checked, 3 results read (3 matched, 0 invalid), 3 publications, worst LATENCY 103579 cycles, worst result seen 0.768 ms after frame end, FIFO fill up to 3224
+    rear: 4 frames sent, 3 point lists checked, 3 results read (3 matched, 0 invalid), 3 publications, worst LATENCY 98498 cycles, worst result seen 0.730 ms after frame end, FIFO fill up to 3229
 
 ## Not checked
 
