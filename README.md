@@ -62,6 +62,7 @@ The place-and-route figures are from commit `1fc1ed5`, the testbench figures fro
 ## Known issues
 
 - **Thin core-clock margins, and seed 1 fails.** The committed seed 2 meets every clock at speed 7 with 2.7 % of margin on the core clock and at speed 8 with 13.3 %, where a third was the aim. Seed 1, the committed seed before the display was added, fails at 124.8 MHz (speed 8) and 113.9 MHz (speed 7) on the rear fitter's band commit, routed across the RAM rows of its point store (6.8 ns of routing in 8.0 ns at speed 8). A register copy of the commit per band beside its RAM row is the fix, not made yet. Seed 3 passes at speed 8 by 0.2 %. Speed 7 was routed on seeds 1 and 2 only.
+- **Per-unit reset copies are merged in synthesis.** In the core channel the `(* keep *)` on each reset copy's declaration reaches only the wire in read_slang, so Yosys merges the copies into one flip-flop a channel and the reset fans out from it. Moving the attribute onto the register process keeps them apart and removes the seed-1 band-commit path in a later working-tree run, but that RTL has not been closed with the display and is not committed.
 - **Display overlay above its estimate.** It takes 4,185 LUT4 against 2,500, mostly the 116-bit adders of the exact lane test, and 6,318 flip-flops.
 - **The 720p display runs used an earlier snapshot crossing.** The seven full-length display scenarios passed on the display RTL before a reset fix in the crossing, which none of them exercise. Resets and the copy case ran in short frames only.
 - **Hold is checked only against zero clock skew.** nextpnr 0.11 reported no hold violation, but its ECP5 model gives global clock nets no delay.
