@@ -20,6 +20,8 @@ module fit_solver (
 
   output logic               done,
   output logic               ok,
+  output logic               finishing,          // done and ok are set in the next cycle
+  output logic               finish_ok,          // the ok that they will show
   output logic signed [23:0] c0,
   output logic signed [23:0] c1,
   output logic signed [23:0] c2
@@ -682,6 +684,11 @@ module fit_solver (
 
   assign shift_d           = state == NORMALIZE && shift_count != '0;
   assign shift_window      = state == SHIFT && shift_count != '0;
+
+  // The verdict a cycle ahead of done, so that a user can register its own
+  // decision from it: c0 to c2 and failed are final in FINISH.
+  assign finishing = state == FINISH;
+  assign finish_ok = !failed;
 
   // The state and the strobes are reset. The registers that each state loads
   // are kept out of the reset, so that the reset reaches only a few

@@ -175,6 +175,8 @@ module fitter #(
   logic               solve_start;
   logic               solve_done;
   logic               solve_ok;
+  logic               solve_finishing;
+  logic               solve_finish_ok;
   logic signed [23:0] solve_c0, solve_c1, solve_c2;
 
   fit_solver solver (
@@ -195,6 +197,8 @@ module fitter #(
     .mac_product (mac_product),
     .done        (solve_done),
     .ok          (solve_ok),
+    .finishing   (solve_finishing),
+    .finish_ok   (solve_finish_ok),
     .c0          (solve_c0),
     .c1          (solve_c1),
     .c2          (solve_c2)
@@ -530,6 +534,8 @@ module fitter #(
   logic               far_points;                 // nearest weighted point beyond the reach
   logic               curved;                     // abs(solve_c2) > 2^18
   logic               solve_accepted;
+  logic               solve_accept;               // solve_done && solve_accepted, registered
+  logic               solve_reject;               // solve_done && !solve_accepted, registered
   logic signed [23:0] estimate_c0, estimate_c1, estimate_c2;
   logic               refined;
   logic [10:0]        refined_points;
@@ -586,6 +592,19 @@ module fitter #(
   end
 
   assign solve_accepted = solve_ok && !curved;
+
+  // The verdict is registered from the solver's last state, in which c2 and
+  // its failure flag are final, so that SOLVING leaves on a local register
+  // and not on done, which comes from the solver's side of the unit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      solve_accept <= 1'b0;
+      solve_reject <= 1'b0;
+    end else begin
+      solve_accept <= solve_finishing && solve_finish_ok && !(bend_over[24] || bend_under[24]);
+      solve_reject <= solve_finishing && !(solve_finish_ok && !(bend_over[24] || bend_under[24]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (estimate_enable) begin
@@ -713,11 +732,11 @@ module fitter #(
           end
         end
 
-        SOLVING: if (solve_done) begin
-          if (solve_accepted) begin
+        SOLVING: begin
+          if (solve_accept) begin
             estimate_enable <= 1'b1;
             state           <= ADOPT;
-          end else begin
+          end else if (solve_reject) begin
             storing <= candidate_bit;
             state   <= STORE;
           end
@@ -764,6 +783,9 @@ module fitter #(
     if (!rst && state == SOLVE)
       far_in_step: assert (far_points == (sum_n != '0 && 17'(sum_near) - zmin_rounded > 17'sd128))
         else $error("far_in_step: reach flag differs from the nearest weighted point");
+    if (!rst)
+      verdict_in_step: assert (solve_accept == (solve_done && solve_accepted) && solve_reject == (solve_done && !solve_accepted))
+        else $error("verdict_in_step: registered verdict differs from the solver's done, ok and c2");
     if (!rst && solve_done && solve_ok)
       curved_in_step: assert (curved == (solve_c2 > 24'sd262144 || solve_c2 < -24'sd262144))
         else $error("curved_in_step: curvature flag differs from the solved c2");
