@@ -601,23 +601,23 @@ module fit_solver (
     load_address <= n_base + 7'(load_index);
   end
 
-  logic [16:0] magnitude_limb;
-  logic [16:0] magnitude_held;
-  logic [17:0] negated_limb;
+  logic [16:0] limb_held;              // the limb, inverted when it is negated
+  logic        carry_taken;            // the limb takes the negation carry
+  logic [17:0] magnitude_sum;
+  logic [16:0] magnitude;
   logic [16:0] merged_limb;
 
-  // Multiply by 2^10 or by 2^21 = 2^17 2^4 while the limbs go past. The
-  // magnitude is registered before the merge, so that the negation carry and
-  // the window multiplexers fall in different cycles.
+  // Multiply by 2^10 or by 2^21 = 2^17 2^4 while the limbs go past. A negated
+  // limb is inverted as it leaves the RAM and takes its carry a cycle later,
+  // beside the window multiplexers, so that no carry chain follows the RAM
+  // output with its long route.
   always_comb begin
-    negated_limb = {1'b0, ~read_data_held[16:0]} + 18'(load_carry);
-    if (!load_in_range[1])      magnitude_limb = '0;
-    else if (quotient_negative) magnitude_limb = negated_limb[16:0];
-    else                        magnitude_limb = read_data_held[16:0];
+    magnitude_sum = {1'b0, limb_held} + 18'(carry_taken && load_carry);
+    magnitude     = magnitude_sum[16:0];
     case (quotient_index)
-      2'd0:    merged_limb = magnitude_held;
-      2'd1:    merged_limb = {magnitude_held[6:0], previous_high};
-      default: merged_limb = {magnitude_held[12:0], previous_high[9:6]};
+      2'd0:    merged_limb = magnitude;
+      2'd1:    merged_limb = {magnitude[6:0], previous_high};
+      default: merged_limb = {magnitude[12:0], previous_high[9:6]};
     endcase
   end
 
@@ -633,17 +633,48 @@ module fit_solver (
 
   always_ff @(posedge clk) begin
     if (load_pipe[2]) begin
-      magnitude_held <= magnitude_limb;
-      if (load_in_range[1] && quotient_negative) load_carry <= negated_limb[17];
-    end else if (state == LOAD) begin
-      load_carry <= 1'b1;
+      if (!load_in_range[1])      limb_held <= '0;
+      else if (quotient_negative) limb_held <= ~read_data_held[16:0];
+      else                        limb_held <= read_data_held[16:0];
+      carry_taken <= load_in_range[1] && quotient_negative;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_pipe[3]) begin
+      if (carry_taken) load_carry <= magnitude_sum[17];
+    end else if (state == LOAD) begin
+      load_carry <= 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The limb against the negation in one cycle from the RAM output
+  logic [16:0] magnitude_plain;
+  logic        carry_plain;
+  logic [17:0] negated_plain;
+
+  assign negated_plain = {1'b0, ~read_data_held[16:0]} + 18'(carry_plain);
+
+  always @(posedge clk) begin
+    if (load_pipe[2]) begin
+      if (!load_in_range[1])      magnitude_plain <= '0;
+      else if (quotient_negative) magnitude_plain <= negated_plain[16:0];
+      else                        magnitude_plain <= read_data_held[16:0];
+      if (load_in_range[1] && quotient_negative) carry_plain <= negated_plain[17];
+    end else if (state == LOAD) begin
+      carry_plain <= 1'b1;
+    end
+    if (!rst && load_pipe[3])
+      limb_in_step: assert (magnitude == magnitude_plain)
+        else $error("limb_in_step: negated limb differs from the one-cycle negation");
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+    if (load_pipe[3]) begin
       window        <= {merged_limb, window[169:17]};
-      previous_high <= magnitude_held[16:7];
+      previous_high <= magnitude[16:7];
     end else if (shift_window) begin
       window <= {17'd0, window[169:17]};
     end else if (state == LOAD) begin

@@ -321,6 +321,35 @@ module projection (
   logic [52:0]        den_magnitude;
   logic               slope_negative;
 
+  // The last quotient bit q[0] arrives with the divider's last step, so the
+  // negation takes it after the carry chain: with q = 2e + q[0],
+  // -(2e + 1) = ~(2e) needs no chain and -(2e) = 2(-e) chains e alone.
+  function automatic logic signed [15:0] signed_quotient(input logic negative, input logic [14:0] q);
+    logic [14:0] minus_e;
+    minus_e = -{1'b0, q[14:1]};
+    if (!negative) signed_quotient = {1'b0, q};
+    else if (q[0]) signed_quotient = {1'b1, ~q[14:1], 1'b1};
+    else           signed_quotient = {minus_e, 1'b0};
+  endfunction
+
+`ifndef SYNTHESIS
+  // The negation against its plain form, on every point
+  logic signed [15:0] x_plain, z_plain;
+  logic               plain_loaded;
+
+  always @(posedge clk) begin
+    if (rst)                  plain_loaded <= 1'b0;
+    else if (at[STEP_NUMDEN]) plain_loaded <= 1'b1;
+    if (at[STEP_NUMDEN]) begin
+      x_plain <= x_negative_3 ? -{1'b0, x_quotient} : {1'b0, x_quotient};
+      z_plain <= z_negative_3 ? -{1'b0, z_quotient} : {1'b0, z_quotient};
+    end
+    if (!rst && plain_loaded)
+      negation_in_step: assert (x_value == x_plain && z_value == z_plain)
+        else $error("negation_in_step: signed quotient differs from its plain negation");
+  end
+`endif
+
   // The window test takes the sign of a difference, because ABC maps the
   // relational operators into a deeper cone than one carry chain.
   assign z_over_min  = 17'(z_value) - 17'(z_window_min);
@@ -334,8 +363,8 @@ module projection (
       point_4   <= point_3;
       kind_4    <= kind_3;
       payload_4 <= payload_3;
-      x_value   <= x_negative_3 ? -{1'b0, x_quotient} : {1'b0, x_quotient};
-      z_value   <= z_negative_3 ? -{1'b0, z_quotient} : {1'b0, z_quotient};
+      x_value   <= signed_quotient(x_negative_3, x_quotient);
+      z_value   <= signed_quotient(z_negative_3, z_quotient);
       projected <= w_positive_3 && !x_overflow && !z_overflow;
     end
 
