@@ -1,10 +1,10 @@
-// Non-restoring divider giving the 25-bit quotient of a 102-bit dividend by a 51-bit divisor.
+// Non-restoring divider giving the 25-bit quotient of a dividend by a 51-bit divisor, with the bits from 76 up given as one flag.
 module fit_divider (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
-  input  logic [101:0] dividend,
-  input  logic         dividend_overflow,
+  input  logic [75:0]  dividend,
+  input  logic         dividend_high,     // dividend >= 2^76, from registers
   input  logic [50:0]  divisor,
   output logic         done,
   output logic         overflow,
@@ -64,7 +64,7 @@ module fit_divider (
       remainder       <= {2'b00, dividend[75:26]};
       low_bits        <= dividend[25:0];
       divisor_held    <= divisor;
-      high_set        <= dividend_overflow || |dividend[101:76];
+      high_set        <= dividend_high;
     end else if (running) begin
       step       <= step + 5'd1;
       low_bits   <= {low_bits[24:0], 1'b0};

@@ -683,6 +683,10 @@ module fit_solver (
   end
 
   // DIVIDER
+  // The window is steady for at least a cycle before the divider starts, so
+  // its test for bits 76 and up is registered in six parts.
+  logic [5:0]  window_high_parts;
+  logic [171:0] window_wide;
   logic        divide_start;
   logic        divide_done;
   logic        divide_overflow;
@@ -692,13 +696,34 @@ module fit_solver (
     .clk               (clk),
     .rst               (rst),
     .start             (divide_start),
-    .dividend          (window[101:0]),
-    .dividend_overflow (|window[169:102]),
+    .dividend          (window[75:0]),
+    .dividend_high     (|window_high_parts),
     .divisor           (d_register[50:0]),
     .done              (divide_done),
     .overflow          (divide_overflow),
     .quotient          (divide_quotient)
   );
+
+  assign window_wide = 172'(window);
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 6; part++)
+      window_high_parts[part] <= |window_wide[76 + 16 * part +: 16];
+  end
+
+`ifndef SYNTHESIS
+  logic [169:0] window_last;
+
+  always @(posedge clk) begin
+    window_last <= window;
+    if (!rst && divide_start)
+      window_steady: assert (window == window_last)
+        else $error("window_steady: window changed in the cycle before the divider start");
+    if (!rst && divide_start)
+      window_high_in_step: assert ((|window_high_parts) == (|window[169:76]))
+        else $error("window_high_in_step: registered high-bit test differs from the window at the divider start");
+  end
+`endif
 
   // CONTROL
   // The sign of a coefficient is steady from the end of PRODUCTS, and the index
