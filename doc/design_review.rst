@@ -227,7 +227,7 @@ The two limits of an IRLS pass (the nearest weighted point within 16 m of ZMIN, 
      - The display draws every valid lane. With the limits the side lobes of ``s_bend_tight`` and ``straight_bus`` front stay matched and not refined instead of turning trusted every other frame, and in the runs 99 of 1,008 and 143 of 1,086 front frames draw a lane more than 0.5 m from every marking. Only 25 and 3 of these frames hold a trusted lane that far off.
      - medium
      - The snapshot takes the matched and refined bits with the valid bits, and a lane is drawn only when all three are set (specification, Snapshot and Drawing). A marking that comes into view is then drawn from its second frame on.
-     - ``model-tests`` display test untrusted_lanes; ``tb/display_smoke`` stacked frames of statuses 1, 3, 5 and 7 with the planted fault plant-valid-only (of a valid, a matched and a refined lane only the last is drawn); *open* ``tb-test`` display_new_lane (a front marking that appears is absent from the display frame of its first camera frame and drawn from the next), with the images of the other display scenarios taken from the changed model
+     - ``model-tests`` display test untrusted_lanes; ``tb/display_smoke`` stacked frames of statuses 1, 3, 5 and 7 with the planted fault plant-valid-only (of a valid, a matched and a refined lane only the last is drawn); ``tb-test`` display_new_lane (a front marking painted from frame 6 is not drawn in the display frame showing that frame and is drawn in the one showing frame 7, judged at the pins, and the check fails with the planted fault PLANT_DISPLAY_VALID_ONLY), with the images of the other display scenarios taken from the changed model
    * - 32
      - With no weighted point z_near is not defined, and the pass rule tests it before D. With FIT_MIN_POINTS 0 and an empty band the model skips the reach test and fails the pass as singular, while an RTL that starts its minimum at the top of the z range fails it on reach. The result is the same, but the reference cases name the failure.
      - low

@@ -18,7 +18,7 @@ Target                              What it checks
 ``unit-smoke``                      the unit authors' own smoke tests: camera channel (47 short frames, 7,407 entries, the CORDIC on all 4.2 M inputs, and eight frames with the stripe test on, from shaded paint and stripes at both image sides to a saturated reach, where it keeps 947 points and drops 1,960), host unit (SPI with the SCK phase swept, commits, coherent reads, the display settings registers with their timing against disp_tag, the marker lost bit cleared on read, the host edges at which a soft reset bit is set and cleared at 16 phases of CS_N), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize the projection, a vote bank and the fitter and fail if a multiplier does not use its own input and output registers
 ``unit-tests``                      ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults; the settings crossing checks against ten planted faults; the block RAM modules in their synthesis form on the project's DP16KD model and in their behavioural form, seven shapes with five planted faults; the carry-chain adder-subtractor on the Yosys CCU2C model against plain arithmetic with one planted fault; the reset synchroniser's two assertions against three planted faults
 ``formal``                          k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
-``tb-test``                         40 top-level scenarios on short frames, both cameras on drifting clocks, listed below
+``tb-test``                         41 top-level scenarios on short frames, both cameras on drifting clocks, listed below
 ``four-state``                      Icarus run of the whole top from power-up with its inputs at X or at board levels, two cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
 ``check-lpf``                       every LPF location, I/O type and frequency against the pin, bank and clock plans and the Trellis database
 ``check-lpf-selftest``              the LPF check fails on each of nine bad LPFs
@@ -72,6 +72,7 @@ display_drift_slow    front pixel clock 100 ppm slow, lock held through two one-
 display_reset         display reset alone in mid-frame, then released next to a front publication at six offsets from -60 to 150 ns
 display_core_reset    core reset alone in mid-frame, then asserted 0 and 40 ns after a frame start, while the snapshot is taken, and released 150 ns before the next frame start
 display_copy          publications moved in steps from 100 ns before to 150 ns after the frame start, each frame equal to one whole result
+display_new_lane      front markings at -3.6, 0 and 3.6 m, the one at 3.6 m painted from frame 6 on, so its lane is valid but neither matched nor refined in the result of frame 6; the display frame showing that result must leave the lane undrawn and the one showing frame 7 must draw it
 commit_window         two commits per camera about 10 us after a VSYNC of frames of 160 lines, while the frame waits for the core, each seen by the frame checker as a set change inside the window
 commit_lost_front     front frames of 62 lines, shorter than the core's processing, so complete frames wait in the FIFO when the clock stops, a commit while lost held until a result with the current tag, every frame published with its own set
 commit_lost_rear      the same for the rear camera
@@ -89,6 +90,9 @@ The display monitor samples the display pins at every rising edge of disp_pclk a
 - Lock window: after power-up, a display reset, a rejoin, a missed front frame end or a change of the display settings, a frame start no later than ceil(F_D / 30) + 2 frames after the first front frame end must lie more than D - L_D - 16 and at most D + 16 clocks after the front frame end its decision saw, and every later start must stay in that window.
 - Pixels: every frame must equal the model's image of its snapshot pixel for pixel. The snapshot is the latest front result published before the frame start with the settings set of its tag, the lost flags at the start and the committed display settings. When a publication, a lost flag change or a reset of the crossing falls within 2 us of the start, each state around it is accepted, but the whole frame must equal one of them. A reset in that time may cut the copy, which leaves the frame without lanes, and a publication in the first 100 ns after a reset of the crossing ends may or may not be taken. A mismatch is reported with the first differing pixels and both colours.
 - One frame late: a frame that starts inside the lock window must draw the front frame whose end its decision saw, when that result was published more than 2 us before the start with no reset of the crossing after it.
+- New lane (display_new_lane only): the result a frame shows is found as for the pixels, and the lane on the new marking is the valid lane whose c0 lies within 0.5 m of the marking at 10 m. The monitor renders that lane alone as if trusted and counts how many of its stroke pixels the frame at the pins shows in its colour. None may be drawn from the marking's first camera frame and more than half from the second. The log gives every display frame, the front frame it shows and the lane's bits and pixel counts.
+
+The new-lane check was seen to fail with a planted fault. The testbench built with ``make build/tb-planted/sim/Vldw_top TB_BUILD=build/tb-planted TB_DEFINES=+define+PLANT_DISPLAY_VALID_ONLY`` forces the display to draw every valid lane, and display_new_lane then fails on the frame showing the marking's first camera frame, both in the new-lane check and in the pixel comparison.
 
 Settings crossing checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

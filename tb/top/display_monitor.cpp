@@ -281,6 +281,7 @@ void DisplayMonitor::begin_frame(bool after_reset) {
 
     if (frame_) {
         judge(*frame_, next->start_clock);
+        if (on_judged) on_judged(*frame_);
         if (frame_->decision_event && !events_.empty()) {
             // The event the decision saw, kept by judge() as the latest before the decision
             const PinEvent* used = nullptr;

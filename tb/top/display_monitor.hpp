@@ -2,6 +2,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <memory>
 #include <string>
 #include <vector>
@@ -66,6 +67,7 @@ public:
 
     DisplayCheck level = DisplayCheck::raster;
     std::string dump_folder;   // a frame that differs from the model is written there as PPM
+    std::function<void(const DisplayFrame&)> on_judged;   // called while the frame still holds its pixels
 
     // HOST SIDE
     void shadow_written(const ldw::DisplaySettings& settings) { shadow_ = settings; }

@@ -575,6 +575,142 @@ Task<void> copy(Bench& b, ScenarioSteps steps) {
     co_await steps.finish(b, b.cameras[0]->frame_index() + 2);
 }
 
+// NEW LANE
+// A front marking absent from the first frames gives a lane that is valid but neither matched
+// nor refined in the result of its first frame. The display frame showing that result must not
+// draw it, and the one showing the next result must. Drawn is judged from the pixels at the pins
+// along the lane's own stroke, so it does not rest on the model's image.
+
+struct Sighting {
+    long display = 0;          // display frame
+    int camera = -1;           // front frame whose result it shows
+    int slot = -1;             // lane on the new marking, -1 for none
+    double offset = 0;         // c0 of that lane, metres
+    double marking = 0;        // the marking at 10 m on the road drawn
+    bool matched = false;
+    bool refined = false;
+    long stroke = 0;           // pixels of the lane's stroke
+    long lit = 0;              // of those, drawn in the lane's colour
+};
+
+constexpr double new_lane_reach = 0.5;   // metres between c0 and the marking at 10 m
+
+Sighting sight_new_lane(Bench& b, const DisplayFrame& frame, int marking) {
+    Sighting sighting;
+    sighting.display = frame.index;
+
+    // The front result the frame shows, none when a publication falls next to its start
+    const Time window = from_us(2);
+    const Expected* shown = nullptr;
+    for (const Expected& result : b.scoreboard.expected(0)) {
+        if (!result.published || !result.frame) continue;
+        if (result.publish_time + window > frame.start && result.publish_time <= frame.start + window) return sighting;
+        if (result.publish_time <= frame.start) shown = &result;
+    }
+    if (!shown) return sighting;
+    sighting.camera = shown->frame->index;
+    sighting.marking = marking_position(b.roads[0], sighting.camera, marking, 10);
+
+    ldw::DisplaySnapshot snapshot = ldw::make_snapshot(shown->result, shown->settings, false, false);
+    for (int slot = 0; slot < ldw::lane_slots; ++slot) {
+        const ldw::DisplayLane& lane = snapshot.lanes[size_t(slot)];
+        double offset = lane.coefficients.c0 / 512.0;
+        if (!lane.valid || std::fabs(offset - sighting.marking) > new_lane_reach) continue;
+        sighting.slot = slot;
+        sighting.offset = offset;
+        sighting.matched = lane.matched;
+        sighting.refined = lane.refined;
+        break;
+    }
+    const ldw::DisplaySettings& s = frame.settings;
+    if (sighting.slot < 0 || frame.rgb.size() != size_t(s.width) * size_t(s.height) * 3) return sighting;
+
+    // Stroke of that lane alone, drawn as if trusted
+    ldw::DisplaySnapshot alone = snapshot;
+    for (int slot = 0; slot < ldw::lane_slots; ++slot) {
+        ldw::DisplayLane& lane = alone.lanes[size_t(slot)];
+        lane.valid = slot == sighting.slot;
+        lane.matched = lane.refined = true;
+    }
+    ldw::DisplaySettings lanes_only = s;
+    lanes_only.control = ldw::display_draw_lanes;
+    ldw::DisplayImage stroke = ldw::render_display(alone, lanes_only);
+    for (size_t i = 0; i < stroke.rgb.size(); i += 3) {
+        if (!stroke.rgb[i] && !stroke.rgb[i + 1] && !stroke.rgb[i + 2]) continue;
+        ++sighting.stroke;
+        sighting.lit += std::equal(&stroke.rgb[i], &stroke.rgb[i] + 3, &frame.rgb[i]);
+    }
+    return sighting;
+}
+
+Task<void> new_lane(Bench& b, ScenarioSteps steps) {
+    Log& log = b.sim.log();
+    int frames = b.config.integer("frames", 14);
+    int marking = b.config.integer("new_marking", 2);
+
+    // First front frame with paint on the marking at 10 m
+    int first = -1;
+    for (int index = 0; index < frames && first < 0; ++index) {
+        if (marking_painted(b.roads[0], index, marking, 10)) first = index;
+    }
+    if (first < 1) {
+        log.fail(text("front marking %d is not absent from frame 0 and painted later", marking));
+        co_return;
+    }
+
+    std::vector<Sighting> sightings;
+    b.display.on_judged = [&b, &sightings, marking](const DisplayFrame& frame) {
+        sightings.push_back(sight_new_lane(b, frame, marking));
+    };
+    co_await plain(b, steps);
+    b.display.on_judged = nullptr;
+
+    // LOG
+    for (const Sighting& seen : sightings) {
+        if (seen.camera < 0) continue;
+        if (seen.slot < 0) {
+            log.note(text("display frame %ld shows front frame %d, no valid lane on marking %d (%.2f m)", seen.display,
+                          seen.camera, marking, seen.marking));
+            continue;
+        }
+        log.note(text("display frame %ld shows front frame %d, lane %d on marking %d (c0 %.2f m, marking %.2f m), "
+                      "matched %d refined %d, %ld of %ld stroke pixels drawn",
+                      seen.display, seen.camera, seen.slot, marking, seen.offset, seen.marking, seen.matched,
+                      seen.refined, seen.lit, seen.stroke));
+    }
+
+    // NOT DRAWN FROM ITS FIRST FRAME
+    bool shown_first = false;
+    for (const Sighting& seen : sightings) {
+        if (seen.camera != first) continue;
+        shown_first = true;
+        if (seen.slot < 0)
+            log.fail(text("the result of front frame %d, the first with marking %d, has no valid lane on it, so the "
+                          "rule is not exercised", first, marking));
+        else if (seen.lit > 0)
+            log.fail(text("display frame %ld draws %ld pixels of lane %d on marking %d from front frame %d, its first "
+                          "frame", seen.display, seen.lit, seen.slot, marking, first));
+        else
+            log.note(text("display frame %ld leaves lane %d on marking %d undrawn, from front frame %d, its first frame",
+                          seen.display, seen.slot, marking, first));
+    }
+    if (!shown_first) log.fail(text("no display frame shows the result of front frame %d", first));
+
+    // DRAWN FROM THE NEXT
+    bool shown_next = false;
+    for (const Sighting& seen : sightings) {
+        if (seen.camera != first + 1) continue;
+        shown_next = true;
+        if (seen.slot < 0 || 2 * seen.lit <= seen.stroke)
+            log.fail(text("display frame %ld does not draw a lane on marking %d from front frame %d, its second frame",
+                          seen.display, marking, first + 1));
+        else
+            log.note(text("display frame %ld draws lane %d on marking %d from front frame %d, its second frame",
+                          seen.display, seen.slot, marking, first + 1));
+    }
+    if (!shown_next) log.fail(text("no display frame shows the result of front frame %d", first + 1));
+}
+
 }  // namespace
 
 Task<void> display_scenario(Bench& b, ScenarioSteps steps) {
@@ -584,6 +720,7 @@ Task<void> display_scenario(Bench& b, ScenarioSteps steps) {
     else if (procedure == "display_drift") co_await drift(b, steps);
     else if (procedure == "display_resets") co_await resets(b, steps);
     else if (procedure == "display_copy") co_await copy(b, steps);
+    else if (procedure == "display_new_lane") co_await new_lane(b, steps);
     else b.sim.log().fail("unknown procedure " + procedure);
 }
 

@@ -6,7 +6,7 @@
 namespace tb {
 
 // Display scenarios, chosen by the procedure key: display_plain, display_rejoin, display_drift,
-// display_resets and display_copy
+// display_resets, display_copy and display_new_lane
 Task<void> display_scenario(Bench& b, ScenarioSteps steps);
 
 }  // namespace tb

@@ -18,43 +18,37 @@ uint64_t mix(uint64_t value) {
     return value;
 }
 
-// Lateral position of the ego lane centre at z, before the ego offset
-double lane_centre(const Road& road, int frame, double z) {
+// Lateral position of the ego lane centre at z, before the ego offset, as seen by one marking
+double lane_centre(const Road& road, int frame, double z, int marking) {
     double along = z - 10;
     double centre = road.heading * along + road.curvature * along * along;
     for (const RoadEvent& event : road.events) {
         if (frame < event.first || frame >= event.first + event.count) continue;
+        if (event.marking != RoadEvent::all_markings && event.marking != marking) continue;
         double from_pivot = z - event.pivot;
         centre += event.turn * from_pivot + event.bend * from_pivot * from_pivot;
     }
     return centre;
 }
 
-// Markings one lane width apart, the ego lane between the first two
+// Markings one lane width apart, the ego lane between markings 0 and 1
 bool on_paint(const Road& road, int frame, double x, double z) {
-    for (const RoadEvent& event : road.events) {
-        if (frame >= event.first && frame < event.first + event.count && z < event.near_gap) return false;
-    }
-    double offset = road.lateral + road.lateral_step * frame;
-    double centre = lane_centre(road, frame, z);
     for (int marking = -1; marking <= 2; ++marking) {
-        // Dashed: 4 m of paint in every 12 m right of the ego lane's left marking, moving 1.5 m a frame
-        if (road.kind == "dashed" && marking >= 1 && std::fmod(z + 1.5 * frame, 12.0) >= 4.0) continue;
-        double position = (marking - 0.5) * road.lane_width - offset + centre;
-        if (std::fabs(x - position) <= road.marking_width / 2) return true;
+        if (!marking_painted(road, frame, marking, z)) continue;
+        if (std::fabs(x - marking_position(road, frame, marking, z)) <= road.marking_width / 2) return true;
     }
     return false;
 }
 
 int reflection_luma(const Road& road, int frame, double x, double z) {
-    double centre = lane_centre(road, frame, z) - road.lateral - road.lateral_step * frame;
+    double centre = lane_centre(road, frame, z, RoadEvent::all_markings) - road.lateral - road.lateral_step * frame;
     for (const Reflection& band : road.reflections) {
         if (std::fabs(x - band.x - centre) <= band.width / 2) return band.luma;
     }
     return -1;
 }
 
-std::vector<std::vector<double>> number_groups(const std::string& text, size_t size, const char* what) {
+std::vector<std::vector<double>> number_groups(const std::string& text, size_t size, size_t most, const char* what) {
     std::vector<std::vector<double>> groups;
     std::stringstream list(text);
     std::string item;
@@ -63,8 +57,9 @@ std::vector<std::vector<double>> number_groups(const std::string& text, size_t s
         std::vector<double> values;
         double value = 0;
         while (fields >> value) values.push_back(value);
-        if (!fields.eof() || values.size() != size)
-            throw std::runtime_error(std::string(what) + " '" + item + "' is not " + std::to_string(size) + " numbers");
+        if (!fields.eof() || values.size() < size || values.size() > most)
+            throw std::runtime_error(std::string(what) + " '" + item + "' is not " + std::to_string(size) +
+                                     (most > size ? " or " + std::to_string(most) : std::string()) + " numbers");
         groups.push_back(values);
     }
     return groups;
@@ -74,7 +69,7 @@ std::vector<std::vector<double>> number_groups(const std::string& text, size_t s
 
 std::vector<RoadEvent> parse_events(const std::string& text) {
     std::vector<RoadEvent> events;
-    for (const auto& values : number_groups(text, 6, "road event")) {
+    for (const auto& values : number_groups(text, 6, 7, "road event")) {
         RoadEvent event;
         event.first = int(values[0]);
         event.count = int(values[1]);
@@ -82,6 +77,11 @@ std::vector<RoadEvent> parse_events(const std::string& text) {
         event.turn = values[3];
         event.bend = values[4];
         event.pivot = values[5];
+        if (values.size() == 7) {
+            event.marking = int(values[6]);
+            if (event.marking < -1 || event.marking > 2 || values[6] != event.marking)
+                throw std::runtime_error("road event marking " + std::to_string(values[6]) + " is not -1, 0, 1 or 2");
+        }
         events.push_back(event);
     }
     return events;
@@ -89,8 +89,23 @@ std::vector<RoadEvent> parse_events(const std::string& text) {
 
 std::vector<Reflection> parse_reflections(const std::string& text) {
     std::vector<Reflection> bands;
-    for (const auto& values : number_groups(text, 3, "reflection")) bands.push_back({values[0], values[1], int(values[2])});
+    for (const auto& values : number_groups(text, 3, 3, "reflection")) bands.push_back({values[0], values[1], int(values[2])});
     return bands;
+}
+
+double marking_position(const Road& road, int frame, int marking, double z) {
+    double offset = road.lateral + road.lateral_step * frame;
+    return (marking - 0.5) * road.lane_width - offset + lane_centre(road, frame, z, marking);
+}
+
+bool marking_painted(const Road& road, int frame, int marking, double z) {
+    for (const RoadEvent& event : road.events) {
+        if (frame < event.first || frame >= event.first + event.count || z >= event.near_gap) continue;
+        if (event.marking == RoadEvent::all_markings || event.marking == marking) return false;
+    }
+
+    // Dashed: 4 m of paint in every 12 m right of the ego lane's left marking, moving 1.5 m a frame
+    return road.kind != "dashed" || marking < 1 || std::fmod(z + 1.5 * frame, 12.0) < 4.0;
 }
 
 scene::Camera short_camera(int width, int height, double height_m, double yaw) {

@@ -18,6 +18,9 @@ struct RoadEvent {
     double turn = 0;       // heading added about the pivot
     double bend = 0;       // c2 added about the pivot, 1/m
     double pivot = 10;     // metres
+    int marking = all_markings;   // the one marking changed, -1 .. 2 from left to right
+
+    static constexpr int all_markings = 99;
 };
 
 // Bright band along the view, as a light's reflection on a wet road
@@ -44,13 +47,17 @@ struct Road {
     std::vector<Reflection> reflections;
 };
 
-// Events and reflections in text form, "first count near_gap turn bend pivot" and "x width luma"
-// separated by commas
+// Events and reflections in text form, "first count near_gap turn bend pivot [marking]" and
+// "x width luma" separated by commas
 std::vector<RoadEvent> parse_events(const std::string& text);
 std::vector<Reflection> parse_reflections(const std::string& text);
 
 // Pinhole camera whose region rows see the road from about 4 m to 40 m
 scene::Camera short_camera(int width, int height, double height_m, double yaw);
+
+// Lateral position of a marking's centre at z, and whether it carries paint there
+double marking_position(const Road& road, int frame, int marking, double z);
+bool marking_painted(const Road& road, int frame, int marking, double z);
 
 ldw::Frame render_road(const Road& road, const scene::Camera& camera, int width, int height, int frame);
 

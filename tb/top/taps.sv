@@ -287,3 +287,12 @@ bind frame_settings_checker tb_window_tap u_tb_window_tap (
   .clock   (core_clock),
   .changes (window_changes)
 );
+
+`ifdef PLANT_DISPLAY_VALID_ONLY
+// Planted fault that draws every valid front lane, built only to show that display_new_lane fails
+module tb_plant_valid_only;
+  initial force ldw_top.u_display.lane_trusted = ldw_top.u_display.lane_valid;
+endmodule
+
+bind ldw_top tb_plant_valid_only u_tb_plant_valid_only ();
+`endif

@@ -23,11 +23,12 @@ TB_BUILD_JOBS ?= 8
 TB_TIMEOUT    ?= 900
 TB_FULL_TIMEOUT ?= 14400
 TB_PYTHON     ?= python3
+TB_DEFINES    ?=
 
 # The PLL model of the platform runs on delays, so the testbench needs --timing.
 # A tap bound to a signal that no longer exists would be tied off silently,
 # so an implicit net stays an error.
-TB_VERILATOR = verilator --cc --exe --build --timing --assert --timescale 1ns/1ps --top-module ldw_top -j $(TB_BUILD_JOBS) \
+TB_VERILATOR = verilator --cc --exe --build --timing --assert --timescale 1ns/1ps --top-module ldw_top -j $(TB_BUILD_JOBS) $(TB_DEFINES) \
   -Wno-fatal -Wno-lint -Wno-style -Wwarn-IMPLICIT -Werror-IMPLICIT \
   -CFLAGS "-std=c++20 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/model/scene -I$(CURDIR)/tb/top" \
   -LDFLAGS "$(abspath $(TB_MODEL_LIB)) $(abspath $(TB_SCENE_LIB))" \

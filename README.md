@@ -119,6 +119,5 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
-- **display_new_lane is not built.** Design review row 31 names a top-level scenario in which a front marking that appears is drawn from its second frame. The rule is covered by the model test untrusted_lanes and `tb/display_smoke`, and the display scenarios compare every frame with the model.
 - **fit_solver.sv has 66.8 % line coverage.** Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
