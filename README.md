@@ -102,10 +102,9 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 
 - **No release run since release 1.1.** The changes of the section after release 1.1 have passed `make test` and the runs named there, but not `make release`: the four seeds at each grade, the eleven older full-length runs with the changed RTL, coverage, the netlist smoke test and every unit out of context at both grades have not run on them.
 - **The display draws only trusted lanes since release 1.1, with short-frame runs only.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), so a new marking appears from its second frame. The display scenarios of `make tb-test` and `tb/display_smoke` equal the changed model, but the seven 720p display runs of `make tb-full` have not run with it. Alone, the display unit reaches 123.75 MHz at speed 8 and 107.30 MHz at speed 7 on its 100 MHz pixel clock, against 128.01 and 109.42 before the change (out-of-context runs of this change, not yet recorded in `runs/`).
-- **Out-of-context figures of the newest core RTL are not recorded.** The register stages of `f12a66e` were run out of context (speed 7 and 8: peak engine 210.1 and 237.4, fitter 191.0 and 228.8, vote engine 197.9 and 229.6, core channel 176.7 and 199.8 MHz), but those runs are not in `runs/` and the core channel stays below 180 MHz at speed 7.
 - **LATENCY of a frame that waited in the FIFO.** The core keeps one frame-end event, so a frame that waits behind another (frames shorter than the core's processing) gets a later frame's LATENCY or all ones, and the scoreboard skips that range check (verification document).
 - **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 14.1 to 30.2 % at speed 8 and 1.8 to 12.3 % at speed 7 (release 1.1 run). The worst core paths at speed 7 are the rear peak engine's later test against the plane maximum and the front fitter's cell lookup.
-- **Speed-7 out-of-context goal missed by three core units.** Alone at speed 7 the peak engine reaches 164.3 MHz, the fitter 176.2 and the whole core channel 168.1 against 180 (release 1.1 run), after the output registers, the dividers and the decodes of the closure record; earlier states of the same work gave 185.4, 178.6 and 170.8 MHz. What limits them are control decodes of five or more LUT levels with routes of a nanosecond or more: the candidate list's prune of the peak engine, the fitter's 64-cell lookup, and the core channel's vote totals. The whole device meets 135 MHz on every seed at speed 7 with them.
+- **Speed-7 out-of-context goal missed by the core channel.** Alone at speed 7 the whole core channel reaches 176.40 MHz against 180 on the RTL of `aa76509` (seed 2), while the projection, the vote engine, the peak engine and the fitter each pass alone. Four fixes at the paths that limited it (the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test) moved its figure between 170 and 185 MHz with the placement of each netlist, and its worst path is now a vote group's count of eight bank flags (5.67 ns, mostly routing). `make release` therefore names `ooc-speed7` in `RELEASE_REPORTS`, so that step reports the miss and does not gate (`runs/ooc-2026-12-22-speed7-core.md`).
 - **Display overlay above its estimate.** It takes 4,349 LUT4 (with carry halves) against 2,500, mostly the 116-bit adders of the exact lane test, and 6,318 flip-flops. Left without a region, most of it is placed in the left half among the front core channel. Two display regions were tried and left out (`runs/pnr-2026-12-21-four-seeds.md`).
 - **Display resets and the snapshot copy run on short frames only.** The 720p display runs contain no display or core reset during a frame and no publication during the copy (verification document, Not covered yet).
 - **Hold rests on an assumed clock skew.** nextpnr 0.11 gives the global clock nets no delay. `flow/timing_paths.py` reports the smallest hold slack of each clock (0.263 ns at speed 8, 0.363 ns at speed 7) and requires 0.2 ns, an assumed skew within one primary clock network that must be confirmed from the device data sheet for both grades. The figure was looked for in the public documentation that the project can search and not found (pin document, Crossing and hold check).
