@@ -288,3 +288,28 @@ The two limits of an IRLS pass (the nearest weighted point within 16 m of ZMIN, 
      - none
      - None needed. Words 30 and 31 stay reserved.
      - ``tb-test`` scenarios, which compare every result word with the model
+
+Findings of the release 1.2 runs
+--------------------------------
+
+The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane display came in the release runs, and two findings followed from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The STRIPE_ALL register of each camera's settings crosses from clk_ref to the camera's pixel clock like the other camera settings, but Yosys names it after the top-level wire, so the crossing list's pattern for the settings unit missed it and every seed failed as an unlisted crossing. The short-frame and unit tests do not route the device, so none of them could see it.
+     - low
+     - The camera settings rows of ``constraints/crossings.csv`` also match ``front_set_stripe_all*`` and ``rear_set_stripe_all*``. The capture takes the bit at VSYNC under the settings tag, as it takes the thresholds.
+     - ``flow/timing_paths.py`` in every route of ``make seeds`` and ``make seeds7``; ``frame_settings_checker`` capture_as_tagged
+   * - 45
+     - On seed 2 at speed 8 one flip-flop of the rear fitter (``u_rear_core.fitter.result_c1[0]_TRELLIS_FF_Q_90``) was placed at column 62, one column outside the rear region, in a slice of display logic, although the floorplan constrains it to that region. Timing met on that seed, and the other seven routes hold every constrained cell inside its region.
+     - low
+     - *open*. The cause in the placer was not found in the time of the release.
+     - ``make region-usage``, which fails on it

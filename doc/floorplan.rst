@@ -113,6 +113,8 @@ other                                        rear_core   1687    13    0       0
 
 .. region usage end
 
+The release run of ``f828f51`` failed this check on seed 2 at speed 8, because one flip-flop of the rear fitter was placed one column outside the rear region (design review row 45), so the tables above still come from release 1.1. On that route the units use 37,661 LUT4 and carry halves and 43,782 flip-flops in all, against 38,041 and 43,483 in release 1.1 (``runs/release-1.2-2026-12-23.md``).
+
 Placement
 ---------
 
@@ -130,6 +132,6 @@ Placement
 
 The picture is seed 2 at speed 8 of ``8c3902d`` (``make seeds``, ``runs/pnr-2026-12-21-four-seeds.md``). The display unit is the grey area, most of it in the left half.
 
-.. image:: ../runs/img/pnr-grade7-closure-speed7-seed2.png
+.. image:: ../runs/img/release-1.2-speed7-seed2.png
 
-This one is seed 2 at speed 7 of the netlist of release 1.1 (``runs/pnr-2026-12-22-grade7-closure.md``), with the same regions and the same colours.
+This one is seed 2 at speed 7 of the netlist of release 1.2 (``runs/release-1.2-2026-12-23.md``), with the same regions and the same colours.

@@ -266,7 +266,7 @@ That is 1,874 camera frames with at least one visible marking and 5,202 visible 
 Second set
 ~~~~~~~~~~
 
-``tests/cases/scenes_second`` holds fifteen more road sequences of the five judged kinds. They were written after the register rule and the lane trust rule of the accuracy run were frozen, so they serve as a held-out set, and nothing is tuned on them. The seeds (201 to 215) and the geometry are new:
+``tests/cases/scenes_second`` holds fifteen more road sequences of the five judged kinds. They were written after the register rule and the lane trust rule of the accuracy run were fixed. The stripe test and the fit limits were later measured on them as well, so they are not a held-out set for those. The seeds (201 to 215) and the geometry are new:
 
 - poses of a van (front camera 1.9 m high, rear 1.6 m) and a bus (front 2.7 m, rear 3.1 m) beside new car and truck poses, focal lengths from 900 to 1,150 pixels, yaws up to 0.25° and rolls up to 0.15°;
 - lane widths of 3.25 m and 3.9 m, a road of five markings and a yellow edge line 0.10 m wide;

@@ -37,7 +37,7 @@ accuracy: $(ACCURACY_BUILD)/accuracy
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_SCENES) --threads $(ACCURACY_THREADS) \
 	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/full
 
-# The held-out set, written after the settings and the trust rule were frozen
+# The second set, written after the candidate limit, the CELL_SHIFT rule and the trust rule were fixed
 accuracy-second: $(ACCURACY_BUILD)/accuracy
 	@mkdir -p $(ACCURACY_BUILD)/second
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_SECOND_SCENES) --threads $(ACCURACY_THREADS) \

@@ -34,25 +34,45 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make unit-growth` | every unit of the netlist against the release 1.0 baseline `runs/baseline/unit-usage-release-1.0.csv`, failing when its LUT4, flip-flops, EBR or multipliers grow by more than a tenth or a cell has no unit |
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
-| `make accuracy-second` | the same run over the held-out road sequences of `tests/cases/scenes_second`, about 110 s |
+| `make accuracy-second`, `make accuracy-third` | the same run over the second and third sets of road sequences, `tests/cases/scenes_second` and `tests/cases/scenes_third` |
 | `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
-| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the eleven 720p runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, both accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/` |
+| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the three accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/` |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
 `build/` holds every result and is never committed.
 
-## After release 1.1: trusted lanes, wet roads and the settings window
+## Release 1.2, trusted lanes at both grades
 
-Main after release 1.1 has these changes. An IRLS pass fails when its nearest weighted point lies more than 16 m beyond ZMIN or abs(c2) exceeds 2^18 (specification, Fitter). POINT_THRESHOLDS bit 24 (STRIPE_ALL) asks every marking point for the stripe test (specification, Marking points). A commit waits for a result with the current tag while a camera is lost too (interface document, Settings and commit). The display draws only trusted lanes (specification, Drawing). The frame checker follows the camera-side settings (capture_as_tagged). A third set of road sequences with wet roads at day, dusk and night is in `tests/cases/scenes_third` (scene document). The figures below come from the records named and from `make test` on this tree. `make release` has not run on it.
+Release 1.2 is the image of commit `f828f51` at speed grades 8 and 7 from one netlist. `make release` ran on a clean clone of that commit with an empty build folder and an empty HOME (`runs/release-1.2-2026-12-23.md`), after a first run of `bb878a3` stopped on two unlisted crossings that `f828f51` adds to the crossing list. Every step of that run passed except `region-usage`, with `ooc-speed7` reporting the core channel's miss, and two of the twelve full-length runs were stopped unfinished (known issues). Later commits change documents and records only. Since release 1.1 these functions are new:
+
+- An IRLS pass fails when its nearest weighted point lies more than 16 m beyond ZMIN or abs(c2) exceeds 2^18 (specification, Fitter).
+- POINT_THRESHOLDS bit 24 (STRIPE_ALL) asks every marking point for the stripe test (specification, Marking points). No existing register or field moved.
+- A commit waits for a result with the current tag while a camera is lost too (interface document, Settings and commit).
+- The display draws only trusted lanes, so a new marking appears from its second frame (specification, Drawing).
+- The frame checker follows the camera-side settings (capture_as_tagged), and scenarios commit inside the settings window and while a camera is lost.
+- A third set of road sequences with wet roads at day, dusk and night is in `tests/cases/scenes_third` (scene document).
+- The speed-7 paths of the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test are broken without an added cycle (`runs/ooc-2026-12-22-speed7-core.md`).
 
 | Target | Figure | Result | Record |
 |---|---|---|---|
-| Trusted lanes farther than 0.5 m from every marking, judged kinds, at most 0.5 % | 0.28 %, 0.06 % and 0.00 % on the first, second and third sets, against 0.87 %, 1.52 % and 0.47 % in release 1.1 | met | `runs/accuracy-2026-12-22-trusted-lanes.md` |
-| Judged kinds at 95 % with a trusted lane within 10 cm | 97.59 %, 98.24 % and 96.59 % (release 1.1: 97.75 %, 98.24 % and 96.57 %), any lane 98.79 %, 99.38 % and 97.77 % | met | same |
+| Every clock, crossing and hold check at speed 8 on the committed seed and one of three others | all four seeds pass, core clock 185.5 (committed seed 2), 181.5, 171.6 and 177.7 MHz, against 160.5, 175.7, 172.8 and 154.0 in release 1.1 | met | release run |
+| The same at speed 7 from the same netlist | all four seeds pass, core clock 159.8 (committed seed 2), 150.3, 171.1 and 169.8 MHz, pixel clocks 80.9 MHz or more | met | release run |
+| Speed-7 aim, smallest core clock over four seeds 148.5 MHz or more | 150.3 MHz (seed 1), against 137.5 in release 1.1 | met | release run |
+| No unit grows by more than a tenth over release 1.0 | largest growth 3.8 % (flip-flops of the front core channel's control), no new EBR or multiplier | met | release run, baseline `runs/baseline/unit-usage-release-1.0.csv` |
+| Rates, clocks, pins and latencies unchanged, any added cycle named | no cycle added; worst LATENCY of the full-length runs 99,017 cycles (0.734 ms after frame end, ramped ceiling) against 103,582 in release 1.1, since the curvature limit ends some passes early; IRLS budget still 49,851 cycles | met | release run |
+| RTL equal to the model on peaks, coefficients and display frames | 41 short-frame scenarios (display_new_lane among them), ten full-length runs (density ceiling, bridge, the third set's wet night road, and five of the seven 720p display runs) and the netlist smoke test equal to the model | met on these runs; full_display_rejoin_a and full_display_rejoin_b stopped unfinished | release run |
+| Trusted lanes farther than 0.5 m from every marking, judged kinds, at most 0.5 % | 0.28 %, 0.06 % and 0.00 % on the first, second and third sets, against 0.87 %, 1.52 % and 0.47 % in release 1.1 | met | release run, `runs/accuracy-2026-12-22-trusted-lanes.md` |
+| Judged kinds at 95 % with a trusted lane within 10 cm, and with any lane | trusted 97.59 %, 98.24 % and 96.59 % (release 1.1: 97.75 %, 98.24 % and 96.57 %), any lane 98.79 %, 99.38 % and 97.77 % | met | same |
 | Wet roads, aim 95 % within 10 cm and 0.5 % trusted strays | first set 84.82 % and 3.99 %, third set 96.98 % and 2.10 % | missed, known issue | same |
-| RTL equal to the model | 40 short-frame scenarios with fit_limits and commit_modes, `tb/fit` with every model fit case and a limits scenario, full_wet_third (16 frames on each camera at 720p, STRIPE_ALL set) | met on these runs, the older full-length runs not run again | verification document |
-| Added cycles | none, IRLS still 49,851 cycles in the fitter's budget scenario | met, full-length latency not measured again | `tb/fit` |
-| Settings window at the top level | commit_window, commit_lost_front and commit_lost_rear pass, and the lost-camera case found a design fault that is fixed | met | verification document |
+| Every unit alone at its goal at speed 8 | core units 200.8 to 237.4 MHz against 180, camera channel 125.9 MHz and display 123.8 MHz against 100, host 149.8 MHz against 50 | met | release run |
+| Every core unit alone at 180 MHz at speed 7 | projection 190.9, vote engine 197.9, peak engine 210.1, fitter 186.8; core channel 176.4 MHz | not met by the core channel, `ooc-speed7` reports through `RELEASE_REPORTS` | release run, `runs/ooc-2026-12-22-speed7-core.md` |
+| PLL lock and RESET_N into every domain reset within one clk_host period | largest 8.305 ns (speed 7, seed 3) | met | release run |
+| Hold slack above the assumed skew of 0.2 ns | smallest 0.317 ns (speed 8), 0.363 ns (speed 7) | met under the assumed skew | release run |
+| Line coverage 90 % | 95.3 % (3,245 of 3,404 lines) | met | release run |
+| External interface budgets at speed 7 and 8 | `check-io-budget` recomputes every figure from the Trellis database in the release's `make test` | met under the assumptions | `doc/interface.rst` |
+| Floorplan regions hold their cells | one rear fitter flip-flop one column outside its region on seed 2 at speed 8, the other seven routes clean | not met, `region-usage` failed | release run, design review row 45 |
+| Bitstreams pack | ecppack on seed 2 at each grade | met | release run |
+| CI near twenty minutes | clean-clone `.ci/run` of `f828f51` with an empty HOME, 25 of 25 steps in 813 s beside the release's display runs | met | |
 
 ## Release 1.1, the grade-7 image
 
@@ -100,16 +120,15 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 
 ## Known issues
 
-- **No release run since release 1.1.** The changes of the section after release 1.1 have passed `make test` and the runs named there, but not `make release`: the four seeds at each grade, the eleven older full-length runs with the changed RTL, coverage, the netlist smoke test and every unit out of context at both grades have not run on them.
-- **The display draws only trusted lanes since release 1.1, with short-frame runs only.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), so a new marking appears from its second frame. The display scenarios of `make tb-test` and `tb/display_smoke` equal the changed model, but the seven 720p display runs of `make tb-full` have not run with it. Alone, the display unit reaches 123.75 MHz at speed 8 and 107.30 MHz at speed 7 on its 100 MHz pixel clock, against 128.01 and 109.42 before the change (out-of-context runs of this change, not yet recorded in `runs/`).
+- **Release 1.2 did not pass every step.** `region-usage` failed because one flip-flop of the rear fitter lies one column outside its floorplan region on seed 2 at speed 8, a placer fault whose cause was not found (design review row 45). Every clock, crossing and hold check passed on that route. The full-length runs full_display_rejoin_a and full_display_rejoin_b, which took about three hours beside the other chains, were stopped unfinished, so the 720p rejoins have not run with the trusted-lane display (`runs/release-1.2-2026-12-23.md`).
+- **The display draws only trusted lanes, so a new marking appears from its second frame.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), which display_new_lane checks at the pins. Five of the seven 720p display runs passed with the rule in the release 1.2 run; the two rejoin runs did not finish (above).
 - **LATENCY of a frame that waited in the FIFO.** The core keeps one frame-end event, so a frame that waits behind another (frames shorter than the core's processing) gets a later frame's LATENCY or all ones, and the scoreboard skips that range check (verification document).
-- **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 14.1 to 30.2 % at speed 8 and 1.8 to 12.3 % at speed 7 (release 1.1 run). The worst core paths at speed 7 are the rear peak engine's later test against the plane maximum and the front fitter's cell lookup.
-- **Speed-7 out-of-context goal missed by the core channel.** Alone at speed 7 the whole core channel reaches 176.40 MHz against 180 on the RTL of `aa76509` (seed 2), while the projection, the vote engine, the peak engine and the fitter each pass alone. Four fixes at the paths that limited it (the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test) moved its figure between 170 and 185 MHz with the placement of each netlist, and its worst path is now a vote group's count of eight bank flags (5.67 ns, mostly routing). `make release` therefore names `ooc-speed7` in `RELEASE_REPORTS`, so that step reports the miss and does not gate (`runs/ooc-2026-12-22-speed7-core.md`).
-- **Display overlay above its estimate.** It takes 4,349 LUT4 (with carry halves) against 2,500, mostly the 116-bit adders of the exact lane test, and 6,318 flip-flops. Left without a region, most of it is placed in the left half among the front core channel. Two display regions were tried and left out (`runs/pnr-2026-12-21-four-seeds.md`).
+- **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 27.1 to 37.4 % at speed 8 and 11.3 to 26.7 % at speed 7 (release 1.2 run). The pixel clocks at speed 7 keep 9.0 to 39.9 %, the smallest the display pixel clock on seed 4 (80.9 MHz against 74.25).
+- **Speed-7 out-of-context goal missed by the core channel.** Alone at speed 7 the whole core channel reaches 176.40 MHz against 180 (release 1.2 run, seed 2), while the projection, the vote engine, the peak engine and the fitter each pass alone. Four fixes at the paths that limited it (the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test) moved its figure between 170 and 185 MHz with the placement of each netlist. Its worst path is now a vote group's count of eight bank flags (5.67 ns, mostly routing), and a later round ended on the frame control's open decode, which drives the enables of about 300 settings flip-flops. `make release` names `ooc-speed7` in `RELEASE_REPORTS`, so that step reports the miss and does not gate (`runs/ooc-2026-12-22-speed7-core.md`). The whole device meets 135 MHz at speed 7 on every seed with at least 11 % to spare.
+- **Display overlay above its estimate.** It takes 4,367 LUT4 (with carry halves) against 2,500, mostly the 116-bit adders of the exact lane test, and 6,350 flip-flops. Left without a region, most of it is placed in the left half among the front core channel. Two display regions were tried and left out (`runs/pnr-2026-12-21-four-seeds.md`).
 - **Display resets and the snapshot copy run on short frames only.** The 720p display runs contain no display or core reset during a frame and no publication during the copy (verification document, Not covered yet).
 - **Hold rests on an assumed clock skew.** nextpnr 0.11 gives the global clock nets no delay. `flow/timing_paths.py` reports the smallest hold slack of each clock (0.263 ns at speed 8, 0.363 ns at speed 7) and requires 0.2 ns, an assumed skew within one primary clock network that must be confirmed from the device data sheet for both grades. The figure was looked for in the public documentation that the project can search and not found (pin document, Crossing and hold check).
-- **The static placer does not finish the camera channel alone.** With its eleven EBR the RAM overlap stayed at 36.4 % for 63,000 iterations, so the release run's out-of-context steps were stopped at that unit and report it as FAIL at both grades. `200fbdf` gives that unit the analytic placer and every out-of-context run a limit of 3,600 s; its figures above come from that placer on the release netlist, outside `make release`.
-- **Release 1.1 reported two failed steps.** `ooc-speed8` and `ooc-speed7` failed, on the camera channel that the static placer did not finish and, at speed 7, on the three units below their goal (release 1.1 record).
+- **The camera channel alone takes the analytic placer.** With its eleven EBR the static placer held the RAM overlap at 36.4 % for 63,000 iterations (release 1.1 run), so `make ooc` places that unit with the analytic placer and every other unit with the static one, under a limit of 3,600 s.
 - **IRLS takes 49,851 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the first plan. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
 - **Wet roads below the aim.** With the fit limits and STRIPE_ALL the first set's wet roads reach 84.82 % of marking frames with a trusted lane within 10 cm and 3.99 % of their trusted lanes stray, the third set's 96.98 % and 2.10 %, against an aim of 95 % and 0.5 % (`runs/accuracy-2026-12-22-trusted-lanes.md`). On the first set overlapping streaks bury the marking edges, and a streak narrower than the stripe reach passes the stripe test. On the third set 39 of the 45 wet strays are trusted lanes on `wet_night_traffic` rear, which shows no marking, and their cause was not diagnosed.
@@ -118,5 +137,5 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
-- **fit_solver.sv has 66.8 % line coverage.** Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
+- **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
