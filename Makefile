@@ -17,7 +17,7 @@ NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
 TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test four-state check-lpf check-lpf-selftest \
-         check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest check-pins-doc check-pins-doc-selftest \
+         check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest region-keep-selftest check-pins-doc check-pins-doc-selftest \
          check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest synth pack mutation
 
 include model/model.mk
@@ -29,7 +29,7 @@ include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke unit-tests formal four-state gate-smoke check-lpf check-lpf-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest check-pins-doc check-pins-doc-selftest region-usage region-usage-selftest unit-usage release-ooc-speed8 release-ooc-speed7 synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
+.PHONY: test lint unit-smoke unit-tests formal four-state gate-smoke check-lpf check-lpf-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest check-pins-doc check-pins-doc-selftest region-usage region-usage-selftest region-keep-selftest unit-usage release-ooc-speed8 release-ooc-speed7 synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
 
 # TEST
 # Steps run side by side, each into its own log, printed in the order of TESTS.
@@ -60,6 +60,7 @@ TEST_WAIT_check-reset-copies-selftest :=
 TEST_WAIT_check-ebr-registers-selftest :=
 TEST_WAIT_timing-paths-selftest :=
 TEST_WAIT_region-usage-selftest :=
+TEST_WAIT_region-keep-selftest :=
 TEST_WAIT_check-pins-doc := pack
 TEST_WAIT_check-pins-doc-selftest := pack
 TEST_WAIT_check-io-budget :=
@@ -218,12 +219,13 @@ pack: $(BUILD)/pack/$(TOP).json
 # A run folder is named speed<grade>-seed<seed>, e.g. build/pnr/speed8-seed1.
 PNR_CLOCKS  ?= clk_ref front_pclk rear_pclk clk_pix clk_core
 PNR_THREADS ?= 2
-PNR_OPTIONS := --placer static --threads $(PNR_THREADS) --pre-place flow/floorplan.py
+PNR_OPTIONS := --placer static --threads $(PNR_THREADS) --pre-place flow/floorplan.py --pre-route flow/region_keep.py
 run_speed = $(patsubst speed%,%,$(word 1,$(subst -, ,$(1))))
 run_seed  = $(patsubst seed%,%,$(word 2,$(subst -, ,$(1))))
 
 $(BUILD)/stamps/pnr-%: $(NETLIST) FORCE
 	@$(STAMP) $@ --file $(NETLIST) --file $(LPF) --file flow/report_pnr.py --file flow/placement_dump.py --file flow/placement_png.py --file flow/floorplan.py \
+	  --file flow/region_keep.py --file flow/region_usage.py \
 	  --file flow/timing_paths.py --file $(CROSSINGS) --option="$(DEVICE)" --option="$(PNR_OPTIONS)" \
 	  --option="$*" --option="$(PNR_CLOCKS)" --tool "nextpnr-ecp5 --version"
 
@@ -231,8 +233,8 @@ $(BUILD)/stamps/pnr-%: $(NETLIST) FORCE
 # which writes paths.txt and fails the run on any crossing or hold fault.
 $(BUILD)/pnr/%/report.txt: $(BUILD)/stamps/pnr-%
 	@mkdir -p $(@D)
-	rm -f $(@D)/report.json $(@D)/paths.txt
-	PLACEMENT_CSV=$(@D)/cells.csv CLOCKS_CSV=$(@D)/clocks.csv nextpnr-ecp5 $(DEVICE) --speed $(call run_speed,$*) --seed $(call run_seed,$*) \
+	rm -f $(@D)/report.json $(@D)/paths.txt $(@D)/region_keep.txt
+	PLACEMENT_CSV=$(@D)/cells.csv CLOCKS_CSV=$(@D)/clocks.csv REGION_KEEP_TXT=$(@D)/region_keep.txt nextpnr-ecp5 $(DEVICE) --speed $(call run_speed,$*) --seed $(call run_seed,$*) \
 	  $(PNR_OPTIONS) --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --detailed-timing-report \
 	  --sdf $(@D)/$(TOP).sdf --textcfg $(@D)/$(TOP).config --post-route flow/placement_dump.py -q -l $(@D)/nextpnr.log \
 	  || ($(PYTHON) flow/placement_png.py $(@D)/cells.csv $(@D)/placement.png; \
@@ -272,6 +274,28 @@ region-usage: $(BUILD)/pnr/speed8-seed$(SEED)/report.txt
 region-usage-selftest:
 	$(PYTHON) flow/region_usage.py tests/cases/floorplan/front_cell_in_rear_half.csv 2>&1 \
 	  | grep -q "is constrained to front_core but placed at (100,12)"
+
+# flow/region_keep.py on a small design under the rear core's instance name:
+# with one flip-flop moved a column out of its region after placement, the
+# routed placement fails region_usage.py without the script and passes with it,
+# and a flip-flop fed by the LUT beside it stops the script.
+KEEP_BUILD := $(BUILD)/region_keep
+keep_run = PLACEMENT_CSV=$(KEEP_BUILD)/$(1).csv nextpnr-ecp5 $(DEVICE) --json $(KEEP_BUILD)/keep_design.json \
+  --pre-place flow/floorplan.py --pre-route tests/cases/floorplan/plant_stray.py $(2) \
+  --post-route flow/placement_dump.py -q -l $(KEEP_BUILD)/$(1).log > $(KEEP_BUILD)/$(1).out
+
+region-keep-selftest:
+	@rm -rf $(KEEP_BUILD); mkdir -p $(KEEP_BUILD)
+	yosys -q -p "read_slang tests/cases/floorplan/keep_design.v; synth_ecp5 -top keep_design -json $(KEEP_BUILD)/keep_design.json"
+	$(call keep_run,planted,)
+	grep -q "plant_stray: moved u_rear_core" $(KEEP_BUILD)/planted.out
+	! $(PYTHON) flow/region_usage.py $(KEEP_BUILD)/planted.csv > $(KEEP_BUILD)/planted.txt 2>&1
+	grep -q "is constrained to rear_core but placed at (62," $(KEEP_BUILD)/planted.txt
+	$(call keep_run,kept,--pre-route flow/region_keep.py)
+	grep -q "region_keep: moved 1 cells back into their regions" $(KEEP_BUILD)/kept.out
+	$(PYTHON) flow/region_usage.py $(KEEP_BUILD)/kept.csv > $(KEEP_BUILD)/kept.txt
+	! PLANT_PORT=DI $(call keep_run,tied,--pre-route flow/region_keep.py)
+	grep -q "region_keep: u_rear_core.* cannot move alone: it takes its data from" $(KEEP_BUILD)/tied.out
 
 # BITSTREAM
 $(BUILD)/stamps/bit: $(BUILD)/pnr/speed8-seed$(SEED)/report.txt FORCE
@@ -400,8 +424,9 @@ unit-growth-selftest:
 # are built first, then four chains run side by side, each step with a log of
 # its own under $(BUILD)/release: the full-length runs; growth, seeds,
 # bitstreams and use of both grades; CI, coverage, accuracy and the netlist
-# smoke test; every unit alone at both grades. A step named in RELEASE_REPORTS
-# reports and does not gate. It shows MISS when it ran to its end with figures
+# smoke test; every unit alone at both grades. The full-length runs hold the
+# longest step, the 720p rejoins, so the other chains run at a lower priority.
+# A step named in RELEASE_REPORTS reports and does not gate. It shows MISS when it ran to its end with figures
 # below their goal, and FAIL when it did not run to its end.
 .PHONY: release-tb-full release-tb-coverage release-summary-selftest
 
@@ -414,8 +439,9 @@ RELEASE_UNITS     := ooc-speed8 ooc-speed7
 RELEASE_REPORTS   := ooc-speed7
 RELEASE_FULL_RUNS := 12
 RELEASE_COVERAGE  := 90
-release_step = ($(MAKE) --no-print-directory $(2) > $(RELEASE_LOGS)/$(1).log 2>&1; echo "$(1) $$?" >> $(RELEASE_LOGS)/status.txt)
-release_chain = $(foreach step,$(1),$(call release_step,$(step),$(step));)
+RELEASE_NICE      := nice -n 10
+release_step = ($(3) $(MAKE) --no-print-directory $(2) > $(RELEASE_LOGS)/$(1).log 2>&1; echo "$(1) $$?" >> $(RELEASE_LOGS)/status.txt)
+release_chain = $(foreach step,$(1),$(call release_step,$(step),$(step),$(RELEASE_NICE));)
 
 release-tb-full:
 	@test $(words $(TB_FULL)) = $(RELEASE_FULL_RUNS) \
@@ -454,9 +480,11 @@ release: $(RELEASE_FIRST)
 	$(MAKE) --no-print-directory tb-build $(TB_BUILD)/coverage/Vldw_top $(MODEL_BUILD)/ldw_model $(ACCURACY_BUILD)/accuracy
 	( $(call release_step,tb-full,release-tb-full) ) & \
 	( $(call release_chain,$(RELEASE_PLACE)) ) & \
-	( $(call release_step,test,test TEST_JOBS=8 TB_JOBS=6); $(call release_step,tb-coverage,release-tb-coverage); \
+	( $(call release_step,test,test TEST_JOBS=8 TB_JOBS=6,$(RELEASE_NICE)); \
+	  $(call release_step,tb-coverage,release-tb-coverage,$(RELEASE_NICE)); \
 	  $(call release_chain,accuracy accuracy-second accuracy-third gate-smoke) ) & \
-	( $(call release_step,ooc-speed8,release-ooc-speed8); $(call release_step,ooc-speed7,release-ooc-speed7) ) & \
+	( $(call release_step,ooc-speed8,release-ooc-speed8,$(RELEASE_NICE)); \
+	  $(call release_step,ooc-speed7,release-ooc-speed7,$(RELEASE_NICE)) ) & \
 	wait
 	$(PYTHON) flow/release_summary.py $(RELEASE_LOGS)/status.txt \
 	  $(addprefix --step ,$(RELEASE_LONG) $(RELEASE_PLACE) $(RELEASE_CHECK) $(RELEASE_UNITS)) \

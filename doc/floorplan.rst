@@ -3,6 +3,8 @@ Floorplan
 
 The floorplan keeps each core channel in its own half of the LFE5U-85F. ``flow/floorplan.py`` runs in nextpnr before placement (``--pre-place``). It creates one rectangular region per core channel and constrains to it every cell whose name starts with that channel's instance path. The camera channels, the host unit, the display unit, the clock and reset logic and the I/O registers have no region and are placed freely by the static placer.
 
+nextpnr's annealing refinement, which follows the static placer, swaps two cells after testing only the region of the cell that it moves (``try_swap_position`` in ``common/place/placer1.cc`` of nextpnr, read for this purpose). An unconstrained cell that moves onto the bel of a constrained cell sends that cell to its own old bel, which may lie outside the region. The release run of ``f828f51`` met this once in eight routes (seed 2 at speed 8, one flip-flop of the rear fitter in column 62). ``flow/region_keep.py`` therefore runs after placement and before routing (``--pre-route``). It moves every constrained cell found outside its region to the nearest free bel of its type inside the region where nextpnr finds the slice legal, and writes each move to ``region_keep.txt`` in the run's folder. A flip-flop fed through DI by the LUT beside it, that LUT, and a carry half are joined to their slice, so the script stops nextpnr instead of moving one alone. ``make region-keep-selftest`` routes a small design under the rear core's instance name with a planted stray flip-flop: ``flow/region_usage.py`` fails on it without the script and passes with it, and a planted flip-flop on DI stops the script.
+
 Device
 ------
 
