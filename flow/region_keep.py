@@ -54,7 +54,10 @@ def keep():
     cells = {}
     for name, cell in ctx.cells:  # nextpnr's iterator cannot feed a comprehension
         cells[name] = cell
-    regions, constraints = read_floorplan(FLOORPLAN, list(cells))
+    regions, constraints = read_floorplan(FLOORPLAN, list(cells), require_region=False)
+    if not constraints:
+        say("no cell is constrained to a region")
+        return 0
     strays = []
     for name, region in sorted(constraints.items()):
         cell = cells[name]

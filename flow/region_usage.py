@@ -85,7 +85,7 @@ class FloorplanContext:
         self.constraints[cell] = region
 
 
-def read_floorplan(path, names):
+def read_floorplan(path, names, require_region=True):
     try:
         with open(path) as handle:
             source = handle.read()
@@ -99,7 +99,7 @@ def read_floorplan(path, names):
         raise
     except Exception as error:
         raise UsageError(f"{path} failed outside nextpnr: {type(error).__name__}: {error}")
-    if not context.regions:
+    if require_region and not context.regions:
         raise UsageError(f"{path} creates no region")
     return context.regions, context.constraints
 
