@@ -21,7 +21,7 @@ ACCURACY_OBJS := $(ACCURACY_BUILD)/obj/accuracy.o
 ACCURACY_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INC) -Imodel/scene
 ACCURACY_COMMIT = $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo +changes)
 
-.PHONY: accuracy accuracy-second accuracy-third accuracy-smoke accuracy-causes
+.PHONY: accuracy accuracy-second accuracy-third accuracy-smoke accuracy-causes accuracy-stray-sources
 
 $(ACCURACY_BUILD)/obj/accuracy.o: tools/accuracy/accuracy.cpp
 	@mkdir -p $(@D)
@@ -30,6 +30,13 @@ $(ACCURACY_BUILD)/obj/accuracy.o: tools/accuracy/accuracy.cpp
 # The model is linked with its bound checks, so the run also checks the stated widths on road scenes
 $(ACCURACY_BUILD)/accuracy: $(ACCURACY_OBJS) $(SCENE_BUILD)/scene/libscene.a $(MODEL_BUILD)/debug/libldwmodel.a
 	$(MODEL_CXX) $^ -pthread -o $@
+
+$(ACCURACY_BUILD)/obj/stray_sources.o: tools/accuracy/stray_sources.cpp
+	@mkdir -p $(@D)
+	$(MODEL_CXX) $(ACCURACY_FLAGS) -MMD -MP -c $< -o $@
+
+$(ACCURACY_BUILD)/stray_sources: $(ACCURACY_BUILD)/obj/stray_sources.o $(SCENE_BUILD)/scene/libscene.a $(MODEL_BUILD)/debug/libldwmodel.a
+	$(MODEL_CXX) $^ -o $@
 
 # Every road sequence, both cameras, outside CI
 accuracy: $(ACCURACY_BUILD)/accuracy
@@ -64,6 +71,19 @@ accuracy-causes: $(ACCURACY_BUILD)/accuracy
 	  > $(ACCURACY_BUILD)/causes/causes.md
 	@head -n 16 $(ACCURACY_BUILD)/causes/causes.md
 
+# Trusted stray lanes of one camera sequence at the accuracy settings, with the image feature
+# under each lane's fit points and voters, then the sequence again with one feature left out
+ACCURACY_STRAY_SCENE ?= $(ACCURACY_THIRD_SCENES)/wet_night_traffic.txt
+ACCURACY_STRAY_CAMERA ?= rear
+accuracy-stray-sources: $(ACCURACY_BUILD)/stray_sources
+	@mkdir -p $(ACCURACY_BUILD)/strays
+	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
+	  --camera $(ACCURACY_STRAY_CAMERA) > $(ACCURACY_BUILD)/strays/trace.txt
+	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
+	  --camera $(ACCURACY_STRAY_CAMERA) --counterfactual > $(ACCURACY_BUILD)/strays/counterfactual.txt
+	@grep -c '^stray' $(ACCURACY_BUILD)/strays/trace.txt
+	@cat $(ACCURACY_BUILD)/strays/counterfactual.txt
+
 # Frames 0 to 15 of one front sequence, 45 visible marking frames. With FIT_PASSES
 # at 0 only 29 of them pass, so the bar catches a fit that does nothing.
 accuracy-smoke: $(ACCURACY_BUILD)/accuracy
@@ -71,4 +91,4 @@ accuracy-smoke: $(ACCURACY_BUILD)/accuracy
 	timeout 300 $(ACCURACY_BUILD)/accuracy --scene $(ACCURACY_SCENES)/dashed_motorway.txt --camera front --frames 16 \
 	  $(ACCURACY_OPTIONS) --bar 0.90 --min-marking-frames 40 --out $(ACCURACY_BUILD)/smoke
 
--include $(ACCURACY_OBJS:.o=.d)
+-include $(ACCURACY_OBJS:.o=.d) $(ACCURACY_BUILD)/obj/stray_sources.d
