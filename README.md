@@ -35,7 +35,7 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
 | `make accuracy-second`, `make accuracy-third` | the same run over the second and third sets of road sequences, `tests/cases/scenes_second` and `tests/cases/scenes_third` |
-| `make accuracy-stray-sources` | the trusted stray lanes of one camera sequence (`wet_night_traffic` rear unless `ACCURACY_STRAY_SCENE` and `ACCURACY_STRAY_CAMERA` say otherwise) with the light, disc, puddle or wheel track under each lane's fit points and voters, and the same sequence again with one feature left out, about 6 min |
+| `make accuracy-stray-sources` | the trusted stray lanes of one camera sequence (`wet_night_traffic` rear unless `ACCURACY_STRAY_SCENE` and `ACCURACY_STRAY_CAMERA` say otherwise) with the light, disc, puddle or wheel track under each lane's fit points and voters, and the same sequence again with one feature left out, about 8 min |
 | `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
 | `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the three accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/` |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
@@ -132,7 +132,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **The camera channel alone takes the analytic placer.** With its eleven EBR the static placer held the RAM overlap at 36.4 % for 63,000 iterations (release 1.1 run), so `make ooc` places that unit with the analytic placer and every other unit with the static one, under a limit of 3,600 s.
 - **IRLS takes 49,851 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the first plan. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
-- **Wet roads below the aim.** With the fit limits and STRIPE_ALL the first set's wet roads reach 84.82 % of marking frames with a trusted lane within 10 cm and 3.99 % of their trusted lanes stray, the third set's 96.98 % and 2.10 %, against an aim of 95 % and 0.5 % (`runs/accuracy-2026-12-22-trusted-lanes.md`). On the first set overlapping streaks bury the marking edges, and a streak narrower than the stripe reach passes the stripe test. On the third set 39 of the 45 wet strays are trusted lanes on `wet_night_traffic` rear, which shows no marking, and their cause was not diagnosed.
+- **Wet roads below the aim.** With the fit limits and STRIPE_ALL the first set's wet roads reach 84.82 % of marking frames with a trusted lane within 10 cm and 3.99 % of their trusted lanes stray, the third set's 96.98 % and 2.10 %, against an aim of 95 % and 0.5 % (`runs/accuracy-2026-12-22-trusted-lanes.md`). On the first set overlapping streaks bury the marking edges, and a streak narrower than the stripe reach passes the stripe test. On the third set 39 of the 45 wet strays are trusted lanes on `wet_night_traffic` rear, which shows no marking. Each lies on the road reflection of a headlight of the car following in the ego lane, a streak about 0.2 m wide that passes the stripe test and runs along a road line through the camera's foot (`runs/wet-night-traffic-strays-2026-12-23.md`).
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
