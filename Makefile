@@ -425,7 +425,9 @@ unit-growth-selftest:
 # its own under $(BUILD)/release: the full-length runs; growth, seeds,
 # bitstreams and use of both grades; CI, coverage, accuracy and the netlist
 # smoke test; every unit alone at both grades. The full-length runs hold the
-# longest step, the 720p rejoins, so the other chains run at a lower priority.
+# longest step, the 720p rejoins, so the place and out-of-context chains run at
+# a lower priority. The check chain keeps the normal one, because its
+# scenarios have wall-clock limits.
 # A step named in RELEASE_REPORTS reports and does not gate. It shows MISS when it ran to its end with figures
 # below their goal, and FAIL when it did not run to its end.
 .PHONY: release-tb-full release-tb-coverage release-summary-selftest
@@ -480,9 +482,9 @@ release: $(RELEASE_FIRST)
 	$(MAKE) --no-print-directory tb-build $(TB_BUILD)/coverage/Vldw_top $(MODEL_BUILD)/ldw_model $(ACCURACY_BUILD)/accuracy
 	( $(call release_step,tb-full,release-tb-full) ) & \
 	( $(call release_chain,$(RELEASE_PLACE)) ) & \
-	( $(call release_step,test,test TEST_JOBS=8 TB_JOBS=6,$(RELEASE_NICE)); \
-	  $(call release_step,tb-coverage,release-tb-coverage,$(RELEASE_NICE)); \
-	  $(call release_chain,accuracy accuracy-second accuracy-third gate-smoke) ) & \
+	( $(call release_step,test,test TEST_JOBS=8 TB_JOBS=6); $(call release_step,tb-coverage,release-tb-coverage); \
+	  $(call release_step,accuracy,accuracy); $(call release_step,accuracy-second,accuracy-second); \
+	  $(call release_step,accuracy-third,accuracy-third); $(call release_step,gate-smoke,gate-smoke) ) & \
 	( $(call release_step,ooc-speed8,release-ooc-speed8,$(RELEASE_NICE)); \
 	  $(call release_step,ooc-speed7,release-ooc-speed7,$(RELEASE_NICE)) ) & \
 	wait
