@@ -311,5 +311,5 @@ The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane
    * - 45
      - On seed 2 at speed 8 one flip-flop of the rear fitter (``u_rear_core.fitter.result_c1[0]_TRELLIS_FF_Q_90``) was placed at column 62, one column outside the rear region, in a slice of display logic, although the floorplan constrains it to that region. Timing met on that seed, and the other seven routes hold every constrained cell inside its region.
      - low
-     - *open*. The cause in the placer was not found in the time of the release.
-     - ``make region-usage``, which fails on it
+     - nextpnr's annealing refinement tests the region of the cell that it moves but not of the cell that it displaces, so an unconstrained display cell swapped onto the flip-flop's bel sent the flip-flop to column 62. ``flow/region_keep.py`` runs before routing and moves any such cell to the nearest legal free bel inside its region, and stops nextpnr on a cell joined to its slice by carry or DI (floorplan document).
+     - ``make region-keep-selftest`` (a planted stray fails ``flow/region_usage.py`` without the script and passes with it, a planted DI flip-flop stops it); ``make region-usage`` in the release run of ``9115da5``, where the script moved this flip-flop back

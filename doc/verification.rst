@@ -24,6 +24,7 @@ Target                              What it checks
 ``check-lpf-selftest``              the LPF check fails on each of nine bad LPFs
 ``check-ebr-registers-selftest``    the output register check fails on a hand-written netlist with one unregistered block
 ``check-io-budget``                 every figure of the interface budgets recomputed from the Trellis database at both grades, and its self-test on five bad inputs
+``region-keep-selftest``            a small design under the rear core's name with one flip-flop planted a column outside its region fails the region check without ``flow/region_keep.py`` and passes with it, and a planted flip-flop on DI stops the script
 ``unit-growth-selftest``            the growth check fails on a unit over a tenth, an unattributed cell, a missing unit and a cell count that disagrees with nextpnr
 ``release-summary-selftest``        the release summary on eight sets of step results, stopped, missing and report-only steps among them
 ``synth``                           the whole design through Yosys, with a log check that fails on an aborted tool, an undriven net or a memory mapped to registers, the check that the 16 reset copies stay apart and the check that each of the 104 block RAMs read in the core clock uses its output register
@@ -162,6 +163,6 @@ Not covered yet
 - The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
 - In commit_window every set change inside a window is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a change of a frame's own set is shown only in ``tb/unit/settings_checks``, which has no FIFO unit reset.
 - The core keeps one frame-end event, so a frame that waits in the FIFO behind another (frames shorter than the core's processing, in commit_lost_front and commit_lost_rear only) gets a later frame's LATENCY or all ones. The scoreboard skips the LATENCY range check on those results and prints how many it skipped.
-- No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45).
+- No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing.
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.
 - The camera input timing rests on assumed sensor, board and clock network figures (Lane detector interface, Camera input timing), and no tool checks it.

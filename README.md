@@ -44,7 +44,7 @@ runs every CI check, its steps side by side with a log each printed in order, an
 
 ## Release 1.2, trusted lanes at both grades
 
-Release 1.2 is the image of commit `f828f51` at speed grades 8 and 7 from one netlist. `make release` ran on a clean clone of that commit with an empty build folder and an empty HOME (`runs/release-1.2-2026-12-23.md`), after a first run of `bb878a3` stopped on two unlisted crossings that `f828f51` adds to the crossing list. Every step of that run passed except `region-usage`, with `ooc-speed7` reporting the core channel's miss, and two of the twelve full-length runs were stopped unfinished (known issues). Later commits change documents and records only. Since release 1.1 these functions are new:
+Release 1.2 is the image of commit `9115da5` at speed grades 8 and 7 from one netlist. `make release` ran on a clean clone of that commit with an empty build folder and an empty HOME (`runs/release-1.2-2026-12-23-third-run.md`). Every step passed except `test`, whose eight longest display scenarios and four-state run hit their 900 s limits because the release ran its check chain at a lower priority than the twelve full-length runs, and `ooc-speed7` reported the core channel's miss. `2fc026b` keeps the check chain at normal priority, and its clean-clone CI run passed every step. Two earlier runs, of `bb878a3` and `f828f51`, stopped on two unlisted crossings and on one flip-flop outside its floorplan region (`runs/release-1.2-2026-12-23.md`). Later commits change the release flow, documents and records only. Since release 1.1 these functions are new:
 
 - An IRLS pass fails when its nearest weighted point lies more than 16 m beyond ZMIN or abs(c2) exceeds 2^18 (specification, Fitter).
 - POINT_THRESHOLDS bit 24 (STRIPE_ALL) asks every marking point for the stripe test (specification, Marking points). No existing register or field moved.
@@ -56,12 +56,12 @@ Release 1.2 is the image of commit `f828f51` at speed grades 8 and 7 from one ne
 
 | Target | Figure | Result | Record |
 |---|---|---|---|
-| Every clock, crossing and hold check at speed 8 on the committed seed and one of three others | all four seeds pass, core clock 185.5 (committed seed 2), 181.5, 171.6 and 177.7 MHz, against 160.5, 175.7, 172.8 and 154.0 in release 1.1 | met | release run |
+| Every clock, crossing and hold check at speed 8 on the committed seed and one of three others | all four seeds pass, core clock 179.0 (committed seed 2), 181.5, 171.6 and 177.7 MHz, against 160.5, 175.7, 172.8 and 154.0 in release 1.1 | met | release run |
 | The same at speed 7 from the same netlist | all four seeds pass, core clock 159.8 (committed seed 2), 150.3, 171.1 and 169.8 MHz, pixel clocks 80.9 MHz or more | met | release run |
 | Speed-7 aim, smallest core clock over four seeds 148.5 MHz or more | 150.3 MHz (seed 1), against 137.5 in release 1.1 | met | release run |
 | No unit grows by more than a tenth over release 1.0 | largest growth 3.8 % (flip-flops of the front core channel's control), no new EBR or multiplier | met | release run, baseline `runs/baseline/unit-usage-release-1.0.csv` |
 | Rates, clocks, pins and latencies unchanged, any added cycle named | no cycle added; worst LATENCY of the full-length runs 99,017 cycles (0.734 ms after frame end, ramped ceiling) against 103,582 in release 1.1, since the curvature limit ends some passes early; IRLS budget still 49,851 cycles | met | release run |
-| RTL equal to the model on peaks, coefficients and display frames | 41 short-frame scenarios (display_new_lane among them), ten full-length runs (density ceiling, bridge, the third set's wet night road, and five of the seven 720p display runs) and the netlist smoke test equal to the model | met on these runs; full_display_rejoin_a and full_display_rejoin_b stopped unfinished | release run |
+| RTL equal to the model on peaks, coefficients and display frames | the twelve full-length runs (density ceiling, bridge, the third set's wet night road and the seven 720p display runs, rejoins among them) and the netlist smoke test in the release run; the 41 short-frame scenarios (display_new_lane among them) in the CI run of `2fc026b`, since eight of them hit their time limit inside the release | met | release run, CI run |
 | Trusted lanes farther than 0.5 m from every marking, judged kinds, at most 0.5 % | 0.28 %, 0.06 % and 0.00 % on the first, second and third sets, against 0.87 %, 1.52 % and 0.47 % in release 1.1 | met | release run, `runs/accuracy-2026-12-22-trusted-lanes.md` |
 | Judged kinds at 95 % with a trusted lane within 10 cm, and with any lane | trusted 97.59 %, 98.24 % and 96.59 % (release 1.1: 97.75 %, 98.24 % and 96.57 %), any lane 98.79 %, 99.38 % and 97.77 % | met | same |
 | Wet roads, aim 95 % within 10 cm and 0.5 % trusted strays | first set 84.82 % and 3.99 %, third set 96.98 % and 2.10 % | missed, known issue | same |
@@ -71,9 +71,10 @@ Release 1.2 is the image of commit `f828f51` at speed grades 8 and 7 from one ne
 | Hold slack above the assumed skew of 0.2 ns | smallest 0.317 ns (speed 8), 0.363 ns (speed 7) | met under the assumed skew | release run |
 | Line coverage 90 % | 95.3 % (3,245 of 3,404 lines) | met | release run |
 | External interface budgets at speed 7 and 8 | `check-io-budget` recomputes every figure from the Trellis database in the release's `make test` | met under the assumptions | `doc/interface.rst` |
-| Floorplan regions hold their cells | one rear fitter flip-flop one column outside its region on seed 2 at speed 8, the other seven routes clean | not met, `region-usage` failed | release run, design review row 45 |
+| Floorplan regions hold their cells | every constrained cell inside its region on all eight routes, after `flow/region_keep.py` moved one rear fitter flip-flop back from column 62 on seed 2 at speed 8 | met | release run, design review row 45 |
 | Bitstreams pack | ecppack on seed 2 at each grade | met | release run |
-| CI near twenty minutes | clean-clone `.ci/run` of `f828f51` with an empty HOME, 25 of 25 steps in 813 s beside the release's display runs | met | |
+| `make release` passes every step | every step but `test`, whose display scenarios and four-state run hit their 900 s limits at the lower priority that the release gave the check chain | not met, known issue | release run |
+| CI near twenty minutes | clean-clone `.ci/run` of `2fc026b` with an empty HOME, 26 of 26 steps in 1,315 s beside the release's full-length and speed-7 runs | met | |
 
 ## Release 1.1, the grade-7 image
 
@@ -121,10 +122,10 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 
 ## Known issues
 
-- **Release 1.2 did not pass every step.** `region-usage` failed because one flip-flop of the rear fitter lies one column outside its floorplan region on seed 2 at speed 8, a placer fault whose cause was not found (design review row 45). Every clock, crossing and hold check passed on that route. The full-length runs full_display_rejoin_a and full_display_rejoin_b, which took about three hours beside the other chains, were stopped unfinished, so the 720p rejoins have not run with the trusted-lane display (`runs/release-1.2-2026-12-23.md`).
-- **The display draws only trusted lanes, so a new marking appears from its second frame.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), which display_new_lane checks at the pins. Five of the seven 720p display runs passed with the rule in the release 1.2 run; the two rejoin runs did not finish (above).
+- **The release run of record did not pass every step.** In the run of `9115da5` the `test` step failed on time limits. At nice 10 beside the twelve full-length runs, eight display scenarios of `tb-test` and the four-state run passed their 900 s limits, while at normal priority in the run of `f828f51` the same step passed. `2fc026b` runs the check chain at normal priority again and its CI run passed every step, but no whole release run of it has been made (`runs/release-1.2-2026-12-23-third-run.md`).
+- **The display draws only trusted lanes, so a new marking appears from its second frame.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), which display_new_lane checks at the pins. All seven 720p display runs, the two rejoin runs among them, passed with the rule in the release run of `9115da5`.
 - **LATENCY of a frame that waited in the FIFO.** The core keeps one frame-end event, so a frame that waits behind another (frames shorter than the core's processing) gets a later frame's LATENCY or all ones, and the scoreboard skips that range check (verification document).
-- **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 27.1 to 37.4 % at speed 8 and 11.3 to 26.7 % at speed 7 (release 1.2 run). The pixel clocks at speed 7 keep 9.0 to 39.9 %, the smallest the display pixel clock on seed 4 (80.9 MHz against 74.25).
+- **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 27.1 to 34.4 % at speed 8 and 11.3 to 26.7 % at speed 7 (release run of `9115da5`). The pixel clocks at speed 7 keep 9.0 to 39.9 %, the smallest the display pixel clock on seed 4 (80.9 MHz against 74.25).
 - **Speed-7 out-of-context goal missed by the core channel.** Alone at speed 7 the whole core channel reaches 176.40 MHz against 180 (release 1.2 run, seed 2), while the projection, the vote engine, the peak engine and the fitter each pass alone. Four fixes at the paths that limited it (the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test) moved its figure between 170 and 185 MHz with the placement of each netlist. Its worst path is now a vote group's count of eight bank flags (5.67 ns, mostly routing), and a later round ended on the frame control's open decode, which drives the enables of about 300 settings flip-flops. `make release` names `ooc-speed7` in `RELEASE_REPORTS`, so that step reports the miss and does not gate (`runs/ooc-2026-12-22-speed7-core.md`). The whole device meets 135 MHz at speed 7 on every seed with at least 11 % to spare.
 - **Display overlay above its estimate.** It takes 4,367 LUT4 (with carry halves) against 2,500, mostly the 116-bit adders of the exact lane test, and 6,350 flip-flops. Left without a region, most of it is placed in the left half among the front core channel. Two display regions were tried and left out (`runs/pnr-2026-12-21-four-seeds.md`).
 - **Display resets and the snapshot copy run on short frames only.** The 720p display runs contain no display or core reset during a frame and no publication during the copy (verification document, Not covered yet).
