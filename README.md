@@ -122,7 +122,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 
 ## Known issues
 
-- **The release run of record did not pass every step.** In the run of `9115da5` the `test` step failed on time limits. At nice 10 beside the twelve full-length runs, eight display scenarios of `tb-test` and the four-state run passed their 900 s limits, while at normal priority in the run of `f828f51` the same step passed. `2fc026b` runs the check chain at normal priority again and its CI run passed every step, but no whole release run of it has been made (`runs/release-1.2-2026-12-23-third-run.md`).
+- **The release run of record did not pass every step.** In the run of `9115da5` the `test` step failed on time limits. At nice 10 beside the twelve full-length runs, eight display scenarios of `tb-test` and the four-state run passed their 900 s limits, while at normal priority in the run of `f828f51` the same step passed. `2fc026b` runs the check chain at normal priority again and its CI run passed every step, but no whole release run of it has been made. Such a run takes about three hours, most of it full_display_rejoin_a (`runs/release-1.2-2026-12-23-third-run.md`).
 - **The display draws only trusted lanes, so a new marking appears from its second frame.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), which display_new_lane checks at the pins. All seven 720p display runs, the two rejoin runs among them, passed with the rule in the release run of `9115da5`.
 - **LATENCY of a frame that waited in the FIFO.** The core keeps one frame-end event, so a frame that waits behind another (frames shorter than the core's processing) gets a later frame's LATENCY or all ones, and the scoreboard skips that range check (verification document).
 - **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 27.1 to 34.4 % at speed 8 and 11.3 to 26.7 % at speed 7 (release run of `9115da5`). The pixel clocks at speed 7 keep 9.0 to 39.9 %, the smallest the display pixel clock on seed 4 (80.9 MHz against 74.25).

@@ -28,7 +28,7 @@ A first start of `f6a8dac` at 03:01 failed every unit alone, because `region_kee
 
 ## The failed step
 
-The nice of 10 also covered the check chain, whose `make test` ran beside the twelve full-length runs at normal priority. Eight display scenarios of `tb-test` (ci_display_copy, ci_display_core_reset, both drift runs, the three rejoin runs and ci_display_reset) and both cases of the four-state run were stopped at their limit of 900 s, while the other 33 scenarios passed equal to the model. In the run of `f828f51`, without nice, the same step passed in 1,942 s. `2fc026b` keeps the check chain at normal priority and leaves only the place and out-of-context chains at nice 10. A clean-clone `.ci/run` of `2fc026b` (RTL and tests as in `9115da5`) with an empty HOME then passed 26 of 26 steps in 1,315 s beside this release's full-length and speed-7 runs, the eight display scenarios and the four-state run among them. A whole release run of `2fc026b` has not been made.
+The nice of 10 also covered the check chain, whose `make test` ran beside the twelve full-length runs at normal priority. Eight display scenarios of `tb-test` (ci_display_copy, ci_display_core_reset, both drift runs, the three rejoin runs and ci_display_reset) and both cases of the four-state run were stopped at their limit of 900 s, while the other 33 scenarios passed equal to the model. In the run of `f828f51`, without nice, the same step passed, its 41 scenarios in 1,942 s. `2fc026b` keeps the check chain at normal priority and leaves only the place and out-of-context chains at nice 10. A clean-clone `.ci/run` of `2fc026b` (RTL and tests as in `9115da5`) with an empty HOME then passed 26 of 26 steps in 1,315 s beside this release's full-length and speed-7 runs, the eight display scenarios and the four-state run among them. A whole release run of `2fc026b` has not been made.
 
 ## Floorplan
 
@@ -126,7 +126,7 @@ The worst LATENCY is 99,017 cycles (0.734 ms after frame end, ramped ceiling) ag
 
 ## Not run or not met
 
-- `test` failed on wall-clock limits under the flow's own priority setting (above), so this run does not pass every step. The fix is in `2fc026b`, whose CI run passed, and a release run of it has not been made.
+- `test` failed on wall-clock limits under the flow's own priority setting (above), so this run does not pass every step. The fix is in `2fc026b`, whose CI run passed, and a release run of it has not been made. Such a run takes about three hours, most of it full_display_rejoin_a, which needed 9,954 s here and 9,324 s almost alone.
 - The core channel misses 180 MHz alone at speed 7 (176.40 MHz), reported through `RELEASE_REPORTS`.
 - The hold results assume a clock skew of 0.2 ns within one primary clock network, which no tool in the flow measures.
 - The interface budgets rest on assumed sensor, serializer, board and clock-network figures, marked in the interface document.
