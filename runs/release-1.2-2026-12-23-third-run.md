@@ -121,7 +121,7 @@ The worst LATENCY is 99,017 cycles (0.734 ms after frame end, ramped ceiling) ag
 ## CI steps, coverage, accuracy and netlist
 
 - `tb-coverage` covers 3,245 of 3,404 RTL lines, 95.3 % against 90 %.
-- The three accuracy runs gave the figures of `runs/accuracy-2026-12-22-trusted-lanes.md` exactly, as in the run of `f828f51`. Judged kinds, any lane within 10 cm 98.79 %, 99.38 % and 97.77 %, trusted lane within 10 cm 97.59 %, 98.24 % and 96.59 %, trusted strays 15 of 5,304, 4 of 7,071 and 0 of 5,510. Wet roads, first set 84.82 % and 26 of 651 trusted lanes stray, third set 96.98 % and 45 of 2,141.
+- The three accuracy runs gave the figures of `runs/accuracy-2026-12-22-trusted-lanes.md` exactly, as in the run of `f828f51`. Judged kinds, any lane within 10 cm 98.79 %, 99.38 % and 97.77 %, trusted lane within 10 cm 97.59 %, 98.24 % and 96.59 %, trusted strays 15 of 5,304, 4 of 7,071 and 0 of 5,510. Wet roads, first set 84.82 % and 26 of 651 trusted lanes stray, third set 96.98 % and 45 of 2,141. With the changed model the third set has now run five times, with the same totals each time: for its record, in the release runs of `bb878a3`, `f828f51` and `9115da5`, and once at `f6a8dac` to trace the strays of `wet_night_traffic` rear (`runs/wet-night-traffic-strays-2026-12-23.md`). The model has not changed since its record, and nothing was tuned on the set.
 - `gate-smoke` compared every result word of two frames a camera with the model (front LATENCY 34,863 and 44,154 cycles, rear 34,825 and 44,076).
 
 ## Not run or not met
