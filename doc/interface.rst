@@ -283,6 +283,7 @@ Address    Name            Access         Reset       Bits
 0x09       DISPLAY_ACTIVE  RW, committed  see bits    [10:0] active width W_D (1280), [26:16] active height H_D (720)
 0x0A       DISPLAY_TOTAL   RW, committed  see bits    [11:0] line length L_D (1650), [27:16] nominal frame lines F_D (750)
 0x0B       DISPLAY_DELAY   RW, committed  259875      [19:0] lock delay D in display pixel clocks (3.5 ms)
+0x0C       IO_EDGES        RW             0           [0] front capture at the falling PCLK edge, [1] rear capture at the falling PCLK edge, [2] disp_pclk inverted
 0x20-0x31  front settings  RW shadow      see below   settings block of the front camera
 0x40-0x51  rear settings   RW shadow      see below   settings block of the rear camera
 0x80-0x9F  front result    R              0           result block of the front camera
@@ -294,6 +295,17 @@ Bits not listed read 0 and ignore writes. IRQ_N is low while (IRQ_STATUS & IRQ_E
 The frame count in FRONT_CAMERA and REAR_CAMERA follows the camera's count of VSYNC rising edges while the camera is not flagged lost, and keeps the last value seen before the flag while it is. The sync error bit is set by every sync error the capture reports. It is cleared when the word has been shifted out completely, and a sync error that arrives after the word was fetched stays set for the next read.
 
 The marker lost bit is set when the capture drops a start-of-frame, end-of-frame or abort marker because the point FIFO has no free entry. While the core channel drains the FIFO this cannot happen, since a point is written only while two entries are free, so a set bit means that the core channel stopped reading and not that the road was busy. A lost start-of-frame marker costs that frame its result. A lost end-of-frame or abort marker leaves the frame open until the next start of frame, which ends it as LOST. The capture turns losses into a toggle that changes at most once every 16 pixel clocks, so losses close together merge into one, and the monitor passes the toggle through the synchroniser of the sync error toggle with the same masking during a camera reset. The bit is set within 0.5 us of the loss and is cleared on read like the sync error bit. A camera soft reset leaves it set, RESET_N clears it, and a loss in the last 16 pixel clocks before a camera reset can go unreported. The controller should log each report as a fault of the image. No recovery step is needed, because the core resynchronises at the next start-of-frame marker, but a loss that repeats calls for a core reset.
+
+I/O edges
+~~~~~~~~~
+
+IO_EDGES adapts the image to the edges of the camera sensors and of the display serializer. At reset every bit is 0, which gives the behaviour of release 1.2.
+
+Each camera input is sampled at both edges of its PCLK in the I/O cell (IDDRX1F), and bits 0 and 1 pick the samples that the capture uses. With the bit at 0 the capture takes the samples of the rising edge, which suits a sensor that launches its outputs at the falling edge. With the bit at 1 it takes those of the falling edge, for a sensor that launches at the rising edge. The bit reaches the capture through a two-stage synchroniser in the camera's pixel clock, within three PCLK periods of the write.
+
+The controller should change bit 0 or 1 only while that camera's soft reset bit in CONTROL is 1, and keep the reset for at least 1 us after the write with PCLK running, which any later SPI burst does. The capture then starts at its first VSYNC after the release with the new edge. A change seen while the capture is out of reset is a sync error: an open frame is ended with an abort marker and published as LOST with SYNC_ERROR, the sync error bit of the camera word is set, and the capture waits for the next VSYNC rising edge, so at most one frame is lost. The other camera and the display are not affected by either kind of change.
+
+Bit 2 inverts disp_pclk for a serializer that samples at the falling edge of its clock (Display output timing). It reaches the display pixel clock through a two-stage synchroniser. The controller should change it only while the display soft reset bit is 1, when disp_pclk is held low at either setting. A change while the display runs makes one high or low phase of disp_pclk a whole period long, and never shorter than half a period, so the serializer misses one sampling edge and the data outputs are not affected.
 
 Settings block
 ~~~~~~~~~~~~~~
@@ -355,10 +367,38 @@ Offset   Name       Bits
 12 + 5i  C2         lane i: as C0
 28       PLACED     points placed (passed the projection and the Z window)
 29       VOTED      points sent to the vote engine (placed and slope valid)
-30, 31   reserved   0
+30       reserved   0
+31       CRC        CRC-32C of words 0 to 30 (Result CRC)
 =======  =========  =======================================================================================================================================================================================================
 
-Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For a LOST frame only FRAME, FLAGS, POINTS and DROPPED carry information and every lane word is zero. Until the first publication after a reset of the result crossing, STATUS shows the result as not valid and every word of the block reads 0.
+Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For a LOST frame only FRAME, FLAGS, POINTS and DROPPED carry information, every lane word is zero and CRC is that of the block as published. Until the first publication after a reset of the result crossing, STATUS shows the result as not valid and every word of the block reads 0, CRC included.
+
+Result CRC
+^^^^^^^^^^
+
+CRC lets the controller tell a block that was corrupted between the core and its own memory from a good one. It is the CRC-32C (Castagnoli) of words 0 to 30 as published:
+
+==================  ==============================================
+Parameter           Value
+==================  ==============================================
+Polynomial          0x1EDC6F41 (reflected form 0x82F63B78)
+Initial value       0xFFFFFFFF
+Input and output    reflected
+Final XOR           0xFFFFFFFF
+Check value         0xE3069283, the CRC of the ASCII bytes "123456789"
+Message             words 0 to 30 in order, each as 4 bytes, least significant byte first
+==================  ==============================================
+
+A table-driven CRC-32C routine over the 124 bytes gives CRC, and over all 128 bytes of a good block it gives 0x48674BC7. The bit order within a word needs no care: the reflected CRC takes bit 0 of word 0 first and bit 31 of word 30 last. The core forms CRC while it writes words 0 to 30 to the result bank and writes it as word 31 in the next cycle, so publication takes no extra cycle (specification, Frame-end budget). A LOST frame's block has a CRC like any other.
+
+The controller should read a result block whole in one burst, which the bank freeze keeps to one frame, and check it in this order:
+
+- A block whose CRC does not match is corrupt. It is read again, and a second mismatch is reported as a fault of the link. A block read over several bursts can mix two frames and then fails the check as well, and a block of zeros before the first publication fails it too, which STATUS tells apart by its result valid bit.
+- A block whose frame count equals that of the last good block is a repeat. No result was published in between, and the controller should read again after the next published interrupt. A frame count that does not change for more than two frame periods while the camera is not flagged lost means that the core has stopped publishing.
+- A frame count more than one ahead of the last means that results were missed. The gap counts frames, LOST ones included, so it measures the loss.
+- The settings tag names the set that the frame used. After a commit, blocks with the old tag still come from the old settings, and the new set is in use from the first block with the new tag.
+
+CRC covers the transfer from the core to the controller, the result bank and the SPI link. It does not cover the core's computation, which the specification and the scoreboard of the testbenches do.
 
 Lanes to trust
 ^^^^^^^^^^^^^^
@@ -509,6 +549,7 @@ set_mag_min, set_luma_min                              out        committed MAG_
 set_stripe_base, set_stripe_slope                      out        committed STRIPE_BASE and STRIPE_SLOPE, 16 bits each
 set_stripe_all                                         out        committed STRIPE_ALL (1 bit)
 set_tag                                                out        tag of the latest commit
+capture_falling                                        out        IO_EDGES bit 0 or 1, capture at the falling PCLK edge (host domain level)
 lost_flag                                              out        camera flagged lost
 mon_clock_toggle                                       in         toggles every 16 pixel clocks while the capture is out of reset
 mon_sof_toggle                                         in         toggles at every start-of-frame marker
@@ -521,12 +562,12 @@ res_we, res_addr, res_wdata                            in         write of one r
 res_publish, res_tag, res_lost                         in         publication strobe with the settings tag and the LOST flag of the frame (core clock)
 =====================================================  =========  ===================================================================
 
-The display receives disp_draw_lanes, disp_draw_status, disp_active_width, disp_active_height, disp_line_length, disp_frame_lines and disp_delay, which change one host cycle before disp_tag toggles and then stay stable for at least 8 host cycles (296 ns), so the display must take them within that time of seeing the toggle. The soft reset levels (soft_rst_front, soft_rst_rear, soft_rst_core, soft_rst_disp) and the camera reset levels come from CONTROL flops in the host domain.
+The level disp_pclk_inverted (IO_EDGES bit 2) goes to the display clock output, and the capture_falling levels go to the camera inputs, each through a synchroniser in the receiving clock. The display receives disp_draw_lanes, disp_draw_status, disp_active_width, disp_active_height, disp_line_length, disp_frame_lines and disp_delay, which change one host cycle before disp_tag toggles and then stay stable for at least 8 host cycles (296 ns), so the display must take them within that time of seeing the toggle. The soft reset levels (soft_rst_front, soft_rst_rear, soft_rst_core, soft_rst_disp) and the camera reset levels come from CONTROL flops in the host domain.
 
 Ports
 -----
 
-The table lists every port of ``ldw_top`` with the pin and bank of the pin plan (``constraints/pin_plan.csv``, checked against the LPF in CI) and its I/O standard. The camera banks run at 1.8 V and the others at 3.3 V. Camera inputs are captured in the I/O registers on their own pixel clock, and the display and host outputs leave from I/O registers.
+The table lists every port of ``ldw_top`` with the pin and bank of the pin plan (``constraints/pin_plan.csv``, checked against the LPF in CI) and its I/O standard. The camera banks run at 1.8 V and the others at 3.3 V. Camera inputs are sampled at both edges of their own pixel clock in the I/O cells (IDDRX1F), and the display and host outputs leave from I/O registers.
 
 .. list-table::
    :header-rows: 1
