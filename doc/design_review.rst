@@ -318,3 +318,58 @@ The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane
      - low
      - The assumed range is 0.5 to 4.0 ns and the interface budgets are recomputed from it (MISO setup 30.955 ns at speed 7). The SPI pins row of ``constraints/crossings.csv`` bounds every route at 4.0 ns, so a slower route fails. The lower end has no check.
      - ``flow/timing_paths.py`` in every route; ``make check-io-budget``; the release routes of ``075d094`` checked again with the new bound (all pass, and seed 3 at speed 8 fails against 3.0 ns)
+
+Review of the I/O edges and the result CRC
+------------------------------------------
+
+IO_EDGES and the CRC of the result block were specified before their RTL was written, and the specification was reviewed against the current RTL, the Trellis timing database and a CRC-32C routine, with cases at limits, errors and mode changes. The first text made a change of the capture edge a sync error. The rows give what that review showed and the text that replaced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 48
+     - The controller holds a sensor in reset, which stops its PCLK, writes IO_EDGES under the camera soft reset and releases both. When PCLK returns, the edge synchroniser and the reset release both settle at the second PCLK edge, so at the third edge the capture sees a change that the first text called a sync error, and in a four-state run the comparison is X and reaches the sync error toggle and the FIFO write. The controller can neither avoid this false sync error nor tell it from a true one.
+     - high
+     - The edge synchronisers are not reset. The capture holds the rising-edge selection in reset and takes the synchronised bit at every VSYNC rising edge, so a change is never a sync error and a frame never changes edges part way.
+     - *open*: top-level scenarios that change the edge under a camera soft reset with PCLK stopped and restarted, and in mid-traffic, expecting no sync error; the Icarus four-state run
+   * - 49
+     - The camera and display budgets still gave the single-edge input register's figures and called falling-edge capture and disp_pclk inversion an RTL change. The IDDRX1F has its own setup and hold (0.353 and 0.215 ns at speed 7), the database gives none against the falling edge, and a falling-edge capture depends on the PCLK duty cycle, which the budget did not assume.
+     - medium
+     - Both budgets are given at both settings and both grades from the IDDRX1F and ODDRX1F figures, with the falling-edge setup and hold and the PCLK duty cycle as marked assumptions, and ``tools/io_budget.py`` recomputes them.
+     - *open*: ``make check-io-budget`` and its self-test
+   * - 50
+     - The paths from the IO_EDGES flops to the two camera pixel clocks and to clk_pix match no row of ``constraints/crossings.csv``, so every route would fail as an unlisted crossing, as the STRIPE_ALL paths did (row 44).
+     - medium
+     - Three rows bound each path to its first synchroniser stage by one period of the receiving clock.
+     - *open*: ``flow/timing_paths.py`` in every route of ``make seeds`` and ``make seeds7``
+   * - 51
+     - The order and latency of the IDDRX1F outputs were not stated, Yosys has only a black box for the cell and the netlist models had none, so the simulation model and the netlist model could follow different guesses. The rising-edge samples arrive one PCLK later than from the single-edge register, so the reset setting is not exactly release 1.2.
+     - medium
+     - The interface document states the order (a rising sample and the falling sample after it, both at the next rising edge) and the added PCLK of latency. The RTL model and the netlist model follow it, and the design does not depend on the order, because the capture switches edges only inside vertical blanking and checks no HSYNC interval across the switch.
+     - *open*: ``make gate-smoke`` with the IDDRX1F netlist model; ``make tb-test`` at both settings
+   * - 52
+     - A change of the edge bit seen after the end-of-frame marker and before VSYNC would, under the first text, write an abort marker that the core discards, so the frame is published good with the sync error bit set, and a change seen in the VSYNC cycle belongs to the old frame while one a cycle later aborts the new one.
+     - medium
+     - Removed with row 48: the bit is taken only at VSYNC rising edges.
+     - *open*: a top-level scenario that changes the bit in mid-frame, in blanking and next to the VSYNC rising edge, each with no lost frame
+   * - 53
+     - The CRC step takes up to 21 bits of crc XOR data per output bit, three LUT levels, and with the multiplexer of word 31 behind it the path has the depth of the one that keeps the core channel at 176.40 MHz alone at speed 7.
+     - medium
+     - Word 30 is always 0, so the final CRC is two steps of the register after word 28 and word 29, formed a cycle early into a register of its own. No path has the multiplexer behind the XOR tree, and no cycle is added.
+     - *open*: ``make ooc UNIT=core_channel`` at speed 8 and 7 before and after
+   * - 54
+     - The controller's checks misjudged blocks after the change itself. A camera soft reset restarts the frame count at 1, which the rule on missed frames read as 64,336 missed frames, the count wraps after 65,536 frames, and two blocks of zeros after a core PLL unlock were called a link fault although STATUS shows no valid result.
+     - medium
+     - The interface document compares counts modulo 2^16, restarts the comparison after RESET_N and a camera soft reset, and treats a block of zeros as no result, with STATUS read before a failed CRC counts as a fault.
+     - interface document, Result CRC; the scoreboard's CRC check on every result read, blocks of zeros included
+   * - 55
+     - The time at which a change takes effect had no reference point, the no-added-cycle rule was stated in two documents, and the new text cited a document by file name.
+     - low
+     - The change is counted from the IO_EDGES flop, four host cycles after the last SCK rising edge of the write, the cycle rule is stated once in the Frame-end budget, and the text cites the interface document by title and section.
+     - interface document, I/O edges and Result CRC

@@ -299,13 +299,13 @@ The marker lost bit is set when the capture drops a start-of-frame, end-of-frame
 I/O edges
 ~~~~~~~~~
 
-IO_EDGES adapts the image to the edges of the camera sensors and of the display serializer. At reset every bit is 0, which gives the behaviour of release 1.2.
+IO_EDGES adapts the image to the edges of the camera sensors and of the display serializer. At reset every bit is 0, which gives the behaviour of release 1.2 with one PCLK more of camera input latency.
 
-Each camera input is sampled at both edges of its PCLK in the I/O cell (IDDRX1F), and bits 0 and 1 pick the samples that the capture uses. With the bit at 0 the capture takes the samples of the rising edge, which suits a sensor that launches its outputs at the falling edge. With the bit at 1 it takes those of the falling edge, for a sensor that launches at the rising edge. The bit reaches the capture through a two-stage synchroniser in the camera's pixel clock, within three PCLK periods of the write.
+Each camera input is sampled at both edges of its PCLK in the I/O cell (IDDRX1F). The cell gives the sample of a rising edge and the sample of the falling edge that follows it together, at the next rising edge, so the rising-edge samples reach the capture one PCLK later than from the single-edge input register of release 1.2. Bits 0 and 1 pick the samples that the capture uses. With the bit at 0 the capture takes the samples of the rising edge, which suits a sensor that launches its outputs at the falling edge. With the bit at 1 it takes those of the falling edge, for a sensor that launches at the rising edge.
 
-The controller should change bit 0 or 1 only while that camera's soft reset bit in CONTROL is 1, and keep the reset for at least 1 us after the write with PCLK running, which any later SPI burst does. The capture then starts at its first VSYNC after the release with the new edge. A change seen while the capture is out of reset is a sync error: an open frame is ended with an abort marker and published as LOST with SYNC_ERROR, the sync error bit of the camera word is set, and the capture waits for the next VSYNC rising edge, so at most one frame is lost. The other camera and the display are not affected by either kind of change.
+The bit reaches the camera's pixel clock through a two-stage synchroniser, which is not reset, and the capture takes it at every VSYNC rising edge. The selection is 0 while the capture is in reset and until its first VSYNC rising edge, which it finds on the rising-edge samples. VSYNC is high for several lines, so that edge is found at either setting. A frame therefore never changes edges part way, and a change of the bit takes effect at the first VSYNC rising edge that the capture sees at least three PCLK periods after the IO_EDGES flop changes, which itself changes four host cycles after the last SCK rising edge of the write. A change loses no frame and is not a sync error, because the switch moves the sample stream by half a PCLK period inside vertical blanking, and the capture does not check the HSYNC interval that contains it. The other camera and the display are not affected. The controller can change the bit at any time, for instance while it tries both edges on an unknown sensor, and should judge a setting by the sync error bit and the results of the frames after the next VSYNC.
 
-Bit 2 inverts disp_pclk for a serializer that samples at the falling edge of its clock (Display output timing). It reaches the display pixel clock through a two-stage synchroniser. The controller should change it only while the display soft reset bit is 1, when disp_pclk is held low at either setting. A change while the display runs makes one high or low phase of disp_pclk a whole period long, and never shorter than half a period, so the serializer misses one sampling edge and the data outputs are not affected.
+Bit 2 inverts disp_pclk for a serializer that samples at the falling edge of its clock (Display output timing). It reaches the display pixel clock through a two-stage synchroniser, which is not reset, and one flop of it drives both data inputs of the output DDR cell, so the clock output changes polarity at one clk_pix edge. While the display is in reset disp_pclk is held low at either setting. A change while the display runs makes one high or low phase of disp_pclk a whole period long and none shorter than half a period, so the serializer misses one sampling edge and the data outputs are not affected. The controller should therefore change bit 2 while the display soft reset bit is 1, or accept one missed pixel.
 
 Settings block
 ~~~~~~~~~~~~~~
@@ -389,13 +389,15 @@ Check value         0xE3069283, the CRC of the ASCII bytes "123456789"
 Message             words 0 to 30 in order, each as 4 bytes, least significant byte first
 ==================  ==============================================
 
-A table-driven CRC-32C routine over the 124 bytes gives CRC, and over all 128 bytes of a good block it gives 0x48674BC7. The bit order within a word needs no care: the reflected CRC takes bit 0 of word 0 first and bit 31 of word 30 last. The core forms CRC while it writes words 0 to 30 to the result bank and writes it as word 31 in the next cycle, so publication takes no extra cycle (specification, Frame-end budget). A LOST frame's block has a CRC like any other.
+A table-driven CRC-32C routine over the 124 bytes gives CRC, and over all 128 bytes of a good block it gives 0x48674BC7. The bit order within a word needs no care: the reflected CRC takes bit 0 of word 0 first and bit 31 of word 30 last. The core forms CRC while it writes words 0 to 30 to the result bank and writes it as word 31 (specification, Frame-end budget). A LOST frame's block has a CRC like any other.
 
-The controller should read a result block whole in one burst, which the bank freeze keeps to one frame, and check it in this order:
+The controller should read a result block whole in one burst, which the bank freeze keeps to one frame, and judge it in this order:
 
-- A block whose CRC does not match is corrupt. It is read again, and a second mismatch is reported as a fault of the link. A block read over several bursts can mix two frames and then fails the check as well, and a block of zeros before the first publication fails it too, which STATUS tells apart by its result valid bit.
-- A block whose frame count equals that of the last good block is a repeat. No result was published in between, and the controller should read again after the next published interrupt. A frame count that does not change for more than two frame periods while the camera is not flagged lost means that the core has stopped publishing.
+- A block of zeros is not a result. It is what the block reads before the first publication after a core reset or a reset of the crossing, and STATUS then shows the result as not valid. Its CRC fails, so the controller should read STATUS before it treats a failed CRC as a fault.
+- A block whose CRC does not match is corrupt. It is read again, and a second mismatch in a block that STATUS shows as valid is reported as a fault of the link. A block read over several bursts can mix two frames and then fails the check as well.
+- Frame counts are compared modulo 2^16, since the count wraps after 65,536 frames (about 18 minutes at 60 frames). A block whose frame count equals that of the last good block is a repeat: no result was published in between, and the controller should read again after the next published interrupt. A frame count that does not change for more than two frame periods while the camera is not flagged lost means that the core has stopped publishing.
 - A frame count more than one ahead of the last means that results were missed. The gap counts frames, LOST ones included, so it measures the loss.
+- The frame count restarts after RESET_N and after a soft reset of the camera, at 1 for the first frame. The controller should start its comparison afresh at those resets, and take the first block after them as new whatever its count.
 - The settings tag names the set that the frame used. After a commit, blocks with the old tag still come from the old settings, and the new set is in use from the first block with the new tag.
 
 CRC covers the transfer from the core to the controller, the result bank and the SPI link. It does not cover the core's computation, which the specification and the scoreboard of the testbenches do.
