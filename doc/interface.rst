@@ -131,74 +131,92 @@ The open items are:
 Camera input timing
 -------------------
 
-VSYNC, HSYNC, DE and D[15:0] of each camera are captured in the PIO input registers (IFS1P3DX) at the rising edge of that camera's own PCLK, with no input delay cell. PCLK enters on a primary clock pin (PCLKT7_0 for the front camera, PCLKT6_0 for the rear) and reaches the input registers over the primary clock network. A data bit passes only its input buffer and the dedicated connection from the PIO to its input register. Both paths start at the pins, so the budget depends on the sensor's output timing and on how much longer the clock path is than the data path.
+Every camera input (D[15:0], HSYNC, VSYNC and DE) is sampled in an IDDRX1F I/O cell at both edges of that camera's own PCLK, with no input delay cell. PCLK enters on a primary clock pin (PCLKT7_0 for the front camera, PCLKT6_0 for the rear) and reaches the IDDRX1F cells over the primary clock network. A data bit passes only its input buffer and the dedicated connection from the PIO to its IDDRX1F. Both paths start at the pins, so the budget depends on the sensor's output timing, on the PCLK duty cycle and on how much longer the clock path is than the data path.
 
-The budget is counted from a PCLK edge at the FPGA pin. Figures marked A are assumptions until the sensor and the board are known. We assume a sensor that launches its outputs at the falling edge of PCLK, so that they are stable around the rising edge. The assumed figures are the same at both speed grades. The network delay is known for neither grade, so its range is taken wide enough for both until the data sheet gives it.
+IO_EDGES bit 0 (front) or 1 (rear) picks the samples that the capture uses (I/O edges). At the rising setting (bit at 0, the reset value) the capture takes the samples of the rising edge, for a sensor that launches its outputs at the falling edge. At the falling setting (bit at 1) it takes those of the falling edge, for a sensor that launches at the rising edge. Either way a bit is launched one PCLK phase before it is captured, so the duty cycle decides how much of the period each margin can use.
 
-=============================================================  ===============
-Parameter                                                      Value
-=============================================================  ===============
-PCLK period (74.25 MHz)                                        13.468 ns
-Sensor launch edge (A)                                         falling
-Sensor clock-to-output from the launch edge (A)                0.0 to 4.0 ns
-Board skew of any data line against PCLK (A)                   -0.5 to +0.5 ns
-Primary clock network, PCLK buffer to the input registers (A)  1.0 to 3.0 ns
-DELAYG step, DEL_MODE USER_DEFINED (A)                         0.025 ns
-=============================================================  ===============
+The budget is counted from the capturing PCLK edge at the FPGA pin. Figures marked A are assumptions until the sensor and the board are known, and we take them equal at both speed grades. The network delay is known for neither grade, so its range is taken wide enough for both until the data sheet gives it.
 
-The device figures are from the Trellis timing database of the LFE5U-85F, cell type PIO with IOTYPE=LVCMOS18 (path PAD to PADDI, minimum and maximum corner) and cell type IOLOGIC with MODE=IREG (DI against the rising edge of CLK). The database has no delay for the primary clock network, and nextpnr 0.11 gives global nets none either, so no tool times these inputs and the network delay above is an assumption. The connection from PADDI to the input register is dedicated and has no routing delay in the database.
+=====================================================  =================
+Parameter                                              Value
+=====================================================  =================
+PCLK period (74.25 MHz)                                13.468 ns
+PCLK duty cycle from the sensor (A)                    45 to 55 %
+PCLK high or low time                                  6.061 to 7.407 ns
+Sensor clock-to-output from the launch edge (A)        0.0 to 4.0 ns
+Board skew of any data line against PCLK (A)           -0.5 to +0.5 ns
+Primary clock network, PCLK buffer to the IDDRX1F (A)  1.0 to 3.0 ns
+=====================================================  =================
 
-====================================  ==============  ==============  ================
-Device figure                         Speed 7 (ns)    Speed 8 (ns)    Change (ns)
-====================================  ==============  ==============  ================
-Input buffer, LVCMOS18, PAD to PADDI  1.228 to 1.352  1.145 to 1.237  +0.083 to +0.115
-Input register setup, DI to CLK       0.378           0.317           +0.061
-Input register hold, CLK to DI        0.285           0.258           +0.027
-====================================  ==============  ==============  ================
+The device figures are from the Trellis timing database of the LFE5U-85F, cell type PIO with IOTYPE=LVCMOS18 (path PAD to PADDI, minimum and maximum corner) and cell type IOLOGIC with MODE=IDDRX1F (DI against the rising edge of CLK, and the least width of each CLK phase). The database gives no setup or hold of the IDDRX1F against the falling edge of CLK, so we take those of the rising edge for it. The database has no delay for the primary clock network, and nextpnr 0.11 gives global nets none either, so no tool times these inputs and the network delay above is an assumption. The connection from PADDI to the IDDRX1F is dedicated and has no routing delay in the database.
 
-With the falling-edge launch, a bit changes at the FPGA pin within the sensor's output time and the board skew after the falling edge, half a period before the capturing edge. The PCLK buffer and the data buffer have the same range, so only the spread of that range counts against the margins:
+=============================================  ==============  ==============  ================
+Device figure                                  Speed 7 (ns)    Speed 8 (ns)    Change (ns)
+=============================================  ==============  ==============  ================
+Input buffer, LVCMOS18, PAD to PADDI           1.228 to 1.352  1.145 to 1.237  +0.083 to +0.115
+IDDRX1F setup, DI to the rising CLK edge       0.353           0.305           +0.048
+IDDRX1F hold, rising CLK edge to DI            0.215           0.197           +0.018
+IDDRX1F setup, DI to the falling CLK edge (A)  0.353           0.305           +0.048
+IDDRX1F hold, falling CLK edge to DI (A)       0.215           0.197           +0.018
+IDDRX1F CLK high or low time, minimum          2.000           2.000           0.000
+=============================================  ==============  ==============  ================
 
-=========================================================  ============  ============  ===========
-Step                                                       Speed 7 (ns)  Speed 8 (ns)  Change (ns)
-=========================================================  ============  ============  ===========
-Latest data change at the pin                              -2.234        -2.234        0.000
-Data input buffer, maximum                                 1.352         1.237         +0.115
-Latest data change at the input register                   -0.882        -0.997        +0.115
-Earliest clock at the input register (buffer and network)  2.228         2.145         +0.083
-Setup                                                      0.378         0.317         +0.061
-Setup margin                                               2.732         2.825         -0.093
-Earliest next data change at the pin                       6.234         6.234         0.000
-Data input buffer, minimum                                 1.228         1.145         +0.083
-Earliest next data change at the input register            7.462         7.379         +0.083
-Latest clock at the input register                         4.352         4.237         +0.115
-Hold                                                       0.285         0.258         +0.027
-Hold margin                                                2.825         2.884         -0.059
-=========================================================  ============  ============  ===========
+A bit changes at the FPGA pin within the sensor's output time and the board skew after its launching edge. For a sensor at its own setting, the launching edge comes one PCLK phase before the capturing edge (the low time at the rising setting, the high time at the falling setting), and the next one a phase after it. The PCLK buffer and the data buffer have the same range, so only the spread of that range counts against the margins. The Rising columns give a falling-edge sensor at the rising setting, and the Falling columns a rising-edge sensor at the falling setting:
 
-Both margins are positive at speed 7 and nearly equal, so the window needs no input delay. At speed 7 the input buffer and the register's setup and hold times are slower by the amounts of the Change column. The buffer's spread grows and costs both margins, and the setup margin also loses the larger growth of the setup time, so it falls more and stays the smaller one. Each margin falls by 1 ns for every further nanosecond of sensor clock-to-output spread or board skew.
+===========================================================  ====================  ====================  =====================  =====================
+Step                                                         Rising, speed 7 (ns)  Rising, speed 8 (ns)  Falling, speed 7 (ns)  Falling, speed 8 (ns)
+===========================================================  ====================  ====================  =====================  =====================
+Latest launching edge at the pin                             -6.061                -6.061                -6.061                 -6.061
+Latest data change at the pin                                -1.561                -1.561                -1.561                 -1.561
+Data input buffer, maximum                                   1.352                 1.237                 1.352                  1.237
+Latest data change at the IDDRX1F                            -0.209                -0.324                -0.209                 -0.324
+Earliest capturing edge at the IDDRX1F (buffer and network)  2.228                 2.145                 2.228                  2.145
+Setup                                                        0.353                 0.305                 0.353                  0.305
+Setup margin                                                 2.084                 2.164                 2.084                  2.164
+Earliest next launching edge at the pin                      6.061                 6.061                 6.061                  6.061
+Earliest next data change at the pin                         5.561                 5.561                 5.561                  5.561
+Data input buffer, minimum                                   1.228                 1.145                 1.228                  1.145
+Earliest next data change at the IDDRX1F                     6.789                 6.706                 6.789                  6.706
+Latest capturing edge at the IDDRX1F                         4.352                 4.237                 4.352                  4.237
+Hold                                                         0.215                 0.197                 0.215                  0.197
+Hold margin                                                  2.222                 2.272                 2.222                  2.272
+Clock pulse width margin                                     4.061                 4.061                 4.061                  4.061
+===========================================================  ====================  ====================  =====================  =====================
 
-A sensor that launches at the rising edge of PCLK is plausible too, because many sensors can select the PCLK polarity and some give their timing against the rising edge. Its outputs change between 0.5 ns before and 4.5 ns after the capturing edge at the pin, which gives the margins below with the same figures. A data delay moves margin from setup to hold, and half their difference would centre the window. That is more than twice the largest delay of a DELAYG with DEL_MODE USER_DEFINED, and with that delay and the largest network delay the hold margin is still negative:
+The two settings give the same margins, because the assumed duty cycle is centred on half a period and the falling-edge setup and hold are taken equal to the rising ones. Every margin is positive at both grades, and the setup margin at speed 7 is the smallest. At speed 7 the input buffer and the IDDRX1F setup and hold times are slower by the amounts in the Change column of the device figures. The buffer's spread grows and costs both margins, and the setup margin also loses the larger growth of the setup time, so it falls more and stays the smaller one. Each margin falls by 1 ns for every further nanosecond of sensor clock-to-output spread, board skew or network spread, and by a hundredth of the period for every percent by which the shorter PCLK phase falls below 45 %. The shorter phase also keeps well clear of the least phase width of the IDDRX1F, which the pulse width margin gives.
 
-===================================  ============  ============  ===========
-Rising-edge sensor                   Speed 7 (ns)  Speed 8 (ns)  Change (ns)
-===================================  ============  ============  ===========
-Setup margin                         9.466         9.559         -0.093
-Hold margin                          -3.909        -3.850        -0.059
-Data delay that centres the window   6.688         6.705         -0.017
-Largest DELAYG delay, DEL_VALUE 127  3.175         3.175         0.000
-Hold margin with that delay          -0.734        -0.675        -0.059
-===================================  ============  ============  ===========
+A sensor at the wrong setting launches at the very edge that captures, so each sample takes the bit of the period before. The duty cycle then drops out, and a rising-edge sensor at the rising setting (Rising columns) and a falling-edge sensor at the falling setting (Falling columns) give the same figures:
 
-The hold margin of a rising-edge sensor is negative at speed 7, as at speed 8, and slightly worse. Such a sensor therefore needs the input registers clocked on the falling edge of PCLK, which gives the margins of the step table, and not an input delay cell. The RTL is unchanged, and the open items are:
+===========================================  ====================  ====================  =====================  =====================
+Sensor at the wrong setting                  Rising, speed 7 (ns)  Rising, speed 8 (ns)  Falling, speed 7 (ns)  Falling, speed 8 (ns)
+===========================================  ====================  ====================  =====================  =====================
+Latest data change at the pin                4.500                 4.500                 4.500                  4.500
+Latest data change at the IDDRX1F            5.852                 5.737                 5.852                  5.737
+Earliest next capturing edge at the IDDRX1F  15.696                15.613                15.696                 15.613
+Setup margin                                 9.491                 9.571                 9.491                  9.571
+Earliest data change at the pin              -0.500                -0.500                -0.500                 -0.500
+Earliest data change at the IDDRX1F          0.728                 0.645                 0.728                  0.645
+Latest capturing edge at the IDDRX1F         4.352                 4.237                 4.352                  4.237
+Hold margin                                  -3.839                -3.789                -3.839                 -3.789
+===========================================  ====================  ====================  =====================  =====================
 
-- The sensor's output timing, its launch edge and the board skew are not known, so every figure marked A must be replaced and the margins recomputed.
-- The primary clock network delay must be taken from the device data sheet for speed grade 7 or measured, because no tool in the flow times it.
-- A rising-edge sensor needs falling-edge capture (an RTL change), because no DELAYG setting centres its window.
+The hold margin is negative by several nanoseconds at both grades, while the setup margin has most of a period to spare, so the setting must match the sensor's launch edge. The controller sets it before the capture is released (I/O edges).
+
+The open items are:
+
+- The sensor's output timing, its launch edge, the PCLK duty cycle and the board skew are not known, so every figure marked A must be replaced and the margins recomputed. The launch edge decides the IO_EDGES setting of each camera.
+- The primary clock network delay must be taken from the device data sheet for both speed grades or measured, because no tool in the flow times it.
+- The setup and hold of the IDDRX1F against the falling edge of CLK must be confirmed from the device data sheet, because the database gives them against the rising edge only.
 
 Display output timing
 ---------------------
 
-DE, HSYNC, VSYNC and the 24 colour bits leave from the PIO output registers (OFS1P3DX) at the rising edge of clk_pix. disp_pclk is clk_pix forwarded through an ODDRX1F with D0 = 0 and D1 = 1. The ODDRX1F drives D0 in the half period after the rising edge of its clock and D1 in the half period after the falling edge, so disp_pclk is low while clk_pix is high and rises at the falling edge of clk_pix, half a period after the data was launched. The serializer must take its inputs at the rising edge of its clock. All 28 outputs are LVCMOS33 on the right edge (banks 2 and 3), and every path starts at an I/O cell clocked by clk_pix, so the budget depends only on the I/O cell and buffer delays, the clk_pix edges at those cells and the board.
+DE, HSYNC, VSYNC and the 24 colour bits leave from the PIO output registers (OFS1P3DX) at the rising edge of clk_pix. disp_pclk is clk_pix forwarded through an ODDRX1F, which drives D0 in the half period after the rising edge of its clock and D1 in the half period after the falling edge. IO_EDGES bit 2 sets D0 and D1 (I/O edges):
+
+- With bit 2 at 0 (the reset value), D0 = 0 and D1 = 1. disp_pclk falls when clk_pix rises and rises at mid-period, half a period after the data was launched, for a serializer that samples at the rising edge of its clock.
+- With bit 2 at 1, D0 = 1 and D1 = 0. disp_pclk rises with clk_pix and falls at mid-period, for a serializer that samples at the falling edge.
+
+All 28 outputs are LVCMOS33 on the right edge (banks 2 and 3), and every path starts at an I/O cell clocked by clk_pix, so the budget depends only on the I/O cell and buffer delays, the clk_pix edges at those cells and the board.
 
 The budget is counted from the rising edge of clk_pix at the ODDRX1F of disp_pclk. Figures marked A are assumptions until the serializer and the board are known. They are the same at both speed grades.
 
@@ -209,12 +227,11 @@ clk_pix period (74.25 MHz)                                          13.468 ns
 Falling edge of clk_pix from mid-period, duty cycle and jitter (A)  -0.2 to +0.2 ns
 clk_pix skew between the disp_pclk cell and any data register (A)   -0.3 to +0.3 ns
 Board skew of any data line against disp_pclk (A)                   -0.3 to +0.3 ns
-Serializer sampling edge (A)                                        rising
 Serializer input setup time (A)                                     1.5 ns
 Serializer input hold time (A)                                      1.5 ns
 ==================================================================  ===============
 
-The serializer figures are those of a typical HDMI or DVI transmitter with a 24-bit single-edge input at 74.25 MHz. The device figures are from the Trellis timing database of the LFE5U-85F, cell type IOLOGIC with MODE=OREG and with MODE=ODDRX1F (path CLK to IOLDO) and cell type PIO with IOTYPE=LVCMOS33 (path PADDO to PAD), minimum and maximum corner. The connection from IOLDO to PADDO is dedicated and has no delay in the database. The database gives one range for the output buffer of every pin and no skew between pins, so we let the clock buffer and a data buffer take any two values of that range, and its whole spread counts against each margin.
+The serializer figures are those of a typical HDMI or DVI transmitter with a 24-bit single-edge input at 74.25 MHz, and we take them equal for either sampling edge. The device figures are from the Trellis timing database of the LFE5U-85F, cell type IOLOGIC with MODE=OREG and with MODE=ODDRX1F (path CLK to IOLDO) and cell type PIO with IOTYPE=LVCMOS33 (path PADDO to PAD), minimum and maximum corner. The ODDRX1F has one delay range for both transitions of its output. The connection from IOLDO to PADDO is dedicated and has no delay in the database. The database gives one range for the output buffer of every pin and no skew between pins, so we let the clock buffer and a data buffer take any two values of that range, and its whole spread counts against each margin.
 
 =====================================  ==============  ==============  ================
 Device figure                          Speed 7 (ns)    Speed 8 (ns)    Change (ns)
@@ -224,43 +241,43 @@ ODDRX1F, CLK to IOLDO                  0.861 to 0.865  0.739 to 0.743  +0.122
 Output buffer, LVCMOS33, PADDO to PAD  1.903 to 2.433  1.819 to 2.193  +0.084 to +0.240
 =====================================  ==============  ==============  ================
 
-A data bit changes at its pin between the earliest and the latest sum of clock skew, output register and buffer after the launching edge, and disp_pclk rises at its pin half a period later plus the falling-edge error, the ODDRX1F and its buffer:
+A data bit changes at its pin between the earliest and the latest sum of clock skew, output register and buffer after the launching edge. The sampling edge of disp_pclk reaches its pin half a period later plus the falling-edge error, the ODDRX1F and its buffer. That edge is the rise of disp_pclk with bit 2 at 0 and its fall with bit 2 at 1, so a serializer at its own setting sees the same figures at either:
 
-====================================  ============  ============  ===========
-Step                                  Speed 7 (ns)  Speed 8 (ns)  Change (ns)
-====================================  ============  ============  ===========
-Earliest data change at the pin       2.712         2.537         +0.175
-Latest data change at the pin         3.842         3.511         +0.331
-Earliest disp_pclk rise at the pin    9.298         9.092         +0.206
-Latest disp_pclk rise at the pin      10.232        9.870         +0.362
-Board skew                            0.300         0.300         0.000
-Setup                                 1.500         1.500         0.000
-Setup margin                          3.656         3.781         -0.125
-Earliest next data change at the pin  16.180        16.005        +0.175
-Hold                                  1.500         1.500         0.000
-Hold margin                           4.148         4.335         -0.187
-====================================  ============  ============  ===========
+====================================  ========================  ========================  ========================  ========================
+Step                                  Bit 2 at 0, speed 7 (ns)  Bit 2 at 0, speed 8 (ns)  Bit 2 at 1, speed 7 (ns)  Bit 2 at 1, speed 8 (ns)
+====================================  ========================  ========================  ========================  ========================
+Earliest data change at the pin       2.712                     2.537                     2.712                     2.537
+Latest data change at the pin         3.842                     3.511                     3.842                     3.511
+Earliest sampling edge at the pin     9.298                     9.092                     9.298                     9.092
+Latest sampling edge at the pin       10.232                    9.870                     10.232                    9.870
+Board skew                            0.300                     0.300                     0.300                     0.300
+Setup                                 1.500                     1.500                     1.500                     1.500
+Setup margin                          3.656                     3.781                     3.656                     3.781
+Earliest next data change at the pin  16.180                    16.005                    16.180                    16.005
+Hold                                  1.500                     1.500                     1.500                     1.500
+Hold margin                           4.148                     4.335                     4.148                     4.335
+====================================  ========================  ========================  ========================  ========================
 
-The setup margin is the earliest rise less the latest data change, the board skew and the setup time. The hold margin is the earliest next data change less the latest rise, the board skew and the hold time. Both margins are positive at speed 7 and within 0.6 ns of each other, so the window needs no delay cell. The setup margin is the smaller one at both grades, because the output register is slower than the ODDRX1F. At speed 7 the maximum of the output buffer grows the most of the device figures, so the spread of the buffer widens and costs both margins. The ODDRX1F slows more than the output register, which takes a little more from the hold margin than from the setup margin, so the two margins draw closer. Each margin falls by 1 ns for every further nanosecond of board skew, serializer setup or hold, or clock skew.
+The setup margin is the earliest sampling edge less the latest data change, the board skew and the setup time. The hold margin is the earliest next data change less the latest sampling edge, the board skew and the hold time. Both margins are positive at speed 7 and within 0.6 ns of each other, so the window needs no delay cell. The setup margin is the smaller one at both grades, because the output register is slower than the ODDRX1F. At speed 7 the maximum of the output buffer grows the most of the device figures, so the spread of the buffer widens and costs both margins. The ODDRX1F slows more than the output register, which takes a little more from the hold margin than from the setup margin, so the two margins draw closer. Each margin falls by 1 ns for every further nanosecond of board skew, serializer setup or hold, or clock skew.
 
-A serializer that takes its inputs at the falling edge of its clock would see that edge together with the data launch, because disp_pclk falls when clk_pix rises. Its hold margin is negative at both grades:
+At the wrong setting disp_pclk enters the serializer's sampling level when clk_pix rises, so the sampling edge leaves together with the data launch. A falling-edge serializer with bit 2 at 0 and a rising-edge serializer with bit 2 at 1 see the same figures, and the hold margin is negative at both grades:
 
-===============================================  ============  ============  ===========
-Falling-edge serializer                          Speed 7 (ns)  Speed 8 (ns)  Change (ns)
-===============================================  ============  ============  ===========
-Earliest data change against the disp_pclk fall  -0.586        -0.399        -0.187
-Latest data change against the disp_pclk fall    1.078         0.953         +0.125
-Setup margin                                     10.590        10.715        -0.125
-Hold margin                                      -2.386        -2.199        -0.187
-===============================================  ============  ============  ===========
+==============================================  ========================  ========================  ========================  ========================
+Serializer at the wrong setting                 Bit 2 at 0, speed 7 (ns)  Bit 2 at 0, speed 8 (ns)  Bit 2 at 1, speed 7 (ns)  Bit 2 at 1, speed 8 (ns)
+==============================================  ========================  ========================  ========================  ========================
+Earliest data change against the sampling edge  -0.586                    -0.399                    -0.586                    -0.399
+Latest data change against the sampling edge    1.078                     0.953                     1.078                     0.953
+Setup margin                                    10.590                    10.715                    10.590                    10.715
+Hold margin                                     -2.386                    -2.199                    -2.386                    -2.199
+==============================================  ========================  ========================  ========================  ========================
 
-Such a serializer needs disp_pclk inverted (D0 = 1 and D1 = 0 at the ODDRX1F), an RTL change.
+The serializer's sampling edge therefore decides bit 2.
 
-While the display domain is in reset (RESET_N, the pixel PLL out of lock or the display soft reset), the ODDRX1F is held in reset, disp_pclk stays low and the other display outputs are 0. A serializer that needs a running clock sees it stop for the length of the reset.
+While the display domain is in reset (RESET_N, the pixel PLL out of lock or the display soft reset), the ODDRX1F is held in reset, disp_pclk stays low at either setting and the other display outputs are 0. A serializer that needs a running clock sees it stop for the length of the reset.
 
 The open items are:
 
-- The serializer, its sampling edge, its setup and hold times and the board skew are not known, so every figure marked A must be replaced and the margins recomputed.
+- The serializer, its sampling edge, its setup and hold times and the board skew are not known, so every figure marked A must be replaced and the margins recomputed. The sampling edge decides IO_EDGES bit 2.
 - The clk_pix skew between I/O cells and the PLL duty cycle and jitter must be taken from the device data sheet for speed grade 7, because no tool in the flow times the clock network to the I/O cells.
 
 The other outputs need no budget. led[2:0] and the camera resets front_reset_n and rear_reset_n are static levels that change only after a register write or a camera loss, and irq_n is a level that the controller reads in its own time. Each of them leaves an output register on clk_host, so it changes once and cleanly.

@@ -17,18 +17,18 @@ GRADES = (7, 8)
 # each with its source or the reason for its value. Ranges are in ns as
 # (minimum, maximum).
 ASSUMED = {
-    "sensor_launch": ("falling", "sensors that select the PCLK polarity, chosen so the data is stable around the capturing edge"),
+    "pclk_duty": ((45.0, 55.0), "PCLK high time from the sensor in percent of the period, jitter included"),
     "sensor_output": ((0.0, 4.0), "clock-to-output of a parallel CMOS sensor at 74.25 MHz, until the sensor is chosen"),
     "camera_board": ((-0.5, 0.5), "camera cable and board, any data line against PCLK"),
-    "pclk_network": ((1.0, 3.0), "primary clock network from the PCLK buffer to the I/O registers, not in the database "
+    "pclk_network": ((1.0, 3.0), "primary clock network from the PCLK buffer to the IDDRX1F cells, not in the database "
                                  "and not timed by nextpnr, taken alike for both grades"),
-    "delay_tap": (0.025, "DELAYG step with DEL_MODE USER_DEFINED, about 25 ps"),
+    "falling_capture": (1.0, "IDDRX1F setup and hold of DI against the falling CLK edge, as a multiple of those "
+                             "against the rising edge, which alone the database gives"),
     "pix_fall": ((-0.2, 0.2), "falling edge of clk_pix against mid-period, PLL duty cycle and jitter"),
     "pix_skew": ((-0.3, 0.3), "clk_pix skew between the disp_pclk I/O cell and any data I/O cell, not timed by nextpnr"),
     "display_board": ((-0.3, 0.3), "board, any display line against disp_pclk"),
-    "serializer_edge": ("rising", "HDMI or DVI transmitter with a 24-bit single-edge input"),
-    "serializer_setup": (1.5, "the same transmitter at 74.25 MHz"),
-    "serializer_hold": (1.5, "the same transmitter at 74.25 MHz"),
+    "serializer_setup": (1.5, "HDMI or DVI transmitter with a 24-bit single-edge input at 74.25 MHz"),
+    "serializer_hold": (1.5, "the same transmitter"),
     "spi_board": ((0.5, 1.0), "board, each of SCK, CS_N, MOSI and MISO"),
     "spi_routing": ((0.5, 4.0), "PIO to synchroniser flop, covering the 0.90 to 3.35 ns of the release 1.2 routes "
                                 "at both grades, because placement moves the synchronisers; the SPI pins row of "
@@ -40,8 +40,7 @@ ASSUMED = {
     "master_skew": (5.0, "SPI master skew between SCK and MOSI"),
 }
 
-# Clocks of the requirements, the master figures of the SPI timing table and
-# the largest DEL_VALUE of a DELAYG, which is seven bits wide
+# Clocks of the requirements and the master figures of the SPI timing table
 PIXEL_MHZ = 74.25
 HOST_MHZ = 27.0
 SCK_PERIOD = 200.0
@@ -49,7 +48,6 @@ SCK_LEVEL = 80.0
 CS_TO_SCK = 100.0
 SCK_TO_CS = 100.0
 CS_HIGH = 200.0
-DELAY_LARGEST = 127
 
 
 class InputError(Exception):
@@ -111,9 +109,32 @@ def setup_hold(path, cells, cell_type, pins):
     return max(setups) / 1000, max(holds) / 1000
 
 
+def pulse_width(path, cells, cell_type):
+    # largest minimum width of the high and the low clock phase, in ns
+    widths = {}
+    for entry in entries(path, cells, cell_type):
+        if entry.get("type") == "Width" and entry.get("clock") in (["posedge", "CLK"], ["negedge", "CLK"]):
+            try:
+                widths[entry["clock"][0]] = entry["width"][2]
+            except (KeyError, IndexError, TypeError):
+                raise InputError(f"{path}: {cell_type} has a CLK width without its maximum corner")
+    if len(widths) != 2:
+        raise InputError(f"{path}: no CLK width of both phases in {cell_type}")
+    return max(widths.values()) / 1000
+
+
 def device_figures(database, grade):
     path, cells = read_cells(database, grade)
-    input_setup, input_hold = setup_hold(path, cells, "IOLOGIC:MODE=IREG", ["DI"])
+    capture = "IOLOGIC:MODE=IDDRX1F"
+    rising_setup, rising_hold = setup_hold(path, cells, capture, ["DI"])
+
+    # The falling-edge figures are assumed from the rising ones. A database
+    # that gives them must replace the assumption, so it stops the budget.
+    if any(entry.get("type") == "SetupHold" and entry.get("clock") == ["negedge", "CLK"]
+           for entry in entries(path, cells, capture)):
+        raise InputError(f"{path}: {capture} gives setup and hold against negedge CLK, which the budget assumes")
+    factor = assumed("falling_capture")
+
     flop_setup, flop_hold = setup_hold(path, cells, "SLOGICB", ["M0", "M1"])
     return {
         "input_18": io_path(path, cells, "PIO:IOTYPE=LVCMOS18", "PAD", "PADDI"),
@@ -121,8 +142,8 @@ def device_figures(database, grade):
         "output_33": io_path(path, cells, "PIO:IOTYPE=LVCMOS33", "PADDO", "PAD"),
         "output_register": io_path(path, cells, "IOLOGIC:MODE=OREG", "CLK", "IOLDO"),
         "output_ddr": io_path(path, cells, "IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO"),
-        "input_setup": input_setup,
-        "input_hold": input_hold,
+        "capture": {"rising": (rising_setup, rising_hold), "falling": (rising_setup * factor, rising_hold * factor)},
+        "capture_width": pulse_width(path, cells, capture),
         "flop_setup": flop_setup,
         "flop_hold": flop_hold,
     }
@@ -131,30 +152,41 @@ def device_figures(database, grade):
 # BUDGETS
 def camera_budget(device):
     period = 1000 / PIXEL_MHZ
-    launch = -period / 2 if assumed("sensor_launch") == "falling" else 0.0
+    duty = assumed("pclk_duty")
+    high = (period * duty[0] / 100, period * duty[1] / 100)
+    low = (period - high[1], period - high[0])
     output = assumed("sensor_output")
     board = assumed("camera_board")
     network = assumed("pclk_network")
     buffer = device["input_18"]
+    earliest_clock = buffer[0] + network[0]
+    latest_clock = buffer[1] + network[1]
     figures = {}
 
-    # Sensor launching at the assumed edge, captured at the rising edge
-    figures["latest_pin"] = launch + output[1] + board[1]
-    figures["latest_register"] = figures["latest_pin"] + buffer[1]
-    figures["earliest_clock"] = buffer[0] + network[0]
-    figures["setup_margin"] = figures["earliest_clock"] - figures["latest_register"] - device["input_setup"]
-    figures["next_pin"] = launch + period + output[0] + board[0]
-    figures["next_register"] = figures["next_pin"] + buffer[0]
-    figures["latest_clock"] = buffer[1] + network[1]
-    figures["hold_margin"] = figures["next_register"] - figures["latest_clock"] - device["input_hold"]
+    for setting in ("rising", "falling"):
+        setup, hold = device["capture"][setting]
 
-    # Sensor launching at the rising edge
-    figures["rising_setup"] = (period + figures["earliest_clock"] - (output[1] + board[1] + buffer[1])
-                               - device["input_setup"])
-    figures["rising_hold"] = output[0] + board[0] + buffer[0] - figures["latest_clock"] - device["input_hold"]
-    figures["rising_centre"] = (figures["rising_setup"] - figures["rising_hold"]) / 2
-    figures["largest_delay"] = DELAY_LARGEST * assumed("delay_tap")
-    figures["rising_hold_delayed"] = figures["rising_hold"] + figures["largest_delay"]
+        # Sensor launching at the other edge, times from the capturing edge at the pin
+        before, after = (low, high) if setting == "rising" else (high, low)
+        matched = {"launch": -before[0], "slow_buffer": buffer[1], "earliest_clock": earliest_clock, "setup": setup,
+                   "next_launch": after[0], "fast_buffer": buffer[0], "latest_clock": latest_clock, "hold": hold}
+        matched["latest_pin"] = matched["launch"] + output[1] + board[1]
+        matched["latest_register"] = matched["latest_pin"] + buffer[1]
+        matched["setup_margin"] = earliest_clock - matched["latest_register"] - setup
+        matched["next_pin"] = matched["next_launch"] + output[0] + board[0]
+        matched["next_register"] = matched["next_pin"] + buffer[0]
+        matched["hold_margin"] = matched["next_register"] - latest_clock - hold
+        matched["width_margin"] = min(high[0], low[0]) - device["capture_width"]
+        figures[setting] = matched
+
+        # Sensor launching at the capturing edge itself
+        wrong = {"latest_pin": output[1] + board[1], "next_clock": period + earliest_clock,
+                 "earliest_pin": output[0] + board[0], "latest_clock": latest_clock}
+        wrong["latest_register"] = wrong["latest_pin"] + buffer[1]
+        wrong["setup_margin"] = wrong["next_clock"] - wrong["latest_register"] - setup
+        wrong["earliest_register"] = wrong["earliest_pin"] + buffer[0]
+        wrong["hold_margin"] = wrong["earliest_register"] - latest_clock - hold
+        figures["wrong_" + setting] = wrong
     return figures
 
 
@@ -166,27 +198,31 @@ def display_budget(device):
     buffer = device["output_33"]
     register = device["output_register"]
     ddr = device["output_ddr"]
-    figures = {"board": board}
+    data_earliest = skew[0] + register[0] + buffer[0]
+    data_latest = skew[1] + register[1] + buffer[1]
+    figures = {}
 
-    # Serializer sampling at the rising edge of disp_pclk
-    figures["data_earliest"] = skew[0] + register[0] + buffer[0]
-    figures["data_latest"] = skew[1] + register[1] + buffer[1]
-    figures["rise_earliest"] = period / 2 + fall[0] + ddr[0] + buffer[0]
-    figures["rise_latest"] = period / 2 + fall[1] + ddr[1] + buffer[1]
-    figures["setup_margin"] = (figures["rise_earliest"] - figures["data_latest"] - board
-                               - assumed("serializer_setup"))
-    figures["next_data"] = period + figures["data_earliest"]
-    figures["hold_margin"] = (figures["next_data"] - figures["rise_latest"] - board
-                              - assumed("serializer_hold"))
-
-    # Serializer sampling at the falling edge, which leaves together with the data
-    fall_earliest = ddr[0] + buffer[0]
-    fall_latest = ddr[1] + buffer[1]
-    figures["falling_before"] = figures["data_earliest"] - fall_latest
-    figures["falling_after"] = figures["data_latest"] - fall_earliest
-    figures["falling_setup"] = (period + fall_earliest - figures["data_latest"] - board
-                                - assumed("serializer_setup"))
-    figures["falling_hold"] = figures["falling_before"] - board - assumed("serializer_hold")
+    for inverted in (False, True):
+        for serializer in ("rising", "falling"):
+            # The ODDRX1F drives D0 after the rising clk_pix edge and D1 after
+            # the falling one. The serializer samples where disp_pclk enters
+            # the level of its edge.
+            second = 0 if inverted else 1
+            level = 1 if serializer == "rising" else 0
+            if second == level:
+                edge = (period / 2 + fall[0] + ddr[0] + buffer[0], period / 2 + fall[1] + ddr[1] + buffer[1])
+                capture = edge
+            else:
+                edge = (ddr[0] + buffer[0], ddr[1] + buffer[1])
+                capture = (edge[0] + period, edge[1] + period)
+            case = {"data_earliest": data_earliest, "data_latest": data_latest, "edge": edge, "board": board,
+                    "setup": assumed("serializer_setup"), "hold": assumed("serializer_hold")}
+            case["before"] = data_earliest - edge[1]
+            case["after"] = data_latest - edge[0]
+            case["setup_margin"] = capture[0] - data_latest - board - case["setup"]
+            case["next_data"] = period + data_earliest
+            case["hold_margin"] = case["next_data"] - capture[1] - board - case["hold"]
+            figures[(inverted, serializer)] = case
     return figures
 
 
@@ -284,50 +320,74 @@ def document_tables(figures):
     def spi(key):
         return lambda grade: grade["spi"][key]
 
+    def settings(label, pick, first, second):
+        return [label] + [number(pick(figures[grade], key)) for key in (first, second) for grade in GRADES]
+
+    def sensor(label, key, prefix=""):
+        return settings(label, lambda grade, setting: grade["camera"][prefix + setting][key], "rising", "falling")
+
+    def serializer(label, key, first, second):
+        return settings(label, lambda grade, case: grade["display"][case][key], first, second)
+
     tables = []
     camera_section = ("Camera input timing",)
+    duty = assumed("pclk_duty")
+    period = 1000 / PIXEL_MHZ
     tables.append((camera_section, ["Parameter", "Value"], [
-        ["PCLK period (74.25 MHz)", f"{number(1000 / PIXEL_MHZ)} ns"],
-        ["Sensor launch edge (A)", assumed("sensor_launch")],
+        ["PCLK period (74.25 MHz)", f"{number(period)} ns"],
+        ["PCLK duty cycle from the sensor (A)", span(duty, 0, unit=" %")],
+        ["PCLK high or low time", span((period * duty[0] / 100, period * duty[1] / 100), unit=" ns")],
         ["Sensor clock-to-output from the launch edge (A)", span(assumed("sensor_output"), 1, unit=" ns")],
         ["Board skew of any data line against PCLK (A)", span(assumed("camera_board"), 1, True, " ns")],
-        ["Primary clock network, PCLK buffer to the input registers (A)", span(assumed("pclk_network"), 1, unit=" ns")],
-        ["DELAYG step, DEL_MODE USER_DEFINED (A)", f"{number(assumed('delay_tap'))} ns"],
+        ["Primary clock network, PCLK buffer to the IDDRX1F (A)", span(assumed("pclk_network"), 1, unit=" ns")],
     ]))
     tables.append((camera_section, ["Device figure"] + GRADED, [
         graded_row("Input buffer, LVCMOS18, PAD to PADDI", figures, device("input_18")),
-        graded_row("Input register setup, DI to CLK", figures, device("input_setup")),
-        graded_row("Input register hold, CLK to DI", figures, device("input_hold")),
+        graded_row("IDDRX1F setup, DI to the rising CLK edge", figures,
+                   lambda grade: grade["device"]["capture"]["rising"][0]),
+        graded_row("IDDRX1F hold, rising CLK edge to DI", figures,
+                   lambda grade: grade["device"]["capture"]["rising"][1]),
+        graded_row("IDDRX1F setup, DI to the falling CLK edge (A)", figures,
+                   lambda grade: grade["device"]["capture"]["falling"][0]),
+        graded_row("IDDRX1F hold, falling CLK edge to DI (A)", figures,
+                   lambda grade: grade["device"]["capture"]["falling"][1]),
+        graded_row("IDDRX1F CLK high or low time, minimum", figures, device("capture_width")),
     ]))
-    tables.append((camera_section, ["Step"] + GRADED, [
-        graded_row("Latest data change at the pin", figures, camera("latest_pin")),
-        graded_row("Data input buffer, maximum", figures, lambda grade: grade["device"]["input_18"][1]),
-        graded_row("Latest data change at the input register", figures, camera("latest_register")),
-        graded_row("Earliest clock at the input register (buffer and network)", figures, camera("earliest_clock")),
-        graded_row("Setup", figures, device("input_setup")),
-        graded_row("Setup margin", figures, camera("setup_margin")),
-        graded_row("Earliest next data change at the pin", figures, camera("next_pin")),
-        graded_row("Data input buffer, minimum", figures, lambda grade: grade["device"]["input_18"][0]),
-        graded_row("Earliest next data change at the input register", figures, camera("next_register")),
-        graded_row("Latest clock at the input register", figures, camera("latest_clock")),
-        graded_row("Hold", figures, device("input_hold")),
-        graded_row("Hold margin", figures, camera("hold_margin")),
+    by_setting = [f"{setting}, speed {grade} (ns)" for setting in ("Rising", "Falling") for grade in GRADES]
+    tables.append((camera_section, ["Step"] + by_setting, [
+        sensor("Latest launching edge at the pin", "launch"),
+        sensor("Latest data change at the pin", "latest_pin"),
+        sensor("Data input buffer, maximum", "slow_buffer"),
+        sensor("Latest data change at the IDDRX1F", "latest_register"),
+        sensor("Earliest capturing edge at the IDDRX1F (buffer and network)", "earliest_clock"),
+        sensor("Setup", "setup"),
+        sensor("Setup margin", "setup_margin"),
+        sensor("Earliest next launching edge at the pin", "next_launch"),
+        sensor("Earliest next data change at the pin", "next_pin"),
+        sensor("Data input buffer, minimum", "fast_buffer"),
+        sensor("Earliest next data change at the IDDRX1F", "next_register"),
+        sensor("Latest capturing edge at the IDDRX1F", "latest_clock"),
+        sensor("Hold", "hold"),
+        sensor("Hold margin", "hold_margin"),
+        sensor("Clock pulse width margin", "width_margin"),
     ]))
-    tables.append((camera_section, ["Rising-edge sensor"] + GRADED, [
-        graded_row("Setup margin", figures, camera("rising_setup")),
-        graded_row("Hold margin", figures, camera("rising_hold")),
-        graded_row("Data delay that centres the window", figures, camera("rising_centre")),
-        graded_row(f"Largest DELAYG delay, DEL_VALUE {DELAY_LARGEST}", figures, camera("largest_delay")),
-        graded_row("Hold margin with that delay", figures, camera("rising_hold_delayed")),
+    tables.append((camera_section, ["Sensor at the wrong setting"] + by_setting, [
+        sensor("Latest data change at the pin", "latest_pin", "wrong_"),
+        sensor("Latest data change at the IDDRX1F", "latest_register", "wrong_"),
+        sensor("Earliest next capturing edge at the IDDRX1F", "next_clock", "wrong_"),
+        sensor("Setup margin", "setup_margin", "wrong_"),
+        sensor("Earliest data change at the pin", "earliest_pin", "wrong_"),
+        sensor("Earliest data change at the IDDRX1F", "earliest_register", "wrong_"),
+        sensor("Latest capturing edge at the IDDRX1F", "latest_clock", "wrong_"),
+        sensor("Hold margin", "hold_margin", "wrong_"),
     ]))
 
     display_section = ("Display output timing",)
     tables.append((display_section, ["Parameter", "Value"], [
-        ["clk_pix period (74.25 MHz)", f"{number(1000 / PIXEL_MHZ)} ns"],
+        ["clk_pix period (74.25 MHz)", f"{number(period)} ns"],
         ["Falling edge of clk_pix from mid-period, duty cycle and jitter (A)", span(assumed("pix_fall"), 1, True, " ns")],
         ["clk_pix skew between the disp_pclk cell and any data register (A)", span(assumed("pix_skew"), 1, True, " ns")],
         ["Board skew of any data line against disp_pclk (A)", span(assumed("display_board"), 1, True, " ns")],
-        ["Serializer sampling edge (A)", assumed("serializer_edge")],
         ["Serializer input setup time (A)", f"{number(assumed('serializer_setup'), 1)} ns"],
         ["Serializer input hold time (A)", f"{number(assumed('serializer_hold'), 1)} ns"],
     ]))
@@ -336,23 +396,28 @@ def document_tables(figures):
         graded_row("ODDRX1F, CLK to IOLDO", figures, device("output_ddr")),
         graded_row("Output buffer, LVCMOS33, PADDO to PAD", figures, device("output_33")),
     ]))
-    tables.append((display_section, ["Step"] + GRADED, [
-        graded_row("Earliest data change at the pin", figures, display("data_earliest")),
-        graded_row("Latest data change at the pin", figures, display("data_latest")),
-        graded_row("Earliest disp_pclk rise at the pin", figures, display("rise_earliest")),
-        graded_row("Latest disp_pclk rise at the pin", figures, display("rise_latest")),
-        graded_row("Board skew", figures, display("board")),
-        graded_row("Setup", figures, lambda grade: assumed("serializer_setup")),
-        graded_row("Setup margin", figures, display("setup_margin")),
-        graded_row("Earliest next data change at the pin", figures, display("next_data")),
-        graded_row("Hold", figures, lambda grade: assumed("serializer_hold")),
-        graded_row("Hold margin", figures, display("hold_margin")),
+    by_bit = [f"Bit 2 at {bit}, speed {grade} (ns)" for bit in (0, 1) for grade in GRADES]
+    matched = ((False, "rising"), (True, "falling"))
+    tables.append((display_section, ["Step"] + by_bit, [
+        serializer("Earliest data change at the pin", "data_earliest", *matched),
+        serializer("Latest data change at the pin", "data_latest", *matched),
+        settings("Earliest sampling edge at the pin",
+                 lambda grade, case: grade["display"][case]["edge"][0], *matched),
+        settings("Latest sampling edge at the pin",
+                 lambda grade, case: grade["display"][case]["edge"][1], *matched),
+        serializer("Board skew", "board", *matched),
+        serializer("Setup", "setup", *matched),
+        serializer("Setup margin", "setup_margin", *matched),
+        serializer("Earliest next data change at the pin", "next_data", *matched),
+        serializer("Hold", "hold", *matched),
+        serializer("Hold margin", "hold_margin", *matched),
     ]))
-    tables.append((display_section, ["Falling-edge serializer"] + GRADED, [
-        graded_row("Earliest data change against the disp_pclk fall", figures, display("falling_before")),
-        graded_row("Latest data change against the disp_pclk fall", figures, display("falling_after")),
-        graded_row("Setup margin", figures, display("falling_setup")),
-        graded_row("Hold margin", figures, display("falling_hold")),
+    mismatched = ((False, "falling"), (True, "rising"))
+    tables.append((display_section, ["Serializer at the wrong setting"] + by_bit, [
+        serializer("Earliest data change against the sampling edge", "before", *mismatched),
+        serializer("Latest data change against the sampling edge", "after", *mismatched),
+        serializer("Setup margin", "setup_margin", *mismatched),
+        serializer("Hold margin", "hold_margin", *mismatched),
     ]))
 
     spi_section = ("SPI transfers", "Timing")
