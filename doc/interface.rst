@@ -183,7 +183,7 @@ Hold margin                                                  2.222              
 Clock pulse width margin                                     4.061                 4.061                 4.061                  4.061
 ===========================================================  ====================  ====================  =====================  =====================
 
-The two settings give the same margins, because the assumed duty cycle is centred on half a period and the falling-edge setup and hold are taken equal to the rising ones. Every margin is positive at both grades, and the setup margin at speed 7 is the smallest. At speed 7 the input buffer and the IDDRX1F setup and hold times are slower by the amounts in the Change column of the device figures. The buffer's spread grows and costs both margins, and the setup margin also loses the larger growth of the setup time, so it falls more and stays the smaller one. Each margin falls by 1 ns for every further nanosecond of sensor clock-to-output spread, board skew or network spread, and by a hundredth of the period for every percent by which the shorter PCLK phase falls below 45 %. The shorter phase also keeps well clear of the least phase width of the IDDRX1F, which the pulse width margin gives.
+The two settings give the same margins, because the assumed duty cycle is centred on half a period and the falling-edge setup and hold are taken equal to the rising ones. Every margin is positive at both grades, and the setup margin at speed 7 is the smallest. At speed 7 the input buffer and the IDDRX1F setup and hold times are slower by the amounts in the Change column of the device figures. The buffer's spread grows and costs both margins, and the setup margin also loses the larger growth of the setup time, so it falls more and stays the smaller one. Each margin falls by 1 ns for every further nanosecond of sensor clock-to-output spread, board skew or network spread, and by a hundredth of the period for every percent by which the shorter PCLK phase falls below 45 %. The shorter phase also keeps well clear of the least phase width of the IDDRX1F, as the clock pulse width margin shows.
 
 A sensor at the wrong setting launches at the very edge that captures, so each sample takes the bit of the period before. The duty cycle then drops out, and a rising-edge sensor at the rising setting (Rising columns) and a falling-edge sensor at the falling setting (Falling columns) give the same figures:
 
@@ -200,11 +200,11 @@ Latest capturing edge at the IDDRX1F         4.352                 4.237        
 Hold margin                                  -3.839                -3.789                -3.839                 -3.789
 ===========================================  ====================  ====================  =====================  =====================
 
-The hold margin is negative by several nanoseconds at both grades, while the setup margin has most of a period to spare, so the setting must match the sensor's launch edge. The controller sets it before the capture is released (I/O edges).
+The hold margin is negative by several nanoseconds at both grades, while the setup margin has most of a period to spare, so the setting must match the sensor's launch edge. The controller sets it while the camera is held in its soft reset (I/O edges).
 
 The open items are:
 
-- The sensor's output timing, its launch edge, the PCLK duty cycle and the board skew are not known, so every figure marked A must be replaced and the margins recomputed. The launch edge decides the IO_EDGES setting of each camera.
+- The sensor's output timing, its launch edge, the PCLK duty cycle and the board skew are not known, so every figure marked A must be replaced and the margins recomputed.
 - The primary clock network delay must be taken from the device data sheet for both speed grades or measured, because no tool in the flow times it.
 - The setup and hold of the IDDRX1F against the falling edge of CLK must be confirmed from the device data sheet, because the database gives them against the rising edge only.
 
@@ -277,7 +277,7 @@ While the display domain is in reset (RESET_N, the pixel PLL out of lock or the 
 
 The open items are:
 
-- The serializer, its sampling edge, its setup and hold times and the board skew are not known, so every figure marked A must be replaced and the margins recomputed. The sampling edge decides IO_EDGES bit 2.
+- The serializer, its sampling edge, its setup and hold times and the board skew are not known, so every figure marked A must be replaced and the margins recomputed.
 - The clk_pix skew between I/O cells and the PLL duty cycle and jitter must be taken from the device data sheet for speed grade 7, because no tool in the flow times the clock network to the I/O cells.
 
 The other outputs need no budget. led[2:0] and the camera resets front_reset_n and rear_reset_n are static levels that change only after a register write or a camera loss, and irq_n is a level that the controller reads in its own time. Each of them leaves an output register on clk_host, so it changes once and cleanly.
