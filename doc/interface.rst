@@ -200,7 +200,7 @@ Latest capturing edge at the IDDRX1F         4.352                 4.237        
 Hold margin                                  -3.839                -3.789                -3.839                 -3.789
 ===========================================  ====================  ====================  =====================  =====================
 
-The hold margin is negative by several nanoseconds at both grades, while the setup margin has most of a period to spare, so the setting must match the sensor's launch edge. The controller sets it while the camera is held in its soft reset (I/O edges).
+The hold margin is negative by several nanoseconds at both grades, while the setup margin has most of a period to spare, so the setting must match the sensor's launch edge. The capture changes to a new setting at a VSYNC rising edge (I/O edges).
 
 The open items are:
 
