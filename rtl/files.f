@@ -9,7 +9,7 @@ rtl/platform/reset_sync.sv
 rtl/platform/level_sync.sv
 rtl/platform/ecp5_pll.sv
 rtl/platform/clocks_resets.sv
-rtl/platform/input_register.sv
+rtl/platform/camera_input.sv
 rtl/platform/output_register.sv
 rtl/platform/clock_forward.sv
 rtl/common/sync_stages.sv

@@ -9,6 +9,8 @@ module cam_capture
   input  logic                 in_vsync,
   input  logic                 in_hsync,
   input  logic                 in_de,
+  input  logic                 capture_falling_seen,   // synchronised IO_EDGES bit
+  output logic                 use_falling,            // drives the input select
 
   input  logic [10:0]          set_active_width,
   input  logic [10:0]          set_active_height,
@@ -106,6 +108,25 @@ module cam_capture
   always_ff @(posedge clk) lost_last <= lost_seen;
 
   assign loss_rise = lost_seen & ~lost_last;
+
+  // SAMPLING EDGE
+  // A change moves the samples by half a PCLK, so an HSYNC interval is not
+  // checked when it starts before the samples of the new edge have reached
+  // both HSYNC registers, two cycles after the VSYNC rising edge.
+  logic       edge_change;
+  logic [1:0] edge_settling;
+
+  assign edge_change = vsync_rise & (capture_falling_seen != use_falling);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_falling   <= 1'b0;
+      edge_settling <= '0;
+    end else begin
+      if (vsync_rise) use_falling <= capture_falling_seen;
+      edge_settling <= {edge_settling[0], edge_change};
+    end
+  end
 
   // SETTINGS
   // The host changes the values before it toggles the tag, so they are
@@ -264,7 +285,7 @@ module cam_capture
 
       if (hsync_rise)              line_timer <= 12'd1;
       else if (line_timer != '1)   line_timer <= line_timer + 12'd1;
-      line_timer_valid <= hsync_rise | (line_timer_valid & ~vsync_rise);
+      line_timer_valid <= (hsync_rise & ~edge_change & (edge_settling == '0)) | (line_timer_valid & ~vsync_rise);
 
       if (vsync_rise)      line_count <= 12'(hsync_rise);
       else if (hsync_rise) line_count <= line_count + 12'd1;

@@ -8,6 +8,8 @@ module cam_channel
   input  logic        in_vsync,
   input  logic        in_hsync,
   input  logic        in_de,
+  input  logic        capture_falling_seen,
+  output logic        use_falling,
 
   input  logic [10:0] set_active_width,      // host domain, stable while set_tag is unchanged
   input  logic [10:0] set_active_height,
@@ -77,6 +79,8 @@ module cam_channel
     .in_vsync              (in_vsync),
     .in_hsync              (in_hsync),
     .in_de                 (in_de),
+    .capture_falling_seen  (capture_falling_seen),
+    .use_falling           (use_falling),
     .set_active_width      (set_active_width),
     .set_active_height     (set_active_height),
     .set_line_length       (set_line_length),

@@ -48,6 +48,9 @@ module host_registers (
   output logic        soft_rst_disp,
   output logic        front_cam_reset_n,
   output logic        rear_cam_reset_n,
+  output logic        front_capture_falling,
+  output logic        rear_capture_falling,
+  output logic        disp_pclk_inverted,
   output logic        disp_draw_lanes,
   output logic        disp_draw_status,
   output logic [10:0] disp_active_width,
@@ -70,6 +73,7 @@ module host_registers (
   localparam logic [7:0]  ADDRESS_DISPLAY_ACTIVE = 8'h09;
   localparam logic [7:0]  ADDRESS_DISPLAY_TOTAL  = 8'h0a;
   localparam logic [7:0]  ADDRESS_DISPLAY_DELAY  = 8'h0b;
+  localparam logic [7:0]  ADDRESS_IO_EDGES       = 8'h0c;
   localparam logic [31:0] ID_VALUE               = 32'h4c44_5731;   // "LDW1"
   localparam logic [3:0]  DISPLAY_HOLDOFF        = 4'd8;
 
@@ -89,6 +93,7 @@ module host_registers (
   logic write_display_active;
   logic write_display_total;
   logic write_display_delay;
+  logic write_io_edges;
 
   assign write_irq_status     = write_strobe && write_address == ADDRESS_IRQ_STATUS;
   assign write_irq_enable     = write_strobe && write_address == ADDRESS_IRQ_ENABLE;
@@ -98,6 +103,7 @@ module host_registers (
   assign write_display_active = write_strobe && write_address == ADDRESS_DISPLAY_ACTIVE;
   assign write_display_total  = write_strobe && write_address == ADDRESS_DISPLAY_TOTAL;
   assign write_display_delay  = write_strobe && write_address == ADDRESS_DISPLAY_DELAY;
+  assign write_io_edges       = write_strobe && write_address == ADDRESS_IO_EDGES;
   assign front_settings_write = write_strobe && write_address[7:5] == 3'b001;
   assign rear_settings_write  = write_strobe && write_address[7:5] == 3'b010;
   assign front_commit         = write_commit && write_data[0];
@@ -161,6 +167,16 @@ module host_registers (
   end
 
   assign {soft_rst_disp, soft_rst_core, soft_rst_rear, soft_rst_front} = soft_resets;
+
+  // I/O EDGES
+  logic [2:0] io_edges;
+
+  always_ff @(posedge clk) begin
+    if (rst)                 io_edges <= 3'b000;
+    else if (write_io_edges) io_edges <= write_data[2:0];
+  end
+
+  assign {disp_pclk_inverted, rear_capture_falling, front_capture_falling} = io_edges;
 
   // CAMERA EVENTS SEEN, CLEARED ON READ
   // Bit 0 is the sync error and bit 1 the marker loss. Only events after the
@@ -288,6 +304,7 @@ module host_registers (
           ADDRESS_DISPLAY_ACTIVE: register_value <= {5'd0, active_height_shadow, 5'd0, active_width_shadow};
           ADDRESS_DISPLAY_TOTAL:  register_value <= {4'd0, frame_lines_shadow, 4'd0, line_length_shadow};
           ADDRESS_DISPLAY_DELAY:  register_value <= {12'd0, delay_shadow};
+          ADDRESS_IO_EDGES:       register_value <= {29'd0, io_edges};
           default:                register_value <= 32'd0;
         endcase
       end

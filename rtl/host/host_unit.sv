@@ -18,6 +18,9 @@ module host_unit (
   output logic         soft_rst_disp,
   output logic         front_cam_reset_n,
   output logic         rear_cam_reset_n,
+  output logic         front_capture_falling,
+  output logic         rear_capture_falling,
+  output logic         disp_pclk_inverted,
 
   // FRONT CAMERA CHANNEL
   output logic [10:0]  front_set_active_width,
@@ -437,6 +440,9 @@ module host_unit (
     .soft_rst_disp        (soft_rst_disp),
     .front_cam_reset_n    (front_cam_reset_n),
     .rear_cam_reset_n     (rear_cam_reset_n),
+    .front_capture_falling (front_capture_falling),
+    .rear_capture_falling  (rear_capture_falling),
+    .disp_pclk_inverted    (disp_pclk_inverted),
     .disp_draw_lanes      (disp_draw_lanes),
     .disp_draw_status     (disp_draw_status),
     .disp_active_width    (disp_active_width),

@@ -59,6 +59,10 @@ module OFS1P3BX (input logic D, SP, SCLK, PD, output logic Q);
 endmodule
 
 (* blackbox *)
+module IDDRX1F (input logic D, SCLK, RST, output logic Q0, Q1);
+endmodule
+
+(* blackbox *)
 module ODDRX1F (input logic SCLK, RST, D0, D1, output logic Q);
 endmodule
 

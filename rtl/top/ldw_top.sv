@@ -70,33 +70,46 @@ module ldw_top (
     .pll_pix_locked     (pll_pix_locked)
   );
 
-  // CAMERA CAPTURE
+  // CAMERA INPUTS
   logic        front_vsync_q;
   logic        front_hsync_q;
   logic        front_de_q;
   logic [15:0] front_d_q;
+  logic        front_capture_falling;
+  logic        front_capture_falling_seen;
+  logic        front_use_falling;
   logic        rear_vsync_q;
   logic        rear_hsync_q;
   logic        rear_de_q;
   logic [15:0] rear_d_q;
+  logic        rear_capture_falling;
+  logic        rear_capture_falling_seen;
+  logic        rear_use_falling;
 
-  input_register #(.WIDTH(19)) u_front_capture (
-    .clk   (front_pclk),
-    .reset (rst_front),
-    .pad   ({front_vsync, front_hsync, front_de, front_d}),
-    .q     ({front_vsync_q, front_hsync_q, front_de_q, front_d_q})
+  camera_input #(.WIDTH(19)) u_front_input (
+    .pclk                 (front_pclk),
+    .reset                (rst_front),
+    .pad                  ({front_vsync, front_hsync, front_de, front_d}),
+    .capture_falling      (front_capture_falling),
+    .capture_falling_seen (front_capture_falling_seen),
+    .use_falling          (front_use_falling),
+    .q                    ({front_vsync_q, front_hsync_q, front_de_q, front_d_q})
   );
 
-  input_register #(.WIDTH(19)) u_rear_capture (
-    .clk   (rear_pclk),
-    .reset (rst_rear),
-    .pad   ({rear_vsync, rear_hsync, rear_de, rear_d}),
-    .q     ({rear_vsync_q, rear_hsync_q, rear_de_q, rear_d_q})
+  camera_input #(.WIDTH(19)) u_rear_input (
+    .pclk                 (rear_pclk),
+    .reset                (rst_rear),
+    .pad                  ({rear_vsync, rear_hsync, rear_de, rear_d}),
+    .capture_falling      (rear_capture_falling),
+    .capture_falling_seen (rear_capture_falling_seen),
+    .use_falling          (rear_use_falling),
+    .q                    ({rear_vsync_q, rear_hsync_q, rear_de_q, rear_d_q})
   );
 
   // UNITS
   logic       front_cam_reset_n;
   logic       rear_cam_reset_n;
+  logic       disp_pclk_inverted;
   logic       host_spi_miso;
   logic       host_irq_n;
   logic [2:0] host_led;
@@ -226,6 +239,8 @@ module ldw_top (
     .in_vsync              (front_vsync_q),
     .in_hsync              (front_hsync_q),
     .in_de                 (front_de_q),
+    .capture_falling_seen  (front_capture_falling_seen),
+    .use_falling           (front_use_falling),
     .set_active_width      (front_set_active_width),
     .set_active_height     (front_set_active_height),
     .set_line_length       (front_set_line_length),
@@ -259,6 +274,8 @@ module ldw_top (
     .in_vsync              (rear_vsync_q),
     .in_hsync              (rear_hsync_q),
     .in_de                 (rear_de_q),
+    .capture_falling_seen  (rear_capture_falling_seen),
+    .use_falling           (rear_use_falling),
     .set_active_width      (rear_set_active_width),
     .set_active_height     (rear_set_active_height),
     .set_line_length       (rear_set_line_length),
@@ -388,6 +405,9 @@ module ldw_top (
     .soft_rst_disp               (soft_rst_disp),
     .front_cam_reset_n           (front_cam_reset_n),
     .rear_cam_reset_n            (rear_cam_reset_n),
+    .front_capture_falling       (front_capture_falling),
+    .rear_capture_falling        (rear_capture_falling),
+    .disp_pclk_inverted          (disp_pclk_inverted),
     .front_set_active_width      (front_set_active_width),
     .front_set_active_height     (front_set_active_height),
     .front_set_line_length       (front_set_line_length),
@@ -570,9 +590,10 @@ module ldw_top (
   );
 
   clock_forward u_display_clock (
-    .clk   (clk_pix),
-    .reset (rst_pix),
-    .pad   (disp_pclk)
+    .clk      (clk_pix),
+    .reset    (rst_pix),
+    .inverted (disp_pclk_inverted),
+    .pad      (disp_pclk)
   );
 
 endmodule

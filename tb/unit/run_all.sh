@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 out=${1:-$root/build/utest}
 limit=${UNIT_TIMEOUT:-1200}
 
-tests=(point_fifo peak_engine vote_engine vote_checks settings_checks reset_sync ram_primitives addsub)
+tests=(point_fifo peak_engine vote_engine vote_checks settings_checks reset_sync ram_primitives addsub io_edges)
 
 for tool in timeout python3 verilator iverilog vvp; do
   command -v "$tool" > /dev/null || { echo "run_all: $tool not found" >&2; echo "0 passed, ${#tests[@]} failed"; exit 1; }

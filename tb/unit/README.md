@@ -12,6 +12,7 @@ These testbenches drive the point FIFO, the peak engine and the vote engine thro
 | vote_checks | Icarus 13, the engines clean and with six planted faults | 70 s (four jobs) |
 | settings_checks | Icarus 13, a core channel, a capture model and a display raster clean and with twelve planted faults | 48 s |
 | ram_primitives | Icarus 13, the RAM and ROM wrappers behavioural and on DP16KD cells, clean and with five planted faults | 23 s |
+| io_edges | Icarus 13, the camera input cells with the capture, and the disp_pclk output, clean and with five planted faults | 55 s |
 
 ## Point FIFO
 
@@ -121,10 +122,32 @@ The scoreboard compares read_data, four-state, with the word at the address samp
 | nothing_compared | compared_words | the 128 x 18 RAM scoreboard compares nothing |
 | same_address | same_address | the 1,024 x 18 RAM reads once the address that the same edge writes |
 
+## I/O edges
+
+`io_edges_tb.sv` drives `camera_input` and `cam_capture` from a short raster (16 x 8 active in 40 x 14) and `clock_forward` from its own clock, about 300 ppm slower. A stand-in for the marking pipeline returns the frame-last tag five clocks later, so the capture closes every frame normally. VSYNC rises 0 to 3 clocks before the HSYNC leading edge, a different lead in each frame. The sensor first launches 3 ns after the rising edge of PCLK, so the falling-edge samples are one clock ahead of the rising-edge ones and every switch moves the stream by a clock, and then 3 ns after the falling edge, where both samples are equal. In each mode the capture edge bit changes 23 times, in mid-frame, in blanking and at every clock from 10 before to 10 after the HSYNC leading edge of the line where VSYNC rises, with two frames after each change. Twice more the bit changes during a camera reset with PCLK stopped, and the reset is released at the second edge of the returning clock. The inversion level of disp_pclk changes 60 times at phases that walk across the clock, once inside a display reset.
+
+The checks are:
+
+| Check | Rule |
+|---|---|
+| no_sync_error | the sync error toggle never changes out of reset |
+| no_abort | no abort marker is written |
+| frame_starts | every VSYNC after a release gives one start-of-frame marker, counting up from 1 |
+| edge_at_vsync | the selection changes only in the clock after a VSYNC rising edge |
+| edge_taken | after a VSYNC rising edge the selection equals a bit that was stable for the four clocks before it |
+| edge_in_reset | the selection is 0 from the second clock of a camera reset |
+| pclk_reset | disp_pclk is 0 in reset |
+| pclk_level | eight clocks after a change disp_pclk is the inverse of clk_pix with the level at 0 and equal to it with the level at 1 |
+| pclk_phase | no phase of disp_pclk out of reset is shorter than half a period |
+| pclk_change | each change out of reset makes exactly one phase of a whole period |
+
+`run.sh` runs the clean copy and then five faults, each planted by sed in a copy of the RTL and each caught by its check: the line check kept across the switch (`line_checked`, no_sync_error), the two clocks of settling dropped (`no_settling`, no_sync_error), the selection taken in every clock (`any_time`, edge_at_vsync), the high half taken at the rising edge (`same_edge`, pclk_phase) and the high half held at 0 (`never_inverted`, pclk_level). A fault whose edit no longer applies fails the test.
+
 ## Not covered
 
 - Drift between the two FIFO clocks. The clocks keep their nominal ratio, and the phase sweep stands in for it.
 - Resets of the peak engine and the vote engine in mid-scan, and a point offered less than 16 cycles after the previous one.
 - A FIFO unit reset that drops a waiting start-of-frame, in the settings crossing test. The top-level reset scenarios meet it.
 - The OCE and RST inputs of the DP16KD model, which the wrappers hold inactive, and the x1, x2 and x4 modes of RAMs deeper than 2,048 words, which the cell model does not implement.
+- Setup and hold at the camera inputs. The sensor model changes its outputs 3 ns after an edge, so both samples are always clean, and a sample taken while the data changes is not modelled.
 - Icarus runs of the peak and vote testbenches. Both build in Icarus 13, but a case takes about a minute, so only Verilator runs them here.
