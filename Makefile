@@ -17,7 +17,7 @@ NETLIST  := $(BUILD)/synth/$(TOP).json
 STAMP    := $(PYTHON) flow/stamp.py
 
 TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test four-state check-lpf check-lpf-selftest \
-         check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest region-keep-selftest check-pins-doc check-pins-doc-selftest \
+         check-iologic-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest region-keep-selftest check-pins-doc check-pins-doc-selftest \
          check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest synth pack mutation
 
 include model/model.mk
@@ -29,7 +29,7 @@ include tb/top/tb.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: test lint unit-smoke unit-tests formal four-state gate-smoke check-lpf check-lpf-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest check-pins-doc check-pins-doc-selftest region-usage region-usage-selftest region-keep-selftest unit-usage release-ooc-speed8 release-ooc-speed7 synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
+.PHONY: test lint unit-smoke unit-tests formal four-state gate-smoke check-lpf check-lpf-selftest check-iologic-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest check-pins-doc check-pins-doc-selftest region-usage region-usage-selftest region-keep-selftest unit-usage release-ooc-speed8 release-ooc-speed7 synth pack pnr pnr7 seeds bit ooc ooc-all release rebuild-all FORCE
 
 # TEST
 # Steps run side by side, each into its own log, printed in the order of TESTS.
@@ -55,6 +55,7 @@ TEST_WAIT_synth :=
 TEST_WAIT_check-lpf := synth
 TEST_WAIT_check-lpf-selftest := synth
 TEST_WAIT_pack := synth
+TEST_WAIT_check-iologic-selftest := pack
 TEST_WAIT_mutation := synth
 TEST_WAIT_check-reset-copies-selftest :=
 TEST_WAIT_check-ebr-registers-selftest :=
@@ -214,6 +215,10 @@ $(BUILD)/pack/$(TOP).json: $(BUILD)/stamps/pack
 	@tail -n 1 $(@D)/iologic.txt
 
 pack: $(BUILD)/pack/$(TOP).json
+
+# Planted faults in copies of the packed netlist's I/O cells must each fail.
+check-iologic-selftest: $(BUILD)/pack/$(TOP).json
+	$(PYTHON) flow/check_iologic.py $< --selftest tests/cases/iologic
 
 # PLACE AND ROUTE
 # A run folder is named speed<grade>-seed<seed>, e.g. build/pnr/speed8-seed1.

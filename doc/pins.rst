@@ -253,22 +253,33 @@ each with one fault, and expects each to fail with its listed message.
 I/O registers
 -------------
 
-Camera VSYNC, HSYNC, DE and data are captured in the PIO input flip-flops
-(IFS1P3DX) on their own pixel clock, cleared by the camera domain reset. The
-display data, DE and syncs leave from the PIO output flip-flops (OFS1P3DX) on
-clk_pix. The camera resets, spi_miso, irq_n and the LEDs also leave from PIO
-output flip-flops, on clk_host. After ``make pack``, ``flow/check_iologic.py``
-reads the packed netlist and fails unless each of these 73 ports has its
-register in an IOLOGIC or SIOLOGIC cell, in the right mode and on the right
-clock.
+Camera VSYNC, HSYNC, DE and data are sampled at both edges of their own pixel
+clock in the PIO input DDR cells (IDDRX1F), cleared by the camera domain reset.
+Each cell gives the sample of a rising edge on Q0 and that of the following
+falling edge on Q1, both at the next rising edge. A LUT per bit in the fabric
+picks one of them for the capture's input registers, as the capture's edge
+selection says (interface document, I/O edges). Every camera pin keeps its cell,
+also the chroma bits that no unit reads, so all camera inputs have the same
+timing. The display data, DE and syncs leave from the PIO output flip-flops
+(OFS1P3DX) on clk_pix. The camera resets, spi_miso, irq_n and the LEDs also
+leave from PIO output flip-flops, on clk_host. After ``make pack``,
+``flow/check_iologic.py`` reads the packed netlist and fails unless each of
+these 73 ports has its register or DDR cell in an IOLOGIC or SIOLOGIC cell, in
+the right mode and on the right clock. Its self-test (``make
+check-iologic-selftest``) plants an input register on a camera pin, an output
+register on disp_pclk and a camera cell on the other camera's clock in copies
+of the packed netlist and expects each to fail.
 
-disp_pclk is clk_pix forwarded through an ODDRX1F with D0 = 0 and D1 = 1. The
-pin is low in the first half of each clk_pix period and rises at mid-period,
-so the serializer's rising edge falls in the middle of the data window.
-Because the data and the clock both leave from IOLOGIC cells on the same clock,
-their skew at the serializer comes from the I/O cells, the output buffers and
-the board. The budget, with its assumed serializer and board figures, is in the
-interface document (Display output timing).
+disp_pclk is clk_pix forwarded through an ODDRX1F whose D0 is the disp_pclk
+inversion level (IO_EDGES bit 2) and D1 its complement, both from one flop of
+the level's synchroniser. At reset the level is 0, so the pin is low in the
+first half of each clk_pix period and rises at mid-period, and the serializer's
+rising edge falls in the middle of the data window. Set to 1, the pin is high
+in the first half and falls at mid-period. Because the data and the clock both
+leave from IOLOGIC cells on the same clock, their skew at the serializer comes
+from the I/O cells, the output buffers and the board. The budget, with its
+assumed serializer and board figures, is in the interface document (Display
+output timing).
 
 Clocks
 ------
@@ -417,6 +428,12 @@ destination, setup time included. The periods are 7.407 ns for clk_core,
      - ``cam_capture``
      - 13.468 ns, one camera clock period
    * - clk_host
+     - front_pclk, rear_pclk
+     - capture edge (IO_EDGES bits 0 and 1)
+     - two-flop synchroniser, not reset, taken by the capture at a VSYNC rising edge
+     - ``camera_input``, ``cam_capture``
+     - 13.468 ns, one camera clock period
+   * - clk_host
      - clk_core
      - settings sets
      - no synchroniser, a set changes only while no frame uses it (commit rule)
@@ -469,6 +486,12 @@ destination, setup time included. The periods are 7.407 ns for clk_core,
      - front and rear lost flags
      - two-flop synchronisers
      - ``display_unit``
+     - 13.468 ns, one clk_pix period
+   * - clk_host
+     - clk_pix
+     - disp_pclk inversion (IO_EDGES bit 2)
+     - two-flop synchroniser, not reset, whose second flop drives both data inputs of the output DDR cell
+     - ``clock_forward``
      - 13.468 ns, one clk_pix period
    * - SPI pins
      - clk_host

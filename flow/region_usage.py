@@ -231,7 +231,7 @@ def report(args, regions, constraints, table, units):
 
     lines.append("Cells of each unit by region:")
     lines.append("")
-    order = [name for name, _ in UNITS] + ["other"]
+    order = list(dict.fromkeys(name for name, _ in UNITS)) + ["other"]
     places = list(regions) + ["outside"]
     rows = []
     for unit in order:

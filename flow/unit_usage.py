@@ -7,10 +7,15 @@ import sys
 from collections import Counter, defaultdict
 
 # Row and instance path. The first matching path wins, so a core channel's
-# control row holds what its four units leave.
+# control row holds what its four units leave. The camera input cells and the
+# disp_pclk output sit at the top level, because their I/O cells cannot be
+# placed in an out-of-context unit, but their fabric logic serves the unit of
+# their row.
 UNITS = [
     ("camera channel (front), with the point FIFO", "u_front_channel"),
+    ("camera channel (front), with the point FIFO", "u_front_input"),
     ("camera channel (rear), with the point FIFO", "u_rear_channel"),
+    ("camera channel (rear), with the point FIFO", "u_rear_input"),
     ("projection (front)", "u_front_core.projection"),
     ("projection (rear)", "u_rear_core.projection"),
     ("vote engine (front)", "u_front_core.vote_engine"),
@@ -23,16 +28,17 @@ UNITS = [
     ("core channel control (rear)", "u_rear_core"),
     ("host unit", "u_host"),
     ("display overlay", "u_display"),
+    ("display overlay", "u_display_clock"),
 ]
 OTHER = "other (top level, clocks, resets)"
-ROWS = [name for name, _ in UNITS] + [OTHER]
+ROWS = list(dict.fromkeys(name for name, _ in UNITS)) + [OTHER]
 
 FIGURES = ["lut4", "flip_flops", "ebr", "multipliers"]
 HEADINGS = {"lut4": "LUT4", "flip_flops": "FF", "ebr": "EBR", "multipliers": "MULT"}
 DETAILS = ["logic_lut4", "carry_halves", "ram_lut4"]
 
 # Cells that take no LUT, flip-flop, EBR or multiplier, listed by name
-LISTED_TYPES = {"EHXPLLL", "ODDRX1F"}
+LISTED_TYPES = {"EHXPLLL", "IDDRX1F", "ODDRX1F"}
 
 # nextpnr splits a carry chain longer than (width - 4) * 4 - 2 cells of the
 # LFE5U-85 (126 columns). The split is not modelled.

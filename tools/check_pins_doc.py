@@ -18,7 +18,7 @@ CLOCK_HEADER = ["Clock", "Source", "Frequency", "Dividers (CLKI, CLKFB, CLKOP, C
 RESET_HEADER = ["Reset", "Clock", "Asserted by"]
 DIVIDERS = ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOP_CPHASE")
 PLL_NAMES = {"core": "clk_core", "pixel": "clk_pix"}
-CLOCK_PORTS = {"TRELLIS_FF": ["CLK"], "DP16KD": ["CLKA", "CLKB"], "ODDRX1F": ["SCLK"],
+CLOCK_PORTS = {"TRELLIS_FF": ["CLK"], "DP16KD": ["CLKA", "CLKB"], "IDDRX1F": ["SCLK"], "ODDRX1F": ["SCLK"],
                "MULT18X18D": ["CLK0", "CLK1", "CLK2", "CLK3"], "TRELLIS_DPR16X4": ["WCK"]}
 
 

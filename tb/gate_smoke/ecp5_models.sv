@@ -82,6 +82,49 @@ module EHXPLLL #(
 
 endmodule
 
+// INPUT DDR
+// Q0 is the sample of a rising edge of SCLK and Q1 that of the falling edge
+// after it, both presented at the next rising edge.
+module IDDRX1F #(
+  parameter GSR = "ENABLED"
+) (
+  input  D,
+  input  SCLK,
+  input  RST,
+  output Q0,
+  output Q1
+);
+
+  reg rise_held   = 1'b0;
+  reg fall_held   = 1'b0;
+  reg rise_sample = 1'b0;
+  reg fall_sample = 1'b0;
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) rise_held <= 1'b0;
+    else     rise_held <= D;
+  end
+
+  always @(negedge SCLK or posedge RST) begin
+    if (RST) fall_held <= 1'b0;
+    else     fall_held <= D;
+  end
+
+  always @(posedge SCLK or posedge RST) begin
+    if (RST) begin
+      rise_sample <= 1'b0;
+      fall_sample <= 1'b0;
+    end else begin
+      rise_sample <= rise_held;
+      fall_sample <= fall_held;
+    end
+  end
+
+  assign Q0 = rise_sample;
+  assign Q1 = fall_sample;
+
+endmodule
+
 // OUTPUT DDR
 // D0 leaves while SCLK is high and D1 while it is low, both taken at the
 // rising edge.

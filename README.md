@@ -27,7 +27,7 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | Target | What it does |
 |---|---|
 | `make lint` | Verilator, slang and Icarus on the whole RTL |
-| `make synth`, `make pack` | synthesis of the whole design, pack with the LPF and the I/O register check |
+| `make synth`, `make pack`, `make check-iologic-selftest` | synthesis of the whole design, pack with the LPF and the check of the I/O cells, and that check on copies of the packed netlist with planted faults |
 | `make pnr`, `make pnr7`, `make seeds`, `make seeds7`, `make bit`, `make bit7` | place and route of the committed seed at speed 8 and 7, four seeds at speed 8 and at speed 7, bitstream of the committed seed at each grade; every route checks its clock crossings and hold slack (`paths.txt`) |
 | `make check-pins-doc`, `make region-usage`, `make unit-usage` | pin and clock tables of the documents against the LPF and netlists, use of each floorplan region, use of each unit from the netlist with its totals checked against the routed cells of the committed seed |
 | `make check-io-budget` | the camera input, display output and SPI budgets of the interface document recomputed from the Trellis timing database at speed 8 and 7 and compared figure by figure |
@@ -135,7 +135,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Wet roads below the aim.** With the fit limits and STRIPE_ALL the first set's wet roads reach 84.82 % of marking frames with a trusted lane within 10 cm and 3.99 % of their trusted lanes stray, the third set's 96.98 % and 2.10 %, against an aim of 95 % and 0.5 % (`runs/accuracy-2026-12-22-trusted-lanes.md`). On the first set overlapping streaks bury the marking edges, and a streak narrower than the stripe reach passes the stripe test. On the third set 39 of the 45 wet strays are trusted lanes on `wet_night_traffic` rear, which shows no marking. Each lies on the road reflection of a headlight of the car following in the ego lane, a streak about 0.2 m wide that passes the stripe test and runs along a road line through the camera's foot (`runs/wet-night-traffic-strays-2026-12-23.md`). The other six come from puddles: four on `wet_dusk_lamps` rear lie on a street lamp's reflection inside a puddle, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate that the puddle does not vote for 0.52 m and 0.63 m off the marking (`runs/wet-third-set-other-strays-2026-12-23.md`). A trust rule against lanes through the camera's foot, measured on the published lanes and not tried in the model, would remove 40 of the 45 and lose 8 judged marking frames in a lane change.
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
-- **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
+- **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge needs falling-edge capture, which IO_EDGES now selects per camera (interface document, I/O edges). The budget of the double-edge input cells at both settings is not yet computed (design review row 49).
 - **SPI timing rests on assumed board, master and routing figures.** The budget assumes 0.5 to 4.0 ns from each SPI input buffer to its synchroniser flop. The crossing list holds every route to the upper end, and no check bounds the lower end; the release 1.2 routes take 0.90 to 3.35 ns. The smallest SPI margin is 30.955 ns (MISO setup at the master, speed 7), and a route faster than 0.5 ns would take the difference from the MOSI and order margins, the smallest of them 33.295 ns (interface document, SPI transfers; design review row 46).
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
