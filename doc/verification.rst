@@ -16,7 +16,7 @@ Target                              What it checks
 ``model-smoke``                     the model on synthetic stripes through its library and its command line
 ``accuracy-smoke``                  16 frames of one rendered sequence through the model, bar 90 % within 10 cm
 ``unit-smoke``                      the unit authors' own smoke tests: camera channel (47 short frames, 7,407 entries, the CORDIC on all 4.2 M inputs, and eight frames with the stripe test on, from shaded paint and stripes at both image sides to a saturated reach, where it keeps 947 points and drops 1,960), host unit (SPI with the SCK phase swept, commits, coherent reads, the display settings registers with their timing against disp_tag, the marker lost bit cleared on read, the host edges at which a soft reset bit is set and cleared at 16 phases of CS_N), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize the projection, a vote bank and the fitter and fail if a multiplier does not use its own input and output registers
-``unit-tests``                      ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults; the settings crossing checks against ten planted faults; the block RAM modules in their synthesis form on the project's DP16KD model and in their behavioural form, seven shapes with five planted faults; the carry-chain adder-subtractor on the Yosys CCU2C model against plain arithmetic with one planted fault; the reset synchroniser's two assertions against three planted faults
+``unit-tests``                      ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults; the settings crossing checks against ten planted faults; the block RAM modules in their synthesis form on the project's DP16KD model and in their behavioural form, seven shapes with five planted faults; the carry-chain adder-subtractor on the Yosys CCU2C model against plain arithmetic with one planted fault; the reset synchroniser's two assertions against three planted faults; the camera input cells with the capture and the disp_pclk output across IO_EDGES changes at every clock near VSYNC, under a camera reset with PCLK stopped and inside a display reset, against five planted faults (written together with that RTL, so not an independent check)
 ``formal``                          k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
 ``tb-test``                         41 top-level scenarios on short frames, both cameras on drifting clocks, listed below
 ``four-state``                      Icarus run of the whole top from power-up with its inputs at X or at board levels, two cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
@@ -151,7 +151,7 @@ Target                  What it does
 Netlist smoke test
 ~~~~~~~~~~~~~~~~~~
 
-``tb/gate_smoke`` writes the netlist of ``make synth`` as Verilog and builds it in Verilator with the Yosys ECP5 models of the fabric cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4). The cells that the Yosys library leaves as black boxes are modelled in ``tb/gate_smoke/ecp5_models.sv``: EHXPLLL wraps the project's behavioural PLL, and ODDRX1F, MULT18X18D (with its input, pipeline and output registers) and DP16KD (x9, x18 and the x36 pseudo dual-port mode, each port with or without its output register) are written there, each failing at elaboration on a setting it does not model. Icarus had not finished elaborating the netlist after 30 minutes, so Verilator is used, and the build takes about 14 minutes of the run.
+``tb/gate_smoke`` writes the netlist of ``make synth`` as Verilog and builds it in Verilator with the Yosys ECP5 models of the fabric cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4). The cells that the Yosys library leaves as black boxes are modelled in ``tb/gate_smoke/ecp5_models.sv``: EHXPLLL wraps the project's behavioural PLL, and IDDRX1F (the rising-edge sample on Q0 and the following falling-edge sample on Q1, both at the next rising edge, as the RTL model gives them), ODDRX1F, MULT18X18D (with its input, pipeline and output registers) and DP16KD (x9, x18 and the x36 pseudo dual-port mode, each port with or without its output register) are written there, each failing at elaboration on a setting it does not model. Icarus had not finished elaborating the netlist after 30 minutes, so Verilator is used, and the build takes about 14 minutes of the run.
 
 The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares every word with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, and the settings tag, which must be 1 after the one commit. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
 

@@ -38,6 +38,7 @@ module cam_channel_tb;
   logic [15:0] set_stripe_slope  = 16'd0;
   logic        set_tag           = 1'b0;
   logic        lost_flag         = 1'b0;
+  logic        use_falling;
 
   logic        mon_clock_toggle;
   logic        mon_sof_toggle;
@@ -58,6 +59,8 @@ module cam_channel_tb;
     .in_vsync              (in_vsync),
     .in_hsync              (in_hsync),
     .in_de                 (in_de),
+    .capture_falling_seen  (1'b0),
+    .use_falling           (use_falling),
     .set_active_width      (set_active_width),
     .set_active_height     (set_active_height),
     .set_line_length       (set_line_length),

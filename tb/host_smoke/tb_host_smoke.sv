@@ -87,6 +87,7 @@ module tb_host_smoke;
   logic [10:0]  disp_active_width, disp_active_height;
   logic [11:0]  disp_line_length, disp_frame_lines;
   logic [19:0]  disp_delay;
+  logic         front_capture_falling, rear_capture_falling, disp_pclk_inverted;
 
   logic         core_domain_reset;
   logic         display_domain_reset;
@@ -403,6 +404,21 @@ module tb_host_smoke;
     check(read_words[3] == 32'h0003_f723, $sformatf("DISPLAY_DELAY reset %h", read_words[3]));
     check(display_values == {2'b11, 11'd1280, 11'd720, 12'd1650, 12'd750, 20'd259875},
           "display outputs after reset");
+
+    // IO_EDGES
+    // Reset 0, three bits read back, the rest read 0, each bit on its output
+    read_word(8'h0c, value);
+    check(value == 32'h0 && {disp_pclk_inverted, rear_capture_falling, front_capture_falling} == 3'b000,
+          $sformatf("IO_EDGES reset %h", value));
+    for (int pattern = 1; pattern < 8; pattern++) begin
+      write_word(8'h0c, 32'hffff_fff8 | 32'(pattern));
+      read_word(8'h0c, value);
+      check(value == 32'(pattern), $sformatf("IO_EDGES read %h after writing %0d", value, pattern));
+      check({disp_pclk_inverted, rear_capture_falling, front_capture_falling} == 3'(pattern),
+            $sformatf("IO_EDGES outputs %b after writing %0d", {disp_pclk_inverted, rear_capture_falling,
+                                                                 front_capture_falling}, pattern));
+    end
+    write_word(8'h0c, 32'h0);
 
     // SCK PHASE SWEEP
     // 200 ns is 5.4 host cycles, so one burst sees five phases and the start
