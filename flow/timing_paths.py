@@ -35,6 +35,7 @@ OPEN_LINE = re.compile(r"\((DELAYFILE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")
 PARENT = {"DELAYFILE": None, "CELL": "DELAYFILE", "DELAY": "CELL", "ABSOLUTE": "DELAY", "TIMINGCHECK": "CELL"}
 
 CROSSING_FIELDS = ["crossing", "from", "to", "start", "end", "bound_ns"]
+LOWER_FIELD = "min_ns"               # optional last column, a lower bound
 INPUTS = {"sdf": "design.sdf", "clocks": "clocks.csv", "report": "report.json", "crossings": "crossings.csv"}
 
 
@@ -195,9 +196,11 @@ class Crossing:
     def __init__(self, fields, line):
         self.name, self.source, self.sink, self.start, self.end = fields[:5]
         self.bound = float(fields[5])
+        self.minimum = float(fields[6]) if len(fields) > 6 else None
         self.line = line
         self.paths = 0
         self.worst = None            # (delay, pins of the path)
+        self.fastest = None          # (delay, pins of the path)
 
     def matches(self, source, sink, start, end):
         # A pattern field holds alternatives separated by spaces.
@@ -214,20 +217,28 @@ def read_crossings(path, clock_names):
         raise TimingError(f"cannot read {path}: {error.strerror}")
     rows = [(number, next(csv.reader([text]))) for number, text in lines
             if text.strip() and not text.startswith("#")]
-    if not rows or rows[0][1] != CROSSING_FIELDS:
-        raise TimingError(f"{path}: header must be {','.join(CROSSING_FIELDS)}")
+    if not rows or rows[0][1] not in (CROSSING_FIELDS, CROSSING_FIELDS + [LOWER_FIELD]):
+        raise TimingError(f"{path}: header must be {','.join(CROSSING_FIELDS)}, optionally with {LOWER_FIELD}")
+    lengths = {len(CROSSING_FIELDS), len(rows[0][1])}
 
     crossings = []
     for number, fields in rows[1:]:
         where = f"{path}:{number}"
-        if len(fields) != len(CROSSING_FIELDS) or not all(field.strip() for field in fields):
-            raise TimingError(f"{where}: expected {len(CROSSING_FIELDS)} filled fields")
+        if len(fields) not in lengths or not all(field.strip() for field in fields):
+            raise TimingError(f"{where}: expected {' or '.join(map(str, sorted(lengths)))} filled fields")
         try:
             bound = float(fields[5])
         except ValueError:
             raise TimingError(f"{where}: bound '{fields[5]}' is not a number")
         if not bound > 0:
             raise TimingError(f"{where}: bound must be positive")
+        if len(fields) > len(CROSSING_FIELDS):
+            try:
+                minimum = float(fields[6])
+            except ValueError:
+                raise TimingError(f"{where}: lower bound '{fields[6]}' is not a number")
+            if not 0 < minimum < bound:
+                raise TimingError(f"{where}: lower bound must be positive and below the bound")
         for clock in fields[1:3]:
             if clock not in clock_names:
                 raise TimingError(f"{where}: '{clock}' is no clock of the design")
@@ -397,7 +408,8 @@ def arrivals(graph, order, nextpnr_view=False):
 
 
 def cone_paths(graph, arrival, order_index, end, clock):
-    # The longest path from every start of one clock to one register input
+    # The longest and the shortest path from every start of one clock to one
+    # register input
     cone = {end}
     queue = [end]
     while queue:
@@ -407,22 +419,35 @@ def cone_paths(graph, arrival, order_index, end, clock):
                 cone.add(previous)
                 queue.append(previous)
 
-    remaining = {end: (0.0, None)}
+    remaining = {end: (0.0, None, 0.0, None)}
     for number in sorted(cone, key=order_index.__getitem__, reverse=True):
         best = None
-        for successor, _, high, _ in graph.successors[number]:
-            if successor in remaining and (best is None or high + remaining[successor][0] > best[0]):
-                best = (high + remaining[successor][0], successor)
+        for successor, low, high, _ in graph.successors[number]:
+            if successor not in remaining:
+                continue
+            longest, _, shortest, _ = remaining[successor]
+            if best is None:
+                best = [high + longest, successor, low + shortest, successor]
+                continue
+            if high + longest > best[0]:
+                best[0], best[1] = high + longest, successor
+            if low + shortest < best[2]:
+                best[2], best[3] = low + shortest, successor
         if best and number != end:
             remaining[number] = best
 
     for number in cone:
         launch = graph.launch.get(number)
         if launch and launch[0] == clock and number in remaining:
-            path = [number]
-            while remaining[path[-1]][1] is not None:
-                path.append(remaining[path[-1]][1])
-            yield number, launch[2] + remaining[number][0], path
+            yield (number, launch[2] + remaining[number][0], follow(remaining, number, 1),
+                   launch[1] + remaining[number][2], follow(remaining, number, 3))
+
+
+def follow(remaining, number, field):
+    path = [number]
+    while remaining[path[-1]][field] is not None:
+        path.append(remaining[path[-1]][field])
+    return path
 
 
 # ANALYSIS
@@ -481,8 +506,9 @@ class Analysis:
                 if source == clock:
                     self.same_clock(end, clock, latest + setup, earliest - hold_time, hold_time)
                     continue
-                for start, delay, path in cone_paths(graph, self.arrival, self.order_index, end, source):
-                    self.cross_clock(start, end, source, clock, delay + setup, path)
+                for start, delay, path, shortest, short_path in cone_paths(graph, self.arrival, self.order_index,
+                                                                          end, source):
+                    self.cross_clock(start, end, source, clock, delay + setup, path, shortest, short_path)
 
         for crossing in self.crossings:
             if crossing.paths == 0:
@@ -507,7 +533,7 @@ class Analysis:
         if clock not in self.hold or slack < self.hold[clock][0]:
             self.hold[clock] = (slack, end, hold_time)
 
-    def cross_clock(self, start, end, source, clock, delay, path):
+    def cross_clock(self, start, end, source, clock, delay, path, shortest, short_path):
         graph = self.graph
         start_cell, end_cell = graph.names[start][0], graph.names[end][0]
         key = (source, clock)
@@ -529,6 +555,15 @@ class Analysis:
         if delay > crossing.bound:
             self.failures.append(f"{crossing.name} ({source} to {clock}): {graph.pin(start)} -> {graph.pin(end)} "
                                  f"takes {delay:.3f} ns, over its bound of {crossing.bound:.3f} ns")
+
+        # The lower bound is held against the shortest delay, with no hold time.
+        if crossing.minimum is None:
+            return
+        if crossing.fastest is None or shortest < crossing.fastest[0]:
+            crossing.fastest = (shortest, [graph.pin(pin) for pin in short_path])
+        if shortest < crossing.minimum:
+            self.failures.append(f"{crossing.name} ({source} to {clock}): {graph.pin(start)} -> {graph.pin(end)} "
+                                 f"takes {shortest:.3f} ns, under its lower bound of {crossing.minimum:.3f} ns")
 
     def compare_pairs(self):
         for key in sorted(set(self.pairs) | set(self.worst_pair)):
@@ -566,6 +601,25 @@ def report_lines(title, analysis):
     for crossing in analysis.crossings:
         if crossing.worst:
             lines.append(f"  {crossing.line:>4}  {crossing.worst[0]:.3f} ns  " + " -> ".join(crossing.worst[1]))
+
+    bounded = [crossing for crossing in analysis.crossings if crossing.minimum is not None]
+    if bounded:
+        lines += ["", "LOWER BOUNDS",
+                  "  Shortest delay of each crossing with a lower bound, minimum corner, no hold time.",
+                  f"  {'line':>4}  {'crossing':<35}{'from':<12}{'to':<12}{'paths':>6}{'fastest ns':>12}"
+                  f"{'min ns':>9}{'margin':>9}  result"]
+        for crossing in bounded:
+            start = f"  {crossing.line:>4}  {crossing.name:<35}{crossing.source:<12}{crossing.sink:<12}{crossing.paths:>6}"
+            if crossing.fastest is None:
+                lines.append(f"{start}{'-':>12}{crossing.minimum:>9.3f}{'-':>9}  NO PATH")
+                continue
+            delay = crossing.fastest[0]
+            result = "PASS" if delay >= crossing.minimum else "FAIL"
+            lines.append(f"{start}{delay:>12.3f}{crossing.minimum:>9.3f}{delay - crossing.minimum:>9.3f}  {result}")
+        lines += ["", "FASTEST PATH OF EACH LOWER BOUND"]
+        for crossing in bounded:
+            if crossing.fastest:
+                lines.append(f"  {crossing.line:>4}  {crossing.fastest[0]:.3f} ns  " + " -> ".join(crossing.fastest[1]))
 
     if analysis.unlisted:
         lines += ["", "UNLISTED CROSS-CLOCK PATHS"]
