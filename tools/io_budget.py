@@ -32,7 +32,7 @@ ASSUMED = {
     "spi_board": ((0.5, 1.0), "board, each of SCK, CS_N, MOSI and MISO"),
     "spi_routing": ((0.5, 4.0), "PIO to synchroniser flop, covering the 0.90 to 3.35 ns of the release 1.2 routes "
                                 "at both grades, because placement moves the synchronisers; the SPI pins row of "
-                                "constraints/crossings.csv holds every route to the upper end"),
+                                "constraints/crossings.csv holds every route to both ends"),
     "host_skew": ((-0.3, 0.3), "clk_host skew between any two host registers, fabric or I/O, not timed by nextpnr"),
     "master_setup": (10.0, "SPI master input setup time for MISO"),
     "master_hold": (5.0, "SPI master input hold time for MISO"),
