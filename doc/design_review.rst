@@ -292,7 +292,7 @@ The two limits of an IRLS pass (the nearest weighted point within 16 m of ZMIN, 
 Findings of the release 1.2 runs
 --------------------------------
 
-The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane display came in the release runs, and three findings followed from them.
+The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane display came in the release runs, and three findings followed from them. A fourth came from the fix of the third.
 
 .. list-table::
    :header-rows: 1
@@ -316,5 +316,10 @@ The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane
    * - 46
      - The SPI budget assumed 1.0 to 3.0 ns of routing from each SPI input buffer to its synchroniser flop, but the crossing list bounded that path only by one host period. In the release 1.2 routes MOSI takes 3.35 ns on seed 3 at speed 8 and 3.12 ns on seed 3 at speed 7, and CS_N 0.90 ns on seed 4 at speed 7, outside the range at both ends. Every SPI margin stays positive with the routed figures.
      - low
-     - The assumed range is 0.5 to 4.0 ns and the interface budgets are recomputed from it (MISO setup 30.955 ns at speed 7). The SPI pins row of ``constraints/crossings.csv`` bounds every route at 4.0 ns, so a slower route fails. The lower end has no check.
+     - The assumed range is 0.5 to 4.0 ns and the interface budgets are recomputed from it (MISO setup 30.955 ns at speed 7). The SPI pins row of ``constraints/crossings.csv`` bounds every route at 4.0 ns, so a slower route fails. The lower end is checked since row 47.
      - ``flow/timing_paths.py`` in every route; ``make check-io-budget``; the release routes of ``075d094`` checked again with the new bound (all pass, and seed 3 at speed 8 fails against 3.0 ns)
+   * - 47
+     - The SPI budget takes 0.5 ns as the shortest routing from an SPI input buffer to its synchroniser flop, but the crossing check compared only the longest delay of each path with a bound. A route that placed a synchroniser flop beside its PIO and reached it in 0.4 ns would have passed every check, and the spread of the pin paths in the MOSI and order margins would have grown by 0.1 ns beyond the budget.
+     - low
+     - A crossing can have a lower bound in the last column of ``constraints/crossings.csv`` (``min_ns``). ``flow/timing_paths.py`` compares it with the shortest delay of every path at the minimum corner, fails the route on a path under it and gives the fastest path with its margin in ``paths.txt``. The SPI pins row has 0.500 ns.
+     - ``make timing-paths-selftest`` (under_min_bound fails with the lower bound above the fastest route of the small design, the base case passes with one below it); the release routes of ``075d094`` checked again (all pass, fastest 0.903 ns, and seed 4 at speed 7 fails against 1.0 ns)

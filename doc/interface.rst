@@ -70,7 +70,7 @@ Master clock-to-output time for MOSI (A)                   10 ns
 Master skew between SCK and MOSI (A)                       5 ns
 =========================================================  ===============
 
-The routing range covers the routed delays from the three input PIOs to their synchroniser flops in the release 1.2 routes, 1.14 to 3.35 ns on the four seeds at speed 8 and 0.90 to 3.12 ns on the four seeds at speed 7, the largest MOSI on seed 3 at speed 8. Those of the Release 1.0 routes were 1.13 to 2.07 ns at speed 8 and 1.52 to 2.46 ns on seed 2 at speed 7, inside the range of 1.0 to 3.0 ns assumed until then. Placement moves these flops from one route to the next, so the range is an assumption. The SPI pins row of the crossing list bounds every route at its upper end of 4.0 ns, and a route whose SPI input is slower fails; no check bounds the lower end. nextpnr gives the clk_host network no delay, so its skew is assumed as for clk_pix.
+The routing range covers the routed delays from the three input PIOs to their synchroniser flops in the release 1.2 routes, 1.14 to 3.35 ns on the four seeds at speed 8 and 0.90 to 3.12 ns on the four seeds at speed 7, the largest MOSI on seed 3 at speed 8. Those of the Release 1.0 routes were 1.13 to 2.07 ns at speed 8 and 1.52 to 2.46 ns on seed 2 at speed 7, inside the range of 1.0 to 3.0 ns assumed until then. Placement moves these flops from one route to the next, so the range is an assumption. The SPI pins row of the crossing list bounds every route at both ends of the range, so a route with an SPI input slower than 4.0 ns or faster than 0.5 ns fails. The lower end is compared with the shortest routed delay at the minimum corner and the upper end with the longest at the maximum corner, as in the release 1.2 figures above. nextpnr gives the clk_host network no delay, so its skew is assumed as for clk_pix.
 
 The device figures are from the Trellis timing database of the LFE5U-85F, cell type PIO with IOTYPE=LVCMOS33 (paths PAD to PADDI and PADDO to PAD), cell type IOLOGIC with MODE=OREG (CLK to IOLDO) and cell type SLOGICB (M0 and M1 against the rising edge of CLK), minimum and maximum corner. ``tools/io_budget.py`` computes every device figure and margin of this budget and of the camera and display budgets from the database of both grades, and ``make check-io-budget`` compares the budget tables of this document with its results. The Change column gives the speed 7 figure less the speed 8 figure.
 
@@ -126,7 +126,7 @@ The smoke testbench sweeps the SCK phase against the host clock in 1 ns steps an
 The open items are:
 
 - The board and the master are not known, so every figure marked A must be replaced and the margins recomputed.
-- The routed delay from each SPI input to its synchroniser is checked on every route against the upper end of the assumed range only. The release 1.2 routes went beyond the range of 1.0 to 3.0 ns assumed before them at both ends (0.90 and 3.35 ns), which the wider range now covers.
+- The routing range is held by the crossing check on every route, at both ends. A route outside it fails, and the range would then have to be widened and the margins recomputed. The release 1.2 routes went beyond the range of 1.0 to 3.0 ns assumed before them at both ends (0.90 and 3.35 ns), which the wider range now covers.
 
 Camera input timing
 -------------------

@@ -475,7 +475,7 @@ destination, setup time included. The periods are 7.407 ns for clk_core,
      - SCK, CS_N, MOSI
      - two-flop synchronisers, oversampled
      - ``spi_slave``
-     - 4.000 ns, the upper end of the routing that the SPI budget assumes (interface document, SPI transfers)
+     - 0.500 to 4.000 ns, the routing range that the SPI budget assumes (interface document, SPI transfers)
    * - PLL lock
      - clk_host
      - core and pixel PLL lock
@@ -538,7 +538,8 @@ The bounds follow four rules:
 ``constraints/crossings.csv`` repeats this table for the check, one row per
 crossing and direction, with the patterns of the start and end cell names of
 its paths. The netlist calls clk_host clk_ref, and an input pin or the PLL
-lock is named async there.
+lock is named async there. A lower bound goes in the optional last column
+(``min_ns``), and a row without it has none.
 
 Crossing and hold check
 -----------------------
@@ -549,9 +550,13 @@ writes after routing, and the JSON report. It builds the timing graph from
 the SDF's interconnect, cell and setup-hold entries, takes every path from a
 register of one clock, an input pin or the PLL lock to a register of another
 clock, and compares the longest delay of each start and end pair with the
-bound of its crossing. It fails on any of these:
+bound of its crossing. A crossing can also have a lower bound, which the
+check compares with the shortest delay of each pair at the minimum corner,
+without the hold time. ``paths.txt`` then gives the fastest path of the
+crossing with its margin. Only the SPI pins have a lower bound. The check
+fails on any of these:
 
-- a path over the bound of its crossing
+- a path over the bound of its crossing, or under its lower bound
 - a listed crossing with no path in the routed design
 - a cross-clock path that matches no listed crossing, or more than one
 - a worst path of a clock pair that differs from nextpnr's report by more

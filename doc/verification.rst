@@ -163,6 +163,6 @@ Not covered yet
 - The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
 - In commit_window every set change inside a window is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a change of a frame's own set is shown only in ``tb/unit/settings_checks``, which has no FIFO unit reset.
 - The core keeps one frame-end event, so a frame that waits in the FIFO behind another (frames shorter than the core's processing, in commit_lost_front and commit_lost_rear only) gets a later frame's LATENCY or all ones. The scoreboard skips the LATENCY range check on those results and prints how many it skipped.
-- No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46).
+- No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46), and its lower end only from row 47 on.
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.
 - The camera input timing rests on assumed sensor, board and clock network figures (Lane detector interface, Camera input timing), and no tool checks it.
