@@ -136,7 +136,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
-- **SPI timing rests on assumed board, master and routing figures.** The budget assumes 0.5 to 4.0 ns from each SPI input buffer to its synchroniser flop. The crossing list holds every route to the upper end, and no check bounds the lower end; the release 1.2 routes take 0.90 to 3.35 ns. The smallest SPI margin is 30.955 ns (MISO setup at the master, speed 7), and a route faster than 0.5 ns would take the difference from the MOSI and order margins, the smallest of them 33.295 ns (interface document, SPI transfers; design review row 46).
+- **SPI timing rests on assumed board and master figures.** The budget assumes 0.5 to 4.0 ns from each SPI input buffer to its synchroniser flop, and the crossing list holds every route to both ends, so a route outside the range fails its check. The release 1.2 routes take 0.90 to 3.35 ns (`runs/spi-routing-lower-bound-2026-12-23.md`). The smallest SPI margin is 30.955 ns (MISO setup at the master, speed 7) under the assumed board and master figures (interface document, SPI transfers; design review rows 46 and 47).
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
