@@ -320,7 +320,7 @@ IO_EDGES adapts the image to the edges of the camera sensors and of the display 
 
 Each camera input is sampled at both edges of its PCLK in the I/O cell (IDDRX1F). The cell gives the sample of a rising edge and the sample of the falling edge that follows it together, at the next rising edge, so the rising-edge samples reach the capture one PCLK later than from the single-edge input register of release 1.2. Bits 0 and 1 pick the samples that the capture uses. With the bit at 0 the capture takes the samples of the rising edge, which suits a sensor that launches its outputs at the falling edge. With the bit at 1 it takes those of the falling edge, for a sensor that launches at the rising edge.
 
-The bit reaches the camera's pixel clock through a two-stage synchroniser, which is not reset, and the capture takes it at every VSYNC rising edge. The selection is 0 while the capture is in reset and until its first VSYNC rising edge, which it finds on the rising-edge samples. VSYNC is high for several lines, so that edge is found at either setting. A frame therefore never changes edges part way, and a change of the bit takes effect at the first VSYNC rising edge that the capture sees at least three PCLK periods after the IO_EDGES flop changes, which itself changes four host cycles after the last SCK rising edge of the write. A change loses no frame and is not a sync error, because the switch moves the sample stream by half a PCLK period inside vertical blanking, and the capture does not check the HSYNC interval that contains it. The other camera and the display are not affected. The controller can change the bit at any time, for instance while it tries both edges on an unknown sensor, and should judge a setting by the sync error bit and the results of the frames after the next VSYNC.
+The bit reaches the camera's pixel clock through a two-stage synchroniser, which is not reset, and the capture takes it at every VSYNC rising edge. The selection is 0 while the capture is in reset and until its first VSYNC rising edge, which it finds on the rising-edge samples. VSYNC is high for several lines, so that edge is found at either setting, but on the samples of the wrong edge it can come one PCLK early or late against HSYNC. A frame therefore never changes edges part way, and a change of the bit takes effect at the first VSYNC rising edge that the capture sees at least three PCLK periods after the IO_EDGES flop changes, which itself changes four host cycles after the last SCK rising edge of the write. A change loses no frame and is not a sync error, because the switch moves the sample stream by half a PCLK period inside vertical blanking, and the capture checks neither the HSYNC interval that contains it nor the line count of the frame that begins at that VSYNC. The other checks of that frame (DE clocks per line and active lines) apply as usual. The other camera and the display are not affected. The controller can change the bit at any time, for instance while it tries both edges on an unknown sensor, and should judge a setting by the sync error bit and the results of the frames after the next VSYNC.
 
 Bit 2 inverts disp_pclk for a serializer that samples at the falling edge of its clock (Display output timing). It reaches the display pixel clock through a two-stage synchroniser, which is not reset, and one flop of it drives both data inputs of the output DDR cell, so the clock output changes polarity at one clk_pix edge. While the display is in reset disp_pclk is held low at either setting. A change while the display runs makes one high or low phase of disp_pclk a whole period long and none shorter than half a period, so the serializer misses one sampling edge and the data outputs are not affected. The controller should therefore change bit 2 while the display soft reset bit is 1, or accept one missed pixel.
 

@@ -112,18 +112,24 @@ module cam_capture
   // SAMPLING EDGE
   // A change moves the samples by half a PCLK, so an HSYNC interval is not
   // checked when it starts before the samples of the new edge have reached
-  // both HSYNC registers, two cycles after the VSYNC rising edge.
+  // both HSYNC registers, two cycles after the VSYNC rising edge. The VSYNC
+  // edge itself was found on the old edge's samples, which can sit in the
+  // sensor's hold window, so its HSYNC can fall one line count either side and
+  // the line count of that frame is not checked either.
   logic       edge_change;
   logic [1:0] edge_settling;
+  logic       lines_unchecked;
 
   assign edge_change = vsync_rise & (capture_falling_seen != use_falling);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      use_falling   <= 1'b0;
-      edge_settling <= '0;
+      use_falling     <= 1'b0;
+      edge_settling   <= '0;
+      lines_unchecked <= 1'b0;
     end else begin
       if (vsync_rise) use_falling <= capture_falling_seen;
+      if (vsync_rise) lines_unchecked <= edge_change;
       edge_settling <= {edge_settling[0], edge_change};
     end
   end
@@ -204,9 +210,11 @@ module cam_capture
     if (in_frame && !vsync_rise && run_start && rows_done == height)      sync_error = 1'b1;
     if (in_frame && line_timer_valid && hsync_rise != (line_timer == line_length))
                                                                           sync_error = 1'b1;
-    if (in_frame && !vsync_rise && hsync_rise && line_count == frame_lines) sync_error = 1'b1;
-    if (in_frame && vsync_rise &&
-        (line_count != frame_lines || rows_done != height || !frame_done)) sync_error = 1'b1;
+    if (in_frame && !vsync_rise && hsync_rise && line_count == frame_lines && !lines_unchecked)
+                                                                          sync_error = 1'b1;
+    if (in_frame && vsync_rise && line_count != frame_lines && !lines_unchecked)
+                                                                          sync_error = 1'b1;
+    if (in_frame && vsync_rise && (rows_done != height || !frame_done))  sync_error = 1'b1;
   end
 
   assign closing    = ~vsync_rise & (sync_error | loss_rise);
