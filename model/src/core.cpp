@@ -10,6 +10,24 @@ uint32_t lane_status_word(const LaneResult& lane) {
            (uint32_t(lane.peak.heading & 0x1f) << 15) | (uint32_t(lane.fit_points & 0x7ff) << 20);
 }
 
+uint32_t crc32c(const uint8_t* bytes, std::size_t count) {
+    uint32_t crc = 0xFFFFFFFFu;
+    for (std::size_t i = 0; i < count; ++i) {
+        crc ^= bytes[i];
+        for (int bit = 0; bit < 8; ++bit)
+            crc = (crc & 1u) ? (crc >> 1) ^ 0x82F63B78u : crc >> 1;
+    }
+    return crc ^ 0xFFFFFFFFu;
+}
+
+uint32_t block_crc(const ResultBlock& block) {
+    std::array<uint8_t, 4 * result_crc> bytes{};
+    for (int word = 0; word < result_crc; ++word)
+        for (int byte = 0; byte < 4; ++byte)
+            bytes[size_t(4 * word + byte)] = uint8_t(block[size_t(word)] >> (8 * byte));
+    return crc32c(bytes.data(), bytes.size());
+}
+
 ResultBlock build_result(const FrameRecord& record) {
     ResultBlock block{};
     block[result_frame] = record.frame_count | (uint32_t(record.tag & 1) << 16);

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <optional>
 #include <random>
 #include <string>
@@ -215,6 +216,25 @@ MTEST(core, result_layout) {
     EXPECT_EQ(result[29], 800u);
     EXPECT_EQ(result[30], 0u);
     EXPECT_EQ(result[31], 0u);
+}
+
+// Expected values from a table-driven CRC-32C
+MTEST(core, result_crc) {
+    const uint8_t check[] = {'1', '2', '3', '4', '5', '6', '7', '8', '9'};
+    EXPECT_EQ(ldw::crc32c(check, sizeof check), 0xe3069283u);
+
+    ldw::ResultBlock block{};
+    for (int i = 0; i < 30; ++i)
+        block[size_t(i)] = 0x9e3779b9u * uint32_t(i + 1);
+    block[31] = 0xdeadbeefu;
+    EXPECT_EQ(ldw::block_crc(block), 0x9c20977eu);
+
+    // A good block of 128 bytes leaves the CRC-32C residue
+    block[31] = ldw::block_crc(block);
+    std::array<uint8_t, 128> bytes{};
+    for (size_t i = 0; i < bytes.size(); ++i)
+        bytes[i] = uint8_t(block[i / 4] >> (8 * (i % 4)));
+    EXPECT_EQ(ldw::crc32c(bytes.data(), bytes.size()), 0x48674bc7u);
 }
 
 // FRAME CONTROL

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <array>
+#include <cstddef>
 #include <cstdint>
 #include <optional>
 #include <vector>
@@ -33,6 +34,7 @@ enum ResultOffset : int {
     result_lane_base = 8,   // five words per lane: STATUS, VOTES, C0, C1, C2
     result_placed = 28,
     result_voted = 29,
+    result_crc = 31,
 };
 
 enum ResultFlag : uint32_t {
@@ -57,6 +59,12 @@ struct LaneResult {
 };
 
 uint32_t lane_status_word(const LaneResult& lane);
+
+// CRC-32C, reflected, with initial value and final XOR of all ones
+uint32_t crc32c(const uint8_t* bytes, std::size_t count);
+
+// Of words 0 to 30, each taken as four bytes, least significant first
+uint32_t block_crc(const ResultBlock& block);
 
 // Everything one frame produced, from its start-of-frame to its publication
 struct FrameRecord {
