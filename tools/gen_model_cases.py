@@ -286,6 +286,27 @@ def sign_word(value):
     return value & 0xFFFFFFFF
 
 
+def crc_table():
+    table = []
+    for byte in range(256):
+        crc = byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0x82F63B78 if crc & 1 else crc >> 1
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = crc_table()
+
+
+# CRC-32C of words 0 to 30, each as four bytes least significant first
+def block_crc(words):
+    crc = 0xFFFFFFFF
+    for byte in b"".join(word.to_bytes(4, "little") for word in words[:31]):
+        crc = CRC_TABLE[(crc ^ byte) & 0xFF] ^ (crc >> 8)
+    return crc ^ 0xFFFFFFFF
+
+
 class CoreChannel:
     def __init__(self, settings):
         self.settings = settings
@@ -352,10 +373,13 @@ class CoreChannel:
         words[3] = self.points
         return words
 
+    # CRC of a finished frame covers LATENCY, which the cases do not know, so it stays 0
     def lose(self, sync_error):
         self.open = False
         self.lanes = [None] * 4
-        return self.header(1 | (2 if sync_error else 0))
+        words = self.header(1 | (2 if sync_error else 0))
+        words[31] = block_crc(words)
+        return words
 
     def finish(self, dropped):
         settings = self.frame

@@ -37,6 +37,7 @@ ResultBlock build_result(const FrameRecord& record) {
     // vote counters are cleared with the banks. Those words read zero.
     if (record.lost) {
         block[result_flags] = flag_lost | (record.sync_error ? flag_sync_error : 0u);
+        block[result_crc] = block_crc(block);
         return block;
     }
 
@@ -70,6 +71,10 @@ ResultBlock build_result(const FrameRecord& record) {
 
     block[result_placed] = record.placed;
     block[result_voted] = record.voted;
+
+    // CRC covers LATENCY, which only the RTL knows, so word 31 of a frame that was not lost
+    // stays zero here. The testbenches compare both words for a lost frame and skip both
+    // otherwise.
     return block;
 }
 

@@ -235,6 +235,15 @@ MTEST(core, result_crc) {
     for (size_t i = 0; i < bytes.size(); ++i)
         bytes[i] = uint8_t(block[i / 4] >> (8 * (i % 4)));
     EXPECT_EQ(ldw::crc32c(bytes.data(), bytes.size()), 0x48674bc7u);
+
+    ldw::FrameRecord lost;
+    lost.frame_count = 11;
+    lost.lost = true;
+    lost.sync_error = true;
+    lost.points_read = 300;
+    const ldw::ResultBlock result = ldw::build_result(lost);
+    EXPECT_EQ(result[ldw::result_flags], 3u);
+    EXPECT_EQ(result[ldw::result_crc], 0x03f407b6u);
 }
 
 // FRAME CONTROL

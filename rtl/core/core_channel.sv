@@ -715,6 +715,64 @@ module core_channel #(
     pick_c2        <= lane_c2[lane_ahead*24 +: 24];
   end
 
+  // RESULT CRC
+  // CRC-32C over words 0 to 30 as they are written, reflected, so bit 0 of a
+  // word enters first. One word is one step of a 32 x 32 matrix over GF(2)
+  // applied to the register XOR the word, built at elaboration.
+  function automatic logic [1023:0] crc_matrix(input int words);
+    logic [31:0] column;
+    crc_matrix = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = 32'd1 << j;
+      for (int n = 0; n < 32 * words; n++)
+        column = column[0] ? (column >> 1) ^ 32'h82F6_3B78 : column >> 1;
+      for (int i = 0; i < 32; i++)
+        crc_matrix[32 * i + j] = column[i];
+    end
+  endfunction
+
+  localparam logic [1023:0] CRC_ONE_WORD  = crc_matrix(1);
+  localparam logic [1023:0] CRC_TWO_WORDS = crc_matrix(2);
+
+  logic [31:0] crc;          // after the words written so far
+  logic [31:0] crc_final;    // word 31 while word 30 is on res_wdata, zero otherwise
+  logic        crc_run;      // res_we of words 0 to 30
+  logic [31:0] crc_one;      // crc and res_wdata through one step
+  logic [31:0] crc_two;      // the same through two steps, inverted
+
+  logic [31:0] crc_sum;
+
+  assign crc_sum = crc ^ res_wdata;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc_row
+    ecp5_xor_tree #(.MASK(CRC_ONE_WORD[32*i +: 32])) one_word (.in(crc_sum), .out(crc_one[i]));
+    ecp5_xor_tree #(.MASK(CRC_TWO_WORDS[32*i +: 32]), .INVERT(1'b1)) two_words (.in(crc_sum), .out(crc_two[i]));
+  end
+
+  always_ff @(posedge clk) begin
+    crc_run <= word_valid && !word_select[32];
+
+    if (write_start)  crc <= '1;
+    else if (crc_run) crc <= crc_one;
+  end
+
+  // Word 30 is always zero, so the final value is formed while word 29 is on
+  // res_wdata, as two steps with the second on zero data. It then enters the
+  // data register as one more OR term, and no path has the XOR tree in front
+  // of the word multiplexer.
+  always_ff @(posedge clk) begin
+    if (word_select[31]) crc_final <= crc_two;
+    else                 crc_final <= '0;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst_control && res_we && res_addr == 5'd31)
+      crc_in_step: assert (res_wdata == ~crc)
+        else $error("crc_in_step: word 31 %h differs from the CRC of words 0 to 30 %h", res_wdata, ~crc);
+  end
+`endif
+
   // WORD CONTENTS
   // The header words are selected in two halves, which the data register
   // combines. A lost frame carries words 0, 1 and 3 only.
@@ -749,7 +807,7 @@ module core_channel #(
     endcase
 
     res_addr  <= word_address;
-    res_wdata <= lane_selected ? lane_word : header_front | header_back;
+    res_wdata <= lane_selected ? lane_word : header_front | header_back | crc_final;
   end
 
 `ifndef SYNTHESIS

@@ -4,10 +4,10 @@ import re
 import sys
 
 RESULT_WORDS = 32
-FRAME, FLAGS, LATENCY, POINTS, VOTES = 0, 1, 2, 3, 5
+FRAME, FLAGS, LATENCY, POINTS, VOTES, CRC = 0, 1, 2, 3, 5, 31
 TAG_BIT = 1 << 16
 NAMES = {0: "FRAME", 1: "FLAGS", 2: "LATENCY", 3: "POINTS", 4: "DROPPED", 5: "VOTES", 6: "OUT_RANGE",
-         7: "SATURATED", 28: "PLACED", 29: "VOTED"}
+         7: "SATURATED", 28: "PLACED", 29: "VOTED", 31: "CRC"}
 
 
 def word_name(index):
@@ -17,6 +17,16 @@ def word_name(index):
         lane, field = divmod(index - 8, 5)
         return f"lane {lane} " + ("STATUS", "VOTES", "C0", "C1", "C2")[field]
     return f"word {index}"
+
+
+# CRC-32C of words 0 to 30, each as four bytes least significant first
+def block_crc(words):
+    crc = 0xFFFFFFFF
+    for byte in b"".join(word.to_bytes(4, "little") for word in words[:CRC]):
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0x82F63B78 if crc & 1 else crc >> 1
+    return crc ^ 0xFFFFFFFF
 
 
 def fail(message):
@@ -80,12 +90,15 @@ def main():
             differences = []
             if not words[FRAME] & TAG_BIT:
                 differences.append("FRAME tag is 0 after one commit")
+            # CRC covers LATENCY, which the model does not know, so it is checked against the words read
             for index in range(RESULT_WORDS):
-                if index == LATENCY:
+                if index in (LATENCY, CRC):
                     continue
                 got = words[index] & ~TAG_BIT if index == FRAME else words[index]
                 if got != model[index]:
                     differences.append(f"{word_name(index)} {got:08x}, model {model[index]:08x}")
+            if words[CRC] != block_crc(words):
+                differences.append(f"CRC {words[CRC]:08x}, CRC of the words read {block_crc(words):08x}")
             lanes = sum(1 for lane in range(4) if words[8 + 5 * lane] & 1)
             refined = sum(1 for lane in range(4) if words[8 + 5 * lane] & 4)
             print(f"{camera:<7}{frame:>6}{words[POINTS]:>8}{words[VOTES]:>8}{lanes:>7}{refined:>9}{words[LATENCY]:>9}  "

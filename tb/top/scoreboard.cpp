@@ -11,7 +11,7 @@ const char* const word_names[32] = {
     "FRAME",     "FLAGS",     "LATENCY",   "POINTS",    "DROPPED",   "VOTES",     "OUT_RANGE", "SATURATED",
     "L0 STATUS", "L0 VOTES",  "L0 C0",     "L0 C1",     "L0 C2",     "L1 STATUS", "L1 VOTES",  "L1 C0",
     "L1 C1",     "L1 C2",     "L2 STATUS", "L2 VOTES",  "L2 C0",     "L2 C1",     "L2 C2",     "L3 STATUS",
-    "L3 VOTES",  "L3 C0",     "L3 C1",     "L3 C2",     "PLACED",    "VOTED",     "RESERVED",  "RESERVED"};
+    "L3 VOTES",  "L3 C0",     "L3 C1",     "L3 C2",     "PLACED",    "VOTED",     "RESERVED",  "CRC"};
 
 constexpr uint32_t latency_limit = 405000;   // 3 ms of 135 MHz core cycles
 const Time read_window = from_ns(500);
@@ -381,7 +381,7 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
     for (Expected* expected : candidates) {
         bool equal = true;
         for (int i = 0; i < 32; ++i) {
-            if (i == ldw::result_latency && !expected->lost) continue;
+            if ((i == ldw::result_latency || i == ldw::result_crc) && !expected->lost) continue;
             if (words[size_t(i)] != expected->result[size_t(i)]) equal = false;
         }
         if (!equal) continue;
@@ -416,7 +416,7 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
     std::string report;
     int shown = 0;
     for (int i = 0; i < 32; ++i) {
-        if (i == ldw::result_latency && !reference.lost) continue;
+        if ((i == ldw::result_latency || i == ldw::result_crc) && !reference.lost) continue;
         if (words[size_t(i)] == reference.result[size_t(i)]) continue;
         if (shown++ < 6) {
             std::snprintf(text, sizeof text, "\n      word %2d %-9s expected %s got %s", i, word_names[i],

@@ -95,7 +95,7 @@ struct FrameRecord {
     ResultBlock result{};
 };
 
-// LATENCY reads zero
+// LATENCY reads zero, and so does CRC unless the frame was lost
 ResultBlock build_result(const FrameRecord& record);
 
 struct RecordOptions {
