@@ -41,7 +41,7 @@ end of frame       discarded                           peaks, matching, IRLS, re
 abort              discarded                           lost result, SYNC_ERROR when the reason is 0
 =================  ==================================  ===============================================
 
-``reset_fifo()`` stands for a camera reset or a reset of the FIFO unit and ends an open frame as lost. ``reset()`` stands for a core reset. It publishes nothing and clears the banks and the lane state. The LATENCY word reads zero in the model.
+``reset_fifo()`` stands for a camera reset or a reset of the FIFO unit and ends an open frame as lost. ``reset()`` stands for a core reset. It publishes nothing and clears the banks and the lane state. The LATENCY word reads zero in the model. CRC covers LATENCY, so the model gives it only for a lost frame, whose LATENCY is zero, and leaves it zero otherwise. ``block_crc`` gives the CRC of any block's words 0 to 30 and ``crc32c`` that of a byte string.
 
 ``Channel`` turns frames into entries with no FIFO loss (every end-of-frame marker carries zero dropped points) and runs them through its own core channel. The frame count starts at one after construction, and a settings commit is taken at the next frame under the other tag. ``Detector`` holds a front and a rear channel and draws the display from the latest results.
 

@@ -153,7 +153,7 @@ Netlist smoke test
 
 ``tb/gate_smoke`` writes the netlist of ``make synth`` as Verilog and builds it in Verilator with the Yosys ECP5 models of the fabric cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4). The cells that the Yosys library leaves as black boxes are modelled in ``tb/gate_smoke/ecp5_models.sv``: EHXPLLL wraps the project's behavioural PLL, and ODDRX1F, MULT18X18D (with its input, pipeline and output registers) and DP16KD (x9, x18 and the x36 pseudo dual-port mode, each port with or without its output register) are written there, each failing at elaboration on a setting it does not model. Icarus had not finished elaborating the netlist after 30 minutes, so Verilator is used, and the build takes about 14 minutes of the run.
 
-The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares every word with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, and the settings tag, which must be 1 after the one commit. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
+The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares every word with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, CRC, which must be the CRC-32C of the words 0 to 30 as read, and the settings tag, which must be 1 after the one commit. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
 
 Not covered yet
 ---------------
@@ -162,6 +162,7 @@ Not covered yet
 - Simulation has no metastability, so the first burst after a soft reset is tested only where the derivation puts it without one (Lane detector interface, Resets). The late cases, a display or camera release whose first host cycle begins at edge 8 and a burst 200 ns after CONTROL that the host sees at edge 6, are not simulated.
 - The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
 - In commit_window every set change inside a window is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a change of a frame's own set is shown only in ``tb/unit/settings_checks``, which has no FIFO unit reset.
+- The scoreboard compares CRC with the model only for lost frames, because the model does not know LATENCY. For every other block, CRC is checked in simulation by the assertion ``crc_in_step`` in ``core_channel``, which compares word 31 as written with the running register after word 30, and on the netlist by the smoke test against a CRC of the words read. No top-level scenario checks CRC at the pins on a frame that was not lost.
 - The core keeps one frame-end event, so a frame that waits in the FIFO behind another (frames shorter than the core's processing, in commit_lost_front and commit_lost_rear only) gets a later frame's LATENCY or all ones. The scoreboard skips the LATENCY range check on those results and prints how many it skipped.
 - No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46).
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.
