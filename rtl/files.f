@@ -4,8 +4,6 @@ rtl/platform/ecp5_ebr.sv
 rtl/platform/ecp5_ram.sv
 rtl/platform/ecp5_rom.sv
 rtl/platform/ecp5_addsub.sv
-rtl/platform/ecp5_xor4.sv
-rtl/platform/ecp5_xor_tree.sv
 rtl/platform/ecp5_row_buffer.sv
 rtl/platform/reset_sync.sv
 rtl/platform/level_sync.sv

@@ -54,7 +54,7 @@ module core_channel #(
   localparam logic [1:0] KIND_ABORT = 2'd3;
 
   localparam int DENSE_POINTS = 57600;
-  localparam int PUBLISH_LEAD = 34;   // cycles from the latency sample to res_publish
+  localparam int PUBLISH_LEAD = 933;  // cycles from the latency sample to res_publish
 
   typedef enum logic [3:0] {
     SWEEP,         // clear the banks after reset
@@ -580,20 +580,20 @@ module core_channel #(
   assign busy = state != SEEK || peak_busy || fit_busy;
 
   // RESULT BLOCK
-  // The block goes out as 32 consecutive words once res_ready is high, so the
-  // publication cycle is known when the latency word is formed. The frame-end
-  // time is recorded PUBLISH_LEAD cycles early to cover the distance.
+  // One word goes to the bank every 32 cycles, the time that the CRC takes to
+  // shift it in. The publication cycle is known when the latency word is
+  // formed, so the frame-end time is recorded PUBLISH_LEAD cycles early.
   logic        write_lost;
-  logic [33:0] word_select;   // one-hot word number, bit 33 publishes
+  logic [32:0] word_select;   // one-hot word in forming, bit 32 publishes
   logic [4:0]  word_index;
   logic [1:0]  lane;
   logic [2:0]  field;
+  logic [4:0]  slot_cycle;    // bit of res_wdata taken by the CRC
+  logic        word_step;     // res_wdata takes the next word
   logic [31:0] header_front;         // words 0 to 4
   logic [31:0] header_back;          // words 5 to 7, 28 and 29
   logic [31:0] lane_word;
   logic        lane_selected;
-  logic        word_valid;
-  logic [4:0]  word_address;
   logic [7:0]  flags;
   logic [31:0] elapsed;
   logic [31:0] latency;
@@ -618,9 +618,10 @@ module core_channel #(
   end
 
   // WORD SEQUENCE
-  // word_low follows the one-hot word number through words 0 to 31 and
-  // word_lane through the lane words 8 to 27, so that neither the write enable
-  // nor the lane fields need a wide OR.
+  // word_select moves on as res_wdata takes the word, at the end of each slot.
+  // word_low follows it through words 0 to 31 and word_lane through the lane
+  // words 8 to 27, so that neither the write enable nor the lane fields need a
+  // wide OR. The first slot is two cycles, enough to form word 0.
   logic word_low;
   logic word_lane;
 
@@ -630,27 +631,29 @@ module core_channel #(
       word_select <= '0;
       word_low    <= 1'b0;
       word_lane   <= 1'b0;
-      word_valid  <= 1'b0;
+      word_step   <= 1'b0;
       res_we      <= 1'b0;
       res_publish <= 1'b0;
       res_lost    <= 1'b0;
       res_tag     <= 1'b0;
     end else begin
-      word_valid  <= write_busy && word_low;
-      res_we      <= word_valid;
-      res_publish <= write_busy && word_select[33];
+      word_step   <= write_busy && slot_cycle == 5'd30;
+      res_we      <= word_step && word_low;
+      res_publish <= write_busy && word_select[32];
       if (write_start) begin
         write_busy  <= 1'b1;
-        word_select <= 34'd1;
+        word_select <= 33'd1;
         word_low    <= 1'b1;
         word_lane   <= 1'b0;
         res_tag     <= frame_tag;
         res_lost    <= write_lost;
-      end else if (write_busy) begin
+      end else if (word_select[32]) begin
+        write_busy  <= 1'b0;
+        word_select <= '0;
+      end else if (word_step) begin
         word_select <= word_select << 1;
         word_low    <= word_low && !word_select[31];
         word_lane   <= (word_lane && !word_select[27]) || word_select[7];
-        if (word_select[33]) write_busy <= 1'b0;
       end
     end
   end
@@ -664,11 +667,16 @@ module core_channel #(
 `endif
 
   always_ff @(posedge clk) begin
+    if (write_start) slot_cycle <= 5'd30;
+    else if (write_busy) slot_cycle <= slot_cycle + 5'd1;
+  end
+
+  always_ff @(posedge clk) begin
     if (write_start) begin
       word_index <= '0;
       lane       <= '0;
       field      <= '0;
-    end else if (write_busy) begin
+    end else if (word_step) begin
       word_index <= word_index + 5'd1;
       if (word_lane) begin
         field <= field == 3'd4 ? 3'd0 : field + 3'd1;
@@ -678,11 +686,6 @@ module core_channel #(
   end
 
   // LANE FIELDS
-  // The fields of the lane of the next word are picked a cycle ahead, so that
-  // forming a word takes only the field select. Words 8 to 27 are lanes 0 to 3,
-  // five words each, so the lane of the word after next follows from the word
-  // select alone and is registered too.
-  logic [1:0]  lane_ahead;           // lane of the word in the next cycle
   logic        pick_valid;
   logic        pick_refined;
   logic        pick_matched;
@@ -697,87 +700,49 @@ module core_channel #(
   logic [23:0] pick_c2;
 
   always_ff @(posedge clk) begin
-    lane_ahead <= {|word_select[25:16], (|word_select[15:11]) || (|word_select[25:21])};
-  end
-
-  always_ff @(posedge clk) begin
-    pick_valid     <= lane_valid[lane_ahead];
-    pick_refined   <= lane_refined[lane_ahead];
-    pick_matched   <= lane_matched[lane_ahead];
-    pick_points    <= lane_points[lane_ahead*11 +: 11];
-    pick_heading   <= cand_heading[lane_ahead*5 +: 5];
-    pick_curvature <= cand_curvature[lane_ahead*4 +: 4];
-    pick_offset    <= cand_offset[lane_ahead*6 +: 6];
-    pick_slot      <= lane_slot[lane_ahead*2 +: 2];
-    pick_votes     <= cand_votes[lane_ahead*18 +: 18];
-    pick_c0        <= lane_c0[lane_ahead*24 +: 24];
-    pick_c1        <= lane_c1[lane_ahead*24 +: 24];
-    pick_c2        <= lane_c2[lane_ahead*24 +: 24];
+    pick_valid     <= lane_valid[lane];
+    pick_refined   <= lane_refined[lane];
+    pick_matched   <= lane_matched[lane];
+    pick_points    <= lane_points[lane*11 +: 11];
+    pick_heading   <= cand_heading[lane*5 +: 5];
+    pick_curvature <= cand_curvature[lane*4 +: 4];
+    pick_offset    <= cand_offset[lane*6 +: 6];
+    pick_slot      <= lane_slot[lane*2 +: 2];
+    pick_votes     <= cand_votes[lane*18 +: 18];
+    pick_c0        <= lane_c0[lane*24 +: 24];
+    pick_c1        <= lane_c1[lane*24 +: 24];
+    pick_c2        <= lane_c2[lane*24 +: 24];
   end
 
   // RESULT CRC
-  // CRC-32C over words 0 to 30 as they are written, reflected, so bit 0 of a
-  // word enters first. One word is one step of a 32 x 32 matrix over GF(2)
-  // applied to the register XOR the word, built at elaboration.
-  function automatic logic [1023:0] crc_matrix(input int words);
-    logic [31:0] column;
-    crc_matrix = '0;
-    for (int j = 0; j < 32; j++) begin
-      column = 32'd1 << j;
-      for (int n = 0; n < 32 * words; n++)
-        column = column[0] ? (column >> 1) ^ 32'h82F6_3B78 : column >> 1;
-      for (int i = 0; i < 32; i++)
-        crc_matrix[32 * i + j] = column[i];
-    end
-  endfunction
+  // Reflected CRC-32C over words 0 to 30, bit 0 of each word first.
+  localparam logic [31:0] CRC_POLYNOMIAL = 32'h82F6_3B78;
 
-  localparam logic [1023:0] CRC_ONE_WORD  = crc_matrix(1);
-  localparam logic [1023:0] CRC_TWO_WORDS = crc_matrix(2);
+  logic [31:0] crc;
+  logic        crc_run;       // res_wdata holds one of words 0 to 30
+  logic        crc_feedback;
+  logic        last_feedback;
+  logic [31:0] crc_final;
 
-  logic [31:0] crc;          // after the words written so far
-  logic [31:0] crc_final;    // word 31 while word 30 is on res_wdata, zero otherwise
-  logic        crc_run;      // res_we of words 0 to 30
-  logic [31:0] crc_one;      // crc and res_wdata through one step
-  logic [31:0] crc_two;      // the same through two steps, inverted
-
-  logic [31:0] crc_sum;
-
-  assign crc_sum = crc ^ res_wdata;
-
-  for (genvar i = 0; i < 32; i++) begin : g_crc_row
-    ecp5_xor_tree #(.MASK(CRC_ONE_WORD[32*i +: 32])) one_word (.in(crc_sum), .out(crc_one[i]));
-    ecp5_xor_tree #(.MASK(CRC_TWO_WORDS[32*i +: 32]), .INVERT(1'b1)) two_words (.in(crc_sum), .out(crc_two[i]));
-  end
+  assign crc_feedback = crc[0] ^ res_wdata[slot_cycle];
 
   always_ff @(posedge clk) begin
-    crc_run <= word_valid && !word_select[32];
+    if (rst_control)    crc_run <= 1'b0;
+    else if (word_step) crc_run <= word_low && !word_select[31];
 
     if (write_start)  crc <= '1;
-    else if (crc_run) crc <= crc_one;
+    else if (crc_run) crc <= (crc >> 1) ^ (CRC_POLYNOMIAL & {32{crc_feedback}});
   end
 
-  // Word 30 is always zero, so the final value is formed while word 29 is on
-  // res_wdata, as two steps with the second on zero data. It then enters the
-  // data register as one more OR term, and no path has the XOR tree in front
-  // of the word multiplexer.
-  always_ff @(posedge clk) begin
-    if (word_select[31]) crc_final <= crc_two;
-    else                 crc_final <= '0;
-  end
-
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (!rst_control && res_we && res_addr == 5'd31)
-      crc_in_step: assert (res_wdata == ~crc)
-        else $error("crc_in_step: word 31 %h differs from the CRC of words 0 to 30 %h", res_wdata, ~crc);
-  end
-`endif
+  // Word 31 is taken at the edge that shifts in bit 31 of word 30, so it is
+  // formed from that bit directly and not through the bit select.
+  assign last_feedback = crc[0] ^ res_wdata[31];
+  assign crc_final     = ~((crc >> 1) ^ (CRC_POLYNOMIAL & {32{last_feedback}}));
 
   // WORD CONTENTS
   // The header words are selected in two halves, which the data register
   // combines. A lost frame carries words 0, 1 and 3 only.
   always_ff @(posedge clk) begin
-    word_address  <= word_index;
     lane_selected <= word_lane && !write_lost && pick_valid;
 
     header_front <= ({32{word_select[0]}} & {15'd0, frame_tag, frame_count})
@@ -806,9 +771,39 @@ module core_channel #(
       default: lane_word <= 32'($signed(pick_c2));
     endcase
 
-    res_addr  <= word_address;
-    res_wdata <= lane_selected ? lane_word : header_front | header_back | crc_final;
+    if (word_step) begin
+      res_addr  <= word_index;
+      res_wdata <= lane_selected ? lane_word
+                 : header_front | header_back | ({32{word_select[31]}} & crc_final);
+    end
   end
+
+`ifndef SYNTHESIS
+  // CRC AND LATENCY CHECKS
+  function automatic logic [31:0] crc_of_word(input logic [31:0] start, input logic [31:0] word);
+    crc_of_word = start ^ word;
+    for (int n = 0; n < 32; n++)
+      crc_of_word = crc_of_word[0] ? (crc_of_word >> 1) ^ CRC_POLYNOMIAL : crc_of_word >> 1;
+  endfunction
+
+  logic [31:0] crc_reference;     // of the words written so far
+  logic [31:0] latency_written;
+
+  always @(posedge clk) begin
+    if (write_start)                      crc_reference <= '1;
+    else if (res_we && res_addr != 5'd31) crc_reference <= crc_of_word(crc_reference, res_wdata);
+    if (res_we && res_addr == 5'd2)       latency_written <= res_wdata;
+
+    if (!rst_control && res_we && res_addr == 5'd31)
+      crc_in_step: assert (res_wdata == ~crc_reference)
+        else $error("crc_in_step: word 31 %h differs from the CRC of the words written %h", res_wdata, ~crc_reference);
+
+    if (!rst_control && res_publish && !res_lost && latency_known)
+      latency_exact: assert (latency_written == cycle - latency_base - 32'(PUBLISH_LEAD))
+        else $error("latency_exact: LATENCY %0d at a publication %0d cycles after the frame-end event",
+                    latency_written, cycle - latency_base - 32'(PUBLISH_LEAD));
+  end
+`endif
 
 `ifndef SYNTHESIS
   // SETTINGS CROSSING CHECK

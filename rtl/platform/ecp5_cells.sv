@@ -179,16 +179,6 @@ module DP16KD #(
 );
 endmodule
 
-// A fixed LUT of ecp5_xor4.
-(* blackbox *)
-module LUT4 #(
-  parameter logic [15:0] INIT = 16'h0000
-) (
-  input  logic A, B, C, D,
-  output logic Z
-);
-endmodule
-
 // The settings are those of Yosys's own adder mapping, set by ecp5_addsub.
 (* blackbox *)
 module CCU2C #(
