@@ -162,7 +162,7 @@ Not covered yet
 - Simulation has no metastability, so the first burst after a soft reset is tested only where the derivation puts it without one (Lane detector interface, Resets). The late cases, a display or camera release whose first host cycle begins at edge 8 and a burst 200 ns after CONTROL that the host sees at edge 6, are not simulated.
 - The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
 - In commit_window every set change inside a window is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a change of a frame's own set is shown only in ``tb/unit/settings_checks``, which has no FIFO unit reset.
-- The scoreboard compares CRC with the model only for lost frames, because the model does not know LATENCY. For every other block, CRC is checked in simulation by the assertion ``crc_in_step`` in ``core_channel``, which compares word 31 as written with the running register after word 30, and on the netlist by the smoke test against a CRC of the words read. No top-level scenario checks CRC at the pins on a frame that was not lost.
+- The scoreboard compares CRC with the model only for lost frames, because the model does not know LATENCY. For every other block, CRC is checked in simulation by the assertion ``crc_in_step`` in ``core_channel``, which compares word 31 as written with a CRC of words 0 to 30 as written, formed a whole word at a time in simulation, and on the netlist by the smoke test against a CRC of the words read. No top-level scenario checks CRC at the pins on a frame that was not lost. LATENCY is checked in simulation by ``latency_exact``, which compares it with the core cycles from the frame-end event to res_publish. Each of the two assertions failed in ``ci_plain_straight`` on a copy of the RTL with one planted fault (one bit of word 31 inverted, PUBLISH_LEAD one cycle short).
 - The core keeps one frame-end event, so a frame that waits in the FIFO behind another (frames shorter than the core's processing, in commit_lost_front and commit_lost_rear only) gets a later frame's LATENCY or all ones. The scoreboard skips the LATENCY range check on those results and prints how many it skipped.
 - No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46).
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.

@@ -588,7 +588,7 @@ module core_channel #(
   logic [4:0]  word_index;
   logic [1:0]  lane;
   logic [2:0]  field;
-  logic [4:0]  slot_cycle;    // bit of res_wdata taken by the CRC
+  logic [4:0]  next_bit;      // bit of res_wdata for the CRC in the next cycle
   logic        word_step;     // res_wdata takes the next word
   logic [31:0] header_front;         // words 0 to 4
   logic [31:0] header_back;          // words 5 to 7, 28 and 29
@@ -637,7 +637,7 @@ module core_channel #(
       res_lost    <= 1'b0;
       res_tag     <= 1'b0;
     end else begin
-      word_step   <= write_busy && slot_cycle == 5'd30;
+      word_step   <= write_busy && next_bit == 5'd31;
       res_we      <= word_step && word_low;
       res_publish <= write_busy && word_select[32];
       if (write_start) begin
@@ -667,8 +667,8 @@ module core_channel #(
 `endif
 
   always_ff @(posedge clk) begin
-    if (write_start) slot_cycle <= 5'd30;
-    else if (write_busy) slot_cycle <= slot_cycle + 5'd1;
+    if (write_start)     next_bit <= 5'd31;
+    else if (write_busy) next_bit <= next_bit + 5'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -720,24 +720,37 @@ module core_channel #(
 
   logic [31:0] crc;
   logic        crc_run;       // res_wdata holds one of words 0 to 30
+  logic [7:0]  crc_byte;      // byte of res_wdata, bit 0 in this cycle
+  logic [7:0]  first_byte;
   logic        crc_feedback;
-  logic        last_feedback;
+  logic [31:0] crc_next;
   logic [31:0] crc_final;
 
-  assign crc_feedback = crc[0] ^ res_wdata[slot_cycle];
+  // A byte of the word is loaded every eight cycles and shifted, because a
+  // 32-way bit select maps to five LUT levels and became the worst path at
+  // speed 7. Byte 0 is taken from the word as it goes into res_wdata.
+  assign first_byte = lane_selected ? lane_word[7:0] : header_front[7:0] | header_back[7:0];
+
+  always_ff @(posedge clk) begin
+    if (word_step)                   crc_byte <= first_byte;
+    else if (next_bit[2:0] == 3'd0)  crc_byte <= res_wdata[8*next_bit[4:3] +: 8];
+    else                             crc_byte <= crc_byte >> 1;
+  end
+
+  assign crc_feedback = crc[0] ^ crc_byte[0];
+  assign crc_next     = (crc >> 1) ^ (CRC_POLYNOMIAL & {32{crc_feedback}});
 
   always_ff @(posedge clk) begin
     if (rst_control)    crc_run <= 1'b0;
     else if (word_step) crc_run <= word_low && !word_select[31];
 
     if (write_start)  crc <= '1;
-    else if (crc_run) crc <= (crc >> 1) ^ (CRC_POLYNOMIAL & {32{crc_feedback}});
+    else if (crc_run) crc <= crc_next;
   end
 
-  // Word 31 is taken at the edge that shifts in bit 31 of word 30, so it is
-  // formed from that bit directly and not through the bit select.
-  assign last_feedback = crc[0] ^ res_wdata[31];
-  assign crc_final     = ~((crc >> 1) ^ (CRC_POLYNOMIAL & {32{last_feedback}}));
+  // Word 31 is loaded at the edge that takes bit 31 of word 30 into the
+  // register, so it is formed from the step of that bit.
+  assign crc_final = ~crc_next;
 
   // WORD CONTENTS
   // The header words are selected in two halves, which the data register
