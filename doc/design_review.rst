@@ -361,8 +361,8 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
    * - 53
      - The CRC step takes up to 21 bits of crc XOR data per output bit, three LUT levels, and with the multiplexer of word 31 behind it the path has the depth of the one that keeps the core channel at 176.40 MHz alone at speed 7.
      - medium
-     - Word 30 is always 0, so the final CRC is two steps of the register after word 28 and word 29, formed a cycle early into a register of its own. No path has the multiplexer behind the XOR tree, and no cycle is added. ABC mapped both steps up to five LUT levels deep, and the running register became the worst path of the unit alone at speed 8 (5.06 ns). Both steps are now LUT4 instances (``ecp5_xor_tree``) behind one shared XOR of register and word, at most four levels.
-     - ``make ooc UNIT=core_channel`` before and after (``runs/ooc-2026-12-23-result-crc.md``): 200.84 to 198.77 MHz at speed 8 and 176.40 to 171.76 MHz at speed 7, neither worst path through the CRC; ``crc_in_step`` in every simulation
+     - Removed with row 56. The CRC now takes one bit a cycle, so each register bit is one step of its neighbour and the feedback bit. Its input is a byte of the word, loaded every eight cycles and shifted, because a 32-way bit select gave five LUT levels and the worst path of the unit alone at speed 7 (5.59 ns). Word 31 is the inverted step of bit 31 of word 30, one LUT level in front of the data register.
+     - ``make ooc UNIT=core_channel`` at both grades (``runs/ooc-2026-12-23-result-crc.md``): 202.14 MHz at speed 8 and 178.64 MHz at speed 7, neither worst path through the CRC; ``crc_in_step`` in every simulation
    * - 54
      - The controller's checks misjudged blocks after the change itself. A camera soft reset restarts the frame count at 1, which the rule on missed frames read as 64,336 missed frames, the count wraps after 65,536 frames, and two blocks of zeros after a core PLL unlock were called a link fault although STATUS shows no valid result.
      - medium
@@ -376,5 +376,5 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
    * - 56
      - The CRC takes 467 LUT4 and 65 flip-flops in each core channel. The control row of each core channel then grows over release 1.0 by 29.2 % and 29.9 % in LUT4 and by 10.6 % and 10.5 % in flip-flops, above the tenth that the grade-7 move allows, and ``make unit-growth`` fails.
      - medium
-     - None yet. A CRC over one 32-bit word a cycle needs about 430 LUT4 for its two steps at four levels, and a narrower one adds cycles before the publication. The README's known issues list the miss.
-     - ``make unit-growth`` (fails)
+     - The CRC is formed one bit per core cycle and the core writes one word every 32 cycles, which adds 961 cycles (7.1 us) before the publication (specification, Frame-end budget). The control rows then take 1,578 and 1,596 LUT4 (+3.7 % and +5.7 % over release 1.0) and 1,028 and 1,027 flip-flops (+8.0 % and +7.9 %). ``latency_exact`` checks that LATENCY still counts to res_publish.
+     - ``make unit-growth``; ``make ooc UNIT=core_channel`` at both grades (``runs/ooc-2026-12-23-result-crc.md``); ``latency_exact`` in every simulation

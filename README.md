@@ -140,6 +140,6 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Display output timing rests on assumed serializer and board figures.** IO_EDGES bit 2 serves a serializer that samples at either edge of disp_pclk, since disp_pclk rises at mid-period with the bit at 0 and falls there with the bit at 1. With the Trellis database figures and the marked assumptions, a serializer at its own setting sees 3.656 ns of setup and 4.148 ns of hold at speed 7 and 3.781 and 4.335 ns at speed 8, and one at the wrong setting fails hold by 2.386 ns at speed 7 (`make check-io-budget`). The RTL change of the ODDRX1F inputs is in progress, and until it lands the RTL drives D0 = 0 and D1 = 1 only. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
-- **Result publication waits 961 cycles for the CRC.** The core channel forms the CRC-32C of word 31 one bit per core cycle and writes one word every 32 cycles, so a result is published 998 core cycles (7.4 us) after the fitter finishes instead of 37 (specification, Frame-end budget). A CRC of a whole word per cycle took 467 LUT4 and 65 flip-flops in each core channel and broke the rule that no unit grows by more than a tenth. The bit-serial form leaves the control rows at {LF} and {LR} LUT4 ({GLF} and {GLR} over release 1.0) and {FF} and {FR} flip-flops ({GFF} and {GFR}), and `make unit-growth` passes (design review row 56, `runs/ooc-2026-12-23-result-crc.md`). Alone, the core channel reaches {S8} MHz at speed 8 and {S7} MHz at speed 7, and neither worst path passes through the CRC.
+- **Result publication waits 961 cycles for the CRC.** The core channel forms the CRC-32C of word 31 one bit per core cycle and writes one word every 32 cycles, so a result is published 998 core cycles (7.4 us) after the fitter finishes instead of 37 (specification, Frame-end budget). A CRC of a whole word per cycle took 467 LUT4 and 65 flip-flops in each core channel and broke the rule that no unit grows by more than a tenth. The bit-serial form leaves the control rows at 1,578 and 1,596 LUT4 (+3.7 % and +5.7 % over release 1.0) and 1,028 and 1,027 flip-flops (+8.0 % and +7.9 %), and `make unit-growth` passes (design review row 56, `runs/ooc-2026-12-23-result-crc.md`). Alone, the core channel reaches 202.14 MHz at speed 8 and 178.64 MHz at speed 7, and neither worst path passes through the CRC.
 - **CRC is compared with the model only on lost frames.** CRC covers LATENCY, which the model does not know, so the scoreboard skips both words on other frames. There `crc_in_step` checks word 31 against a CRC of the words written in every simulation, and the netlist smoke test checks it against the words read (verification document, Not covered yet).
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
