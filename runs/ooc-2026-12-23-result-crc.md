@@ -23,7 +23,7 @@ Core clock in MHz against 180, with the worst path of each run:
 | before (`ddc1264`) | 200.84 | `vote_engine.g_group[3].arrived_saturated` to `saturated` (4.98 ns) | 176.40 | `vote_engine.g_group[0].arrived_vote` to `votes` (5.67 ns) |
 | CRC mapped by ABC | 197.59 | `crc[13]` to `crc[31]` (5.06 ns, five LUT levels) | 168.58 | `write_lost` to the enable of `match_dist` (5.93 ns) |
 | CRC of LUT4 trees (`e14dff1`) | 198.77 | `projection.s_sum[0]` to `projection.x_shifter.result` (5.03 ns) | 171.76 | `fitter.fitting` to `fitter.fetching` (5.82 ns, 4.32 ns of routing) |
-| bit-serial, 32-way bit select (`74c0c97`) | not run | | 179.02 | `next_bit[1]` to `crc_bit` (5.59 ns, five LUT levels) |
+| bit-serial, 32-way select into a register (not committed) | not run | | 179.02 | `next_bit[1]` to `crc_bit` (5.59 ns, five LUT levels) |
 | bit-serial, byte select (`d73a9ac`) | 202.14 | `projection.u_sine` ROM output to `projection.direction` (4.95 ns) | 178.64 | `projection.u_sine` ROM output to `projection.direction` (5.60 ns) |
 
 The figures before the change equal those of the release 1.2 run. After it, neither worst path passes through the CRC. The speed-7 figure is lower by 4.6 MHz on a fitter state decode that the change does not touch, within the 170 to 185 MHz that the placement of each netlist gave in the earlier speed-7 rounds (`runs/ooc-2026-12-22-speed7-core.md`). The flow reports only the worst path, so the delay of the CRC paths themselves after the change is not known, only that it is below 5.03 ns at speed 8 and 5.82 ns at speed 7.
