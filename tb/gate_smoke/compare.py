@@ -4,10 +4,10 @@ import re
 import sys
 
 RESULT_WORDS = 32
-FRAME, FLAGS, LATENCY, POINTS, VOTES = 0, 1, 2, 3, 5
+FRAME, FLAGS, LATENCY, POINTS, VOTES, CRC = 0, 1, 2, 3, 5, 31
 TAG_BIT = 1 << 16
 NAMES = {0: "FRAME", 1: "FLAGS", 2: "LATENCY", 3: "POINTS", 4: "DROPPED", 5: "VOTES", 6: "OUT_RANGE",
-         7: "SATURATED", 28: "PLACED", 29: "VOTED"}
+         7: "SATURATED", 28: "PLACED", 29: "VOTED", 31: "CRC"}
 
 
 def word_name(index):
@@ -17,6 +17,19 @@ def word_name(index):
         lane, field = divmod(index - 8, 5)
         return f"lane {lane} " + ("STATUS", "VOTES", "C0", "C1", "C2")[field]
     return f"word {index}"
+
+
+def crc32c(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ 0x82F63B78 if crc & 1 else crc >> 1
+    return crc ^ 0xFFFFFFFF
+
+
+def result_crc(words):
+    return crc32c(b"".join(word.to_bytes(4, "little") for word in words[:CRC]))
 
 
 def fail(message):
@@ -57,6 +70,9 @@ def main():
     parser.add_argument("log", help="simulation log")
     args = parser.parse_args()
 
+    if crc32c(b"123456789") != 0xE3069283:
+        fail("the CRC-32C routine does not give the check value 0xe3069283")
+
     simulated, passed = read_simulation(args.log)
     mismatches = 0
     print(f"{'camera':<7}{'frame':>6}{'POINTS':>8}{'VOTES':>8}{'lanes':>7}{'refined':>9}{'LATENCY':>9}  result")
@@ -80,7 +96,9 @@ def main():
             differences = []
             if not words[FRAME] & TAG_BIT:
                 differences.append("FRAME tag is 0 after one commit")
-            for index in range(RESULT_WORDS):
+            if words[CRC] != result_crc(words):
+                differences.append(f"CRC {words[CRC]:08x}, CRC-32C of words 0 to 30 {result_crc(words):08x}")
+            for index in range(CRC):
                 if index == LATENCY:
                     continue
                 got = words[index] & ~TAG_BIT if index == FRAME else words[index]
@@ -103,7 +121,7 @@ def main():
         fail("the testbench did not pass")
     if mismatches:
         fail(f"{mismatches} result words differ from the model")
-    print(f"compare: every result word of {args.frames} frames on both cameras equal to the model")
+    print(f"compare: every result word of {args.frames} frames on both cameras equal to the model, every CRC word checked")
 
 
 if __name__ == "__main__":
