@@ -10,6 +10,7 @@
 
 #include "Vldw_top.h"
 #include "Vldw_top__Dpi.h"
+#include "result_crc.hpp"
 
 namespace tb {
 
@@ -100,7 +101,7 @@ Bench::Bench(int argc, char** argv, Config config_in)
     CameraPins rear{&top.rear_pclk, &top.rear_vsync, &top.rear_hsync, &top.rear_de, &top.rear_d};
     for (int camera = 0; camera < 2; ++camera) {
         cameras[size_t(camera)] = std::make_unique<Camera>(
-            camera, *pclk[size_t(camera)], camera == 0 ? front : rear,
+            camera, sim, *pclk[size_t(camera)], camera == 0 ? front : rear,
             [this, camera](int index, const Geometry& shape) { return make_frame(camera, index, shape); });
         scoreboard.attach(camera, cameras[size_t(camera)].get());
     }
@@ -221,6 +222,9 @@ int Bench::run() {
     auto wall = std::chrono::steady_clock::now();
     Log& log = sim.log();
 
+    std::string crc_problem = crc_self_check();
+    if (!crc_problem.empty()) log.fail("result CRC routine: " + crc_problem);
+
     sim.spawn(run_scenario(*this));
     Time limit = from_ms(config.number("limit_ms", 60));
     if (!sim.run(limit)) log.fail("scenario did not finish within " + std::to_string(int(to_ms(limit))) + " ms of simulated time");
@@ -250,6 +254,14 @@ int Bench::run() {
         };
         log.note(std::string(camera == 0 ? "front" : "rear") + ": IRLS passes failed in the model's results: " +
                  listed(scoreboard.failures_expected(camera)) + ", in the results read: " + listed(scoreboard.failures_read(camera)));
+        std::snprintf(text, sizeof text, "%s: CRC checked on %d blocks read, %d blocks of zeros with no valid result",
+                      camera == 0 ? "front" : "rear", stats.crc_checked, stats.zero_blocks);
+        log.note(text);
+        if (stats.edge_frames > 0) {
+            std::snprintf(text, sizeof text, "%s: %d frames taken at the edge where the sensor changes its outputs, %d with points unlike the model",
+                          camera == 0 ? "front" : "rear", stats.edge_frames, stats.edge_differ);
+            log.note(text);
+        }
         if (stats.latency_unjudged > 0) {
             std::snprintf(text, sizeof text, "%s: LATENCY not judged on %d results of frames that queued in the FIFO",
                           camera == 0 ? "front" : "rear", stats.latency_unjudged);

@@ -1,10 +1,52 @@
 #include "camera.hpp"
 
+#include <stdexcept>
+
 namespace tb {
 
-Camera::Camera(int id, SourceClock& clock, CameraPins pins, Source source)
-    : id_(id), clock_(clock), pins_(pins), source_(std::move(source)) {
+Camera::Camera(int id, Sim& sim, SourceClock& clock, CameraPins pins, Source source)
+    : id_(id), sim_(sim), clock_(clock), pins_(pins), source_(std::move(source)) {
     clock_.on_edge = [this](bool level, Time at) { edge(level, at); };
+    noise_ += uint64_t(id) * 0x632BE59BD9B4E019ull;
+}
+
+void Camera::set_launch(Launch launch, int from_frame) {
+    if (!streaming_) {
+        launch_ = launch;
+        launch_frame_ = -1;
+        return;
+    }
+    next_launch_ = launch;
+    launch_frame_ = from_frame;
+}
+
+// PINS
+
+void Camera::drive(bool vsync, bool hsync, bool de, uint16_t d, Time at) {
+    uint32_t wanted = uint32_t(vsync) << 18 | uint32_t(hsync) << 17 | uint32_t(de) << 16 | d;
+    auto apply = [this](uint32_t bits) {
+        *pins_.vsync = (bits >> 18) & 1;
+        *pins_.hsync = (bits >> 17) & 1;
+        *pins_.de = (bits >> 16) & 1;
+        *pins_.d = uint16_t(bits);
+    };
+    ++settle_serial_;
+    if (launch_ == Launch::falling || settle_ps == 0) {
+        apply(wanted);
+        return;
+    }
+
+    // Changing bits take a pseudo-random level at the edge and the new one settle_ps later
+    uint32_t shown = uint32_t(*pins_.vsync) << 18 | uint32_t(*pins_.hsync) << 17 | uint32_t(*pins_.de) << 16 | *pins_.d;
+    uint32_t changing = shown ^ wanted;
+    if (changing == 0) return;
+    noise_ ^= noise_ << 13;
+    noise_ ^= noise_ >> 7;
+    noise_ ^= noise_ << 17;
+    apply((wanted & ~changing) | (uint32_t(noise_) & changing));
+    sim_.at(at + settle_ps, [this, wanted, apply, serial = settle_serial_] {
+        if (serial == settle_serial_) apply(wanted);
+    });
 }
 
 void Camera::start(const Geometry& geometry) {
@@ -47,15 +89,11 @@ void Camera::begin_frame() {
 }
 
 void Camera::edge(bool level, Time at) {
-    // Outputs change at the falling edge and are taken at the next rising edge
     *pins_.pclk = level;
-    if (level) return;
+    if (level != (launch_ == Launch::rising)) return;
 
     if (!streaming_) {
-        *pins_.vsync = 0;
-        *pins_.hsync = 0;
-        *pins_.de = 0;
-        *pins_.d = 0x0080;
+        drive(false, false, false, 0x0080, at);
         if (!start_pending_) return;
         start_pending_ = false;
         streaming_ = true;
@@ -65,16 +103,24 @@ void Camera::edge(bool level, Time at) {
     }
 
     const Geometry& g = geometry_;
-    if (column_ == 0 && line_ == 0) begin_frame();
+    if (column_ == 0 && line_ == 0) {
+        // A new launch edge starts the frame at the next edge, half a period on
+        if (launch_frame_ >= 0 && frame_index_ + 1 >= launch_frame_) {
+            launch_frame_ = -1;
+            if (next_launch_ != launch_) {
+                launch_ = next_launch_;
+                return;
+            }
+        }
+        begin_frame();
+    }
 
     int row = line_ - g.first_active_line();
     int column = column_ - (g.hsync + g.hback());
     bool de = row >= 0 && row < g.height && column >= 0 && column < g.width;
 
-    *pins_.vsync = line_ < g.vsync && !vsync_off_;
-    *pins_.hsync = column_ < g.hsync;
-    *pins_.de = de;
-    *pins_.d = de ? (*current_->image)[size_t(row) * g.width + column] : 0x0080;
+    drive(line_ < g.vsync && !vsync_off_, column_ < g.hsync, de, de ? (*current_->image)[size_t(row) * g.width + column] : 0x0080,
+          at);
 
     if (de && row == g.height - 1 && column == g.width - 1) {
         current_->end_time = clock_.next_edge();
@@ -84,6 +130,7 @@ void Camera::edge(bool level, Time at) {
     for (const Fault& fault : faults_) {
         if (fault.frame != frame_index_ || fault.row != row) continue;
         if (fault.kind == FaultKind::clock_stop && column == g.width / 2) {
+            if (launch_ == Launch::rising) throw std::runtime_error("a clock stop is modelled for a falling-edge launch only");
             Time restart = at + Time(fault.lines * line_time_ps());
             clock_.pause_until(restart);
             current_->faulted = true;

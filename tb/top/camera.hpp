@@ -37,6 +37,7 @@ struct SentFrame {
     Time end_time = 0;                      // last region pixel, 0 until sent
     bool faulted = false;                   // a fault was injected into it
     bool disturbed = false;                 // a reset or a loss touched it
+    bool wrong_edge = false;                // the capture is meant to take it at the edge where it changes
     int count = -1;                         // capture frame count from its start-of-frame marker
     int tag = -1;
 };
@@ -51,6 +52,11 @@ struct Fault {
     int delta = 0;     // line length change in clocks
 };
 
+// Sensor edge at which the outputs change. A falling launch leaves them stable at the rising
+// edge. With a rising launch every output that changes shows a pseudo-random level from the
+// rising edge until it settles, as a flip-flop sampling inside its hold window would see it.
+enum class Launch { falling, rising };
+
 struct CameraPins {
     uint8_t* pclk;
     uint8_t* vsync;
@@ -63,7 +69,7 @@ class Camera {
 public:
     using Source = std::function<std::shared_ptr<const ldw::Frame>(int index, const Geometry& geometry)>;
 
-    Camera(int id, SourceClock& clock, CameraPins pins, Source source);
+    Camera(int id, Sim& sim, SourceClock& clock, CameraPins pins, Source source);
 
     int id() const { return id_; }
 
@@ -71,8 +77,17 @@ public:
     void start(const Geometry& geometry);
     void add_fault(const Fault& fault) { faults_.push_back(fault); }
 
+    // The launch edge changes at the start of the given frame, as a sensor takes a new PCLK
+    // polarity at its next frame. Before streaming it changes at once.
+    void set_launch(Launch launch, int from_frame);
+    Launch launch() const { return launch_; }
+    Time settle_ps = 3000;
+
     int frame_index() const { return frame_index_; }
     int active_row() const { return line_ - geometry_.first_active_line(); }
+    int line() const { return line_; }
+    // Launch edges from now to line 0, column 0 of the next frame
+    long clocks_to_next_frame() const { return long(geometry_.frame_lines - line_) * geometry_.line_length - column_; }
     bool in_region() const;
     const Geometry& geometry() const { return geometry_; }
     double line_time_ps() const { return geometry_.line_length * clock_.nominal_period_ps(); }
@@ -87,8 +102,10 @@ public:
 private:
     void edge(bool level, Time at);
     void begin_frame();
+    void drive(bool vsync, bool hsync, bool de, uint16_t d, Time at);
 
     int id_;
+    Sim& sim_;
     SourceClock& clock_;
     CameraPins pins_;
     Source source_;
@@ -103,6 +120,11 @@ private:
     std::shared_ptr<SentFrame> current_;
     std::deque<std::shared_ptr<SentFrame>> history_;
     std::vector<Fault> faults_;
+    Launch launch_ = Launch::falling;
+    Launch next_launch_ = Launch::falling;
+    int launch_frame_ = -1;     // frame from which next_launch_ applies, -1 for none
+    uint64_t noise_ = 0x9E3779B97F4A7C15ull;
+    uint64_t settle_serial_ = 0;
 };
 
 }  // namespace tb

@@ -647,6 +647,7 @@ Task<void> reset_domain(Bench& b) {
                 bool published = b.scoreboard.publications(side) > 0 && b.scoreboard.latest_published(side) &&
                                  b.scoreboard.latest_published(side)->publish_time > b.reset_release[size_t(domain)];
                 if (!zero && !published) log.fail(std::string(side ? "rear" : "front") + " result block is not zero after the reset");
+                b.scoreboard.check_crc(side, block, !published);
             }
         }
 

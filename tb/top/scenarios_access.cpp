@@ -188,6 +188,15 @@ void check_results_zero(Bench& b, const std::vector<uint32_t>& words, int first_
                          " reads " + hex(words[i]) + " " + when);
         break;
     }
+
+    // Each whole block read goes through the CRC check
+    for (size_t first = 0; first + ldw::result_word_count <= words.size(); first += ldw::result_word_count) {
+        int camera = first_camera + int(first) / ldw::result_word_count;
+        const Expected* latest = b.scoreboard.latest_published(camera);
+        ldw::ResultBlock block{};
+        std::copy_n(words.begin() + long(first), ldw::result_word_count, block.begin());
+        b.scoreboard.check_crc(camera, block, !(latest && latest->publish_time > release));
+    }
 }
 
 void check_no_loss(Bench& b, int camera) {

@@ -3,6 +3,8 @@
 #include <algorithm>
 #include <cstdio>
 
+#include "result_crc.hpp"
+
 namespace tb {
 
 namespace {
@@ -11,7 +13,7 @@ const char* const word_names[32] = {
     "FRAME",     "FLAGS",     "LATENCY",   "POINTS",    "DROPPED",   "VOTES",     "OUT_RANGE", "SATURATED",
     "L0 STATUS", "L0 VOTES",  "L0 C0",     "L0 C1",     "L0 C2",     "L1 STATUS", "L1 VOTES",  "L1 C0",
     "L1 C1",     "L1 C2",     "L2 STATUS", "L2 VOTES",  "L2 C0",     "L2 C1",     "L2 C2",     "L3 STATUS",
-    "L3 VOTES",  "L3 C0",     "L3 C1",     "L3 C2",     "PLACED",    "VOTED",     "RESERVED",  "RESERVED"};
+    "L3 VOTES",  "L3 C0",     "L3 C1",     "L3 C2",     "PLACED",    "VOTED",     "RESERVED",  "CRC"};
 
 constexpr uint32_t latency_limit = 405000;   // 3 ms of 135 MHz core cycles
 const Time read_window = from_ns(500);
@@ -164,7 +166,16 @@ void Scoreboard::check_points(int camera, uint32_t dropped) {
     if (!channel.frame) return;
     const ldw::Settings& settings = channel.core.settings(channel.open_tag);
     const SentFrame& frame = *channel.frame;
-    if (frame.geometry.width != settings.width || frame.geometry.height != settings.height || frame.faulted) return;
+    if (frame.geometry.width != settings.width || frame.geometry.height != settings.height) return;
+    if (frame.wrong_edge) {
+        std::vector<ldw::Point> expected = ldw::marking_points(*frame.image, settings, tables_);
+        bool equal = dropped == 0 && channel.points.size() == expected.size();
+        for (size_t i = 0; equal && i < expected.size(); ++i) equal = ldw::decode_entry(channel.points[i]).point == expected[i];
+        ++channel.stats.edge_frames;
+        if (!equal) ++channel.stats.edge_differ;
+        return;
+    }
+    if (frame.faulted) return;
 
     std::vector<ldw::Point> expected = ldw::marking_points(*frame.image, settings, tables_);
     std::vector<ldw::Point> got;
@@ -373,14 +384,17 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
     if (base) candidates.insert(candidates.begin(), base);
 
     bool zero = std::all_of(words.begin(), words.end(), [](uint32_t word) { return word == 0; });
-    if (zero && (!base || reset_time + read_window > select)) {
+    bool invalid = zero && (!base || reset_time + read_window > select);
+    check_crc(camera, words, invalid);
+    if (invalid) {
         ++channel.stats.invalid_reads;
         if (candidates.empty() || !base) return;
     }
 
+    // CRC is checked above from the words read, the model leaves word 31 reserved
     for (Expected* expected : candidates) {
         bool equal = true;
-        for (int i = 0; i < 32; ++i) {
+        for (int i = 0; i < crc_word; ++i) {
             if (i == ldw::result_latency && !expected->lost) continue;
             if (words[size_t(i)] != expected->result[size_t(i)]) equal = false;
         }
@@ -415,7 +429,7 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
     const Expected& reference = base ? *base : *candidates.front();
     std::string report;
     int shown = 0;
-    for (int i = 0; i < 32; ++i) {
+    for (int i = 0; i < crc_word; ++i) {
         if (i == ldw::result_latency && !reference.lost) continue;
         if (words[size_t(i)] == reference.result[size_t(i)]) continue;
         if (shown++ < 6) {
@@ -428,6 +442,28 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
                   camera_name(camera), reference.frame ? reference.frame->index : -1, reference.count, shown,
                   candidates.size() > 1 ? " (and from the results published around the read)" : "");
     log_.fail(text + report);
+}
+
+void Scoreboard::check_crc(int camera, const ldw::ResultBlock& words, bool no_valid_result) {
+    Channel& channel = channels_[camera];
+    bool zero = std::all_of(words.begin(), words.end(), [](uint32_t word) { return word == 0; });
+    uint32_t crc = result_crc(words);
+    char text[192];
+    if (zero && no_valid_result) {
+        ++channel.stats.zero_blocks;
+        if (crc == words[crc_word]) {
+            std::snprintf(text, sizeof text, "%s: a block of zeros passes the CRC check, against the Result CRC rules",
+                          camera_name(camera));
+            log_.fail(text);
+        }
+        return;
+    }
+    ++channel.stats.crc_checked;
+    if (crc == words[crc_word]) return;
+    std::snprintf(text, sizeof text, "%s frame word %s: CRC word reads %s, the CRC-32C of words 0 to 30 is %s%s",
+                  camera_name(camera), hex(words[0]).c_str(), hex(words[crc_word]).c_str(), hex(crc).c_str(),
+                  zero ? " (a block of zeros while a result is valid)" : "");
+    log_.fail(text);
 }
 
 // END OF SCENARIO
@@ -453,7 +489,8 @@ void Scoreboard::final_checks(Time begin, bool allow_unread) {
 
         if (!cameras_[camera]) continue;
         for (auto& frame : cameras_[camera]->history()) {
-            if (frame->vsync_time < begin || frame->end_time == 0 || frame->faulted || frame->disturbed) continue;
+            if (frame->vsync_time < begin || frame->end_time == 0 || frame->faulted || frame->disturbed || frame->wrong_edge)
+                continue;
             if (frame->end_time + from_ms(3) > sim_.now()) continue;
             const Expected* found = nullptr;
             for (const Expected& expected : channel.expected) {

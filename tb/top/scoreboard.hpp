@@ -55,6 +55,10 @@ struct ChannelStats {
     double worst_pin_latency_ms = 0;
     uint32_t worst_latency_cycles = 0;
     int latency_unjudged = 0;    // results read whose LATENCY word belongs to another frame
+    int crc_checked = 0;         // results read whose CRC word was recomputed
+    int zero_blocks = 0;         // blocks of zeros read with no valid result, each failing the CRC
+    int edge_frames = 0;         // frames taken at the wrong capture edge whose points were compared
+    int edge_differ = 0;         // of those, frames whose points differ from the model
 };
 
 class Scoreboard {
@@ -80,6 +84,10 @@ public:
     // Checks a result block read in a burst that began at select. seen is when the
     // host first saw the publication (IRQ_N low), for the latency at the pins.
     void result_read(int camera, const ldw::ResultBlock& words, Time select, Time seen);
+
+    // CRC word of a block read. A block of zeros is accepted only when no result is valid, and
+    // its CRC must then fail.
+    void check_crc(int camera, const ldw::ResultBlock& words, bool no_valid_result);
 
     bool reset_asserted(int domain) const { return resets_[domain]; }
     int tag(int camera) const { return channels_[camera].tag; }
