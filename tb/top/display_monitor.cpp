@@ -18,6 +18,7 @@ namespace {
 constexpr int64_t pin_slack = 16;
 constexpr size_t judged_kept = 128;
 constexpr int failures_shown = 40;
+constexpr double nominal_period_ps = 1e6 / 74.25;
 
 std::string text(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 std::string text(const char* pattern, ...) {
@@ -70,6 +71,12 @@ void DisplayMonitor::committed(const ldw::DisplaySettings& host_values) {
     sim_.log().info("display commit: " + settings_text(host_values));
 }
 
+void DisplayMonitor::edges_written(bool inverted, Time deadline) {
+    wanted_falling_ = inverted;
+    change_pending_ = inverted != sample_falling_;
+    change_deadline_ = deadline;
+}
+
 void DisplayMonitor::host_reset() {
     shadow_ = committed_ = ldw::DisplaySettings();
     commits_.push_back(Commit{sim_.now(), committed_});
@@ -95,6 +102,7 @@ void DisplayMonitor::reset_changed(int domain, bool asserted) {
 
     if (asserted) {
         in_reset_ = true;
+        phase_start_ = 0;
         if (frame_) {
             ++cut_;
             sim_.log().info(text("display frame %ld cut by the display reset, not compared", frame_->index));
@@ -107,6 +115,11 @@ void DisplayMonitor::reset_changed(int domain, bool asserted) {
         previous_known_ = false;
     } else {
         in_reset_ = false;
+        high_in_reset_ = false;
+        if (change_pending_) {
+            sample_falling_ = wanted_falling_;
+            change_pending_ = false;
+        }
         release_clock_ = clock_;
         release_checked_ = false;
         display_reset_release_ = now;
@@ -169,12 +182,70 @@ void DisplayMonitor::sample() {
     poll_front_end();
 
     Vldw_top& top = sim_.top();
+    Time now = sim_.now();
     uint8_t pixel_clock = top.disp_pclk;
     bool rise = pixel_clock && !clock_last_;
+    bool fall = !pixel_clock && clock_last_;
     clock_last_ = pixel_clock;
-    if (!rise) return;
 
-    Time now = sim_.now();
+    // DISP_PCLK IN RESET
+    if (in_reset_ && pixel_clock && !high_in_reset_) {
+        high_in_reset_ = true;
+        fail(text("disp_pclk is high while the display is in reset, IO_EDGES bit 2 %s", wanted_falling_ ? "set" : "clear"));
+    }
+
+    // DATA CHANGES against the last sampling edge
+    uint64_t data = uint64_t(top.disp_de) << 26 | uint64_t(top.disp_hsync) << 25 | uint64_t(top.disp_vsync) << 24 |
+                    uint64_t(top.disp_r) << 16 | uint64_t(top.disp_g) << 8 | top.disp_b;
+    if (data != data_last_) {
+        data_last_ = data;
+        data_change_ = now;
+        if (!in_reset_ && last_sample_ != 0) {
+            double hold = double(now - last_sample_);
+            worst_hold_ps_ = std::min(worst_hold_ps_, hold);
+            if (hold < nominal_period_ps / 4)
+                fail(text("display outputs change %.2f ns after the sampling edge of disp_pclk", hold * 1e-3));
+        }
+    }
+
+    // PHASES of disp_pclk, and the polarity change of bit 2
+    if ((rise || fall) && !in_reset_) {
+        if (phase_start_ != 0) {
+            double length = double(now - phase_start_);
+            shortest_phase_ps_ = std::min(shortest_phase_ps_, length);
+            if (length < nominal_period_ps / 2 - 10)
+                fail(text("disp_pclk %s for %.3f ns, shorter than half a period", fall ? "high" : "low", length * 1e-3));
+            if (length > 0.75 * nominal_period_ps) {
+                if (change_pending_) {
+                    sample_falling_ = wanted_falling_;
+                    change_pending_ = false;
+                    ++polarity_changes_;
+                    sim_.log().info(text("disp_pclk inverted to %s after a %s phase of %.3f ns", sample_falling_ ? "falling" : "rising",
+                                         fall ? "high" : "low", length * 1e-3));
+                } else {
+                    fail(text("disp_pclk %s for %.3f ns with no change of IO_EDGES bit 2", fall ? "high" : "low", length * 1e-3));
+                }
+            }
+        }
+        phase_start_ = now;
+    }
+    if (change_pending_ && !in_reset_ && now > std::max(change_deadline_, display_reset_release_ + from_us(2))) {
+        fail(text("disp_pclk did not change polarity within 2 us of the IO_EDGES write with bit 2 %s",
+                  wanted_falling_ ? "set" : "clear"));
+        sample_falling_ = wanted_falling_;
+        change_pending_ = false;
+    }
+    if (!(sample_falling_ ? fall : rise)) return;
+    if (!in_reset_) {
+        if (data_change_ != 0) {
+            double setup = double(now - data_change_);
+            worst_setup_ps_ = std::min(worst_setup_ps_, setup);
+            if (setup < nominal_period_ps / 4)
+                fail(text("display outputs changed %.2f ns before the sampling edge of disp_pclk", setup * 1e-3));
+        }
+        last_sample_ = now;
+    }
+
     if (last_edge_ != 0) {
         double spacing = double(now - last_edge_);
         if (spacing < 2 * period_ps_) period_ps_ += (spacing - period_ps_) / 256;
@@ -698,6 +769,11 @@ Time DisplayMonitor::next_start() const {
 int64_t DisplayMonitor::clocks_since_event() const { return events_.empty() ? -1 : clock_ - events_.back().clock; }
 
 void DisplayMonitor::finish() {
+    if (level != DisplayCheck::none && last_sample_ != 0)
+        sim_.log().note(text("display pins: sampled at the %s edge of disp_pclk at the end, %d polarity changes, shortest "
+                             "disp_pclk phase %.3f ns, outputs stable %.3f ns before and %.3f ns after the sampling edge",
+                             sample_falling_ ? "falling" : "rising", polarity_changes_, shortest_phase_ps_ * 1e-3,
+                             worst_setup_ps_ * 1e-3, worst_hold_ps_ * 1e-3));
     if (level != DisplayCheck::full) {
         sim_.log().note(text("display: %ld frames", frames_));
         return;

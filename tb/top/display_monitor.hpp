@@ -71,6 +71,15 @@ public:
 
     // HOST SIDE
     void shadow_written(const ldw::DisplaySettings& settings) { shadow_ = settings; }
+
+    // IO_EDGES bit 2 about to be written. The monitor samples at the falling edge of disp_pclk
+    // while it is set, and takes the new edge at the first disp_pclk phase of a whole period or
+    // at the next release of a display reset. A running display that shows no such phase by the
+    // deadline fails.
+    void edges_written(bool inverted, Time deadline);
+    void edges_deadline(Time deadline) { change_deadline_ = deadline; }
+    bool sampling_falling() const { return sample_falling_; }
+    int polarity_changes() const { return polarity_changes_; }
     void committed(const ldw::DisplaySettings& host_values);
     void host_reset();
 
@@ -149,6 +158,21 @@ private:
     Sim& sim_;
     Bench* bench_ = nullptr;
     const Time window_ = from_us(2);   // publications, flags and resets this close to a frame start allow either state
+
+    // Sampling edge and the pin timing around it
+    bool sample_falling_ = false;
+    bool wanted_falling_ = false;
+    bool change_pending_ = false;
+    Time change_deadline_ = never;
+    Time phase_start_ = 0;          // last disp_pclk edge out of reset, 0 for none
+    bool high_in_reset_ = false;
+    uint64_t data_last_ = 0;
+    Time data_change_ = 0;
+    Time last_sample_ = 0;
+    int polarity_changes_ = 0;
+    double shortest_phase_ps_ = 1e12;
+    double worst_setup_ps_ = 1e12;
+    double worst_hold_ps_ = 1e12;
 
     // Pins
     uint8_t clock_last_ = 0;

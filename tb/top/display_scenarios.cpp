@@ -713,6 +713,12 @@ Task<void> new_lane(Bench& b, ScenarioSteps steps) {
 
 }  // namespace
 
+Task<bool> display_prepare(Bench& b, ScenarioSteps steps) { co_return co_await prepare(b, steps); }
+
+Task<void> display_start_cameras(Bench& b, double share) { co_await start_cameras(b, share); }
+
+Task<bool> display_wait_lock(Bench& b) { co_return co_await wait_lock(b); }
+
 Task<void> display_scenario(Bench& b, ScenarioSteps steps) {
     std::string procedure = b.config.text("procedure", "");
     if (procedure == "display_plain") co_await plain(b, steps);

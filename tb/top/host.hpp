@@ -25,7 +25,12 @@ enum Register : int {
     reg_display_active = 0x09,
     reg_display_total = 0x0A,
     reg_display_delay = 0x0B,
+    reg_io_edges = 0x0C,
 };
+
+// IO_EDGES bits
+constexpr uint32_t edges_falling(int camera) { return 1u << camera; }
+constexpr uint32_t edges_disp_inverted = 1u << 2;
 
 constexpr uint32_t id_value = 0x4C445731;
 constexpr uint32_t control_reset = 0x00000300;

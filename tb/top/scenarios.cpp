@@ -9,6 +9,7 @@
 #include "bench.hpp"
 #include "display_scenarios.hpp"
 #include "scenarios_access.hpp"
+#include "scenarios_edges.hpp"
 
 namespace tb {
 
@@ -982,6 +983,7 @@ Task<void> run_scenario(Bench& b) {
     else if (procedure == "first_access") co_await first_access(b, ScenarioSteps{setup, finish});
     else if (procedure == "marker_loss") co_await marker_loss(b, ScenarioSteps{setup, finish});
     else if (procedure.rfind("display_", 0) == 0) co_await display_scenario(b, ScenarioSteps{setup, finish});
+    else if (procedure.rfind("edges_", 0) == 0) co_await edges_scenario(b, ScenarioSteps{setup, finish});
     else b.sim.log().fail("unknown procedure " + procedure);
     b.host.stop = true;
 }
