@@ -21,17 +21,19 @@ iverilog -g2012 -o "$build/tb_four_state.vvp" -s tb_four_state tb/four_state/tb_
 # CASES
 # late: camera clocks start after RESET_N is released, as on the board
 # early: camera clocks start while RESET_N is still low
-declare -A starts=([late]="+front_start=1500 +rear_start=6000" [early]="+front_start=200 +rear_start=400")
+# edges: IO_EDGES written with every bit set, then the camera clocks start
+declare -A starts=([late]="+front_start=1500 +rear_start=6000" [early]="+front_start=200 +rear_start=400"
+                   [edges]="+front_start=30000 +rear_start=35000 +io_edges=7")
 declare -A jobs
 
-for case in late early; do
+for case in late early edges; do
   # shellcheck disable=SC2086
   timeout 900 vvp -n "$build/tb_four_state.vvp" ${starts[$case]} > "$build/$case.log" 2>&1 &
   jobs[$case]=$!
 done
 
 failed=0
-for case in late early; do
+for case in late early edges; do
   wait "${jobs[$case]}" || true
   echo "-- $case"
   grep -v '^ERROR at .* is [xz]' "$build/$case.log" | grep -v 'finish called' || true
@@ -41,7 +43,7 @@ for case in late early; do
 done
 
 if [ "$failed" -ne 0 ]; then
-  echo "FAIL: four-state run, $failed of 2 cases failed"
+  echo "FAIL: four-state run, $failed of 3 cases failed"
   exit 1
 fi
-echo "PASS: four-state run, 2 cases"
+echo "PASS: four-state run, 3 cases"

@@ -36,6 +36,7 @@ module tb_four_state;
   localparam logic [7:0] IRQ_STATUS   = 8'h02;
   localparam logic [7:0] IRQ_ENABLE   = 8'h03;
   localparam logic [7:0] FRONT_CAMERA = 8'h06;
+  localparam logic [7:0] IO_EDGES     = 8'h0c;
   localparam logic [7:0] FRONT_BLOCK  = 8'h20;
   localparam logic [7:0] REAR_BLOCK   = 8'h40;
   localparam logic [31:0] ID_VALUE    = 32'h4c44_5731;
@@ -79,12 +80,18 @@ module tb_four_state;
   // lost before its first edge.
   int  front_start_ns = 1500;
   int  rear_start_ns  = 6000;
+  int  io_edges       = -1;   // +io_edges=<value> writes IO_EDGES before the camera clocks start
+  bit  front_lost_expected;
   bit  rear_lost_expected;
+  bit  display_inverted;
 
   initial begin
     void'($value$plusargs("front_start=%d", front_start_ns));
     void'($value$plusargs("rear_start=%d", rear_start_ns));
-    rear_lost_expected = rear_start_ns > RESET_RELEASE + 3000.0;
+    void'($value$plusargs("io_edges=%d", io_edges));
+    front_lost_expected = front_start_ns > RESET_RELEASE + 3000.0;
+    rear_lost_expected  = rear_start_ns > RESET_RELEASE + 3000.0;
+    display_inverted    = io_edges > 0 && io_edges[2];
   end
 
   always #(REF_HALF) clk_ref = ~clk_ref;
@@ -160,11 +167,11 @@ module tb_four_state;
     end
   end
 
-  // Pixel data must be known while DE is high.
+  // Pixel data must be known while DE is high, at the edge that IO_EDGES bit 2 selects.
   int pixel_unknown = 0;
 
-  always @(posedge disp_pclk) begin
-    if (checking && disp_de === 1'b1 && (^{disp_r, disp_g, disp_b}) !== 1'b0 && (^{disp_r, disp_g, disp_b}) !== 1'b1) begin
+  always @(disp_pclk) begin
+    if (checking && disp_pclk === !display_inverted && disp_de === 1'b1 && (^{disp_r, disp_g, disp_b}) !== 1'b0 && (^{disp_r, disp_g, disp_b}) !== 1'b1) begin
       pixel_unknown++;
       if (pixel_unknown <= 5) $display("ERROR at %0.1f ns: pixel %h %h %h with DE high", $realtime, disp_r, disp_g, disp_b);
     end
@@ -250,6 +257,18 @@ module tb_four_state;
       $dumpvars(0, tb_four_state);
     end
 
+    // IO_EDGES while the camera clocks have not started
+    if (io_edges >= 0) begin
+      wait (dut.u_clocks.rst_host === 1'b0);
+      #(200.0);
+      words[0] = 32'(io_edges);
+      spi_write(IO_EDGES, 1);
+      spi_read(IO_EDGES, 1);
+      check(read_words[0] === 32'(io_edges), $sformatf("IO_EDGES read %h, written %0d", read_words[0], io_edges));
+      check(front_pclk === 1'bx && rear_pclk === 1'bx, "a camera clock started before IO_EDGES was written");
+      $display("IO_EDGES %h written by %0.1f ns", read_words[0], $realtime);
+    end
+
     // First burst once both PLLs have locked and every domain has left reset
     wait (domains_running_at >= 0.0);
     #(500.0);
@@ -275,12 +294,20 @@ module tb_four_state;
     $display("STATUS %h IRQ_STATUS %h irq_n %b", read_words[0], read_words[1], irq_n);
     check(read_words[1][3] === rear_lost_expected, $sformatf("IRQ_STATUS rear loss bit %b, expected %b",
                                                            read_words[1][3], rear_lost_expected));
-    check(read_words[1][2] === 1'b0, $sformatf("IRQ_STATUS front loss bit %b", read_words[1][2]));
+    check(read_words[1][2] === front_lost_expected, $sformatf("IRQ_STATUS front loss bit %b, expected %b",
+                                                            read_words[1][2], front_lost_expected));
     check(irq_n === ~|read_words[1][3:0], $sformatf("irq_n %b with IRQ_STATUS %h", irq_n, read_words[1]));
     spi_read(FRONT_CAMERA, 2);
     $display("FRONT_CAMERA %h REAR_CAMERA %h", read_words[0], read_words[1]);
     check(read_words[0][15:0] > 0 && read_words[1][15:0] > 0, "a camera counted no frame");
     check(read_words[0][16] === 1'b0 && read_words[1][16] === 1'b0, "a camera is still flagged lost");
+
+    // The read cleared the sync errors of the frames before the commit, so two more frames
+    // at the committed raster must give none
+    #(2.0 * FRAME_LINES * LINE_LENGTH * 2.0 * FRONT_HALF);
+    spi_read(FRONT_CAMERA, 2);
+    $display("FRONT_CAMERA %h REAR_CAMERA %h two frames later", read_words[0], read_words[1]);
+    check(read_words[0][17] === 1'b0 && read_words[1][17] === 1'b0, "a sync error in the frames after the commit");
 
     // Clear every interrupt and see IRQ_N released
     words[0] = 32'h0000_000f;
@@ -297,8 +324,8 @@ module tb_four_state;
     check(pixel_unknown == 0, $sformatf("%0d unknown pixels with DE high", pixel_unknown));
     for (int i = 8; i >= 0; i--)
       $display("%-14s known since %0.1f ns", control_name(i), known_from[i]);
-    $display("camera clocks from %0d ns and %0d ns, every domain out of reset at %0.1f ns",
-             front_start_ns, rear_start_ns, domains_running_at);
+    $display("camera clocks from %0d ns and %0d ns, every domain out of reset at %0.1f ns, IO_EDGES %0d",
+             front_start_ns, rear_start_ns, domains_running_at, io_edges < 0 ? 0 : io_edges);
     $display("control outputs checked from %0.1f ns to %0.1f ns", CHECK_FROM, $realtime);
     if (errors == 0) $display("PASS tb_four_state");
     else             $display("FAIL tb_four_state: %0d errors", errors);
