@@ -103,16 +103,17 @@ void Camera::edge(bool level, Time at) {
     }
 
     const Geometry& g = geometry_;
-    if (column_ == 0 && line_ == 0) {
-        // A new launch edge starts the frame at the next edge, half a period on
-        if (launch_frame_ >= 0 && frame_index_ + 1 >= launch_frame_) {
-            launch_frame_ = -1;
-            if (next_launch_ != launch_) {
-                launch_ = next_launch_;
-                return;
-            }
+    if (column_ == 0 && line_ == 0) begin_frame();
+
+    // A new launch edge takes over after the first clock of the frame, so the leading edge of
+    // VSYNC still leaves at the old one and the extra half period falls in the HSYNC interval
+    // that starts there
+    if (column_ == 1 && line_ == 0 && launch_frame_ >= 0 && frame_index_ >= launch_frame_) {
+        launch_frame_ = -1;
+        if (next_launch_ != launch_) {
+            launch_ = next_launch_;
+            return;
         }
-        begin_frame();
     }
 
     int row = line_ - g.first_active_line();

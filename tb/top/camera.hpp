@@ -77,8 +77,8 @@ public:
     void start(const Geometry& geometry);
     void add_fault(const Fault& fault) { faults_.push_back(fault); }
 
-    // The launch edge changes at the start of the given frame, as a sensor takes a new PCLK
-    // polarity at its next frame. Before streaming it changes at once.
+    // The launch edge changes after the first clock of the given frame, as a sensor takes a new
+    // PCLK polarity at its next frame. Before streaming it changes at once.
     void set_launch(Launch launch, int from_frame);
     Launch launch() const { return launch_; }
     Time settle_ps = 3000;

@@ -56,6 +56,16 @@ Task<void> wait_row(Bench& b, int camera, int index, int row) {
     });
 }
 
+// Until the camera sends the given line, counted from VSYNC, of the given frame
+Task<void> wait_line(Bench& b, int camera, int index, int line) {
+    const Geometry& g = b.geometry[size_t(camera)];
+    if (line < 0) {
+        --index;
+        line += g.frame_lines;
+    }
+    co_await wait_row(b, camera, index, line - g.first_active_line());
+}
+
 Task<void> hold_service(Bench& b) {
     b.host.hold = true;
     co_await b.sim.until([&b] { return (b.host.idle || !b.host.serving) && !b.spi.busy(); });
@@ -268,18 +278,21 @@ Task<void> switch_edges(Bench& b, ScenarioSteps steps) {
         int switch_frame = frame + 1;
         Time flop = 0;
 
+        // The interrupt service leaves the bus 60 lines ahead, because a result read takes up
+        // to about 250 us
+        int line = place == "region" ? g.first_active_line() + g.height / 2 : place == "blanking" ? 8 : g.frame_lines - 3;
+        if (place == "blanking") ++frame;
+        co_await wait_line(b, camera, frame, line - 60);
+        co_await hold_service(b);
+        co_await wait_line(b, camera, frame, line);
+        switch_frame = frame + 1;
+
         if (!round.timed) {
-            if (place == "region") co_await wait_row(b, camera, frame, g.height / 2);
-            else co_await wait_row(b, camera, frame, 8 - g.first_active_line());
-            co_await hold_service(b);
             source.set_launch(wanted, switch_frame);
             flop = co_await write_edges(b, value);
         } else {
             // Timed from three lines before the end of the frame, so the drift of the clock
             // does not count. The flop change is put on a host edge next to the target.
-            co_await wait_frame(b, camera, frame);
-            co_await b.sim.until([&] { return source.frame_index() > frame || source.line() >= g.frame_lines - 3; });
-            co_await hold_service(b);
             if (source.frame_index() != frame) {
                 log.fail(place + ": the camera passed the VSYNC before the write was timed");
                 b.host.hold = false;
