@@ -190,6 +190,11 @@ Task<void> launch(Bench& b, ScenarioSteps steps) {
     co_await expect_clean(b, camera, "with the capture at the falling edge");
 
     // RISING-EDGE CAPTURE from the next VSYNC
+    // The LOST result of a frame aborted at its start can follow the result before it so
+    // closely that the interrupt service reads only the later one, so that frame is not
+    // required to be read. Every other clean frame still is.
+    b.allow_unread = true;
+    source.current()->disturbed = true;
     co_await write_edges(b, 0);
     int first_wrong = good + 1;
     int sync_errors = 0;
