@@ -72,6 +72,9 @@ another line is drawn. A line that already has a row, or that cannot be told
 apart from an identical line with the same neighbours, is not drawn. Rows are
 only ever appended.
 
+``--lines FIRST-LAST`` keeps the draw to those lines of a single file, for a
+fault in one block of logic such as the result CRC of ``core_channel.sv``.
+
 The check comes from the file, unless ``--check`` names another.
 
 ============================================  ==================================

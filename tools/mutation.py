@@ -540,6 +540,16 @@ def draw(args):
     rows = read_table(table)
     files = [os.path.relpath(os.path.abspath(name), ROOT) for name in args.files]
     taken = {(row["file"], row["anchor"]) for row in rows}
+    first_line, last_line = 1, None
+    if args.lines:
+        if len(files) != 1:
+            raise TableError("--lines needs exactly one file")
+        try:
+            first_line, last_line = (int(value) for value in args.lines.split("-"))
+        except ValueError:
+            raise TableError(f"--lines {args.lines} is not FIRST-LAST") from None
+        if first_line < 1 or last_line < first_line:
+            raise TableError(f"--lines {args.lines} is not a range of lines")
 
     candidates = []
     for name in files:
@@ -554,6 +564,8 @@ def draw(args):
         context = file_context(masked)
         stripped = [line.strip() for line in lines]
         for number, code in enumerate(masked):
+            if number + 1 < first_line or (last_line is not None and number + 1 > last_line):
+                continue
             if (name, stripped[number]) in taken or not line_sites(code, lang, context):
                 continue
             twins = [i for i, text in enumerate(stripped) if text == stripped[number]]
@@ -761,6 +773,8 @@ def main():
     command.add_argument("--count", type=int, default=1)
     command.add_argument("--files", nargs="+", required=True)
     command.add_argument("--check", help="command that must catch these faults")
+    command.add_argument("--lines", metavar="FIRST-LAST",
+                         help="draw only from these lines (counted from 1) of a single file")
     command.set_defaults(function=draw)
 
     command = commands.add_parser("run", help="plant each active fault in a copy and run its check")
