@@ -337,7 +337,7 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
      - The controller holds a sensor in reset, which stops its PCLK, writes IO_EDGES under the camera soft reset and releases both. When PCLK returns, the edge synchroniser and the reset release both settle at the second PCLK edge, so at the third edge the capture sees a change that the first text called a sync error, and in a four-state run the comparison is X and reaches the sync error toggle and the FIFO write. The controller can neither avoid this false sync error nor tell it from a true one.
      - high
      - The edge synchronisers are not reset. The capture holds the rising-edge selection in reset and takes the synchronised bit at every VSYNC rising edge, so a change is never a sync error and a frame never changes edges part way.
-     - *open*: top-level scenarios that change the edge under a camera soft reset with PCLK stopped and restarted, and in mid-traffic, expecting no sync error; the Icarus four-state run
+     - *open*: ``tb-test`` edges_reset_front and edges_reset_rear (edge written under a camera soft reset with PCLK stopped and restarted), edges_switch_front and edges_switch_rear (in mid-traffic), each expecting no sync error and no lost frame; ``four-state`` case edges. They pass on the IO_EDGES and CRC branches merged outside this branch, which neither is yet; edges_launch_front and edges_launch_rear fail there with a false sync error (README known issues)
    * - 49
      - The camera and display budgets still gave the single-edge input register's figures and called falling-edge capture and disp_pclk inversion an RTL change. The IDDRX1F has its own setup and hold (0.353 and 0.215 ns at speed 7), the database gives none against the falling edge, and a falling-edge capture depends on the PCLK duty cycle, which the budget did not assume.
      - medium
@@ -352,12 +352,12 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
      - The order and latency of the IDDRX1F outputs were not stated, Yosys has only a black box for the cell and the netlist models had none, so the simulation model and the netlist model could follow different guesses. The rising-edge samples arrive one PCLK later than from the single-edge register, so the reset setting is not exactly release 1.2.
      - medium
      - The interface document states the order (a rising sample and the falling sample after it, both at the next rising edge) and the added PCLK of latency. The RTL model and the netlist model follow it, and the design does not depend on the order, because the capture switches edges only inside vertical blanking and checks no HSYNC interval across the switch.
-     - *open*: ``make gate-smoke`` with the IDDRX1F netlist model; ``make tb-test`` at both settings
+     - *open*: ``make gate-smoke`` with the IDDRX1F netlist model (not run); ``make tb-test`` at both settings in the edges scenarios
    * - 52
      - A change of the edge bit seen after the end-of-frame marker and before VSYNC would, under the first text, write an abort marker that the core discards, so the frame is published good with the sync error bit set, and a change seen in the VSYNC cycle belongs to the old frame while one a cycle later aborts the new one.
      - medium
      - Removed with row 48: the bit is taken only at VSYNC rising edges.
-     - *open*: a top-level scenario that changes the bit in mid-frame, in blanking and next to the VSYNC rising edge, each with no lost frame
+     - *open*: ``tb-test`` edges_switch_front and edges_switch_rear, the bit changed in the region, in the back porch, 5.5 PCLK before and 6.5 PCLK after a VSYNC and 1 PCLK either side of one, each with no sync error and no lost frame
    * - 53
      - The CRC step takes up to 21 bits of crc XOR data per output bit, three LUT levels, and with the multiplexer of word 31 behind it the path has the depth of the one that keeps the core channel at 176.40 MHz alone at speed 7.
      - medium
@@ -367,7 +367,7 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
      - The controller's checks misjudged blocks after the change itself. A camera soft reset restarts the frame count at 1, which the rule on missed frames read as 64,336 missed frames, the count wraps after 65,536 frames, and two blocks of zeros after a core PLL unlock were called a link fault although STATUS shows no valid result.
      - medium
      - The interface document compares counts modulo 2^16, restarts the comparison after RESET_N and a camera soft reset, and treats a block of zeros as no result, with STATUS read before a failed CRC counts as a fault.
-     - interface document, Result CRC; the scoreboard's CRC check on every result read, blocks of zeros included
+     - interface document, Result CRC; the scoreboard's CRC check on every result read, blocks of zeros included, and ``compare.py`` of the netlist smoke test
    * - 55
      - The time at which a change takes effect had no reference point, the no-added-cycle rule was stated in two documents, and the new text cited a document by file name.
      - low

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The reference for every check is the bit-exact model, which implements ``doc/specification.rst`` stage by stage. The model's own unit tests and the RTL unit tests were written from the specification by engineers who did not write the code under test, and expected values come from independent references (Python with big integers) rather than from the code. The top-level testbench feeds the FIFO entries that each core channel actually read into the model and compares every word of every result block read over SPI.
+The reference for every check is the bit-exact model, which implements ``doc/specification.rst`` stage by stage. The model's own unit tests and the RTL unit tests were written from the specification by engineers who did not write the code under test, and expected values come from independent references (Python with big integers) rather than from the code. The top-level testbench feeds the FIFO entries that each core channel actually read into the model and compares words 0 to 30 of every result block read over SPI. Word 31, the CRC, is checked against the testbench's own CRC-32C of the words read (Result CRC check below).
 
 CI checks
 ---------
@@ -18,8 +18,8 @@ Target                              What it checks
 ``unit-smoke``                      the unit authors' own smoke tests: camera channel (47 short frames, 7,407 entries, the CORDIC on all 4.2 M inputs, and eight frames with the stripe test on, from shaded paint and stripes at both image sides to a saturated reach, where it keeps 947 points and drops 1,960), host unit (SPI with the SCK phase swept, commits, coherent reads, the display settings registers with their timing against disp_tag, the marker lost bit cleared on read, the host edges at which a soft reset bit is set and cleared at 16 phases of CS_N), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize the projection, a vote bank and the fitter and fail if a multiplier does not use its own input and output registers
 ``unit-tests``                      ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults; the settings crossing checks against ten planted faults; the block RAM modules in their synthesis form on the project's DP16KD model and in their behavioural form, seven shapes with five planted faults; the carry-chain adder-subtractor on the Yosys CCU2C model against plain arithmetic with one planted fault; the reset synchroniser's two assertions against three planted faults
 ``formal``                          k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
-``tb-test``                         41 top-level scenarios on short frames, both cameras on drifting clocks, listed below
-``four-state``                      Icarus run of the whole top from power-up with its inputs at X or at board levels, two cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
+``tb-test``                         49 top-level scenarios on short frames, both cameras on drifting clocks, listed below
+``four-state``                      Icarus run of the whole top from power-up with its inputs at X or at board levels, three cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
 ``check-lpf``                       every LPF location, I/O type and frequency against the pin, bank and clock plans and the Trellis database
 ``check-lpf-selftest``              the LPF check fails on each of nine bad LPFs
 ``check-ebr-registers-selftest``    the output register check fails on a hand-written netlist with one unregistered block
@@ -79,12 +79,22 @@ commit_lost_front     front frames of 62 lines, shorter than the core's processi
 commit_lost_rear      the same for the rear camera
 fit_limits            paint only beyond 20 m in frames 3 and 4 and markings bent about 5 m (c2 of -0.06 per metre) in frame 7, both cameras, ZMIN at 2 m and a peak threshold of 10, so the model fails IRLS passes on the reach limit and on the curvature limit, each in a result read equal to the model with refined lanes in results before and after
 commit_modes          reflections 0.5 to 1 m wide between the markings, STRIPE word for 0.225 m, four commits a camera after the last active row that toggle STRIPE_ALL and move ZMIN (6, 2, 8 and 5 m), a result read for every committed mode, STRIPE_ALL changing the points of the frames read
+edges_launch_front    front sensor launching at the rising PCLK edge with IO_EDGES bit 0 set from power-up, every frame equal to the model and no sync error; bit 0 cleared for two frames, which must give sync errors, LOST results or points unlike the model; set again, clean from the next VSYNC
+edges_launch_rear     the same for the rear camera and bit 1
+edges_switch_front    front IO_EDGES bit flipped six times in traffic: in the region, in the vertical back porch, 5.5 PCLK before and 6.5 PCLK after a VSYNC with the sensor taking the matching launch edge at the frame that the specification names, and 1 PCLK either side of a VSYNC with a falling-edge sensor; no sync error, no LOST result, the rear camera and every display frame equal to the model
+edges_switch_rear     the same for the rear camera
+edges_reset_front     front sensor and camera domain held in reset with the clock stopped, IO_EDGES bit 0 written meanwhile, release written 0.8 us before the clock returns, the sensor launching at the rising edge from its next frame; no sync error, only the cut frame LOST, the rear camera and every display frame equal to the model
+edges_reset_rear      the same for the rear camera
+edges_display_fixed   IO_EDGES bit 2 set before the display starts, every display frame sampled at the falling edge of disp_pclk and equal to the model, then a display reset in mid-frame at that setting
+edges_display_change  bit 2 set and cleared again in mid-frame while the display runs, each change seen as one disp_pclk phase of a whole period, every display frame equal to the model
 ====================  ====================================================================================================
 
 Display checks
 ~~~~~~~~~~~~~~
 
-The display monitor samples the display pins at every rising edge of disp_pclk and judges each frame when the next one starts. The display scenarios use all of its checks, and the other scenarios check only the active size against the committed settings.
+The display monitor samples the display pins at the edge of disp_pclk that IO_EDGES bit 2 selects, the rising edge at 0 and the falling edge at 1, and judges each frame when the next one starts. The display scenarios and the edges scenarios with ``display_check = full`` use all of its checks, and the other scenarios check only the active size against the committed settings.
+
+- Pins, in every scenario: disp_pclk stays low while the display domain is in reset, no high or low phase of disp_pclk out of reset is shorter than half a period of 74.25 MHz, less 10 ps, and the outputs are stable for a quarter period on either side of every sampling edge. A phase of more than three quarters of a period is accepted only as the polarity change of a bit 2 write, where the monitor takes the new sampling edge. When the display is running, that phase must come within 2 us of the end of the write burst. A write during a display reset takes effect at the release.
 
 - Timing: H_D active lines of W_D pixels, lines of L_D clocks, HSYNC at columns W_D + 110 to W_D + 149, VSYNC for five lines from the leading edge of HSYNC, F_D + n lines with n from -1 to 30, and the first DE within 16 pixel clocks of every display reset release.
 - Lock rule: the n of every frame must be what the model's ``lock_lines`` gives for the clocks from the latest front frame end at the camera pins to line H_D at the display pins, give or take 16, with the front lost flag at the decision. A frame end counts once the core has seen its frame-end event.
@@ -94,6 +104,52 @@ The display monitor samples the display pins at every rising edge of disp_pclk a
 - New lane (display_new_lane only): the result a frame shows is found as for the pixels, and the lane on the new marking is the valid lane whose c0 lies within 0.5 m of the marking at 10 m. The monitor renders that lane alone as if trusted and counts how many of its stroke pixels the frame at the pins shows in its colour. None may be drawn from the marking's first camera frame and more than half from the second. The log gives every display frame, the front frame it shows and the lane's bits and pixel counts.
 
 The new-lane check was seen to fail with a planted fault. The testbench built with ``make build/tb-planted/sim/Vldw_top TB_BUILD=build/tb-planted TB_DEFINES=+define+PLANT_DISPLAY_VALID_ONLY`` forces the display to draw every valid lane, and display_new_lane then fails on the frame showing the marking's first camera frame, both in the new-lane check and in the pixel comparison.
+
+Result CRC check
+~~~~~~~~~~~~~~~~
+
+The scoreboard computes the CRC-32C of words 0 to 30 of every result block read, with a table-driven routine written from the interface document (Result CRC) and not taken from the model or the RTL, and fails when word 31 differs. At start-up every scenario checks the routine against the check value 0xE3069283 of "123456789" and against the residue 0x48674BC7 of a whole good block. The check covers the blocks that the interrupt service reads, the bursts of the coherent scenario and the blocks read after core, host and camera resets, so it runs in every short scenario and in every full-length run, which use the same scoreboard. A block of zeros read while no result is valid is the only exception, and there the check requires the CRC to fail, which the interface document states. The summary of each scenario gives the blocks checked and the blocks of zeros.
+
+The netlist smoke test checks word 31 of every block in ``compare.py`` with its own CRC-32C routine, which it checks against the same check value.
+
+Camera launch edges
+~~~~~~~~~~~~~~~~~~~
+
+The camera model launches its outputs at the falling edge of PCLK by default, which every scenario from before IO_EDGES uses. A sensor set to the rising launch changes its outputs at the rising edge instead. Every output bit that changes takes a pseudo-random level at that edge and its new level 3 ns later, so a flip-flop that samples at the rising edge sees a hold violation, and the falling edge 6.7 ns later finds settled data. A bit that does not change stays steady, as on a real bus. A scenario can switch the launch edge in a given frame, as a sensor takes a new PCLK polarity at its next frame. The leading edge of VSYNC and HSYNC still leaves at the old edge and the second clock of the frame at the new one, so the first clock lasts one and a half periods. That half period falls in the HSYNC interval that starts at the VSYNC where the capture changes edges, which the capture does not check (interface document, I/O edges). A sensor that moved its stream by half a period anywhere else would break a line length that the capture must check. A clock stop is modelled for the falling launch only.
+
+In zero-delay simulation a falling-launch sensor is captured correctly at either edge, because the falling-edge sample sees the value that changes at that edge. The edges scenarios therefore prove which edge the capture uses only with the rising launch. A frame that a scenario expects to be taken at the wrong edge is compared with the model's points of the image sent and counted, not failed.
+
+Checks of IO_EDGES and the CRC on the design before them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new checks and scenarios were run once on the RTL of ``9a85f9d``, which has neither IO_EDGES nor the CRC, with the testbench of this change. Every one of them failed there:
+
+======================  ===================================================================================================
+Run                     Failures on the design without the change
+======================  ===================================================================================================
+CRC check               every result block read in every scenario run (plain_straight, access_core and the eight below), word 31 reads 0
+edges_launch_front      IO_EDGES reads 0, sync errors in the frames captured at the rising edge, every front frame LOST
+edges_launch_rear       the same on the rear camera
+edges_switch_front      IO_EDGES reads 0, a sync error after the first change, a display frame that draws another front frame
+edges_switch_rear       IO_EDGES reads 0, a sync error after the first change
+edges_reset_front       IO_EDGES reads 0, a sync error at the first VSYNC after the release and in every frame after it, the frames after the cut one LOST
+edges_reset_rear        the same on the rear camera
+edges_display_fixed     disp_pclk does not change polarity within 2 us of the write, and the outputs change at the falling edge of disp_pclk where the monitor samples
+edges_display_change    the same at the first change
+four-state, edges       IO_EDGES reads 0
+compare.py              a made-up log with one CRC bit flipped fails, the same log unchanged passes
+======================  ===================================================================================================
+
+Runs on the new RTL
+~~~~~~~~~~~~~~~~~~~
+
+The IO_EDGES and CRC branches were not yet marked ready for the testbench, so neither is merged into this branch and the new scenarios fail here on the CRC. We ran the testbench on the RTL of both branches merged outside this branch (tree ``79a6381``, RTL and four-state testbench only):
+
+- ``four-state``: the three cases pass, the edges case among them.
+- edges_switch_front, edges_switch_rear, edges_reset_front, edges_reset_rear, edges_display_fixed and edges_display_change pass on the IO_EDGES RTL alone, apart from the CRC, which that RTL does not have.
+- edges_launch_front and edges_launch_rear fail with a sync error in the frame after the capture leaves the rising-edge samples of the rising-launch sensor (README known issues). Before the sensor model moved its launch edge after the first clock of a frame, the switch and reset scenarios failed in the same way in the rounds that change to the falling edge.
+- The 49 ``tb-test`` scenarios on the merged tree: 47 pass, among them every scenario from before this change with the CRC word checked on every block read (access_core, for one, checks 9 blocks a camera and 2 blocks of zeros), and edges_launch_front and edges_launch_rear fail as above. edges_display_fixed passed after a case-file fix.
+- ``make gate-smoke``, ``make tb-coverage``, ``make mutation`` and ``make test`` were not run on the new RTL, and no planted fault has been drawn in the CRC logic, whose lines are not in this branch yet.
 
 Settings crossing checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,10 +180,11 @@ The display window starts at the commit. The host changes the values one host cy
 Four-state run
 ~~~~~~~~~~~~~~
 
-``tb/four_state`` drives ldw_top in Icarus as a board does. clk_ref runs from time zero, RESET_N is low from 1 ns to 1 us, SPI is idle with MOSI undriven, and every camera pin, PCLK included, is X until that camera's clock starts. The testbench then reads ID and STATUS, commits a 32 x 16 raster (64 clocks by 24 lines) on both cameras, enables every interrupt, reads the camera words after two frames, and clears IRQ_STATUS. It fails when front_reset_n, rear_reset_n, disp_de, disp_hsync, disp_vsync, disp_pclk, spi_miso, irq_n or led is X or Z at any time from the release of RESET_N to the end, when MISO is unknown at a sampling edge, when a pixel is unknown while DE is high, when ID is not 0x4C445731, or when a domain is still in reset at the end. Both cases run side by side in 80 to 130 s on the build machine:
+``tb/four_state`` drives ldw_top in Icarus as a board does. clk_ref runs from time zero, RESET_N is low from 1 ns to 1 us, SPI is idle with MOSI undriven, and every camera pin, PCLK included, is X until that camera's clock starts. The testbench then reads ID and STATUS, commits a 32 x 16 raster (64 clocks by 24 lines) on both cameras, enables every interrupt, reads the camera words after two frames, reads them again two frames later, and clears IRQ_STATUS. It fails when front_reset_n, rear_reset_n, disp_de, disp_hsync, disp_vsync, disp_pclk, spi_miso, irq_n or led is X or Z at any time from the release of RESET_N to the end, when MISO is unknown at a sampling edge, when a pixel is unknown while DE is high at the sampling edge of disp_pclk, when ID is not 0x4C445731, when the second camera read shows a sync error, or when a domain is still in reset at the end. The three cases run side by side:
 
 - late: the front clock starts 0.5 us and the rear clock 5 us after the release, as with sensors that start once their reset pins are released. The rear camera is flagged lost before its first edge.
 - early: both camera clocks start while RESET_N is low.
+- edges: IO_EDGES is written with all three bits set and read back while both camera clocks are still X, and the clocks start 29 us and 34 us after the release. The edge synchronisers are not reset, so their outputs are X until the clocks run, and the case shows that this reaches no control output (design review row 48). Both cameras are flagged lost before their first edge, and the pixel check samples at the falling edge of the inverted disp_pclk.
 
 RESET_N is X for its first nanosecond, because a level that is already low at time zero gives the asynchronous set of the reset synchronisers no edge in simulation, and a camera domain whose clock starts after the release would then never be reset. The device is not affected, because the set input is a level.
 
@@ -153,7 +210,7 @@ Netlist smoke test
 
 ``tb/gate_smoke`` writes the netlist of ``make synth`` as Verilog and builds it in Verilator with the Yosys ECP5 models of the fabric cells (LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4). The cells that the Yosys library leaves as black boxes are modelled in ``tb/gate_smoke/ecp5_models.sv``: EHXPLLL wraps the project's behavioural PLL, and ODDRX1F, MULT18X18D (with its input, pipeline and output registers) and DP16KD (x9, x18 and the x36 pseudo dual-port mode, each port with or without its output register) are written there, each failing at elaboration on a setting it does not model. Icarus had not finished elaborating the netlist after 30 minutes, so Verilator is used, and the build takes about 14 minutes of the run.
 
-The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares every word with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, and the settings tag, which must be 1 after the one commit. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
+The testbench works only through the pins. It reads ID and STATUS after the PLLs lock (0x4C445731 and 0x00000003), writes a settings block to both cameras and reads the front one back, commits both, and streams the frames of ``tests/cases/gate/smoke.txt`` (64 x 32 active, 96 clocks by 400 lines, two lanes, written by ``tb/gate_smoke/make_case.py``). It reads each result block at its interrupt and compares words 0 to 30 with the model's result for the same frames, except LATENCY, which must lie within 3 ms of core cycles, and the settings tag, which must be 1 after the one commit. ``compare.py`` checks word 31 against its own CRC-32C of words 0 to 30. The case must give points, votes and a refined lane in the second frame, or the comparison fails.
 
 Not covered yet
 ---------------
@@ -166,3 +223,6 @@ Not covered yet
 - No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46).
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.
 - The camera input timing rests on assumed sensor, board and clock network figures (Lane detector interface, Camera input timing), and no tool checks it.
+- The rounds of edges_switch next to a VSYNC (near_before and near_after) keep a falling-edge sensor, which the capture takes correctly at either edge in zero-delay simulation. They show that such a change is neither a sync error nor a lost frame, but not at which of the two VSYNCs it took effect, which the specification leaves open for a flop change less than three PCLK before a VSYNC.
+- A clock stop is modelled only for a falling-edge launch, so edges_reset stops the clock before its sensor changes to the rising launch.
+- The netlist smoke test runs with IO_EDGES at 0 only, so the IDDRX1F model delivers only the rising-edge samples that the capture uses there.

@@ -140,4 +140,5 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
+- **False sync error when the capture leaves the rising-edge samples of a rising-launch sensor.** The capture finds the VSYNC rising edge at which it takes IO_EDGES on the samples of the edge it leaves, which for a sensor that launches at the rising edge lie inside its hold window. When HSYNC is sampled high one PCLK before VSYNC there, the frame's line count starts one short and the next VSYNC reports a sync error, although the result is good. This happens at the first VSYNC after a camera reset with the bit set and when the bit is set again after a wrong setting. edges_launch_front (seed 51, after frame 0) and edges_launch_rear (seed 52, after the bit is set again) fail on the IO_EDGES and CRC branches merged outside this branch, and are kept failing until the capture is fixed.
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
