@@ -19,14 +19,17 @@ def word_name(index):
     return f"word {index}"
 
 
-# CRC-32C of words 0 to 30, each as four bytes least significant first
-def block_crc(words):
+def crc32c(data):
     crc = 0xFFFFFFFF
-    for byte in b"".join(word.to_bytes(4, "little") for word in words[:CRC]):
+    for byte in data:
         crc ^= byte
         for _ in range(8):
             crc = (crc >> 1) ^ 0x82F63B78 if crc & 1 else crc >> 1
     return crc ^ 0xFFFFFFFF
+
+
+def result_crc(words):
+    return crc32c(b"".join(word.to_bytes(4, "little") for word in words[:CRC]))
 
 
 def fail(message):
@@ -67,6 +70,9 @@ def main():
     parser.add_argument("log", help="simulation log")
     args = parser.parse_args()
 
+    if crc32c(b"123456789") != 0xE3069283:
+        fail("the CRC-32C routine does not give the check value 0xe3069283")
+
     simulated, passed = read_simulation(args.log)
     mismatches = 0
     print(f"{'camera':<7}{'frame':>6}{'POINTS':>8}{'VOTES':>8}{'lanes':>7}{'refined':>9}{'LATENCY':>9}  result")
@@ -90,15 +96,14 @@ def main():
             differences = []
             if not words[FRAME] & TAG_BIT:
                 differences.append("FRAME tag is 0 after one commit")
-            # CRC covers LATENCY, which the model does not know, so it is checked against the words read
-            for index in range(RESULT_WORDS):
-                if index in (LATENCY, CRC):
+            if words[CRC] != result_crc(words):
+                differences.append(f"CRC {words[CRC]:08x}, CRC-32C of words 0 to 30 {result_crc(words):08x}")
+            for index in range(CRC):
+                if index == LATENCY:
                     continue
                 got = words[index] & ~TAG_BIT if index == FRAME else words[index]
                 if got != model[index]:
                     differences.append(f"{word_name(index)} {got:08x}, model {model[index]:08x}")
-            if words[CRC] != block_crc(words):
-                differences.append(f"CRC {words[CRC]:08x}, CRC of the words read {block_crc(words):08x}")
             lanes = sum(1 for lane in range(4) if words[8 + 5 * lane] & 1)
             refined = sum(1 for lane in range(4) if words[8 + 5 * lane] & 4)
             print(f"{camera:<7}{frame:>6}{words[POINTS]:>8}{words[VOTES]:>8}{lanes:>7}{refined:>9}{words[LATENCY]:>9}  "
@@ -116,7 +121,7 @@ def main():
         fail("the testbench did not pass")
     if mismatches:
         fail(f"{mismatches} result words differ from the model")
-    print(f"compare: every result word of {args.frames} frames on both cameras equal to the model")
+    print(f"compare: every result word of {args.frames} frames on both cameras equal to the model, every CRC word checked")
 
 
 if __name__ == "__main__":
