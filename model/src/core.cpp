@@ -7,7 +7,8 @@ uint32_t lane_status_word(const LaneResult& lane) {
         return 0;
     return 1u | (uint32_t(lane.matched) << 1) | (uint32_t(lane.refined) << 2) | (uint32_t(lane.slot & 3) << 3) |
            (uint32_t(lane.peak.offset & 0x3f) << 5) | (uint32_t(lane.peak.curvature & 0xf) << 11) |
-           (uint32_t(lane.peak.heading & 0x1f) << 15) | (uint32_t(lane.fit_points & 0x7ff) << 20);
+           (uint32_t(lane.peak.heading & 0x1f) << 15) | (uint32_t(lane.fit_points & 0x7ff) << 20) |
+           (uint32_t(lane.foot) << 31);
 }
 
 ResultBlock build_result(const FrameRecord& record) {
@@ -177,10 +178,16 @@ FrameRecord CoreChannel::finish_frame(uint32_t dropped) {
             lane.refined = fit.refined;
             lane.fit_points = fit.refined ? fit.points : 0;
             lane.coefficients = fit.coefficients;
+
+            // Near the camera's foot a lane is trusted only in a slot that held trust before
+            const bool near = near_foot(lane.coefficients, settings.foot_radius);
+            const bool held = lanes_[slot].held;
+            lane.held = held || (lane.refined && !near);
+            lane.foot = lane.refined && near && !held;
         } else {
             lane.coefficients = coarse_lane(lane.peak, tables_);
         }
-        published[i] = {true, lane.coefficients};
+        published[i] = {true, lane.coefficients, lane.held};
     }
     lanes_ = published;
 

@@ -100,7 +100,7 @@ bool operator==(const DisplaySnapshot& left, const DisplaySnapshot& right) {
     for (int i = 0; i < lane_slots; ++i) {
         const DisplayLane& a = left.lanes[i];
         const DisplayLane& b = right.lanes[i];
-        if (a.valid != b.valid || a.matched != b.matched || a.refined != b.refined ||
+        if (a.valid != b.valid || a.matched != b.matched || a.refined != b.refined || a.foot != b.foot ||
             !(a.coefficients == b.coefficients))
             return false;
     }
@@ -119,6 +119,7 @@ DisplaySnapshot make_snapshot(const ResultBlock& front_result, const Settings& s
         snapshot.lanes[i].valid = (front_result[base] & 1u) != 0;
         snapshot.lanes[i].matched = (front_result[base] & 2u) != 0;
         snapshot.lanes[i].refined = (front_result[base] & 4u) != 0;
+        snapshot.lanes[i].foot = (front_result[base] >> 31) != 0;
         snapshot.lanes[i].coefficients = {signed_coefficient(front_result[base + 2]),
                                           signed_coefficient(front_result[base + 3]),
                                           signed_coefficient(front_result[base + 4])};

@@ -24,6 +24,10 @@ bool in_band(const Coefficients& lane, int64_t x, int z, int band_half) {
     return std::llabs(x - lane_value(lane, z)) <= band_half;
 }
 
+bool near_foot(const Coefficients& lane, int foot_radius) {
+    return std::llabs(lane_value(lane, foot_z)) < int64_t(foot_radius) * foot_radius_unit;
+}
+
 int store_cell(int64_t z_u, int zmin, int cell_shift) {
     const int64_t cell = (z_u - zmin) >> cell_shift;
     return static_cast<int>(std::min<int64_t>(std::max<int64_t>(cell, 0), store_cells - 1));

@@ -49,6 +49,7 @@ Settings settings_from_words(const SettingsWords& words) {
     s.weight_shift = static_cast<int>(field(words[16], 4, 4));
     s.fit_min_points = static_cast<int>(field(words[16], 8, 12));
     s.cell_shift = static_cast<int>(field(words[16], 24, 4));
+    s.foot_radius = static_cast<int>(field(words[16], 28, 4));
     s.stripe_base = static_cast<int>(field(words[17], 0, 16));
     s.stripe_slope = static_cast<int>(field(words[17], 16, 16));
     return s;
@@ -69,7 +70,7 @@ SettingsWords settings_to_words(const Settings& s) {
     words[14] = pack(s.peak_threshold, 0, 18);
     words[15] = pack(s.band_half, 0, 16) | pack(s.match_dist, 16, 16);
     words[16] = pack(s.fit_passes, 0, 4) | pack(s.weight_shift, 4, 4) | pack(s.fit_min_points, 8, 12) |
-                pack(s.cell_shift, 24, 4);
+                pack(s.cell_shift, 24, 4) | pack(s.foot_radius, 28, 4);
     words[17] = pack(s.stripe_base, 0, 16) | pack(s.stripe_slope, 16, 16);
     return words;
 }
@@ -148,6 +149,7 @@ const Key keys[] = {
     {"weight_shift", &Settings::weight_shift, 4, false},
     {"fit_min_points", &Settings::fit_min_points, 12, false},
     {"cell_shift", &Settings::cell_shift, 4, false},
+    {"foot_radius", &Settings::foot_radius, 4, false},
     {"stripe_base", &Settings::stripe_base, 16, false},
     {"stripe_slope", &Settings::stripe_slope, 16, false},
 };

@@ -155,6 +155,9 @@ MTEST(core, lane_status_word) {
     full.peak.offset = 63;
     full.fit_points = 1024;
     EXPECT_EQ(ldw::lane_status_word(full), 0x400fffffu);
+
+    full.foot = true;
+    EXPECT_EQ(ldw::lane_status_word(full), 0xc00fffffu);
 }
 
 MTEST(core, result_layout) {
@@ -405,6 +408,131 @@ MTEST(core, lane_state_cleared_by_loss) {
         EXPECT_FALSE(any_lane_bit(after->result, 2));
 }
 
+// CAMERA-FOOT RULE
+
+namespace {
+
+// One vertical stripe at column x on every region row, far to near
+std::vector<uint64_t> single_stripe(int x) {
+    std::vector<uint64_t> entries;
+    for (int y = 0; y < 360; ++y)
+        entries.push_back(ldw::encode_point({x, y, 0}));
+    return entries;
+}
+
+// The published lane nearest to X_u, which must be refined
+const ldw::LaneResult* refined_lane_at(const ldw::FrameRecord& record, int x_u) {
+    const ldw::LaneResult* nearest = nullptr;
+    for (const ldw::LaneResult& lane : record.lanes)
+        if (lane.valid && lane.refined &&
+            (!nearest || std::abs(lane.coefficients.c0 - x_u) < std::abs(nearest->coefficients.c0 - x_u)))
+            nearest = &lane;
+    EXPECT_TRUE(nearest != nullptr);
+    return nearest;
+}
+
+}  // namespace
+
+MTEST(core, foot_value) {
+    // p(-80) = c0 + ((-80 c1) >>> 10) + ((6400 c2) >>> 21), floor shifts
+    EXPECT_EQ(ldw::lane_value({100, 0, 0}, ldw::foot_z), 100);
+    EXPECT_EQ(ldw::lane_value({0, 1, 0}, ldw::foot_z), -1);
+    EXPECT_EQ(ldw::lane_value({0, -1, 0}, ldw::foot_z), 0);
+    EXPECT_EQ(ldw::lane_value({0, 64, 0}, ldw::foot_z), -5);
+    EXPECT_EQ(ldw::lane_value({0, 0, 327}, ldw::foot_z), 0);
+    EXPECT_EQ(ldw::lane_value({0, 0, 328}, ldw::foot_z), 1);
+    EXPECT_EQ(ldw::lane_value({0, 0, -1}, ldw::foot_z), -1);
+
+    // Limits of the 24-bit coefficients
+    EXPECT_EQ(ldw::lane_value({ldw::coefficient_max, ldw::coefficient_min, ldw::coefficient_max}, ldw::foot_z),
+              8388607 + 655360 + 25599);
+
+    // Radius in units of 32, strict compare, 0 never near
+    EXPECT_FALSE(ldw::near_foot({0, 0, 0}, 0));
+    EXPECT_TRUE(ldw::near_foot({0, 0, 0}, 1));
+    EXPECT_TRUE(ldw::near_foot({127, 0, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({128, 0, 0}, 4));
+    EXPECT_TRUE(ldw::near_foot({-127, 0, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({-128, 0, 0}, 4));
+    EXPECT_TRUE(ldw::near_foot({479, 0, 0}, 15));
+    EXPECT_FALSE(ldw::near_foot({480, 0, 0}, 15));
+
+    // A lane 0.39 m off at 10 m that heads through the foot
+    EXPECT_TRUE(ldw::near_foot({200, 2560, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({200, 0, 0}, 4));
+}
+
+MTEST(core, foot_rule_new_lane) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+    const std::vector<uint64_t> points = single_stripe(0);
+
+    // Coarse in the first frame, then refined through the foot without a held slot
+    const std::optional<ldw::FrameRecord> first = channel.frame(1, 0, points);
+    if (!EXPECT_TRUE(first.has_value()))
+        return;
+    EXPECT_FALSE(any_lane_bit(first->result, 1u << 31));
+    for (uint16_t count = 2; count <= 4; ++count) {
+        const mtest::Scope scope(mtest::format("frame %d", count));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, points);
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->foot);
+        EXPECT_FALSE(lane->held);
+        EXPECT_TRUE((record->result[8 + 5 * (lane - record->lanes.data())] >> 31) != 0);
+        EXPECT_FALSE(channel.core.lane_state()[lane - record->lanes.data()].held);
+    }
+
+    // Off, the same lanes carry no foot bit
+    Channel off(context.tables, top_down());
+    for (uint16_t count = 1; count <= 3; ++count) {
+        const std::optional<ldw::FrameRecord> record = off.frame(count, 0, points);
+        if (EXPECT_TRUE(record.has_value()))
+            EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+    }
+}
+
+MTEST(core, foot_rule_lane_change) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+
+    // A stripe 0.94 m left of the camera moves to its foot at 6.25 cm a frame and stays there
+    int x = -60;
+    for (uint16_t count = 1; count <= 20; ++count, x = std::min(x + 4, 0)) {
+        const mtest::Scope scope(mtest::format("frame %d, x %d", count, x));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(x));
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+        if (count == 1)
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 8 * x);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->matched && lane->held);
+        EXPECT_TRUE(std::abs(lane->coefficients.c0 - 8 * x) < 32);
+        if (x == 0)
+            EXPECT_TRUE(ldw::near_foot(lane->coefficients, settings.foot_radius));
+    }
+
+    // A lost frame clears the held slots, so the lane at the foot is not trusted again
+    std::vector<uint64_t> partial = {ldw::encode_start_of_frame(21, 0)};
+    partial.push_back(ldw::encode_abort(21, ldw::AbortReason::sync_error));
+    channel.run(partial);
+    channel.frame(22, 0, single_stripe(0));
+    const std::optional<ldw::FrameRecord> again = channel.frame(23, 0, single_stripe(0));
+    if (EXPECT_TRUE(again.has_value())) {
+        const ldw::LaneResult* lane = refined_lane_at(*again, 0);
+        if (lane)
+            EXPECT_TRUE(lane->foot);
+    }
+}
+
 MTEST(core, settings_tag) {
     // Set 0 has the reset homography, so nothing is placed under tag 0
     Channel channel(context.tables, ldw::Settings(), top_down());
@@ -643,7 +771,7 @@ MTEST(settings, fields_from_words) {
     words[13] = 0xf000u | 0x3fffu << 16;
     words[14] = 0x3ffff;
     words[15] = 0xffffu | 1u << 16;
-    words[16] = 15u | 15u << 4 | 0xfffu << 8 | 15u << 24;
+    words[16] = 15u | 15u << 4 | 0xfffu << 8 | 15u << 24 | 9u << 28;
     const ldw::Settings settings = ldw::settings_from_words(words);
     EXPECT_EQ(settings.width, 640);
     EXPECT_EQ(settings.height, 360);
@@ -662,6 +790,7 @@ MTEST(settings, fields_from_words) {
     EXPECT_EQ(settings.weight_shift, 15);
     EXPECT_EQ(settings.fit_min_points, 4095);
     EXPECT_EQ(settings.cell_shift, 15);
+    EXPECT_EQ(settings.foot_radius, 9);
 }
 
 MTEST(settings, cell_shift_check) {
@@ -764,6 +893,7 @@ const Field settings_fields[] = {
     {"weight_shift", &ldw::Settings::weight_shift, 4, false},
     {"fit_min_points", &ldw::Settings::fit_min_points, 12, false},
     {"cell_shift", &ldw::Settings::cell_shift, 4, false},
+    {"foot_radius", &ldw::Settings::foot_radius, 4, false},
     {"stripe_base", &ldw::Settings::stripe_base, 16, false},
     {"stripe_slope", &ldw::Settings::stripe_slope, 16, false},
 };
@@ -771,7 +901,7 @@ const Field settings_fields[] = {
 // Bits of each word that hold a field
 const ldw::SettingsWords settings_masks = {
     0x07ff07ffu, 0x0fff0fffu, 0x01ff0fffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu,
-    0x3ffffu, 0x3ffffu, 0x3ffffu, 0x00001f1fu, 0xffffffffu, 0x3ffffu, 0xffffffffu, 0x0f0fffffu, 0xffffffffu,
+    0x3ffffu, 0x3ffffu, 0x3ffffu, 0x00001f1fu, 0xffffffffu, 0x3ffffu, 0xffffffffu, 0xff0fffffu, 0xffffffffu,
 };
 
 void expect_same_fields(const ldw::Settings& actual, const ldw::Settings& expected) {

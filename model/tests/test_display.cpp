@@ -432,6 +432,14 @@ MTEST(display, untrusted_lanes) {
     EXPECT_EQ(lane_at(p, settings, 0, y), -1);
     p.lanes[1].refined = true;
     EXPECT_EQ(lane_at(p, settings, 0, y), 1);
+
+    // STATUS bit 31 marks a lane refined at the camera's foot without held trust
+    result[ldw::result_lane_base + 5 * 1] = 0x80000007u;
+    result[ldw::result_lane_base + 5 * 3] = 0x7;
+    p = ldw::make_snapshot(result, set, false, false);
+    EXPECT_TRUE(p.lanes[1].foot);
+    EXPECT_FALSE(p.lanes[1].trusted());
+    EXPECT_EQ(lane_at(p, settings, 0, y), 3);
 }
 
 MTEST(display, status_marks_and_switches) {

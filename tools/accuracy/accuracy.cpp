@@ -33,6 +33,7 @@ struct TrustRule {
     int min_points = 0;      // fit points n
     int min_votes = 0;       // candidate votes
     int vote_ratio = 0;      // trusted when ratio x votes >= votes of lane 0, 0 for no limit
+    bool foot = true;        // STATUS bit 31 clear
 };
 
 struct Options {
@@ -48,6 +49,7 @@ struct Options {
     bool cells_in_view = false;
     bool stripe_all = false;          // STRIPE_ALL set in every camera's settings
     double stripe_width = 0.3;        // metres of road the stripe reach covers
+    int foot_radius = -1;             // FOOT_RADIUS of every camera, -1 keeps the settings file's
     int frames = 0;                   // 0 runs every frame of a sequence
     int threads = 1;
     double bar = 0.95;
@@ -62,8 +64,8 @@ struct Options {
                  "                [--frames N] [--threads N] [--settings FILE] [--tables DIR]\n"
                  "                [--bar SHARE] [--stray-bar SHARE] [--min-marking-frames N] [--judge ROAD,ROAD,...]\n"
                  "                [--cells-in-view] [--stripe-all] [--stripe-width METRES] [--commit TEXT]\n"
-                 "                [--trust RULE,RULE,...] [--diagnose DIR]\n"
-                 "rules: any, matched, refined, points=N, votes=N, ratio=K (default matched,refined)\n");
+                 "                [--foot-radius N] [--trust RULE,RULE,...] [--diagnose DIR]\n"
+                 "rules: any, matched, refined, foot, points=N, votes=N, ratio=K (default matched,refined,foot)\n");
     std::exit(2);
 }
 
@@ -135,7 +137,7 @@ Options parse_options(int argc, char** argv) {
                 if (!road.empty())
                     options.judged.push_back(road);
         } else if (arg == "--trust") {
-            options.trust = TrustRule{false, false, 0, 0, 0};
+            options.trust = TrustRule{false, false, 0, 0, 0, false};
             std::istringstream list(value());
             std::string rule;
             while (std::getline(list, rule, ',')) {
@@ -145,6 +147,8 @@ Options parse_options(int argc, char** argv) {
                     options.trust.matched = true;
                 else if (equals == std::string::npos && key == "refined")
                     options.trust.refined = true;
+                else if (equals == std::string::npos && key == "foot")
+                    options.trust.foot = true;
                 else if (equals == std::string::npos && key == "any")
                     continue;
                 else if (equals != std::string::npos && key == "points")
@@ -162,7 +166,11 @@ Options parse_options(int argc, char** argv) {
             options.stripe_all = true;
         else if (arg == "--stripe-width")
             options.stripe_width = to_double(value());
-        else
+        else if (arg == "--foot-radius") {
+            options.foot_radius = to_int(value());
+            if (options.foot_radius < 0 || options.foot_radius > 15)
+                usage();
+        } else
             usage();
     }
     if (options.out.empty() || (options.cases.empty() == options.scenes.empty()) || options.frames < 0 ||
@@ -180,6 +188,8 @@ std::string trust_text(const TrustRule& rule) {
         add("matched");
     if (rule.refined)
         add("refined");
+    if (rule.foot)
+        add("foot clear");
     if (rule.min_points)
         add("n >= " + std::to_string(rule.min_points));
     if (rule.min_votes)
@@ -309,7 +319,8 @@ const char* paint_name(scene::Paint paint) {
 }
 
 bool is_trusted(const TrustRule& rule, const ldw::LaneResult& lane, uint32_t lead_votes) {
-    return (!rule.matched || lane.matched) && (!rule.refined || lane.refined) && lane.fit_points >= rule.min_points &&
+    return (!rule.matched || lane.matched) && (!rule.refined || lane.refined) && (!rule.foot || !lane.foot) &&
+           lane.fit_points >= rule.min_points &&
            lane.peak.votes >= static_cast<uint32_t>(rule.min_votes) &&
            uint64_t(rule.vote_ratio) * lane.peak.votes >= (rule.vote_ratio ? lead_votes : 0);
 }
@@ -931,6 +942,8 @@ int main(int argc, char** argv) {
                 job.settings.e2 = registers.e2;
                 ldw::set_stripe_reach(job.settings, options.stripe_width);
                 job.settings.stripe_all = options.stripe_all ? 1 : 0;
+                if (options.foot_radius >= 0)
+                    job.settings.foot_radius = options.foot_radius;
                 if (options.cells_in_view)
                     job.settings.cell_shift = cell_shift_in_view(job.settings);
                 const std::string problems = ldw::settings_problems(job.settings);
@@ -1095,9 +1108,9 @@ int main(int argc, char** argv) {
     std::FILE* file = summary_file;
     std::fprintf(file, "commit %s\n", options.commit.c_str());
     std::fprintf(file, "settings peak_threshold %d band_half %d match_dist %d fit_passes %d weight_shift %d "
-                       "fit_min_points %d mag_min %d luma_min %d zmin %d zmax %d\n",
+                       "fit_min_points %d mag_min %d luma_min %d zmin %d zmax %d foot_radius %d\n",
                  shown.peak_threshold, shown.band_half, shown.match_dist, shown.fit_passes, shown.weight_shift,
-                 shown.fit_min_points, shown.mag_min, shown.luma_min, shown.zmin, shown.zmax);
+                 shown.fit_min_points, shown.mag_min, shown.luma_min, shown.zmin, shown.zmax, shown.foot_radius);
     std::string shifts;
     for (const Job& job : jobs)
         shifts += " " + job.sequence.name + "." + scene::camera_name(job.camera) + "=" +

@@ -15,7 +15,9 @@ ACCURACY_SETTINGS ?=
 ACCURACY_ROADS := straight,curved,dashed,worn,shadowed
 # The stripe test applies to every point, with a reach of 0.225 m for paint up to 0.20 m wide
 ACCURACY_STRIPE = --stripe-all --stripe-width 0.225
-ACCURACY_OPTIONS = --cells-in-view --judge $(ACCURACY_ROADS) --stray-bar 0.005 $(ACCURACY_STRIPE) \
+# A lane refined within 0.25 m of the camera's foot is trusted only in a slot that held trust
+ACCURACY_FOOT = --foot-radius 4
+ACCURACY_OPTIONS = --cells-in-view --judge $(ACCURACY_ROADS) --stray-bar 0.005 $(ACCURACY_STRIPE) $(ACCURACY_FOOT) \
                    $(if $(ACCURACY_SETTINGS),--settings $(ACCURACY_SETTINGS)) --commit "$(ACCURACY_COMMIT)"
 ACCURACY_OBJS := $(ACCURACY_BUILD)/obj/accuracy.o
 ACCURACY_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INC) -Imodel/scene
@@ -78,9 +80,9 @@ ACCURACY_STRAY_CAMERA ?= rear
 accuracy-stray-sources: $(ACCURACY_BUILD)/stray_sources
 	@mkdir -p $(ACCURACY_BUILD)/strays
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
-	  --camera $(ACCURACY_STRAY_CAMERA) > $(ACCURACY_BUILD)/strays/trace.txt
+	  --camera $(ACCURACY_STRAY_CAMERA) $(ACCURACY_FOOT) > $(ACCURACY_BUILD)/strays/trace.txt
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
-	  --camera $(ACCURACY_STRAY_CAMERA) --counterfactual > $(ACCURACY_BUILD)/strays/counterfactual.txt
+	  --camera $(ACCURACY_STRAY_CAMERA) $(ACCURACY_FOOT) --counterfactual > $(ACCURACY_BUILD)/strays/counterfactual.txt
 	@grep -c '^stray' $(ACCURACY_BUILD)/strays/trace.txt
 	@cat $(ACCURACY_BUILD)/strays/counterfactual.txt
 

@@ -16,15 +16,21 @@ namespace {
 constexpr double metres_per_unit = 1.0 / 512;
 constexpr double near_limit = 0.50;   // metres, as in the accuracy run
 
+struct ChannelOptions {
+    double stripe_width = 0.225;
+    int foot_radius = 0;
+};
+
 struct Options {
     std::string scene;
     scene::CameraId camera = scene::CameraId::rear;
-    double stripe_width = 0.225;
+    ChannelOptions channel;
     bool counterfactual = false;
 };
 
 [[noreturn]] void usage() {
-    std::fprintf(stderr, "usage: stray_sources --scene FILE --camera front|rear [--stripe-width METRES] [--counterfactual]\n");
+    std::fprintf(stderr, "usage: stray_sources --scene FILE --camera front|rear [--stripe-width METRES] [--foot-radius N]\n"
+                         "                     [--counterfactual]\n");
     std::exit(2);
 }
 
@@ -49,8 +55,14 @@ Options parse_options(int argc, char** argv) {
         } else if (arg == "--stripe-width") {
             char* end = nullptr;
             const std::string text = value();
-            options.stripe_width = std::strtod(text.c_str(), &end);
-            if (end == text.c_str() || *end || !(options.stripe_width > 0))
+            options.channel.stripe_width = std::strtod(text.c_str(), &end);
+            if (end == text.c_str() || *end || !(options.channel.stripe_width > 0))
+                usage();
+        } else if (arg == "--foot-radius") {
+            char* end = nullptr;
+            const std::string text = value();
+            options.channel.foot_radius = static_cast<int>(std::strtol(text.c_str(), &end, 10));
+            if (end == text.c_str() || *end || options.channel.foot_radius < 0 || options.channel.foot_radius > 15)
                 usage();
         } else if (arg == "--counterfactual")
             options.counterfactual = true;
@@ -74,7 +86,7 @@ int cell_shift_in_view(const ldw::Settings& settings) {
     return shift;
 }
 
-ldw::Settings camera_settings(const scene::Camera& camera, double stripe_width) {
+ldw::Settings camera_settings(const scene::Camera& camera, const ChannelOptions& channel_options) {
     ldw::Settings settings;
     const scene::HomographyRegs registers = scene::fit_registers(camera);
     int* homography[9] = {&settings.h11, &settings.h12, &settings.h13, &settings.h21, &settings.h22,
@@ -83,9 +95,10 @@ ldw::Settings camera_settings(const scene::Camera& camera, double stripe_width) 
         *homography[i] = registers.h[i];
     settings.e1 = registers.e1;
     settings.e2 = registers.e2;
-    ldw::set_stripe_reach(settings, stripe_width);
+    ldw::set_stripe_reach(settings, channel_options.stripe_width);
     settings.stripe_all = 1;
     settings.cell_shift = cell_shift_in_view(settings);
+    settings.foot_radius = channel_options.foot_radius;
     return settings;
 }
 
@@ -97,7 +110,7 @@ double nearest_marking(const scene::FrameTruth& truth, double c0) {
 }
 
 bool stray_trusted(const ldw::LaneResult& lane, const scene::FrameTruth& truth) {
-    return lane.valid && lane.matched && lane.refined &&
+    return lane.valid && lane.matched && lane.refined && !lane.foot &&
            nearest_marking(truth, lane.coefficients.c0 * metres_per_unit) > near_limit;
 }
 
@@ -123,9 +136,9 @@ double light_radius(scene::LightKind kind) {
 // COUNTERFACTUAL RUNS
 
 void count_strays(const std::string& name, const scene::Sequence& sequence, scene::CameraId id,
-                  const ldw::Tables& tables, double stripe_width) {
+                  const ldw::Tables& tables, const ChannelOptions& channel_options) {
     scene::Renderer renderer(sequence);
-    const ldw::Settings settings = camera_settings(renderer.camera(id), stripe_width);
+    const ldw::Settings settings = camera_settings(renderer.camera(id), channel_options);
     ldw::Channel channel(tables, settings);
     channel.core().set_record_options({false, false});
     int lanes = 0, trusted = 0, strays = 0;
@@ -136,7 +149,7 @@ void count_strays(const std::string& name, const scene::Sequence& sequence, scen
         const ldw::FrameRecord record = channel.process(image);
         for (const ldw::LaneResult& lane : record.lanes) {
             lanes += lane.valid;
-            trusted += lane.valid && lane.matched && lane.refined;
+            trusted += lane.valid && lane.matched && lane.refined && !lane.foot;
             strays += stray_trusted(lane, truth);
         }
     }
@@ -145,37 +158,40 @@ void count_strays(const std::string& name, const scene::Sequence& sequence, scen
 }
 
 void counterfactual_runs(const scene::Sequence& sequence, scene::CameraId id, const ldw::Tables& tables,
-                         double stripe_width) {
-    count_strays("as written", sequence, id, tables, stripe_width);
+                         const ChannelOptions& channel_options) {
+    count_strays("as written", sequence, id, tables, channel_options);
 
     scene::Sequence variant = sequence;
     variant.vehicles.clear();
-    count_strays("no vehicles", variant, id, tables, stripe_width);
+    count_strays("no vehicles", variant, id, tables, channel_options);
     for (std::size_t v = 0; v < sequence.vehicles.size(); ++v) {
         variant = sequence;
         variant.vehicles.erase(variant.vehicles.begin() + long(v));
-        count_strays("without vehicle " + std::to_string(v), variant, id, tables, stripe_width);
+        count_strays("without vehicle " + std::to_string(v), variant, id, tables, channel_options);
     }
 
     variant = sequence;
     variant.puddles = 0;
-    count_strays("no puddles", variant, id, tables, stripe_width);
+    count_strays("no puddles", variant, id, tables, channel_options);
     variant = sequence;
     variant.track_contrast = 0;
-    count_strays("no wheel tracks", variant, id, tables, stripe_width);
+    count_strays("no wheel tracks", variant, id, tables, channel_options);
     variant = sequence;
     variant.lamp_spacing = 0;
-    count_strays("no lamps", variant, id, tables, stripe_width);
+    count_strays("no lamps", variant, id, tables, channel_options);
 
     // A dry road keeps the light discs and loses every reflection
     variant = sequence;
     variant.wet = 0;
-    count_strays("dry road", variant, id, tables, stripe_width);
+    count_strays("dry road", variant, id, tables, channel_options);
     variant = sequence;
     variant.roughness = sequence.roughness / 2;
-    count_strays("roughness halved", variant, id, tables, stripe_width);
-    for (double width : {0.15, 0.10})
-        count_strays("stripe reach " + std::to_string(width).substr(0, 4) + " m", sequence, id, tables, width);
+    count_strays("roughness halved", variant, id, tables, channel_options);
+    for (double width : {0.15, 0.10}) {
+        ChannelOptions narrow = channel_options;
+        narrow.stripe_width = width;
+        count_strays("stripe reach " + std::to_string(width).substr(0, 4) + " m", sequence, id, tables, narrow);
+    }
 }
 
 // FEATURES OF ONE POINT
@@ -257,7 +273,8 @@ void peak_text(const ldw::Peak& peak) { std::printf(" (%d %d %d %u)", peak.headi
 
 // PER FRAME AND LANE
 
-void trace_strays(const scene::Sequence& sequence, scene::CameraId id, const ldw::Tables& tables, double stripe_width) {
+void trace_strays(const scene::Sequence& sequence, scene::CameraId id, const ldw::Tables& tables,
+                  const ChannelOptions& channel_options) {
     scene::Sequence no_lights = sequence, no_puddles = sequence, no_tracks = sequence;
     no_lights.vehicles.clear();
     no_lights.lamp_spacing = 0;
@@ -266,7 +283,7 @@ void trace_strays(const scene::Sequence& sequence, scene::CameraId id, const ldw
     const scene::Renderer renderer(sequence), render_no_lights(no_lights), render_no_puddles(no_puddles),
         render_no_tracks(no_tracks);
     const scene::Camera& camera = renderer.camera(id);
-    const ldw::Settings settings = camera_settings(camera, stripe_width);
+    const ldw::Settings settings = camera_settings(camera, channel_options);
     ldw::Channel channel(tables, settings);
     channel.core().set_record_options({true, false});
 
@@ -321,7 +338,7 @@ void trace_strays(const scene::Sequence& sequence, scene::CameraId id, const ldw
         std::vector<int> trusted_now(ldw::lane_slots, 0);
         for (std::size_t i = 0; i < record.peaks.candidates.size(); ++i) {
             const ldw::LaneResult& lane = record.lanes[i];
-            trusted_now[i] = lane.matched && lane.refined;
+            trusted_now[i] = lane.matched && lane.refined && !lane.foot;
             if (!stray_trusted(lane, truth))
                 continue;
 
@@ -411,9 +428,9 @@ int main(int argc, char** argv) {
         if (!scene::Renderer(sequence).has(options.camera))
             throw std::runtime_error(options.scene + " has no " + scene::camera_name(options.camera) + " camera");
         if (options.counterfactual)
-            counterfactual_runs(sequence, options.camera, tables, options.stripe_width);
+            counterfactual_runs(sequence, options.camera, tables, options.channel);
         else
-            trace_strays(sequence, options.camera, tables, options.stripe_width);
+            trace_strays(sequence, options.camera, tables, options.channel);
     } catch (const std::exception& error) {
         std::fprintf(stderr, "stray_sources: %s\n", error.what());
         return 2;

@@ -54,6 +54,8 @@ struct LaneResult {
     Peak peak;
     int fit_points = 0;    // n of the last successful pass
     Coefficients coefficients;
+    bool held = false;     // goes to the lane state
+    bool foot = false;     // refined near the camera's foot without a held slot
 };
 
 uint32_t lane_status_word(const LaneResult& lane);

@@ -44,12 +44,13 @@ DisplaySettings display_from_words(const DisplayWords& words);
 // Empty when every field lies in the range the specification allows for it
 std::string display_problems(const DisplaySettings& settings);
 
-// A front lane with the matched and refined bits of its STATUS word
+// A front lane with the matched, refined and foot bits of its STATUS word
 struct DisplayLane : Lane {
     bool matched = false;
     bool refined = false;
+    bool foot = false;
 
-    bool trusted() const { return valid && matched && refined; }
+    bool trusted() const { return valid && matched && refined && !foot; }
 };
 
 // What one display frame draws

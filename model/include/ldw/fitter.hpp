@@ -24,6 +24,9 @@ int64_t lane_value(const Coefficients& lane, int z);
 
 bool in_band(const Coefficients& lane, int64_t x, int z, int band_half);
 
+// abs(p(foot_z)) below FOOT_RADIUS, never with FOOT_RADIUS at 0
+bool near_foot(const Coefficients& lane, int foot_radius);
+
 int store_cell(int64_t z_u, int zmin, int cell_shift);
 
 struct BandPoint {

@@ -23,9 +23,14 @@ struct Coefficients {
 
 bool operator==(const Coefficients& left, const Coefficients& right);
 
+// Camera-foot rule: z of Z = 0 in the fitter's units, radius unit of FOOT_RADIUS in 2^-9 m
+constexpr int foot_z = -80;
+constexpr int foot_radius_unit = 32;
+
 struct Lane {
     bool valid = false;
     Coefficients coefficients;
+    bool held = false;   // matched since a refined lane outside the foot radius
 };
 
 // Slot i holds lane i of the last published frame

@@ -47,6 +47,7 @@ struct Settings {
     int weight_shift = 2;
     int fit_min_points = 16;
     int cell_shift = 11;
+    int foot_radius = 0;  // 1/16 m, zero turns the camera-foot rule off
 
     // STRIPE, unsigned 16 bits each, zero turns the stripe test off
     int stripe_base = 0;
