@@ -311,11 +311,13 @@ Offset  Name                Reset                     Bits
 13      Z_WINDOW            -3072, 15360              [15:0] ZMIN signed, [31:16] ZMAX signed
 14      PEAK                40                        [17:0] PEAK_THRESHOLD
 15      BAND                205, 256                  [15:0] BAND_HALF, [31:16] MATCH_DIST
-16      FIT                 8, 2, 16, 11              [3:0] FIT_PASSES, [7:4] WEIGHT_SHIFT, [19:8] FIT_MIN_POINTS, [27:24] CELL_SHIFT
+16      FIT                 8, 2, 16, 11, 0           [3:0] FIT_PASSES, [7:4] WEIGHT_SHIFT, [19:8] FIT_MIN_POINTS, [27:24] CELL_SHIFT, [31:28] FOOT_RADIUS
 17      STRIPE              0, 0                      [15:0] STRIPE_BASE, [31:16] STRIPE_SLOPE, both unsigned
 ======  ==================  ========================  ===========================================================================
 
 The homography is zero after reset, so S3 is zero, no point is placed and no lane is published until the controller loads a homography and commits it. The STRIPE word is zero after reset, which turns the stripe test of the marking-point rule off.
+
+FOOT_RADIUS is the radius of the camera-foot rule (specification, Fitter) in units of 1/16 m. It is 0 at reset, which turns the rule off, so a controller that does not know STATUS bit 31 reads it as 0 and trusts the same lanes as before. A controller that trusts by the bit should write 4 (0.25 m), the value of the accuracy runs. The reflections of headlights that the rule is for pass within 0.15 m of the camera's foot, and a larger radius keeps a marking that lies near the foot when it first comes into view untrusted for longer.
 
 ZMIN also places the reach limit of the fit, 16 m beyond it (specification, Fitter). A controller that sets ZMIN nearer than the road seen on the last region row shortens the stretch in which a marking must show a weighted point, and with a Z window shorter than 16 m the limit never applies.
 
@@ -348,7 +350,7 @@ Offset   Name       Bits
 5        VOTES      in-range votes
 6        OUT_RANGE  out-of-range votes
 7        SATURATED  votes that found their bin at 262,143
-8 + 5i   STATUS     lane i: [0] valid, [1] matched, [2] refined, [4:3] matched lane slot, [10:5] offset bin, [14:11] curvature bin, [19:15] heading bin, [30:20] fit points n of the last successful pass, 0 if not refined
+8 + 5i   STATUS     lane i: [0] valid, [1] matched, [2] refined, [4:3] matched lane slot, [10:5] offset bin, [14:11] curvature bin, [19:15] heading bin, [30:20] fit points n of the last successful pass, 0 if not refined, [31] FOOT, refined near the camera's foot in a slot that held no trust
 9 + 5i   VOTES      lane i: [17:0] votes of the candidate
 10 + 5i  C0         lane i: 24-bit signed coefficient, sign-extended to 32 bits
 11 + 5i  C1         lane i: as C0
@@ -363,9 +365,11 @@ Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For
 Lanes to trust
 ^^^^^^^^^^^^^^
 
-The controller should steer by a lane only when its STATUS has valid, matched and refined set (bits 0 to 2, and refined is never set without matched). Such a lane lies near a lane of the previous frame and at least one IRLS pass succeeded on its band, so its coefficients come from a fit whose weighted points reach within 16 m of ZMIN and whose curvature 2 c2 is at most 1/32 per metre, eight times the range of the accumulator (specification, Fitter). An unmatched lane is the centre of its candidate's accumulator bin, which is up to 12.5 cm off at 10 m even when the bin is the right one, and many of these lanes are new peaks from the side lobes of a strong marking, which are gone again by the next frame. A matched lane that is not refined keeps the coefficients that its slot had in the previous result, which are a bin centre or the fit of an earlier frame, and it keeps them for as long as its passes fail and it stays matched. A marking that comes into view is therefore trusted from its second frame on.
+The controller should steer by a lane only when its STATUS has valid, matched and refined set and FOOT clear (bits 0 to 2 and 31, and neither refined nor FOOT is ever set without matched). Such a lane lies near a lane of the previous frame and at least one IRLS pass succeeded on its band, so its coefficients come from a fit whose weighted points reach within 16 m of ZMIN and whose curvature 2 c2 is at most 1/32 per metre, eight times the range of the accumulator (specification, Fitter). An unmatched lane is the centre of its candidate's accumulator bin, which is up to 12.5 cm off at 10 m even when the bin is the right one, and many of these lanes are new peaks from the side lobes of a strong marking, which are gone again by the next frame. A matched lane that is not refined keeps the coefficients that its slot had in the previous result, which are a bin centre or the fit of an earlier frame, and it keeps them for as long as its passes fail and it stays matched. A marking that comes into view is therefore trusted from its second frame on.
 
-The rule sets no floor on VOTES or on the fit points n. A near dashed line can have fewer votes and points than a side lobe of a solid line, so a floor that removes stray lanes removes dashed lines first. The fit limits do that work instead: a side lobe refined on its own band sees only the far part of a marking, and a band that crosses a marking over a metre or two gives a curvature far beyond a road, so most of them fail their passes and are published matched but not refined. Note that a bright feature that runs along the road, such as a reflection on a wet road, is refined like a marking and passes the rule, unless STRIPE_ALL removes its points because it is wider than the reach.
+The rule sets no floor on VOTES or on the fit points n. A near dashed line can have fewer votes and points than a side lobe of a solid line, so a floor that removes stray lanes removes dashed lines first. The fit limits do that work instead: a side lobe refined on its own band sees only the far part of a marking, and a band that crosses a marking over a metre or two gives a curvature far beyond a road, so most of them fail their passes and are published matched but not refined. Note that a bright feature that runs along the road, such as a reflection on a wet road, is refined like a marking, unless STRIPE_ALL removes its points because it is wider than the reach.
+
+FOOT marks such a reflection when it comes from a point light. The reflection of a light runs on the road along a straight line through the camera's foot, and FOOT is set on a refined lane that passes within FOOT_RADIUS of the foot, unless its slot held trust in the frame before. A slot holds trust once its lane was refined away from the foot, and keeps it while the lane stays matched. A marking that moves under the camera in a lane change therefore stays trusted, and a reflection, which is there from its first frame on, never is. With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the three lane changes among them, and the trusted lanes on the reflections of the headlights of a following car were all flagged (camera-foot rule record under ``runs/``). FOOT does not mark a reflection that a puddle edge bends away from the foot, nor the camera-fixed streaks of the first road set, which run parallel to the lanes.
 
 Settings and commit
 -------------------

@@ -16,8 +16,8 @@ Header              Contents
 ``projection.hpp``  ``project``: S1, S2, S3, X_u, Z'_u, placed, a, b, c, num, den, s, E, G, votable
 ``vote.hpp``        ``vote_set`` (the votes of one point), ``Accumulator`` with its three counters
 ``peaks.hpp``       ``is_peak``, ``insert_candidate``, ``scan_peaks``, ``coarse_lane``
-``fitter.hpp``      ``fit_z``, ``lane_value``, ``in_band``, ``store_cell``, ``PointStore``, ``match_candidates``, ``fit_pass``, ``fit_lane``
-``lane.hpp``        ``Coefficients``, ``Lane``, ``LaneState``
+``fitter.hpp``      ``fit_z``, ``lane_value``, ``in_band``, ``near_foot``, ``store_cell``, ``PointStore``, ``match_candidates``, ``fit_pass``, ``fit_lane``
+``lane.hpp``        ``Coefficients``, ``Lane`` (with HELD), ``LaneState``
 ``core.hpp``        ``CoreChannel``, ``FrameRecord``, ``build_result``
 ``detector.hpp``    ``Channel`` (frames to results for one camera), ``Detector`` (both cameras and the display)
 ``display.hpp``     ``DisplaySettings``, ``DisplaySnapshot``, ``render_display``, ``display_lane_terms``, ``lock_lines``, ``write_ppm``
@@ -98,7 +98,7 @@ Option            Meaning
 --display         display image after the last result (PPM), at the camera's active size, both cameras shown as not lost
 ================  ==========================================================================
 
-The settings file holds one ``key = value`` a line, with ``#`` starting a comment. The keys are the field names of ``Settings`` (``width``, ``height``, ``line_length``, ``frame_lines``, ``mag_min``, ``luma_min``, ``stripe_all``, ``h11`` to ``h33``, ``e1``, ``e2``, ``zmin``, ``zmax``, ``peak_threshold``, ``band_half``, ``match_dist``, ``fit_passes``, ``weight_shift``, ``fit_min_points``, ``cell_shift``, ``stripe_base``, ``stripe_slope``). A key that is not given keeps its reset value. Values are decimal or ``0x`` hex, and a value that does not fit its register field is an error.
+The settings file holds one ``key = value`` a line, with ``#`` starting a comment. The keys are the field names of ``Settings`` (``width``, ``height``, ``line_length``, ``frame_lines``, ``mag_min``, ``luma_min``, ``stripe_all``, ``h11`` to ``h33``, ``e1``, ``e2``, ``zmin``, ``zmax``, ``peak_threshold``, ``band_half``, ``match_dist``, ``fit_passes``, ``weight_shift``, ``fit_min_points``, ``cell_shift``, ``foot_radius``, ``stripe_base``, ``stripe_slope``). A key that is not given keeps its reset value. Values are decimal or ``0x`` hex, and a value that does not fit its register field is an error.
 
 In an entries file, blank lines and text after ``#`` or ``//`` are ignored. Besides hex words, the lines ``fifo_reset`` and ``core_reset`` call the two resets at that point of the stream.
 
