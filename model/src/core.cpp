@@ -179,11 +179,12 @@ FrameRecord CoreChannel::finish_frame(uint32_t dropped) {
             lane.fit_points = fit.refined ? fit.points : 0;
             lane.coefficients = fit.coefficients;
 
-            // Near the camera's foot a lane is trusted only in a slot that held trust before
-            const bool near = near_foot(lane.coefficients, settings.foot_radius);
+            // Near the camera's foot a lane is trusted only in a slot that held trust before.
+            // A puddle edge can bend a lamp's reflection away from the foot for a frame, but
+            // the reflection of a distant light stays near the camera at 10 m as well.
             const bool held = lanes_[slot].held;
-            lane.held = held || (lane.refined && !near);
-            lane.foot = lane.refined && near && !held;
+            lane.held = held || (lane.refined && clear_of_camera(lane.coefficients, settings.foot_radius));
+            lane.foot = lane.refined && near_foot(lane.coefficients, settings.foot_radius) && !held;
         } else {
             lane.coefficients = coarse_lane(lane.peak, tables_);
         }

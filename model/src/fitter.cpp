@@ -28,6 +28,10 @@ bool near_foot(const Coefficients& lane, int foot_radius) {
     return std::llabs(lane_value(lane, foot_z)) < int64_t(foot_radius) * foot_radius_unit;
 }
 
+bool clear_of_camera(const Coefficients& lane, int foot_radius) {
+    return !near_foot(lane, foot_radius) && std::llabs(lane.c0) >= int64_t(foot_radius) * foot_radius_unit;
+}
+
 int store_cell(int64_t z_u, int zmin, int cell_shift) {
     const int64_t cell = (z_u - zmin) >> cell_shift;
     return static_cast<int>(std::min<int64_t>(std::max<int64_t>(cell, 0), store_cells - 1));

@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cmath>
 #include <optional>
 #include <random>
 #include <string>
@@ -460,6 +461,13 @@ MTEST(core, foot_value) {
     // A lane 0.39 m off at 10 m that heads through the foot
     EXPECT_TRUE(ldw::near_foot({200, 2560, 0}, 4));
     EXPECT_FALSE(ldw::near_foot({200, 0, 0}, 4));
+
+    // Clear of the camera takes both the foot and c0 at the radius or beyond
+    EXPECT_TRUE(ldw::clear_of_camera({200, 0, 0}, 4));
+    EXPECT_TRUE(ldw::clear_of_camera({-128, 0, 0}, 4));
+    EXPECT_FALSE(ldw::clear_of_camera({-127, -3277, 0}, 4));
+    EXPECT_FALSE(ldw::clear_of_camera({200, 2560, 0}, 4));
+    EXPECT_TRUE(ldw::clear_of_camera({0, 0, 0}, 0));
 }
 
 MTEST(core, foot_rule_new_lane) {
@@ -493,6 +501,39 @@ MTEST(core, foot_rule_new_lane) {
         const std::optional<ldw::FrameRecord> record = off.frame(count, 0, points);
         if (EXPECT_TRUE(record.has_value()))
             EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+    }
+}
+
+MTEST(core, foot_rule_bent_reflection) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+
+    // A stripe through the camera at 10 m, slanted so that it passes 0.5 m from the foot, turns
+    // until it runs through the foot. Away from the foot it is trusted, but its slot never holds.
+    const double turn[] = {0.3, 0.3, 0.3, 0.25, 0.2, 0.15, 0.1, 0.05, 0, 0, 0};
+    uint16_t count = 1;
+    for (double slant : turn) {
+        const mtest::Scope scope(mtest::format("frame %d, slant %.2f", count, slant));
+        const int theta = static_cast<int>(std::lround(-std::atan(slant) * 512 / 3.14159265358979));
+        std::vector<uint64_t> points;
+        for (int y = 0; y < 360; ++y)
+            points.push_back(ldw::encode_point({static_cast<int>(std::lround(slant * (y - 320))), y, theta}));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, points);
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        if (count++ == 1)
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->matched);
+        EXPECT_FALSE(lane->held);
+        EXPECT_EQ(lane->foot, ldw::near_foot(lane->coefficients, settings.foot_radius));
+        if (slant == 0.3)
+            EXPECT_FALSE(lane->foot);
+        if (slant == 0)
+            EXPECT_TRUE(lane->foot);
     }
 }
 

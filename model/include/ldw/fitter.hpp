@@ -27,6 +27,9 @@ bool in_band(const Coefficients& lane, int64_t x, int z, int band_half);
 // abs(p(foot_z)) below FOOT_RADIUS, never with FOOT_RADIUS at 0
 bool near_foot(const Coefficients& lane, int foot_radius);
 
+// Neither near the foot nor within FOOT_RADIUS of the camera at 10 m
+bool clear_of_camera(const Coefficients& lane, int foot_radius);
+
 int store_cell(int64_t z_u, int zmin, int cell_shift);
 
 struct BandPoint {

@@ -30,7 +30,7 @@ constexpr int foot_radius_unit = 32;
 struct Lane {
     bool valid = false;
     Coefficients coefficients;
-    bool held = false;   // matched since a refined lane outside the foot radius
+    bool held = false;   // matched since a refined lane clear of the camera
 };
 
 // Slot i holds lane i of the last published frame
