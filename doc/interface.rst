@@ -369,7 +369,7 @@ The controller should steer by a lane only when its STATUS has valid, matched an
 
 The rule sets no floor on VOTES or on the fit points n. A near dashed line can have fewer votes and points than a side lobe of a solid line, so a floor that removes stray lanes removes dashed lines first. The fit limits do that work instead: a side lobe refined on its own band sees only the far part of a marking, and a band that crosses a marking over a metre or two gives a curvature far beyond a road, so most of them fail their passes and are published matched but not refined. Note that a bright feature that runs along the road, such as a reflection on a wet road, is refined like a marking, unless STRIPE_ALL removes its points because it is wider than the reach.
 
-FOOT marks such a reflection when it comes from a point light. The reflection of a light runs on the road along a straight line through the camera's foot, and FOOT is set on a refined lane that passes within FOOT_RADIUS of the foot, unless its slot held trust in the frame before. A slot holds trust once its lane was refined away from the foot, and keeps it while the lane stays matched. A marking that moves under the camera in a lane change therefore stays trusted, and a reflection, which is there from its first frame on, never is. With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the three lane changes among them, and the trusted lanes on the reflections of the headlights of a following car were all flagged (camera-foot rule record under ``runs/``). FOOT does not mark a reflection that a puddle edge bends away from the foot, nor the camera-fixed streaks of the first road set, which run parallel to the lanes.
+FOOT marks such a reflection when it comes from a point light. The reflection of a light runs on the road along a straight line through the camera's foot, and FOOT is set on a refined lane that passes within FOOT_RADIUS of the foot, unless its slot held trust in the frame before. A slot holds trust once its lane was refined away from the foot and away from the camera at 10 m, and keeps it while the lane stays matched. A marking that moves under the camera in a lane change therefore stays trusted, and a reflection, which is there from its first frame on, never is. With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the three lane changes among them, and the trusted lanes on the reflections of the headlights of a following car were all flagged (camera-foot rule record under ``runs/``). FOOT does not mark a reflection while a puddle edge bends its lane away from the foot, nor the camera-fixed streaks of the first road set, which run parallel to the lanes.
 
 Settings and commit
 -------------------
