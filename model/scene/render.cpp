@@ -17,19 +17,20 @@ constexpr int kSub = 4;               // supersampling per axis
 
 enum Salt : uint64_t {
     salt_texture = 1, salt_fine, salt_noise, salt_wear, salt_speckle, salt_tree, salt_puddle, salt_streak, salt_verge, salt_lamp,
+    salt_placed_puddle,
 };
 
 // LIGHT LEVELS
 
 struct Levels {
     double ambient, sky, head, rear, pool, reflection, noise;
-    double source[3];  // tail, head, lamp
+    double source[4];  // tail, head, lamp, brake
 };
 
 constexpr Levels kLevels[3] = {
-    {1.00, 1.00, 0.00, 0.00, 0.00, 0.05, 1.0, {150, 235, 205}},
-    {0.80, 0.90, 0.25, 0.03, 0.15, 0.30, 1.6, {200, 250, 245}},
-    {0.07, 0.12, 1.15, 0.12, 0.80, 1.00, 2.5, {240, 255, 255}},
+    {1.00, 1.00, 0.00, 0.00, 0.00, 0.05, 1.0, {150, 235, 205, 215}},
+    {0.80, 0.90, 0.25, 0.03, 0.15, 0.30, 1.6, {200, 250, 245, 245}},
+    {0.07, 0.12, 1.15, 0.12, 0.80, 1.00, 2.5, {240, 255, 255, 255}},
 };
 
 struct LightType {
@@ -39,6 +40,8 @@ struct LightType {
 constexpr LightType kTail{0.85, 0.65, 0.07, 120, 110, 185};
 constexpr LightType kHead{0.70, 0.60, 0.09, 400, 128, 128};
 constexpr LightType kLamp{0, 0, 0.20, 3000, 120, 140};
+constexpr LightType kBrake{0.85, 0.65, 0.07, 480, 110, 185};
+constexpr LightType kBrakeHigh{1.10, 0, 0.05, 200, 110, 185};  // centre high-mounted stop lamp
 constexpr double kPoolReach = 5;      // lamp pool radius in lamp heights
 constexpr double kPoolFootprint = 0.1; // largest footprint sampled once in a lamp pool, in lamp heights
 constexpr double kTrackSmooth = 0.125; // largest offset change sampled once on a track edge, in edge widths
@@ -356,7 +359,8 @@ struct Renderer::Impl {
     Surface shade(const View& view, const RowFeatures& row, double X, double Z, double base, double verge) const;
     double illumination(const View& view, const RowFeatures* row, double X, double Z) const;
     double track_weight(const View& view, const RowFeatures& row, double X, double Z) const;
-    void add_light(View& view, LightKind kind, double e, double n, double height) const;
+    void add_light(View& view, LightKind kind, const LightType& type, double e, double n, double height, int vehicle, int side) const;
+    double relative_speed(const Vehicle& vehicle) const { return vehicle.oncoming ? -(sequence.speed + vehicle.speed) : vehicle.speed; }
     double sky(double y) const;
     void draw(const View& view, int frame, CameraId id, Image* image) const;
     FrameTruth truth(const View& view, int frame, CameraId id) const;
@@ -376,7 +380,7 @@ Renderer::Impl::Impl(const Sequence& s) : sequence(s) {
         high = std::max(high, s.start_s + s.speed * duration + truck.s + truck.speed * duration + 50);
     }
     for (const Vehicle& vehicle : s.vehicles) {
-        double end = vehicle.s + vehicle.speed * duration;
+        double end = vehicle.s + relative_speed(vehicle) * duration;
         low = std::min(low, s.start_s + std::min(vehicle.s, end) - 50);
         high = std::max(high, s.start_s + s.speed * duration + std::max(vehicle.s, end) + vehicle.length + 50);
     }
@@ -430,6 +434,11 @@ Renderer::Impl::Impl(const Sequence& s) : sequence(s) {
             puddle.luma = wet.uniform(150, 215);
             puddles.push_back(puddle);
         }
+    }
+    for (size_t i = 0; i < s.placed_puddles.size(); ++i) {
+        const PlacedPuddle& placed = s.placed_puddles[i];
+        double luma = 150 + 65 * unit(hash(s.seed, salt_placed_puddle, i));
+        puddles.push_back({placed.s, placed.offset, placed.length, placed.width, placed.angle, luma});
     }
 
     for (int camera = 0; camera < 2; ++camera) {
@@ -644,31 +653,43 @@ Renderer::Impl::View Renderer::Impl::view(int frame, CameraId id) const {
         v.frame.to_local(we, wn, &x, &z);
         double reach = kPoolReach * s.lamp_height;
         if (v.lit && z > -reach) v.pools.push_back({x, z, s.lamp_height, reach, {x - reach, x + reach, z - reach, z + reach}});
-        add_light(v, LightKind::lamp, we, wn, s.lamp_height);
+        add_light(v, LightKind::lamp, kLamp, we, wn, s.lamp_height, -1, lamp.offset < 0 ? -1 : 1);
     }
-    for (const Vehicle& vehicle : s.vehicles) {
-        double rear = s_vehicle + vehicle.s + vehicle.speed * t;
+
+    // A vehicle shows this camera its headlights when it faces it and its tail or brake lights otherwise
+    for (size_t i = 0; i < s.vehicles.size(); ++i) {
+        const Vehicle& vehicle = s.vehicles[i];
+        double nearest = s_vehicle + vehicle.s + relative_speed(vehicle) * t;
         double centre = lane_centre(s, vehicle.lane);
-        const LightType& type = ahead ? kTail : kHead;
-        double along = ahead ? rear : rear + vehicle.length;
+        double along = ahead ? nearest : nearest + vehicle.length;
+        bool facing = ahead == vehicle.oncoming;
+        bool braking = !facing && vehicle.brake_on >= 0 && frame >= vehicle.brake_on && (vehicle.brake_off < 0 || frame < vehicle.brake_off);
+        LightKind kind = facing ? LightKind::head : braking ? LightKind::brake : LightKind::tail;
+        const LightType& type = facing ? kHead : braking ? kBrake : kTail;
+        double we = 0, wn = 0, heading_there = 0;
         for (int side : {-1, 1}) {
-            double we = 0, wn = 0, heading_there = 0;
             road.at(along, centre + side * type.lateral, &we, &wn, &heading_there);
-            add_light(v, ahead ? LightKind::tail : LightKind::head, we, wn, type.height);
+            add_light(v, kind, type, we, wn, type.height, int(i), 0);
+        }
+        if (braking) {
+            road.at(along, centre, &we, &wn, &heading_there);
+            add_light(v, kind, kBrakeHigh, we, wn, kBrakeHigh.height, int(i), 0);
         }
     }
     return v;
 }
 
 // Source disc, truth entry and reflection of one light at world position (e, n)
-void Renderer::Impl::add_light(View& v, LightKind kind, double e, double n, double height) const {
+void Renderer::Impl::add_light(View& v, LightKind kind, const LightType& type, double e, double n, double height, int vehicle,
+                               int side) const {
     const Sequence& s = sequence;
     const Camera& camera = cameras[v.ahead ? 0 : 1];
     const Levels& level = kLevels[int(s.light)];
-    const LightType& type = kind == LightKind::tail ? kTail : kind == LightKind::head ? kHead : kLamp;
     LightTruth light;
     light.kind = kind;
     light.height = height;
+    light.vehicle = vehicle;
+    light.side = side;
     v.frame.to_local(e, n, &light.x, &light.z);
     if (light.z < 0.5 || light.z > v.far) return;
 
@@ -771,7 +792,24 @@ void Renderer::Impl::add_light(View& v, LightKind kind, double e, double n, doub
                      std::min(glint.box.z_low, quad.box.z_low), std::max(glint.box.z_high, quad.box.z_high)};
         glint.bound.push_back(std::move(quad));
     }
-    if (!glint.bound.empty()) v.glints.push_back(std::move(glint));
+    if (glint.bound.empty()) return;
+
+    // Truth only: a puddle holds the reflection where its own sharper image is lit
+    for (const Shape& puddle : v.puddles) {
+        if (!puddle.box.overlaps(glint.box)) continue;
+        double low = 1e30, high = -1e30;
+        for (double px : {puddle.box.x_low, puddle.box.x_high}) {
+            for (double pz : {puddle.box.z_low, puddle.box.z_high}) {
+                low = std::min(low, px * ux + pz * uz);
+                high = std::max(high, px * ux + pz * uz);
+            }
+        }
+        for (double along = std::max(low, near); along <= std::min(high, far) && !v.lights.back().puddle; along += 0.02) {
+            double X = along * ux, Z = along * uz;
+            v.lights.back().puddle = puddle.inside(X, Z) && glint.luma(X, Z, true) > 0;
+        }
+    }
+    v.glints.push_back(std::move(glint));
 }
 
 bool Renderer::Impl::in_dash(int marking, double s) const {

@@ -99,6 +99,14 @@ struct Vehicle {
     double s = 20;         // start position of its rear, metres ahead of the front camera
     double speed = 0;      // relative to the vehicle, m/s
     double length = 4.5;
+    bool oncoming = false; // s is then its front and speed its own speed towards the vehicle
+    int brake_on = -1, brake_off = -1;  // brake lights in frames brake_on .. brake_off - 1, -1 for none or to the end
+};
+
+struct PlacedPuddle {
+    double s = 0, offset = 0;        // metres along the road and right of the reference line
+    double length = 1, width = 0.5;  // semi-axes, metres
+    double angle = 0;                // radians against the road
 };
 
 struct Sequence {
@@ -137,6 +145,7 @@ struct Sequence {
     double wet = 0;               // 0 dry .. 1 soaked
     int wet_streaks = 0;
     double puddles = 0;           // per 100 m of road
+    std::vector<PlacedPuddle> placed_puddles;
 
     // Light and reflections
     Light light = Light::day;
@@ -159,6 +168,9 @@ struct Sequence {
 Sequence parse_sequence(const std::string& text, const std::string& origin);
 Sequence load_sequence(const std::string& path);
 void check_sequence(const Sequence& sequence);
+
+// Frames during which the raised-cosine lane change is under way
+bool changing_lane(const Sequence& sequence, int frame);
 
 // TRUTH
 
@@ -197,13 +209,16 @@ struct DensityTruth {
     std::vector<double> stripe_x10;  // lateral offsets of the stripe edges, metres
 };
 
-enum class LightKind { tail, head, lamp };
+enum class LightKind { tail, head, lamp, brake };
 
 // Point light in the camera road frame
 struct LightTruth {
     LightKind kind = LightKind::tail;
     double x = 0, z = 0, height = 0;  // foot position and height, metres
     double peak = 0;                  // reflection luma at the mirror point, 0 on a dry road
+    int vehicle = -1;                 // index into Sequence::vehicles, -1 for a lamp
+    int side = 0;                     // lamp: -1 left of the road, +1 right
+    bool puddle = false;              // part of its reflection lies in a puddle
 };
 
 struct FrameTruth {

@@ -124,6 +124,24 @@ Marking parse_marking(const LineParser& parser) {
     return marking;
 }
 
+// lane ahead speed [length] [brake FROM [TO]], the brake lights only for a vehicle going our way
+Vehicle parse_vehicle(const LineParser& parser, bool oncoming) {
+    parser.expect(3, 7);
+    Vehicle vehicle{int(parser.integer(0)), parser.number(1), parser.number(2)};
+    vehicle.oncoming = oncoming;
+    size_t next = 3;
+    if (next < parser.size() && parser.word(next) != "brake") vehicle.length = parser.number(next++);
+    if (next < parser.size()) {
+        if (oncoming || parser.word(next) != "brake" || next + 1 >= parser.size() || next + 3 < parser.size()) {
+            parser.fail("expected lane, distance, speed, [length] and [brake FROM [TO]]");
+        }
+        vehicle.brake_on = int(parser.integer(next + 1));
+        if (vehicle.brake_on < 0) parser.fail("brake frame must not be negative");
+        if (next + 2 < parser.size()) vehicle.brake_off = int(parser.integer(next + 2));
+    }
+    return vehicle;
+}
+
 }  // namespace
 
 Sequence parse_sequence(const std::string& text, const std::string& origin) {
@@ -246,11 +264,13 @@ Sequence parse_sequence(const std::string& text, const std::string& origin) {
             } else {
                 p.fail("unknown light '" + word + "'");
             }
-        } else if (key == "vehicle") {
-            p.expect(3, 4);
-            Vehicle vehicle{int(p.integer(0)), p.number(1), p.number(2)};
-            if (p.size() == 4) vehicle.length = p.number(3);
-            sequence.vehicles.push_back(vehicle);
+        } else if (key == "vehicle" || key == "oncoming") {
+            sequence.vehicles.push_back(parse_vehicle(p, key == "oncoming"));
+        } else if (key == "puddle") {
+            p.expect(4, 5);
+            PlacedPuddle puddle{p.number(0), p.number(1), p.number(2), p.number(3)};
+            if (p.size() == 5) puddle.angle = p.number(4) * kDegree;
+            sequence.placed_puddles.push_back(puddle);
         } else if (key == "lamps") {
             p.expect(3, 4);
             sequence.lamp_spacing = p.number(0);
@@ -341,6 +361,11 @@ void check_sequence(const Sequence& s) {
     for (const Vehicle& vehicle : s.vehicles) {
         if (vehicle.lane < 0 || vehicle.lane + 1 >= int(s.markings.size())) fail("vehicle lane out of range");
         if (!(vehicle.length >= 2 && vehicle.length <= 20)) fail("vehicle length out of range");
+        if (vehicle.oncoming && !(vehicle.speed >= 0)) fail("oncoming speed must not be negative");
+        if (vehicle.brake_on < -1 || (vehicle.brake_off >= 0 && vehicle.brake_off <= vehicle.brake_on)) fail("brake frames out of order");
+    }
+    for (const PlacedPuddle& puddle : s.placed_puddles) {
+        if (!(puddle.length > 0.05 && puddle.length <= 5 && puddle.width > 0.05 && puddle.width <= 3)) fail("puddle size out of range");
     }
     if (s.light != Light::day && (s.tree_shadows > 0 || !s.bridges.empty() || !s.trucks.empty())) {
         fail("shadows need daylight");
@@ -368,6 +393,12 @@ void check_sequence(const Sequence& s) {
             if (!back_project(c, x, y, &X, &Z)) fail(std::string(name) + " camera region corner is off the road");
         }
     }
+}
+
+bool changing_lane(const Sequence& sequence, int frame) {
+    if (sequence.change_direction == 0) return false;
+    double progress = (double(frame) / sequence.fps - sequence.change_start) / sequence.change_duration;
+    return progress > 0 && progress < 1;
 }
 
 const char* camera_name(CameraId id) { return id == CameraId::front ? "front" : "rear"; }
