@@ -8,7 +8,9 @@ SCENE_BUILD ?= $(if $(BUILD),$(BUILD),build)
 SCENE_CXX ?= g++
 SCENE_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(SCENE_INC)
 SCENE_CASES ?= tests/cases/scenes
+SCENE_SECOND_CASES ?= tests/cases/scenes_second
 SCENE_THIRD_CASES ?= tests/cases/scenes_third
+SCENE_FOURTH_CASES ?= tests/cases/scenes_fourth
 
 SCENE_OBJS := $(patsubst $(SCENE_DIR)/%.cpp,$(SCENE_BUILD)/scene/obj/%.o,$(SCENE_SRCS))
 
@@ -17,7 +19,8 @@ SCENE_OBJS := $(patsubst $(SCENE_DIR)/%.cpp,$(SCENE_BUILD)/scene/obj/%.o,$(SCENE
 scene-build: $(SCENE_BUILD)/ldw_render $(SCENE_BUILD)/scene_test
 
 scene-test: $(SCENE_BUILD)/scene_test
-	$(SCENE_BUILD)/scene_test --cases $(SCENE_CASES) --third $(SCENE_THIRD_CASES)
+	$(SCENE_BUILD)/scene_test --cases $(SCENE_CASES) --second $(SCENE_SECOND_CASES) --third $(SCENE_THIRD_CASES) \
+	  --fourth $(SCENE_FOURTH_CASES)
 
 # Every case for the accuracy run, 1.8 MB a frame and about 4 GB in all
 scene-frames: $(SCENE_BUILD)/ldw_render

@@ -3,6 +3,7 @@
 #include <cmath>
 #include <cstdio>
 #include <dirent.h>
+#include <functional>
 #include <map>
 #include <set>
 #include <string>
@@ -455,14 +456,21 @@ void test_vehicle_lights(Tally& tally) {
         Light light;
         Vehicle vehicle;
         LightKind kind;
+        bool painted;
     };
     const Case cases[] = {
-        {"front camera, tail lights at night", CameraId::front, Light::night, {1, 20, -6, 4.5}, LightKind::tail},
-        {"rear camera, headlights at dusk", CameraId::rear, Light::dusk, {1, -45, 6, 4.5}, LightKind::head},
+        {"front camera, tail lights at night", CameraId::front, Light::night, {1, 20, -6, 4.5}, LightKind::tail, true},
+        {"rear camera, headlights at dusk", CameraId::rear, Light::dusk, {1, -45, 6, 4.5}, LightKind::head, true},
+        {"rear camera, headlights closing in the ego lane at dusk", CameraId::rear, Light::dusk, {1, -48, 9, 4.5}, LightKind::head, true},
+        {"front camera, oncoming headlights at dusk", CameraId::front, Light::dusk, {0, 40, 10, 4.5, true}, LightKind::head, false},
     };
     for (const Case& c : cases) {
         Sequence s = wet_road(c.light);
         s.vehicles = {c.vehicle};
+        double lane_centre_x = (c.vehicle.lane - s.ego_lane) * s.lane_width;  // right light of either
+        if (!c.painted) {
+            for (Marking& marking : s.markings) marking.type = Paint::none;  // the streak runs close to a lane line
+        }
         Renderer renderer(s);
         const Camera& camera = renderer.camera(c.id);
         bool on_ray = true, at_mirror = true, moved = true;
@@ -480,7 +488,7 @@ void test_vehicle_lights(Tally& tally) {
                 Mirror mirror = find_mirror(image, camera, light, 12);
                 on_ray = on_ray && mirror.rows >= 20 && mirror.worst_offset <= 1.0;
                 at_mirror = at_mirror && std::abs(mirror.measured_row - std::lround(mirror.y)) <= 2;
-                if (light.x > 0) {
+                if (light.x > (c.vehicle.oncoming ? lane_centre_x : 0)) {
                     mirrors.push_back(mirror);
                     z.push_back(light.z);
                 }
@@ -491,7 +499,7 @@ void test_vehicle_lights(Tally& tally) {
             if (count != 2) on_ray = false;
         }
         if (mirrors.size() == 2) {
-            double expected = c.vehicle.speed * 0.5;
+            double expected = (c.vehicle.oncoming ? -(s.speed + c.vehicle.speed) : c.vehicle.speed) * 0.5;
             moved = std::fabs(z[1] - z[0] - (c.id == CameraId::front ? expected : -expected)) < 1e-6 &&
                     std::fabs(mirrors[1].y - mirrors[0].y) >= 8 &&
                     std::abs((mirrors[1].measured_row - mirrors[0].measured_row) - std::lround(mirrors[1].y - mirrors[0].y)) <= 2;
@@ -684,6 +692,142 @@ void test_busy_lights(Tally& tally) {
     }
 }
 
+// Headlights of an oncoming car reach the front camera only, its tail lights the rear camera once it has passed
+void test_oncoming(Tally& tally) {
+    Sequence s = wet_road(Light::night);
+    s.frames = 120;
+    s.vehicles = {{0, 30, 10, 4.5, true}, {1, 25, 0, 4.5}, {1, -25, 0, 4.5}};
+    Renderer renderer(s);
+    int front_head = 0, rear_head = 0, front_tail = 0, rear_tail = 0, wrong = 0;
+    for (int frame = 0; frame < s.frames; frame += 3) {
+        for (CameraId id : {CameraId::front, CameraId::rear}) {
+            for (const LightTruth& light : renderer.truth(frame, id).lights) {
+                if (light.vehicle != 0) {
+                    bool expected = id == CameraId::front ? light.kind == LightKind::tail : light.kind == LightKind::head;
+                    wrong += !expected;
+                    continue;
+                }
+                bool front = id == CameraId::front, head = light.kind == LightKind::head;
+                (front ? (head ? front_head : front_tail) : (head ? rear_head : rear_tail)) += light.peak > 1;
+            }
+        }
+    }
+    tally.check(front_head > 0 && rear_tail > 0 && rear_head == 0 && front_tail == 0 && wrong == 0,
+                "reflection: oncoming headlights only in the front camera, its tail lights in the rear camera",
+                format("front head %g tail %g, rear head %g tail %g, ", front_head, front_tail, rear_head, rear_tail) +
+                    format("%g lights of the other cars of the wrong kind", wrong));
+}
+
+// Brake lights from frame 10 to 19: brighter tail lamps and a centre high lamp, each streak on its own line
+void test_brake_lights(Tally& tally) {
+    Sequence s = wet_road(Light::dusk);
+    s.vehicles = {{1, 20, 0, 4.5, false, 10, 20}};
+    Renderer renderer(s);
+    const Camera& camera = renderer.camera(CameraId::front);
+    std::string detail;
+    bool switched = true, on_ray = true;
+    double tail_peak = 0, brake_peak = 0;
+    int tail_luma = 0, brake_luma = 0;
+    for (int frame : {9, 10, 19, 20}) {
+        Image image;
+        FrameTruth truth;
+        renderer.render(frame, CameraId::front, &image, &truth);
+        bool braking = frame == 10 || frame == 19;
+        int brake = 0, tail = 0, high = 0;
+        for (const LightTruth& light : truth.lights) {
+            brake += light.kind == LightKind::brake;
+            tail += light.kind == LightKind::tail;
+            if (light.kind == LightKind::brake && light.height > 1) {
+                ++high;
+                Mirror mirror = find_mirror(image, camera, light, 12);
+                on_ray = on_ray && mirror.rows >= 20 && mirror.worst_offset <= 1.0 && std::abs(mirror.measured_row - std::lround(mirror.y)) <= 2;
+                detail += format("frame %g high lamp: %g rows, off the line by %.2f px, peak row %g, ", frame, mirror.rows, mirror.worst_offset,
+                                 mirror.measured_row) +
+                          format("mirror row %.1f; ", mirror.y);
+            }
+            if (light.height < 1 && light.x > 0) {
+                Mirror mirror = find_mirror(image, camera, light, 12);
+                int luma = luma_at(image, mirror.x, mirror.y);
+                (braking ? brake_peak : tail_peak) = light.peak;
+                (braking ? brake_luma : tail_luma) = luma;
+            }
+        }
+        switched = switched && (braking ? brake == 3 && tail == 0 && high == 1 : brake == 0 && tail == 2);
+    }
+    bool brighter = std::fabs(brake_peak - 4 * tail_peak) < 1e-6 * brake_peak && brake_luma > tail_luma + 40;
+    detail += format("switched %g, ", switched);
+    tally.check(switched && on_ray && brighter, "reflection: brake lights switch on at frame 10 and off at frame 20, high lamp on its line",
+                detail + format("peak %.0f against %.0f, luma at the mirror point %g against %g", brake_peak, tail_peak, brake_luma, tail_luma));
+}
+
+// A puddle placed under the mirror point of a tail light shows the sharp image there
+void test_placed_puddle(Tally& tally) {
+    Sequence s = wet_road(Light::dusk);
+    s.vehicles = {{1, 20, 0, 4.5}};
+    Renderer bare(s);
+    FrameTruth without = bare.truth(0, CameraId::front);
+    const LightTruth* right = nullptr;
+    for (const LightTruth& light : without.lights) {
+        if (light.x > 0) right = &light;
+    }
+    if (!right) {
+        tally.check(false, "reflection: a placed puddle holds the tail light's image");
+        return;
+    }
+    double share = s.front.height / (s.front.height + right->height);
+    double X = share * right->x, Z = share * right->z;
+    s.placed_puddles = {{Z, X, 0.6, 0.3, 0}};
+    Renderer wet(s);
+    Image image, plain;
+    FrameTruth truth;
+    wet.render(0, CameraId::front, &image, &truth);
+    bare.render(0, CameraId::front, &plain, nullptr);
+    const Camera& camera = wet.camera(CameraId::front);
+    double x = 0, y = 0;
+    project(camera, X, Z, &x, &y);
+    int held = luma_at(image, x, y), road = luma_at(plain, x, y);
+
+    // The puddle itself where it was placed, one and a half semi-axes beyond it asphalt
+    double xs = 0, ys = 0, xa = 0, ya = 0;
+    project(camera, X - 0.2, Z, &xs, &ys);
+    project(camera, X - 0.45, Z, &xa, &ya);
+    int side = luma_at(image, xs, ys), outside = luma_at(image, xa, ya);
+    double sky = 182 * 0.9;  // mean puddle luma at dusk
+    bool flagged = false, others = true;
+    for (const LightTruth& light : truth.lights) {
+        if (light.x > 0) flagged = light.puddle;
+        if (light.x < 0) others = !light.puddle;
+    }
+    for (const LightTruth& light : without.lights) others = others && !light.puddle;
+    tally.check(held >= 250 && road < 200 && side > outside + 40 && std::fabs(side - sky) < 30 && flagged && others,
+                "reflection: a placed puddle holds the tail light's image and is flagged in the truth",
+                format("mirror point %g (road %g), puddle %g, asphalt beside it %g, ", held, road, side, outside) + format("sky %.0f", sky));
+}
+
+// Lane change frames and the marking that passes under the camera
+void test_lane_change_frames(Tally& tally) {
+    Sequence s = plain_road();
+    s.frames = 120;
+    s.change_start = 0.5;
+    s.change_duration = 1.0;
+    s.change_direction = 1;
+    Renderer renderer(s);
+    int changing = 0, first = -1, last = -1, crossed_inside = 0, crossed_outside = 0;
+    double previous = 0;
+    for (int frame = 0; frame < s.frames; ++frame) {
+        bool during = changing_lane(s, frame);
+        changing += during;
+        if (during && first < 0) first = frame;
+        if (during) last = frame;
+        double foot = renderer.truth(frame, CameraId::front).markings[2].x.front();
+        if (frame > 0 && (foot < 0) != (previous < 0)) (during ? crossed_inside : crossed_outside) += 1;
+        previous = foot;
+    }
+    tally.check(changing == 59 && first == 31 && last == 89 && crossed_inside == 1 && crossed_outside == 0,
+                "truth: lane change frames 31 to 89, the right ego line passes under the camera within them",
+                format("%g frames, %g to %g, crossings %g inside, ", changing, first, last, crossed_inside) + format("%g outside", crossed_outside));
+}
+
 // THIRD SET
 
 struct ThirdCoverage {
@@ -805,6 +949,229 @@ void test_third(Tally& tally, const std::string& directory, const std::string& e
     tally.check(!third_complete(third_coverage(without_night, earlier_seeds), &ignored), "third set: the coverage check sees a set without night roads");
 }
 
+// FOURTH SET
+
+struct FourthCoverage {
+    std::map<std::string, int> visible, sequences;  // as in the third set
+    std::map<std::string, int> features;            // frames by "feature light camera"
+    std::map<std::string, std::set<double>> closing; // closing speeds of following vehicles seen, by light
+    std::set<std::string> lane_changes;              // "dry" and "wet"
+    std::set<long> seeds;
+    int files = 0, convoy = 0;                       // longest run of frames with vehicle reflections in both cameras
+    bool parsed = true, new_seeds = true;
+
+    void add(const FourthCoverage& other) {
+        for (const auto& [key, count] : other.visible) visible[key] += count;
+        for (const auto& [key, count] : other.sequences) sequences[key] += count;
+        for (const auto& [key, count] : other.features) features[key] += count;
+        for (const auto& [key, speeds] : other.closing) closing[key].insert(speeds.begin(), speeds.end());
+        lane_changes.insert(other.lane_changes.begin(), other.lane_changes.end());
+        for (long seed : other.seeds) {
+            if (seeds.count(seed)) new_seeds = false;
+            seeds.insert(seed);
+        }
+        files += other.files;
+        convoy = std::max(convoy, other.convoy);
+        parsed = parsed && other.parsed;
+        new_seeds = new_seeds && other.new_seeds;
+    }
+};
+
+FourthCoverage fourth_sequence(const Sequence& sequence, const std::set<long>& earlier_seeds) {
+    FourthCoverage out;
+    out.files = 1;
+    long seed = long(sequence.seed);
+    out.new_seeds = seed >= 401 && seed <= 499 && !earlier_seeds.count(seed);
+    out.seeds.insert(seed);
+    Renderer renderer(sequence);
+    bool wet = sequence.road == "wet";
+    std::string light = light_name(sequence.light);
+    std::string label = wet ? "wet " + light : sequence.road;
+    std::vector<int> both(size_t(sequence.frames), 0);
+    for (CameraId id : {CameraId::front, CameraId::rear}) {
+        if (!renderer.has(id)) continue;
+        bool front = id == CameraId::front;
+        std::string suffix = " " + light + " " + camera_name(id);
+        ++out.sequences[label + " " + camera_name(id)];
+        std::map<int, std::set<LightKind>> kinds;  // by vehicle
+        double first_foot[16] = {}, last_foot[16] = {};
+        bool during = false;
+        for (int frame = 0; frame < sequence.frames; ++frame) {
+            FrameTruth truth = renderer.truth(frame, id);
+            int visible = 0;
+            for (const MarkingTruth& m : truth.markings) visible += m.visible;
+            out.visible[label + " " + camera_name(id)] += visible > 0;
+
+            // A lane change counts when a marking passes under the camera while it is under way
+            if (front && changing_lane(sequence, frame)) {
+                for (size_t m = 0; m < truth.markings.size() && m < 16; ++m) {
+                    (during ? last_foot[m] : first_foot[m]) = truth.markings[m].x.front();
+                    last_foot[m] = truth.markings[m].x.front();
+                }
+                during = true;
+            }
+            if (!wet) continue;
+
+            std::map<std::string, bool> seen;
+            for (const LightTruth& l : truth.lights) {
+                if (l.peak <= 1) continue;
+                bool lamp = l.kind == LightKind::lamp;
+                seen["lamps left"] = seen["lamps left"] || (lamp && l.side < 0);
+                seen["lamps right"] = seen["lamps right"] || (lamp && l.side > 0);
+                seen["lamp puddle"] = seen["lamp puddle"] || (lamp && l.puddle);
+                if (lamp) continue;
+                const Vehicle& vehicle = sequence.vehicles[size_t(l.vehicle)];
+                kinds[l.vehicle].insert(l.kind);
+                seen["vehicle puddle"] = seen["vehicle puddle"] || l.puddle;
+                seen["tail"] = seen["tail"] || l.kind == LightKind::tail;
+                seen["brake"] = seen["brake"] || l.kind == LightKind::brake;
+                seen["oncoming"] = seen["oncoming"] || (front && vehicle.oncoming);
+                bool following = !front && !vehicle.oncoming;
+                int lanes = std::abs(vehicle.lane - sequence.ego_lane);
+                seen["following ego"] = seen["following ego"] || (following && lanes == 0);
+                seen["following adjacent"] = seen["following adjacent"] || (following && lanes == 1);
+                if (following && vehicle.speed > 0) out.closing[light].insert(vehicle.speed);
+                if (front || (following && lanes == 0)) both[size_t(frame)] |= front ? 1 : 2;
+            }
+            seen["tracks"] = sequence.track_contrast != 0;
+            for (const auto& [feature, present] : seen) out.features[feature + suffix] += present;
+        }
+        for (const auto& [vehicle, kind] : kinds) {
+            if (kind.count(LightKind::tail) && kind.count(LightKind::brake)) out.features["brake switch" + suffix] += 1;
+        }
+        for (size_t m = 0; during && m < sequence.markings.size() && m < 16; ++m) {
+            if ((first_foot[m] < 0) != (last_foot[m] < 0)) out.lane_changes.insert(wet ? "wet" : "dry");
+        }
+    }
+    if (wet && sequence.light != Light::day) {
+        int run = 0;
+        for (int flags : both) {
+            run = flags == 3 ? run + 1 : 0;
+            out.convoy = std::max(out.convoy, run);
+        }
+    }
+    return out;
+}
+
+// Judged kinds as in the third set, lane changes on dry and wet roads, and every light source at day, dusk and night
+bool fourth_complete(const FourthCoverage& coverage, std::string* detail) {
+    bool ok = coverage.parsed && coverage.new_seeds;
+    for (const char* road : {"straight", "curved", "dashed", "worn", "shadowed"}) {
+        for (const char* camera : {"front", "rear"}) {
+            std::string key = std::string(road) + " " + camera;
+            auto sequences = coverage.sequences.find(key);
+            auto visible = coverage.visible.find(key);
+            int count = sequences == coverage.sequences.end() ? 0 : sequences->second;
+            int frames = visible == coverage.visible.end() ? 0 : visible->second;
+            if (count < 2 || frames < 20) ok = false;
+            *detail += key + " " + std::to_string(frames) + "; ";
+        }
+    }
+    for (const char* ground : {"dry", "wet"}) {
+        if (!coverage.lane_changes.count(ground)) {
+            ok = false;
+            *detail += std::string("no lane change on a ") + ground + " road; ";
+        }
+    }
+    const char* front_features[] = {"tail", "brake switch", "oncoming", "lamps left", "lamps right", "lamp puddle", "vehicle puddle", "tracks"};
+    const char* rear_features[] = {"following ego", "following adjacent", "lamps left", "lamps right", "lamp puddle", "vehicle puddle", "tracks"};
+    for (Light light : {Light::day, Light::dusk, Light::night}) {
+        for (const char* camera : {"front", "rear"}) {
+            std::string key = std::string("wet ") + light_name(light) + " " + camera;
+            auto visible = coverage.visible.find(key);
+            int frames = visible == coverage.visible.end() ? 0 : visible->second;
+            if (!coverage.sequences.count(key)) ok = false;
+            if (std::string(camera) == "front" && frames < 20) ok = false;
+            *detail += key + " " + std::to_string(frames) + "; ";
+            bool front = std::string(camera) == "front";
+            for (const char* feature : front ? std::vector<const char*>(std::begin(front_features), std::end(front_features))
+                                             : std::vector<const char*>(std::begin(rear_features), std::end(rear_features))) {
+                auto found = coverage.features.find(std::string(feature) + " " + light_name(light) + " " + camera);
+                if (found == coverage.features.end() || found->second == 0) {
+                    ok = false;
+                    *detail += std::string("no ") + feature + " " + light_name(light) + " " + camera + "; ";
+                }
+            }
+        }
+        auto speeds = coverage.closing.find(light_name(light));
+        if (speeds == coverage.closing.end() || speeds->second.size() < 2) {
+            ok = false;
+            *detail += std::string("fewer than two closing speeds ") + light_name(light) + "; ";
+        }
+    }
+    if (coverage.convoy < 16) ok = false;
+    *detail += "convoy " + std::to_string(coverage.convoy) + " frames";
+    return ok;
+}
+
+void test_fourth(Tally& tally, const std::string& directory, const std::vector<std::string>& earlier) {
+    std::vector<std::string> files;
+    if (!scene_files(directory, &files) || files.empty()) {
+        tally.check(false, "fourth set: folder " + directory + " holds scene files");
+        return;
+    }
+    std::set<long> earlier_seeds;
+    bool earlier_read = true;
+    for (const std::string& folder : earlier) {
+        std::vector<std::string> earlier_files;
+        earlier_read = earlier_read && scene_files(folder, &earlier_files) && !earlier_files.empty();
+        for (const std::string& path : earlier_files) {
+            try {
+                earlier_seeds.insert(long(load_sequence(path).seed));
+            } catch (const std::exception& error) {
+                earlier_read = false;
+                std::printf("  %s\n", error.what());
+            }
+        }
+    }
+    tally.check(earlier_read, "fourth set: the seeds of every earlier folder are read", format("%g seeds", double(earlier_seeds.size())));
+
+    std::vector<Sequence> sequences;
+    std::vector<FourthCoverage> covered;
+    bool parsed = true;
+    for (const std::string& path : files) {
+        try {
+            sequences.push_back(load_sequence(path));
+            covered.push_back(fourth_sequence(sequences.back(), earlier_seeds));
+        } catch (const std::exception& error) {
+            parsed = false;
+            std::printf("  %s\n", error.what());
+        }
+    }
+    auto merge = [&](const std::function<bool(const Sequence&)>& keep) {
+        FourthCoverage total;
+        for (size_t i = 0; i < sequences.size(); ++i) {
+            if (keep(sequences[i])) total.add(covered[i]);
+        }
+        return total;
+    };
+    FourthCoverage coverage = merge([](const Sequence&) { return true; });
+    coverage.parsed = coverage.parsed && parsed;
+    std::string detail;
+    bool complete = fourth_complete(coverage, &detail);
+    tally.check(complete, "fourth set: judged kinds, lane changes, every light source at day, dusk and night, convoy in both cameras",
+                format("%g files, seeds new %g; ", double(coverage.files), coverage.new_seeds) + detail);
+
+    // The same check on sets that lack something
+    std::string ignored;
+    bool night = fourth_complete(merge([](const Sequence& s) { return s.light != Light::night; }), &ignored);
+    bool wet_change = fourth_complete(merge([](const Sequence& s) { return s.road != "wet" || s.change_direction == 0; }), &ignored);
+    FourthCoverage reused = coverage;
+    reused.add(fourth_sequence(sequences.front(), {long(sequences.front().seed)}));
+    bool seeds = fourth_complete(reused, &ignored);
+    FourthCoverage unbraked;
+    for (size_t i = 0; i < sequences.size(); ++i) {
+        Sequence copy = sequences[i];
+        for (Vehicle& vehicle : copy.vehicles) vehicle.brake_on = vehicle.brake_off = -1;
+        unbraked.add(copy.vehicles.size() == sequences[i].vehicles.size() && sequences[i].road == "wet" ? fourth_sequence(copy, earlier_seeds)
+                                                                                                        : covered[i]);
+    }
+    bool brakes = fourth_complete(unbraked, &ignored);
+    tally.check(!night && !wet_change && !seeds && !brakes,
+                "fourth set: the coverage check sees a set without night roads, without a wet lane change, with a used seed and without brake lights",
+                format("complete: %g %g %g ", night, wet_change, seeds) + format("%g", brakes));
+}
+
 // FILES AND PARSER
 
 void test_files(Tally& tally) {
@@ -858,15 +1225,19 @@ void test_timing(Tally& tally) {
 }  // namespace
 
 int main(int argc, char** argv) {
-    std::string cases, third;
+    std::string cases, second, third, fourth;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         if (arg == "--cases" && i + 1 < argc) {
             cases = argv[++i];
+        } else if (arg == "--second" && i + 1 < argc) {
+            second = argv[++i];
         } else if (arg == "--third" && i + 1 < argc) {
             third = argv[++i];
+        } else if (arg == "--fourth" && i + 1 < argc) {
+            fourth = argv[++i];
         } else {
-            std::fprintf(stderr, "usage: scene_test --cases DIR --third DIR\n");
+            std::fprintf(stderr, "usage: scene_test --cases DIR --second DIR --third DIR --fourth DIR\n");
             return 2;
         }
     }
@@ -883,6 +1254,10 @@ int main(int argc, char** argv) {
         test_tracks(tally);
         test_levels(tally);
         test_busy_lights(tally);
+        test_oncoming(tally);
+        test_brake_lights(tally);
+        test_placed_puddle(tally);
+        test_lane_change_frames(tally);
         if (cases.empty()) {
             tally.check(false, "cases: no --cases folder given");
         } else {
@@ -892,6 +1267,11 @@ int main(int argc, char** argv) {
             tally.check(false, "third set: no --third folder given");
         } else {
             test_third(tally, third, cases);
+        }
+        if (fourth.empty() || second.empty()) {
+            tally.check(false, "fourth set: no --fourth folder or no --second folder given");
+        } else {
+            test_fourth(tally, fourth, {cases, second, third});
         }
     } catch (const std::exception& error) {
         tally.check(false, std::string("unexpected error: ") + error.what());
