@@ -436,7 +436,7 @@ RELEASE_LOGS      := $(BUILD)/release
 RELEASE_FIRST     := lint check-lpf check-lpf-selftest check-pins-doc check-pins-doc-selftest synth pack
 RELEASE_LONG      := tb-full
 RELEASE_PLACE     := unit-growth seeds bit region-usage unit-usage seeds7 bit7
-RELEASE_CHECK     := test tb-coverage accuracy accuracy-second accuracy-third gate-smoke
+RELEASE_CHECK     := test tb-coverage accuracy accuracy-second accuracy-third accuracy-fourth gate-smoke
 RELEASE_UNITS     := ooc-speed8 ooc-speed7
 RELEASE_REPORTS   := ooc-speed7
 RELEASE_FULL_RUNS := 12
@@ -484,7 +484,8 @@ release: $(RELEASE_FIRST)
 	( $(call release_chain,$(RELEASE_PLACE)) ) & \
 	( $(call release_step,test,test TEST_JOBS=8 TB_JOBS=6); $(call release_step,tb-coverage,release-tb-coverage); \
 	  $(call release_step,accuracy,accuracy); $(call release_step,accuracy-second,accuracy-second); \
-	  $(call release_step,accuracy-third,accuracy-third); $(call release_step,gate-smoke,gate-smoke) ) & \
+	  $(call release_step,accuracy-third,accuracy-third); $(call release_step,accuracy-fourth,accuracy-fourth); \
+	  $(call release_step,gate-smoke,gate-smoke) ) & \
 	( $(call release_step,ooc-speed8,release-ooc-speed8,$(RELEASE_NICE)); \
 	  $(call release_step,ooc-speed7,release-ooc-speed7,$(RELEASE_NICE)) ) & \
 	wait

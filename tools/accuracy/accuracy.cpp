@@ -1004,6 +1004,8 @@ int main(int argc, char** argv) {
         return options.judged.empty() || std::find(options.judged.begin(), options.judged.end(), road) != options.judged.end();
     };
     std::map<std::string, Tally> by_road, by_camera, by_frame, by_sequence;
+    std::map<std::string, Tally> lane_change = {{"every road", {}}, {"judged roads", {}}, {"wet roads", {}}};
+    Tally wet;
     std::map<Stage, std::map<Cause, long>> stages;
     std::vector<double> errors, points;
     double render_seconds = 0, model_seconds = 0;
@@ -1026,6 +1028,15 @@ int main(int argc, char** argv) {
             by_camera[camera].add(frame);
             by_frame[frame_band(frame.frame)].add(frame);
             by_sequence[job.sequence.name + " " + camera].add(frame);
+            if (job.sequence.road == "wet")
+                wet.add(frame);
+            if (scene::changing_lane(job.sequence, frame.frame)) {
+                lane_change["every road"].add(frame);
+                if (is_judged(job.sequence.road))
+                    lane_change["judged roads"].add(frame);
+                if (job.sequence.road == "wet")
+                    lane_change["wet roads"].add(frame);
+            }
             for (const MarkingResult& marking : frame.markings) {
                 errors.push_back(marking.error);
                 std::fprintf(markings_file, "%s,%s,%s,%d,%d,%s,%.4f,%d,%.4f,%.1f,%d,%d,%d,%.1f,%.1f,%s,%u,%u,%s,%.1f\n",
@@ -1141,15 +1152,26 @@ int main(int argc, char** argv) {
                  trust_text(options.trust).c_str(), pass_limit, judged.trusted_within, judged.marking_frames,
                  percent(judged.trusted_share()).c_str(), judged.trust_cost);
     std::fprintf(file, "trust rule %s, every road: trusted lanes within %.2f m of a marking %ld of %ld, %s, "
-                       "of a visible marking %ld\n\n",
+                       "of a visible marking %ld\n",
                  trust_text(options.trust).c_str(), pass_limit, total.trusted_on_any, total.trusted,
                  percent(total.trusted_lane_share()).c_str(), total.trusted_on_marking);
+    std::fprintf(file, "wet roads: marking frames with a trusted lane within %.2f m %ld of %ld, %s, trusted lanes farther "
+                       "than %.2f m from every marking %ld of %ld, %s\n",
+                 pass_limit, wet.trusted_within, wet.marking_frames, percent(wet.trusted_share()).c_str(), near_limit,
+                 wet.stray_trusted, wet.trusted, percent(wet.trusted ? double(wet.stray_trusted) / double(wet.trusted) : 0).c_str());
+    const Tally& changing = lane_change["every road"];
+    std::fprintf(file, "lane change under way, every road: marking frames with a trusted lane within %.2f m %ld of %ld, %s, "
+                       "trusted lanes farther than %.2f m from every marking %ld of %ld\n\n",
+                 pass_limit, changing.trusted_within, changing.marking_frames, percent(changing.trusted_share()).c_str(),
+                 near_limit, changing.stray_trusted, changing.trusted);
     print_table(file, "road", by_road);
     print_table(file, "camera", by_camera);
     print_table(file, "frame in sequence", by_frame);
     print_table(file, "sequence", by_sequence);
     print_trust_table(file, "trust by road", by_road);
     print_trust_table(file, "trust by camera", by_camera);
+    print_table(file, "lane change", lane_change);
+    print_trust_table(file, "trust in lane change", lane_change);
 
     std::fprintf(file, "\n%-26s %8s %8s %8s\n", "failures by peak stage", "no_lane", "coarse", "off");
     for (Stage stage : {Stage::candidate, Stage::no_peak, Stage::weak, Stage::merged, Stage::crowded}) {

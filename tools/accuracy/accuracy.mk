@@ -9,6 +9,7 @@ ACCURACY_BUILD := $(BUILD)/accuracy
 ACCURACY_SCENES ?= tests/cases/scenes
 ACCURACY_SECOND_SCENES ?= tests/cases/scenes_second
 ACCURACY_THIRD_SCENES ?= tests/cases/scenes_third
+ACCURACY_FOURTH_SCENES ?= tests/cases/scenes_fourth
 ACCURACY_THREADS ?= 6
 ACCURACY_TIMEOUT ?= 3600
 ACCURACY_SETTINGS ?=
@@ -21,7 +22,7 @@ ACCURACY_OBJS := $(ACCURACY_BUILD)/obj/accuracy.o
 ACCURACY_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INC) -Imodel/scene
 ACCURACY_COMMIT = $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo +changes)
 
-.PHONY: accuracy accuracy-second accuracy-third accuracy-smoke accuracy-causes accuracy-stray-sources
+.PHONY: accuracy accuracy-second accuracy-third accuracy-fourth accuracy-smoke accuracy-causes accuracy-stray-sources
 
 $(ACCURACY_BUILD)/obj/accuracy.o: tools/accuracy/accuracy.cpp
 	@mkdir -p $(@D)
@@ -55,6 +56,13 @@ accuracy-third: $(ACCURACY_BUILD)/accuracy
 	@mkdir -p $(ACCURACY_BUILD)/third
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_THIRD_SCENES) --threads $(ACCURACY_THREADS) \
 	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/third
+
+# Fourth set, written before the wet-road change of the model to judge it. It is run
+# once with each model and nothing is tuned on it.
+accuracy-fourth: $(ACCURACY_BUILD)/accuracy
+	@mkdir -p $(ACCURACY_BUILD)/fourth
+	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_FOURTH_SCENES) --threads $(ACCURACY_THREADS) \
+	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/fourth
 
 # Both sets again with per-lane features, then the causes of trusted stray lanes and wet misses.
 # Each frame is rendered once more for every streak, puddle, shadow or truck feature of its road.

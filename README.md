@@ -35,9 +35,10 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
 | `make accuracy-second`, `make accuracy-third` | the same run over the second and third sets of road sequences, `tests/cases/scenes_second` and `tests/cases/scenes_third` |
+| `make accuracy-fourth` | the same run over the fourth set, `tests/cases/scenes_fourth`, which was written before the wet-road change of the model, runs once with each model and is never tuned on |
 | `make accuracy-stray-sources` | the trusted stray lanes of one camera sequence (`wet_night_traffic` rear unless `ACCURACY_STRAY_SCENE` and `ACCURACY_STRAY_CAMERA` say otherwise) with the light, disc, puddle or wheel track under each lane's fit points and voters, and the same sequence again with one feature left out, about 8 min |
 | `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
-| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the three accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
+| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the four accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
 `build/` holds every result and is never committed.
