@@ -49,6 +49,8 @@ Road and vehicle
 
 The road is a reference line, the centre of the ego lane at the start, whose curvature is linear between the knots of the scene file and constant beyond them. We integrate it in 0.25 m steps. Markings lie at fixed lateral offsets of (i - ego_lane - 0.5) lane widths from the reference line, listed from left to right. The vehicle runs along the reference line at constant speed. Its lateral position is the start offset plus the drift, a sine weave and a raised-cosine lane change of one lane width, and its heading follows the road plus the angle of its lateral rate to its speed. The rear camera sits ``rear_offset`` behind the front camera on the vehicle axis. Camera poses are fixed to the vehicle, so the registers stay the same for a whole sequence.
 
+A frame is a lane change frame, for both cameras, while the raised cosine is under way, that is when 0 < (t - start) / duration < 1 with t = frame / fps. Halfway through, a marking passes under the camera. ``changing_lane`` gives this rule, and the accuracy tool reports those frames in a table of their own for every set.
+
 For every frame and camera, each marking centre line is resampled in the camera's road frame on a Z grid of 0.05 m from 0.5 m to 300 m, or to where a tight bend starts to turn away. The renderer and the truth both read these tables.
 
 Surface features come from the seed.
@@ -84,6 +86,7 @@ street lamp gain g_l                  0            0.15         0.80
 reflection gain G                     0.05         0.30         1
 noise sigma                           noise        1.6 noise    2.5 noise
 source luma, tail / head / lamp       150/235/205  200/250/245  240/255/255
+source luma, brake                    215          245          255
 ====================================  ===========  ===========  ===========
 
 With the default lumas and ``wet = 0.8``, the asphalt is 72, the paint 189 and the sky 190 at day. The table below gives the lit lumas of a marking 1.8 m to the side and 10 m from the camera, where the truth reads them (see below), and of the outer line of a neighbouring lane 5.4 m to the side.
@@ -101,7 +104,7 @@ sky at the top         190          171          23
 
 At night the rear camera therefore sees the ego line only where the foot of a street lamp lies within 0.39 h of the line's point 10 m behind the camera.
 
-A wet road mirrors point lights. These are the tail lights of vehicles ahead, which only the front camera sees, the headlights of following vehicles, which only the rear camera sees, and street lamps. For a camera at height H and a light at height h whose feet are d apart, a flat mirror puts the image of the light at the mirror point M on the line in the road plane from the camera's foot to the light's foot, H d / (H + h) from the camera's foot. The water film is a mirror only on average. We treat it as facets whose slopes follow a Beckmann distribution of RMS slope m (``roughness``). A road point P sends the light into the camera when its facet normal lies along the half vector n of the unit vectors from P to the camera and from P to the light, so the reflection adds
+A wet road mirrors point lights. These are the tail lights of vehicles ahead, which only the front camera sees, the headlights of following vehicles, which only the rear camera sees, and street lamps. An oncoming vehicle turns this round. Its headlights face the front camera, and once it has passed, its tail lights face the rear camera. For a camera at height H and a light at height h whose feet are d apart, a flat mirror puts the image of the light at the mirror point M on the line in the road plane from the camera's foot to the light's foot, H d / (H + h) from the camera's foot. The water film is a mirror only on average. We treat it as facets whose slopes follow a Beckmann distribution of RMS slope m (``roughness``). A road point P sends the light into the camera when its facet normal lies along the half vector n of the unit vectors from P to the camera and from P to the light, so the reflection adds
 
     R = P0 exp(-tan^2 θ / m^2)
 
@@ -112,7 +115,7 @@ to the surface luma, where θ is the angle of n from the vertical. This gives th
 - Towards the light α_l grows quickly, so the streak ends short of the light's foot. It runs from about the light's foot back towards the camera, brightest at the mirror point and fading towards the camera. Nothing is drawn beyond the light's foot, where the body of a vehicle would hide the road.
 - The streak lies in the image of the vertical plane through the camera and the light. That is a near-vertical image line below the light, exactly vertical for a level camera.
 
-A vehicle light keeps its place in the lane, so its streak moves with the vehicle. A lamp is fixed to the road. As the vehicle drives towards it, its foot comes nearer and lies further to the side, so its mirror point moves towards the camera and the streak sweeps sideways and down through the image until it leaves at the side.
+A vehicle light keeps its place in the lane, so its streak moves with the vehicle. Its distance changes by the relative speed from frame to frame, so a following vehicle with a positive speed closes in. An oncoming vehicle closes at the sum of both speeds. A lamp is fixed to the road. As the vehicle drives towards it, its foot comes nearer and lies further to the side, so its mirror point moves towards the camera and the streak sweeps sideways and down through the image until it leaves at the side.
 
 The peak P0 = G I w (10 m^2) (H + h) / (h^2 D) is the radiance of a point source seen in a rough mirror at M. It falls with the square of the distance from M to the light and rises as the view grazes, which together give the 1 / (h^2 D) form, where D = sqrt(d^2 + (H + h)^2) is the distance from the camera to the mirrored light. G is the reflection gain of the light condition, w the wetness and I the intensity of the light. With ``wet = 0.8`` at night, the tail lights of a car 20 m ahead of a camera 1.45 m high give P0 = 152, a lamp 8 m high 40 m ahead gives 86, and the headlights of a car 20 m behind a rear camera 1.1 m high give 585, which saturates. At day these are 8, 4 and 29.
 
@@ -122,9 +125,13 @@ Inside a puddle the roughness is m / 4 and the peak 16 P0, so a puddle shows a s
 Light  Height  Lateral  Radius  Intensity  Cb, Cr    Seen by
 =====  ======  =======  ======  =========  ========  ================
 tail   0.85 m  ±0.65 m  0.07 m  120        110, 185  front camera
+brake  0.85 m  ±0.65 m  0.07 m  480        110, 185  front camera
+       1.10 m  0        0.05 m  200        110, 185  front camera
 head   0.70 m  ±0.60 m  0.09 m  400        128, 128  rear camera
 lamp   key     key      0.20 m  3,000      120, 140  both cameras
 =====  ======  =======  ======  =========  ========  ================
+
+The cameras are those of a vehicle going our way. For an oncoming vehicle the front camera sees the headlights and the rear camera the tail lights. While its brakes are on, a vehicle's tail lights are replaced by the two brake lights and the centre high-mounted one, from frame ``FROM`` up to the frame before ``TO``.
 
 A light itself is drawn as a disc of its source luma and its radius, at least 0.8 pixels, wherever it lies in front of the camera. Vehicles are not drawn. Street lamps are lit in every light condition, as on a dark rainy day, and their pool of light matters only at dusk and night.
 
@@ -152,7 +159,7 @@ A marking is visible when all of these hold.
 - At least 30 % of those rows have the centre line inside columns 0 to 1279 at a point that is not a worn gap. Gaps between dashes do not count against a dashed line.
 - A dashed line has at least two dashes with 0.5 m or more of painted centre line inside the image on region rows between 5 m and 30 m.
 
-At dusk and night the paint and the asphalt of the first rule are the lit lumas at the marking's point 10 m from the camera, where the offset is judged. Shadows, puddles, streaks, reflections and wheel tracks do not change visibility. The truth of a frame also lists every light in front of the camera with its foot, height and peak P0, which the output files leave out.
+At dusk and night the paint and the asphalt of the first rule are the lit lumas at the marking's point 10 m from the camera, where the offset is judged. Shadows, puddles, streaks, reflections and wheel tracks do not change visibility. The truth of a frame also lists every light in front of the camera with its foot, height, peak P0, vehicle, the side of the road of a lamp, and whether a puddle holds part of its reflection (a point of the line from the camera's foot to the light's foot, inside a puddle, where the puddle reflection is above zero), which the output files leave out.
 
 Scene files
 -----------
@@ -189,8 +196,12 @@ truck               lane, ahead, relative speed, length     moving truck shadow
 shadow              factor, [sun shift]                     shadow luma factor and sideways offset
 wet, wet_streaks    0 to 1, count                           wetness and camera-fixed streaks
 puddles             per 100 m                               sky-coloured puddles
+puddle              s, offset, length, width, [angle]       one puddle at a road position, semi-axes
 light               day, dusk or night                      light condition, day by default
-vehicle             lane, ahead, relative speed, [length]   lit vehicle, rear ahead of the front camera
+vehicle             lane, ahead, relative speed, [length],  lit vehicle going our way, rear ahead of the front
+                    [brake FROM [TO]]                       camera, brake lights in frames FROM to TO - 1
+oncoming            lane, ahead, own speed, [length]        lit vehicle coming towards us, front ahead of the
+                                                            front camera
 lamps               spacing, left/right/both, height,       street lamps
                     [setback]
 wheel_tracks        contrast, [width], [spacing]            bands in every lane, width 0.6 m, spacing 1.8 m
@@ -333,13 +344,70 @@ wet, night        wet_night_traffic, wet_night_lamps                 120, 18
 
 The five judged kinds have a visible marking in every one of their 1,632 camera frames, with 5,016 visible markings, and the wet roads in 582 of 684 frames, with 1,720 markings. At night the headlights keep the ego lines visible in every front frame. The rear lights leave the paint 10 m behind the rear camera at 18, so the rear camera of ``wet_night_traffic`` has no visible marking, and the 18 rear frames of ``wet_night_lamps`` are those with a lamp near that point. The accuracy tool judges the five kinds and reports the wet roads by road. ``make accuracy-third`` runs the set.
 
+Fourth set
+~~~~~~~~~~
+
+``tests/cases/scenes_fourth`` holds eleven more road sequences of the five judged kinds and six wet roads. It was written before the model was changed for the reflections of wet roads, in order to judge that change, so it is run once with the release 1.2 model and once with the changed model, and nothing is tuned on it. The seeds (401 to 417) and the geometry are new:
+
+- poses of an estate car (front camera 1.48 m high, rear 1.15 m), a crossover (1.58 m, 1.18 m), a minibus (2.05 m, 2.35 m) and a tractor unit whose rear camera sits at the end of its trailer, 16.5 m behind the front one (2.75 m, 3.30 m), with focal lengths from 920 to 1,150 pixels, yaws up to 0.1° and rolls up to 0.1°;
+- lane widths of 3.40 m to 3.70 m, a road of four lanes, and two-way roads of two and four lanes for the oncoming traffic;
+- radii of 360 m right and 260 m left, and a bend that opens from 300 m to 800 m left;
+- dash patterns of 3.5 m and 7 m, 5 m and 7 m, and 8 m and 4 m, and a lane change to the right on a dry road;
+- worn paint with 30 % gaps of 1.2 m and pitting, and 25 % gaps of 3 m on a bend with faint paint on brighter asphalt;
+- a hedgerow of nine trees per 100 m with the sun on the left (shadow factor 0.45), and a bridge, an overpass 25 m long and a truck (0.38).
+
+The wet roads use the oncoming vehicles, brake lights and placed puddles described above. Every following vehicle with a positive speed closes in, the others fall back. Placed puddles lie under the mirror points of a tail light, a lamp and the headlights of a following car for some frames, and the random puddles hold others.
+
+=====================  =====  ==========================================================================  ======
+Wet road               Light  Lights and surface                                                          Frames
+=====================  =====  ==========================================================================  ======
+wet_day_two_way        day    four lanes, two of them oncoming with two vehicles, car ahead braking from  60
+                              frame 24, car ahead in the next lane, cars following in the ego lane
+                              (closing at 2.5 m/s) and the next lane (falling back), lamps every 40 m on
+                              both sides, tracks, two placed puddles
+wet_day_motorway       day    truck ahead in the next lane, car ahead braking in frames 10 to 39, three   60
+                              following cars (3, 1 and 5 m/s closing), lamps 10 m high every 55 m on both
+                              sides, tracks, six puddles per 100 m, m = 0.045, tractor unit
+wet_dusk_two_way       dusk   two lanes, car ahead braking from frame 30, cars following in the ego lane  60
+                              (3 m/s) and overtaking in the oncoming lane (7 m/s), two oncoming vehicles,
+                              lamps every 35 m on both sides, tracks, puddles
+wet_dusk_lane_change   dusk   lane change to the left from 0.3 s over 1.5 s, cars ahead in both lanes,    120
+                              one braking from frame 60, cars following in both lanes, lamps every 45 m
+                              on the right, tracks, puddles, m = 0.035
+wet_night_two_way      night  four lanes, three oncoming vehicles, car ahead braking in frames 15 to 44,  60
+                              car ahead in the next lane, cars following at 1.5 and 4 m/s closing, lamps
+                              10 m high every 45 m on both sides, tracks, puddles, tractor unit
+wet_night_convoy       night  car ahead braking from frame 20 and a truck beyond it, two cars following   48
+                              in the ego lane (1.5 and 3 m/s closing) and one in the next lane, lamps
+                              every 50 m on the left, tracks, puddles, one placed under the first
+                              following car, wet = 0.9
+=====================  =====  ==========================================================================  ======
+
+At every light condition the wet roads give both cameras reflections of lamps on the left and on the right of the road, of lamps and vehicles inside puddles, and wheel tracks. The front camera sees tail lights, brake lights that switch on or off during the sequence and oncoming headlights, and the rear camera the headlights of cars following in the ego lane and in the next lane at two or more closing speeds. ``wet_night_convoy`` has vehicle light reflections in view of both cameras in all of its 48 frames, the rear camera's from the cars following in the ego lane, so it can serve a full-length 720p run of the RTL.
+
+================  ==================================================  =====================================
+Road label        Files                                               Frames with a visible marking
+                                                                      (front, rear)
+================  ==================================================  =====================================
+straight          straight_estate, straight_tractor                   120, 120
+curved            curved_right_360, curved_left_260, curve_widening   192, 192
+dashed            dashed_merge_right, dashed_five_lane                192, 192
+worn              worn_cracked, worn_faded_bend                       120, 113
+shadowed          shadowed_hedgerow, shadowed_overpass                120, 120
+wet, day          wet_day_two_way, wet_day_motorway                   120, 120
+wet, dusk         wet_dusk_two_way, wet_dusk_lane_change              180, 180
+wet, night        wet_night_two_way, wet_night_convoy                 108, 33
+================  ==================================================  =====================================
+
+The five judged kinds have a visible marking in 1,481 of their 1,488 camera frames, with 4,669 visible markings, and the wet roads in 741 of 816 frames, with 2,166 markings. In 7 frames the rear camera of ``worn_cracked`` sees only one dash of each dashed line, and the worn outer lines cover fewer than 30 % of their rows. At night the rear camera sees a marking only near the foot of a lamp, in 33 frames of the two night roads. The lane changes of ``dashed_merge_right`` and ``wet_dusk_lane_change`` each take 95 or 89 frames of which every one has a visible marking in both cameras, 528 and 472 visible markings in all. ``make accuracy-fourth`` runs the set.
+
 Building and checking
 ---------------------
 
 ``model/scene/scene.mk`` defines ``SCENE_SRCS`` (the library sources, without the two programs) and ``SCENE_INC`` (the include folder), and builds into ``$(BUILD)``.
 
 - ``make scene-build`` builds ``ldw_render`` and ``scene_test``.
-- ``make scene-test`` runs ``scene_test --cases tests/cases/scenes --third tests/cases/scenes_third``, which ends with a line of passed and failed counts and exits non-zero on any failure. It covers the counter, the camera conventions, the registers and their rounding bound, the truth against analytic straight and curved roads, paint under the truth line, adaptive against exhaustive sampling, the three density targets, raw file round trips, parser rejections, render time, the reflections, wheel tracks and light levels, and the case coverage of the first and third folders.
+- ``make scene-test`` runs ``scene_test`` with ``--cases``, ``--second``, ``--third`` and ``--fourth`` naming the four folders. It ends with a line of passed and failed counts and exits non-zero on any failure. It covers the counter, the camera conventions, the registers and their rounding bound, the truth against analytic straight and curved roads, paint under the truth line, adaptive against exhaustive sampling, the three density targets, raw file round trips, parser rejections, render time, the reflections, brake lights, oncoming vehicles, placed puddles, wheel tracks, light levels and lane change frames, and the case coverage of the first, third and fourth folders.
 - ``make scene-frames`` renders every case into ``$(BUILD)/scene/frames``, 1.8 MB a frame and about 4 GB in all.
 
 A missing cases folder, a case that does not parse, a planted bright pixel in a density frame and a register coefficient off by 3 each make ``scene_test`` fail.
@@ -350,9 +418,19 @@ The light checks measure the rendered frames against the geometry above.
 - The streak of a street lamp 25 m to 70 m ahead must do the same and move at least 20 pixels out and 10 rows down while the vehicle drives 10 m.
 - Wheel tracks must reach half their contrast within 0.02 m of 0.6 m and 1.2 m from the lane centre.
 - Asphalt, paint, sky and noise must match the levels table at day, dusk and night, and the truth must mark the outer line and the rear camera's ego line as not visible only at night.
-- Busy day and night frames with vehicles, lamps, wheel tracks, puddles and worn paint must match the exhaustive 4 x 4 frame on every pixel, for both cameras.
+- Busy day and night frames with vehicles, brake lights, an oncoming car, lamps, wheel tracks, random and placed puddles and worn paint must match the exhaustive 4 x 4 frame on every pixel, for both cameras.
 - Every judged kind must have two or more third-set sequences with at least 20 visible marking frames per camera, and each light condition wet roads for both cameras with vehicle lights, lamps, wheel tracks and puddles, at least 20 visible front frames, and seeds from 301 to 399 that the first folder does not use. The same check run on the set without its night roads must fail.
+- The headlights of an oncoming car in the front camera and of a car closing at 9 m/s in the ego lane behind the rear camera, both at dusk, must pass the first check, with the distance changing by the relative speed (for the oncoming car the sum of both speeds).
+- While an oncoming car passes, over 120 frames, the front camera must see only its headlights and the rear camera only its tail lights, and the cars going our way only tail lights ahead and headlights behind.
+- Brake lights of a car 20 m ahead at dusk set for frames 10 to 19 must be three lights in frames 10 and 19 and none in frames 9 and 20. Their peak must be four times that of the tail lights with at least 40 more luma at the mirror point, and the streak of the high lamp must pass the first check.
+- A puddle placed under the mirror point of a tail light at dusk must show the sharp image there (255, where the road alone gives less than 200), show the sky where it was placed and asphalt 1.5 semi-axes beside it, and be flagged in the truth for that light only.
+- A lane change starting at 0.5 s and lasting 1 s at 60 fps must give frames 31 to 89, and the right ego line must pass under the front camera within them and never outside them.
+- The fourth folder must have every judged kind as the third, a lane change on a dry and on a wet road during which a marking passes under the front camera (its X at 0.5 m changes sign), and seeds from 401 to 499 that no earlier folder uses. At day, dusk and night its wet roads must give at least 20 visible front frames and, in some frame, a reflection (P0 above 1) from every source listed for that section. Brake lights must be seen both off and on for one vehicle, and following cars at two or more closing speeds. A dusk or night wet road must have 16 frames in a row with vehicle reflections in both cameras, the rear camera's from the ego lane. The same check must fail on the set without its night roads, without its wet lane change, with a seed used twice and without brake lights.
 
 Faults planted in a copy of the sources were each caught: the two heights swapped in the half vector (the lamp check and both busy frames), vehicles fixed to the road instead of moving with the vehicle (both vehicle checks), wheel tracks a whole spacing from the lane centre (the track check) and a night headlight gain of 1.05 (the night levels). A copy of the third folder without its night roads and one with the seed 113 of the first folder each fail the coverage check. We ran ``scene_test`` with 58 checks passing, also under AddressSanitizer and UndefinedBehaviorSanitizer. Every frame of every case, 2,160 in all, was rendered once without an error, every density frame passed its row check, and a few frames of each kind were looked at by eye. The accuracy run has since rendered every frame of both folders (2,172 in the second) and put them through the bit-exact model. Its figures are in the accuracy run records under ``runs/``, and ``make accuracy-second`` runs the second folder.
+
+For the fourth set, faults planted in a copy of the sources were each caught as well: brake lights one frame late and the high lamp at the height of the other two (the brake check), oncoming headlights also in the rear camera (the oncoming check), an oncoming car closing at its own speed only (the oncoming streak and the oncoming check), following cars falling back where they should close (both rear headlight checks), a placed puddle mirrored across the reference line and the puddle flag set without a puddle (the placed puddle check), and lane change frames that include the start (the lane change check). A copy of the fourth folder without ``wet_day_two_way`` fails the coverage check, because no oncoming headlights are left at day. We ran ``scene_test`` with 67 checks passing.
+
+The oncoming vehicles, brake lights, placed puddles and the puddle flag leave the first three sets as they were. We rendered frame 10 and frames 0, 1, 21 and 22 of every case of the three earlier folders, and the truth of every frame, with the renderer before and after they were added, and all 1,122 output files came out byte for byte the same. RENDER_TIMES
 
 The lights, reflections and wheel tracks leave the first two sets as they were. Frame 10 of every case in both folders, frames 0, 1, 21 and 22 of twelve cases of every kind and the truth of every frame came out byte for byte the same from the renderer before and after they were added. Every frame of the third set, 2,316 in all, was rendered once without an error. The mean time per frame of a case and camera lay between 0.13 s and 0.44 s (the front camera of ``wet_dusk_lamps``, with lamps on both sides), and the mean over the set was 0.19 s (0.16 s for the judged kinds, 0.26 s for the wet roads), on this shared machine. A frame of every wet road was looked at for both cameras. The accuracy tool has not been run on the third set.

@@ -664,7 +664,8 @@ void test_busy_lights(Tally& tally) {
         busy.texture = 8;
         busy.curvature = {{0, 0.002}};
         busy.puddles = 12;
-        busy.vehicles = {{1, 18, -2, 4.5}, {0, 35, 1, 4.5}, {2, 60, 0, 12}, {1, -20, 2, 4.5}, {2, -35, 3, 4.5}};
+        busy.vehicles = {{1, 18, -2, 4.5, false, 0}, {0, 35, 1, 4.5}, {2, 60, 0, 12}, {1, -20, 2, 4.5}, {2, -35, 3, 4.5}, {0, 45, 15, 4.5, true}};
+        busy.placed_puddles = {{11, 0.3, 1.2, 0.6, 0}, {-20, -0.2, 1.0, 0.5, 0.2}};
         busy.lamp_spacing = 35;
         busy.lamp_side = 0;
         busy.track_contrast = 0.25;
