@@ -431,6 +431,6 @@ Faults planted in a copy of the sources were each caught: the two heights swappe
 
 For the fourth set, faults planted in a copy of the sources were each caught as well: brake lights one frame late and the high lamp at the height of the other two (the brake check), oncoming headlights also in the rear camera (the oncoming check), an oncoming car closing at its own speed only (the oncoming streak and the oncoming check), following cars falling back where they should close (both rear headlight checks), a placed puddle mirrored across the reference line and the puddle flag set without a puddle (the placed puddle check), and lane change frames that include the start (the lane change check). A copy of the fourth folder without ``wet_day_two_way`` fails the coverage check, because no oncoming headlights are left at day. We ran ``scene_test`` with 67 checks passing.
 
-The oncoming vehicles, brake lights, placed puddles and the puddle flag leave the first three sets as they were. We rendered frame 10 and frames 0, 1, 21 and 22 of every case of the three earlier folders, and the truth of every frame, with the renderer before and after they were added, and all 1,122 output files came out byte for byte the same. RENDER_TIMES
+The oncoming vehicles, brake lights, placed puddles and the puddle flag leave the first three sets as they were. We rendered frame 10 and frames 0, 1, 21 and 22 of every case of the three earlier folders, and the truth of every frame, with the renderer before and after they were added, and all 1,122 output files came out byte for byte the same. Every frame of the fourth set, 2,304 in all, was rendered once without an error by its accuracy run. That run spent 3,194 s rendering on six threads while other jobs kept the shared machine at a load of about 90, so no time per frame is given for this set.
 
 The lights, reflections and wheel tracks leave the first two sets as they were. Frame 10 of every case in both folders, frames 0, 1, 21 and 22 of twelve cases of every kind and the truth of every frame came out byte for byte the same from the renderer before and after they were added. Every frame of the third set, 2,316 in all, was rendered once without an error. The mean time per frame of a case and camera lay between 0.13 s and 0.44 s (the front camera of ``wet_dusk_lamps``, with lamps on both sides), and the mean over the set was 0.19 s (0.16 s for the judged kinds, 0.26 s for the wet roads), on this shared machine. A frame of every wet road was looked at for both cameras. The accuracy tool has not been run on the third set.
