@@ -35,9 +35,10 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
 | `make accuracy-second`, `make accuracy-third` | the same run over the second and third sets of road sequences, `tests/cases/scenes_second` and `tests/cases/scenes_third` |
+| `make accuracy-fourth` | the same run over the fourth set, `tests/cases/scenes_fourth`, which was written before the wet-road change of the model, runs once with each model and is never tuned on |
 | `make accuracy-stray-sources` | the trusted stray lanes of one camera sequence (`wet_night_traffic` rear unless `ACCURACY_STRAY_SCENE` and `ACCURACY_STRAY_CAMERA` say otherwise) with the light, disc, puddle or wheel track under each lane's fit points and voters, and the same sequence again with one feature left out, about 8 min |
 | `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
-| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the three accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
+| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the four accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
 `build/` holds every result and is never committed.
@@ -137,7 +138,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).
-- **SPI timing rests on assumed board, master and routing figures.** The budget assumes 0.5 to 4.0 ns from each SPI input buffer to its synchroniser flop. The crossing list holds every route to the upper end, and no check bounds the lower end; the release 1.2 routes take 0.90 to 3.35 ns. The smallest SPI margin is 30.955 ns (MISO setup at the master, speed 7), and a route faster than 0.5 ns would take the difference from the MOSI and order margins, the smallest of them 33.295 ns (interface document, SPI transfers; design review row 46).
+- **SPI timing rests on assumed board and master figures.** The budget assumes 0.5 to 4.0 ns from each SPI input buffer to its synchroniser flop, and the crossing list holds every route to both ends, so a route outside the range fails its check. The release 1.2 routes take 0.90 to 3.35 ns (`runs/spi-routing-lower-bound-2026-12-23.md`). The smallest SPI margin is 30.955 ns (MISO setup at the master, speed 7) under the assumed board and master figures (interface document, SPI transfers; design review rows 46 and 47).
 - **Display output timing rests on assumed serializer and board figures.** With them the serializer sees 3.781 ns of setup and 4.335 ns of hold at speed 8 and 3.656 and 4.148 ns at speed 7 if it samples at the rising edge of disp_pclk, and a falling-edge serializer would fail hold. disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
