@@ -315,9 +315,9 @@ Offset  Name                Reset                     Bits
 17      STRIPE              0, 0                      [15:0] STRIPE_BASE, [31:16] STRIPE_SLOPE, both unsigned
 ======  ==================  ========================  ===========================================================================
 
-The homography is zero after reset, so S3 is zero, no point is placed and no lane is published until the controller loads a homography and commits it. The STRIPE word is zero after reset, which turns the stripe test of the marking-point rule off.
+The homography is zero after reset, so S3 is zero, no point is placed and no lane is published until the controller loads a homography and commits it. The homography must map to a road frame with X = 0 and Z = 0 at the point on the road below that camera (specification, Coordinates and settings). The camera-foot rule depends on it. With the origin on the vehicle axis instead, a camera mounted 0.3 m off the axis sees every reflection 0.3 m from X = 0 at Z = 0, and FOOT never marks one. The STRIPE word is zero after reset, which turns the stripe test of the marking-point rule off.
 
-FOOT_RADIUS is the radius of the camera-foot rule (specification, Fitter) in units of 1/16 m. It is 0 at reset, which turns the rule off, so a controller that does not know STATUS bit 31 reads it as 0 and trusts the same lanes as before. A controller that trusts by the bit should write 4 (0.25 m), the value of the accuracy runs. The reflections of headlights that the rule is for pass within 0.15 m of the camera's foot, and a larger radius keeps a marking that lies near the foot when it first comes into view untrusted for longer.
+FOOT_RADIUS is the radius of the camera-foot rule (specification, Fitter) in units of 1/16 m. It is 0 at reset, which turns the rule off, so a controller that does not know STATUS bit 31 reads it as 0 and trusts the same lanes as before. A controller that trusts by the bit must write FOOT_RADIUS in the same commit as its first homography, and 4 (0.25 m) is the value of the accuracy runs. No slot gains trust while FOOT_RADIUS is 0, and the first frame under a set with another FOOT_RADIUS clears the trust of every slot, so a later change of the radius flags the lanes near the foot afresh. The reflections of headlights that the rule is for pass within 0.15 m of the camera's foot, and a larger radius keeps a marking that lies near the foot when it first comes into view untrusted for longer.
 
 ZMIN also places the reach limit of the fit, 16 m beyond it (specification, Fitter). A controller that sets ZMIN nearer than the road seen on the last region row shortens the stretch in which a marking must show a weighted point, and with a Z window shorter than 16 m the limit never applies.
 
@@ -365,11 +365,30 @@ Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For
 Lanes to trust
 ^^^^^^^^^^^^^^
 
-The controller should steer by a lane only when its STATUS has valid, matched and refined set and FOOT clear (bits 0 to 2 and 31, and neither refined nor FOOT is ever set without matched). Such a lane lies near a lane of the previous frame and at least one IRLS pass succeeded on its band, so its coefficients come from a fit whose weighted points reach within 16 m of ZMIN and whose curvature 2 c2 is at most 1/32 per metre, eight times the range of the accumulator (specification, Fitter). An unmatched lane is the centre of its candidate's accumulator bin, which is up to 12.5 cm off at 10 m even when the bin is the right one, and many of these lanes are new peaks from the side lobes of a strong marking, which are gone again by the next frame. A matched lane that is not refined keeps the coefficients that its slot had in the previous result, which are a bin centre or the fit of an earlier frame, and it keeps them for as long as its passes fail and it stays matched. A marking that comes into view is therefore trusted from its second frame on.
+The controller should steer by a lane only when its STATUS has valid, matched and refined set and FOOT clear (bits 0 to 2 and 31, and neither refined nor FOOT is ever set without matched). Such a lane lies near a lane of the previous frame and at least one IRLS pass succeeded on its band, so its coefficients come from a fit whose weighted points reach within 16 m of ZMIN and whose curvature 2 c2 is at most 1/32 per metre, eight times the range of the accumulator (specification, Fitter). An unmatched lane is the centre of its candidate's accumulator bin, which is up to 12.5 cm off at 10 m even when the bin is the right one, and many of these lanes are new peaks from the side lobes of a strong marking, which are gone again by the next frame. A matched lane that is not refined keeps the coefficients that its slot had in the previous result, which are a bin centre or the fit of an earlier frame, and it keeps them for as long as its passes fail and it stays matched. A marking that comes into view away from the camera's foot is therefore trusted from its second frame on.
 
 The rule sets no floor on VOTES or on the fit points n. A near dashed line can have fewer votes and points than a side lobe of a solid line, so a floor that removes stray lanes removes dashed lines first. The fit limits do that work instead: a side lobe refined on its own band sees only the far part of a marking, and a band that crosses a marking over a metre or two gives a curvature far beyond a road, so most of them fail their passes and are published matched but not refined. Note that a bright feature that runs along the road, such as a reflection on a wet road, is refined like a marking, unless STRIPE_ALL removes its points because it is wider than the reach.
 
-FOOT marks such a reflection when it comes from a point light. The reflection of a light runs on the road along a straight line through the camera's foot, and FOOT is set on a refined lane that passes within FOOT_RADIUS of the foot, unless its slot held trust in the frame before. A slot holds trust once its lane was refined away from the foot and away from the camera at 10 m, and keeps it while the lane stays matched. A marking that moves under the camera in a lane change therefore stays trusted, and a reflection, which is there from its first frame on, never is. With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the three lane changes among them, and the trusted lanes on the reflections of the headlights of a following car were all flagged (camera-foot rule record under ``runs/``). FOOT does not mark a reflection while a puddle edge bends its lane away from the foot, nor the camera-fixed streaks of the first road set, which run parallel to the lanes.
+FOOT marks such a reflection when it comes from a point light. The reflection of a light runs on the road along a straight line through the camera's foot, and FOOT is set on a refined lane that passes within FOOT_RADIUS of the foot, unless its slot held trust (HELD) in the frame before. A slot gains HELD in the third frame in a row in which its lane was refined outside FOOT_RADIUS both at the foot and at 10 m, and keeps it while the lane stays matched. These events take HELD away:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Effect
+   * - LOST result, core reset
+     - lane state cleared, lanes and HELD
+   * - A frame in which the lane has no candidate (no peak, a peak merged into a stronger one within six offset bins, or a full list of four)
+     - that slot dropped with its lane
+   * - Camera soft reset or FIFO reset between frames, abort marker between frames (a pixel clock that stopped in the vertical blanking), a skipped frame count
+     - HELD of every slot of that camera cleared, lanes kept
+   * - First frame under a set with another FOOT_RADIUS
+     - HELD of every slot of that camera cleared, lanes kept
+
+After any of them a marking within FOOT_RADIUS of the foot stays flagged until its lane has been refined outside the radius for three frames. A marking that moves under the camera in a lane change keeps its trust when it holds HELD as it comes within the radius, which needs one frame for a new candidate and three refined frames after such an event. With a break later in the move the controller sees FOOT on the marking until the change is over, and a lane change assist should then take the marking from the frames before the break. A reflection is near the foot from its first frame and gains HELD only when a puddle edge bends its lane outside the radius for three frames in a row.
+
+With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the lane changes among them, and flagged the trusted lanes on the reflections of the headlights of a following car (camera-foot rule record under ``runs/``). FOOT does not mark the camera-fixed streaks of the first road set, which run parallel to the lanes. A controller that ignores bit 31 trusts the lanes of release 1.2, while with a non-zero radius the display leaves out every lane with FOOT set.
 
 Settings and commit
 -------------------
