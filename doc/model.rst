@@ -16,8 +16,8 @@ Header              Contents
 ``projection.hpp``  ``project``: S1, S2, S3, X_u, Z'_u, placed, a, b, c, num, den, s, E, G, votable
 ``vote.hpp``        ``vote_set`` (the votes of one point), ``Accumulator`` with its three counters
 ``peaks.hpp``       ``is_peak``, ``insert_candidate``, ``scan_peaks``, ``coarse_lane``
-``fitter.hpp``      ``fit_z``, ``lane_value``, ``in_band``, ``near_foot``, ``store_cell``, ``PointStore``, ``match_candidates``, ``fit_pass``, ``fit_lane``
-``lane.hpp``        ``Coefficients``, ``Lane`` (with HELD), ``LaneState``
+``fitter.hpp``      ``fit_z``, ``lane_value``, ``in_band``, ``foot_offset`` (F_FOOT), ``near_foot``, ``clear_of_camera``, ``foot_trust`` with ``FootTrust``, ``store_cell``, ``PointStore``, ``match_candidates``, ``fit_pass``, ``fit_lane``
+``lane.hpp``        ``Coefficients``, ``Lane`` (with HELD and CLEAR), ``LaneState``, ``hold_frames``
 ``core.hpp``        ``CoreChannel``, ``FrameRecord``, ``build_result``
 ``detector.hpp``    ``Channel`` (frames to results for one camera), ``Detector`` (both cameras and the display)
 ``display.hpp``     ``DisplaySettings``, ``DisplaySnapshot``, ``render_display``, ``display_lane_terms``, ``lock_lines``, ``write_ppm``
@@ -41,7 +41,7 @@ end of frame       discarded                           peaks, matching, IRLS, re
 abort              discarded                           lost result, SYNC_ERROR when the reason is 0
 =================  ==================================  ===============================================
 
-``reset_fifo()`` stands for a camera reset or a reset of the FIFO unit and ends an open frame as lost. ``reset()`` stands for a core reset. It publishes nothing and clears the banks and the lane state. The LATENCY word reads zero in the model.
+``reset_fifo()`` stands for a camera reset or a reset of the FIFO unit and ends an open frame as lost. With no frame open it clears HELD and CLEAR of every slot. ``reset()`` stands for a core reset. It publishes nothing and clears the banks and the lane state. The LATENCY word reads zero in the model.
 
 ``Channel`` turns frames into entries with no FIFO loss (every end-of-frame marker carries zero dropped points) and runs them through its own core channel. The frame count starts at one after construction, and a settings commit is taken at the next frame under the other tag. ``Detector`` holds a front and a rear channel and draws the display from the latest results.
 
@@ -52,7 +52,7 @@ The model makes the following choices. Each is marked in the code where it is ma
 
 - A lost result carries FRAME (the count and tag of the open frame's start-of-frame), FLAGS with only LOST and SYNC_ERROR, and POINTS. All other words read zero, DROPPED included, because a lost frame has no end-of-frame marker.
 - DENSE is set when POINTS exceeds 57,600.
-- A start-of-frame marker inside an open frame loses the open frame and then starts a new frame. An abort or end-of-frame marker with no frame open is discarded and leaves the lane state as it is.
+- A start-of-frame marker inside an open frame loses the open frame and then starts a new frame. An end-of-frame marker with no frame open is discarded. An abort marker with no frame open publishes nothing and clears HELD and CLEAR of every slot, and so does a start-of-frame marker whose frame count or FOOT_RADIUS breaks from the one before, ahead of its frame.
 - The frame count of a result comes from the start-of-frame marker. The count in the end-of-frame or abort marker is not compared with it.
 - A matched candidate whose first IRLS pass fails is published with the coefficients of its lane from the previous frame, with matched set and refined clear, because the estimate before the first pass is the lane's.
 - The number of passes is min(FIT_PASSES, 8), so 0 runs no pass.

@@ -84,10 +84,12 @@ std::optional<FrameRecord> CoreChannel::push(uint64_t word) {
             return finish_frame(entry.dropped);
         return std::nullopt;
 
-    // Reasons other than 0 count as a lost frame without SYNC_ERROR
+    // Reasons other than 0 count as a lost frame without SYNC_ERROR. Between frames an abort
+    // means the camera stopped or restarted, so the slots lose their trust and keep their lanes.
     case EntryKind::abort:
         if (open_)
             return lose_frame(entry.reason == static_cast<int>(AbortReason::sync_error));
+        drop_trust();
         return std::nullopt;
     }
     return std::nullopt;
@@ -96,6 +98,7 @@ std::optional<FrameRecord> CoreChannel::push(uint64_t word) {
 std::optional<FrameRecord> CoreChannel::reset_fifo() {
     if (open_)
         return lose_frame(false);
+    drop_trust();
     return std::nullopt;
 }
 
@@ -106,17 +109,33 @@ void CoreChannel::reset() {
     for (PointStore& store : stores_)
         store.clear();
     lanes_ = LaneState{};
+    count_before_ = 0;
+    radius_before_ = 0;
+}
+
+void CoreChannel::drop_trust() {
+    for (Lane& lane : lanes_) {
+        lane.held = false;
+        lane.clear_frames = 0;
+    }
 }
 
 // FRAME
 
 // The result takes its frame count from this marker, not from the closing one
 void CoreChannel::start_frame(const Entry& entry) {
+    frame_settings_ = settings_[entry.tag & 1];
+
+    // A skipped frame count or a new radius ends the trust of every slot
+    if (entry.frame_count != uint16_t(count_before_ + 1) || frame_settings_.foot_radius != radius_before_)
+        drop_trust();
+    count_before_ = entry.frame_count;
+    radius_before_ = frame_settings_.foot_radius;
+
     record_ = FrameRecord();
     record_.frame_count = entry.frame_count;
     record_.tag = entry.tag;
     record_.lanes_before = lanes_;
-    frame_settings_ = settings_[entry.tag & 1];
     accumulator_.clear();
     for (PointStore& store : stores_)
         store.clear();
@@ -179,16 +198,14 @@ FrameRecord CoreChannel::finish_frame(uint32_t dropped) {
             lane.fit_points = fit.refined ? fit.points : 0;
             lane.coefficients = fit.coefficients;
 
-            // Near the camera's foot a lane is trusted only in a slot that held trust before.
-            // A puddle edge can bend a lamp's reflection away from the foot for a frame, but
-            // the reflection of a distant light stays near the camera at 10 m as well.
-            const bool held = lanes_[slot].held;
-            lane.held = held || (lane.refined && clear_of_camera(lane.coefficients, settings.foot_radius));
-            lane.foot = lane.refined && near_foot(lane.coefficients, settings.foot_radius) && !held;
+            const FootTrust trust = foot_trust(lanes_[slot], lane.refined, lane.coefficients, settings.foot_radius);
+            lane.held = trust.held;
+            lane.clear_frames = trust.clear_frames;
+            lane.foot = trust.foot;
         } else {
             lane.coefficients = coarse_lane(lane.peak, tables_);
         }
-        published[i] = {true, lane.coefficients, lane.held};
+        published[i] = {true, lane.coefficients, lane.held, lane.clear_frames};
     }
     lanes_ = published;
 

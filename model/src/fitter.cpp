@@ -24,12 +24,26 @@ bool in_band(const Coefficients& lane, int64_t x, int z, int band_half) {
     return std::llabs(x - lane_value(lane, z)) <= band_half;
 }
 
+int64_t foot_offset(const Coefficients& lane) { return lane_value(lane, foot_z); }
+
 bool near_foot(const Coefficients& lane, int foot_radius) {
-    return std::llabs(lane_value(lane, foot_z)) < int64_t(foot_radius) * foot_radius_unit;
+    return std::llabs(foot_offset(lane)) < int64_t(foot_radius) * foot_radius_unit;
 }
 
 bool clear_of_camera(const Coefficients& lane, int foot_radius) {
-    return !near_foot(lane, foot_radius) && std::llabs(lane.c0) >= int64_t(foot_radius) * foot_radius_unit;
+    const int64_t radius = int64_t(foot_radius) * foot_radius_unit;
+    return foot_radius != 0 && std::llabs(foot_offset(lane)) >= radius && std::llabs(lane.c0) >= radius;
+}
+
+// A puddle edge can bend a reflection's fit off the foot for a frame or two, so HELD waits
+// for three refined frames in a row clear of the camera.
+FootTrust foot_trust(const Lane& slot, bool refined, const Coefficients& lane, int foot_radius) {
+    FootTrust trust;
+    const bool clear = refined && clear_of_camera(lane, foot_radius);
+    trust.clear_frames = clear ? std::min(slot.clear_frames + 1, hold_frames) : 0;
+    trust.held = slot.held || trust.clear_frames == hold_frames;
+    trust.foot = refined && near_foot(lane, foot_radius) && !slot.held;
+    return trust;
 }
 
 int store_cell(int64_t z_u, int zmin, int cell_shift) {

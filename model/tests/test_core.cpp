@@ -467,7 +467,41 @@ MTEST(core, foot_value) {
     EXPECT_TRUE(ldw::clear_of_camera({-128, 0, 0}, 4));
     EXPECT_FALSE(ldw::clear_of_camera({-127, -3277, 0}, 4));
     EXPECT_FALSE(ldw::clear_of_camera({200, 2560, 0}, 4));
-    EXPECT_TRUE(ldw::clear_of_camera({0, 0, 0}, 0));
+    EXPECT_EQ(ldw::foot_offset({200, 2560, 0}), 0);
+    EXPECT_FALSE(ldw::clear_of_camera({0, 0, 0}, 0));
+    EXPECT_FALSE(ldw::clear_of_camera({200, 0, 0}, 0));
+}
+
+MTEST(core, foot_trust) {
+    // HELD after three refined frames in a row clear of the camera, CLEAR saturating at 3
+    ldw::Lane slot;
+    const ldw::Coefficients clear = {200, 0, 0};
+    const ldw::Coefficients near = {0, 0, 0};
+    for (int frame = 1; frame <= 4; ++frame) {
+        const ldw::FootTrust trust = ldw::foot_trust(slot, true, clear, 4);
+        EXPECT_EQ(trust.clear_frames, std::min(frame, 3));
+        EXPECT_EQ(trust.held, frame >= 3);
+        EXPECT_FALSE(trust.foot);
+        slot.held = trust.held;
+        slot.clear_frames = trust.clear_frames;
+    }
+
+    // A near or unrefined frame restarts the count and keeps HELD
+    slot = {true, clear, false, 2};
+    EXPECT_EQ(ldw::foot_trust(slot, true, near, 4).clear_frames, 0);
+    EXPECT_EQ(ldw::foot_trust(slot, false, clear, 4).clear_frames, 0);
+    EXPECT_TRUE(ldw::foot_trust(slot, true, near, 4).foot);
+    EXPECT_FALSE(ldw::foot_trust(slot, false, near, 4).foot);
+    slot = {true, clear, true, 0};
+    EXPECT_TRUE(ldw::foot_trust(slot, false, clear, 4).held);
+    EXPECT_FALSE(ldw::foot_trust(slot, true, near, 4).foot);
+
+    // Off, no slot gains HELD
+    slot = {true, clear, false, 2};
+    const ldw::FootTrust off = ldw::foot_trust(slot, true, clear, 0);
+    EXPECT_FALSE(off.held);
+    EXPECT_EQ(off.clear_frames, 0);
+    EXPECT_FALSE(off.foot);
 }
 
 MTEST(core, foot_rule_new_lane) {
@@ -555,7 +589,8 @@ MTEST(core, foot_rule_lane_change) {
         const ldw::LaneResult* lane = refined_lane_at(*record, 8 * x);
         if (!lane)
             return;
-        EXPECT_TRUE(lane->matched && lane->held);
+        EXPECT_TRUE(lane->matched);
+        EXPECT_EQ(lane->held, count >= 4);
         EXPECT_TRUE(std::abs(lane->coefficients.c0 - 8 * x) < 32);
         if (x == 0)
             EXPECT_TRUE(ldw::near_foot(lane->coefficients, settings.foot_radius));
@@ -571,6 +606,160 @@ MTEST(core, foot_rule_lane_change) {
         const ldw::LaneResult* lane = refined_lane_at(*again, 0);
         if (lane)
             EXPECT_TRUE(lane->foot);
+    }
+}
+
+namespace {
+
+// A stripe X = offset + slope Z on the road of top_down, Z = 10 m + Z'
+std::vector<uint64_t> road_line(double offset, double slope) {
+    const int theta = static_cast<int>(std::lround(std::atan(6 * slope) * 512 / 3.14159265358979));
+    std::vector<uint64_t> entries;
+    for (int y = 0; y < 360; ++y) {
+        const double z = 10 + (15360 - 48.0 * y) / 512;
+        entries.push_back(ldw::encode_point({static_cast<int>(std::lround(64 * (offset + slope * z))), y, theta}));
+    }
+    return entries;
+}
+
+}  // namespace
+
+MTEST(core, foot_rule_radius_change) {
+    ldw::Settings off = top_down();
+    ldw::Settings four = top_down();
+    four.foot_radius = 4;
+    ldw::Settings eight = top_down();
+    eight.foot_radius = 8;
+
+    // A stripe at the foot under FOOT_RADIUS 0 gains no HELD, so the commit of 4 flags it at once
+    {
+        Channel channel(context.tables, off, four);
+        uint16_t count = 1;
+        for (; count <= 5; ++count) {
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(0));
+            if (EXPECT_TRUE(record.has_value()))
+                EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+            for (const ldw::Lane& lane : channel.core.lane_state())
+                EXPECT_FALSE(lane.held);
+        }
+        for (; count <= 7; ++count) {
+            const mtest::Scope scope(mtest::format("frame %d under 4", count));
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 1, single_stripe(0));
+            if (!EXPECT_TRUE(record.has_value()))
+                return;
+            const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+            if (lane)
+                EXPECT_TRUE(lane->matched && lane->foot);
+        }
+    }
+
+    // A stripe 0.3 m from the foot holds under 4, and a radius of 8 takes its HELD away
+    Channel channel(context.tables, four, eight);
+    uint16_t count = 1;
+    for (; count <= 5; ++count)
+        channel.frame(count, 0, single_stripe(19));
+    const ldw::LaneState& state = channel.core.lane_state();
+    EXPECT_TRUE(std::any_of(state.begin(), state.end(), [](const ldw::Lane& lane) { return lane.held; }));
+    for (; count <= 7; ++count) {
+        const mtest::Scope scope(mtest::format("frame %d under 8", count));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 1, single_stripe(19));
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 152);
+        if (lane)
+            EXPECT_TRUE(lane->matched && lane->foot);
+    }
+}
+
+MTEST(core, foot_rule_break_between_frames) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // A marking brought to the foot with HELD, then a break between frames, then the marking
+    // again. The slot keeps its lane and loses its trust.
+    enum class Break { none, fifo_reset, abort, skipped_count };
+    for (Break cut : {Break::none, Break::fifo_reset, Break::abort, Break::skipped_count}) {
+        const mtest::Scope scope(mtest::format("break %d", static_cast<int>(cut)));
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        for (int x = -40; count <= 16; ++count, x = std::min(x + 4, 0))
+            channel.frame(count, 0, single_stripe(x));
+        const ldw::LaneState& state = channel.core.lane_state();
+        EXPECT_TRUE(state[0].valid && state[0].held);
+
+        if (cut == Break::fifo_reset)
+            EXPECT_FALSE(channel.core.reset_fifo().has_value());
+        if (cut == Break::abort)
+            EXPECT_FALSE(channel.core.push(ldw::encode_abort(count, ldw::AbortReason::clock_returned)).has_value());
+        if (cut == Break::skipped_count)
+            ++count;
+        EXPECT_TRUE(state[0].valid);
+        EXPECT_EQ(state[0].held, cut == Break::none || cut == Break::skipped_count);
+
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(0));
+        if (!EXPECT_TRUE(record.has_value()))
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (lane)
+            EXPECT_EQ(lane->foot, cut != Break::none);
+    }
+}
+
+MTEST(core, foot_rule_bent_frames) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // The reflection of a following car's headlight, c0 0.365 m through the foot, which a puddle
+    // edge bends to 0.47 m at the foot for one, two or three frames
+    for (int bent = 1; bent <= 3; ++bent) {
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        for (int frame = 0; frame < 8; ++frame, ++count) {
+            const mtest::Scope scope(mtest::format("%d bent, frame %d", bent, count));
+            const bool bend = frame >= 3 && frame < 3 + bent;
+            const std::optional<ldw::FrameRecord> record =
+                channel.frame(count, 0, bend ? road_line(0.47, -0.0105) : road_line(0, 0.0365));
+            if (!EXPECT_TRUE(record.has_value()) || frame == 0)
+                continue;
+            const ldw::LaneResult* lane = refined_lane_at(*record, 187);
+            if (!lane)
+                continue;
+            EXPECT_TRUE(lane->matched);
+            if (bend)
+                EXPECT_FALSE(lane->foot);
+            else
+                EXPECT_EQ(lane->foot, bent < 3 || frame < 3);
+        }
+    }
+}
+
+MTEST(core, foot_rule_lane_change_break) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // An empty frame or a core reset halfway through the move. The marking is new again 0.5 m
+    // from the foot and holds before it comes within the radius.
+    for (int cut = 0; cut < 2; ++cut) {
+        const mtest::Scope scope(mtest::format(cut ? "core reset" : "empty frame"));
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        int x = -60;
+        for (; x < -32; ++count, x += 4)
+            channel.frame(count, 0, single_stripe(x));
+        if (cut) {
+            channel.core.reset();
+            count = 1;
+        } else {
+            channel.frame(count++, 0, {});
+        }
+        EXPECT_TRUE(lane_state_empty(channel.core));
+        for (; count < 40 && x <= 0; ++count, x = x < 0 ? x + 4 : 1) {
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(std::min(x, 0)));
+            if (EXPECT_TRUE(record.has_value()))
+                EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+        }
+        const ldw::LaneState& state = channel.core.lane_state();
+        EXPECT_TRUE(state[0].valid && state[0].held && ldw::near_foot(state[0].coefficients, 4));
     }
 }
 

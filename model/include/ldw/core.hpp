@@ -54,7 +54,8 @@ struct LaneResult {
     Peak peak;
     int fit_points = 0;    // n of the last successful pass
     Coefficients coefficients;
-    bool held = false;     // goes to the lane state
+    bool held = false;     // HELD and CLEAR for the lane state
+    int clear_frames = 0;
     bool foot = false;     // refined near the camera's foot without a held slot
 };
 
@@ -126,6 +127,7 @@ private:
     void take_point(const Point& point);
     FrameRecord finish_frame(uint32_t dropped);
     FrameRecord lose_frame(bool sync_error);
+    void drop_trust();
 
     Tables tables_;
     std::array<Settings, 2> settings_;
@@ -137,6 +139,8 @@ private:
     Accumulator accumulator_;
     std::array<PointStore, lane_slots> stores_;
     LaneState lanes_{};
+    uint16_t count_before_ = 0;   // frame count of the last start-of-frame
+    int radius_before_ = 0;       // FOOT_RADIUS of the last start-of-frame's set
 };
 
 }  // namespace ldw

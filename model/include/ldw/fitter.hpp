@@ -24,11 +24,23 @@ int64_t lane_value(const Coefficients& lane, int z);
 
 bool in_band(const Coefficients& lane, int64_t x, int z, int band_half);
 
-// abs(p(foot_z)) below FOOT_RADIUS, never with FOOT_RADIUS at 0
+// F_FOOT, the offset at the camera's foot
+int64_t foot_offset(const Coefficients& lane);
+
+// abs(F_FOOT) below FOOT_RADIUS, never with FOOT_RADIUS at 0
 bool near_foot(const Coefficients& lane, int foot_radius);
 
-// Neither near the foot nor within FOOT_RADIUS of the camera at 10 m
+// Neither near the foot nor within FOOT_RADIUS of the camera at 10 m, never with FOOT_RADIUS at 0
 bool clear_of_camera(const Coefficients& lane, int foot_radius);
+
+// HELD, CLEAR and FOOT of a matched lane from the trust of its slot
+struct FootTrust {
+    bool held = false;
+    int clear_frames = 0;
+    bool foot = false;
+};
+
+FootTrust foot_trust(const Lane& slot, bool refined, const Coefficients& lane, int foot_radius);
 
 int store_cell(int64_t z_u, int zmin, int cell_shift);
 

@@ -23,14 +23,17 @@ struct Coefficients {
 
 bool operator==(const Coefficients& left, const Coefficients& right);
 
-// Camera-foot rule: z of Z = 0 in the fitter's units, radius unit of FOOT_RADIUS in 2^-9 m
+// Camera-foot rule: z of Z = 0 in the fitter's units, radius unit of FOOT_RADIUS in 2^-9 m,
+// refined frames clear of the camera that a slot needs for HELD
 constexpr int foot_z = -80;
 constexpr int foot_radius_unit = 32;
+constexpr int hold_frames = 3;
 
 struct Lane {
     bool valid = false;
     Coefficients coefficients;
-    bool held = false;   // matched since a refined lane clear of the camera
+    bool held = false;      // HELD
+    int clear_frames = 0;   // CLEAR, consecutive refined frames clear of the camera, 0 to 3
 };
 
 // Slot i holds lane i of the last published frame
