@@ -323,3 +323,53 @@ The first whole-device routes of the fit limits, STRIPE_ALL and the trusted-lane
      - low
      - A crossing can have a lower bound in the last column of ``constraints/crossings.csv`` (``min_ns``). ``flow/timing_paths.py`` compares it with the shortest delay of every path at the minimum corner, fails the route on a path under it and gives the fastest path with its margin in ``paths.txt``. The SPI pins row has 0.500 ns.
      - ``make timing-paths-selftest`` (under_min_bound fails with the lower bound above the fastest route of the small design, the base case passes with one below it); the release routes of ``075d094`` checked again (all pass, fastest 0.903 ns, and seed 4 at speed 7 fails against 1.0 ns)
+
+Review of the camera-foot rule
+------------------------------
+
+The camera-foot rule of the model, the specification and the interface was worked through by hand against the fitter and frame control of the RTL, with the headlight reflections of the wet roads, a puddle bend, camera outages and lane changes as cases. Nothing was built or run for the review. Units below are u = 2^-9 m and r = 32 FOOT_RADIUS, so FOOT_RADIUS 4 gives r = 128 u (0.25 m). The RTL does not have the rule yet, so every cover is a model test or an accuracy run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 57
+     - With FOOT_RADIUS at 0 no lane is near and abs(c0) >= 0 always holds, so every refined lane gave its slot HELD. A controller that commits the homography with FIT at reset and FOOT_RADIUS 4 later keeps the following car's headlight reflection (c0 0.365 m, abs(F) below 0.15 m, refined in every frame) trusted for good from the first frame of the new tag. Raising the radius from 4 to 8 keeps a lane at 0.3 m from the foot trusted in the same way.
+     - high
+     - A slot gains HELD only while FOOT_RADIUS is not 0. HELD and CLEAR of every slot are cleared at a start-of-frame whose set has another FOOT_RADIUS than the frame before. The interface asks for FOOT_RADIUS in the commit of the first homography.
+     - model tests ``foot_trust`` and ``foot_rule_radius_change`` (a stripe at the foot under 0 and then 4, a stripe 0.3 m off under 4 and then 8)
+   * - 58
+     - An abort marker with no frame open was discarded and a camera reset lost only an open frame. A camera reset between the core reading one end-of-frame and the next start-of-frame (1.5 % to 4.4 % of every frame), or a pixel clock that stops in the vertical blanking, therefore kept the lane state and HELD over an outage of any length. After a 10 s outage in a rear lane change, a following car's headlight reflection (X = 0.0365 Z) was matched to the held slot at the foot and stayed trusted.
+     - medium
+     - HELD and CLEAR of every slot are cleared, and the lanes kept, at an abort marker or FIFO reset with no frame open and at a start-of-frame whose frame count is not the previous plus one (specification, Frame control and Resets). The lanes themselves are unchanged, so the results with the rule off are those of release 1.2.
+     - model test ``foot_rule_break_between_frames`` (FIFO reset, abort marker, skipped count); a top-level camera reset and a clock stop after the end-of-frame are *open* until the RTL has the rule
+   * - 59
+     - The compare on c0 protects only lights whose reflection lies within r of the camera at 10 m. A following car's reflection has abs(c0) 0.31 m to 0.40 m, so one frame in which a puddle edge bent its fit to F = 0.47 m gave the slot HELD, and the reflection stayed trusted when it returned to the foot.
+     - medium
+     - A slot gains HELD only in the third refined frame in a row clear of the camera (2-bit CLEAR per slot, reset by any refined frame that is not clear and by an unrefined one). The lamp lane of the third set was bent for two frames.
+     - model test ``foot_rule_bent_frames`` (bends of one and two frames stay flagged, three give HELD); ``make accuracy``, ``accuracy-second`` and ``accuracy-third``
+   * - 60
+     - A lost frame, a core reset or a frame without a candidate for the marking clears HELD, after which a marking straddled at the foot stays flagged. The interface still said that a marking is trusted from its second frame and that a marking moving under the camera stays trusted, and the specification that it is drawn from its second frame.
+     - medium
+     - Lanes to trust lists the events that take HELD away with their effect, and the three sentences are corrected. Keeping the lane state through one lost frame was not taken up.
+     - model tests ``foot_rule_lane_change`` (lost frame at the foot) and ``foot_rule_lane_change_break`` (empty frame and core reset halfway)
+   * - 61
+     - The rule tests lanes against X = 0 at Z = 0, but nothing required the homography's road frame to have its origin below the camera. With X = 0 on the vehicle axis and the camera 0.3 m off it, every reflection lies 0.3 m from X = 0 and the rule does nothing.
+     - low
+     - The specification (Coordinates and settings) and the interface (Settings block) require X = 0, Z = 0 at the point below the camera and say that the rule depends on it.
+     - *open*, an accuracy scene with a camera mounted off the axis
+   * - 62
+     - The RTL cost estimate argued from the STATUS word, but the lane state of candidate 3 is loaded in FINISH, two cycles after its estimate is final in STORE, and F registered over two stages plus the compare needs three. FOOT_RADIUS in the settings sets, the settings checker and the crossing list, and the flip-flops of F were not counted.
+     - low
+     - F_FOOT starts from the solver's coefficients in ADOPT, so its two adder stages end in STORE and FINISH and the compare and HELD meet the lane state load. The estimate with the settings wiring and the flip-flops is in the camera-foot rule record.
+     - *open*, a fitter smoke test with FIT_PASSES 1 and candidate 3 refined at the foot once the RTL has the rule
+   * - 63
+     - The specification named the offset at the foot F, which Drawing already uses for its lane test, and the model notes did not list ``clear_of_camera``.
+     - low
+     - The offset at the foot is F_FOOT, ``foot_offset`` in the model, and the model notes list every function of the rule.
+     - document review only
