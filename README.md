@@ -133,8 +133,8 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **The camera channel alone takes the analytic placer.** With its eleven EBR the static placer held the RAM overlap at 36.4 % for 63,000 iterations (release 1.1 run), so `make ooc` places that unit with the analytic placer and every other unit with the static one, under a limit of 3,600 s.
 - **IRLS takes 49,851 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the first plan. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
-- **Wet roads below the aim on the first set.** The aim is 95 % of wet marking frames with a trusted lane within 10 cm and at most 0.5 % of wet trusted lanes stray. With the camera-foot rule (FOOT_RADIUS 4) the third set's wet roads reach 96.98 % and 0.19 % (4 of 2,100), and the first set's 84.82 % and 2.95 % (19 of 644) (`runs/wet-rule-2026-12-23.md`). The rule flags every trusted lane of `wet_night_traffic` rear, which lay on the road reflections of the headlights of the car following in the ego lane (`runs/wet-night-traffic-strays-2026-12-23.md`), and loses no marking frame on any set, the three lane changes included. The four lanes left on the third set come from puddles: on `wet_dusk_lamps` rear a puddle edge bends two lanes on a street lamp's reflection 0.47 m and 0.75 m away from the camera's foot, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate off its marking (`runs/wet-third-set-other-strays-2026-12-23.md`). All 19 strays and 86 of the 102 missed marking frames of the first set are on `wet_streaks`, whose camera-fixed streaks run parallel to the lanes and which the scene document calls not physical. The rule flags only the seven lanes on a streak that passes within 0.25 m of the rear camera's foot. A streak beside each of the two dashed lines merges its peak, takes its candidate place or pulls its fit, or the line gives no peak.
-- **Camera-foot rule not in the RTL.** The model sets STATUS bit 31 (FOOT) and holds HELD in the lane state (specification, Fitter), and the display model draws no lane with FOOT set. The RTL ignores FIT bits 31:28 and reads bit 31 as 0, so it equals the model only while FOOT_RADIUS is 0, its reset value, which every testbench scenario keeps.
+- **Wet roads below the aim on the first set.** The aim is 95 % of wet marking frames with a trusted lane within 10 cm and at most 0.5 % of wet trusted lanes stray. With the camera-foot rule (FOOT_RADIUS 4) the third set's wet roads reach 96.98 % and 0.19 % (4 of 2,100), and the first set's 84.82 % and 2.95 % (19 of 644) (`runs/wet-rule-2026-12-23.md`). The rule flags every trusted lane of `wet_night_traffic` rear, which lay on the road reflections of the headlights of the car following in the ego lane (`runs/wet-night-traffic-strays-2026-12-23.md`), and loses no marking frame on any set, the three lane changes included. The rule as revised after its design review (HELD only after three refined frames clear of the camera, never with FOOT_RADIUS 0, and dropped at a break between frames or a new radius) gives every lane and figure of the first version on the three sets, so its added cover comes from the model unit tests alone (same record, Revision after the design review). The four lanes left on the third set come from puddles: on `wet_dusk_lamps` rear a puddle edge bends two lanes on a street lamp's reflection 0.47 m and 0.75 m away from the camera's foot, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate off its marking (`runs/wet-third-set-other-strays-2026-12-23.md`). All 19 strays and 86 of the 102 missed marking frames of the first set are on `wet_streaks`, whose camera-fixed streaks run parallel to the lanes and which the scene document calls not physical. The rule flags only the seven lanes on a streak that passes within 0.25 m of the rear camera's foot. A streak beside each of the two dashed lines merges its peak, takes its candidate place or pulls its fit, or the line gives no peak.
+- **Camera-foot rule not in the RTL.** The model sets STATUS bit 31 (FOOT), holds HELD and the 2-bit CLEAR in the lane state and clears them on an abort marker or FIFO reset between frames, a skipped frame count and a change of FOOT_RADIUS (specification, Fitter and Frame control), and the display model draws no lane with FOOT set. The RTL ignores FIT bits 31:28 and reads bit 31 as 0, so it equals the model only while FOOT_RADIUS is 0, its reset value, which every testbench scenario keeps. The RTL cost was estimated against the lane state load of the fitter at about 275 LUT4 and 115 flip-flops in each fitter and 24 flip-flops in each core channel control, within a tenth over release 1.0, and it was not built (`runs/wet-rule-2026-12-23.md`). The top-level camera reset and clock stop cases and a fitter smoke test of the rule wait for it.
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** A sensor that launches data on the falling pixel-clock edge leaves 2.7 ns or more of setup and hold at both grades (2.732 ns setup at speed 7). One that launches on the rising edge would need falling-edge capture, which is not built (interface document, Camera input timing).

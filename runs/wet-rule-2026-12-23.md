@@ -138,3 +138,88 @@ The figures of this section come from the `lanes.csv` and `markings.csv` of the 
 - Whether a real wet road gives reflections as narrow and as close to the foot as the renderer's was not checked. A camera mounted off the vehicle axis still sees each reflection through its own foot, because Z = 0 in each camera's road frame is the point below that camera.
 - A reflection that joins a held marking lane and takes its slot over would keep HELD. No such case occurred in the three sets.
 - A lost frame, a core reset or an unmatched frame during a lane change clears HELD, and the marking is then not trusted until it is refined clear of the camera. No lane change in the three sets had one.
+
+## Revision after the design review
+
+The review of the rule (design review, Review of the camera-foot rule, rows 57 to 63) worked seven cases by hand and found that the rule as first written could be defeated in three ways. HELD was gained while FOOT_RADIUS was 0, so a controller that committed the radius after its first homography kept a following car's reflection trusted for good. The lane state and HELD outlived a camera reset or a stopped pixel clock between two frames, so after an outage a reflection could be matched to a held slot at the foot. One frame in which a puddle edge bent a reflection's fit off the foot gave the slot HELD whenever abs(c0) was above the radius, which holds for a following car's headlights (0.31 m to 0.40 m). The other four findings were false sentences in the interface and the drawing rule, an origin of the homography that the rule needs but nobody required, an RTL cost estimate that missed the binding deadline, and a name clash.
+
+The rule is now (specification, Fitter):
+
+- CLEAR_i = min(CLEAR_s + 1, 3) when the lane is refined and clear of the camera, 0 otherwise, and HELD_i = HELD_s or CLEAR_i = 3, so a slot gains HELD in the third refined frame in a row clear of the camera;
+- no lane is clear while FOOT_RADIUS is 0;
+- HELD and CLEAR of every slot are cleared, with the lanes kept, at an abort marker or FIFO reset with no frame open, at a start-of-frame whose frame count is not the previous plus one, and at a start-of-frame whose set has another FOOT_RADIUS than the frame before;
+- FOOT_i = refined_i and near_i and not HELD_s, as before, with the offset at the foot named F_FOOT.
+
+The lanes themselves never change with these events, so with FOOT_RADIUS at 0 the results are those of release 1.2, as the RTL still gives them. The interface asks for FOOT_RADIUS in the commit of the first homography, requires X = 0, Z = 0 at the point below each camera, and lists in Lanes to trust every event that takes HELD away.
+
+### Figures
+
+`make accuracy`, `make accuracy-second` and `make accuracy-third` ran with the revised model (`483f208`, the merge of main, with the model changes of `a44dda5` uncommitted, so the tool's commit line reads `483f208...+changes`). To put the first version beside it with the same tool, the model of `cb363fb` was built with the accuracy tool of `483f208` and run on the three sets with the same options. The release 1.2 figures with this tool are those of the fourth-set record, whose runs of the first three sets repeated every earlier figure.
+
+    first:  lane change under way, every road: marking frames with a trusted lane within 0.10 m 688 of 702, 98.01 %, trusted lanes farther than 0.50 m from every marking 0 of 821
+    third:  wet roads: marking frames with a trusted lane within 0.10 m 1668 of 1720, 96.98 %, trusted lanes farther than 0.50 m from every marking 4 of 2100, 0.19 %
+
+| Figure | Set | Release 1.2 | First version, `cb363fb` | Revised |
+|---|---|---|---|---|
+| Judged kinds, trusted lane within 10 cm | first | 4,421 of 4,530, 97.59 % | same | same |
+| | second | 5,868 of 5,973, 98.24 % | same | same |
+| | third | 4,845 of 5,016, 96.59 % | same | same |
+| Judged kinds, trusted strays | first | 15 of 5,304 | 15 of 5,303 | 15 of 5,303 |
+| | second | 4 of 7,071 | same | same |
+| | third | 0 of 5,510 | same | same |
+| Wet roads, trusted lane within 10 cm | first | 570 of 672, 84.82 % | same | same |
+| | third | 1,668 of 1,720, 96.98 % | same | same |
+| Wet roads, trusted strays | first | 26 of 651, 3.99 % | 19 of 644, 2.95 % | 19 of 644, 2.95 % |
+| | third | 45 of 2,141, 2.10 % | 4 of 2,100, 0.19 % | 4 of 2,100, 0.19 % |
+| Lane change, trusted lane within 10 cm | first | 688 of 702, 98.01 % | same | same |
+| | second | 951 of 951, 100.00 % | same | same |
+| | third | 452 of 456, 99.12 % | same | same |
+| Lane change, trusted strays | first | 0 of 822 | 0 of 821 | 0 of 821 |
+| | second | 0 of 972 | same | same |
+| | third | 0 of 572 | same | same |
+
+The second set has no wet road. The `lanes.csv` and `markings.csv` of the revised model are byte for byte those of `cb363fb` on all three sets, with FOOT on the same 8, 0 and 41 lanes. None of the three sets has a bend of a reflection away from the foot with abs(c0) above the radius, a break between frames or a change of the radius, and every marking that reaches the foot was clear of the camera for many frames before, so the count of three costs nothing here. The revision closes cases that the sets do not contain, and its cover is the model unit tests below. The wet aim stays missed on the first set, for the causes in What is left.
+
+### RTL cost, recomputed
+
+The binding deadline is the lane state of candidate 3. In `rtl/core/fitter.sv` the last accepted pass loads `estimate_c*` from `solve_c*` at the end of ADOPT, STORE copies them to `result_c*` and raises `publish`, and FINISH loads `state_c*`. HELD and CLEAR of slot 3 must therefore be ready in FINISH, two cycles after the estimate is final, and not at the ninth word of the publication as the first estimate assumed. F_FOOT starts from `solve_c*`, which are steady in ADOPT:
+
+| Cycle | Work | Flip-flops |
+|---|---|---|
+| ADOPT | (-(64 c1 + 16 c1)) >>> 10 and (4096 c2 + 2048 c2 + 256 c2) >>> 21, c0 kept | 21 + 16 + 24 |
+| STORE | F_FOOT, 25 bits, and abs(c0) against r | 25 + 1 |
+| FINISH | abs(F_FOOT) against r, CLEAR, HELD and FOOT from the matched slot, into the lane results and, for candidate 3, straight into the lane state | 16 in the lane results, 12 in the lane state |
+
+The registers of the first stage load only in ADOPT, so an unrefined candidate sees the F_FOOT of an earlier one, which does not matter because near and clear are taken with refined. Candidates 0 to 2 have at least 12 MATCH cycles after their STORE. In the core channel the SEEK state clears HELD and CLEAR on an abort marker or `fifo_in_reset`, and the opening of a frame compares its count with the last plus one and its FOOT_RADIUS with the last.
+
+| Unit | Added | Release 1.2 | Limit, a tenth over release 1.0 |
+|---|---|---|---|
+| Fitter (front, rear) | about 275 LUT4 (adders of 27, 29, 29, 25 and 25 bits, four 25-bit compares, the slot logic), 115 flip-flops | 4,107 and 4,088 LUT4, 4,865 flip-flops | 4,615 and 4,642 LUT4, 5,448 flip-flops |
+| Core channel control (front, rear) | about 35 LUT4, 24 flip-flops (last frame count 16, last FOOT_RADIUS 4, the frame's FOOT_RADIUS 4) | 1,480 and 1,494 LUT4, 988 and 987 flip-flops | 1,674 and 1,661 LUT4, 1,047 flip-flops |
+| Host unit | FOOT_RADIUS in the shadow and both sets, 24 flip-flops, FIT [31:28] in the read mux | | |
+| Display overlay | FOOT a lane in the holder, the transfer register and the snapshot, 12 flip-flops, one more input to the drawn test | 4,367 LUT4, 6,350 flip-flops | 4,794 LUT4, 6,949 flip-flops |
+
+The tightest margin is the flip-flops of the core channel control, 59 and 60 to spare against 24 added. No EBR and no multiplier is added. The wiring also needs `set0_foot_radius` and `set1_foot_radius` through `camera_settings`, `host_unit`, `ldw_top` and `core_channel`, the field in the lists of `core_settings_checker`, and rows in `constraints/crossings.csv`. The core settings rows match `u_host.u_front_settings.set0*`, but Yosys named STRIPE_ALL after its top-level wire and the release run of `bb878a3` failed on it (`f828f51`), so the rows must also match `front_set0_foot_radius*`, `front_set1_foot_radius*` and the rear ones unless the route shows otherwise. The FINISH path, a 25-bit compare and about three LUT levels into the lane state, is as deep as the distance compares already in the fitter, and it was not timed.
+
+### Tests
+
+`make model-tests` runs 145 unit tests (140 before). The new or changed ones:
+
+- `foot_value` checks `foot_offset` and that no lane is clear with FOOT_RADIUS 0;
+- `foot_trust` checks CLEAR and HELD over four clear frames, the restart of the count on a near or unrefined frame, and FOOT_RADIUS 0;
+- `foot_rule_radius_change` runs a stripe at the foot for five frames under 0 and expects FOOT from the first frame under 4, then a stripe 0.3 m off for five frames under 4 and expects FOOT under 8;
+- `foot_rule_break_between_frames` brings a marking to the foot with HELD, then a FIFO reset, an abort marker or a skipped frame count between frames, and expects the lane kept and FOOT set, and no FOOT without the break;
+- `foot_rule_bent_frames` runs the reflection X = 0.0365 Z, bent to F_FOOT = 0.47 m at c0 0.365 m for one, two and three frames, and expects FOOT after one or two and none after three;
+- `foot_rule_lane_change_break` cuts the lane change with an empty frame or a core reset 0.5 m from the foot and expects no FOOT, the marking holding HELD again before it comes within the radius;
+- `foot_rule_lane_change` expects HELD from the fourth frame instead of the second.
+
+Each new test failed on a planted fault in the model, the fault taken out again: HELD gained with FOOT_RADIUS 0 (`foot_value`, `foot_trust`, `foot_rule_radius_change`), the radius compare left out (`foot_rule_radius_change`), no clear between frames (`foot_rule_radius_change`, `foot_rule_break_between_frames`), HELD after one clear frame (`foot_rule_lane_change`, `foot_rule_bent_frames`), and HELD dropped at every start-of-frame (`foot_rule_lane_change_break` with four others). `make model-smoke accuracy-smoke` passed (39 smoke checks, the smoke bar met).
+
+### What failed or was not checked
+
+- The first run of `foot_rule_break_between_frames` failed on the test itself, which expected HELD gone before the start-of-frame with the skipped count had been read. The count is only known at that marker.
+- The RTL still does not have the rule. `make tb-test` with the release 1.2 RTL and the model of `a44dda5` passed 41 of 41 scenarios (1,558 s wall with 12 jobs beside the accuracy runs, no time-out), every scenario keeping FOOT_RADIUS at 0. The top-level cases of the review (a camera reset in state WRITE, a clock stop just after the end-of-frame, a fitter smoke test with candidate 3 refined at the foot) wait for the RTL.
+- No accuracy scene has a camera mounted off the vehicle axis, and none of the three sets has a reflection bent off the foot for three frames or more, which still gains HELD.
+- Keeping the lane state through one lost frame, which the review offered for lane-change assist, was not taken up. A marking straddled at the foot after a break stays flagged.
+- The fourth road set was not run.
+- The runs took 431 s to 586 s on 6 threads for the revised model and 624 s to 709 s on 4 threads for `cb363fb`, all six side by side beside other jobs.
