@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <array>
+#include <cmath>
 #include <optional>
 #include <random>
 #include <string>
@@ -156,6 +157,9 @@ MTEST(core, lane_status_word) {
     full.peak.offset = 63;
     full.fit_points = 1024;
     EXPECT_EQ(ldw::lane_status_word(full), 0x400fffffu);
+
+    full.foot = true;
+    EXPECT_EQ(ldw::lane_status_word(full), 0xc00fffffu);
 }
 
 MTEST(core, result_layout) {
@@ -434,6 +438,360 @@ MTEST(core, lane_state_cleared_by_loss) {
         EXPECT_FALSE(any_lane_bit(after->result, 2));
 }
 
+// CAMERA-FOOT RULE
+
+namespace {
+
+// One vertical stripe at column x on every region row, far to near
+std::vector<uint64_t> single_stripe(int x) {
+    std::vector<uint64_t> entries;
+    for (int y = 0; y < 360; ++y)
+        entries.push_back(ldw::encode_point({x, y, 0}));
+    return entries;
+}
+
+// The published lane nearest to X_u, which must be refined
+const ldw::LaneResult* refined_lane_at(const ldw::FrameRecord& record, int x_u) {
+    const ldw::LaneResult* nearest = nullptr;
+    for (const ldw::LaneResult& lane : record.lanes)
+        if (lane.valid && lane.refined &&
+            (!nearest || std::abs(lane.coefficients.c0 - x_u) < std::abs(nearest->coefficients.c0 - x_u)))
+            nearest = &lane;
+    EXPECT_TRUE(nearest != nullptr);
+    return nearest;
+}
+
+}  // namespace
+
+MTEST(core, foot_value) {
+    // p(-80) = c0 + ((-80 c1) >>> 10) + ((6400 c2) >>> 21), floor shifts
+    EXPECT_EQ(ldw::lane_value({100, 0, 0}, ldw::foot_z), 100);
+    EXPECT_EQ(ldw::lane_value({0, 1, 0}, ldw::foot_z), -1);
+    EXPECT_EQ(ldw::lane_value({0, -1, 0}, ldw::foot_z), 0);
+    EXPECT_EQ(ldw::lane_value({0, 64, 0}, ldw::foot_z), -5);
+    EXPECT_EQ(ldw::lane_value({0, 0, 327}, ldw::foot_z), 0);
+    EXPECT_EQ(ldw::lane_value({0, 0, 328}, ldw::foot_z), 1);
+    EXPECT_EQ(ldw::lane_value({0, 0, -1}, ldw::foot_z), -1);
+
+    // Limits of the 24-bit coefficients
+    EXPECT_EQ(ldw::lane_value({ldw::coefficient_max, ldw::coefficient_min, ldw::coefficient_max}, ldw::foot_z),
+              8388607 + 655360 + 25599);
+
+    // Radius in units of 32, strict compare, 0 never near
+    EXPECT_FALSE(ldw::near_foot({0, 0, 0}, 0));
+    EXPECT_TRUE(ldw::near_foot({0, 0, 0}, 1));
+    EXPECT_TRUE(ldw::near_foot({127, 0, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({128, 0, 0}, 4));
+    EXPECT_TRUE(ldw::near_foot({-127, 0, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({-128, 0, 0}, 4));
+    EXPECT_TRUE(ldw::near_foot({479, 0, 0}, 15));
+    EXPECT_FALSE(ldw::near_foot({480, 0, 0}, 15));
+
+    // A lane 0.39 m off at 10 m that heads through the foot
+    EXPECT_TRUE(ldw::near_foot({200, 2560, 0}, 4));
+    EXPECT_FALSE(ldw::near_foot({200, 0, 0}, 4));
+
+    // Clear of the camera takes both the foot and c0 at the radius or beyond
+    EXPECT_TRUE(ldw::clear_of_camera({200, 0, 0}, 4));
+    EXPECT_TRUE(ldw::clear_of_camera({-128, 0, 0}, 4));
+    EXPECT_FALSE(ldw::clear_of_camera({-127, -3277, 0}, 4));
+    EXPECT_FALSE(ldw::clear_of_camera({200, 2560, 0}, 4));
+    EXPECT_EQ(ldw::foot_offset({200, 2560, 0}), 0);
+    EXPECT_FALSE(ldw::clear_of_camera({0, 0, 0}, 0));
+    EXPECT_FALSE(ldw::clear_of_camera({200, 0, 0}, 0));
+}
+
+MTEST(core, foot_trust) {
+    // HELD after three refined frames in a row clear of the camera, CLEAR saturating at 3
+    ldw::Lane slot;
+    const ldw::Coefficients clear = {200, 0, 0};
+    const ldw::Coefficients near = {0, 0, 0};
+    for (int frame = 1; frame <= 4; ++frame) {
+        const ldw::FootTrust trust = ldw::foot_trust(slot, true, clear, 4);
+        EXPECT_EQ(trust.clear_frames, std::min(frame, 3));
+        EXPECT_EQ(trust.held, frame >= 3);
+        EXPECT_FALSE(trust.foot);
+        slot.held = trust.held;
+        slot.clear_frames = trust.clear_frames;
+    }
+
+    // A near or unrefined frame restarts the count and keeps HELD
+    slot = {true, clear, false, 2};
+    EXPECT_EQ(ldw::foot_trust(slot, true, near, 4).clear_frames, 0);
+    EXPECT_EQ(ldw::foot_trust(slot, false, clear, 4).clear_frames, 0);
+    EXPECT_TRUE(ldw::foot_trust(slot, true, near, 4).foot);
+    EXPECT_FALSE(ldw::foot_trust(slot, false, near, 4).foot);
+    slot = {true, clear, true, 0};
+    EXPECT_TRUE(ldw::foot_trust(slot, false, clear, 4).held);
+    EXPECT_FALSE(ldw::foot_trust(slot, true, near, 4).foot);
+
+    // Off, no slot gains HELD
+    slot = {true, clear, false, 2};
+    const ldw::FootTrust off = ldw::foot_trust(slot, true, clear, 0);
+    EXPECT_FALSE(off.held);
+    EXPECT_EQ(off.clear_frames, 0);
+    EXPECT_FALSE(off.foot);
+}
+
+MTEST(core, foot_rule_new_lane) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+    const std::vector<uint64_t> points = single_stripe(0);
+
+    // Coarse in the first frame, then refined through the foot without a held slot
+    const std::optional<ldw::FrameRecord> first = channel.frame(1, 0, points);
+    if (!EXPECT_TRUE(first.has_value()))
+        return;
+    EXPECT_FALSE(any_lane_bit(first->result, 1u << 31));
+    for (uint16_t count = 2; count <= 4; ++count) {
+        const mtest::Scope scope(mtest::format("frame %d", count));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, points);
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->foot);
+        EXPECT_FALSE(lane->held);
+        EXPECT_TRUE((record->result[8 + 5 * (lane - record->lanes.data())] >> 31) != 0);
+        EXPECT_FALSE(channel.core.lane_state()[lane - record->lanes.data()].held);
+    }
+
+    // Off, the same lanes carry no foot bit
+    Channel off(context.tables, top_down());
+    for (uint16_t count = 1; count <= 3; ++count) {
+        const std::optional<ldw::FrameRecord> record = off.frame(count, 0, points);
+        if (EXPECT_TRUE(record.has_value()))
+            EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+    }
+}
+
+MTEST(core, foot_rule_bent_reflection) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+
+    // A stripe through the camera at 10 m, slanted so that it passes 0.5 m from the foot, turns
+    // until it runs through the foot. Away from the foot it is trusted, but its slot never holds.
+    const double turn[] = {0.3, 0.3, 0.3, 0.25, 0.2, 0.15, 0.1, 0.05, 0, 0, 0};
+    uint16_t count = 1;
+    for (double slant : turn) {
+        const mtest::Scope scope(mtest::format("frame %d, slant %.2f", count, slant));
+        const int theta = static_cast<int>(std::lround(-std::atan(slant) * 512 / 3.14159265358979));
+        std::vector<uint64_t> points;
+        for (int y = 0; y < 360; ++y)
+            points.push_back(ldw::encode_point({static_cast<int>(std::lround(slant * (y - 320))), y, theta}));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, points);
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        if (count++ == 1)
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->matched);
+        EXPECT_FALSE(lane->held);
+        EXPECT_EQ(lane->foot, ldw::near_foot(lane->coefficients, settings.foot_radius));
+        if (slant == 0.3)
+            EXPECT_FALSE(lane->foot);
+        if (slant == 0)
+            EXPECT_TRUE(lane->foot);
+    }
+}
+
+MTEST(core, foot_rule_lane_change) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+    Channel channel(context.tables, settings);
+
+    // A stripe 0.94 m left of the camera moves to its foot at 6.25 cm a frame and stays there
+    int x = -60;
+    for (uint16_t count = 1; count <= 20; ++count, x = std::min(x + 4, 0)) {
+        const mtest::Scope scope(mtest::format("frame %d, x %d", count, x));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(x));
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+        if (count == 1)
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 8 * x);
+        if (!lane)
+            return;
+        EXPECT_TRUE(lane->matched);
+        EXPECT_EQ(lane->held, count >= 4);
+        EXPECT_TRUE(std::abs(lane->coefficients.c0 - 8 * x) < 32);
+        if (x == 0)
+            EXPECT_TRUE(ldw::near_foot(lane->coefficients, settings.foot_radius));
+    }
+
+    // A lost frame clears the held slots, so the lane at the foot is not trusted again
+    std::vector<uint64_t> partial = {ldw::encode_start_of_frame(21, 0)};
+    partial.push_back(ldw::encode_abort(21, ldw::AbortReason::sync_error));
+    channel.run(partial);
+    channel.frame(22, 0, single_stripe(0));
+    const std::optional<ldw::FrameRecord> again = channel.frame(23, 0, single_stripe(0));
+    if (EXPECT_TRUE(again.has_value())) {
+        const ldw::LaneResult* lane = refined_lane_at(*again, 0);
+        if (lane)
+            EXPECT_TRUE(lane->foot);
+    }
+}
+
+namespace {
+
+// A stripe X = offset + slope Z on the road of top_down, Z = 10 m + Z'
+std::vector<uint64_t> road_line(double offset, double slope) {
+    const int theta = static_cast<int>(std::lround(std::atan(6 * slope) * 512 / 3.14159265358979));
+    std::vector<uint64_t> entries;
+    for (int y = 0; y < 360; ++y) {
+        const double z = 10 + (15360 - 48.0 * y) / 512;
+        entries.push_back(ldw::encode_point({static_cast<int>(std::lround(64 * (offset + slope * z))), y, theta}));
+    }
+    return entries;
+}
+
+}  // namespace
+
+MTEST(core, foot_rule_radius_change) {
+    ldw::Settings off = top_down();
+    ldw::Settings four = top_down();
+    four.foot_radius = 4;
+    ldw::Settings eight = top_down();
+    eight.foot_radius = 8;
+
+    // A stripe at the foot under FOOT_RADIUS 0 gains no HELD, so the commit of 4 flags it at once
+    {
+        Channel channel(context.tables, off, four);
+        uint16_t count = 1;
+        for (; count <= 5; ++count) {
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(0));
+            if (EXPECT_TRUE(record.has_value()))
+                EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+            for (const ldw::Lane& lane : channel.core.lane_state())
+                EXPECT_FALSE(lane.held);
+        }
+        for (; count <= 7; ++count) {
+            const mtest::Scope scope(mtest::format("frame %d under 4", count));
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 1, single_stripe(0));
+            if (!EXPECT_TRUE(record.has_value()))
+                return;
+            const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+            if (lane)
+                EXPECT_TRUE(lane->matched && lane->foot);
+        }
+    }
+
+    // A stripe 0.3 m from the foot holds under 4, and a radius of 8 takes its HELD away
+    Channel channel(context.tables, four, eight);
+    uint16_t count = 1;
+    for (; count <= 5; ++count)
+        channel.frame(count, 0, single_stripe(19));
+    const ldw::LaneState& state = channel.core.lane_state();
+    EXPECT_TRUE(std::any_of(state.begin(), state.end(), [](const ldw::Lane& lane) { return lane.held; }));
+    for (; count <= 7; ++count) {
+        const mtest::Scope scope(mtest::format("frame %d under 8", count));
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 1, single_stripe(19));
+        if (!EXPECT_TRUE(record.has_value()))
+            return;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 152);
+        if (lane)
+            EXPECT_TRUE(lane->matched && lane->foot);
+    }
+}
+
+MTEST(core, foot_rule_break_between_frames) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // A marking brought to the foot with HELD, then a break between frames, then the marking
+    // again. The slot keeps its lane and loses its trust.
+    enum class Break { none, fifo_reset, abort, skipped_count };
+    for (Break cut : {Break::none, Break::fifo_reset, Break::abort, Break::skipped_count}) {
+        const mtest::Scope scope(mtest::format("break %d", static_cast<int>(cut)));
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        for (int x = -40; count <= 16; ++count, x = std::min(x + 4, 0))
+            channel.frame(count, 0, single_stripe(x));
+        const ldw::LaneState& state = channel.core.lane_state();
+        EXPECT_TRUE(state[0].valid && state[0].held);
+
+        if (cut == Break::fifo_reset)
+            EXPECT_FALSE(channel.core.reset_fifo().has_value());
+        if (cut == Break::abort)
+            EXPECT_FALSE(channel.core.push(ldw::encode_abort(count, ldw::AbortReason::clock_returned)).has_value());
+        if (cut == Break::skipped_count)
+            ++count;
+        EXPECT_TRUE(state[0].valid);
+        EXPECT_EQ(state[0].held, cut == Break::none || cut == Break::skipped_count);
+
+        const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(0));
+        if (!EXPECT_TRUE(record.has_value()))
+            continue;
+        const ldw::LaneResult* lane = refined_lane_at(*record, 0);
+        if (lane)
+            EXPECT_EQ(lane->foot, cut != Break::none);
+    }
+}
+
+MTEST(core, foot_rule_bent_frames) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // The reflection of a following car's headlight, c0 0.365 m through the foot, which a puddle
+    // edge bends to 0.47 m at the foot for one, two or three frames
+    for (int bent = 1; bent <= 3; ++bent) {
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        for (int frame = 0; frame < 8; ++frame, ++count) {
+            const mtest::Scope scope(mtest::format("%d bent, frame %d", bent, count));
+            const bool bend = frame >= 3 && frame < 3 + bent;
+            const std::optional<ldw::FrameRecord> record =
+                channel.frame(count, 0, bend ? road_line(0.47, -0.0105) : road_line(0, 0.0365));
+            if (!EXPECT_TRUE(record.has_value()) || frame == 0)
+                continue;
+            const ldw::LaneResult* lane = refined_lane_at(*record, 187);
+            if (!lane)
+                continue;
+            EXPECT_TRUE(lane->matched);
+            if (bend)
+                EXPECT_FALSE(lane->foot);
+            else
+                EXPECT_EQ(lane->foot, bent < 3 || frame < 3);
+        }
+    }
+}
+
+MTEST(core, foot_rule_lane_change_break) {
+    ldw::Settings settings = top_down();
+    settings.foot_radius = 4;
+
+    // An empty frame or a core reset halfway through the move. The marking is new again 0.5 m
+    // from the foot and holds before it comes within the radius.
+    for (int cut = 0; cut < 2; ++cut) {
+        const mtest::Scope scope(mtest::format(cut ? "core reset" : "empty frame"));
+        Channel channel(context.tables, settings);
+        uint16_t count = 1;
+        int x = -60;
+        for (; x < -32; ++count, x += 4)
+            channel.frame(count, 0, single_stripe(x));
+        if (cut) {
+            channel.core.reset();
+            count = 1;
+        } else {
+            channel.frame(count++, 0, {});
+        }
+        EXPECT_TRUE(lane_state_empty(channel.core));
+        for (; count < 40 && x <= 0; ++count, x = x < 0 ? x + 4 : 1) {
+            const std::optional<ldw::FrameRecord> record = channel.frame(count, 0, single_stripe(std::min(x, 0)));
+            if (EXPECT_TRUE(record.has_value()))
+                EXPECT_FALSE(any_lane_bit(record->result, 1u << 31));
+        }
+        const ldw::LaneState& state = channel.core.lane_state();
+        EXPECT_TRUE(state[0].valid && state[0].held && ldw::near_foot(state[0].coefficients, 4));
+    }
+}
+
 MTEST(core, settings_tag) {
     // Set 0 has the reset homography, so nothing is placed under tag 0
     Channel channel(context.tables, ldw::Settings(), top_down());
@@ -672,7 +1030,7 @@ MTEST(settings, fields_from_words) {
     words[13] = 0xf000u | 0x3fffu << 16;
     words[14] = 0x3ffff;
     words[15] = 0xffffu | 1u << 16;
-    words[16] = 15u | 15u << 4 | 0xfffu << 8 | 15u << 24;
+    words[16] = 15u | 15u << 4 | 0xfffu << 8 | 15u << 24 | 9u << 28;
     const ldw::Settings settings = ldw::settings_from_words(words);
     EXPECT_EQ(settings.width, 640);
     EXPECT_EQ(settings.height, 360);
@@ -691,6 +1049,7 @@ MTEST(settings, fields_from_words) {
     EXPECT_EQ(settings.weight_shift, 15);
     EXPECT_EQ(settings.fit_min_points, 4095);
     EXPECT_EQ(settings.cell_shift, 15);
+    EXPECT_EQ(settings.foot_radius, 9);
 }
 
 MTEST(settings, cell_shift_check) {
@@ -793,6 +1152,7 @@ const Field settings_fields[] = {
     {"weight_shift", &ldw::Settings::weight_shift, 4, false},
     {"fit_min_points", &ldw::Settings::fit_min_points, 12, false},
     {"cell_shift", &ldw::Settings::cell_shift, 4, false},
+    {"foot_radius", &ldw::Settings::foot_radius, 4, false},
     {"stripe_base", &ldw::Settings::stripe_base, 16, false},
     {"stripe_slope", &ldw::Settings::stripe_slope, 16, false},
 };
@@ -800,7 +1160,7 @@ const Field settings_fields[] = {
 // Bits of each word that hold a field
 const ldw::SettingsWords settings_masks = {
     0x07ff07ffu, 0x0fff0fffu, 0x01ff0fffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu, 0x3ffffu,
-    0x3ffffu, 0x3ffffu, 0x3ffffu, 0x00001f1fu, 0xffffffffu, 0x3ffffu, 0xffffffffu, 0x0f0fffffu, 0xffffffffu,
+    0x3ffffu, 0x3ffffu, 0x3ffffu, 0x00001f1fu, 0xffffffffu, 0x3ffffu, 0xffffffffu, 0xff0fffffu, 0xffffffffu,
 };
 
 void expect_same_fields(const ldw::Settings& actual, const ldw::Settings& expected) {

@@ -9,19 +9,22 @@ ACCURACY_BUILD := $(BUILD)/accuracy
 ACCURACY_SCENES ?= tests/cases/scenes
 ACCURACY_SECOND_SCENES ?= tests/cases/scenes_second
 ACCURACY_THIRD_SCENES ?= tests/cases/scenes_third
+ACCURACY_FOURTH_SCENES ?= tests/cases/scenes_fourth
 ACCURACY_THREADS ?= 6
 ACCURACY_TIMEOUT ?= 3600
 ACCURACY_SETTINGS ?=
 ACCURACY_ROADS := straight,curved,dashed,worn,shadowed
 # The stripe test applies to every point, with a reach of 0.225 m for paint up to 0.20 m wide
 ACCURACY_STRIPE = --stripe-all --stripe-width 0.225
-ACCURACY_OPTIONS = --cells-in-view --judge $(ACCURACY_ROADS) --stray-bar 0.005 $(ACCURACY_STRIPE) \
+# A lane refined within 0.25 m of the camera's foot is trusted only in a slot that held trust
+ACCURACY_FOOT = --foot-radius 4
+ACCURACY_OPTIONS = --cells-in-view --judge $(ACCURACY_ROADS) --stray-bar 0.005 $(ACCURACY_STRIPE) $(ACCURACY_FOOT) \
                    $(if $(ACCURACY_SETTINGS),--settings $(ACCURACY_SETTINGS)) --commit "$(ACCURACY_COMMIT)"
 ACCURACY_OBJS := $(ACCURACY_BUILD)/obj/accuracy.o
 ACCURACY_FLAGS := -std=c++17 -O2 -Wall -Wextra -I$(MODEL_INC) -Imodel/scene
 ACCURACY_COMMIT = $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo +changes)
 
-.PHONY: accuracy accuracy-second accuracy-third accuracy-smoke accuracy-causes accuracy-stray-sources
+.PHONY: accuracy accuracy-second accuracy-third accuracy-fourth accuracy-smoke accuracy-causes accuracy-stray-sources
 
 $(ACCURACY_BUILD)/obj/accuracy.o: tools/accuracy/accuracy.cpp
 	@mkdir -p $(@D)
@@ -56,6 +59,13 @@ accuracy-third: $(ACCURACY_BUILD)/accuracy
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_THIRD_SCENES) --threads $(ACCURACY_THREADS) \
 	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/third
 
+# Fourth set, written before the wet-road change of the model to judge it. It is run
+# once with each model and nothing is tuned on it.
+accuracy-fourth: $(ACCURACY_BUILD)/accuracy
+	@mkdir -p $(ACCURACY_BUILD)/fourth
+	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/accuracy --cases $(ACCURACY_FOURTH_SCENES) --threads $(ACCURACY_THREADS) \
+	  $(ACCURACY_OPTIONS) --out $(ACCURACY_BUILD)/fourth
+
 # Both sets again with per-lane features, then the causes of trusted stray lanes and wet misses.
 # Each frame is rendered once more for every streak, puddle, shadow or truck feature of its road.
 accuracy-causes: $(ACCURACY_BUILD)/accuracy
@@ -78,9 +88,9 @@ ACCURACY_STRAY_CAMERA ?= rear
 accuracy-stray-sources: $(ACCURACY_BUILD)/stray_sources
 	@mkdir -p $(ACCURACY_BUILD)/strays
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
-	  --camera $(ACCURACY_STRAY_CAMERA) > $(ACCURACY_BUILD)/strays/trace.txt
+	  --camera $(ACCURACY_STRAY_CAMERA) $(ACCURACY_FOOT) > $(ACCURACY_BUILD)/strays/trace.txt
 	timeout $(ACCURACY_TIMEOUT) $(ACCURACY_BUILD)/stray_sources --scene $(ACCURACY_STRAY_SCENE) \
-	  --camera $(ACCURACY_STRAY_CAMERA) --counterfactual > $(ACCURACY_BUILD)/strays/counterfactual.txt
+	  --camera $(ACCURACY_STRAY_CAMERA) $(ACCURACY_FOOT) --counterfactual > $(ACCURACY_BUILD)/strays/counterfactual.txt
 	@grep -c '^stray' $(ACCURACY_BUILD)/strays/trace.txt
 	@cat $(ACCURACY_BUILD)/strays/counterfactual.txt
 

@@ -35,9 +35,10 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
 | `make accuracy-second`, `make accuracy-third` | the same run over the second and third sets of road sequences, `tests/cases/scenes_second` and `tests/cases/scenes_third` |
+| `make accuracy-fourth` | the same run over the fourth set, `tests/cases/scenes_fourth`, which was written before the wet-road change of the model, runs once with each model and is never tuned on |
 | `make accuracy-stray-sources` | the trusted stray lanes of one camera sequence (`wet_night_traffic` rear unless `ACCURACY_STRAY_SCENE` and `ACCURACY_STRAY_CAMERA` say otherwise) with the light, disc, puddle or wheel track under each lane's fit points and voters, and the same sequence again with one feature left out, about 8 min |
 | `make tb-full`, `make tb-coverage` | full-length 720p runs at the density ceiling, line coverage of the CI scenarios |
-| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the three accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
+| `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the four accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
 `build/` holds every result and is never committed.
@@ -132,7 +133,8 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **The camera channel alone takes the analytic placer.** With its eleven EBR the static placer held the RAM overlap at 36.4 % for 63,000 iterations (release 1.1 run), so `make ooc` places that unit with the analytic placer and every other unit with the static one, under a limit of 3,600 s.
 - **IRLS takes 49,851 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the first plan. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
-- **Wet roads below the aim.** With the fit limits and STRIPE_ALL the first set's wet roads reach 84.82 % of marking frames with a trusted lane within 10 cm and 3.99 % of their trusted lanes stray, the third set's 96.98 % and 2.10 %, against an aim of 95 % and 0.5 % (`runs/accuracy-2026-12-22-trusted-lanes.md`). On the first set overlapping streaks bury the marking edges, and a streak narrower than the stripe reach passes the stripe test. On the third set 39 of the 45 wet strays are trusted lanes on `wet_night_traffic` rear, which shows no marking. Each lies on the road reflection of a headlight of the car following in the ego lane, a streak about 0.2 m wide that passes the stripe test and runs along a road line through the camera's foot (`runs/wet-night-traffic-strays-2026-12-23.md`). The other six come from puddles: four on `wet_dusk_lamps` rear lie on a street lamp's reflection inside a puddle, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate that the puddle does not vote for 0.52 m and 0.63 m off the marking (`runs/wet-third-set-other-strays-2026-12-23.md`). A trust rule against lanes through the camera's foot, measured on the published lanes and not tried in the model, would remove 40 of the 45 and lose 8 judged marking frames in a lane change.
+- **Wet roads below the aim on the first set.** The aim is 95 % of wet marking frames with a trusted lane within 10 cm and at most 0.5 % of wet trusted lanes stray. With the camera-foot rule (FOOT_RADIUS 4) the third set's wet roads reach 96.98 % and 0.19 % (4 of 2,100), and the first set's 84.82 % and 2.95 % (19 of 644) (`runs/wet-rule-2026-12-23.md`). The rule flags every trusted lane of `wet_night_traffic` rear, which lay on the road reflections of the headlights of the car following in the ego lane (`runs/wet-night-traffic-strays-2026-12-23.md`), and loses no marking frame on any set, the three lane changes included. The rule as revised after its design review (HELD only after three refined frames clear of the camera, never with FOOT_RADIUS 0, and dropped at a break between frames or a new radius) gives every lane and figure of the first version on the three sets, so its added cover comes from the model unit tests alone (same record, Revision after the design review). The four lanes left on the third set come from puddles: on `wet_dusk_lamps` rear a puddle edge bends two lanes on a street lamp's reflection 0.47 m and 0.75 m away from the camera's foot, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate off its marking (`runs/wet-third-set-other-strays-2026-12-23.md`). All 19 strays and 86 of the 102 missed marking frames of the first set are on `wet_streaks`, whose camera-fixed streaks run parallel to the lanes and which the scene document calls not physical. The rule flags only the seven lanes on a streak that passes within 0.25 m of the rear camera's foot. A streak beside each of the two dashed lines merges its peak, takes its candidate place or pulls its fit, or the line gives no peak.
+- **Camera-foot rule not in the RTL.** The model sets STATUS bit 31 (FOOT), holds HELD and the 2-bit CLEAR in the lane state and clears them on an abort marker or FIFO reset between frames, a skipped frame count and a change of FOOT_RADIUS (specification, Fitter and Frame control), and the display model draws no lane with FOOT set. The RTL ignores FIT bits 31:28 and reads bit 31 as 0, so it equals the model only while FOOT_RADIUS is 0, its reset value, which every testbench scenario keeps. The RTL cost was estimated against the lane state load of the fitter at about 275 LUT4 and 115 flip-flops in each fitter and 24 flip-flops in each core channel control, within a tenth over release 1.0, and it was not built (`runs/wet-rule-2026-12-23.md`). The top-level camera reset and clock stop cases and a fitter smoke test of the rule wait for it.
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** Every camera input is sampled in an IDDRX1F at both PCLK edges, so that IO_EDGES bit 0 or 1 serves a sensor that launches at either edge. The budget takes its device figures from the Trellis database and marks the rest as assumptions, among them a PCLK duty cycle of 45 to 55 % and IDDRX1F setup and hold against the falling edge equal to those against the rising edge, which the database does not give. A sensor at its own setting leaves 2.084 ns of setup and 2.222 ns of hold at speed 7 (2.164 and 2.272 ns at speed 8), and one at the wrong setting fails hold by 3.839 ns at speed 7 (`make check-io-budget`). (interface document, Camera input timing).
