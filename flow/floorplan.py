@@ -6,7 +6,12 @@ columns = 127
 rows = 96
 middle = columns // 2
 
+# The SPI pins sit at columns 74 to 76 of the top edge. Their synchroniser
+# flops are kept in the rows below them, because the SPI budget assumes at
+# most 4.0 ns from each pin to its first flop, which one route of 4.2 ns to a
+# flop placed 50 rows down broke.
 REGIONS = {
+    "u_host.u_spi.u_pins.": ("spi_pins", 68, 1, 82, 8),
     "u_front_core.": ("front_core", 0, 0, middle - 1, rows - 1),
     "u_rear_core.": ("rear_core", middle, 0, columns - 1, rows - 1),
 }
