@@ -43,9 +43,29 @@ runs every CI check, its steps side by side with a log each printed in order, an
 
 `build/` holds every result and is never committed.
 
+## Since release 1.2
+
+Main is ahead of release 1.2 in the RTL, the model and the test inputs. No release run has been made of it, so the Release 1.2 tables below do not describe it. These functions are new:
+
+- IO_EDGES (0x0C) picks, per camera, the PCLK edge whose samples the capture uses, every camera input being sampled at both edges in an IDDRX1F, and inverts disp_pclk for a serializer that samples at its falling edge (interface document, I/O edges). The capture takes the setting at a VSYNC rising edge, so a change loses no frame. No existing register or field moved.
+- Word 31 of each result block is the CRC-32C of words 0 to 30 (interface document, Result CRC). It is formed one bit per core cycle, which adds 961 core cycles (7.1 us) before publication (specification, Frame-end budget).
+- The crossing check bounds the SPI input routes from below (0.5 ns) as well as above (4.0 ns), and the floorplan keeps the SPI synchronisers below their pins.
+- A fourth set of road sequences in `tests/cases/scenes_fourth`, written before the camera-foot rule and run once with the release 1.2 model (`runs/accuracy-2026-12-23-fourth-set-release12.md`).
+- The camera-foot rule in the specification and the model (STATUS bit 31, FIT bits 31:28, off at reset), which is not in the RTL yet (known issues).
+
+| Target | Figure | Result | Record |
+|---|---|---|---|
+| Every clock, crossing and hold check on all four seeds at speed 8 and 7 from one netlist | every route passes; core clock 172.0 (committed seed 2), 184.8, 183.4 and 195.0 MHz at speed 8, 158.0 (seed 2), 144.4, 159.7 and 160.8 MHz at speed 7; hold slack 0.263 ns or more | met | `runs/pnr-2026-12-23-io-edges-crc.md`, commit `3b32039` |
+| Speed-7 aim, smallest core clock 148.5 MHz or more | 144.4 MHz (seed 1), on the result writer's word step | missed, known issue | same |
+| No unit grows by more than a tenth over release 1.0 | largest growth 8.0 % (flip-flops of the front core channel control) | met | same |
+| Short-frame scenarios, four-state run, mutation, CI checks | `make test` 27 of 27 steps, 49 scenarios with the CRC checked on every block read, 6 planted faults caught | met | `3b32039` tree before its floorplan commit, on this machine |
+| Netlist smoke test with the CRC | every result word of both cameras equal to the model, every CRC word checked | met | `make gate-smoke` on the netlist of `ef80d8a` |
+| Judged kinds on the fourth set, release 1.2 model | trusted within 10 cm 96.68 %, any lane 97.90 %, no trusted stray | met | `runs/accuracy-2026-12-23-fourth-set-release12.md` |
+| Wet roads on the fourth set, release 1.2 model | 92.24 % and 9.71 % trusted strays | missed, known issue | same |
+
 ## Release 1.2, trusted lanes at both grades
 
-Release 1.2 is the image of commit `075d094` at speed grades 8 and 7 from one netlist. `make release` ran on a clean clone of that commit with an empty build folder and an empty HOME and passed every step (`runs/release-1.2-2026-12-23-fourth-run.md`). Its one report-only step, `ooc-speed7`, reported the core channel's miss alone at speed 7, which the known issues list. Three earlier runs did not pass: those of `bb878a3` and `f828f51` stopped on two unlisted crossings and on one flip-flop outside its floorplan region (`runs/release-1.2-2026-12-23.md`), and that of `9115da5` on time limits of its check chain, which it ran at a lower priority than the full-length runs (`runs/release-1.2-2026-12-23-third-run.md`). After release 1.2 the core channel writes the CRC-32C of words 0 to 30 as word 31 of the result block, formed one bit per core cycle, which adds 961 cycles before publication (interface document, Result CRC; specification, Frame-end budget). Other later commits change documents and records, and after the run the SPI budget's routing assumption and the SPI pins bound of the crossing list, which the eight release routes meet (design review row 46). Since release 1.1 these functions are new:
+Release 1.2 is the image of commit `075d094` at speed grades 8 and 7 from one netlist. `make release` ran on a clean clone of that commit with an empty build folder and an empty HOME and passed every step (`runs/release-1.2-2026-12-23-fourth-run.md`). Its one report-only step, `ooc-speed7`, reported the core channel's miss alone at speed 7, which the known issues list. Three earlier runs did not pass: those of `bb878a3` and `f828f51` stopped on two unlisted crossings and on one flip-flop outside its floorplan region (`runs/release-1.2-2026-12-23.md`), and that of `9115da5` on time limits of its check chain, which it ran at a lower priority than the full-length runs (`runs/release-1.2-2026-12-23-third-run.md`). Later commits change the RTL (section Since release 1.2), documents and records, and after the run the SPI budget's routing assumption and the SPI pins bound of the crossing list, which the eight release routes meet (design review row 46). Since release 1.1 these functions are new:
 
 - An IRLS pass fails when its nearest weighted point lies more than 16 m beyond ZMIN or abs(c2) exceeds 2^18 (specification, Fitter).
 - POINT_THRESHOLDS bit 24 (STRIPE_ALL) asks every marking point for the stripe test (specification, Marking points). No existing register or field moved.
@@ -142,5 +162,8 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Display output timing rests on assumed serializer and board figures.** IO_EDGES bit 2 serves a serializer that samples at either edge of disp_pclk, since disp_pclk rises at mid-period with the bit at 0 and falls there with the bit at 1. With the Trellis database figures and the marked assumptions, a serializer at its own setting sees 3.656 ns of setup and 4.148 ns of hold at speed 7 and 3.781 and 4.335 ns at speed 8, and one at the wrong setting fails hold by 2.386 ns at speed 7 (`make check-io-budget`). disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
+- **No release run of main.** IO_EDGES, the result CRC and the SPI floorplan region have been routed on four seeds at both grades and run in the short-frame scenarios, the four-state run and the netlist smoke test, but not in the twelve full-length runs, the coverage run, the out-of-context runs of every unit or a bitstream. The camera-foot rule is not in the RTL, so the fourth set's second run, which is kept for the end of that work, has not been made.
+- **Speed-7 aim missed on one seed.** Seed 1 at speed 7 reaches 144.4 MHz against the aim of 148.5 MHz (150.3 in release 1.2), and every seed meets 135 MHz. The worst path is the word step of the rear core channel's result writer, where the enable and the reset of the word select come from one LUT each, 5.69 ns of its 6.93 ns in routing (`runs/pnr-2026-12-23-io-edges-crc.md`). A registered word step has not been tried.
+- **Wet roads of the fourth set.** With the release 1.2 model the fourth set's wet roads reach 92.24 % of marking frames with a trusted lane within 10 cm and 9.71 % trusted strays (256 of 2,637), most on the dusk and night roads with oncoming and following traffic and on the wet lane change (`runs/accuracy-2026-12-23-fourth-set-release12.md`). The set has not been run with the camera-foot rule.
 - **Result publication waits 961 cycles for the CRC.** The core channel forms the CRC-32C of word 31 one bit per core cycle and writes one word every 32 cycles, so a result is published 998 core cycles (7.4 us) after the fitter finishes instead of 37 (specification, Frame-end budget). A CRC of a whole word per cycle took 467 LUT4 and 65 flip-flops in each core channel and broke the rule that no unit grows by more than a tenth. The bit-serial form leaves the control rows at 1,578 and 1,596 LUT4 (+3.7 % and +5.7 % over release 1.0) and 1,028 and 1,027 flip-flops (+8.0 % and +7.9 %), and `make unit-growth` passes (design review row 56, `runs/ooc-2026-12-23-result-crc.md`). Alone, the core channel reaches 202.14 MHz at speed 8 and 178.64 MHz at speed 7, and neither worst path passes through the CRC.
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
