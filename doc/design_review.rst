@@ -342,27 +342,27 @@ IO_EDGES and the CRC of the result block were specified before their RTL was wri
      - The controller holds a sensor in reset, which stops its PCLK, writes IO_EDGES under the camera soft reset and releases both. When PCLK returns, the edge synchroniser and the reset release both settle at the second PCLK edge, so at the third edge the capture sees a change that the first text called a sync error, and in a four-state run the comparison is X and reaches the sync error toggle and the FIFO write. The controller can neither avoid this false sync error nor tell it from a true one.
      - high
      - The edge synchronisers are not reset. The capture holds the rising-edge selection in reset and takes the synchronised bit at every VSYNC rising edge, so a change is never a sync error and a frame never changes edges part way.
-     - *open*: ``tb-test`` edges_reset_front and edges_reset_rear (edge written under a camera soft reset with PCLK stopped and restarted), edges_switch_front and edges_switch_rear (in mid-traffic), each expecting no sync error and no lost frame; ``four-state`` case edges. They pass on the IO_EDGES and CRC branches merged outside this branch, which neither is yet; edges_launch_front and edges_launch_rear fail there with a false sync error (README known issues)
+     - ``tb-test`` edges_reset_front and edges_reset_rear (edge written under a camera soft reset with PCLK stopped and restarted), edges_switch_front and edges_switch_rear (in mid-traffic), each expecting no sync error and no lost frame; ``four-state`` case edges. They pass on the IO_EDGES and CRC branches merged outside this branch, which neither is yet; edges_launch_front and edges_launch_rear fail there with a false sync error (README known issues) (passed on ``7675e5a``); the Icarus four-state run with late camera clocks (passed)
    * - 49
      - The camera and display budgets still gave the single-edge input register's figures and called falling-edge capture and disp_pclk inversion an RTL change. The IDDRX1F has its own setup and hold (0.353 and 0.215 ns at speed 7), the database gives none against the falling edge, and a falling-edge capture depends on the PCLK duty cycle, which the budget did not assume.
      - medium
      - Both budgets are given at both settings and both grades from the IDDRX1F and ODDRX1F figures, with the falling-edge setup and hold and the PCLK duty cycle as marked assumptions, and ``tools/io_budget.py`` recomputes them.
-     - *open*: ``make check-io-budget`` and its self-test
+     - ``make check-io-budget`` and its self-test (pass)
    * - 50
      - The paths from the IO_EDGES flops to the two camera pixel clocks and to clk_pix match no row of ``constraints/crossings.csv``, so every route would fail as an unlisted crossing, as the STRIPE_ALL paths did (row 44).
      - medium
      - Three rows bound each path to its first synchroniser stage by one period of the receiving clock.
-     - *open*: ``flow/timing_paths.py`` in every route of ``make seeds`` and ``make seeds7``
+     - ``flow/timing_paths.py`` in every route of ``make seeds`` and ``make seeds7`` (every route of ``3b32039`` passes, ``runs/pnr-2026-12-23-io-edges-crc.md``)
    * - 51
      - The order and latency of the IDDRX1F outputs were not stated, Yosys has only a black box for the cell and the netlist models had none, so the simulation model and the netlist model could follow different guesses. The rising-edge samples arrive one PCLK later than from the single-edge register, so the reset setting is not exactly release 1.2.
      - medium
      - The interface document states the order (a rising sample and the falling sample after it, both at the next rising edge) and the added PCLK of latency. The RTL model and the netlist model follow it, and the design does not depend on the order, because the capture switches edges only inside vertical blanking and checks no HSYNC interval across the switch.
-     - *open*: ``make gate-smoke`` with the IDDRX1F netlist model (not run); ``make tb-test`` at both settings in the edges scenarios
+     - ``make gate-smoke`` with the IDDRX1F netlist model (passed on the netlist of ``ef80d8a``); ``make tb-test`` at both settings in the edges scenarios (passed)
    * - 52
      - A change of the edge bit seen after the end-of-frame marker and before VSYNC would, under the first text, write an abort marker that the core discards, so the frame is published good with the sync error bit set, and a change seen in the VSYNC cycle belongs to the old frame while one a cycle later aborts the new one.
      - medium
      - Removed with row 48: the bit is taken only at VSYNC rising edges.
-     - *open*: ``tb-test`` edges_switch_front and edges_switch_rear, the bit changed in the region, in the back porch, 5.5 PCLK before and 6.5 PCLK after a VSYNC and 1 PCLK either side of one, each with no sync error and no lost frame
+     - ``tb-test`` edges_switch_front and edges_switch_rear, the bit changed in the region, in the back porch, 5.5 PCLK before and 6.5 PCLK after a VSYNC and 1 PCLK either side of one, each with no sync error and no lost frame (passed on ``7675e5a``)
    * - 53
      - The CRC step takes up to 21 bits of crc XOR data per output bit, three LUT levels, and with the multiplexer of word 31 behind it the path has the depth of the one that keeps the core channel at 176.40 MHz alone at speed 7.
      - medium

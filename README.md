@@ -58,7 +58,7 @@ Main is ahead of release 1.2 in the RTL, the model and the test inputs. No relea
 | Every clock, crossing and hold check on all four seeds at speed 8 and 7 from one netlist | every route passes; core clock 172.0 (committed seed 2), 184.8, 183.4 and 195.0 MHz at speed 8, 158.0 (seed 2), 144.4, 159.7 and 160.8 MHz at speed 7; hold slack 0.263 ns or more | met | `runs/pnr-2026-12-23-io-edges-crc.md`, commit `3b32039` |
 | Speed-7 aim, smallest core clock 148.5 MHz or more | 144.4 MHz (seed 1), on the result writer's word step | missed, known issue | same |
 | No unit grows by more than a tenth over release 1.0 | largest growth 8.0 % (flip-flops of the front core channel control) | met | same |
-| Short-frame scenarios, four-state run, mutation, CI checks | `make test` 27 of 27 steps, 49 scenarios with the CRC checked on every block read, 6 planted faults caught | met | `3b32039` tree before its floorplan commit, on this machine |
+| Short-frame scenarios, four-state run, mutation, CI checks | `make test` 27 of 27 steps, 49 scenarios with the CRC checked on every block read, 6 planted faults caught | met | `make test` on `7675e5a`, on this machine |
 | Netlist smoke test with the CRC | every result word of both cameras equal to the model, every CRC word checked | met | `make gate-smoke` on the netlist of `ef80d8a` |
 | Judged kinds on the fourth set, release 1.2 model | trusted within 10 cm 96.68 %, any lane 97.90 %, no trusted stray | met | `runs/accuracy-2026-12-23-fourth-set-release12.md` |
 | Wet roads on the fourth set, release 1.2 model | 92.24 % and 9.71 % trusted strays | missed, known issue | same |
