@@ -12,15 +12,8 @@ module cam_capture
   input  logic                 capture_falling_seen,   // synchronised IO_EDGES bit
   output logic                 use_falling,            // drives the input select
 
-  input  logic [10:0]          set_active_width,
-  input  logic [10:0]          set_active_height,
-  input  logic [11:0]          set_line_length,
-  input  logic [11:0]          set_frame_lines,
-  input  logic [11:0]          set_mag_min,
-  input  logic [7:0]           set_luma_min,
-  input  logic                 set_stripe_all,
-  input  logic [15:0]          set_stripe_base,
-  input  logic [15:0]          set_stripe_slope,
+  input  logic [SET_WIDTH-1:0] set0_capture,
+  input  logic [SET_WIDTH-1:0] set1_capture,
   input  logic                 set_tag,
   input  logic                 lost_flag,
 
@@ -53,6 +46,7 @@ module cam_capture
   input  logic                 fifo_ready_marker,
   input  logic                 fifo_in_reset,
   output logic                 frame_end,
+  output logic [3:0]           frame_end_count,
 
   output logic                 mon_clock_toggle,
   output logic                 mon_sof_toggle,
@@ -135,8 +129,9 @@ module cam_capture
   end
 
   // SETTINGS
-  // The host changes the values before it toggles the tag, so they are
-  // stable whenever the synchronised tag shows a change.
+  // The host writes a set only while the tag names the other one, and before
+  // it toggles the tag, so the set that the synchronised tag names is stable.
+  logic [SET_WIDTH-1:0] tagged_set;
   logic [10:0] width;
   logic [10:0] height;
   logic [11:0] line_length;
@@ -152,6 +147,7 @@ module cam_capture
   logic [10:0] half_width;
   logic [10:0] half_height;
 
+  assign tagged_set    = tag_seen ? set1_capture : set0_capture;
   assign take_settings = vsync_rise & (settings_fresh | (tag_seen != settings_tag));
   assign half_width    = width >> 1;
   assign half_height   = height >> 1;
@@ -164,15 +160,15 @@ module cam_capture
     else if (vsync_rise) settings_fresh <= 1'b0;
 
     if (take_settings) begin
-      width        <= set_active_width;
-      height       <= set_active_height;
-      line_length  <= set_line_length;
-      frame_lines  <= set_frame_lines;
-      mag_min      <= set_mag_min;
-      luma_min     <= set_luma_min;
-      stripe_all   <= set_stripe_all;
-      stripe_base  <= set_stripe_base;
-      stripe_slope <= set_stripe_slope;
+      width        <= tagged_set[SET_W +: 11];
+      height       <= tagged_set[SET_H +: 11];
+      line_length  <= tagged_set[SET_LINE_LENGTH +: 12];
+      frame_lines  <= tagged_set[SET_FRAME_LINES +: 12];
+      mag_min      <= tagged_set[SET_MAG_MIN +: 12];
+      luma_min     <= tagged_set[SET_LUMA_MIN +: 8];
+      stripe_all   <= tagged_set[SET_STRIPE_ALL];
+      stripe_base  <= tagged_set[SET_STRIPE_BASE +: 16];
+      stripe_slope <= tagged_set[SET_STRIPE_SLOPE +: 16];
       settings_tag <= tag_seen;
     end
   end
@@ -265,6 +261,8 @@ module cam_capture
     stream_tag[TAG_EPOCH]      <= epoch_next;
     stream_tag[TAG_FRAME_LAST] <= flushing & flush_column == width - 11'd1;
   end
+
+  assign frame_end_count = frame_count[3:0];
 
   // FRAME COUNTERS
   always_ff @(posedge clk) begin

@@ -11,15 +11,8 @@ module cam_channel
   input  logic        capture_falling_seen,
   output logic        use_falling,
 
-  input  logic [10:0] set_active_width,      // host domain, stable while set_tag is unchanged
-  input  logic [10:0] set_active_height,
-  input  logic [11:0] set_line_length,
-  input  logic [11:0] set_frame_lines,
-  input  logic [11:0] set_mag_min,
-  input  logic [7:0]  set_luma_min,
-  input  logic        set_stripe_all,
-  input  logic [15:0] set_stripe_base,
-  input  logic [15:0] set_stripe_slope,
+  input  logic [SET_WIDTH-1:0] set0_capture,   // host domain, written only while set_tag names the other set
+  input  logic [SET_WIDTH-1:0] set1_capture,
   input  logic        set_tag,
   input  logic        lost_flag,
 
@@ -35,7 +28,8 @@ module cam_channel
   output logic [35:0] fifo_rd_data,
   output logic        fifo_empty,
   output logic        fifo_in_reset,
-  output logic        frame_end_pulse
+  output logic        frame_end_pulse,
+  output logic [3:0]  frame_end_key
 );
 
   logic [7:0] unused_chroma;
@@ -71,6 +65,7 @@ module cam_channel
   logic                 fifo_ready_marker;
   logic                 fifo_write_in_reset;
   logic                 frame_end;
+  logic [3:0]           frame_end_count;
 
   cam_capture u_capture (
     .clk                   (pclk),
@@ -81,15 +76,8 @@ module cam_channel
     .in_de                 (in_de),
     .capture_falling_seen  (capture_falling_seen),
     .use_falling           (use_falling),
-    .set_active_width      (set_active_width),
-    .set_active_height     (set_active_height),
-    .set_line_length       (set_line_length),
-    .set_frame_lines       (set_frame_lines),
-    .set_mag_min           (set_mag_min),
-    .set_luma_min          (set_luma_min),
-    .set_stripe_all        (set_stripe_all),
-    .set_stripe_base       (set_stripe_base),
-    .set_stripe_slope      (set_stripe_slope),
+    .set0_capture          (set0_capture),
+    .set1_capture          (set1_capture),
     .set_tag               (set_tag),
     .lost_flag             (lost_flag),
     .stream_valid          (stream_valid),
@@ -118,6 +106,7 @@ module cam_channel
     .fifo_ready_marker     (fifo_ready_marker),
     .fifo_in_reset         (fifo_write_in_reset),
     .frame_end             (frame_end),
+    .frame_end_count       (frame_end_count),
     .mon_clock_toggle      (mon_clock_toggle),
     .mon_sof_toggle        (mon_sof_toggle),
     .mon_frame_count_gray  (mon_frame_count_gray),
@@ -207,13 +196,15 @@ module cam_channel
     .write_ready_marker (fifo_ready_marker),
     .write_in_reset     (fifo_write_in_reset),
     .frame_end          (frame_end),
+    .frame_end_count    (frame_end_count),
     .read_clock         (clk_core),
     .read_reset_in      (rst_core),
     .read_request       (fifo_rd_en),
     .read_data          (fifo_rd_data),
     .read_empty         (fifo_empty),
     .read_in_reset      (fifo_in_reset),
-    .frame_end_pulse    (frame_end_pulse)
+    .frame_end_pulse    (frame_end_pulse),
+    .frame_end_key      (frame_end_key)
   );
 
 endmodule

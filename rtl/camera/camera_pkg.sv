@@ -27,6 +27,19 @@ package camera_pkg;
   localparam int CORDIC_STRIPE    = TAG_WIDTH + 8;
   localparam int CORDIC_TAG_WIDTH = TAG_WIDTH + 9;
 
+  // CAPTURE SET
+  // Capture fields of one committed settings set, as the host keeps them.
+  localparam int SET_W            = 0;    // 11 bits
+  localparam int SET_H            = 11;   // 11 bits
+  localparam int SET_LINE_LENGTH  = 22;   // 12 bits
+  localparam int SET_FRAME_LINES  = 34;   // 12 bits
+  localparam int SET_MAG_MIN      = 46;   // 12 bits
+  localparam int SET_LUMA_MIN     = 58;   // 8 bits
+  localparam int SET_STRIPE_ALL   = 66;
+  localparam int SET_STRIPE_BASE  = 67;   // 16 bits
+  localparam int SET_STRIPE_SLOPE = 83;   // 16 bits
+  localparam int SET_WIDTH        = 99;
+
   /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -8,6 +8,7 @@ module point_fifo (
   output logic        write_ready_marker,  // at least one entry free
   output logic        write_in_reset,
   input  logic        frame_end,
+  input  logic [3:0]  frame_end_count,     // frame count bits 3:0, steady around frame_end
 
   input  logic        read_clock,
   input  logic        read_reset_in,
@@ -15,7 +16,8 @@ module point_fifo (
   output logic [35:0] read_data,
   output logic        read_empty,
   output logic        read_in_reset,
-  output logic        frame_end_pulse
+  output logic        frame_end_pulse,
+  output logic [3:0]  frame_end_key        // frame count bits of the event, valid with the pulse
 );
 
   localparam int          POINTER_WIDTH = 13;
@@ -65,6 +67,7 @@ module point_fifo (
   logic [12:0] read_gray_seen;
   logic        write_accept;
   logic        frame_end_toggle;
+  logic [3:0]  frame_end_held;
 
   assign write_accept       = write_enable & write_ready_marker;
   assign write_pointer_next = write_pointer + 13'(write_accept);
@@ -82,10 +85,14 @@ module point_fifo (
       write_pointer    <= '0;
       write_gray       <= '0;
       frame_end_toggle <= 1'b0;
+      frame_end_held   <= '0;
     end else begin
       write_pointer    <= write_pointer_next;
       write_gray       <= to_gray(write_pointer_next);
-      if (frame_end) frame_end_toggle <= ~frame_end_toggle;
+      if (frame_end) begin
+        frame_end_toggle <= ~frame_end_toggle;
+        frame_end_held   <= frame_end_count;
+      end
     end
   end
   /* verilator lint_on SYNCASYNCNET */
@@ -316,14 +323,17 @@ module point_fifo (
   assign read_empty = ~queue_valid[0];
 
   // FRAME-END EVENT
-  logic frame_end_seen;
-  logic frame_end_last;
+  // The count bits change with the toggle and pass their own synchroniser
+  // flops. They are read with the pulse, a cycle after the toggle is seen,
+  // by when every bit has settled, and they hold until the next frame end.
+  logic       frame_end_seen;
+  logic       frame_end_last;
 
-  sync_stages u_frame_end_sync (
+  sync_stages #(.WIDTH(5)) u_frame_end_sync (
     .clk      (read_clock),
     .rst      (read_reset),
-    .async_in (frame_end_toggle),
-    .sync_out (frame_end_seen)
+    .async_in ({frame_end_held, frame_end_toggle}),
+    .sync_out ({frame_end_key, frame_end_seen})
   );
 
   always_ff @(posedge read_clock) begin

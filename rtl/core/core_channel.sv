@@ -10,6 +10,7 @@ module core_channel #(
   input  logic         fifo_empty,
   input  logic         fifo_in_reset,
   input  logic         frame_end_pulse,
+  input  logic [3:0]   frame_end_key,    // frame count bits 3:0 of the event, valid with the pulse
 
   input  logic [161:0] set0_homography,
   input  logic [4:0]   set0_e1,
@@ -364,35 +365,73 @@ module core_channel #(
   end
 
   // LATENCY
-  // The frame-end event of a frame comes before its end-of-frame entry is
-  // read, so the latest event at that read belongs to the frame.
+  // Frame-end events wait in a queue until the end-of-frame entry of their
+  // frame is read, since the core reads no entry while it finishes the frame
+  // before. Each event carries the low bits of its frame count. Events of
+  // frames older than the open one were left by aborted frames and are
+  // dropped, one per cycle. After an event finds the queue full, no event is
+  // kept until the FIFO has been empty, because a frame that lost its event
+  // could otherwise take that of a frame sixteen counts later.
+  localparam int EVENT_SLOTS = 8;
+
   logic [31:0] cycle;
-  logic [31:0] frame_end_time;
-  logic        frame_end_seen;
+  logic [35:0] event_queue [EVENT_SLOTS];   // frame-end time, frame count bits 3:0
+  logic [3:0]  event_write;                  // slot index and wrap bit
+  logic [3:0]  event_read;
+  logic        event_overflow;
+  logic        event_empty;
+  logic        event_full;
+  logic [35:0] event_head;
+  logic [3:0]  event_age;                    // open frame count minus the head's
+  logic        event_older;
+  logic        event_match;
+  logic        count_known;                  // a frame has opened since reset
   logic [31:0] latency_base;
   logic        latency_known;
   logic        take_frame_end;
 
   assign take_frame_end = state == FRAME && entry_valid && entry_kind == KIND_END;
+  assign event_empty    = event_write == event_read;
+  assign event_full     = event_write == {~event_read[3], event_read[2:0]};
+  assign event_head     = event_queue[event_read[2:0]];
+  assign event_age      = frame_count[3:0] - event_head[3:0];
+  assign event_older    = count_known && !event_empty && event_age != 4'd0 && !event_age[3];
+  assign event_match    = !event_empty && event_age == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (frame_end_pulse && !event_full && !event_overflow)
+      event_queue[event_write[2:0]] <= {cycle - 32'(PUBLISH_LEAD), frame_end_key};
+  end
 
   always_ff @(posedge clk) begin
     if (rst_control) begin
       cycle          <= '0;
-      frame_end_seen <= 1'b0;
+      event_write    <= '0;
+      event_read     <= '0;
+      event_overflow <= 1'b0;
+      count_known    <= 1'b0;
       latency_known  <= 1'b0;
     end else begin
       cycle <= cycle + 32'd1;
-      if (frame_end_pulse) begin
-        frame_end_time <= cycle - 32'(PUBLISH_LEAD);
-        frame_end_seen <= 1'b1;
-      end else if (take_frame_end || fifo_in_reset) begin
-        frame_end_seen <= 1'b0;
+      if (open_frame) count_known <= 1'b1;
+
+      if (fifo_in_reset) begin
+        event_write    <= '0;
+        event_read     <= '0;
+        event_overflow <= 1'b0;
+      end else begin
+        if (frame_end_pulse && !event_full && !event_overflow) event_write <= event_write + 4'd1;
+        if (frame_end_pulse && event_full)                     event_overflow <= 1'b1;
+        else if (fifo_empty)                                   event_overflow <= 1'b0;
+        if (event_older || (take_frame_end && event_match))    event_read <= event_read + 4'd1;
       end
-      if (take_frame_end) begin
-        latency_base  <= frame_end_time;
-        latency_known <= frame_end_seen;
-      end
+
+      if (take_frame_end) latency_known <= event_match;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_frame_end) latency_base <= event_head[35:4];
   end
 
   // FRAME CONTROL

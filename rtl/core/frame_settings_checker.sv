@@ -30,7 +30,8 @@ module frame_settings_checker #(
   input  logic             host_clock,
   input  logic             host_reset,
   input  logic             commit_tag,       // set_tag
-  input  logic [98:0]      camera_set        // STRIPE_SLOPE, STRIPE_BASE, STRIPE_ALL, LUMA_MIN, MAG_MIN, frame lines, line length, H, W
+  input  logic [98:0]      camera_set0,      // STRIPE_SLOPE, STRIPE_BASE, STRIPE_ALL, LUMA_MIN, MAG_MIN, frame lines, line length, H, W
+  input  logic [98:0]      camera_set1
 );
 
   // The capture tags a frame with set s at its VSYNC, and the core copies set
@@ -49,11 +50,12 @@ module frame_settings_checker #(
 
   // COMMITTED CAMERA FIELDS
   // The capture takes its geometry, thresholds and STRIPE word straight from
-  // the host flops at a VSYNC where it sees a new tag, and the commit writes
-  // them one host cycle before it toggles the tag. They are recorded with
-  // each tag at the falling host edge after the toggle. The tag passes two
-  // camera flops before a VSYNC can take it, so the first frame with it is
-  // compared at least 20 ns after the record. A host reset commits tag 0.
+  // the host flops of the set that its synchronised tag names, and the commit
+  // writes that set one host cycle before it toggles the tag. The set is
+  // recorded with its tag at the falling host edge after the toggle. The tag
+  // passes two camera flops before a VSYNC can take it, so the first frame
+  // with it is compared at least 20 ns after the record. A host reset commits
+  // tag 0.
   logic [98:0] committed_set[2];
   logic        committed_known[2];
   logic        commit_tag_last;
@@ -67,7 +69,7 @@ module frame_settings_checker #(
 
   always @(negedge host_clock) begin
     if (host_reset || !host_started || commit_tag != commit_tag_last) begin
-      committed_set[commit_tag]   <= camera_set;
+      committed_set[commit_tag]   <= commit_tag ? camera_set1 : camera_set0;
       committed_known[commit_tag] <= 1'b1;
     end
     commit_tag_last <= commit_tag;

@@ -76,11 +76,14 @@ module camera_monitor (
   end
 
   // CLOCK TIMER
+  // A start-of-frame also restarts the timer. After the clock returns it can
+  // arrive before the first clock toggle, and clearing the flag on it while
+  // the timer still shows expiry would raise the flag again at once.
   logic [6:0] clock_idle;
   logic       clock_expired;
 
   always_ff @(posedge clk) begin
-    if (rst || quiet != '0 || clock_event) clock_idle <= '0;
+    if (rst || quiet != '0 || clock_event || sof_event) clock_idle <= '0;
     else if (!clock_expired)               clock_idle <= clock_idle + 7'd1;
   end
 

@@ -21,15 +21,8 @@ module camera_settings (
   input  logic         published_lost,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  output logic [10:0]  set_active_width,
-  output logic [10:0]  set_active_height,
-  output logic [11:0]  set_line_length,
-  output logic [11:0]  set_frame_lines,
-  output logic [11:0]  set_mag_min,
-  output logic [7:0]   set_luma_min,
-  output logic         set_stripe_all,
-  output logic [15:0]  set_stripe_base,
-  output logic [15:0]  set_stripe_slope,
+  output logic [98:0]  set0_capture,       // STRIPE word, thresholds and geometry of each set
+  output logic [98:0]  set1_capture,
   output logic         set_tag,
 
   output logic [161:0] set0_homography,
@@ -157,25 +150,33 @@ module camera_settings (
   end
 
   // COMMITTED SETS
+  // The capture fields are kept per set like the core fields, so the tag
+  // alone decides which fields a frame takes. A commit writes only the set
+  // that no capture can be taking.
   logic [CORE_WIDTH-1:0]   set0;
   logic [CORE_WIDTH-1:0]   set1;
-  logic [CAMERA_WIDTH-1:0] camera;
+  logic [CAMERA_WIDTH-1:0] camera0;
+  logic [CAMERA_WIDTH-1:0] camera1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      set0   <= core_fields(shadow_reset());
-      set1   <= core_fields(shadow_reset());
-      camera <= camera_fields(shadow_reset());
+      set0    <= core_fields(shadow_reset());
+      set1    <= core_fields(shadow_reset());
+      camera0 <= camera_fields(shadow_reset());
+      camera1 <= camera_fields(shadow_reset());
     end else if (start) begin
-      if (set_tag) set0 <= core_fields(shadow);
-      else         set1 <= core_fields(shadow);
-      camera <= camera_fields(shadow);
+      if (set_tag) begin
+        set0    <= core_fields(shadow);
+        camera0 <= camera_fields(shadow);
+      end else begin
+        set1    <= core_fields(shadow);
+        camera1 <= camera_fields(shadow);
+      end
     end
   end
 
-  assign {set_stripe_slope, set_stripe_base,
-          set_stripe_all, set_luma_min, set_mag_min, set_frame_lines, set_line_length,
-          set_active_height, set_active_width} = camera;
+  assign set0_capture = camera0;
+  assign set1_capture = camera1;
 
   assign {set0_cell_shift, set0_fit_min_points, set0_weight_shift, set0_fit_passes,
           set0_match_dist, set0_band_half, set0_peak_threshold,

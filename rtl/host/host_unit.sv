@@ -1,5 +1,7 @@
 // Host unit: SPI registers, settings commit, camera monitors and result crossings.
-module host_unit (
+module host_unit
+  import camera_pkg::*;
+(
   input  logic         clk_host,
   input  logic         rst_host,
 
@@ -23,15 +25,8 @@ module host_unit (
   output logic         disp_pclk_inverted,
 
   // FRONT CAMERA CHANNEL
-  output logic [10:0]  front_set_active_width,
-  output logic [10:0]  front_set_active_height,
-  output logic [11:0]  front_set_line_length,
-  output logic [11:0]  front_set_frame_lines,
-  output logic [11:0]  front_set_mag_min,
-  output logic [7:0]   front_set_luma_min,
-  output logic         front_set_stripe_all,
-  output logic [15:0]  front_set_stripe_base,
-  output logic [15:0]  front_set_stripe_slope,
+  output logic [98:0]  front_set0_capture,
+  output logic [98:0]  front_set1_capture,
   output logic         front_set_tag,
   output logic         front_lost_flag,
   input  logic         front_mon_clock_toggle,   // asynchronous
@@ -67,15 +62,8 @@ module host_unit (
   output logic [3:0]   front_set1_cell_shift,
 
   // REAR CAMERA CHANNEL
-  output logic [10:0]  rear_set_active_width,
-  output logic [10:0]  rear_set_active_height,
-  output logic [11:0]  rear_set_line_length,
-  output logic [11:0]  rear_set_frame_lines,
-  output logic [11:0]  rear_set_mag_min,
-  output logic [7:0]   rear_set_luma_min,
-  output logic         rear_set_stripe_all,
-  output logic [15:0]  rear_set_stripe_base,
-  output logic [15:0]  rear_set_stripe_slope,
+  output logic [98:0]  rear_set0_capture,
+  output logic [98:0]  rear_set1_capture,
   output logic         rear_set_tag,
   output logic         rear_lost_flag,
   input  logic         rear_mon_clock_toggle,   // asynchronous
@@ -190,6 +178,17 @@ module host_unit (
   logic        front_marker_lost;
   logic        rear_marker_lost;
 
+  // The frame timer follows the newest committed geometry.
+  logic [11:0] front_line_length;
+  logic [11:0] front_frame_lines;
+  logic [11:0] rear_line_length;
+  logic [11:0] rear_frame_lines;
+
+  assign front_line_length = front_set_tag ? front_set1_capture[SET_LINE_LENGTH +: 12] : front_set0_capture[SET_LINE_LENGTH +: 12];
+  assign front_frame_lines = front_set_tag ? front_set1_capture[SET_FRAME_LINES +: 12] : front_set0_capture[SET_FRAME_LINES +: 12];
+  assign rear_line_length  = rear_set_tag  ? rear_set1_capture[SET_LINE_LENGTH +: 12]  : rear_set0_capture[SET_LINE_LENGTH +: 12];
+  assign rear_frame_lines  = rear_set_tag  ? rear_set1_capture[SET_FRAME_LINES +: 12]  : rear_set0_capture[SET_FRAME_LINES +: 12];
+
   camera_monitor u_front_monitor (
     .clk                    (clk_host),
     .rst                    (rst_host),
@@ -199,8 +198,8 @@ module host_unit (
     .mon_frame_count_gray   (front_mon_frame_count_gray),
     .mon_sync_error_toggle  (front_mon_sync_error_toggle),
     .mon_marker_lost_toggle (front_mon_marker_lost_toggle),
-    .line_length            (front_set_line_length),
-    .frame_lines            (front_set_frame_lines),
+    .line_length            (front_line_length),
+    .frame_lines            (front_frame_lines),
     .lost                   (front_lost_flag),
     .lost_rise              (front_lost_rise),
     .frame_count            (front_frame_count),
@@ -217,8 +216,8 @@ module host_unit (
     .mon_frame_count_gray   (rear_mon_frame_count_gray),
     .mon_sync_error_toggle  (rear_mon_sync_error_toggle),
     .mon_marker_lost_toggle (rear_mon_marker_lost_toggle),
-    .line_length            (rear_set_line_length),
-    .frame_lines            (rear_set_frame_lines),
+    .line_length            (rear_line_length),
+    .frame_lines            (rear_frame_lines),
     .lost                   (rear_lost_flag),
     .lost_rise              (rear_lost_rise),
     .frame_count            (rear_frame_count),
@@ -305,15 +304,8 @@ module host_unit (
     .published_tag       (front_published_tag),
     .published_lost      (front_published_lost),
     .busy                (front_commit_busy),
-    .set_active_width    (front_set_active_width),
-    .set_active_height   (front_set_active_height),
-    .set_line_length     (front_set_line_length),
-    .set_frame_lines     (front_set_frame_lines),
-    .set_mag_min         (front_set_mag_min),
-    .set_luma_min        (front_set_luma_min),
-    .set_stripe_all      (front_set_stripe_all),
-    .set_stripe_base     (front_set_stripe_base),
-    .set_stripe_slope    (front_set_stripe_slope),
+    .set0_capture        (front_set0_capture),
+    .set1_capture        (front_set1_capture),
     .set_tag             (front_set_tag),
     .set0_homography     (front_set0_homography),
     .set0_e1             (front_set0_e1),
@@ -356,15 +348,8 @@ module host_unit (
     .published_tag       (rear_published_tag),
     .published_lost      (rear_published_lost),
     .busy                (rear_commit_busy),
-    .set_active_width    (rear_set_active_width),
-    .set_active_height   (rear_set_active_height),
-    .set_line_length     (rear_set_line_length),
-    .set_frame_lines     (rear_set_frame_lines),
-    .set_mag_min         (rear_set_mag_min),
-    .set_luma_min        (rear_set_luma_min),
-    .set_stripe_all      (rear_set_stripe_all),
-    .set_stripe_base     (rear_set_stripe_base),
-    .set_stripe_slope    (rear_set_stripe_slope),
+    .set0_capture        (rear_set0_capture),
+    .set1_capture        (rear_set1_capture),
     .set_tag             (rear_set_tag),
     .set0_homography     (rear_set0_homography),
     .set0_e1             (rear_set0_e1),

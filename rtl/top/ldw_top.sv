@@ -115,15 +115,8 @@ module ldw_top (
   logic [2:0] host_led;
 
   // HOST NETS
-  logic [10:0] front_set_active_width;
-  logic [10:0] front_set_active_height;
-  logic [11:0] front_set_line_length;
-  logic [11:0] front_set_frame_lines;
-  logic [11:0] front_set_mag_min;
-  logic [7:0] front_set_luma_min;
-  logic front_set_stripe_all;
-  logic [15:0] front_set_stripe_base;
-  logic [15:0] front_set_stripe_slope;
+  logic [camera_pkg::SET_WIDTH-1:0] front_set0_capture;
+  logic [camera_pkg::SET_WIDTH-1:0] front_set1_capture;
   logic front_set_tag;
   logic front_lost_flag;
   logic front_mon_clock_toggle;
@@ -154,15 +147,8 @@ module ldw_top (
   logic [3:0] front_set1_weight_shift;
   logic [11:0] front_set1_fit_min_points;
   logic [3:0] front_set1_cell_shift;
-  logic [10:0] rear_set_active_width;
-  logic [10:0] rear_set_active_height;
-  logic [11:0] rear_set_line_length;
-  logic [11:0] rear_set_frame_lines;
-  logic [11:0] rear_set_mag_min;
-  logic [7:0] rear_set_luma_min;
-  logic rear_set_stripe_all;
-  logic [15:0] rear_set_stripe_base;
-  logic [15:0] rear_set_stripe_slope;
+  logic [camera_pkg::SET_WIDTH-1:0] rear_set0_capture;
+  logic [camera_pkg::SET_WIDTH-1:0] rear_set1_capture;
   logic rear_set_tag;
   logic rear_lost_flag;
   logic rear_mon_clock_toggle;
@@ -222,6 +208,7 @@ module ldw_top (
   logic front_fifo_empty;
   logic front_fifo_in_reset;
   logic front_frame_end_pulse;
+  logic [3:0] front_frame_end_key;
   logic front_core_busy;
   logic rear_mon_marker_lost_toggle;
   logic rear_fifo_rd_en;
@@ -229,6 +216,7 @@ module ldw_top (
   logic rear_fifo_empty;
   logic rear_fifo_in_reset;
   logic rear_frame_end_pulse;
+  logic [3:0] rear_frame_end_key;
   logic rear_core_busy;
 
   // FRONT CAMERA CHANNEL
@@ -241,15 +229,8 @@ module ldw_top (
     .in_de                 (front_de_q),
     .capture_falling_seen  (front_capture_falling_seen),
     .use_falling           (front_use_falling),
-    .set_active_width      (front_set_active_width),
-    .set_active_height     (front_set_active_height),
-    .set_line_length       (front_set_line_length),
-    .set_frame_lines       (front_set_frame_lines),
-    .set_mag_min           (front_set_mag_min),
-    .set_luma_min          (front_set_luma_min),
-    .set_stripe_all        (front_set_stripe_all),
-    .set_stripe_base       (front_set_stripe_base),
-    .set_stripe_slope      (front_set_stripe_slope),
+    .set0_capture          (front_set0_capture),
+    .set1_capture          (front_set1_capture),
     .set_tag               (front_set_tag),
     .lost_flag             (front_lost_flag),
     .mon_clock_toggle      (front_mon_clock_toggle),
@@ -263,7 +244,8 @@ module ldw_top (
     .fifo_rd_data          (front_fifo_rd_data),
     .fifo_empty            (front_fifo_empty),
     .fifo_in_reset         (front_fifo_in_reset),
-    .frame_end_pulse       (front_frame_end_pulse)
+    .frame_end_pulse       (front_frame_end_pulse),
+    .frame_end_key         (front_frame_end_key)
   );
 
   // REAR CAMERA CHANNEL
@@ -276,15 +258,8 @@ module ldw_top (
     .in_de                 (rear_de_q),
     .capture_falling_seen  (rear_capture_falling_seen),
     .use_falling           (rear_use_falling),
-    .set_active_width      (rear_set_active_width),
-    .set_active_height     (rear_set_active_height),
-    .set_line_length       (rear_set_line_length),
-    .set_frame_lines       (rear_set_frame_lines),
-    .set_mag_min           (rear_set_mag_min),
-    .set_luma_min          (rear_set_luma_min),
-    .set_stripe_all        (rear_set_stripe_all),
-    .set_stripe_base       (rear_set_stripe_base),
-    .set_stripe_slope      (rear_set_stripe_slope),
+    .set0_capture          (rear_set0_capture),
+    .set1_capture          (rear_set1_capture),
     .set_tag               (rear_set_tag),
     .lost_flag             (rear_lost_flag),
     .mon_clock_toggle      (rear_mon_clock_toggle),
@@ -298,7 +273,8 @@ module ldw_top (
     .fifo_rd_data          (rear_fifo_rd_data),
     .fifo_empty            (rear_fifo_empty),
     .fifo_in_reset         (rear_fifo_in_reset),
-    .frame_end_pulse       (rear_frame_end_pulse)
+    .frame_end_pulse       (rear_frame_end_pulse),
+    .frame_end_key         (rear_frame_end_key)
   );
 
   // FRONT CORE CHANNEL
@@ -310,6 +286,7 @@ module ldw_top (
     .fifo_empty          (front_fifo_empty),
     .fifo_in_reset       (front_fifo_in_reset),
     .frame_end_pulse     (front_frame_end_pulse),
+    .frame_end_key       (front_frame_end_key),
     .set0_homography     (front_set0_homography),
     .set0_e1             (front_set0_e1),
     .set0_e2             (front_set0_e2),
@@ -353,6 +330,7 @@ module ldw_top (
     .fifo_empty          (rear_fifo_empty),
     .fifo_in_reset       (rear_fifo_in_reset),
     .frame_end_pulse     (rear_frame_end_pulse),
+    .frame_end_key       (rear_frame_end_key),
     .set0_homography     (rear_set0_homography),
     .set0_e1             (rear_set0_e1),
     .set0_e2             (rear_set0_e2),
@@ -408,15 +386,8 @@ module ldw_top (
     .front_capture_falling       (front_capture_falling),
     .rear_capture_falling        (rear_capture_falling),
     .disp_pclk_inverted          (disp_pclk_inverted),
-    .front_set_active_width      (front_set_active_width),
-    .front_set_active_height     (front_set_active_height),
-    .front_set_line_length       (front_set_line_length),
-    .front_set_frame_lines       (front_set_frame_lines),
-    .front_set_mag_min           (front_set_mag_min),
-    .front_set_luma_min          (front_set_luma_min),
-    .front_set_stripe_all        (front_set_stripe_all),
-    .front_set_stripe_base       (front_set_stripe_base),
-    .front_set_stripe_slope      (front_set_stripe_slope),
+    .front_set0_capture          (front_set0_capture),
+    .front_set1_capture          (front_set1_capture),
     .front_set_tag               (front_set_tag),
     .front_lost_flag             (front_lost_flag),
     .front_mon_clock_toggle      (front_mon_clock_toggle),
@@ -448,15 +419,8 @@ module ldw_top (
     .front_set1_weight_shift     (front_set1_weight_shift),
     .front_set1_fit_min_points   (front_set1_fit_min_points),
     .front_set1_cell_shift       (front_set1_cell_shift),
-    .rear_set_active_width       (rear_set_active_width),
-    .rear_set_active_height      (rear_set_active_height),
-    .rear_set_line_length        (rear_set_line_length),
-    .rear_set_frame_lines        (rear_set_frame_lines),
-    .rear_set_mag_min            (rear_set_mag_min),
-    .rear_set_luma_min           (rear_set_luma_min),
-    .rear_set_stripe_all         (rear_set_stripe_all),
-    .rear_set_stripe_base        (rear_set_stripe_base),
-    .rear_set_stripe_slope       (rear_set_stripe_slope),
+    .rear_set0_capture           (rear_set0_capture),
+    .rear_set1_capture           (rear_set1_capture),
     .rear_set_tag                (rear_set_tag),
     .rear_lost_flag              (rear_lost_flag),
     .rear_mon_clock_toggle       (rear_mon_clock_toggle),

@@ -27,15 +27,16 @@ module cam_channel_tb;
   logic        in_hsync = 1'b0;
   logic        in_de    = 1'b0;
 
-  logic [10:0] set_active_width  = 11'(WIDTH);
-  logic [10:0] set_active_height = 11'(HEIGHT);
-  logic [11:0] set_line_length   = 12'(LINE_LENGTH);
-  logic [11:0] set_frame_lines   = 12'(FRAME_LINES);
-  logic [11:0] set_mag_min       = 12'd200;
-  logic [7:0]  set_luma_min      = 8'd128;
-  logic        set_stripe_all    = 1'b0;
-  logic [15:0] set_stripe_base   = 16'd0;
-  logic [15:0] set_stripe_slope  = 16'd0;
+  // Capture fields of one set: STRIPE word, LUMA_MIN, MAG_MIN, frame lines, line length, H, W
+  function automatic logic [98:0] capture_set(input logic [11:0] mag_min, input logic [7:0] luma_min,
+                                              input logic stripe_all, input logic [15:0] stripe_base,
+                                              input logic [15:0] stripe_slope);
+    capture_set = {stripe_slope, stripe_base, stripe_all, luma_min, mag_min, 12'(FRAME_LINES),
+                   12'(LINE_LENGTH), 11'(HEIGHT), 11'(WIDTH)};
+  endfunction
+
+  logic [98:0] set0_capture      = capture_set(12'd200, 8'd128, 1'b0, 16'd0, 16'd0);
+  logic [98:0] set1_capture      = capture_set(12'd200, 8'd128, 1'b0, 16'd0, 16'd0);
   logic        set_tag           = 1'b0;
   logic        lost_flag         = 1'b0;
   logic        use_falling;
@@ -61,15 +62,8 @@ module cam_channel_tb;
     .in_de                 (in_de),
     .capture_falling_seen  (1'b0),
     .use_falling           (use_falling),
-    .set_active_width      (set_active_width),
-    .set_active_height     (set_active_height),
-    .set_line_length       (set_line_length),
-    .set_frame_lines       (set_frame_lines),
-    .set_mag_min           (set_mag_min),
-    .set_luma_min          (set_luma_min),
-    .set_stripe_all        (set_stripe_all),
-    .set_stripe_base       (set_stripe_base),
-    .set_stripe_slope      (set_stripe_slope),
+    .set0_capture          (set0_capture),
+    .set1_capture          (set1_capture),
     .set_tag               (set_tag),
     .lost_flag             (lost_flag),
     .mon_clock_toggle      (mon_clock_toggle),
@@ -194,11 +188,10 @@ module cam_channel_tb;
           $fdisplay(log_file, "M %0d", marker_lost_toggles);
           reader_stall = stall != 0;
           if (commit != 0) begin
-            set_mag_min      <= 12'(mag_min);
-            set_luma_min     <= 8'(luma_min);
-            set_stripe_all   <= stripe_all != 0;
-            set_stripe_base  <= 16'(stripe_base);
-            set_stripe_slope <= 16'(stripe_slope);
+            if (set_tag) set0_capture <= capture_set(12'(mag_min), 8'(luma_min), stripe_all != 0,
+                                                     16'(stripe_base), 16'(stripe_slope));
+            else         set1_capture <= capture_set(12'(mag_min), 8'(luma_min), stripe_all != 0,
+                                                     16'(stripe_base), 16'(stripe_slope));
           end
         end
         if (!blank && commit != 0 && line == 0 && column == 8) set_tag <= ~set_tag;

@@ -14,6 +14,7 @@ sources=(
   "$rtl/common/sync_stages.sv"
   "$rtl/common/sync_reset_either.sv"
   "$rtl/platform/reset_sync.sv"
+  "$rtl/camera/camera_pkg.sv"
   "$rtl/host/spi_slave.sv"
   "$rtl/host/camera_settings.sv"
   "$rtl/host/camera_monitor.sv"

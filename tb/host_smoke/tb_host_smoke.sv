@@ -47,13 +47,24 @@ module tb_host_smoke;
   logic soft_rst_front, soft_rst_rear, soft_rst_core, soft_rst_disp;
   logic front_cam_reset_n, rear_cam_reset_n;
 
+  logic [98:0]  front_set0_capture, front_set1_capture, rear_set0_capture, rear_set1_capture;
+  logic         front_set_tag, rear_set_tag, front_lost_flag, rear_lost_flag;
+
+  // Capture fields of the set that the tag names, the newest commit
+  logic [98:0]  front_current, rear_current;
   logic [10:0]  front_set_active_width, front_set_active_height, rear_set_active_width, rear_set_active_height;
   logic [11:0]  front_set_line_length, front_set_frame_lines, front_set_mag_min;
   logic [11:0]  rear_set_line_length, rear_set_frame_lines, rear_set_mag_min;
   logic [7:0]   front_set_luma_min, rear_set_luma_min;
   logic [15:0]  front_set_stripe_base, front_set_stripe_slope, rear_set_stripe_base, rear_set_stripe_slope;
   logic         front_set_stripe_all, rear_set_stripe_all;
-  logic         front_set_tag, rear_set_tag, front_lost_flag, rear_lost_flag;
+
+  assign front_current = front_set_tag ? front_set1_capture : front_set0_capture;
+  assign rear_current  = rear_set_tag ? rear_set1_capture : rear_set0_capture;
+  assign {front_set_stripe_slope, front_set_stripe_base, front_set_stripe_all, front_set_luma_min, front_set_mag_min,
+          front_set_frame_lines, front_set_line_length, front_set_active_height, front_set_active_width} = front_current;
+  assign {rear_set_stripe_slope, rear_set_stripe_base, rear_set_stripe_all, rear_set_luma_min, rear_set_mag_min,
+          rear_set_frame_lines, rear_set_line_length, rear_set_active_height, rear_set_active_width} = rear_current;
 
   logic         front_clock_toggle = 1'b0, front_sof_toggle = 1'b0, front_sync_error_toggle = 1'b0;
   logic         front_marker_lost_toggle = 1'b0;

@@ -240,9 +240,8 @@ bind ldw_top frame_settings_checker u_tb_front_frame_check (
   .host_clock     (clk_host),
   .host_reset     (rst_host),
   .commit_tag     (front_set_tag),
-  .camera_set     ({front_set_stripe_slope, front_set_stripe_base, front_set_stripe_all, front_set_luma_min,
-                    front_set_mag_min, front_set_frame_lines, front_set_line_length, front_set_active_height,
-                    front_set_active_width})
+  .camera_set0    (front_set0_capture),
+  .camera_set1    (front_set1_capture)
 );
 
 bind ldw_top frame_settings_checker u_tb_rear_frame_check (
@@ -278,9 +277,8 @@ bind ldw_top frame_settings_checker u_tb_rear_frame_check (
   .host_clock     (clk_host),
   .host_reset     (rst_host),
   .commit_tag     (rear_set_tag),
-  .camera_set     ({rear_set_stripe_slope, rear_set_stripe_base, rear_set_stripe_all, rear_set_luma_min,
-                    rear_set_mag_min, rear_set_frame_lines, rear_set_line_length, rear_set_active_height,
-                    rear_set_active_width})
+  .camera_set0    (rear_set0_capture),
+  .camera_set1    (rear_set1_capture)
 );
 
 bind frame_settings_checker tb_window_tap u_tb_window_tap (

@@ -70,13 +70,15 @@ module point_fifo_tb;
     .write_ready_marker (write_ready_marker),
     .write_in_reset     (write_in_reset),
     .frame_end          (frame_end),
+    .frame_end_count    (4'd0),
     .read_clock         (read_clock),
     .read_reset_in      (read_reset_in),
     .read_request       (read_request),
     .read_data          (read_data),
     .read_empty         (read_empty),
     .read_in_reset      (read_in_reset),
-    .frame_end_pulse    (frame_end_pulse)
+    .frame_end_pulse    (frame_end_pulse),
+    .frame_end_key      ()
   );
 
   int errors = 0;

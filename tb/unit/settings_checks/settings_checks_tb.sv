@@ -61,6 +61,7 @@ module settings_checks_tb;
     .fifo_empty          (fifo_empty),
     .fifo_in_reset       (1'b0),
     .frame_end_pulse     (1'b0),
+    .frame_end_key       (4'd0),
     .set0_homography     (set0_homography),
     .set0_e1             (5'd0),
     .set0_e2             (5'd0),
@@ -134,7 +135,8 @@ module settings_checks_tb;
 
   // HOST, CAMERA FIELDS
   // A commit writes the fields and toggles the tag one host cycle later, as
-  // camera_settings does.
+  // camera_settings does. One copy stands for both sets, since the checker
+  // records the set that the new tag names at each toggle.
   logic        rst_host     = 1'b1;
   logic        commit_tag   = 1'b0;
   logic [11:0] mag_min      = 12'd200;
@@ -233,7 +235,8 @@ module settings_checks_tb;
     .host_clock     (clk_host),
     .host_reset     (rst_host),
     .commit_tag     (commit_tag),
-    .camera_set     (camera_set)
+    .camera_set0    (camera_set),
+    .camera_set1    (camera_set)
   );
 
   // COPIES AND PUBLICATIONS
