@@ -373,7 +373,7 @@ Offset   Name       Bits
 =======  =========  =======================================================================================================================================================================================================
 0        FRAME      [15:0] frame count, [16] settings tag
 1        FLAGS      [0] LOST, [1] SYNC_ERROR, [2] DROPPED, [3] DENSE, [4] OUT_RANGE, [5] SATURATED
-2        LATENCY    core cycles from the frame-end event to publication, 0 for a lost frame
+2        LATENCY    core cycles from the frame's own frame-end event to publication, 0 for a lost frame, 0xFFFFFFFF for an event that the core did not keep (specification, Frame control and results)
 3        POINTS     points read from the FIFO in the frame
 4        DROPPED    points dropped at the FIFO, from the end-of-frame marker
 5        VOTES      in-range votes
@@ -452,7 +452,7 @@ With FOOT_RADIUS at 4 the accuracy runs lost no marking frame to the bit, in the
 Settings and commit
 -------------------
 
-Each camera has a shadow of its settings block in the host domain and two committed sets behind it. Writes go to the shadow only. A commit copies the shadow into the set that the current tag does not name, and the tag (set_tag, one bit) toggles one host cycle after the copy. The camera geometry and point thresholds sent to the capture change in the same cycle as the copy, so they are stable before the tag changes. The capture takes the tag and these values at its next VSYNC, writes the tag into the start-of-frame marker, and the core uses the set that the marker names for the whole frame.
+Each camera has a shadow of its settings block in the host domain and two committed sets behind it. Writes go to the shadow only. A commit copies the shadow into the set that the current tag does not name, and the tag (set_tag, one bit) toggles one host cycle after the copy. Each set holds the camera geometry and point thresholds as well as the core fields. The capture takes the tag at its next VSYNC with the geometry and thresholds of the set that the tag names, writes the tag into the start-of-frame marker, and the core uses the same set for the whole frame.
 
 A commit is carried out when all of these hold:
 
@@ -484,13 +484,13 @@ The monitor of each camera watches three signals from the capture, each passed t
 - The clock toggle shows no change for 64 host cycles (2.37 us).
 - No start-of-frame arrives within the frame timeout.
 
-The frame timeout uses the committed line length L and frame lines F. The host clock is exactly 4/11 of the 74.25 MHz pixel clock, so each host cycle adds 11 quarter pixel clocks to a line counter. The flag is set after
+The frame timeout uses the line length L and frame lines F of the set that set_tag names. The host clock is exactly 4/11 of the 74.25 MHz pixel clock, so each host cycle adds 11 quarter pixel clocks to a line counter. The flag is set after
 
     N = ceil(4 L (F + floor(F / 2)) / 11)
 
 host cycles without a start-of-frame. For 720p60 this is N = 675,000 host cycles, or 25.0 ms, which is 1.5 frame periods. A healthy camera whose frame period drifts by 100 ppm is never flagged, and a camera that stops sending frames is flagged 1.5 frame periods after its last start-of-frame, which is within two frames of the failure.
 
-The flag clears at the next start-of-frame. It goes to the capture of that camera (lost_flag), to STATUS and FRONT_CAMERA or REAR_CAMERA, and its rising edge sets the lost bit in IRQ_STATUS.
+The flag clears at the next start-of-frame. A start-of-frame also restarts the clock timer, because after the clock returns it can arrive before the first clock toggle. It goes to the capture of that camera (lost_flag), to STATUS and FRONT_CAMERA or REAR_CAMERA, and its rising edge sets the lost bit in IRQ_STATUS.
 
 While the controller holds a camera in soft reset, the monitor of that camera is held as well. Its timers stay at zero and no event is taken, because the capture stops its clock toggle and returns its toggles to zero during the reset. A loss flag that is already set stays until the next start-of-frame. The same masking covers the first three host cycles after a host reset.
 
@@ -580,16 +580,12 @@ LED  Lit (1) when
 Host unit connections
 ---------------------
 
-The settings outputs are host-domain flops. The committed sets change only while no frame uses them, so the core reads them without synchronisers. The capture synchronises set_tag and takes it with the geometry, thresholds and stripe reach at a VSYNC where the synchronised tag differs from the one it holds. It also takes them at the first VSYNC after its own reset and at the first VSYNC after a rising edge of lost_flag, which leaves the values unchanged when no commit came in between.
+The settings outputs are host-domain flops. A commit writes only the set that the tag does not name, and the commit rule keeps it off a set that a frame in flight uses, so the core and the capture read the sets without synchronisers. The capture synchronises set_tag and takes it with the geometry, thresholds and stripe reach of the set it names at a VSYNC where the synchronised tag differs from the one it holds. It also takes them at the first VSYNC after its own reset and at the first VSYNC after a rising edge of lost_flag. The tag alone decides which set a frame takes, so a frame never pairs the fields of one set with the tag of the other.
 
 =====================================================  =========  ===================================================================
 Signal (per camera, prefix front\_ or rear\_)          Direction  Description
 =====================================================  =========  ===================================================================
-set_active_width, set_active_height                    out        committed W and H, 11 bits each
-set_line_length, set_frame_lines                       out        committed line length and frame lines, 12 bits each
-set_mag_min, set_luma_min                              out        committed MAG_MIN (12 bits) and LUMA_MIN (8 bits)
-set_stripe_base, set_stripe_slope                      out        committed STRIPE_BASE and STRIPE_SLOPE, 16 bits each
-set_stripe_all                                         out        committed STRIPE_ALL (1 bit)
+set0_capture, set1_capture                             out        capture fields of sets 0 and 1, 99 bits each: W (bits 10:0), H (21:11), line length (33:22), frame lines (45:34), MAG_MIN (57:46), LUMA_MIN (65:58), STRIPE_ALL (66), STRIPE_BASE (82:67), STRIPE_SLOPE (98:83)
 set_tag                                                out        tag of the latest commit
 capture_falling                                        out        IO_EDGES bit 0 or 1, capture at the falling PCLK edge (host domain level)
 lost_flag                                              out        camera flagged lost
