@@ -390,7 +390,7 @@ Offset   Name       Bits
 31       CRC        CRC-32C of words 0 to 30 (Result CRC)
 =======  =========  =======================================================================================================================================================================================================
 
-Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For a LOST frame only FRAME, FLAGS, POINTS and DROPPED carry information, every lane word is zero and CRC is that of the block as published. Until the first publication after a reset of the result crossing, STATUS shows the result as not valid and every word of the block reads 0, CRC included.
+Lanes i = 0 to 3 are in candidate order, and an invalid lane reads all zero. For a LOST frame FRAME, FLAGS (LOST and SYNC_ERROR alone) and POINTS carry information, and every other word but CRC reads zero. Until the first publication after a reset of the result crossing, STATUS shows the result as not valid and every word of the block reads 0, CRC included.
 
 Result CRC
 ^^^^^^^^^^
@@ -461,7 +461,7 @@ A commit is carried out when all of these hold:
 
 The rule holds while the camera is flagged lost as well. Frames that were complete in the point FIFO when the camera stopped are still published as results, and until a result with the current tag is out, the set that a commit writes can be one of theirs. A commit written while the camera is lost is carried out after the first result with the current tag, which can be the LOST result of the stopped frame, published when the camera returns.
 
-Until then the commit is pending and its COMMIT_BUSY bit in STATUS reads 1. A commit written while one is pending merges with it, and the copy takes the shadow as it is when the commit is carried out. After a host reset both sets hold the reset values, the tag is 0 and no commit is pending.
+Until then the commit is pending and its COMMIT_BUSY bit in STATUS reads 1. A commit written while one is pending merges with it, and the copy takes the shadow as it is when the commit is carried out. After a host reset both sets hold the reset values, the tag is 0, no commit is pending, and the first commit is carried out once CS_N is high.
 
 The display settings (DISPLAY, DISPLAY_ACTIVE, DISPLAY_TOTAL and DISPLAY_DELAY) have no sets. A display commit copies them to the display unit and toggles disp_tag one host cycle later, and the display applies them at its next frame start. The ranges the display needs are in the specification's Display section. A further display commit is held pending for 8 host cycles after the toggle, so the display has time to take the values of the first.
 
