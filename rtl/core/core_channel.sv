@@ -369,23 +369,35 @@ module core_channel #(
   // frame is read, since the core reads no entry while it finishes the frame
   // before. Each event carries the low bits of its frame count. Events of
   // frames older than the open one were left by aborted frames and are
-  // dropped, one per cycle. After an event finds the queue full, no event is
-  // kept until the FIFO has been empty, because a frame that lost its event
-  // could otherwise take that of a frame sixteen counts later.
+  // dropped. After an event finds the queue full, no event is kept until the
+  // FIFO has been empty, because a frame that lost its event could otherwise
+  // take that of a frame sixteen counts later.
+  //
+  // The head's count bits are registered out of the LUT RAM to keep the read
+  // off the pointer's own path, so every decision waits a cycle after the
+  // head moves or is written. The end-of-frame entry leaves a request that is
+  // served within a few cycles, long before the result is written.
   localparam int EVENT_SLOTS = 8;
 
   logic [31:0] cycle;
   logic [35:0] event_queue [EVENT_SLOTS];   // frame-end time, frame count bits 3:0
   logic [3:0]  event_write;                  // slot index and wrap bit
   logic [3:0]  event_read;
+  logic        event_push;
+  logic        event_pop;
   logic        event_overflow;
   logic        event_empty;
   logic        event_full;
-  logic [35:0] event_head;
-  logic [3:0]  event_age;                    // open frame count minus the head's
-  logic        event_older;
-  logic        event_match;
+  logic [3:0]  head_key;                     // count bits of the head, a cycle late
+  logic        head_moved;                   // the head moved as head_key was read
+  logic        head_written;                 // or a push wrote its slot
+  logic        head_settled;                 // head_key shows the present head
+  logic        head_ready;
+  logic [3:0]  head_age;                     // open frame count minus the head's
+  logic        head_older;
+  logic        head_match;
   logic        count_known;                  // a frame has opened since reset
+  logic        event_wanted;                 // end-of-frame read, its event not yet found
   logic [31:0] latency_base;
   logic        latency_known;
   logic        take_frame_end;
@@ -393,14 +405,18 @@ module core_channel #(
   assign take_frame_end = state == FRAME && entry_valid && entry_kind == KIND_END;
   assign event_empty    = event_write == event_read;
   assign event_full     = event_write == {~event_read[3], event_read[2:0]};
-  assign event_head     = event_queue[event_read[2:0]];
-  assign event_age      = frame_count[3:0] - event_head[3:0];
-  assign event_older    = count_known && !event_empty && event_age != 4'd0 && !event_age[3];
-  assign event_match    = !event_empty && event_age == 4'd0;
+  assign event_push     = frame_end_pulse && !event_full && !event_overflow;
+  assign head_settled   = !head_moved && !head_written;
+  assign head_ready     = head_settled && !event_empty;
+  assign head_age       = frame_count[3:0] - head_key;
+  assign head_older     = count_known && head_ready && head_age != 4'd0 && !head_age[3];
+  assign head_match     = head_ready && head_age == 4'd0;
+  assign event_pop      = head_older || (event_wanted && head_match);
 
   always_ff @(posedge clk) begin
-    if (frame_end_pulse && !event_full && !event_overflow)
-      event_queue[event_write[2:0]] <= {cycle - 32'(PUBLISH_LEAD), frame_end_key};
+    if (event_push) event_queue[event_write[2:0]] <= {cycle - 32'(PUBLISH_LEAD), frame_end_key};
+    head_key <= event_queue[event_read[2:0]][3:0];
+    if (event_wanted && head_match) latency_base <= event_queue[event_read[2:0]][35:4];
   end
 
   always_ff @(posedge clk) begin
@@ -409,7 +425,10 @@ module core_channel #(
       event_write    <= '0;
       event_read     <= '0;
       event_overflow <= 1'b0;
+      head_moved     <= 1'b1;
+      head_written   <= 1'b0;
       count_known    <= 1'b0;
+      event_wanted   <= 1'b0;
       latency_known  <= 1'b0;
     end else begin
       cycle <= cycle + 32'd1;
@@ -420,18 +439,22 @@ module core_channel #(
         event_read     <= '0;
         event_overflow <= 1'b0;
       end else begin
-        if (frame_end_pulse && !event_full && !event_overflow) event_write <= event_write + 4'd1;
-        if (frame_end_pulse && event_full)                     event_overflow <= 1'b1;
-        else if (fifo_empty)                                   event_overflow <= 1'b0;
-        if (event_older || (take_frame_end && event_match))    event_read <= event_read + 4'd1;
+        if (event_push)                          event_write <= event_write + 4'd1;
+        if (event_pop)                           event_read  <= event_read + 4'd1;
+        if (frame_end_pulse && event_full)       event_overflow <= 1'b1;
+        else if (fifo_empty)                     event_overflow <= 1'b0;
       end
+      head_moved   <= event_pop || fifo_in_reset;
+      head_written <= event_push && event_write[2:0] == event_read[2:0];
 
-      if (take_frame_end) latency_known <= event_match;
+      if (take_frame_end) begin
+        event_wanted  <= 1'b1;
+        latency_known <= 1'b0;
+      end else if (event_wanted && head_settled && !head_older) begin
+        event_wanted  <= 1'b0;
+        latency_known <= head_match;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_frame_end) latency_base <= event_head[35:4];
   end
 
   // FRAME CONTROL
@@ -849,6 +872,10 @@ module core_channel #(
     if (!rst_control && res_we && res_addr == 5'd31)
       crc_in_step: assert (res_wdata == ~crc_reference)
         else $error("crc_in_step: word 31 %h differs from the CRC of the words written %h", res_wdata, ~crc_reference);
+
+    if (!rst_control && write_start)
+      event_served: assert (!event_wanted)
+        else $error("event_served: the result write starts before the frame-end event was looked up");
 
     if (!rst_control && res_publish && !res_lost && latency_known)
       latency_exact: assert (latency_written == cycle - latency_base - 32'(PUBLISH_LEAD))
