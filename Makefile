@@ -9,6 +9,9 @@ PYTHON    ?= python3
 export TMPDIR := /tmp
 
 RTL_LIST := rtl/files.f
+# Every file under rtl/ is an input of the stages that read the RTL, because
+# the tables that $readmemh loads at elaboration are not in the file list.
+RTL_FILES := $(sort $(shell find rtl -type f))
 LPF      := constraints/ldw.lpf
 CROSSINGS := constraints/crossings.csv
 PLANS    := constraints/pin_plan.csv constraints/clock_plan.csv constraints/bank_plan.csv
@@ -148,7 +151,7 @@ four-state:
 SYNTH_OPTIONS := -nowidelut
 
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(TOP)" \
+	@$(STAMP) $@ --file-list $(RTL_LIST) $(addprefix --file ,$(RTL_FILES)) --file flow/synth.tcl --option="top=$(TOP)" \
 	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
 
 $(NETLIST): $(BUILD)/stamps/synth
@@ -338,7 +341,7 @@ OOC_TIMEOUT    ?= 3600
 OOC_OPTIONS     = $(if $(filter $(UNIT),$(OOC_HEAP_UNITS)),$(subst --placer static,--placer heap,$(PNR_OPTIONS)),$(PNR_OPTIONS))
 
 $(BUILD)/stamps/ooc-synth-$(UNIT): FORCE
-	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(UNIT)" \
+	@$(STAMP) $@ --file-list $(RTL_LIST) $(addprefix --file ,$(RTL_FILES)) --file flow/synth.tcl --option="top=$(UNIT)" \
 	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
 
 $(OOC_DIR)/synth/$(UNIT).json: $(BUILD)/stamps/ooc-synth-$(UNIT)

@@ -34,7 +34,7 @@ TB_VERILATOR = verilator --cc --exe --build --timing --assert --timescale 1ns/1p
   -LDFLAGS "$(abspath $(TB_MODEL_LIB)) $(abspath $(TB_SCENE_LIB))" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
-TB_INPUTS = $(TB_RTL_LIST) $(shell cat $(TB_RTL_LIST)) $(TB_TAPS) $(TB_SOURCES) $(TB_HEADERS) $(TB_MODEL_LIB) $(TB_SCENE_LIB)
+TB_INPUTS = $(TB_RTL_LIST) $(shell cat $(TB_RTL_LIST)) $(RTL_FILES) $(TB_TAPS) $(TB_SOURCES) $(TB_HEADERS) $(TB_MODEL_LIB) $(TB_SCENE_LIB)
 
 .PHONY: tb-build tb-test tb-full tb-coverage
 

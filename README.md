@@ -41,7 +41,7 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make release` | every full-size run of both grades from one netlist, in four chains side by side: the twelve full-length runs; unit growth, four seeds and a bitstream at each grade, region and unit usage; CI checks, coverage of 90 %, the four accuracy sets and the netlist smoke test; every unit out of context at both grades against its goal. A step fails when it does not run to its end, and every step gates unless `RELEASE_REPORTS` names it, in which case the summary shows MISS for figures below their goal. Logs and a summary go to `build/release/`. A run takes about three hours on 15 threads, most of it full_display_rejoin_a |
 | `make rebuild-all` | removes and rebuilds every flow result from committed files |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A flow stage is redone when the digest of its inputs in `build/stamps/` changes, and every file under `rtl/` is an input of synthesis, the tables that the RTL loads by `$readmemh` included.
 
 ## Since release 1.2
 
