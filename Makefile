@@ -21,7 +21,8 @@ STAMP    := $(PYTHON) flow/stamp.py
 
 TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test four-state check-lpf check-lpf-selftest \
          check-iologic-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest region-keep-selftest check-pins-doc check-pins-doc-selftest \
-         check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest synth pack mutation
+         check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest check-stamps check-stamps-selftest \
+         synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
@@ -71,6 +72,8 @@ TEST_WAIT_check-io-budget :=
 TEST_WAIT_check-io-budget-selftest :=
 TEST_WAIT_unit-growth-selftest :=
 TEST_WAIT_release-summary-selftest :=
+TEST_WAIT_check-stamps :=
+TEST_WAIT_check-stamps-selftest :=
 
 test_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call test_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 test_wait = $(if $(filter undefined,$(origin TEST_WAIT_$(1))),$(TEST_SHARED) $(call test_before,$(1),$(TESTS)),$(TEST_WAIT_$(1)))
@@ -145,6 +148,28 @@ formal:
 # FOUR-STATE RUN
 four-state:
 	bash tb/four_state/run.sh $(BUILD)/four_state $(RTL_LIST)
+
+# STAMPS
+# In a copy of the tree, each file that the RTL reads is changed in turn and
+# must move the digest of the synthesis stamp and of a unit's out-of-context
+# stamp, whose commands come from make -n.
+.PHONY: check-stamps check-stamps-selftest
+
+STAMP_LOGS := $(BUILD)/check_stamps
+
+check-stamps:
+	$(PYTHON) tools/check_stamps.py --unit fitter
+
+# A table read from outside rtl/ must be named as missed, and a tree without a
+# Makefile or a table name the check cannot follow must stop it.
+stamp_case = ! $(PYTHON) tools/check_stamps.py $(1) > $(STAMP_LOGS)/$(2).txt \
+  && grep -qF "$(3)" $(STAMP_LOGS)/$(2).txt || (cat $(STAMP_LOGS)/$(2).txt; false)
+
+check-stamps-selftest:
+	@mkdir -p $(STAMP_LOGS)
+	$(call stamp_case,--add-entry tests/cases/stamps/outside_table.sv,outside_table,synthesis stamp: a change of tests/cases/stamps/outside_table.hex leaves)
+	$(call stamp_case,--root tests/cases/stamps,no_makefile,cannot check the stamps: no Makefile in tests/cases/stamps)
+	$(call stamp_case,--add-entry tests/cases/stamps/unresolved_name.sv,unresolved_name,cannot resolve 'table_path)
 
 # SYNTHESIS
 # LUT4 mapping only, so LUT counts compare directly with the unit budgets.

@@ -31,6 +31,7 @@ runs every CI check, its steps side by side with a log each printed in order, an
 | `make pnr`, `make pnr7`, `make seeds`, `make seeds7`, `make bit`, `make bit7` | place and route of the committed seed at speed 8 and 7, four seeds at speed 8 and at speed 7, bitstream of the committed seed at each grade; every route checks its clock crossings and hold slack (`paths.txt`) |
 | `make check-pins-doc`, `make region-usage`, `make unit-usage` | pin and clock tables of the documents against the LPF and netlists, use of each floorplan region, use of each unit from the netlist with its totals checked against the routed cells of the committed seed |
 | `make check-io-budget` | the camera input, display output and SPI budgets of the interface document recomputed from the Trellis timing database at speed 8 and 7 and compared figure by figure |
+| `make check-stamps`, `make check-stamps-selftest` | in a copy of the tree, every entry of `rtl/files.f` and every table that a `$readmemh` or `$readmemb` call names is changed in turn, and each change must move the digest of the synthesis stamp and of the fitter's out-of-context stamp, whose commands are taken from `make -n`. The self-test plants a table outside `rtl/`, which must be named as missed |
 | `make unit-growth` | every unit of the netlist against the release 1.0 baseline `runs/baseline/unit-usage-release-1.0.csv`, failing when its LUT4, flip-flops, EBR or multipliers grow by more than a tenth or a cell has no unit |
 | `make ooc UNIT=<module> FREQ=<MHz>`, `make ooc-all` | one unit or every unit alone out of context (`OOC_SPEED=7` for grade 7) |
 | `make accuracy` | the accuracy run over every rendered road sequence, about 90 s on six threads |
