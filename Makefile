@@ -9,6 +9,9 @@ PYTHON    ?= python3
 export TMPDIR := /tmp
 
 RTL_LIST := rtl/files.f
+# Every file under rtl/ is an input of the stages that read the RTL, because
+# the tables that $readmemh loads at elaboration are not in the file list.
+RTL_FILES := $(sort $(shell find rtl -type f))
 LPF      := constraints/ldw.lpf
 CROSSINGS := constraints/crossings.csv
 PLANS    := constraints/pin_plan.csv constraints/clock_plan.csv constraints/bank_plan.csv
@@ -18,7 +21,8 @@ STAMP    := $(PYTHON) flow/stamp.py
 
 TESTS := lint model-tests model-smoke scene-test accuracy-smoke unit-smoke unit-tests formal tb-test four-state check-lpf check-lpf-selftest \
          check-iologic-selftest check-reset-copies-selftest check-ebr-registers-selftest timing-paths-selftest region-usage-selftest region-keep-selftest check-pins-doc check-pins-doc-selftest \
-         check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest synth pack mutation
+         check-io-budget check-io-budget-selftest unit-growth-selftest release-summary-selftest check-stamps check-stamps-selftest \
+         synth pack mutation
 
 include model/model.mk
 include model/tests/tests.mk
@@ -68,6 +72,8 @@ TEST_WAIT_check-io-budget :=
 TEST_WAIT_check-io-budget-selftest :=
 TEST_WAIT_unit-growth-selftest :=
 TEST_WAIT_release-summary-selftest :=
+TEST_WAIT_check-stamps :=
+TEST_WAIT_check-stamps-selftest :=
 
 test_before = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call test_before,$(1),$(wordlist 2,$(words $(2)),$(2))))
 test_wait = $(if $(filter undefined,$(origin TEST_WAIT_$(1))),$(TEST_SHARED) $(call test_before,$(1),$(TESTS)),$(TEST_WAIT_$(1)))
@@ -143,12 +149,34 @@ formal:
 four-state:
 	bash tb/four_state/run.sh $(BUILD)/four_state $(RTL_LIST)
 
+# STAMPS
+# In a copy of the tree, each file that the RTL reads is changed in turn and
+# must move the digest of the synthesis stamp and of a unit's out-of-context
+# stamp, whose commands come from make -n.
+.PHONY: check-stamps check-stamps-selftest
+
+STAMP_LOGS := $(BUILD)/check_stamps
+
+check-stamps:
+	$(PYTHON) tools/check_stamps.py --unit fitter
+
+# A table read from outside rtl/ must be named as missed, and a tree without a
+# Makefile or a table name the check cannot follow must stop it.
+stamp_case = ! $(PYTHON) tools/check_stamps.py $(1) > $(STAMP_LOGS)/$(2).txt \
+  && grep -qF "$(3)" $(STAMP_LOGS)/$(2).txt || (cat $(STAMP_LOGS)/$(2).txt; false)
+
+check-stamps-selftest:
+	@mkdir -p $(STAMP_LOGS)
+	$(call stamp_case,--add-entry tests/cases/stamps/outside_table.sv,outside_table,synthesis stamp: a change of tests/cases/stamps/outside_table.hex leaves)
+	$(call stamp_case,--root tests/cases/stamps,no_makefile,cannot check the stamps: no Makefile in tests/cases/stamps)
+	$(call stamp_case,--add-entry tests/cases/stamps/unresolved_name.sv,unresolved_name,cannot resolve 'table_path)
+
 # SYNTHESIS
 # LUT4 mapping only, so LUT counts compare directly with the unit budgets.
 SYNTH_OPTIONS := -nowidelut
 
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(TOP)" \
+	@$(STAMP) $@ --file-list $(RTL_LIST) $(addprefix --file ,$(RTL_FILES)) --file flow/synth.tcl --option="top=$(TOP)" \
 	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
 
 $(NETLIST): $(BUILD)/stamps/synth
@@ -338,7 +366,7 @@ OOC_TIMEOUT    ?= 3600
 OOC_OPTIONS     = $(if $(filter $(UNIT),$(OOC_HEAP_UNITS)),$(subst --placer static,--placer heap,$(PNR_OPTIONS)),$(PNR_OPTIONS))
 
 $(BUILD)/stamps/ooc-synth-$(UNIT): FORCE
-	@$(STAMP) $@ --file-list $(RTL_LIST) --file flow/synth.tcl --option="top=$(UNIT)" \
+	@$(STAMP) $@ --file-list $(RTL_LIST) $(addprefix --file ,$(RTL_FILES)) --file flow/synth.tcl --option="top=$(UNIT)" \
 	  --option="$(SYNTH_OPTIONS)" --tool "yosys -V"
 
 $(OOC_DIR)/synth/$(UNIT).json: $(BUILD)/stamps/ooc-synth-$(UNIT)
