@@ -433,3 +433,38 @@ The camera-foot rule of the model, the specification and the interface was worke
      - low
      - The offset at the foot is F_FOOT, ``foot_offset`` in the model, and the model notes list every function of the rule.
      - document review only
+
+Camera rejoin, fresh settings and waited frames
+-----------------------------------------------
+
+Three faults were shown at the top-level ports of the RTL and one on the flow. The per-set capture fields and the frame-end event queue change the plan's settings crossing and frame control, so they were worked through as the rows say before their routes were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - PCLK stops for 30 us in the vertical blanking and returns 1 to 7 pixel clocks before the next VSYNC. The start-of-frame reaches the monitor before the first clock toggle, so the flag clears while the clock timer still shows expiry and is set again in the next host cycle. The second rising edge raises a second lost interrupt and closes the frame that has just started, which is published LOST. A camera soft reset with PCLK stopped and VSYNC high gives the same.
+     - high
+     - A start-of-frame restarts the monitor's clock timer (interface document, Camera monitor).
+     - ``tb-test`` rejoin_front and rejoin_rear (returns 1 to 10 pixel clocks before VSYNC and the soft-reset case, one lost interrupt each, the frame published equal to the model)
+   * - 65
+     - After a camera reset or a loss the capture takes its fields at the first VSYNC whatever the tag shows. A commit carried out within about 120 ns before that VSYNC copies new fields into the one set of capture fields before the tag toggles, so the frame carries the old tag with the new thresholds, and a field caught during the copy can take bits of both values.
+     - high
+     - The capture fields are kept per set beside the core fields, a commit writes only the set that the tag does not name, and the capture takes the set that its synchronised tag names (interface document, Settings and commit and Host unit connections). The frame timer of the monitor follows the set that set_tag names. The host unit grows by about 200 flip-flops and each camera channel by about 95 LUT4 for the select.
+     - ``tb-test`` commit_vsync_reset and commit_vsync_loss (commits with CS_N rising 0 to 200 ns before the first VSYNC after a soft reset or a loss, each frame equal to the model with the set its tag names); capture_as_tagged in every scenario
+   * - 66
+     - With frames shorter than the core's processing, a frame's frame-end event comes while the core still works on the frame before, and the one stored time was overwritten. The earlier frame took the later frame's time (LATENCY 55,795, about 30 us before the earliest possible publication) and the later one read all ones.
+     - medium
+     - Frame-end events carry bits 3:0 of the frame count into a queue of eight in the core channel's LUT RAM. The end-of-frame entry takes the event of its frame, events of aborted frames are dropped, and after an overflow none is kept until the FIFO has been empty, so a frame never takes another frame's time (specification, Frame control and results). The first queue decided its pop from the LUT RAM read in one cycle and limited speed 7 at 143.0 MHz; the decision now uses registered count bits.
+     - ``tb-test`` latency_dense and latency_backlog; the scoreboard judges the LATENCY of every published frame against that frame's own event; assertions event_served and latency_exact
+   * - 67
+     - The synthesis stamps hashed the file list and its entries, but the RTL loads three tables by $readmemh, so a changed table kept the old netlist and everything built from it.
+     - medium
+     - Both synthesis stamps take every file under ``rtl/`` (``runs/stamp-tables-2026-12-24.md``).
+     - ``make check-stamps``, which fails on the old stamps, and its self-test

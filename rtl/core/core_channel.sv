@@ -373,10 +373,12 @@ module core_channel #(
   // FIFO has been empty, because a frame that lost its event could otherwise
   // take that of a frame sixteen counts later.
   //
-  // The head's count bits are registered out of the LUT RAM to keep the read
-  // off the pointer's own path, so every decision waits a cycle after the
-  // head moves or is written. The end-of-frame entry leaves a request that is
-  // served within a few cycles, long before the result is written.
+  // The head is compared with the open frame count a cycle ahead, out of the
+  // LUT RAM into registers, to keep the read and the compare off the
+  // pointer's own path. So every decision waits a cycle after the head moves,
+  // its slot is written or a frame opens. The end-of-frame entry leaves a
+  // request that is served within a few cycles, long before the result is
+  // written.
   localparam int EVENT_SLOTS = 8;
 
   logic [31:0] cycle;
@@ -388,12 +390,13 @@ module core_channel #(
   logic        event_overflow;
   logic        event_empty;
   logic        event_full;
-  logic [3:0]  head_key;                     // count bits of the head, a cycle late
-  logic        head_moved;                   // the head moved as head_key was read
-  logic        head_written;                 // or a push wrote its slot
-  logic        head_settled;                 // head_key shows the present head
-  logic        head_ready;
   logic [3:0]  head_age;                     // open frame count minus the head's
+  logic        head_present;                 // queue not empty, a cycle late
+  logic        head_was_older;               // head of an older frame, a cycle late
+  logic        head_was_match;               // head of the open frame, a cycle late
+  logic        head_moved;                   // the head moved or a frame opened
+  logic        head_written;                 // or a push wrote the head's slot
+  logic        head_settled;                 // the late flags show the present head
   logic        head_older;
   logic        head_match;
   logic        count_known;                  // a frame has opened since reset
@@ -406,16 +409,17 @@ module core_channel #(
   assign event_empty    = event_write == event_read;
   assign event_full     = event_write == {~event_read[3], event_read[2:0]};
   assign event_push     = frame_end_pulse && !event_full && !event_overflow;
+  assign head_age       = frame_count[3:0] - event_queue[event_read[2:0]][3:0];
   assign head_settled   = !head_moved && !head_written;
-  assign head_ready     = head_settled && !event_empty;
-  assign head_age       = frame_count[3:0] - head_key;
-  assign head_older     = count_known && head_ready && head_age != 4'd0 && !head_age[3];
-  assign head_match     = head_ready && head_age == 4'd0;
+  assign head_older     = count_known && head_settled && head_present && head_was_older;
+  assign head_match     = head_settled && head_present && head_was_match;
   assign event_pop      = head_older || (event_wanted && head_match);
 
   always_ff @(posedge clk) begin
     if (event_push) event_queue[event_write[2:0]] <= {cycle - 32'(PUBLISH_LEAD), frame_end_key};
-    head_key <= event_queue[event_read[2:0]][3:0];
+    head_present   <= !event_empty;
+    head_was_older <= head_age != 4'd0 && !head_age[3];
+    head_was_match <= head_age == 4'd0;
     if (event_wanted && head_match) latency_base <= event_queue[event_read[2:0]][35:4];
   end
 
@@ -444,7 +448,7 @@ module core_channel #(
         if (frame_end_pulse && event_full)       event_overflow <= 1'b1;
         else if (fifo_empty)                     event_overflow <= 1'b0;
       end
-      head_moved   <= event_pop || fifo_in_reset;
+      head_moved   <= event_pop || fifo_in_reset || open_frame;
       head_written <= event_push && event_write[2:0] == event_read[2:0];
 
       if (take_frame_end) begin
