@@ -18,7 +18,7 @@ Target                              What it checks
 ``unit-smoke``                      the unit authors' own smoke tests: camera channel (47 short frames, 7,407 entries, the CORDIC on all 4.2 M inputs, and eight frames with the stripe test on, from shaded paint and stripes at both image sides to a saturated reach, where it keeps 947 points and drops 1,960), host unit (SPI with the SCK phase swept, commits, coherent reads, the display settings registers with their timing against disp_tag, the marker lost bit cleared on read, the host edges at which a soft reset bit is set and cleared at 16 phases of CS_N), peak engine (24 cases), projection (3,258 outputs), fitter against an exact big-integer reference; the projection and fitter tests also synthesize the projection, a vote bank and the fitter and fail if a multiplier does not use its own input and output registers
 ``unit-tests``                      ``tb/unit``: the point FIFO at the exact edge of the lossless rule and one point past it, with the read clock phase swept, and resets of each side; peak plateaus and the candidate list; vote bank offset and window edges, saturation and counters; the bank input checks against six planted ordering and range faults; the settings crossing checks against ten planted faults; the block RAM modules in their synthesis form on the project's DP16KD model and in their behavioural form, seven shapes with five planted faults; the carry-chain adder-subtractor on the Yosys CCU2C model against plain arithmetic with one planted fault; the reset synchroniser's two assertions against three planted faults; the camera input cells with the capture and the disp_pclk output across IO_EDGES changes at every clock near VSYNC, under a camera reset with PCLK stopped and inside a display reset, against five planted faults (written together with that RTL, so not an independent check)
 ``formal``                          k-induction on ``vote_bank``: no two updates of a bin in the loop together under the slot schedule, and the bank equals a plain memory; three planted mutants must fail
-``tb-test``                         49 top-level scenarios on short frames, both cameras on drifting clocks, listed below
+``tb-test``                         55 top-level scenarios on short frames, both cameras on drifting clocks, listed below
 ``four-state``                      Icarus run of the whole top from power-up with its inputs at X or at board levels, three cases described below: no control output X or Z from the release of RESET_N on, ID and the interrupt path read over SPI
 ``check-lpf``                       every LPF location, I/O type and frequency against the pin, bank and clock plans and the Trellis database
 ``check-lpf-selftest``              the LPF check fails on each of nine bad LPFs
@@ -87,6 +87,12 @@ edges_reset_front     front sensor and camera domain held in reset with the cloc
 edges_reset_rear      the same for the rear camera
 edges_display_fixed   IO_EDGES bit 2 set before the display starts, every display frame sampled at the falling edge of disp_pclk and equal to the model, then a display reset in mid-frame at that setting
 edges_display_change  bit 2 set and cleared again in mid-frame while the display runs, each change seen as one disp_pclk phase of a whole period, every display frame equal to the model
+rejoin_front          front pixel clock stopped for 30 us in the last blanking line and returned 1, 3, 5, 7 and 10 PCLK before the next VSYNC, then stopped for 80 us while VSYNC is high with a camera reset made meanwhile, 160 x 96 frames of 130 lines. The loss must give one lost interrupt and clear at that start-of-frame for good at LED 1 and in STATUS, and the frame must be published equal to the model
+rejoin_rear           the same for the rear camera, returned 2, 4, 6 and 10 PCLK before the VSYNC
+commit_vsync_reset    front camera reset just after a VSYNC, MAG_MIN raised by 60 to 180 and LUMA_MIN lowered by 20 to 60, and a commit whose CS_N rises 0 to 200 ns before the first VSYNC after the release, in steps of 10 ns over 21 rounds. The frame that starts there must read the POINTS that the set named by its tag gives
+commit_vsync_loss     the same after a loss. A commit written while the front camera is lost waits for the LOST result of the frame that the stop cut, and the sensor resumes so that the tag changes -100 to 150 ns before its next VSYNC, in steps of 25 ns
+latency_dense         front region with 8 % of its pixels bright on black, so that a frame takes the core longer than a frame period, the FIFO overflows and the next frame ends before the core reads the end of the frame before it. Every LATENCY is judged against the frame's own frame-end event
+latency_backlog       front frames of 160 x 32 and 62 lines, shorter than the core's processing, with up to five complete frames waiting in the FIFO, and the same LATENCY check
 ====================  ====================================================================================================
 
 Display checks
@@ -111,6 +117,18 @@ Result CRC check
 The scoreboard computes the CRC-32C of words 0 to 30 of every result block read, with a table-driven routine written from the interface document (Result CRC) and not taken from the model or the RTL, and fails when word 31 differs. At start-up every scenario checks the routine against the check value 0xE3069283 of "123456789" and against the residue 0x48674BC7 of a whole good block. The check covers the blocks that the interrupt service reads, the bursts of the coherent scenario and the blocks read after core, host and camera resets, so it runs in every short scenario and in every full-length run, which use the same scoreboard. A block of zeros read while no result is valid is the only exception, and there the check requires the CRC to fail, which the interface document states. The summary of each scenario gives the blocks checked and the blocks of zeros.
 
 The netlist smoke test checks word 31 of every block in ``compare.py`` with its own CRC-32C routine, which it checks against the same check value.
+
+LATENCY check
+~~~~~~~~~~~~~
+
+The scoreboard judges LATENCY (word 2) of every result read that is not LOST against that frame's own frame-end event. The taps on the point FIFO and on the host unit count core clock edges. The FIFO tap reports each frame-end pulse with its count, and the scoreboard gives the event to the latest frame whose last region pixel has left the camera pins. A frame that the capture cut or dropped has no event, so the next event still finds its own frame. An event with no such frame fails. The host tap reports the count of the res_publish edge, and LATENCY must equal the core cycles from the event to that edge. On every result of both cameras in plain_straight the word equals this count exactly, so no slack is allowed. A result whose frame has no event fails too, since its LATENCY cannot be judged. The range check of 1 to 405,000 cycles (3 ms) is kept. The summary of each scenario gives the results judged and how many of them belong to frames that ended before the result before them was published, which are the frames that waited for the core.
+
+Frame start scenarios
+~~~~~~~~~~~~~~~~~~~~~
+
+The rejoin and commit_vsync scenarios place an event a given number of clocks or nanoseconds before a VSYNC. The camera model can stop its clock at a launch edge counted back from the next VSYNC, for a given time, and can resume after a stop a given number of clocks before its next VSYNC, dropping the rest of the frame as a sensor that restarts its frame would. A stop after the flush line leaves the frame whole, and the scoreboard then requires its result. The scenarios find the VSYNC rising edge at the pin by stepping a copy of the camera's clock source, and an SPI burst is placed so that its CS_N rises at a given time.
+
+In rejoin the interrupt service is kept off the bus from a frame before each stop and released at the stop, so that it has cleared the lost interrupt before the clock returns and a second one would be counted. The scenario watches the LED at the pin, reads STATUS 2 us after the start-of-frame, counts the lost interrupts of the round and judges the frame that starts there with the scoreboard. The same frame must have the POINTS of its tag's set. This is also the check of commit_vsync, where the two sets differ in MAG_MIN and LUMA_MIN and give different point counts on most frames. commit_vsync_loss measures the delay from the clock's return to the tag change in each round (16.08 to 16.11 us) and places the next round's return with the mean. Its rounds land within about 35 ns of the offset asked for. Both commit_vsync cases set ``assertion_limit`` so that the run goes on after a failed assertion and the checks at the pins report the same frame. Each failed assertion is then counted as a failure at the end.
 
 Camera launch edges
 ~~~~~~~~~~~~~~~~~~~
@@ -150,6 +168,24 @@ The IO_EDGES and CRC branches were not yet marked ready for the testbench, so ne
 - edges_launch_front and edges_launch_rear fail with a sync error in the frame after the capture leaves the rising-edge samples of the rising-launch sensor (README known issues). Before the sensor model moved its launch edge after the first clock of a frame, the switch and reset scenarios failed in the same way in the rounds that change to the falling edge.
 - The 49 ``tb-test`` scenarios on the merged tree: 47 pass, among them every scenario from before this change with the CRC word checked on every block read (access_core, for one, checks 9 blocks a camera and 2 blocks of zeros), and edges_launch_front and edges_launch_rear fail as above. edges_display_fixed passed after a case-file fix.
 - ``make gate-smoke``, ``make tb-coverage``, ``make mutation`` and ``make test`` were not run on the new RTL, and no planted fault has been drawn in the CRC logic, whose lines are not in this branch yet.
+
+Frame start and LATENCY checks on the design before their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rejoin, commit_vsync and latency scenarios and the LATENCY check were run on the RTL of ``7db8f2a``, which has none of the three fixes they check. Each of them failed there, and every other scenario passed:
+
+=====================  ===========================================================================================================================================
+Run                    Failures on the design before the fixes
+=====================  ===========================================================================================================================================
+rejoin_front           returns 1, 3, 5 and 7 PCLK before VSYNC and the reset round: LED 1 lit for one host cycle at the start-of-frame and dark again for a frame, STATUS bit 2 still set, IRQ_STATUS bit 2 set a second time, the frame published LOST (FLAGS 0x1, POINTS 0). The return 10 PCLK before VSYNC passed
+rejoin_rear            the same at 2 PCLK and in the reset round, while 4, 6 and 10 PCLK passed
+commit_vsync_reset     CS_N 60 to 110 ns before VSYNC, the frame carries the tag of the old set and the POINTS of the new one (624 where its set gives 520), and capture_as_tagged fails. 0 to 50 and 120 to 200 ns passed
+commit_vsync_loss      tag changes 83, 56 and 40 ns after the VSYNC, the same
+latency_dense          from the fourth frame, LATENCY counted from the next frame's frame-end event, 75,625 cycles (one frame) short
+latency_backlog        LATENCY one or two frames short, and 0xFFFFFFFF on the frame after such a frame
+commit_lost_front      the same as latency_backlog, on the frames that the LATENCY range check used to skip
+commit_lost_rear       the same
+=====================  ===========================================================================================================================================
 
 Settings crossing checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,8 +255,8 @@ Not covered yet
 - Simulation has no metastability, so the first burst after a soft reset is tested only where the derivation puts it without one (Lane detector interface, Resets). The late cases, a display or camera release whose first host cycle begins at edge 8 and a burst 200 ns after CONTROL that the host sees at edge 6, are not simulated.
 - The netlist smoke test is a zero-delay simulation, so it checks the synthesis and the cell mapping but no timing. It runs two frames on each camera and no reset, loss or commit during a frame, and of the display pins it checks only that lines start. The multiplier and block RAM models are the testbench's own and model only the modes the netlist uses.
 - In commit_window every set change inside a window is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a change of a frame's own set is shown only in ``tb/unit/settings_checks``, which has no FIFO unit reset.
-- The scoreboard compares CRC with the model only for lost frames, because the model does not know LATENCY. For every other block, CRC is checked in simulation by the assertion ``crc_in_step`` in ``core_channel``, which compares word 31 as written with a CRC of words 0 to 30 as written, formed a whole word at a time in simulation, and on the netlist by the smoke test against a CRC of the words read. No top-level scenario checks CRC at the pins on a frame that was not lost. LATENCY is checked in simulation by ``latency_exact``, which compares it with the core cycles from the frame-end event to res_publish. Each of the two assertions failed in ``ci_plain_straight`` on a copy of the RTL with one planted fault (one bit of word 31 inverted, PUBLISH_LEAD one cycle short).
-- The core keeps one frame-end event, so a frame that waits in the FIFO behind another (frames shorter than the core's processing, in commit_lost_front and commit_lost_rear only) gets a later frame's LATENCY or all ones. The scoreboard skips the LATENCY range check on those results and prints how many it skipped.
+- The scoreboard compares CRC with the model only for lost frames, because the model does not know LATENCY. For every other block, CRC is checked in simulation by the assertion ``crc_in_step`` in ``core_channel``, which compares word 31 as written with a CRC of words 0 to 30 as written, formed a whole word at a time in simulation, and on the netlist by the smoke test against a CRC of the words read. No top-level scenario checks CRC at the pins on a frame that was not lost. Besides the scoreboard's LATENCY check, LATENCY is checked in simulation by ``latency_exact``, which compares it with the core cycles from the frame-end event to res_publish. Each of the two assertions failed in ``ci_plain_straight`` on a copy of the RTL with one planted fault (one bit of word 31 inverted, PUBLISH_LEAD one cycle short).
+- The full-length runs use the same LATENCY check but have no frame that waits in the FIFO behind another, so frames that wait are judged on short frames only. The full-length runs have not been run with this check.
 - No simulation sees the routed device. The crossing list missed the STRIPE_ALL registers until the release 1.2 run routed them (design review row 44), and the region check of that run found one flip-flop outside its region (row 45), which ``flow/region_keep.py`` now moves back before routing. The SPI budget's routing assumption was likewise checked against routed delays only after that run (row 46), and its lower end only from row 47 on.
 - The top-level scenarios set STRIPE_ALL only in commit_modes and full_wet_third. The bit with a zero STRIPE word is compared with the model in ``tb/camera_smoke`` alone.
 - The camera input timing rests on assumed sensor, board and clock network figures (Lane detector interface, Camera input timing), and no tool checks it.

@@ -86,6 +86,10 @@ Bench::Bench(int argc, char** argv, Config config_in)
     Vldw_top& top = sim.top();
     sim.log().verbose = config.integer("verbose", 0) != 0;
 
+    // With a limit above one the run goes on after a failed assertion, so that the checks at the
+    // pins report as well, and the failures are counted at the end
+    sim.error_limit(config.integer("assertion_limit", 1));
+
     // CLOCKS
     double drift = config.number("drift_ppm", 20);
     double period = config.number("drift_period_ms", 6) * 1e-3;
@@ -131,6 +135,7 @@ Bench::Bench(int argc, char** argv, Config config_in)
         road.lateral = config.number(key("lateral"), camera == 0 ? 0.1 : -0.15);
         road.lateral_step = config.number(key("lateral_step"), camera == 0 ? 0.01 : -0.008);
         road.noise = config.integer(key("noise"), road.noise);
+        road.speckle = config.number(key("speckle"), road.kind == "speckle" ? 0.02 : 0);
         road.seed = uint64_t(config.integer("seed", 1) * 2 + camera);
         road.events = parse_events(config.text(key("events"), ""));
         road.reflections = parse_reflections(config.text(key("reflections"), ""));
@@ -229,6 +234,7 @@ int Bench::run() {
     Time limit = from_ms(config.number("limit_ms", 60));
     if (!sim.run(limit)) log.fail("scenario did not finish within " + std::to_string(int(to_ms(limit))) + " ms of simulated time");
     if (begin > 0) scoreboard.final_checks(begin, allow_unread);
+    if (sim.errors() > 0) log.fail(std::to_string(sim.errors()) + " assertion failures in the RTL checkers, see the %Error lines above");
     for (const std::string& key : config.unused()) log.fail("scenario key '" + key + "' is not used");
 
     // SUMMARY
@@ -262,9 +268,9 @@ int Bench::run() {
                           camera == 0 ? "front" : "rear", stats.edge_frames, stats.edge_differ);
             log.note(text);
         }
-        if (stats.latency_unjudged > 0) {
-            std::snprintf(text, sizeof text, "%s: LATENCY not judged on %d results of frames that queued in the FIFO",
-                          camera == 0 ? "front" : "rear", stats.latency_unjudged);
+        if (stats.latency_checked > 0) {
+            std::snprintf(text, sizeof text, "%s: LATENCY checked against the frame's own frame-end event on %d results, %d of frames that ended before the result before them was published",
+                          camera == 0 ? "front" : "rear", stats.latency_checked, stats.latency_queued);
             log.note(text);
         }
     }
@@ -306,8 +312,8 @@ extern "C" void tb_fifo_reset(int camera, svBit in_reset) {
     if (camera >= 0) bench->scoreboard.fifo_reset(camera, in_reset != 0);
 }
 
-extern "C" void tb_frame_end(int camera) {
-    if (camera >= 0) bench->scoreboard.frame_end_event(camera);
+extern "C" void tb_frame_end(int camera, long long cycle) {
+    if (camera >= 0) bench->scoreboard.frame_end_event(camera, uint64_t(cycle));
     if (camera == 0) bench->display.front_event_delivered();
 }
 
@@ -334,7 +340,9 @@ extern "C" void tb_display_commit(svBit draw_lanes, svBit draw_status, int width
     bench->display.committed(values);
 }
 
-extern "C" void tb_publish(int camera, svBit tag, svBit lost) { bench->scoreboard.published(camera, tag, lost != 0); }
+extern "C" void tb_publish(int camera, svBit tag, svBit lost, long long cycle) {
+    bench->scoreboard.published(camera, tag, lost != 0, uint64_t(cycle));
+}
 
 extern "C" void tb_set_tag(int camera, svBit tag) { bench->scoreboard.tag_changed(camera, tag); }
 

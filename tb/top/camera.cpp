@@ -128,22 +128,37 @@ void Camera::edge(bool level, Time at) {
     }
 
     // FAULTS
+    int resume = -1;
     for (const Fault& fault : faults_) {
-        if (fault.frame != frame_index_ || fault.row != row) continue;
-        if (fault.kind == FaultKind::clock_stop && column == g.width / 2) {
+        if (fault.frame != frame_index_) continue;
+        bool placed = fault.before_vsync >= 0 ? clocks_to_next_frame() == fault.before_vsync
+                                              : fault.row == row && column == g.width / 2;
+        if (fault.kind == FaultKind::clock_stop && placed) {
             if (launch_ == Launch::rising) throw std::runtime_error("a clock stop is modelled for a falling-edge launch only");
-            Time restart = at + Time(fault.lines * line_time_ps());
+            Time restart = at + (fault.length > 0 ? fault.length : Time(fault.lines * line_time_ps()));
             clock_.pause_until(restart);
-            current_->faulted = true;
+
+            // A stop after the flush line leaves the frame whole
+            if (line_ <= g.first_active_line() + g.height || fault.resume_before_vsync >= 0) current_->faulted = true;
+            resume = fault.resume_before_vsync;
             if (on_clock_stop) on_clock_stop(at, restart);
         }
-        if (fault.kind == FaultKind::line_length && column_ == 0) {
+        if (fault.kind == FaultKind::line_length && fault.row == row && column_ == 0) {
             line_length_ = g.line_length + fault.delta;
             current_->faulted = true;
         }
     }
 
     // NEXT POSITION
+    // A resuming sensor drops the rest of its frame, so that the first launch edge after the
+    // stop is resume - 1 edges before the one that raises VSYNC
+    if (resume > 0) {
+        long position = long(g.frame_lines) * g.line_length - resume + 1;
+        line_ = int(position / g.line_length) % g.frame_lines;
+        column_ = int(position % g.line_length);
+        line_length_ = g.line_length;
+        return;
+    }
     if (++column_ < line_length_) return;
     column_ = 0;
     line_length_ = g.line_length;

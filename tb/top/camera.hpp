@@ -40,6 +40,8 @@ struct SentFrame {
     bool wrong_edge = false;                // the capture is meant to take it at the edge where it changes
     int count = -1;                         // capture frame count from its start-of-frame marker
     int tag = -1;
+    Time end_event = 0;                     // frame-end event in the core clock, 0 until seen
+    uint64_t end_event_cycle = 0;           // core cycle of that event
 };
 
 enum class FaultKind { clock_stop, line_length, no_vsync };
@@ -50,6 +52,12 @@ struct Fault {
     int row = 0;       // active row where it starts
     int lines = 0;     // clock stop length in line periods, or frames without VSYNC
     int delta = 0;     // line length change in clocks
+
+    // Clock stop placed by launch edges to the next VSYNC instead of by row, with its length in
+    // time, and a sensor that resumes that many clocks before its next VSYNC
+    int before_vsync = -1;
+    Time length = 0;
+    int resume_before_vsync = -1;
 };
 
 // Sensor edge at which the outputs change. A falling launch leaves them stable at the rising

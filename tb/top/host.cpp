@@ -94,10 +94,11 @@ Task<void> Host::service() {
         co_await write(reg_irq_status, {status & 0xF});
 
         for (int camera = 0; camera < 2; ++camera) {
-            if (status & irq_lost(camera)) {
-                ++lost_events[camera];
-                lost_seen[camera] = seen;
-            }
+            if (!(status & irq_lost(camera))) continue;
+            ++lost_events[camera];
+            lost_seen[camera] = seen;
+        }
+        for (int camera = 0; camera < 2; ++camera) {
             if (!(status & irq_published(camera))) continue;
             ldw::ResultBlock block = co_await read_result(camera);
             scoreboard_.result_read(camera, block, spi_.last_select(), seen);

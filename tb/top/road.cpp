@@ -134,6 +134,8 @@ ldw::Frame render_road(const Road& road, const scene::Camera& camera, int width,
                 // Checkerboard of 2 x 2 blocks, every region pixel an edge
                 bool bright = ((u >> 1) ^ (v >> 1)) & 1;
                 luma = y >= 0 ? (bright ? 230 : 40) : road.asphalt;
+            } else if (road.kind == "speckle") {
+                luma = 0;
             } else {
                 // Four samples per pixel
                 for (double dx : {-0.25, 0.25}) {
@@ -151,6 +153,12 @@ ldw::Frame render_road(const Road& road, const scene::Camera& camera, int width,
                     }
                 }
                 luma /= 4;
+            }
+
+            // Bright single pixels scattered over the region
+            if (road.speckle > 0 && y >= 0) {
+                uint64_t spot = mix(road.seed * 0x2545f4914f6cdd1dULL + uint64_t(frame) * 7919ULL + uint64_t(v) * 65537ULL + u);
+                if (double(spot % 1000000) < road.speckle * 1e6) luma = 128 + double((spot >> 32) % 128);
             }
 
             uint64_t hash = mix(road.seed * 0x9e3779b97f4a7c15ULL + uint64_t(frame) * 1000003ULL + uint64_t(v) * 4099 + u);

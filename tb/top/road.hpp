@@ -32,7 +32,7 @@ struct Reflection {
 
 // Road drawn for short frames. The scene renderer draws 1280 x 720 only.
 struct Road {
-    std::string kind = "straight";   // straight, curved, dashed, dense, flat
+    std::string kind = "straight";   // straight, curved, dashed, dense, flat, speckle (black)
     double lane_width = 3.6;         // metres
     double marking_width = 0.15;
     double lateral = 0;              // ego position right of the lane centre, metres
@@ -42,6 +42,7 @@ struct Road {
     int asphalt = 90;
     int paint = 220;
     int noise = 3;                   // peak luma noise
+    double speckle = 0;              // share of region pixels drawn at luma 128 .. 255
     uint64_t seed = 1;
     std::vector<RoadEvent> events;
     std::vector<Reflection> reflections;

@@ -10,6 +10,7 @@
 #include "display_scenarios.hpp"
 #include "scenarios_access.hpp"
 #include "scenarios_edges.hpp"
+#include "scenarios_rejoin.hpp"
 
 namespace tb {
 
@@ -819,6 +820,62 @@ Task<void> overflow(Bench& b) {
 }
 
 
+// FRAMES QUEUED BEHIND THE CORE
+// Frames that take the core longer than a frame, or frames shorter than the core's processing,
+// end while the core still works on the frame before, and several can wait in the FIFO. The
+// scoreboard judges the LATENCY of each against its own frame-end event.
+
+Task<void> latency_queue(Bench& b) {
+    Log& log = b.sim.log();
+    int camera = b.config.text("camera", "front") == "rear" ? 1 : 0;
+    int frames = b.config.integer("frames", 10);
+    int min_queued = b.config.integer("min_queued", 3);
+    int min_backlog = b.config.integer("min_backlog", 1);
+    bool no_drop = b.config.integer("expect_no_drop", 1) != 0;
+    bool stop_at_end = b.config.integer("stop_at_end", 0) != 0;
+    std::string name = camera == 0 ? "front" : "rear";
+
+    co_await setup(b);
+    int backlog = 0;
+    while (b.cameras[size_t(camera)]->frame_index() < frames) {
+        backlog = std::max(backlog, b.scoreboard.complete_waiting(camera, 0) + b.scoreboard.complete_waiting(camera, 1));
+        co_await b.sim.delay(from_us(10));
+    }
+
+    // With frames shorter than the core's processing the camera then stops for good, so that no
+    // backlog is left at the end
+    Camera& source = *b.cameras[size_t(camera)];
+    int last = source.frame_index() + 1;
+    if (stop_at_end) {
+        Fault end;
+        end.kind = FaultKind::clock_stop;
+        end.frame = last;
+        end.lines = 1000000;
+        source.add_fault(end);
+    }
+    co_await finish(b, std::min(b.cameras[0]->frame_index(), b.cameras[1]->frame_index()) + 1);
+
+    check_no_loss(b, 1 - camera);
+    for (const Expected& expected : b.scoreboard.expected(camera)) {
+        if (expected.lost && !(stop_at_end && expected.frame && expected.frame->index == last))
+            log.fail(name + format(" frame count %.0f published as LOST", expected.count));
+    }
+    const ChannelStats& stats = b.scoreboard.stats(camera);
+    int dropped = 0;
+    for (const Expected& expected : b.scoreboard.expected(camera)) {
+        if (expected.observed && expected.result[ldw::result_dropped] != 0) ++dropped;
+    }
+    log.note(name + format(": up to %.0f complete frames waited in the FIFO, %.0f results read of frames that ended "
+                           "before the result before them was published, %.0f with points dropped", backlog,
+                           stats.latency_queued, dropped));
+    if (no_drop && dropped > 0) log.fail(name + format(": %.0f results read with points dropped at the FIFO", dropped));
+    if (stats.latency_queued < min_queued)
+        log.fail(name + format(": only %.0f results read of frames that ended before the result before them was published, "
+                               "%.0f wanted", stats.latency_queued, min_queued));
+    if (backlog < min_backlog)
+        log.fail(name + format(": at most %.0f complete frames waited in the FIFO, %.0f wanted", backlog, min_backlog));
+}
+
 // FIT LIMITS
 // The roads make the model fail IRLS passes on the reach limit (markings seen only far away) and
 // on the curvature limit (a marking bent across its band near the camera). Each limit must fail a
@@ -984,6 +1041,8 @@ Task<void> run_scenario(Bench& b) {
     else if (procedure == "marker_loss") co_await marker_loss(b, ScenarioSteps{setup, finish});
     else if (procedure.rfind("display_", 0) == 0) co_await display_scenario(b, ScenarioSteps{setup, finish});
     else if (procedure.rfind("edges_", 0) == 0) co_await edges_scenario(b, ScenarioSteps{setup, finish});
+    else if (procedure == "rejoin" || procedure == "commit_vsync") co_await rejoin_scenario(b, ScenarioSteps{setup, finish});
+    else if (procedure == "latency_queue") co_await latency_queue(b);
     else b.sim.log().fail("unknown procedure " + procedure);
     b.host.stop = true;
 }

@@ -16,6 +16,7 @@ const char* const word_names[32] = {
     "L3 VOTES",  "L3 C0",     "L3 C1",     "L3 C2",     "PLACED",    "VOTED",     "RESERVED",  "CRC"};
 
 constexpr uint32_t latency_limit = 405000;   // 3 ms of 135 MHz core cycles
+constexpr int64_t latency_offset = 0;        // LATENCY less the tap's count, see check_latency
 const Time read_window = from_ns(500);
 
 const char* camera_name(int camera) { return camera == 0 ? "front" : "rear"; }
@@ -69,6 +70,8 @@ void Scoreboard::fifo_written(int camera, uint64_t entry) {
         channel.waiting.back().complete = true;
     if (marker.kind != ldw::EntryKind::start_of_frame || !cameras_[camera]) return;
     auto frame = cameras_[camera]->current();
+    channel.start_time = sim_.now();
+    channel.start_frame = frame;
     if (!frame) return;
     frame->count = marker.frame_count;
     frame->tag = marker.tag;
@@ -86,10 +89,8 @@ void Scoreboard::fifo_read(int camera, uint64_t entry) {
 
     switch (decoded.kind) {
     case ldw::EntryKind::start_of_frame:
-        channel.open_waited = false;
         while (!channel.waiting.empty()) {
             bool read = channel.waiting.front().count == decoded.frame_count;
-            channel.open_waited = read && channel.waiting.front().complete;
             channel.waiting.pop_front();
             if (read) break;
         }
@@ -108,10 +109,6 @@ void Scoreboard::fifo_read(int camera, uint64_t entry) {
         if (channel.open) channel.points.push_back(entry);
         break;
     case ldw::EntryKind::end_of_frame:
-        // The core keeps only the latest frame-end event for the LATENCY word. A frame that was
-        // complete before its start was read, or behind which another frame completed, gets
-        // another frame's event or none (all ones), so its LATENCY is not judged.
-        channel.latency_judged = !channel.open_waited && complete_waiting(camera, 0) + complete_waiting(camera, 1) == 0;
         if (channel.open) check_points(camera, decoded.dropped);
         channel.open = false;
         break;
@@ -132,12 +129,10 @@ void Scoreboard::add_expected(int camera, ldw::FrameRecord record) {
     Channel& channel = channels_[camera];
     Expected expected;
     expected.created = sim_.now();
-    expected.frame_end_event = channel.frame_end_event;
     expected.result = record.result;
     expected.count = record.frame_count;
     expected.tag = record.tag;
     expected.lost = record.lost;
-    expected.latency_judged = channel.latency_judged;
     expected.settings = channel.core.settings(record.tag);
     static_assert(int(ldw::PassFailure::curvature) < pass_failure_kinds);
     for (int lane = 0; lane < ldw::candidate_count; ++lane) {
@@ -152,6 +147,7 @@ void Scoreboard::add_expected(int camera, ldw::FrameRecord record) {
             break;
         }
     }
+    if (expected.frame) expected.frame_end_event = expected.frame->end_event;
     char text[160];
     std::snprintf(text, sizeof text, "%s: model result for frame %u tag %d%s, %u points, %u votes", camera_name(camera),
                   record.frame_count, record.tag, record.lost ? " LOST" : "", record.points_read, record.counters.votes);
@@ -232,17 +228,45 @@ void Scoreboard::fifo_reset(int camera, bool in_reset) {
     if (record) add_expected(camera, std::move(*record));
 }
 
-void Scoreboard::frame_end_event(int camera) { channels_[camera].frame_end_event = sim_.now(); }
+// The event belongs to the latest frame whose last region pixel has left the camera. Frames that
+// the capture cut or dropped have none, so the next event still finds its own frame.
+void Scoreboard::frame_end_event(int camera, uint64_t cycle) {
+    Channel& channel = channels_[camera];
+    channel.frame_end_event = sim_.now();
+    if (!cameras_[camera]) return;
+
+    std::shared_ptr<SentFrame> frame;
+    const auto& history = cameras_[camera]->history();
+    for (auto it = history.rbegin(); it != history.rend(); ++it) {
+        if ((*it)->end_time != 0 && (*it)->end_time <= sim_.now()) {
+            frame = *it;
+            break;
+        }
+    }
+    if (!frame || frame->end_event != 0) {
+        char text[160];
+        std::snprintf(text, sizeof text, "%s: frame-end event with no last region pixel at the camera pins since the event before it",
+                      camera_name(camera));
+        log_.fail(text);
+        return;
+    }
+    frame->end_event = sim_.now();
+    frame->end_event_cycle = cycle;
+}
 
 // HOST UNIT
 
-void Scoreboard::published(int camera, int tag, bool lost) {
+void Scoreboard::published(int camera, int tag, bool lost, uint64_t cycle) {
     Channel& channel = channels_[camera];
     ++channel.publications;
+    Time previous = channel.publish_time;
+    channel.publish_time = sim_.now();
     for (Expected& expected : channel.expected) {
         if (expected.published || expected.cancelled) continue;
         expected.published = true;
         expected.publish_time = sim_.now();
+        expected.publish_cycle = cycle;
+        expected.previous_publish = previous;
         if (expected.tag != tag || expected.lost != lost) {
             char text[160];
             std::snprintf(text, sizeof text, "%s: publication of frame count %u carries tag %d lost %d, the model has tag %d lost %d",
@@ -401,17 +425,8 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
         if (!equal) continue;
 
         ++channel.stats.results_matched;
-        uint32_t latency = words[ldw::result_latency];
-        if (!expected->lost && expected->latency_judged) {
-            channel.stats.worst_latency_cycles = std::max(channel.stats.worst_latency_cycles, latency);
-            if (latency == 0 || latency > latency_limit) {
-                std::snprintf(text, sizeof text, "%s frame count %u: LATENCY %u core cycles is outside 1 .. %u", camera_name(camera),
-                              expected->count, latency, latency_limit);
-                log_.fail(text);
-            }
-        }
         if (!expected->observed) {
-            if (!expected->lost && !expected->latency_judged) ++channel.stats.latency_unjudged;
+            if (!expected->lost) check_latency(camera, *expected, words[ldw::result_latency]);
             // A result published after the interrupt was taken is first seen by this burst
             expected->observed = true;
             expected->observed_time = expected->publish_time <= seen ? seen : select;
@@ -442,6 +457,40 @@ void Scoreboard::result_read(int camera, const ldw::ResultBlock& words, Time sel
                   camera_name(camera), reference.frame ? reference.frame->index : -1, reference.count, shown,
                   candidates.size() > 1 ? " (and from the results published around the read)" : "");
     log_.fail(text + report);
+}
+
+// LATENCY counts the core cycles from the frame's own frame-end event to res_publish. The taps
+// count both at the core clock edges where the core channel sees them. On every result of
+// ci_plain_straight the word equals that count exactly, so no cycle of slack is allowed.
+void Scoreboard::check_latency(int camera, Expected& expected, uint32_t latency) {
+    Channel& channel = channels_[camera];
+    char text[320];
+    channel.stats.worst_latency_cycles = std::max(channel.stats.worst_latency_cycles, latency);
+    if (latency == 0 || latency > latency_limit) {
+        std::snprintf(text, sizeof text, "%s frame count %u: LATENCY %u core cycles is outside 1 .. %u", camera_name(camera),
+                      expected.count, latency, latency_limit);
+        log_.fail(text);
+    }
+
+    const SentFrame* frame = expected.frame.get();
+    if (!frame || frame->end_event == 0) {
+        std::snprintf(text, sizeof text, "%s frame count %u: LATENCY %u cannot be judged, no frame-end event was seen for the frame",
+                      camera_name(camera), expected.count, latency);
+        log_.fail(text);
+        return;
+    }
+    bool queued = frame->end_event < expected.previous_publish;
+    ++channel.stats.latency_checked;
+    if (queued) ++channel.stats.latency_queued;
+    int64_t cycles = int64_t(expected.publish_cycle - frame->end_event_cycle);
+    if (int64_t(latency) == cycles + latency_offset) return;
+    std::snprintf(text, sizeof text,
+                  "%s frame %d (count %u): LATENCY reads %u core cycles, but its own frame-end event came %lld cycles before "
+                  "its publication (%+lld)%s",
+                  camera_name(camera), frame->index, expected.count, latency, (long long)cycles,
+                  (long long)(int64_t(latency) - cycles - latency_offset),
+                  queued ? ", the frame ended before the result before it was published" : "");
+    log_.fail(text);
 }
 
 void Scoreboard::check_crc(int camera, const ldw::ResultBlock& words, bool no_valid_result) {

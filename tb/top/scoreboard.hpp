@@ -38,8 +38,9 @@ struct Expected {
     bool published = false;
     bool cancelled = false;      // a core or host reset came first
     Time publish_time = 0;
-    Time frame_end_event = 0;    // frame-end event seen by the core before the result
-    bool latency_judged = true;  // its LATENCY word belongs to it, see Scoreboard::fifo_read
+    uint64_t publish_cycle = 0;
+    Time previous_publish = 0;   // publication of the result before it
+    Time frame_end_event = 0;    // the frame's own frame-end event
     bool observed = false;
     Time observed_time = 0;
     PassFailures failures{};     // failed passes of the frame's fits
@@ -54,7 +55,8 @@ struct ChannelStats {
     int invalid_reads = 0;
     double worst_pin_latency_ms = 0;
     uint32_t worst_latency_cycles = 0;
-    int latency_unjudged = 0;    // results read whose LATENCY word belongs to another frame
+    int latency_checked = 0;     // results whose LATENCY was compared with their own frame-end event
+    int latency_queued = 0;      // of those, frames that ended before the result before them was published
     int crc_checked = 0;         // results read whose CRC word was recomputed
     int zero_blocks = 0;         // blocks of zeros read with no valid result, each failing the CRC
     int edge_frames = 0;         // frames taken at the wrong capture edge whose points were compared
@@ -71,8 +73,8 @@ public:
     void fifo_written(int camera, uint64_t entry);
     void fifo_read(int camera, uint64_t entry);
     void fifo_reset(int camera, bool in_reset);
-    void frame_end_event(int camera);
-    void published(int camera, int tag, bool lost);
+    void frame_end_event(int camera, uint64_t cycle);
+    void published(int camera, int tag, bool lost, uint64_t cycle);
     void tag_changed(int camera, int tag);
     void reset_changed(int domain, bool asserted);
 
@@ -105,6 +107,10 @@ public:
     // Frames with the given tag whose end-of-frame is in the FIFO and whose start-of-frame the core has not read
     int complete_waiting(int camera, int tag) const;
 
+    // Latest start-of-frame marker written to the FIFO
+    Time last_start(int camera) const { return channels_[camera].start_time; }
+    std::shared_ptr<SentFrame> last_start_frame(int camera) const { return channels_[camera].start_frame; }
+
     // End of scenario: every frame sent clean since begin has a matching result
     void final_checks(Time begin, bool allow_unread);
 
@@ -122,6 +128,9 @@ private:
         int publications = 0;
         ChannelStats stats;
         Time frame_end_event = 0;
+        Time publish_time = 0;
+        Time start_time = 0;
+        std::shared_ptr<SentFrame> start_frame;
 
         // Frame as read from the FIFO
         bool open = false;
@@ -139,8 +148,6 @@ private:
             bool complete;
         };
         std::deque<Waiting> waiting;
-        bool open_waited = false;     // the open frame was complete before the core read its start
-        bool latency_judged = true;   // of the frame whose end-of-frame entry was read last
 
         // Frames by capture count, filled when the start-of-frame marker is written
         std::deque<std::shared_ptr<SentFrame>> by_count;
@@ -151,6 +158,7 @@ private:
     void push(int camera, uint64_t entry);
     void add_expected(int camera, ldw::FrameRecord record);
     void check_points(int camera, uint32_t dropped);
+    void check_latency(int camera, Expected& expected, uint32_t latency);
     void cancel_unpublished(int camera, const char* why);
     bool invalidated(Time published) const;
 

@@ -164,6 +164,10 @@ bool Sim::run(Time limit) {
     return true;
 }
 
+void Sim::error_limit(int count) { context_->errorLimit(count); }
+
+int Sim::errors() const { return context_->errorCount(); }
+
 bool Sim::write_coverage(const std::string& path) {
 #if VM_COVERAGE
     context_->coveragep()->write(path.c_str());

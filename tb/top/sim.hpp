@@ -95,6 +95,10 @@ public:
     // False when the model was built without coverage
     bool write_coverage(const std::string& path);
 
+    // Assertion failures after which the model stops, and those seen so far
+    void error_limit(int count);
+    int errors() const;
+
     // AWAITABLES
 
     struct DelayAwaiter {

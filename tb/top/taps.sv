@@ -16,10 +16,11 @@ module tb_fifo_tap (
   import "DPI-C" function void tb_fifo_write(input int camera, input longint entry);
   import "DPI-C" function void tb_fifo_read(input int camera, input longint entry);
   import "DPI-C" function void tb_fifo_reset(input int camera, input bit in_reset);
-  import "DPI-C" function void tb_frame_end(input int camera);
+  import "DPI-C" function void tb_frame_end(input int camera, input longint cycle);
 
-  int   camera;
-  logic in_reset_last;
+  int     camera;
+  logic   in_reset_last;
+  longint cycle = 0;   // core clock edges, counted as in tb_host_tap
 
   initial begin
     camera        = tb_fifo_register($sformatf("%m"));
@@ -31,9 +32,10 @@ module tb_fifo_tap (
 
   always @(posedge read_clock) begin
     if (pop && !read_in_reset) tb_fifo_read(camera, 64'(read_data));
-    if (frame_end_pulse) tb_frame_end(camera);
+    if (frame_end_pulse) tb_frame_end(camera, cycle);
     if (read_in_reset != in_reset_last) tb_fifo_reset(camera, read_in_reset);
     in_reset_last <= read_in_reset;
+    cycle         <= cycle + 1;
   end
 
 endmodule
@@ -60,16 +62,19 @@ module tb_host_tap (
   input logic        disp_tag
 );
 
-  import "DPI-C" function void tb_publish(input int camera, input bit tag, input bit lost);
+  import "DPI-C" function void tb_publish(input int camera, input bit tag, input bit lost, input longint cycle);
   import "DPI-C" function void tb_set_tag(input int camera, input bit tag);
   import "DPI-C" function void tb_lost_flag(input int camera, input bit lost);
   import "DPI-C" function void tb_display_commit(input bit draw_lanes, input bit draw_status, input int width,
                                                  input int height, input int line_length, input int frame_lines,
                                                  input int delay);
 
+  longint cycle = 0;   // core clock edges, counted as in tb_fifo_tap
+
   always @(posedge clk_core) begin
-    if (front_res_publish) tb_publish(0, front_res_tag, front_res_lost);
-    if (rear_res_publish)  tb_publish(1, rear_res_tag, rear_res_lost);
+    if (front_res_publish) tb_publish(0, front_res_tag, front_res_lost, cycle);
+    if (rear_res_publish)  tb_publish(1, rear_res_tag, rear_res_lost, cycle);
+    cycle <= cycle + 1;
   end
 
   always @(front_set_tag) tb_set_tag(0, front_set_tag);
