@@ -89,7 +89,7 @@ edges_display_fixed   IO_EDGES bit 2 set before the display starts, every displa
 edges_display_change  bit 2 set and cleared again in mid-frame while the display runs, each change seen as one disp_pclk phase of a whole period, every display frame equal to the model
 rejoin_front          front pixel clock stopped for 30 us in the last blanking line and returned 1, 3, 5, 7 and 10 PCLK before the next VSYNC, then stopped for 80 us while VSYNC is high with a camera reset made meanwhile, 160 x 96 frames of 130 lines. The loss must give one lost interrupt and clear at that start-of-frame for good at LED 1 and in STATUS, and the frame must be published equal to the model
 rejoin_rear           the same for the rear camera, returned 2, 4, 6 and 10 PCLK before the VSYNC
-commit_vsync_reset    front camera reset just after a VSYNC, MAG_MIN raised by 60 to 180 and LUMA_MIN lowered by 20 to 60, and a commit whose CS_N rises 0 to 200 ns before the first VSYNC after the release, in steps of 10 ns over 21 rounds. The frame that starts there must read the POINTS that the set named by its tag gives
+commit_vsync_reset    front camera reset just after a VSYNC, MAG_MIN raised by 60 to 180 and LUMA_MIN lowered by 20 to 60, and a commit whose CS_N rises 0 to 200 ns before the first VSYNC after the release, in steps of 12.5 ns over 17 rounds. The frame that starts there must read the POINTS that the set named by its tag gives
 commit_vsync_loss     the same after a loss. A commit written while the front camera is lost waits for the LOST result of the frame that the stop cut, and the sensor resumes so that the tag changes -100 to 150 ns before its next VSYNC, in steps of 25 ns
 latency_dense         front region with 8 % of its pixels bright on black, so that a frame takes the core longer than a frame period, the FIFO overflows and the next frame ends before the core reads the end of the frame before it. Every LATENCY is judged against the frame's own frame-end event
 latency_backlog       front frames of 160 x 32 and 62 lines, shorter than the core's processing, with up to five complete frames waiting in the FIFO, and the same LATENCY check
@@ -179,7 +179,7 @@ Run                    Failures on the design before the fixes
 =====================  ===========================================================================================================================================
 rejoin_front           returns 1, 3, 5 and 7 PCLK before VSYNC and the reset round: LED 1 lit for one host cycle at the start-of-frame and dark again for a frame, STATUS bit 2 still set, IRQ_STATUS bit 2 set a second time, the frame published LOST (FLAGS 0x1, POINTS 0). The return 10 PCLK before VSYNC passed
 rejoin_rear            the same at 2 PCLK and in the reset round, while 4, 6 and 10 PCLK passed
-commit_vsync_reset     CS_N 60 to 110 ns before VSYNC, the frame carries the tag of the old set and the POINTS of the new one (624 where its set gives 520), and capture_as_tagged fails. 0 to 50 and 120 to 200 ns passed
+commit_vsync_reset     CS_N 50 to 112.5 ns before VSYNC, the frame carries the tag of the old set and the POINTS of the new one (624 where its set gives 520), and capture_as_tagged fails. 0 to 37.5 and 125 to 200 ns passed
 commit_vsync_loss      tag changes 83, 56 and 40 ns after the VSYNC, the same
 latency_dense          from the fourth frame, LATENCY counted from the next frame's frame-end event, 75,625 cycles (one frame) short
 latency_backlog        LATENCY one or two frames short, and 0xFFFFFFFF on the frame after such a frame
