@@ -79,8 +79,20 @@ module cam_capture
   logic run_start;
   logic run_end;
 
+  // The input cells hold zero in reset, so a release with HSYNC high would
+  // show as an HSYNC rising edge and start the line timer part way into the
+  // pulse. HSYNC edges are taken once real samples have reached hsync_last,
+  // four cycles after the release. VSYNC is left alone, so a release inside
+  // VSYNC starts a frame.
+  logic [3:0] inputs_settling;
+
+  always_ff @(posedge clk) begin
+    if (rst) inputs_settling <= '1;
+    else     inputs_settling <= {inputs_settling[2:0], 1'b0};
+  end
+
   assign vsync_rise = vsync & ~vsync_last;
-  assign hsync_rise = hsync & ~hsync_last;
+  assign hsync_rise = hsync & ~hsync_last & ~inputs_settling[3];
   assign run_start  = de & ~de_last;
   assign run_end    = ~de & de_last;
 
