@@ -468,3 +468,8 @@ Three faults were shown at the top-level ports of the RTL and one on the flow. T
      - medium
      - Both synthesis stamps take every file under ``rtl/`` (``runs/stamp-tables-2026-12-24.md``).
      - ``make check-stamps``, which fails on the old stamps, and its self-test
+   * - 68
+     - The input cells hold zero in reset, so a camera reset released while HSYNC is high shows an HSYNC rising edge part way into the pulse. The line timer starts there, the next real edge gives a line length error, and the frame that the release starts inside VSYNC is lost.
+     - medium
+     - HSYNC edges are taken from four pixel clocks after the release, when real samples have reached both HSYNC registers. A release inside VSYNC still starts a frame (specification, Resets).
+     - ``tb-test`` rejoin_front and rejoin_rear, whose reset round releases the camera at the start of a line inside VSYNC
