@@ -437,7 +437,7 @@ The camera-foot rule of the model, the specification and the interface was worke
 Camera rejoin, fresh settings and waited frames
 -----------------------------------------------
 
-Three faults were shown at the top-level ports of the RTL and one on the flow. The per-set capture fields and the frame-end event queue change the plan's settings crossing and frame control, so they were worked through as the rows say before their routes were made.
+Three faults were shown at the top-level ports of the RTL and one on the flow, and the scenarios written for the first showed a fourth in the capture (row 68). The per-set capture fields and the frame-end event queue change the plan's settings crossing and frame control, so they were worked through as the rows say before their routes were made.
 
 .. list-table::
    :header-rows: 1
