@@ -54,13 +54,21 @@ Main is ahead of release 1.2 in the RTL, the model and the test inputs. No relea
 - A fourth set of road sequences in `tests/cases/scenes_fourth`, written before the camera-foot rule and run once with the release 1.2 model (`runs/accuracy-2026-12-23-fourth-set-release12.md`).
 - The camera-foot rule in the specification and the model (STATUS bit 31, FIT bits 31:28, off at reset), which is not in the RTL yet (known issues).
 
+These faults are mended, each with scenarios that failed on `7db8f2a` (design review rows 64 to 68):
+
+- A camera whose clock returns just before a VSYNC rejoins at that start-of-frame with one lost interrupt, since a start-of-frame restarts the monitor's clock timer (interface document, Camera monitor).
+- The capture fields are kept per settings set, so the tag alone decides which set a frame takes, also at the first VSYNC after a camera reset or a loss (interface document, Host unit connections).
+- Each frame's LATENCY counts from its own frame-end event, also when it waits in the FIFO behind a frame that the core still works on. The core keeps up to eight events (specification, Frame control and results), and the scoreboard judges the LATENCY of every result exactly.
+- A camera reset released while HSYNC is high no longer starts the line timer part way into the pulse (specification, Resets).
+- Both synthesis stamps take every file under `rtl/`, the tables loaded by `$readmemh` included, and `make check-stamps` fails on the old stamps (`runs/stamp-tables-2026-12-24.md`).
+
 | Target | Figure | Result | Record |
 |---|---|---|---|
-| Every clock, crossing and hold check on all four seeds at speed 8 and 7 from one netlist | every route passes; core clock 172.0 (committed seed 2), 184.8, 183.4 and 195.0 MHz at speed 8, 158.0 (seed 2), 144.4, 159.7 and 160.8 MHz at speed 7; hold slack 0.263 ns or more | met | `runs/pnr-2026-12-23-io-edges-crc.md`, commit `3b32039` |
-| Speed-7 aim, smallest core clock 148.5 MHz or more | 144.4 MHz (seed 1), on the result writer's word step | missed, known issue | same |
-| No unit grows by more than a tenth over release 1.0 | largest growth 8.0 % (flip-flops of the front core channel control) | met | same |
-| Short-frame scenarios, four-state run, mutation, CI checks | `make test` 27 of 27 steps, 49 scenarios with the CRC checked on every block read, 6 planted faults caught | met | `make test` on `7675e5a`, on this machine |
-| Netlist smoke test with the CRC | every result word of both cameras equal to the model, every CRC word checked | met | `make gate-smoke` on the netlist of `ef80d8a` |
+| Every clock, crossing and hold check on all four seeds at speed 8 and 7 from one netlist | every route passes; core clock 179.5 (committed seed 2), 191.3, 183.7 and 176.1 MHz at speed 8, 163.2 (seed 2), 169.4, 149.5 and 149.2 MHz at speed 7; hold slack 0.295 ns or more | met | `runs/pnr-2026-12-24-rejoin-latency.md`, netlist of `fdae9a5` |
+| Speed-7 aim, smallest core clock 148.5 MHz or more | 149.2 MHz (seed 4), on the result writer's word step | met | same |
+| No unit grows by more than a tenth over release 1.0 | largest growth 9.7 % (LUT4 of the rear core channel control, 1,657 against 1,661) | met | same |
+| Short-frame scenarios, four-state run, mutation, CI checks | `make test` MAKETEST_FIGURE | met | `make test` on MAKETEST_COMMIT, on this machine |
+| Netlist smoke test with the CRC | every result word of both cameras equal to the model, every CRC word checked | met | `make gate-smoke` on the netlist of `fdae9a5` |
 | Judged kinds on the fourth set, release 1.2 model | trusted within 10 cm 96.68 %, any lane 97.90 %, no trusted stray | met | `runs/accuracy-2026-12-23-fourth-set-release12.md` |
 | Wet roads on the fourth set, release 1.2 model | 92.24 % and 9.71 % trusted strays | missed, known issue | same |
 
@@ -145,7 +153,6 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 ## Known issues
 
 - **The display draws only trusted lanes, so a new marking appears from its second frame.** A front lane is drawn when it is valid, matched and refined (specification, Snapshot and Drawing), which display_new_lane checks at the pins. All seven 720p display runs, the two rejoin runs among them, passed with the rule in the release run of `075d094`.
-- **LATENCY of a frame that waited in the FIFO.** The core keeps one frame-end event, so a frame that waits behind another (frames shorter than the core's processing) gets a later frame's LATENCY or all ones, and the scoreboard skips that range check (verification document).
 - **Core-clock margins below a third.** Every seed meets every clock at both grades, with a core-clock margin of 27.1 to 34.4 % at speed 8 and 11.3 to 26.7 % at speed 7 (release run of `075d094`). The pixel clocks at speed 7 keep 9.0 to 39.9 %, the smallest the display pixel clock on seed 4 (80.9 MHz against 74.25).
 - **Speed-7 out-of-context goal missed by the core channel.** Alone at speed 7 the whole core channel reaches 176.40 MHz against 180 (release 1.2 run, seed 2), while the projection, the vote engine, the peak engine and the fitter each pass alone. Four fixes at the paths that limited it (the solver verdict, the projection's negation, the solver's limb negation and the divider's overflow test) moved its figure between 170 and 185 MHz with the placement of each netlist. Its worst path is now a vote group's count of eight bank flags (5.67 ns, mostly routing), and a later round ended on the frame control's open decode, which drives the enables of about 300 settings flip-flops. `make release` names `ooc-speed7` in `RELEASE_REPORTS`, so that step reports the miss and does not gate (`runs/ooc-2026-12-22-speed7-core.md`). The whole device meets 135 MHz at speed 7 on every seed with at least 11 % to spare.
 - **Display overlay above its estimate.** It takes 4,367 LUT4 (with carry halves) against 2,500, mostly the 116-bit adders of the exact lane test, and 6,350 flip-flops. Left without a region, most of it is placed in the left half among the front core channel. Two display regions were tried and left out (`runs/pnr-2026-12-21-four-seeds.md`).
@@ -155,7 +162,7 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **IRLS takes 49,851 core cycles** for four candidates of 1,024 points and eight passes, against about 40,000 in the first plan. The frame-end total stays near 1.1 ms of the 3 ms.
 - **Homography register precision.** With 18-bit coefficients and a row shift, a pose with a few tenths of a degree of yaw or roll maps the image with errors up to 13 mm in X and 41 mm in Z at 10 m (pitch alone: 3 mm and 8 mm). The accuracy run shows no bias from it.
 - **Wet roads below the aim on the first set.** The aim is 95 % of wet marking frames with a trusted lane within 10 cm and at most 0.5 % of wet trusted lanes stray. With the camera-foot rule (FOOT_RADIUS 4) the third set's wet roads reach 96.98 % and 0.19 % (4 of 2,100), and the first set's 84.82 % and 2.95 % (19 of 644) (`runs/wet-rule-2026-12-23.md`). The rule flags every trusted lane of `wet_night_traffic` rear, which lay on the road reflections of the headlights of the car following in the ego lane (`runs/wet-night-traffic-strays-2026-12-23.md`), and loses no marking frame on any set, the three lane changes included. The rule as revised after its design review (HELD only after three refined frames clear of the camera, never with FOOT_RADIUS 0, and dropped at a break between frames or a new radius) gives every lane and figure of the first version on the three sets, so its added cover comes from the model unit tests alone (same record, Revision after the design review). The four lanes left on the third set come from puddles: on `wet_dusk_lamps` rear a puddle edge bends two lanes on a street lamp's reflection 0.47 m and 0.75 m away from the camera's foot, and on `wet_day_traffic` rear a puddle edge inside the fit band bends two lanes of a candidate off its marking (`runs/wet-third-set-other-strays-2026-12-23.md`). All 19 strays and 86 of the 102 missed marking frames of the first set are on `wet_streaks`, whose camera-fixed streaks run parallel to the lanes and which the scene document calls not physical. The rule flags only the seven lanes on a streak that passes within 0.25 m of the rear camera's foot. A streak beside each of the two dashed lines merges its peak, takes its candidate place or pulls its fit, or the line gives no peak.
-- **Camera-foot rule not in the RTL.** The model sets STATUS bit 31 (FOOT), holds HELD and the 2-bit CLEAR in the lane state and clears them on an abort marker or FIFO reset between frames, a skipped frame count and a change of FOOT_RADIUS (specification, Fitter and Frame control), and the display model draws no lane with FOOT set. The RTL ignores FIT bits 31:28 and reads bit 31 as 0, so it equals the model only while FOOT_RADIUS is 0, its reset value, which every testbench scenario keeps. The RTL cost was estimated against the lane state load of the fitter at about 275 LUT4 and 115 flip-flops in each fitter and 24 flip-flops in each core channel control, within a tenth over release 1.0, and it was not built (`runs/wet-rule-2026-12-23.md`). The top-level camera reset and clock stop cases and a fitter smoke test of the rule wait for it.
+- **Camera-foot rule not in the RTL.** The model sets STATUS bit 31 (FOOT), holds HELD and the 2-bit CLEAR in the lane state and clears them on an abort marker or FIFO reset between frames, a skipped frame count and a change of FOOT_RADIUS (specification, Fitter and Frame control), and the display model draws no lane with FOOT set. The RTL ignores FIT bits 31:28 and reads bit 31 as 0, so it equals the model only while FOOT_RADIUS is 0, its reset value, which every testbench scenario keeps. The RTL cost was estimated against the lane state load of the fitter at about 275 LUT4 and 115 flip-flops in each fitter and 24 flip-flops in each core channel control, within a tenth over release 1.0, and it was not built (`runs/wet-rule-2026-12-23.md`). The top-level camera reset and clock stop cases and a fitter smoke test of the rule wait for it. Since the frame-end event queue, the rear core channel control takes 1,657 LUT4 of the 1,661 that the growth rule allows, so the rule's estimated 35 LUT4 in that unit no longer fit without a saving elsewhere in it.
 - **Fewer published lanes are trusted.** The fit limits leave more matched lanes unrefined, so trusted lanes fall from 96.01 % to 92.57 % of published lanes on the first set and from 96.15 % to 92.75 % on the second, most on straight roads (`runs/accuracy-2026-12-22-release11-three-sets.md`). The judged trusted-within figures stay above 95 % on all three sets.
 - **The accuracy settings were chosen on the first set of scenes.** The candidate limit of a sixteenth, the CELL_SHIFT rule, the trust rule and the stripe test were chosen on `tests/cases/scenes`. The second set in `tests/cases/scenes_second` was written after they were fixed and ran once before the stripe test was adopted (98.48 %). The stripe test, fixed before the second set existed, was then measured on it as well (99.36 %), so the second set is not a held-out set for that test.
 - **Camera input timing rests on assumed sensor figures.** Every camera input is sampled in an IDDRX1F at both PCLK edges, so that IO_EDGES bit 0 or 1 serves a sensor that launches at either edge. The budget takes its device figures from the Trellis database and marks the rest as assumptions, among them a PCLK duty cycle of 45 to 55 % and IDDRX1F setup and hold against the falling edge equal to those against the rising edge, which the database does not give. A sensor at its own setting leaves 2.084 ns of setup and 2.222 ns of hold at speed 7 (2.164 and 2.272 ns at speed 8), and one at the wrong setting fails hold by 3.839 ns at speed 7 (`make check-io-budget`). (interface document, Camera input timing).
@@ -163,8 +170,11 @@ Release 1.0 is the grade-8 image of commit `6a4c61b`, kept here as it was releas
 - **Display output timing rests on assumed serializer and board figures.** IO_EDGES bit 2 serves a serializer that samples at either edge of disp_pclk, since disp_pclk rises at mid-period with the bit at 0 and falls there with the bit at 1. With the Trellis database figures and the marked assumptions, a serializer at its own setting sees 3.656 ns of setup and 4.148 ns of hold at speed 7 and 3.781 and 4.335 ns at speed 8, and one at the wrong setting fails hold by 2.386 ns at speed 7 (`make check-io-budget`). disp_pclk stops while the display is in reset (interface document, Display output timing).
 - **Settings checks respond to a change of a frame's own set only in the unit test.** `commit_window`, `commit_lost_front` and `commit_lost_rear` commit inside the window at the top level, but every change there is to the other set, as the commit rule requires, so the response of tagged_set_stable and rewritten_frame_lost to a frame's own set is shown only in `tb/unit/settings_checks` (verification document, Not covered yet). Elaborated alone as a top by slang, the checker's tables of 8,192 frames take over 48 GB, so `make lint` parses it with the rest of the RTL but elaborates it only inside the testbenches.
 - **fit_solver.sv has 68.4 % line coverage** (release 1.2 run). Most of its unreached lines are the constant functions that build the solver program at elaboration, and the rest are failure branches and the default state.
-- **No release run of main.** IO_EDGES, the result CRC and the SPI floorplan region have been routed on four seeds at both grades and run in the short-frame scenarios, the four-state run and the netlist smoke test, but not in the twelve full-length runs, the coverage run, the out-of-context runs of every unit or a bitstream. The camera-foot rule is not in the RTL, so the fourth set's second run, which is kept for the end of that work, has not been made.
-- **Speed-7 aim missed on one seed.** Seed 1 at speed 7 reaches 144.4 MHz against the aim of 148.5 MHz (150.3 in release 1.2), and every seed meets 135 MHz. The worst path is the word step of the rear core channel's result writer, where the enable and the reset of the word select come from one LUT each, 5.69 ns of its 6.93 ns in routing (`runs/pnr-2026-12-23-io-edges-crc.md`). A registered word step has not been tried.
+- **No release run of main.** IO_EDGES, the result CRC, the SPI floorplan region, the per-set capture fields, the rejoin and HSYNC release fixes and the frame-end event queue have been routed on four seeds at both grades and run in the short-frame scenarios and the netlist smoke test, but not in the twelve full-length runs, the coverage run or the out-of-context runs of every unit. The camera-foot rule is not in the RTL, so the fourth set's second run, which is kept for the end of that work, has not been made.
+- **Speed-7 aim met with little to spare.** The routes of `fdae9a5` give 149.5 and 149.2 MHz on seeds 3 and 4 at speed 7 against the aim of 148.5 MHz. The worst paths are the result writer's word step, whose enable and reset come from one LUT each (6.70 ns, 5.47 ns of it routing), and a projection sine EBR output. The routes of `3b32039` gave 144.4 MHz on the word step. A registered word step has not been tried (`runs/pnr-2026-12-24-rejoin-latency.md`).
 - **Wet roads of the fourth set.** With the release 1.2 model the fourth set's wet roads reach 92.24 % of marking frames with a trusted lane within 10 cm and 9.71 % trusted strays (256 of 2,637), most on the dusk and night roads with oncoming and following traffic and on the wet lane change (`runs/accuracy-2026-12-23-fourth-set-release12.md`). The set has not been run with the camera-foot rule.
 - **Result publication waits 961 cycles for the CRC.** The core channel forms the CRC-32C of word 31 one bit per core cycle and writes one word every 32 cycles, so a result is published 998 core cycles (7.4 us) after the fitter finishes instead of 37 (specification, Frame-end budget). A CRC of a whole word per cycle took 467 LUT4 and 65 flip-flops in each core channel and broke the rule that no unit grows by more than a tenth. The bit-serial form leaves the control rows at 1,578 and 1,596 LUT4 (+3.7 % and +5.7 % over release 1.0) and 1,028 and 1,027 flip-flops (+8.0 % and +7.9 %), and `make unit-growth` passes (design review row 56, `runs/ooc-2026-12-23-result-crc.md`). Alone, the core channel reaches 202.14 MHz at speed 8 and 178.64 MHz at speed 7, and neither worst path passes through the CRC.
 - **The formal proof covers the bank alone.** Its assumptions are asserted at the bank inputs in every simulation, and the broadcast tree, the heading window, the count totals, the read multiplexer and the multiplier are checked only in simulation.
+- **LATENCY reads all ones after a backlog of eight frames.** The core keeps eight frame-end events. An event that finds eight waiting is dropped, and none is kept until the point FIFO has been empty, so those frames publish LATENCY 0xFFFFFFFF (specification, Frame control and results). At 720p60 at most one event waits. No scenario fills the queue.
+- **The display monitor's lost marks after a display reset.** The specification gives both cameras as not lost in the first frame after a display reset, while the testbench's display monitor takes the flags at each frame start, so it would expect the lost colour in that frame while a camera is flagged lost. No scenario resets the display while a camera is lost.
+- **The capture's least blanking runs in no scenario.** The camera model sends HSYNC 40 clocks wide, VSYNC 5 lines and a back porch of 20 lines, so the limits of the specification (Capture and sync check: one clock of DE low per line, W + 17 clocks from the last active pixel to the next VSYNC) were found by working the pipeline through and by a probe outside the repository, not by a committed test.

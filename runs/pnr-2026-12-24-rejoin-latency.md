@@ -62,6 +62,6 @@ Other checks on this netlist:
 
 - `make unit-growth` passes. The largest growths over release 1.0 are the LUT4 of the core channel control rows, +8.7 % front and +9.7 % rear (1,657 against a limit of 1,661), of which the queue's nine TRELLIS_DPR16X4 take 54. The host unit's flip-flops grow by 7.1 % (2,988) and the camera channels' LUT4 by 3.7 % and 5.3 %.
 - `make gate-smoke` passes: every result word of two frames of both cameras equal to the model, every CRC word checked.
-- `make check-io-budget`, `make region-usage`, `make unit-usage`, `make bit` and `make bit7` pass. `make four-state` passed on `90e3ab0` and was not repeated.
+- `make check-io-budget`, `make region-usage`, `make unit-usage`, `make bit` and `make bit7` pass, and `make four-state` passes on `fdae9a5`.
 
 Not run on this netlist: the twelve full-length runs, the coverage run and the out-of-context runs of every unit.
