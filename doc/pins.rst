@@ -399,8 +399,8 @@ destination, setup time included. The periods are 7.407 ns for clk_core,
      - 7.407 ns, one clk_core period
    * - front_pclk, rear_pclk
      - clk_core
-     - frame-end event
-     - toggle and two-flop synchroniser inside the FIFO's reset unit
+     - frame-end event with frame count bits 3:0
+     - toggle and two-flop synchronisers inside the FIFO's reset unit, the count bits read a cycle after the toggle is seen and steady until the next frame end
      - ``point_fifo``
      - 7.407 ns, one clk_core period
    * - front_pclk, rear_pclk
@@ -423,8 +423,8 @@ destination, setup time included. The periods are 7.407 ns for clk_core,
      - 13.468 ns, one camera clock period
    * - clk_host
      - front_pclk, rear_pclk
-     - geometry and thresholds
-     - no synchroniser, the values change one host cycle before the tag
+     - geometry and thresholds of both sets
+     - no synchroniser, the capture takes the set that its synchronised tag names, and a commit writes only the other set, one host cycle before the tag
      - ``cam_capture``
      - 13.468 ns, one camera clock period
    * - clk_host
