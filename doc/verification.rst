@@ -128,7 +128,7 @@ Frame start scenarios
 
 The rejoin and commit_vsync scenarios place an event a given number of clocks or nanoseconds before a VSYNC. The camera model can stop its clock at a launch edge counted back from the next VSYNC, for a given time, and can resume after a stop a given number of clocks before its next VSYNC, dropping the rest of the frame as a sensor that restarts its frame would. A stop after the flush line leaves the frame whole, and the scoreboard then requires its result. The scenarios find the VSYNC rising edge at the pin by stepping a copy of the camera's clock source, and an SPI burst is placed so that its CS_N rises at a given time.
 
-In rejoin the interrupt service is kept off the bus from a frame before each stop and released at the stop, so that it has cleared the lost interrupt before the clock returns and a second one would be counted. The scenario watches the LED at the pin, reads STATUS 2 us after the start-of-frame, counts the lost interrupts of the round and judges the frame that starts there with the scoreboard. The same frame must have the POINTS of its tag's set. This is also the check of commit_vsync, where the two sets differ in MAG_MIN and LUMA_MIN and give different point counts on most frames. commit_vsync_loss measures the delay from the clock's return to the tag change in each round (16.08 to 16.11 us) and places the next round's return with the mean. Its rounds land within about 35 ns of the offset asked for. Both commit_vsync cases set ``assertion_limit`` so that the run goes on after a failed assertion and the checks at the pins report the same frame. Each failed assertion is then counted as a failure at the end.
+In rejoin the interrupt service is kept off the bus from a frame before each stop and released at the stop, so that it has cleared the lost interrupt before the clock returns and a second one would be counted. While the service is held, the scenario reads the other camera's result blocks itself, each read starting only if it ends 20 us before the stop. A hold of a frame followed by the service's read of the front block (about 210 us at 5 MHz) can outlast a frame of the other camera, and its result was then replaced before it was read. The scenario watches the LED at the pin, reads STATUS 2 us after the start-of-frame, counts the lost interrupts of the round and judges the frame that starts there with the scoreboard. The same frame must have the POINTS of its tag's set. This is also the check of commit_vsync, where the two sets differ in MAG_MIN and LUMA_MIN and give different point counts on most frames. commit_vsync_loss measures the delay from the clock's return to the tag change in each round (16.08 to 16.11 us) and places the next round's return with the mean. Its rounds land within about 35 ns of the offset asked for. Both commit_vsync cases set ``assertion_limit`` so that the run goes on after a failed assertion and the checks at the pins report the same frame. Each failed assertion is then counted as a failure at the end.
 
 Camera launch edges
 ~~~~~~~~~~~~~~~~~~~
@@ -186,6 +186,8 @@ latency_backlog        LATENCY one or two frames short, and 0xFFFFFFFF on the fr
 commit_lost_front      the same as latency_backlog, on the frames that the LATENCY range check used to skip
 commit_lost_rear       the same
 =====================  ===========================================================================================================================================
+
+On the RTL of ``fdae9a5``, which has the three fixes, all eight pass, and so does the whole ``tb-test`` set of 55 scenarios (30 minutes at 3 jobs). rejoin_front passed there only once the scenario read the other camera's results during its hold (Frame start scenarios). Before that, one rear result of the reset round was replaced by the next before the interrupt service read it.
 
 Settings crossing checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

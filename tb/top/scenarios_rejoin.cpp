@@ -228,8 +228,32 @@ Task<void> rejoin(Bench& b, ScenarioSteps steps) {
         // the results of both cameras can keep it busy for 450 us.
         co_await wait_row(b, camera, reset ? frame - 1 : frame, reset ? 2 - g.first_active_line() : -g.first_active_line());
         co_await hold_service(b);
+
+        // OTHER CAMERA
+        // Its results are read here while the service is held, because the hold and the block
+        // that the service reads first after it can outlast the other camera's frame. A read
+        // starts only if it ends 20 us before the stop, so that the bus is free for the lost
+        // interrupt.
+        int other = 1 - camera;
+        double read_ps = 1e3 * (b.spi.lead_ns + 8 * (3 + 4 * ldw::result_word_count) * b.spi.sck_period_ns +
+                                b.spi.trail_ns + b.spi.gap_ns) + 20e6;
+        long frame_clocks = long(g.frame_lines) * g.line_length;
+        auto room = [&source, &fault, frame_clocks, period_ps, read_ps] {
+            long edges = long(fault.frame - source.frame_index()) * frame_clocks + source.clocks_to_next_frame() - fault.before_vsync;
+            return double(edges) * period_ps > read_ps;
+        };
+        auto unread = [&b, other] {
+            const Expected* latest = b.scoreboard.latest_published(other);
+            return latest && !latest->observed;
+        };
+        while (stopped == 0 && room()) {
+            co_await b.sim.until([&room, &unread] { return unread() || !room(); });
+            if (!room()) break;
+            ldw::ResultBlock block = co_await b.host.read_result(other);
+            b.scoreboard.result_read(other, block, b.spi.last_select(), b.spi.last_select());
+        }
         if (stopped != 0) {
-            log.fail(name + ": the interrupt service was still on the bus when the clock stopped");
+            log.fail(name + ": the bus was still in use when the clock stopped");
             co_return;
         }
         long events = b.host.lost_events[camera];
