@@ -161,13 +161,7 @@ compare.py              a made-up log with one CRC bit flipped fails, the same l
 Runs on the new RTL
 ~~~~~~~~~~~~~~~~~~~
 
-The IO_EDGES and CRC branches were not yet marked ready for the testbench, so neither is merged into this branch and the new scenarios fail here on the CRC. We ran the testbench on the RTL of both branches merged outside this branch (tree ``79a6381``, RTL and four-state testbench only):
-
-- ``four-state``: the three cases pass, the edges case among them.
-- edges_switch_front, edges_switch_rear, edges_reset_front, edges_reset_rear, edges_display_fixed and edges_display_change pass on the IO_EDGES RTL alone, apart from the CRC, which that RTL does not have.
-- edges_launch_front and edges_launch_rear fail with a sync error in the frame after the capture leaves the rising-edge samples of the rising-launch sensor (README known issues). Before the sensor model moved its launch edge after the first clock of a frame, the switch and reset scenarios failed in the same way in the rounds that change to the falling edge.
-- The 49 ``tb-test`` scenarios on the merged tree: 47 pass, among them every scenario from before this change with the CRC word checked on every block read (access_core, for one, checks 9 blocks a camera and 2 blocks of zeros), and edges_launch_front and edges_launch_rear fail as above. edges_display_fixed passed after a case-file fix.
-- ``make gate-smoke``, ``make tb-coverage``, ``make mutation`` and ``make test`` were not run on the new RTL, and no planted fault has been drawn in the CRC logic, whose lines are not in this branch yet.
+On the RTL of ``fdae9a5`` every scenario of this table passes in the 55 of ``tb-test``, with the CRC word checked on every block read, and the four-state run passes its three cases, the edges case among them. A planted fault in the CRC byte load (mutation M006) is caught.
 
 Frame start and LATENCY checks on the design before their fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
