@@ -67,7 +67,7 @@ These faults are mended, each with scenarios that failed on `7db8f2a` (design re
 | Every clock, crossing and hold check on all four seeds at speed 8 and 7 from one netlist | every route passes; core clock 179.5 (committed seed 2), 191.3, 183.7 and 176.1 MHz at speed 8, 163.2 (seed 2), 169.4, 149.5 and 149.2 MHz at speed 7; hold slack 0.295 ns or more | met | `runs/pnr-2026-12-24-rejoin-latency.md`, netlist of `fdae9a5` |
 | Speed-7 aim, smallest core clock 148.5 MHz or more | 149.2 MHz (seed 4), on the result writer's word step | met | same |
 | No unit grows by more than a tenth over release 1.0 | largest growth 9.7 % (LUT4 of the rear core channel control, 1,657 against 1,661) | met | same |
-| Short-frame scenarios, four-state run, mutation, CI checks | `make test` MAKETEST_FIGURE | met | `make test` on MAKETEST_COMMIT, on this machine |
+| Short-frame scenarios, four-state run, mutation, CI checks | `make test` 29 of 29 steps, 55 scenarios with LATENCY judged against each frame's own event and the CRC checked on every block read, 6 planted faults caught | met | clean-clone `.ci/run` of `ef4c468` with an empty HOME, 610 s |
 | Netlist smoke test with the CRC | every result word of both cameras equal to the model, every CRC word checked | met | `make gate-smoke` on the netlist of `fdae9a5` |
 | Judged kinds on the fourth set, release 1.2 model | trusted within 10 cm 96.68 %, any lane 97.90 %, no trusted stray | met | `runs/accuracy-2026-12-23-fourth-set-release12.md` |
 | Wet roads on the fourth set, release 1.2 model | 92.24 % and 9.71 % trusted strays | missed, known issue | same |
